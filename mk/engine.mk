@@ -1,13 +1,13 @@
 # Microcode engine: unit test and out-of-context timing
 
-ENGINE_BUILD ?= build/engine
+ENGINE_BUILD ?= $(BUILD)/engine
 ENGINE_SEEDS ?= 1 2 3
 ENGINE_SPEEDS ?= 8 7
 ENGINE_FREQUENCY ?= 107
 
 ENGINE_RTL := rtl/common/kenema_pkg.sv \
               rtl/engine/engine_pkg.sv \
-              rtl/engine/engine_crc.sv \
+              rtl/engine/engine_hash.sv \
               rtl/engine/engine_alu.sv \
               rtl/engine/engine_queue.sv \
               rtl/engine/engine_select.sv \
@@ -73,7 +73,16 @@ $(ENGINE_BUILD)/ooc/control_store.log: rtl/engine/control_store.sv
 	  || { echo "control_store does not map to eight DP16KD"; rm -f $@; exit 1; }
 	@echo "control_store maps to eight DP16KD"
 
-ooc-engine: $(ENGINE_BUILD)/ooc/engine_ooc.json $(ENGINE_BUILD)/ooc/control_store.log
+# the hash key must map to exactly 64 distributed RAMs, one per nibble and four bits
+$(ENGINE_BUILD)/ooc/engine_hash.log: rtl/engine/engine_hash.sv
+	@mkdir -p $(ENGINE_BUILD)/ooc
+	TMPDIR=/tmp yosys -l $@ -q -p 'read_slang $<; synth_ecp5 -nowidelut -top engine_hash; stat' > /dev/null
+	@grep -A20 '=== engine_hash ===' $@ | grep -q ' 64 *TRELLIS_DPR16X4' \
+	  || { echo "engine_hash does not map to 64 TRELLIS_DPR16X4"; rm -f $@; exit 1; }
+	@echo "engine_hash maps to 64 TRELLIS_DPR16X4"
+
+ooc-engine: $(ENGINE_BUILD)/ooc/engine_ooc.json $(ENGINE_BUILD)/ooc/control_store.log \
+            $(ENGINE_BUILD)/ooc/engine_hash.log
 	@rm -f $(ENGINE_BUILD)/ooc/pnr_g*.log
 	@for speed in $(ENGINE_SPEEDS); do for seed in $(ENGINE_SEEDS); do \
 	  echo "nextpnr grade $$speed seed $$seed"; \

@@ -48,12 +48,14 @@ Pipeline
    * - Operand
      - 4
      - Header extract, the three source multiplexers, rotator amount and
-       mask, ALU group decode, multiway index, and the two next address
-       candidates (condition true and false) of every sop but MWAY.
+       mask, ALU group decode, hash table index (A xor B), multiway index, and
+       the two next address candidates (condition true and false) of every
+       sop but MWAY.
    * - Execute
      - 5
-     - ALU, condition, MWAY candidates. For both values of the condition,
-       whether the frame ends and which lock table operation is sent.
+     - ALU with the hash table read, condition, MWAY candidates. For both
+       values of the condition, whether the frame ends and which lock table
+       operation is sent.
    * - Write back
      - 6
      - Next program counter, register file, L4 base, F, stack and counts
@@ -68,7 +70,9 @@ A descriptor is taken into an intake register whenever that register is empty,
 and is installed in its context in the next cycle if the slot is free. Install
 writes the descriptor fields and bases, clears the context state and sets the
 ready bit, so the first instruction of a frame is picked two cycles after the
-descriptor was taken.
+descriptor was taken. Bit c of context_start is asserted for exactly one cycle
+per frame installed in context c, in the first cycle in which context_busy[c]
+reads 1. The watchdog's stall monitor clears the age of the context on it.
 
 Context state
 -------------
@@ -128,6 +132,10 @@ Context state
      - One DP16KD, 512 x 32, written in core_clk
      - Dispatch
      - Fetch (address), decode (data)
+   * - Hash key
+     - Distributed RAM, eight tables of 16 x 32
+     - Hash key write port
+     - Execute
 
 Every memory has one writer. R has two memories because a table response and
 an SRAM answer can arrive in the same cycle, and a two-bit source per context
@@ -168,21 +176,50 @@ Three more paths needed work to reach 107 MHz on grade 7:
 * The ALU decodes its operation into a one-hot group select in the operand
   stage, uses one adder for ADD, SUB and the MINU and MAXU comparison, and
   leaves the choice of A or B for MINU and MAXU to write back.
-* The CRC step uses ``crc32c_word(s, w) = crc32c_word(s xor w, 0)``, so one
-  32 x 32 parity matrix applied to ``a xor b`` covers it. Each result bit is a
-  tree of four-input parities, and the first level carries the ``keep``
-  attribute so that synthesis cannot share terms between bits and deepen the
-  tree.
+* The HASH index ``a xor b`` is registered at the end of the operand stage,
+  so execute starts with the distributed RAM read. With the XOR in execute,
+  the ALU result arrived 0.2 to 0.4 ns later on grade 7 than with the CRC it
+  replaced.
 
 The engine's out-of-context run records give the runs that led to this
 arrangement.
 
+Hash key
+--------
+
+HASH reads the key from eight tables of sixteen 32-bit words in distributed
+RAM (module ``engine_hash``), one table per nibble of the index. The reads are
+asynchronous and the eight words are XORed in the same cycle, so HASH keeps
+the place and latency of the other ALU operations. The tables map to 64
+TRELLIS_DPR16X4 per engine.
+
+The host writes word K[n][i] through hash_key_write, hash_key_address (bits
+6:4 table n, bits 3:0 entry i) and hash_key_data. The write is registered on
+entry, so a HASH whose execute cycle is the cycle of the pulse or the next one
+reads the old word, and one two or more cycles later reads the new word. A key
+changed while frames run gives frames a mixture of two keys, so you must write
+the key while the links are in bypass and then clear the flow and host tables,
+because their entries were indexed with the old key.
+
+The tables are loaded with the default key of the instruction set at
+configuration and are not reset, so an engine reset keeps the key that the
+host wrote. The default key is public. It must not be affine in the word
+number, because with such a key the constant parts of the eight words cancel
+and the hash takes only sixteen values.
+
 Side operations
 ---------------
 
-TABLE requests go into a sixteen-entry queue in distributed RAM. A context
-waits for its own lookup, so the queue holds at most one request per context
-and never fills.
+TABLE and POLICE requests go into one sixteen-entry queue in distributed RAM.
+A context waits for its own answer, so the queue holds at most one request
+per context and never fills. A POLICE request is marked with
+table_request_police and carries the frame length (DLEN bits 10:0), arrival
+stamp and sequence number of the frame in table_request_length, _stamp and
+_seq. The stamp travels with the instruction from decode to write back, so
+the request takes the fields of the issuing context's frame. The answer
+returns on the table response port like a table lookup, and R receives bit 0
+of the word (1 conform, 0 exceed). The queue is 74 bits wide, and the policer
+fields take 13 of its 19 distributed RAMs.
 
 An END or a fault pushes the verdict, with the frame length, into a
 sixteen-entry queue and the context is free at once. The counter update for a
@@ -224,8 +261,8 @@ Faults
 
    * - Cause
      - Found in
-   * - Nonzero bits 143 to 134, aop 14 or 15, sop 7, side 6 or 7, xbase 3,
-       mw above 5, endcond 3
+   * - Nonzero bits 143 to 134, aop 14 or 15, sop 7, side 7, xbase 3, mw
+       above 5, endcond 3
      - Decode
    * - Misaligned extract (lane plus xsize above 3)
      - Decode, from the lane formed in fetch
@@ -270,6 +307,11 @@ Choices left open by the instruction set
 * A table or SRAM response for a context that is not waiting for one is
   ignored.
 * sram_request_tag carries the requester on writes too.
+* A POLICE request carries the whole 16-bit key source in table_request_key,
+  and the policer unit uses bits 3:0. table_request_table holds the table
+  field of the word and has no meaning for a POLICE.
+* A TABLE, SREAD or POLICE inside a locked section is not checked by the
+  engine. The assembler rejects such a program.
 
 Ports
 -----
@@ -297,9 +339,13 @@ The signals, widths and encodings are those of the unit interfaces section.
    * - Control store
      - cs_address[9:0], cs_enable, cs_data[143:0]
      - clk
-   * - Rule tables
-     - table_request_valid, _ready, _context, _port, _table, _key;
-       table_response_valid, _context, _data
+   * - Rule tables and policers
+     - table_request_valid, _ready, _context, _port, _table, _key, _police,
+       _length[10:0], _stamp[31:0], _seq[5:0]; table_response_valid,
+       _context, _data
+     - clk
+   * - Hash key
+     - hash_key_write (pulse), hash_key_address[6:0], hash_key_data[31:0]
      - clk
    * - SRAM
      - sram_request_valid, _ready, _write, _address[16:0], _data[31:0],
@@ -317,8 +363,8 @@ The signals, widths and encodings are those of the unit interfaces section.
        verdict is handed over
      - clk
    * - Status
-     - context_busy[15:0], fault_count[15:0] (wraps), heartbeat (toggles on
-       every issue)
+     - context_busy[15:0], context_start[15:0] (pulse per installed frame),
+       fault_count[15:0] (wraps), heartbeat (toggles on every issue)
      - clk
    * - Trace
      - trace_grant_valid, _host, _port, _seq[5:0] in the apply cycle of every
@@ -341,7 +387,8 @@ Results
 
 Out of context, one engine with its control store, ``synth_ecp5 -nowidelut``
 and ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer static
---freq 107``:
+--freq 107``. The CRC columns are the engine before the keyed hash and the
+policer request, run again with the same tools.
 
 .. list-table::
    :header-rows: 1
@@ -350,39 +397,65 @@ and ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer static
      - Seed 1
      - Seed 2
      - Seed 3
+     - Seed 1, CRC
+     - Seed 2, CRC
+     - Seed 3, CRC
    * - 8
+     - 126.63 MHz
+     - 133.26 MHz
+     - 132.17 MHz
      - 137.16 MHz
      - 123.89 MHz
      - 137.70 MHz
    * - 7
-     - 112.73 MHz
-     - 105.50 MHz (missed)
+     - 108.37 MHz
+     - 112.80 MHz
+     - 114.77 MHz
+     - 112.82 MHz
+     - 104.03 MHz (missed)
      - 117.16 MHz
+
+Every run, before and after, is limited by the header RAM address formed from
+the control store output, so the spread between seeds is the placement of
+that path. The ALU result arrives at 7.34 to 7.52 ns on grade 7 against 7.70
+to 7.91 ns with the CRC, and the hash index at 6.89 to 6.97 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Engine and control store
+     - With the CRC
      - Budget
    * - LUTs (TRELLIS_COMB, distributed RAM included)
-     - 4,716 (4,705 engine, 11 control store)
+     - 5,057 (5,046 engine, 11 control store)
+     - 4,716 (4,705 engine)
      - 4,500 per engine and 400 per control store
+   * - Distributed RAMs (TRELLIS_DPR16X4)
+     - 196
+     - 119
+     -
    * - Flip-flops
+     - 2,738
      - 2,552
      -
    * - Block RAMs
      - 11 (3 engine, 8 control store)
+     - 11
      - 3 per engine and 8 per control store
 
 The control store alone maps to exactly eight DP16KD and 11 LUTs (the port A
-address multiplexer). The engine is 205 LUTs, 4.6 %, over its budget. The
-seventeenth requester and entry of the lock table cost about 300 LUTs, and the
-seventeen key comparators of the table alone about 320.
+address multiplexer). The hash unit alone maps to 64 TRELLIS_DPR16X4, 104
+LUT4 and 40 flip-flops. Each distributed RAM occupies six TRELLIS_COMB sites,
+so the key tables cost about 380 LUTs and their XOR tree about 100, against
+about 180 for the CRC matrix they replace. The policer fields of the request queue add 13 distributed
+RAMs and the stamp pipeline 96 flip-flops. The engine is now 546 LUTs, 12 %,
+over its budget. The seventeenth requester and entry of the lock table cost
+about 300 LUTs, and the seventeen key comparators of the table alone about
+320.
 
-Grade 7 seed 2 misses by 0.13 ns on the header RAM address formed from the
-control store output. That path is the one with the least margin, and in the
-full image the control store output also serves a second engine.
+The header RAM address path has the least margin, and in the full image the
+control store output also serves a second engine.
 
 Testing
 -------
@@ -391,18 +464,21 @@ Testing
 generates the cases with ``tb/unit/engine/engine_cases.py`` and runs them, then
 runs a four-state check in Icarus. ``make -f mk/engine.mk ooc-engine`` repeats
 the timing runs above on seeds 1 to 3 of both grades and fails if a run is
-missing or no seed of a grade meets 107 MHz.
+missing or no seed of a grade meets 107 MHz, if the control store does not map
+to eight DP16KD or if the hash unit does not map to 64 TRELLIS_DPR16X4.
 
 The case generator holds a small encoder for microinstructions and an
 interpreter written from the instruction set, which gives the expected verdict,
 rule and the lookups of every frame. The testbench loads each program through
 the host write port, writes the header slots in core_clk, takes a free slot at
-random for every frame and answers table and SRAM requests in order after a
-random latency, with random ready on both request streams and on the verdict
-stream. It compares, for every frame, the verdict, rule and the sequence of
-table keys and SRAM reads, every counter update against the verdicts handed
-over, and at the end the SRAM contents, the number of frame ends, the fault
-count and that the engine is idle.
+random for every frame and answers table, policer and SRAM requests in order
+after a random latency, with random ready on both request streams and on the
+verdict stream. Every policer request is answered with a pass. The hash key
+write port is tied off, so HASH is checked against the default key only. It
+compares, for every frame, the verdict, rule and the sequence of table keys,
+policer requests and SRAM reads, every counter update against the verdicts
+handed over, and at the end the SRAM contents, the number of frame ends, the
+fault count and that the engine is idle.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +504,8 @@ count and that the engine is idle.
        from every keysel source
    * - faults
      - Every fault cause, and a frame of exactly 64 instructions that does not
-       fault
+       fault. The former reserved side 6 is now a POLICE of policer 0, whose
+       request fields are compared.
    * - fairness
      - Sixteen equal frames started together finish within 64 cycles
    * - interleave, backpressure
@@ -458,8 +535,18 @@ Each check was seen to fail on a copy of the RTL with one fault planted:
 seventeen faults, among them a wrong shift mask, a strict GE, a lost lock
 handoff, a handoff that reads the SRAM although the entry holds the state, a
 waiter chained to itself instead of the tail, a wrong extract lane, a budget of
-63, a wrong return address, a CRC with a wrong polynomial, MINU for MAXU,
-DCLASS for DLEN, the END rule taken from R instead of the keysel source, a lost
-multiway condition bit, a missing queue reset (found by the four-state check),
-a busy flag without reset (found by the reset cases and the four-state check)
-and a fixed-priority pick (found by the fairness case).
+63, a wrong return address, a CRC with a wrong polynomial (in the CRC unit
+that HASH replaced), MINU for MAXU, DCLASS for DLEN, the END rule taken from R
+instead of the keysel source, a lost multiway condition bit, a missing queue
+reset (found by the four-state check), a busy flag without reset (found by the
+reset cases and the four-state check) and a fixed-priority pick (found by the
+fairness case).
+
+The keyed hash and the policer request were checked the same way. The cases
+fail on a default key with two words of one table exchanged, on a hash index
+without operand B, on a POLICE sent without its police flag, on a policer
+request with the sequence number as its length, and on side 6 still decoded
+as reserved. They pass with a POLICE that does not make its context wait,
+because no case reads R after a POLICE, and they cannot see a fault in the key
+write port, which is tied off. The stamp of every policed frame in the cases is
+0, and context_start is checked only for unknown values.

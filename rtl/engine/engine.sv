@@ -36,9 +36,18 @@ module engine
   output logic         table_request_port,
   output logic [2:0]   table_request_table,
   output logic [15:0]  table_request_key,
+  output logic         table_request_police,
+  output logic [10:0]  table_request_length,
+  output logic [31:0]  table_request_stamp,
+  output logic [5:0]   table_request_seq,
   input  logic         table_response_valid,
   input  logic [3:0]   table_response_context,
   input  logic [31:0]  table_response_data,
+
+  // hash key, written by the host
+  input  logic         hash_key_write,
+  input  logic [6:0]   hash_key_address,
+  input  logic [31:0]  hash_key_data,
 
   // SRAM
   output logic         sram_request_valid,
@@ -69,6 +78,7 @@ module engine
 
   // status
   output logic [15:0]  context_busy,
+  output logic [15:0]  context_start,
   output logic [15:0]  fault_count,
   output logic         heartbeat,
 
@@ -140,6 +150,13 @@ module engine
   assign install_slot = incoming_valid ? incoming_slot & ~busy : 16'd0;
   assign install = install_slot != 16'd0;
   assign install_context = incoming[DESC_SLOT_LSB +: 4];
+
+  // mark a frame start for the stall monitor
+  always_ff @(posedge clk)
+    if (reset)
+      context_start <= '0;
+    else
+      context_start <= install_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -442,7 +459,7 @@ module engine
   assign d_reserved = decode_word[143:F_RESERVED] != '0
                    || d_aop >= 4'd14
                    || d_sop == 3'd7
-                   || d_side >= 3'd6
+                   || d_side == 3'd7
                    || d_xbase == 2'd3
                    || d_mw > 3'd5
                    || d_endcond == 2'd3;
@@ -473,6 +490,7 @@ module engine
   logic         operand_port;
   logic [5:0]   operand_seq;
   logic [10:0]  operand_length;
+  logic [31:0]  operand_stamp;
   logic         operand_lock_owned;
 
   always_ff @(posedge clk) begin
@@ -499,6 +517,7 @@ module engine
       operand_port <= 1'b0;
       operand_seq <= '0;
       operand_length <= '0;
+      operand_stamp <= '0;
       operand_lock_owned <= 1'b0;
     end else begin
       operand_valid <= decode_valid;
@@ -525,6 +544,7 @@ module engine
       operand_port <= d_port;
       operand_seq <= d_seq;
       operand_length <= d_length;
+      operand_stamp <= d_stamp;
       operand_lock_owned <= decode_lock_owned;
     end
   end
@@ -610,7 +630,7 @@ module engine
       AOP_XOR:   o_logic_operation = 3'd4;
       AOP_MINU:  begin o_subtract = 1'b1; o_minmax = 1'b1; end
       AOP_MAXU:  begin o_subtract = 1'b1; o_minmax = 1'b1; o_maximum = 1'b1; end
-      AOP_CRC:   o_alu_select = 4'b0100;
+      AOP_HASH:  o_alu_select = 4'b0100;
       AOP_SELF:  o_logic_operation = operand_flag ? 3'd0 : 3'd1;
       AOP_SWAPF: begin
         o_logic_operation = operand_flag ? 3'd0 : 3'd1;
@@ -644,6 +664,7 @@ module engine
   logic         execute_fault;
   logic [31:0]  execute_a, execute_b, execute_c, execute_rb, execute_extract;
   logic [31:0]  execute_b_adder;
+  logic [31:0]  execute_hash_index;
   logic [15:0]  execute_a16, execute_b16;
   logic [4:0]   execute_rotate;
   logic [31:0]  execute_rotate_mask;
@@ -661,6 +682,7 @@ module engine
   logic         execute_port;
   logic [5:0]   execute_seq;
   logic [10:0]  execute_length;
+  logic [31:0]  execute_stamp;
   logic         execute_lock_owned;
 
   always_ff @(posedge clk) begin
@@ -672,6 +694,7 @@ module engine
       execute_a <= '0;
       execute_b <= '0;
       execute_b_adder <= '0;
+      execute_hash_index <= '0;
       execute_c <= '0;
       execute_rb <= '0;
       execute_extract <= '0;
@@ -696,6 +719,7 @@ module engine
       execute_port <= 1'b0;
       execute_seq <= '0;
       execute_length <= '0;
+      execute_stamp <= '0;
       execute_lock_owned <= 1'b0;
     end else begin
       execute_valid <= operand_valid;
@@ -705,6 +729,7 @@ module engine
       execute_a <= o_a;
       execute_b <= o_b;
       execute_b_adder <= operand_b ^ {32{o_subtract}};
+      execute_hash_index <= o_a ^ operand_b;
       execute_c <= o_c;
       execute_rb <= operand_rb;
       execute_extract <= o_extract;
@@ -729,6 +754,7 @@ module engine
       execute_port <= operand_port;
       execute_seq <= operand_seq;
       execute_length <= operand_length;
+      execute_stamp <= operand_stamp;
       execute_lock_owned <= operand_lock_owned;
     end
   end
@@ -745,6 +771,20 @@ module engine
   assign e_cop = execute_word[F_COP +: 3];
   assign e_cval = execute_word[F_CVAL +: 16];
 
+  // The hash index is registered in the operand stage, because an XOR in
+  // front of the distributed RAM read made execute 0.2 to 0.4 ns longer.
+  logic [31:0] e_hash;
+
+  engine_hash hash (
+    .clk(clk),
+    .reset(reset),
+    .key_write(hash_key_write),
+    .key_address(hash_key_address),
+    .key_data(hash_key_data),
+    .index(execute_hash_index),
+    .result(e_hash)
+  );
+
   engine_alu alu (
     .a(execute_a),
     .b(execute_b),
@@ -754,6 +794,7 @@ module engine
     .subtract(execute_subtract),
     .rotate(execute_rotate),
     .rotate_mask(execute_rotate_mask),
+    .hash(e_hash),
     .result(e_alu),
     .less(e_less)
   );
@@ -816,6 +857,7 @@ module engine
   logic [2:0]   writeback_depth;
   logic [10:0]  writeback_counts;
   logic [2:0]   writeback_sop, writeback_side, writeback_table;
+  logic         writeback_lookup, writeback_police;
   logic [4:0]   writeback_rd;
   logic         writeback_setf, writeback_verdict, writeback_rulesel;
   logic [1:0]   writeback_keysel;
@@ -824,6 +866,7 @@ module engine
   logic         writeback_port;
   logic [5:0]   writeback_seq;
   logic [10:0]  writeback_length;
+  logic [31:0]  writeback_stamp;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -851,6 +894,8 @@ module engine
       writeback_counts <= '0;
       writeback_sop <= '0;
       writeback_side <= '0;
+      writeback_lookup <= 1'b0;
+      writeback_police <= 1'b0;
       writeback_table <= '0;
       writeback_rd <= '0;
       writeback_setf <= 1'b0;
@@ -862,6 +907,7 @@ module engine
       writeback_port <= 1'b0;
       writeback_seq <= '0;
       writeback_length <= '0;
+      writeback_stamp <= '0;
     end else begin
       writeback_valid <= execute_valid;
       writeback_context <= execute_context;
@@ -887,6 +933,8 @@ module engine
       writeback_counts <= execute_counts;
       writeback_sop <= execute_word[F_SOP +: 3];
       writeback_side <= execute_word[F_SIDE +: 3];
+      writeback_lookup <= e_side == SIDE_TABLE || e_side == SIDE_POLICE;
+      writeback_police <= e_side == SIDE_POLICE;
       writeback_table <= execute_word[F_TABLE +: 3];
       writeback_rd <= execute_word[F_RD +: 5];
       writeback_setf <= execute_word[F_SETF];
@@ -898,6 +946,7 @@ module engine
       writeback_port <= execute_port;
       writeback_seq <= execute_seq;
       writeback_length <= execute_length;
+      writeback_stamp <= execute_stamp;
     end
   end
 
@@ -979,17 +1028,20 @@ module engine
 
   assign table_request_valid = table_request_queued && !reset;
 
-  // Queue the table requests. A context waits for its own lookup, so the
-  // sixteen entries never fill.
-  engine_queue #(.WIDTH(24), .DEPTH_LOG2(4)) table_queue (
+  // Queue the table and policer requests. A context waits for its own
+  // answer, so the sixteen entries never fill. A policer request carries
+  // the whole key, of which the policer unit uses bits 3:0.
+  engine_queue #(.WIDTH(74), .DEPTH_LOG2(4)) table_queue (
     .clk(clk),
     .reset(reset),
-    .push(w_continue && writeback_side == SIDE_TABLE),
-    .push_data({w_side_value[15:0], writeback_table, writeback_port, writeback_context}),
+    .push(w_continue && writeback_lookup),
+    .push_data({writeback_police, writeback_length, writeback_stamp, writeback_seq,
+                w_side_value[15:0], writeback_table, writeback_port, writeback_context}),
     .full(),
     .level(),
     .out_valid(table_request_queued),
-    .out_data({table_request_key, table_request_table, table_request_port, table_request_context}),
+    .out_data({table_request_police, table_request_length, table_request_stamp, table_request_seq,
+               table_request_key, table_request_table, table_request_port, table_request_context}),
     .out_ready(table_request_ready)
   );
 
@@ -1225,7 +1277,7 @@ module engine
             if (writeback_rd == 5'd31)
               l4_written[c] <= 1'b1;
             case (writeback_side)
-              SIDE_TABLE: waiting_table[c] <= 1'b1;
+              SIDE_TABLE, SIDE_POLICE: waiting_table[c] <= 1'b1;
               SIDE_SREAD: waiting_sram[c] <= 1'b1;
               SIDE_FLOCK: begin
                 waiting_lock[c] <= 1'b1;

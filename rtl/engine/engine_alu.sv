@@ -9,6 +9,7 @@ module engine_alu (
   input  logic        subtract,
   input  logic [4:0]  rotate,
   input  logic [31:0] rotate_mask,
+  input  logic [31:0] hash,
   output logic [31:0] result,
   output logic        less
 );
@@ -16,7 +17,7 @@ module engine_alu (
   // name the one-hot result groups
   localparam int LOGIC  = 0;
   localparam int ARITH  = 1;
-  localparam int CRC    = 2;
+  localparam int HASH   = 2;
   localparam int ROTATE = 3;
 
   logic [31:0] logical;
@@ -25,7 +26,6 @@ module engine_alu (
   logic        carry;
   logic [63:0] doubled;
   logic [31:0] rotated;
-  logic [31:0] crc;
 
   always_comb
     case (logic_operation)
@@ -48,14 +48,9 @@ module engine_alu (
   assign doubled = {a, a} >> rotate;
   assign rotated = doubled[31:0] & rotate_mask;
 
-  engine_crc crc_unit (
-    .value(a ^ b),
-    .result(crc)
-  );
-
   assign result = ({32{select[LOGIC]}} & logical)
                 | ({32{select[ARITH]}} & arithmetic)
-                | ({32{select[CRC]}} & crc)
+                | ({32{select[HASH]}} & hash)
                 | ({32{select[ROTATE]}} & rotated);
 
 endmodule

@@ -55,7 +55,7 @@ package engine_pkg;
   localparam logic [3:0] AOP_ROTM  = 4'd6;
   localparam logic [3:0] AOP_MINU  = 4'd7;
   localparam logic [3:0] AOP_MAXU  = 4'd8;
-  localparam logic [3:0] AOP_CRC   = 4'd9;
+  localparam logic [3:0] AOP_HASH  = 4'd9;
   localparam logic [3:0] AOP_SELF  = 4'd10;
   localparam logic [3:0] AOP_SWAPF = 4'd11;
   localparam logic [3:0] AOP_SHL   = 4'd12;
@@ -87,6 +87,7 @@ package engine_pkg;
   localparam logic [2:0] SIDE_SREAD  = 3'd3;
   localparam logic [2:0] SIDE_SWRITE = 3'd4;
   localparam logic [2:0] SIDE_END    = 3'd5;
+  localparam logic [2:0] SIDE_POLICE = 3'd6;
 
   // limits
   localparam int STACK_DEPTH  = 8;

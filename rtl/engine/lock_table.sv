@@ -175,6 +175,7 @@ module lock_table (
   logic [4:0]  fill_target;
   logic [31:0] own_state;
   logic [15:0] own_index;
+  logic [15:0] host_table_index;
 
   assign tail = found_entry[4] ? last_tail : entry_tail[found_entry[3:0]];
   assign claimed_entry = found ? found_entry : free_entry;
@@ -201,6 +202,17 @@ module lock_table (
       if (!found && !free_entry[4])
         entry_index[free_entry[3:0]] <= current_value[15:0];
     end
+  end
+
+  // Remember the host-table word of the host's last SREAD
+  // The host writes a host-table word with an SREAD of it followed by an
+  // SWRITE that holds no lock. Host-table words are never locked, so the
+  // write goes straight to the SRAM queue behind the read.
+  always_ff @(posedge clk) begin
+    if (reset)
+      host_table_index <= '0;
+    else if (apply && current_operation == SREAD && current_requester[4])
+      host_table_index <= current_value[15:0];
   end
 
   // registers of entry 16 and requester 16
@@ -280,6 +292,11 @@ module lock_table (
                 answer_valid <= 1'b1;
                 answer_requester <= next_requester;
               end
+            end else if (current_requester[4]) begin
+              sram_valid <= 1'b1;
+              sram_write <= 1'b1;
+              sram_host_table <= 1'b1;
+              sram_index <= host_table_index;
             end
           default:
             if (own_holder && next_exists) begin

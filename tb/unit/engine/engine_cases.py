@@ -104,7 +104,7 @@ def operand_pairs(count):
 def case_alu():
     blocks = [
         ["PASS", "ADD", "SUB", "AND", "OR"],
-        ["XOR", "MINU", "MAXU", "CRC", "SHL"],
+        ["XOR", "MINU", "MAXU", "HASH", "SHL"],
         ["SHR", "ROTM", "SELF", "SWAPF"],
     ]
     program = [
@@ -481,7 +481,7 @@ def case_interleave(name, count, options):
         op(aop="XOR", asel="R", rb=2, rd=4),
         op(side="SREAD", keysel=2, rb=2),
         op(aop="ADD", asel="R", rb=4, rd=4, side="TABLE", table=5, keysel=0),
-        op(aop="CRC", asel="R", rb=4, rd=5),
+        op(aop="HASH", asel="R", rb=4, rd=5),
         *emit(5, 6),
         op(msel="RA", ra=3, mw=3, sop="MWAY", target="ways"),
         {"at": 0x40, "label": "ways"},

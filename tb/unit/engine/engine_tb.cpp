@@ -405,12 +405,25 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
         why = "table request from an idle context";
         return false;
       }
-      c.frames[frame].seen.push_back({'T', (uint32_t)top->table_request_table,
-                                      (uint32_t)top->table_request_key, (uint32_t)top->table_request_port});
+      Frame &f = c.frames[frame];
+      uint32_t data = 0;
+      if (top->table_request_police) {
+        // answer every policer request with a pass, in order with the lookups
+        if (top->table_request_seq != f.seq || top->table_request_port != f.port) {
+          why = "policer request carries the wrong port or sequence number";
+          return false;
+        }
+        f.seen.push_back({'P', (uint32_t)top->table_request_key & 15u, (uint32_t)top->table_request_length,
+                          (uint32_t)top->table_request_stamp});
+        data = 1;
+      } else {
+        f.seen.push_back({'T', (uint32_t)top->table_request_table, (uint32_t)top->table_request_key,
+                          (uint32_t)top->table_request_port});
+        auto entry = c.tables[top->table_request_table].find(top->table_request_key);
+        data = entry == c.tables[top->table_request_table].end() ? 0 : entry->second;
+      }
       uint64_t due = bench.engine_cycles + 1 + uniform(table_latency);
       if (!table_queue.empty() && table_queue.back().due > due) due = table_queue.back().due;
-      auto entry = c.tables[top->table_request_table].find(top->table_request_key);
-      uint32_t data = entry == c.tables[top->table_request_table].end() ? 0 : entry->second;
       table_queue.push_back({due, context, 0, data, false});
     }
     if (top->sram_request_valid && top->sram_request_ready) {

@@ -23,6 +23,10 @@ module engine_xcheck;
   logic [3:0]   table_request_context;
   logic [2:0]   table_request_table;
   logic [15:0]  table_request_key;
+  logic         table_request_police;
+  logic [10:0]  table_request_length;
+  logic [31:0]  table_request_stamp;
+  logic [5:0]   table_request_seq;
   logic         sram_request_valid, sram_request_write;
   logic [16:0]  sram_request_address;
   logic [31:0]  sram_request_data;
@@ -33,7 +37,7 @@ module engine_xcheck;
   logic         counter_update_valid;
   logic [11:0]  counter_update_rule;
   logic [10:0]  counter_update_bytes;
-  logic [15:0]  context_busy, fault_count;
+  logic [15:0]  context_busy, context_start, fault_count;
   logic         heartbeat;
   logic         trace_grant_valid, trace_grant_port, trace_end_valid, trace_end_port;
   logic [5:0]   trace_grant_seq, trace_end_seq;
@@ -57,6 +61,8 @@ module engine_xcheck;
     .table_request_valid(table_request_valid), .table_request_ready(1'b1),
     .table_request_context(table_request_context), .table_request_port(table_request_port),
     .table_request_table(table_request_table), .table_request_key(table_request_key),
+    .table_request_police(table_request_police), .table_request_length(table_request_length),
+    .table_request_stamp(table_request_stamp), .table_request_seq(table_request_seq),
     .table_response_valid(1'b0), .table_response_context(4'd0), .table_response_data(32'd0),
     .sram_request_valid(sram_request_valid), .sram_request_ready(1'b1),
     .sram_request_write(sram_request_write), .sram_request_address(sram_request_address),
@@ -69,7 +75,8 @@ module engine_xcheck;
     .host_lock_write_done(host_lock_write_done),
     .counter_update_valid(counter_update_valid), .counter_update_rule(counter_update_rule),
     .counter_update_bytes(counter_update_bytes),
-    .context_busy(context_busy), .fault_count(fault_count), .heartbeat(heartbeat),
+    .context_busy(context_busy), .context_start(context_start), .fault_count(fault_count),
+    .heartbeat(heartbeat),
     .trace_grant_valid(trace_grant_valid), .trace_grant_host(trace_grant_host),
     .trace_grant_port(trace_grant_port),
     .trace_grant_seq(trace_grant_seq), .trace_end_valid(trace_end_valid),
@@ -88,7 +95,7 @@ module engine_xcheck;
       // Icarus gets $isunknown of a concatenation wrong, so test the parity.
       if ((^{desc_ready, verdict_valid, cs_enable, table_request_valid,
              sram_request_valid, counter_update_valid, trace_grant_valid,
-             trace_end_valid, heartbeat, context_busy, fault_count, host_lock_ready,
+             trace_end_valid, heartbeat, context_busy, context_start, fault_count, host_lock_ready,
              host_lock_answer_valid, host_lock_write_done}) === 1'bx) begin
         failures++;
         if (failures < 5)

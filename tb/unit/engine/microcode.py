@@ -14,10 +14,10 @@ FIELDS = {
 
 SOURCES = ["RA", "X", "R", "DCLASS", "DLEN", "DSTAMP", "F", "ZERO"]
 AOPS = ["PASS", "ADD", "SUB", "AND", "OR", "XOR", "ROTM", "MINU", "MAXU",
-        "CRC", "SELF", "SWAPF", "SHL", "SHR"]
+        "HASH", "SELF", "SWAPF", "SHL", "SHR"]
 COPS = ["NONE", "EQ", "NE", "LT", "GE", "EQB", "NEB", "GTU"]
 SOPS = ["NEXT", "JUMP", "BRT", "BRF", "CALL", "RET", "MWAY"]
-SIDES = ["NONE", "TABLE", "FLOCK", "SREAD", "SWRITE", "END"]
+SIDES = ["NONE", "TABLE", "FLOCK", "SREAD", "SWRITE", "END", "POLICE"]
 
 MASK32 = 0xFFFFFFFF
 FAULT_RULE = 13
@@ -87,11 +87,25 @@ def assemble(program):
     return words
 
 
-def crc32c_word(state, word):
-    for i in range(32):
-        bit = (state ^ (word >> i)) & 1
-        state = (state >> 1) ^ (0x82F63B78 if bit else 0)
-    return state
+def mix32(value):
+    value ^= value >> 16
+    value = (value * 0x85EBCA6B) & MASK32
+    value ^= value >> 13
+    value = (value * 0xC2B2AE35) & MASK32
+    return value ^ (value >> 16)
+
+
+# the key present until the host writes one
+DEFAULT_KEY = [[mix32(((16 * n + i + 1) * 0x9E3779B9) & MASK32) for i in range(16)]
+               for n in range(8)]
+
+
+def hash_word(state, word):
+    value = state ^ word
+    result = 0
+    for n in range(8):
+        result ^= DEFAULT_KEY[n][(value >> (4 * n)) & 15]
+    return result
 
 
 def rotate_right(value, amount):
@@ -144,7 +158,7 @@ class Machine:
             byte = (base + w["xoff"]) % 128
             lane = byte % 4
             fault = (pending_fault or w["reserved"] or w["aop"] >= 14
-                     or w["sop"] == 7 or w["side"] >= 6 or w["xbase"] == 3
+                     or w["sop"] == 7 or w["side"] == 7 or w["xbase"] == 3
                      or w["mw"] > 5 or w["endcond"] == 3
                      or (w["xen"] and lane + w["xsize"] > 3)
                      or (w["sop"] == 4 and len(stack) == 8)
@@ -199,7 +213,7 @@ class Machine:
             elif aop == 8:
                 alu = max(a, b)
             elif aop == 9:
-                alu = crc32c_word(a, b)
+                alu = hash_word(a, b)
             elif aop == 10:
                 alu = a if flag else b
             elif aop == 11:
@@ -276,6 +290,10 @@ class Machine:
                     pending_fault = True
                 else:
                     result = self.sram.get(address, 0)
+            elif side == 6:
+                # the testbench passes every policed frame
+                events.append(("P", key & 15, frame.length, frame.stamp))
+                result = 1
             elif side == 4:
                 events.append(("W", lock, side_value))
                 self.sram[lock] = side_value
