@@ -1,6 +1,6 @@
 # Microcode, rule sets and program swap
 
-KASM_BUILD      := build/kasm
+KASM_BUILD      := $(or $(BUILD),build)/kasm
 KASM_PYTHON     ?= python3
 KASM_SOURCE     := ucode/classify.kasm
 KASM_TOOLS      := tools/kasm/kasm.py tools/kasm/isa.py
@@ -28,15 +28,21 @@ $(KASM_BUILD)/rules/%/rules.hex: tests/cases/%.rules tools/rules/rules.py
 test-kasm:
 	TMPDIR=/tmp $(KASM_PYTHON) tools/kasm/run_tests.py
 
-# mixed frames with the program's results, for comparison with the model
+# Mixed frames with the program's results, for comparison with the model. They
+# use a random key, because the default key gives only sixteen hash values.
 KASM_MIXED := $(KASM_BUILD)/mixed
+KASM_KEY   := $(KASM_BUILD)/hash_key.hex
 
 frames: $(KASM_PROGRAM) $(KASM_BUILD)/rules/default/rules.hex
-	$(KASM_PYTHON) tools/kasm/make_frames.py --hosts $(KASM_BUILD)/rules/default/sram.hex \
+	$(KASM_PYTHON) tools/kasm/make_key.py $(KASM_KEY) --seed 1
+	$(KASM_PYTHON) tools/rules/rules.py tests/cases/default.rules --hash-key $(KASM_KEY) \
+	    --sram-hex $(KASM_MIXED).hosts.hex
+	$(KASM_PYTHON) tools/kasm/make_frames.py --hosts $(KASM_MIXED).hosts.hex --hash-key $(KASM_KEY) \
 	    --frames $(KASM_MIXED).frames --sram $(KASM_MIXED).sram.hex
-	$(KASM_PYTHON) tools/kasm/isasim.py --program $(KASM_PROGRAM) \
+	$(KASM_PYTHON) tools/kasm/isasim.py --program $(KASM_PROGRAM) --hash-key $(KASM_KEY) \
 	    --rules $(KASM_BUILD)/rules/default/rules.hex --sram $(KASM_MIXED).sram.hex \
-	    --frames $(KASM_MIXED).frames --dump-sram $(KASM_MIXED).after.hex > $(KASM_MIXED).isasim
+	    --frames $(KASM_MIXED).frames --dump-sram $(KASM_MIXED).after.hex \
+	    --dump-policers $(KASM_MIXED).policers > $(KASM_MIXED).isasim
 
 # The image is placed and routed with this pattern in both control stores.
 # The synthesis flow reads it through CONTROL_STORE_INIT.

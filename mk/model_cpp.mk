@@ -1,7 +1,7 @@
 # Reference model build
 
 model_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-model_build := $(model_root)/build/model_cpp
+model_build := $(if $(BUILD),$(abspath $(BUILD)),$(model_root)/build)/model_cpp
 model_cases := $(model_root)/tests/cases/model
 
 MODEL_CXX ?= g++
@@ -46,14 +46,30 @@ test-model: $(model_test) $(model_cli)
 	@echo "test-model: command-line front end"
 	mkdir -p $(model_build)/cli
 	$(model_cli) --rules $(model_cases)/rules.hex --sram $(model_cases)/sram.hex \
-		--frames $(model_cases)/frames.txt --dump-sram $(model_build)/cli/sram.hex \
-		--counters $(model_build)/cli/counters.txt > $(model_build)/cli/verdicts.txt
+		--hash-key $(model_cases)/hash_key.hex --frames $(model_cases)/frames.txt \
+		--dump-sram $(model_build)/cli/sram.hex --counters $(model_build)/cli/counters.txt \
+		--dump-policers $(model_build)/cli/policers.txt > $(model_build)/cli/verdicts.txt
 	diff $(model_build)/cli/verdicts.txt $(model_cases)/expected.txt
 	diff $(model_build)/cli/sram.hex $(model_cases)/sram_final.hex
 	diff $(model_build)/cli/counters.txt $(model_cases)/counters.txt
+	test "$$(head -1 $(model_build)/cli/policers.txt)" = "0 10 1024 63 65281"
+
+	@echo "test-model: police outcomes from a file instead of the policers"
+	awk '!/^#/ && NF { print n + 0, 1; n++ }' $(model_cases)/frames.txt > $(model_build)/cli/outcomes.txt
+	$(model_cli) --rules $(model_cases)/rules.hex --sram $(model_cases)/sram.hex \
+		--hash-key $(model_cases)/hash_key.hex --frames $(model_cases)/frames.txt \
+		--police-outcomes $(model_build)/cli/outcomes.txt \
+		--dump-policers $(model_build)/cli/hooked.txt > $(model_build)/cli/hooked_verdicts.txt
+	test "$$(awk '$$4 == 14' $(model_build)/cli/hooked_verdicts.txt | wc -l)" -eq 0
+	test "$$(head -1 $(model_build)/cli/hooked.txt)" = "0 10 1024 0 0"
+	@echo "test-model: a POLICE without an outcome must fail (frame 0 is ARP)"
+	tail -n +2 $(model_build)/cli/outcomes.txt > $(model_build)/cli/short_outcomes.txt
+	! $(model_cli) --rules $(model_cases)/rules.hex --sram $(model_cases)/sram.hex \
+		--hash-key $(model_cases)/hash_key.hex --frames $(model_cases)/frames.txt \
+		--police-outcomes $(model_build)/cli/short_outcomes.txt > /dev/null
 
 	@echo "test-model: the front end must refuse a frame on port 8"
-	echo "8 $$(head -2 $(model_cases)/frames.txt | tail -1 | cut -d' ' -f2)" > $(model_build)/cli/bad.txt
+	echo "8 $$(head -2 $(model_cases)/frames.txt | tail -1 | cut -d' ' -f2-)" > $(model_build)/cli/bad.txt
 	! $(model_cli) --rules $(model_cases)/rules.hex --sram $(model_cases)/sram.hex \
 		--frames $(model_build)/cli/bad.txt > /dev/null
 	@echo "test-model: passed"

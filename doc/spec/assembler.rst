@@ -17,7 +17,8 @@ The tools need Python 3.11 and its standard library only.
 Building and testing
 --------------------
 
-All targets are in ``mk/kasm.mk`` and write to ``build/kasm/``.
+All targets are in ``mk/kasm.mk`` and write to ``build/kasm/``, or to the
+``kasm`` folder of ``BUILD`` when you set it.
 
 .. list-table::
    :header-rows: 1
@@ -35,10 +36,12 @@ All targets are in ``mk/kasm.mk`` and write to ``build/kasm/``.
      - Unit tests of the assembler, simulator, program and rule compiler,
        ending with ``N passed, N failed``
    * - ``frames``
-     - ``mixed.frames`` (10,000 frames of every class from the test traffic
-       generator), ``mixed.sram.hex`` (host entries and seeded flow entries),
-       and the simulator's results ``mixed.isasim`` and ``mixed.after.hex``,
-       for comparison with the reference model
+     - ``hash_key.hex`` (a random key, seed 1), ``mixed.frames`` (10,000
+       stamped frames of every class from the test traffic generator, with ARP
+       floods), ``mixed.hosts.hex`` and ``mixed.sram.hex`` (host entries under
+       that key, and seeded flow entries), and the simulator's results
+       ``mixed.isasim``, ``mixed.after.hex`` and ``mixed.policers``, for
+       comparison with the reference model
    * - ``placeholder``
      - ``placeholder.hex``, the random control store contents that the image
        is placed and routed with
@@ -110,7 +113,7 @@ kind of clause appears at most once.
      - ``xen``, ``xbase`` (``slot``, ``l3``, ``l4``), ``xoff``, ``xsize``. A
        negative offset wraps modulo 128 (``x=l3-2:2``).
    * - ALU
-     - ``hash=crc(hash,dst)``, ``src=x``, ``_=or(r,#0x3000)``
+     - ``flow=hash(flow,dst)``, ``src=x``, ``_=or(r,#0x3000)``
      - ``rd`` (``rN``, ``l4`` for rd 31, ``_`` for none), ``aop``, ``asel``,
        ``ra``, ``bsel``, ``rb``, ``imm``, ``sh``
    * - Condition
@@ -123,20 +126,23 @@ kind of clause appears at most once.
      - ``sop``, ``target``, ``msel``, ``msh``, ``mw``, ``mcond``
    * - Side operation
      - ``table 2 key=x``, ``flock key=alu``, ``sread key=r6``,
-       ``swrite data=alu``, ``end drop rule=r on c``, ``end forward rule=r9``
+       ``swrite data=alu``, ``police key=alu``, ``end drop rule=r on c``,
+       ``end forward rule=r9``
      - ``side``, ``table``, ``keysel``, ``verdict``, ``rulesel``,
        ``endcond``, ``cval``
 
-The ALU operations are ``pass add sub and or xor rotm minu maxu crc self swapf
-shl shr``. ``rotm(a, amount, b)`` rotates ``a`` right and masks it with ``b``.
+The ALU operations are ``pass add sub and or xor rotm minu maxu hash self
+swapf shl shr``. ``rotm(a, amount, b)`` rotates ``a`` right and masks it with ``b``.
 ``dest=a`` is short for ``pass``. Operand A is a register or one of the
 sources ``x``, ``r``, ``dclass``, ``dlen``, ``dstamp``, ``f`` and ``zero``.
 Operand B is a register or an immediate written ``#value``. The assembler
 encodes an immediate as 16 bits zero-extended, 16 bits shifted left by 16, or
 16 bits sign-extended, whichever holds it, and refuses any other value. For
-``add``, ``and``, ``or``, ``xor``, ``minu``, ``maxu`` and ``crc`` it swaps
+``add``, ``and``, ``or``, ``xor``, ``minu``, ``maxu`` and ``hash`` it swaps
 the operands when only the swapped order can be encoded. This holds for
-``crc`` because ``crc32c_word(s, w)`` equals ``crc32c_word(s xor w, 0)``.
+``hash`` because ``hash_word(s, w)`` depends on ``s xor w`` only. Note that a
+register may not be named ``hash``, because the name would replace the
+operation.
 
 A condition compares a source, or its ``.hi`` or ``.lo`` half (``.lo`` when
 you give neither), under an optional mask (``&0xff``, 0xFFFF when you give
@@ -151,8 +157,8 @@ none):
 ``mway {c, src[h:l]} @t`` adds the condition above them. ``mway {c} @t``
 branches two ways on the condition alone.
 
-The key of ``table``, ``flock`` and ``sread``, the data of ``swrite`` and the
-rule of ``end`` come from one of four sources, which the assembler encodes in
+The key of ``table``, ``flock``, ``sread`` and ``police``, the data of
+``swrite`` and the rule of ``end`` come from one of four sources, which the assembler encodes in
 ``keysel``:
 
 .. list-table::
@@ -211,8 +217,8 @@ state of each path, and refuses a program when a path
 * reaches an empty word, loops, overflows the eight-entry return stack or
   returns with an empty stack,
 * issues 64 or more instructions, so every frame stays below the fault limit,
-* issues an SWRITE without the lock, or a TABLE, SREAD or FLOCK while
-  holding it, so the lock is never held across a wait,
+* issues an SWRITE without the lock, or a TABLE, SREAD, POLICE or FLOCK
+  while holding it, so the lock is never held across a wait,
 * issues a fourth instruction after the lock grant without having released
   the lock by an SWRITE or an END that fires. The FLOCK is not counted. An END
   whose condition may not fire does not release the lock on the path that
@@ -262,7 +268,10 @@ A rule file has one rule per line. A ``#`` starts a comment.
 
 A port list is ``all``, ``none`` or ports and ranges such as ``0-3,6``. A host
 entry blocks its source with action 1 unless you give another action. An IPv6
-address is folded to 32 bits as the program folds it. The compiler refuses a
+address is folded to 32 bits as the program folds it. The host index and
+signature come from the keyed hash, with the default key unless you give
+``--hash-key FILE``. A key file has 128 lines of eight hex digits, line
+16n + i holding K[n][i], and ``tools/kasm/make_key.py`` writes a random one. The compiler refuses a
 rule number outside 16 to 2,047, two keys of one table that share a table word
 (key bits 9:0), two hosts of one link that share a host table word, and any
 field it does not know.
@@ -279,14 +288,20 @@ Simulator
 .. code-block:: text
 
    isasim.py --program build/kasm/program.hex --rules rules.hex \
-             --sram sram.hex --frames frames.txt [--dump-sram after.hex] [--trace]
+             --sram sram.hex --frames frames.txt [--hash-key key.hex] \
+             [--policer INDEX:SHIFT:BURST:CREDIT:STAMP]... [--dump-sram after.hex] \
+             [--dump-policers policers.txt] [--trace]
 
-A frame file has one frame a line as ``<port> <hex bytes including FCS>``, and
-lines starting with ``#`` are comments. The simulator builds each descriptor
+A frame file has one frame a line as ``<port> [@<stamp>] <hex bytes including
+FCS>``, and lines starting with ``#`` are comments. The stamp is the decimal
+arrival stamp in core_clk ticks, and a frame without one arrives at stamp 0.
+The policers start in their reset state (policer 0 at shift 10 and burst
+1,024), and each ``--policer`` replaces the state of one. The simulator builds each descriptor
 with its own copy of the dispatch parse and runs one frame at a time, with
 lookups answered at once from the images. SRAM writes carry over to the next
 frame. It prints one line per frame, ``index verdict rule issued``, with the
-verdict as 0 (forward), 1 (drop) or 2 (fault). Slot bytes past the end of a
+verdict as 0 (forward), 1 (drop) or 2 (fault). ``--dump-policers`` writes one
+line per policer, ``index shift burst credit stamp``. Slot bytes past the end of a
 short frame hold a fixed pattern rather than zeros, so a program that reads
 them gives a visible mismatch. A register read before it is written stops the
 run with an error, because it is a program bug rather than an engine fault.
@@ -360,7 +375,7 @@ flags select the opening or the other path.
      - swapped
      - Ports word turned round (dport in bits 31:16)
    * - r4
-     - hash
+     - flow
      - Flow hash while it is built, then h
    * - r6
      - host
@@ -381,15 +396,19 @@ before its host read overwrites R. A frame that creates a flow or is refused
 by its service then ends with ``rule=entry``, so no lookup is repeated after
 the SWRITE or under the lock. An opening frame with an allowed service whose
 entry holds a live flow of another signature or of the other protocol is
-dropped with rule 11 (FLOW_BUSY), and the entry is not written. The program
-uses 460 of the 1,024 words.
+dropped with rule 11 (FLOW_BUSY), and the entry is not written. An ARP frame
+calls POLICE with policer 0 from its class entry, and the next word forwards
+it with rule 4 when R is 1 or falls through to a drop with rule 14 (POLICED).
+The program uses 462 of the 1,024 words.
 
 Issued instructions per frame
 -----------------------------
 
 The table gives the instructions issued for each frame kind and path, as the
-simulator counts them on ``default.rules``, and the longest path through the
-same class entry from the assembler's path analysis. For TCP and UDP the
+simulator counts them on ``default.rules`` with the random key of the tests,
+and the longest path through the same class entry from the assembler's path
+analysis. Policer 0 holds credit for one frame, so the second ARP frame is
+policed. For TCP and UDP the
 longest path is an opening frame that meets a host entry with its signature
 but an action that does not block, one instruction more than the opening paths
 in the table. ``tools/kasm/counts.py`` prints the table, and a test compares
@@ -404,8 +423,12 @@ it with this page.
      - Static bound
    * - ARP
      - forward
-     - 2
-     - 2
+     - 3
+     - 4
+   * -
+     - policed
+     - 4
+     -
    * - OTHER
      - EtherType allowed
      - 3
@@ -649,7 +672,9 @@ it with this page.
 
 The budget is 18 issued instructions per frame. Every IPv4 path, tagged or not,
 is within it, and the two common cases take 8 (established flow) and 12
-(opening SYN). The untagged IPv6 paths of the table are within it too. An IPv6
+(opening SYN). An ARP frame takes 3 instructions when it conforms and 4 when
+it is policed, against 2 before the policer, and every other path is as it
+was. The untagged IPv6 paths of the table are within it too. An IPv6
 frame that opens a flow takes 18, or 19 when its source has a host entry that
 does not block. Tagged IPv6 frames go over the budget when they open a flow
 (20), when an opening frame meets a live entry (19) and when a UDP frame of an

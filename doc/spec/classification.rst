@@ -175,11 +175,14 @@ lo = dst, hi = src, ports = dport x 65536 + sport, and the frame comes from the
 high side. Note that a flow between two equal addresses is then keyed from its
 destination, so its two directions are different flows. The flow hash is
 
-    h = crc32c_word(crc32c_word(crc32c_word(lo, proto), hi), ports)
+    h = hash_word(hash_word(hash_word(lo, proto), hi), ports)
 
 with the index h bits 15:0 and the signature h bits 31:16. The host hash of a
-source address is g = crc32c_word(src, 255), index g bits 15:0 and signature g
-bits 31:16.
+source address is g = hash_word(src, 255), index g bits 15:0 and signature g
+bits 31:16. hash_word is the keyed hash of the engine's HASH operation, so
+both tables depend on the key that the host has written. Every entry written
+under one key is meaningless under another, which is why the host clears both
+tables after it changes the key.
 
 Flow states:
 
@@ -211,8 +214,8 @@ Policy
 
 Fixed rule numbers: 1 TAGS, 2 VLAN_MISS, 3 ETHERTYPE_MISS, 4 ARP, 5 IP_BAD,
 6 IP_FRAG, 7 L4_SHORT, 8 IP_PROTO, 9 NO_SERVICE, 10 NO_FLOW, 11 FLOW_BUSY,
-12 ICMP_MISS, 13 FAULT. Rule numbers from 16 up come from the tables. Rule numbers are below
-2,048.
+12 ICMP_MISS, 13 FAULT, 14 POLICED. Rule numbers from 16 up come from the
+tables. Rule numbers are below 2,048.
 
 The program decides in this order.
 
@@ -220,7 +223,9 @@ The program decides in this order.
 2. A tagged frame looks up table 0 with its VLAN ID. On a miss it is dropped
    with rule 2. On a hit that is not allowed for p it is dropped with the
    entry's rule. Otherwise it continues.
-3. ARP: forward, rule 4.
+3. ARP: police with policer 0, the frame's length L and its arrival stamp. A
+   conforming frame is forwarded with rule 4, and an exceeding one is dropped
+   with rule 14.
 4. OTHER: look up table 1 with t. Miss: drop, rule 3. Hit: forward if allowed,
    else drop, with the entry's rule.
 5. IP_BAD: drop, rule 5. IP_FRAG: drop, rule 6. L4_SHORT: drop, rule 7.
@@ -298,6 +303,75 @@ matching TCP entry, where f is the flags byte and rule the entry's rule:
 
 Only a changed entry is written. Every frame that took the lock releases it
 with its write or its verdict.
+
+ARP policing
+------------
+
+Every ARP frame that passes its VLAN check updates policer 0, in the order the
+policer unit receives the updates, as the engine section defines. With the
+reset configuration (shift 10, burst 1,024) the device passes a burst of sixteen
+64-byte ARP frames and then about 1,900 frames a second, and a flood beyond
+that is dropped with rule 14 and counted. Policer 0 is shared by all ports, so
+a flood on one port also takes ARP credit from the others. The outcome of a
+frame depends on the order of updates between engines, which the RTL traces,
+so the model must be given the traced outcomes (see the reference model
+section).
+
+Forged flow matches
+-------------------
+
+A frame that belongs to no open flow is treated as part of one only if its
+hash equals, in all 32 bits, the hash of a live entry of its own protocol at
+its index. Write the flow hash as h = H(H(H(lo xor proto) xor hi) xor ports),
+where H(v) = hash_word(v, 0). With a random key, H of two different values
+agrees with a chance of 2^-32.
+
+Compare a forged frame with one open flow. If the two lo xor proto values
+differ, the inputs of the second step agree with a chance of 2^-32. If they
+do not, the inputs of the third step agree with a chance of 2^-32, and if those
+differ too, the results agree with a chance of 2^-32. When the first inputs
+are equal, fewer steps remain. The chance is therefore at most 3 x 2^-32 for
+each open flow. With N open flows on the link, and f = N / 65,536 the occupied
+fraction of its flow table, the chance per frame is at most
+
+    3 N x 2^-32 = 3 f x 2^-16
+
+The last step alone gives f x 2^-16 (the index lands on an occupied entry with
+chance f, and the 16-bit signature then agrees with chance 2^-16). Inner
+collisions of the chain add at most 2 f x 2^-16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open flows on a link
+     - Chance per frame
+     - Forged matches at 1.49 million frames a second
+   * - 1,000
+     - 7.0 x 10^-7
+     - 1.0 a second, at flows the sender does not choose
+   * - 65,536 (full table)
+     - 4.6 x 10^-5
+     - 68 a second
+   * - one chosen flow
+     - 7.0 x 10^-10
+     - one in 16 minutes on average
+
+The bound does not hold in these cases:
+
+* The default key is public, so a sender that knows the image can craft
+  matches until the host has written a random key.
+* Two IPv6 addresses that fold to the same 32 bits hash alike under every
+  key, so a forged IPv6 source folded onto an open flow's address matches it
+  for certain.
+* hash_word depends on its two operands through their xor only, so a UDP flow
+  from lo xor 0x17 hashes exactly like the TCP flow from lo (6 xor 17 = 0x17)
+  with the same hi and ports. It never matches, because its state belongs to
+  the other protocol, but it holds the entry, and the other flow's opening
+  frames are dropped with rule 11.
+* Tabulation hashing is not a pseudorandom function. A sender that sees which
+  of its frames pass learns xor relations between key words and can raise its
+  chance. Writing a new key, with the tables cleared, ends what it has
+  learned.
 
 Faults
 ------

@@ -256,8 +256,8 @@ ALU
      - MAXU
      - Unsigned maximum of A and B
    * - 9
-     - CRC
-     - crc32c_word(A, B)
+     - HASH
+     - hash_word(A, B)
    * - 10
      - SELF
      - A if F is 1, else B
@@ -274,15 +274,40 @@ ALU
      - reserved
      - Program fault
 
-F in SELF and SWAPF is the value before this instruction. The hash step
-crc32c_word(s, w) is the reflected CRC-32C (polynomial 0x82F63B78) applied to
-the 32 bits of w, least significant bit first, starting from state s with no
-inversion. In C::
+F in SELF and SWAPF is the value before this instruction.
 
-    for (int i = 0; i < 32; i++) {
-        uint32_t bit = (s ^ (w >> i)) & 1;
-        s = (s >> 1) ^ (bit ? 0x82F63B78u : 0);
-    }
+HASH is a keyed tabulation hash. The key K is eight tables of sixteen 32-bit
+words, and each nibble of A xor B selects one word of its own table:
+
+.. code-block:: text
+
+   hash_word(s, w) = K[0][v[3:0]] xor K[1][v[7:4]] xor ... xor K[7][v[31:28]],  v = s xor w
+
+For two different inputs the chance over a random key that the results agree is
+2^-32, and a sender that does not know the key cannot predict a result. The result
+depends on s xor w only, so the operands can be swapped.
+
+All four engines hold the same key in distributed RAM. The host writes word
+16n + i of the key (K[n][i]) through the HASH_KEY registers of the register
+map, which are write only. From configuration until the host writes the key,
+the engines use the default key
+
+.. code-block:: text
+
+   K[n][i] = mix32(0x9E3779B9 x (16n + i + 1) mod 2^32)
+
+where mix32 is the 32-bit finalizer of MurmurHash3, all arithmetic modulo 2^32:
+
+.. code-block:: c
+
+   v ^= v >> 16;  v *= 0x85EBCA6Bu;  v ^= v >> 13;  v *= 0xC2B2AE35u;  v ^= v >> 16;
+
+The default key must not be affine in the word number. With an affine key the
+constant parts of the eight words cancel and the hash takes only sixteen
+values. The default key is public, so you must write a random key at
+start-up while the links are in bypass. The flow and host entries are indexed
+and signed with the key, so after a new key you must clear both tables (and
+rebuild the host table with the new key) before the links leave bypass.
 
 Condition
 ~~~~~~~~~
@@ -399,7 +424,11 @@ only bits 11:0 form a rule number.
      - END
      - Ends the frame with the verdict and rule number, subject to endcond.
        Releases a held lock.
-   * - 6, 7
+   * - 6
+     - POLICE
+     - Token bucket update of policer key bits 3:0 for this frame. The context
+       waits, and R receives 1 if the frame conforms and 0 if it exceeds.
+   * - 7
      - reserved
      - Program fault
 
@@ -407,16 +436,69 @@ An END whose endcond is not met does nothing, and the sequencer proceeds. A
 FLOCK while a lock is held and an SWRITE without one are program faults. The
 locked section, counted in issued instructions of the context from the first
 issue after the grant up to the SWRITE or END that releases the lock, is at
-most three instructions, and none of them may be a TABLE, SREAD or FLOCK, so
-the lock is never held across a wait. The assembler rejects a program in which
-any path breaks either rule.
+most three instructions, and none of them may be a TABLE, SREAD, POLICE or
+FLOCK, so the lock is never held across a wait. The assembler rejects a program
+in which any path breaks either rule. The engine faults a FLOCK under a lock
+and an SWRITE without one, but it does not check the other waits.
+
+Policers
+~~~~~~~~
+
+The sixteen policers are single-rate token buckets shared by the four engines.
+A POLICE sends the policer number, the frame length (DLEN bits 10:0, FCS
+included), the arrival stamp (DSTAMP) and the frame sequence number with the
+request, and the policer unit applies one update:
+
+.. code-block:: text
+
+   interval = stamp - policer.stamp                    (32 bits, modular)
+   if interval[31] = 1: interval = 0                   (an older frame, stored stamp kept)
+   else:                policer.stamp = stamp
+   policer.credit = min(policer.burst, policer.credit + (interval >> policer.shift))
+   if policer.credit >= length: R = 1, policer.credit = policer.credit - length
+   else:                        R = 0, credit unchanged
+
+The sum saturates at the burst and never wraps. A stamp tick is one core_clk
+cycle of 8 ns, so the rate is 2^-shift bytes per tick (shift 10 gives
+122 kB/s). Updates are applied in the order the policer unit receives them,
+which is free between engines, and every update is traced for the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Reset
+     - After a core reset
+   * - shift
+     - 5
+     - 0, and 10 for policer 0
+     - kept
+   * - burst
+     - 32
+     - 0, and 1,024 for policer 0
+     - kept
+   * - credit
+     - 32
+     - 0
+     - 0
+   * - stamp
+     - 32
+     - 0
+     - 0
+
+The host reads and writes all four fields through the POLICER registers. A
+core reset restarts the stamp counter, so it clears every credit and stored
+stamp. Policer 0 is the ARP policer of the program, and its reset
+configuration lets 1,024 bytes through at 122 kB/s without host set-up, where
+burst 0 would drop every ARP frame.
 
 Program faults
 ~~~~~~~~~~~~~~
 
 A fault ends the frame with the fault verdict and rule number 13, releases a
 held lock and is counted in the engine. The causes are a reserved code in any
-field (sop 7, aop 14 and 15, side 6 and 7, xbase 3, mw 6 and 7, endcond 3) or
+field (sop 7, aop 14 and 15, side 7, xbase 3, mw 6 and 7, endcond 3) or
 nonzero bits 143:134, a misaligned extract, a stack overflow or underflow, a
 lock misuse as above, more than 64 issued instructions for one frame, and a
 parity error in an SRAM read result.

@@ -3,16 +3,30 @@ Reference model
 
 The reference model is a C++17 library that computes what the classification
 program computes for a frame. It was written from the Classification section
-and the definition of crc32c_word in the ALU part of the Microcode engine
+and the definitions of hash_word and the policers in the Microcode engine
 section, not from the microcode, so a disagreement between the two points at
 a misreading on one side. For every frame it returns the verdict, the rule
-number and the frame class, and it keeps the flow and host tables of the SRAM
-and the 4,096 rule counters. The model processes frames in the order you call
-it. The testbench must call it in lock-grant order, because that is the order
-in which the RTL updates flow state.
+number and the frame class, and it keeps the flow and host tables of the SRAM,
+the 4,096 rule counters, the hash key and the sixteen policers. The model
+processes frames in the order you call it. The testbench must call it in
+lock-grant order, because that is the order in which the RTL updates flow
+state.
 
-The model never produces the fault verdict, and it does not use the arrival
-stamp, because the program calls no policer yet. Code 2 stands for a fault
+The model starts with the default hash key and the reset state of the
+policers. Load the key that the RTL uses before the first frame, because
+every flow and host index depends on it.
+
+An ARP frame calls policer 0 with its arrival stamp and length. By default the
+model updates its own policers, which is right when frames reach the policer
+in the order you classify them. In the RTL the four engines update the shared
+policers in an order of their own, so a testbench applies the RTL's policer
+trace to the model's policers in trace order (``police``) and installs a hook
+that answers the program's POLICE for each frame with the outcome that the
+trace gave that frame, identified by its engine, port and sequence number.
+While a hook is installed, the model's policers change only through
+``police``.
+
+The model never produces the fault verdict. Code 2 stands for a fault
 whatever the host has set in FAULT_ACTION, because egress, not the program,
 decides whether a frame with the fault verdict is sent.
 
@@ -21,7 +35,8 @@ Building and testing
 
 The build is in ``mk/model_cpp.mk``. You can run it through the top-level
 makefile or alone with ``make -f mk/model_cpp.mk TARGET``. Everything it
-writes is placed in ``build/model_cpp/``.
+writes is placed in ``build/model_cpp/``, or in the ``model_cpp`` folder of
+``BUILD`` when you set it.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +77,30 @@ The interface is declared in ``model/include/kenema_model.hpp`` in namespace
      - Returns counter 0 to 4,095. Counter 2r holds the packets and 2r + 1 the bytes of rule r.
    * - ``frames()``
      - Returns the number of frames classified.
-   * - ``crc32c_word(state, word)``
-     - The hash step, exported for tests.
+   * - ``set_hash_key(key)``, ``set_hash_key_word(address, value)``
+     - Loads the whole key, or word 16n + i (the HASH_KEY register offset).
+       An address outside 0 to 127 throws ``std::out_of_range``.
+   * - ``hash_key()``, ``hash(state, word)``
+     - Returns the key, or hash_word under it.
+   * - ``set_policer(index, state)``, ``policer(index)``
+     - Writes or reads one ``Policer`` (``shift``, ``burst``, ``credit``,
+       ``stamp``). An index outside 0 to 15 throws ``std::out_of_range`` and a
+       shift above 31 ``std::invalid_argument``.
+   * - ``police(index, stamp, length)``
+     - Applies one update to the model's own policer and returns true when the
+       frame conforms.
+   * - ``core_reset()``
+     - Clears every credit and stored stamp and keeps shift and burst.
+   * - ``set_police_hook(hook)``
+     - Installs a ``PoliceHook``, which is called with a ``PoliceRequest``
+       (``policer``, ``port``, ``stamp``, ``length``) for every POLICE of the
+       program and returns 1 (conform), 0 (exceed) or a negative value. A
+       negative value makes ``classify`` throw ``std::runtime_error`` and
+       change no state. An empty hook restores the model's own policers.
+
+Free functions give the same pieces without a model: ``crc32c_word(state,
+word)``, ``default_hash_key()``, ``hash_word(state, word, key)`` and
+``police(policer, stamp, length)``.
 
 ``Verdict`` holds ``code`` (0 forward, 1 drop, 2 fault), ``rule`` and
 ``frame_class`` (DCLASS bits 4:0). ``Descriptor`` holds ``frame_class``,
@@ -103,8 +140,33 @@ function throws. Each one prints the reason for an error on stderr.
    * - ``kenema_model_close(m)``
      - nothing
      - accepts ``NULL``
+   * - ``kenema_model_set_hash_key(m, address, value)``
+     - 0
+     - -1
+   * - ``kenema_model_hash_word(m, state, word)``
+     - hash_word under the model's key
+     - 0
+   * - ``kenema_model_set_policer(m, index, shift, burst, credit, stamp)``
+     - 0
+     - -1
+   * - ``kenema_model_policer(m, index, shift, burst, credit, stamp)``
+     - 0, with the fields stored through the pointers
+     - -1
+   * - ``kenema_model_police(m, index, stamp, length)``
+     - 1 (conform) or 0 (exceed), after updating the policer
+     - -1
+   * - ``kenema_model_core_reset(m)``
+     - nothing
+     - accepts ``NULL``
+   * - ``kenema_model_set_police_hook(m, hook, user)``
+     - 0
+     - -1
 
-The ``rule`` and ``frame_class`` pointers can be ``NULL``.
+The ``rule`` and ``frame_class`` pointers and the four policer field pointers
+can be ``NULL``. The hook has the type ``int (*)(void *user, int policer, int
+port, unsigned stamp, unsigned length)`` and returns 1, 0 or -1 as above. A
+``NULL`` hook restores the model's own policers. A hook returning -1 makes
+``kenema_model_classify`` return -1.
 
 File formats
 ------------
@@ -126,10 +188,14 @@ Run the front end as follows.
 ::
 
     kenema-model --rules R --sram S --frames F [--dump-sram FILE] [--counters FILE]
+                 [--hash-key FILE] [--policer INDEX:SHIFT:BURST:CREDIT:STAMP]...
+                 [--police-outcomes FILE] [--dump-policers FILE]
 
-The frame file holds one frame a line, the ingress port in decimal and then the
-frame bytes in hex, FCS included (``0 0200000000020200...``). The hex may be
-split by spaces, and ``#`` starts a comment. For every frame the front end
+The frame file holds one frame a line, the ingress port in decimal, an
+optional arrival stamp in decimal after ``@``, and then the frame bytes in hex,
+FCS included (``0 @1048576 0200000000020200...``). A frame without a stamp
+arrives at stamp 0. The hex may be split by spaces, and ``#`` starts a
+comment. For every frame the front end
 prints one line of five decimal fields.
 
 .. list-table::
@@ -150,7 +216,14 @@ prints one line of five decimal fields.
 
 ``--dump-sram`` writes every nonzero SRAM word at the end of the run in the
 image format, with five and eight lowercase digits. ``--counters`` writes one
-line per nonzero counter, index and value in decimal. The front end ends with
+line per nonzero counter, index and value in decimal.
+
+``--hash-key`` loads a key file of 128 lines of eight hex digits, line 16n + i
+holding K[n][i]. Each ``--policer`` sets one policer before the first frame.
+``--police-outcomes`` installs the hook from a file of lines ``<frame index>
+<0 or 1>``, and a POLICE by a frame that the file does not list is an error.
+``--dump-policers`` writes the sixteen policers at the end as ``index shift
+burst credit stamp``. The front end ends with
 a summary on stderr. It exits with 1 on a bad file or frame and 2 on bad
 options.
 
@@ -159,12 +232,16 @@ Tests
 
 The unit tests load ``tests/cases/model/`` and check every frame's verdict,
 rule and class, the descriptor of selected frames, every SRAM write where it
-happens, then all 4,096 counters and every SRAM word at the end. They also
-check crc32c_word, the refusal of bad images and arguments, and the C
+happens, the ARP policer after selected frames, then all 4,096 counters and
+every SRAM word at the end. They also check crc32c_word, hash_word, the
+policer update, the hook, the refusal of bad images and arguments, and the C
 interface. The generator computes CRC-32C by polynomial division, a different
 method from the bit loop of the model, and checks that method against the
-vectors of RFC 3720, appendix B.4. The expected verdicts, states and rules
-were written by hand from the Classification section.
+vectors of RFC 3720, appendix B.4. It keeps its own copy of the tabulation and
+writes the test key (``hash_key.hex``, from Python's ``random`` with seed
+3732), under which all frames run. The expected verdicts, states, rules and
+policer states were written by hand from the Classification and Microcode
+engine sections.
 
 The flow-busy rule (rule 11) is tested at entries preloaded with every free
 state (FREE, CLOSING and 6 to 15) and every live state (SYN_LO, SYN_HI,
@@ -172,11 +249,18 @@ ESTABLISHED and UDP), from TCP and UDP frames. A preloaded entry whose
 signature has bit 16 inverted stands for another flow at the same index. Two
 pairs of real flows share an index, and the generator refuses to run if they
 stop doing so. These are TCP from 192.168.1.10 port 40050 and from
-192.168.1.12 port 55065 to 192.168.1.20 port 502, and UDP from 10.1.0.5 port
-50050 and from 10.1.0.6 port 44561 to 10.1.0.9 port 2222. The TCP pair is
+192.168.1.12 port 54909 to 192.168.1.20 port 502, and UDP from 10.1.0.5 port
+50050 and from 10.1.0.6 port 58287 to 10.1.0.9 port 2222, under the test key. The TCP pair is
 taken through a whole connection, in which the second flow is refused while
 the first one is open and takes the entry once the first one is closing. After
 every refused frame the test checks that the entry is unchanged.
+
+The ARP frames carry stamps. The last 26 frames take policer 0 from a full
+bucket through a burst of sixteen, an exceeding frame, an older stamp, frames
+that earn exactly their length or one byte less, a stamp that wraps past
+2^32 and an ARP frame refused by its VLAN, which must leave the policer alone.
+The front end runs the same frames once more with every POLICE answered 1 from
+an outcome file, and must fail when the outcome of frame 0 is missing.
 
 .. list-table::
    :header-rows: 1
@@ -187,25 +271,41 @@ every refused frame the test checks that the entry is unchanged.
    * - crc32c_word
      - 16
      - 12 word pairs from the generator, the four RFC 3720 messages
+   * - hash_word
+     - 21
+     - 14 vectors under the default and the test key, four default key words,
+       loading the key
+   * - policers
+     - 17
+     - updates worked out by hand, reset and core reset, the hook
    * - frames
-     - 464
-     - 175 frames on all eight ports, every class, policy step, TCP transition and flow-busy case
+     - 527
+     - 201 frames on all eight ports, every class, policy step, TCP
+       transition, flow-busy case and ARP policer case
    * - image files
      - 22
      - accepted and refused rule and SRAM images
    * - arguments
-     - 13
-     - ports, lengths and indices out of range
+     - 17
+     - ports, lengths, indices, policers and key words out of range
    * - C interface
-     - 9
-     - every frame through the C calls, errors
+     - 18
+     - every frame through the C calls, key, policers, hook, errors
 
 Twenty bugs, planted by a script one at a time in copies of the model outside
-the make targets, each made between 2 and 144 of the 524 checks fail. Eight of
-them were in the flow-busy rule and the host check, for example CLOSING
-counted as live, the busy test placed ahead of the service lookup, or a
-refused frame that clears the entry. The model without the flow-busy rule
-fails 57 checks.
+the make targets, each made between 2 and 144 of the 524 checks of the model
+before the keyed hash and the policers fail. Eight of them were in the
+flow-busy rule and the host check, for example CLOSING counted as live, the
+busy test placed ahead of the service lookup, or a refused frame that clears
+the entry. The model without the flow-busy rule fails 57 checks. Eleven more,
+planted the same way in the keyed hash and the policers, each made between 4
+and 111 of the 638 checks fail: the older-stamp rule dropped, no saturation at
+the burst, a strict comparison with the length, the hook ignored, one hash
+table left out, the default key from state 0, the wrong policer, no credit
+taken, shift cleared by a core reset, the length without its FCS, and the host
+hash left on CRC-32C. The default key from state 0 gives the same hash
+function, because the constant words cancel, and only the check of the key
+words themselves catches it.
 
 Interpretations
 ---------------
@@ -240,3 +340,7 @@ The program must follow the same reading.
 8. The SYN-ACK test for a SYN_LO or SYN_HI flow ignores every flag outside
    SYN, ACK and FIN (and RST, which is handled first), so ECE, CWR, PSH and URG
    may be set.
+9. A tagged ARP frame that its VLAN refuses never reaches the policer, so it
+   takes no credit.
+10. The policed length is L, the frame length with its FCS, the same number
+    that the byte counters add.

@@ -1,6 +1,7 @@
 // Classification reference model
 #include "kenema_model.hpp"
 
+#include <algorithm>
 #include <cctype>
 #include <fstream>
 #include <sstream>
@@ -23,8 +24,14 @@ constexpr int rule_no_service = 9;
 constexpr int rule_no_flow = 10;
 constexpr int rule_flow_busy = 11;
 constexpr int rule_icmp_miss = 12;
+constexpr int rule_policed = 14;
 constexpr int first_table_rule = 16;
 constexpr int rule_limit = 2048;
+
+// Policers, with the reset configuration of the ARP policer
+constexpr int policer_arp = 0;
+constexpr Policer policer_reset{0, 0, 0, 0};
+constexpr Policer policer_arp_reset{10, 1024, 0, 0};
 
 // Rule tables
 constexpr int table_vlan = 0;
@@ -267,6 +274,51 @@ uint32_t crc32c_word(uint32_t state, uint32_t word)
     return state;
 }
 
+// The default key must not be affine in the word number, or the tables cancel
+static uint32_t mix32(uint32_t value)
+{
+    value ^= value >> 16;
+    value *= 0x85EBCA6Bu;
+    value ^= value >> 13;
+    value *= 0xC2B2AE35u;
+    return value ^ (value >> 16);
+}
+
+HashKey default_hash_key()
+{
+    HashKey key{};
+    for (uint32_t index = 0; index < hash_key_words; index++)
+        key[index] = mix32((index + 1) * 0x9E3779B9u);
+    return key;
+}
+
+uint32_t hash_word(uint32_t state, uint32_t word, const HashKey &key)
+{
+    const uint32_t value = state ^ word;
+    uint32_t result = 0;
+    for (uint32_t table = 0; table < 8; table++)
+        result ^= key[16 * table + ((value >> (4 * table)) & 15)];
+    return result;
+}
+
+// An older stamp refills nothing and keeps the stored stamp, and the credit
+// is summed in 64 bits so that it saturates at the burst instead of wrapping.
+bool police(Policer &policer, uint32_t stamp, uint32_t length)
+{
+    uint32_t interval = stamp - policer.stamp;
+    if (interval >> 31)
+        interval = 0;
+    else
+        policer.stamp = stamp;
+
+    const uint64_t refilled = uint64_t{policer.credit} + (interval >> (policer.shift & 31));
+    policer.credit = static_cast<uint32_t>(std::min<uint64_t>(policer.burst, refilled));
+    if (policer.credit < length)
+        return false;
+    policer.credit -= length;
+    return true;
+}
+
 struct Model::Header {
     Descriptor descriptor;
     uint32_t ethertype;
@@ -284,8 +336,11 @@ struct Model::Lookup {
 Model::Model(const std::string &rule_image_path, const std::string &sram_image_path)
     : rules_(load_rules(rule_image_path)),
       sram_(load_sram(sram_image_path)),
-      counters_(counters, 0)
+      counters_(counters, 0),
+      key_(default_hash_key())
 {
+    policers_.fill(policer_reset);
+    policers_[policer_arp] = policer_arp_reset;
 }
 
 Model::Header Model::dissect(const uint8_t *frame, size_t length) const
@@ -374,7 +429,8 @@ Model::Lookup Model::lookup(int table, uint32_t key, int port) const
     return result;
 }
 
-Verdict Model::decide(int port, const Header &header, const uint8_t *frame)
+Verdict Model::decide(int port, const Header &header, const uint8_t *frame, size_t length,
+                      uint32_t stamp)
 {
     const int frame_class = header.descriptor.frame_class & 15;
     const bool tagged = header.descriptor.frame_class & class_tagged;
@@ -396,7 +452,9 @@ Verdict Model::decide(int port, const Header &header, const uint8_t *frame)
     int miss_rule = 0;
     switch (frame_class) {
     case class_arp:
-        return forward(rule_arp);
+        if (call_policer(policer_arp, port, stamp, static_cast<uint32_t>(length)))
+            return forward(rule_arp);
+        return drop(rule_policed);
     case class_ip_bad:
         return drop(rule_ip_bad);
     case class_ip_frag:
@@ -447,7 +505,7 @@ Verdict Model::decide_stateful(int port, const Header &header, const uint8_t *fr
 
     // Check the source host
     if (opening) {
-        const uint32_t host_hash = crc32c_word(src, 255);
+        const uint32_t host_hash = hash(src, 255);
         const uint32_t host = sram_[region + host_offset + (host_hash & 0xFFFF)];
         const bool blocked = (host & signature_mask) == (host_hash & signature_mask) &&
                              ((host >> 12) & 15) == 1;
@@ -461,7 +519,7 @@ Verdict Model::decide_stateful(int port, const Header &header, const uint8_t *fr
     const uint32_t hi = low_side ? dst : src;
     const uint32_t port_pair = low_side ? sport << 16 | dport : dport << 16 | sport;
     const uint32_t proto = static_cast<uint32_t>(header.descriptor.proto);
-    const uint32_t flow_hash = crc32c_word(crc32c_word(crc32c_word(lo, proto), hi), port_pair);
+    const uint32_t flow_hash = hash(hash(hash(lo, proto), hi), port_pair);
     const uint32_t address = region + (flow_hash & 0xFFFF);
     const uint32_t signature = flow_hash & signature_mask;
     const uint32_t entry = sram_[address];
@@ -514,15 +572,14 @@ Descriptor Model::parse(const uint8_t *frame, size_t length) const
     return dissect(frame, length).descriptor;
 }
 
-// The stamp is accepted for the policers, which the program does not call yet.
-Verdict Model::classify(int port, const uint8_t *frame, size_t length, uint32_t /* stamp */)
+Verdict Model::classify(int port, const uint8_t *frame, size_t length, uint32_t stamp)
 {
     if (port < 0 || port >= ports)
         throw std::invalid_argument("port " + std::to_string(port) + " outside 0 to 7");
     check_frame(frame, length);
 
     const Header header = dissect(frame, length);
-    Verdict verdict = decide(port, header, frame);
+    Verdict verdict = decide(port, header, frame, length, stamp);
     verdict.frame_class = header.descriptor.frame_class;
 
     // Count the verdict
@@ -549,6 +606,76 @@ uint64_t Model::counter(int index) const
 size_t Model::frames() const
 {
     return frames_;
+}
+
+void Model::set_hash_key(const HashKey &key)
+{
+    key_ = key;
+}
+
+void Model::set_hash_key_word(int address, uint32_t value)
+{
+    if (address < 0 || address >= hash_key_words)
+        throw std::out_of_range("hash key word " + std::to_string(address) + " outside 0 to 127");
+    key_[static_cast<size_t>(address)] = value;
+}
+
+const HashKey &Model::hash_key() const
+{
+    return key_;
+}
+
+uint32_t Model::hash(uint32_t state, uint32_t word) const
+{
+    return hash_word(state, word, key_);
+}
+
+void Model::set_policer(int index, const Policer &state)
+{
+    if (index < 0 || index >= policers)
+        throw std::out_of_range("policer " + std::to_string(index) + " outside 0 to 15");
+    if (state.shift > 31)
+        throw std::invalid_argument("policer shift " + std::to_string(state.shift) + " above 31");
+    policers_[static_cast<size_t>(index)] = state;
+}
+
+Policer Model::policer(int index) const
+{
+    if (index < 0 || index >= policers)
+        throw std::out_of_range("policer " + std::to_string(index) + " outside 0 to 15");
+    return policers_[static_cast<size_t>(index)];
+}
+
+bool Model::police(int index, uint32_t stamp, uint32_t length)
+{
+    if (index < 0 || index >= policers)
+        throw std::out_of_range("policer " + std::to_string(index) + " outside 0 to 15");
+    return kenema::police(policers_[static_cast<size_t>(index)], stamp, length);
+}
+
+// A core reset restarts the stamp counter, so stamps and credits go with it.
+void Model::core_reset()
+{
+    for (Policer &policer : policers_) {
+        policer.credit = 0;
+        policer.stamp = 0;
+    }
+}
+
+void Model::set_police_hook(PoliceHook hook)
+{
+    police_hook_ = std::move(hook);
+}
+
+bool Model::call_policer(int index, int port, uint32_t stamp, uint32_t length)
+{
+    if (!police_hook_)
+        return police(index, stamp, length);
+    const int outcome = police_hook_(PoliceRequest{index, port, stamp, length});
+    if (outcome < 0)
+        throw std::runtime_error("the police hook has no outcome for policer " +
+                                 std::to_string(index) + " on port " + std::to_string(port));
+    return outcome != 0;
 }
 
 }

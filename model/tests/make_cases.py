@@ -2,8 +2,11 @@
 # Reference model test cases
 
 import argparse
+import functools
 import ipaddress
+import operator
 import pathlib
+import random
 import sys
 import zlib
 
@@ -44,6 +47,36 @@ RFC3720 = [
 ]
 for message, expected in RFC3720:
     assert crc32c_bytes(message) == expected, "CRC-32C formulation is wrong"
+
+# Keyed hash, with its own copy of the tabulation
+
+KEY_SEED = 3732
+
+
+def mix32(value):
+    value ^= value >> 16
+    value = value * 0x85EBCA6B & 0xFFFFFFFF
+    value ^= value >> 13
+    value = value * 0xC2B2AE35 & 0xFFFFFFFF
+    return value ^ value >> 16
+
+
+def default_key():
+    return [mix32((index + 1) * 0x9E3779B9 & 0xFFFFFFFF) for index in range(128)]
+
+
+def test_key():
+    rng = random.Random(KEY_SEED)
+    return [rng.getrandbits(32) for _ in range(128)]
+
+
+KEY = test_key()
+
+
+def hash_word(state, word, key=KEY):
+    value = state ^ word
+    return functools.reduce(operator.xor, (key[16 * n + (value >> 4 * n & 15)] for n in range(8)))
+
 
 # Field helpers
 
@@ -170,7 +203,7 @@ class Keys:
             lo, hi, ports = src, dst, sport << 16 | dport
         else:
             lo, hi, ports = dst, src, dport << 16 | sport
-        value = crc32c_word(crc32c_word(crc32c_word(lo, proto), hi), ports)
+        value = hash_word(hash_word(hash_word(lo, proto), hi), ports)
         address = link * 0x20000 + (value & 0xFFFF)
         key = (lo, hi, ports, proto)
         known = self.flows.setdefault(address, {key})
@@ -188,7 +221,7 @@ class Keys:
         return first_address
 
     def host(self, link, src):
-        value = crc32c_word(src, 255)
+        value = hash_word(src, 255)
         address = link * 0x20000 + 0x10000 + (value & 0xFFFF)
         known = self.hosts.setdefault(address, src)
         assert known == src, f"host index clash at {address:05x}"
@@ -303,8 +336,10 @@ def preload():
 # A descriptor is class, VLAN ID, proto, payload length, L3 base and L4 base
 class Case:
     def __init__(self, name, port, frame, verdict, rule, frame_class, descriptor=None, writes=(),
-                 keeps=()):
+                 keeps=(), stamp=None, policer=None):
         self.name = name
+        self.stamp = stamp
+        self.policer = policer
         self.port = port
         self.frame = frame
         self.verdict = verdict
@@ -745,9 +780,9 @@ def live_entry_cases():
 
 # Flows A and B, and P and Q, share an index with different signatures
 FLOW_A = (C1, S1, 40050, 502, TCP_PROTO)
-FLOW_B = (C3, S1, 55065, 502, TCP_PROTO)
+FLOW_B = (C3, S1, 54909, 502, TCP_PROTO)
 FLOW_P = (U1, U2, 50050, 2222, UDP_PROTO)
-FLOW_Q = (U3, U2, 44561, 2222, UDP_PROTO)
+FLOW_Q = (U3, U2, 58287, 2222, UDP_PROTO)
 
 
 def collision_cases():
@@ -762,7 +797,7 @@ def collision_cases():
         return frame
 
     flow_a = connection(C1, 40050)
-    flow_b = connection(C3, 55065)
+    flow_b = connection(C3, 54909)
 
     return [
         flow_a("syn opens flow A", 0, SYN, FORWARD, 40, SYN_LO),
@@ -774,16 +809,16 @@ def collision_cases():
         flow_b("syn of flow B takes the closing entry", 0, SYN, FORWARD, 40, SYN_LO),
         flow_a("ack of flow A after it was replaced", 0, ACK, DROP, 10, keeps=[shared]),
         flow_a("syn of flow A while B is open", 0, SYN, DROP, 11, keeps=[shared]),
-        Case("rst ack clears flow B", 1, v4_tcp(S1, C3, 502, 55065, RST | ACK, link=0),
+        Case("rst ack clears flow B", 1, v4_tcp(S1, C3, 502, 54909, RST | ACK, link=0),
              FORWARD, 40, 2, writes=[(shared, 0)]),
         flow_a("syn reopens flow A", 0, SYN, FORWARD, 40, SYN_LO),
 
         udp_case("udp opens flow P", 0, U1, U2, 50050, 2222, FORWARD, 50,
                  [udp_flow(0, U1, U2, 50050, 2222, 50)]),
-        udp_case("udp of flow Q at the index of P is busy", 0, U3, U2, 44561, 2222, DROP, 11,
+        udp_case("udp of flow Q at the index of P is busy", 0, U3, U2, 58287, 2222, DROP, 11,
                  keeps=[shared_udp]),
         udp_case("reply on flow P", 1, U2, U1, 2222, 50050, FORWARD, 50, keeps=[shared_udp]),
-        udp_case("reply to refused flow Q", 1, U2, U3, 2222, 44561, DROP, 9, keeps=[shared_udp]),
+        udp_case("reply to refused flow Q", 1, U2, U3, 2222, 58287, DROP, 9, keeps=[shared_udp]),
     ]
 
 
@@ -799,6 +834,44 @@ def blocked_server_cases():
         udp_case("udp reply from blocked server", 1, H_BLOCKED, U1, 2222, 50090, DROP, 80,
                  keeps=[flow_index(0, U1, H_BLOCKED, 50090, 2222, UDP_PROTO)]),
     ]
+
+
+# ARP policer, shift 10 and burst 1,024 from reset. Stamps of 2^30 and more
+# lie beyond every earlier frame, and each state is worked out by hand.
+T0 = 0x40000000
+RULE_POLICED = 14
+
+
+def policer_cases():
+    def frame(name, stamp, verdict, rule, state=None, length=None, tags=(), port=0):
+        return Case(name, port, ethernet(0x0806, arp(), tags, length), verdict, rule,
+                    17 if tags else 1, stamp=stamp, policer=state)
+
+    cases = [frame("arp after a long idle finds a full bucket", T0, FORWARD, 4,
+                   (10, 1024, 960, T0))]
+    cases += [frame(f"arp {n} of a burst", T0 + n, FORWARD, 4) for n in range(1, 16)]
+    cases += [
+        frame("arp 16 of a burst exceeds", T0 + 16, DROP, RULE_POLICED, (10, 1024, 0, T0 + 16)),
+        frame("arp with an older stamp earns nothing", T0 - 1000, DROP, RULE_POLICED,
+              (10, 1024, 0, T0 + 16), tags=VLAN_100, port=1),
+        frame("arp 2^16 ticks later earns 64 bytes", T0 + 16 + 65536, FORWARD, 4,
+              (10, 1024, 0, T0 + 16 + 65536)),
+        frame("arp of 100 bytes earns exactly its length", T0 + 16 + 65536 + 100 * 1024, FORWARD, 4,
+              (10, 1024, 0, T0 + 16 + 65536 + 100 * 1024), length=100),
+        frame("arp of 100 bytes one byte short", T0 + 16 + 65536 + 199 * 1024, DROP, RULE_POLICED,
+              (10, 1024, 99, T0 + 16 + 65536 + 199 * 1024), length=100),
+        frame("arp at 0xbfff0000 fills the bucket", 0xBFFF0000, FORWARD, 4,
+              (10, 1024, 960, 0xBFFF0000)),
+        frame("arp of 1024 bytes empties the bucket", 0xFFFF0000, FORWARD, 4,
+              (10, 1024, 0, 0xFFFF0000), length=1024),
+        frame("arp after the stamp wraps earns 127 bytes", 0x0000FF00, FORWARD, 4,
+              (10, 1024, 63, 0x0000FF00)),
+        frame("arp one tick later exceeds", 0x0000FF01, DROP, RULE_POLICED,
+              (10, 1024, 63, 0x0000FF01), port=1),
+        frame("arp refused by its vlan leaves the policer", 0x00100000, DROP, 2,
+              (10, 1024, 63, 0x0000FF01), tags=((0x8100, 300),)),
+    ]
+    return cases
 
 
 # Output files
@@ -820,13 +893,16 @@ def write_files(out):
     sram = {address: data for address, data, _ in entries}
 
     cases = (parse_cases() + tcp_cases() + udp_cases() + ipv6_flow_cases() + free_entry_cases() +
-             live_entry_cases() + collision_cases() + blocked_server_cases())
+             live_entry_cases() + collision_cases() + blocked_server_cases() + policer_cases())
 
     # Frames, verdicts and checks
     frames, expected, checks = [], [], []
     counters = {}
     for index, case in enumerate(cases):
-        frames += [f"# {case.name}", f"{case.port} {case.frame.hex()}"]
+        stamp = (1 << 20) + 4096 * index if case.stamp is None else case.stamp
+        frames += [f"# {case.name}", f"{case.port} @{stamp} {case.frame.hex()}"]
+        if case.policer:
+            checks.append(f"policer {index} 0 " + " ".join(str(field) for field in case.policer))
         expected.append(f"{index} {case.port} {case.verdict} {case.rule} {case.frame_class}")
         if case.descriptor:
             assert case.descriptor[0] == case.frame_class, case.name
@@ -849,6 +925,16 @@ def write_files(out):
         "".join(f"{address:05x} {data:08x}\n" for address, data in sorted(sram.items()) if data))
     (out / "counters.txt").write_text(
         "".join(f"{index} {value}\n" for index, value in sorted(counters.items())))
+
+    # Hash key and keyed hash vectors, default key first
+    (out / "hash_key.hex").write_text("".join(f"{word:08x}\n" for word in KEY))
+    hash_pairs = [(0, 0), (0, 1), (0x10, 0), (0xFFFFFFFF, 0), (0x12345678, 0x9ABCDEF0),
+                  (H_BLOCKED, 255), (C1, TCP_PROTO)]
+    (out / "hash.txt").write_text(
+        "".join(f"default {s:08x} {w:08x} {hash_word(s, w, default_key()):08x}\n"
+                for s, w in hash_pairs) +
+        "".join(f"test {s:08x} {w:08x} {hash_word(s, w):08x}\n" for s, w in hash_pairs) +
+        "".join(f"word {index:08x} {default_key()[index]:08x}\n" for index in (0, 1, 16, 127)))
 
     # CRC-32C word vectors
     pairs = [(0, 0), (0, 1), (1, 0), (0, 0x80000000), (0xFFFFFFFF, 0), (0, 0xFFFFFFFF),

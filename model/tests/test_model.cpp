@@ -71,6 +71,7 @@ uint32_t hex(const std::string &text)
 struct Frame {
     std::string name;
     int port;
+    uint32_t stamp;
     std::vector<uint8_t> bytes;
 };
 
@@ -86,12 +87,26 @@ std::vector<Frame> read_frames(const std::string &path)
             continue;
         }
         const std::vector<std::string> words = split(line);
-        Frame frame{name, std::stoi(words.at(0)), {}};
-        for (size_t i = 0; i + 1 < words.at(1).size(); i += 2)
-            frame.bytes.push_back(static_cast<uint8_t>(hex(words[1].substr(i, 2))));
+        const bool stamped = words.at(1)[0] == '@';
+        const std::string &digits = words.at(stamped ? 2 : 1);
+        Frame frame{name, std::stoi(words.at(0)),
+                    stamped ? static_cast<uint32_t>(std::stoul(words[1].substr(1))) : 0u, {}};
+        for (size_t i = 0; i + 1 < digits.size(); i += 2)
+            frame.bytes.push_back(static_cast<uint8_t>(hex(digits.substr(i, 2))));
         frames.push_back(frame);
     }
     return frames;
+}
+
+kenema::HashKey read_key(const std::string &path)
+{
+    kenema::HashKey key{};
+    const std::vector<std::string> lines = read_lines(path);
+    if (lines.size() != key.size())
+        throw std::runtime_error(path + ": expected 128 key words");
+    for (size_t index = 0; index < key.size(); index++)
+        key[index] = hex(lines[index]);
+    return key;
 }
 
 std::string write_file(const std::string &path, const std::string &text)
@@ -150,6 +165,7 @@ void test_crc(const std::string &cases)
 void test_frames(const std::string &cases)
 {
     kenema::Model model(cases + "/rules.hex", cases + "/sram.hex");
+    model.set_hash_key(read_key(cases + "/hash_key.hex"));
     const std::vector<Frame> frames = read_frames(cases + "/frames.txt");
     const std::vector<std::string> expected = read_lines(cases + "/expected.txt");
     check(!frames.empty() && frames.size() == expected.size(), "frame and verdict counts agree");
@@ -165,7 +181,7 @@ void test_frames(const std::string &cases)
         const Frame &frame = frames[index];
         const std::string label = std::to_string(index) + " " + frame.name;
         const kenema::Verdict verdict =
-            model.classify(frame.port, frame.bytes.data(), frame.bytes.size(), 0);
+            model.classify(frame.port, frame.bytes.data(), frame.bytes.size(), frame.stamp);
         std::ostringstream got;
         got << index << ' ' << frame.port << ' ' << verdict.code << ' ' << verdict.rule << ' '
             << verdict.frame_class;
@@ -188,6 +204,15 @@ void test_frames(const std::string &cases)
                     want += (i > 2 ? " " : "") + words[i];
                 check(fields.str() == want,
                       label + ": descriptor " + fields.str() + ", expected " + want);
+            } else if (words[0] == "policer") {
+                const kenema::Policer state = model.policer(std::stoi(words.at(2)));
+                const std::string got = std::to_string(state.shift) + " " +
+                                        std::to_string(state.burst) + " " +
+                                        std::to_string(state.credit) + " " +
+                                        std::to_string(state.stamp);
+                const std::string want = words.at(3) + " " + words.at(4) + " " + words.at(5) + " " +
+                                         words.at(6);
+                check(got == want, label + ": policer " + got + ", expected " + want);
             } else {
                 const uint32_t word = model.sram_word(hex(words.at(2)));
                 check(word == hex(words.at(3)), label + ": SRAM " + words[2] + " holds " +
@@ -337,6 +362,7 @@ void test_arguments(const std::string &cases)
     check(throws<std::invalid_argument>([&] { model.parse(frame.data(), 63); }), "parse of 63 bytes");
     check(model.frames() == 0 && model.counter(8) == 0, "rejected frames are not counted");
 
+    model.set_policer(0, kenema::Policer{0, 2000, 2000, 0});
     check(model.classify(7, frame.data(), 64, 0).rule == 4, "64-byte ARP frame");
     check(model.classify(0, frame.data(), 1526, 0xFFFFFFFF).rule == 4, "1526-byte ARP frame");
     check(model.counter(8) == 2 && model.counter(9) == 1590, "ARP counters");
@@ -344,6 +370,115 @@ void test_arguments(const std::string &cases)
     check(throws<std::out_of_range>([&] { model.sram_word(1u << 19); }), "SRAM address 0x80000");
     check(throws<std::out_of_range>([&] { model.counter(4096); }), "counter 4096");
     check(throws<std::out_of_range>([&] { model.counter(-1); }), "counter -1");
+    check(throws<std::out_of_range>([&] { model.policer(16); }), "policer 16");
+    check(throws<std::out_of_range>([&] { model.set_policer(-1, {}); }), "policer -1");
+    check(throws<std::invalid_argument>([&] { model.set_policer(0, {32, 0, 0, 0}); }), "shift 32");
+    check(throws<std::out_of_range>([&] { model.set_hash_key_word(128, 0); }), "key word 128");
+}
+
+// Keyed hash
+
+void test_hash(const std::string &cases)
+{
+    const kenema::HashKey test_key = read_key(cases + "/hash_key.hex");
+    for (const std::string &line : read_lines(cases + "/hash.txt")) {
+        const std::vector<std::string> words = split(line);
+        if (words.at(0) == "word") {
+            const uint32_t index = hex(words.at(1));
+            check(kenema::default_hash_key().at(index) == hex(words.at(2)),
+                  "default key word " + std::to_string(index));
+            continue;
+        }
+        const kenema::HashKey key = words.at(0) == "default" ? kenema::default_hash_key() : test_key;
+        const uint32_t result = kenema::hash_word(hex(words.at(1)), hex(words.at(2)), key);
+        check(result == hex(words.at(3)), "hash_word(" + words[1] + ", " + words[2] + ") with the " +
+                                              words[0] + " key");
+    }
+
+    // The model starts with the default key and takes a new one word by word
+    kenema::Model model(cases + "/rules.hex", cases + "/sram.hex");
+    check(model.hash(0x12345678, 0x9ABCDEF0) ==
+              kenema::hash_word(0x12345678, 0x9ABCDEF0, kenema::default_hash_key()),
+          "default key after construction");
+    for (int address = 0; address < kenema::hash_key_words; address++)
+        model.set_hash_key_word(address, test_key[static_cast<size_t>(address)]);
+    check(model.hash_key() == test_key, "key loaded word by word");
+    check(model.hash(0x12345678, 0x9ABCDEF0) == model.hash(0x9ABCDEF0, 0x12345678),
+          "hash_word depends on state xor word only");
+}
+
+// Policers
+
+void test_policers(const std::string &cases)
+{
+    using kenema::Policer;
+    auto same = [](const Policer &a, const Policer &b) {
+        return a.shift == b.shift && a.burst == b.burst && a.credit == b.credit && a.stamp == b.stamp;
+    };
+
+    // Each update against a state worked out by hand
+    Policer bucket{4, 200, 0, 100};
+    check(kenema::police(bucket, 100 + 16 * 80, 80) && same(bucket, {4, 200, 0, 1380}),
+          "80 ticks of 16 earn exactly 80 bytes");
+    check(!kenema::police(bucket, 1380 + 16 * 79, 80) && same(bucket, {4, 200, 79, 2644}),
+          "one byte short keeps the credit");
+    bucket = {0, 1000, 80, 5000};
+    check(kenema::police(bucket, 4000, 80) && same(bucket, {0, 1000, 0, 5000}),
+          "an older stamp earns nothing and keeps the stored stamp");
+    bucket = {0, 100, 0, 0xFFFFFFC0};
+    check(kenema::police(bucket, 0x40, 64) && same(bucket, {0, 100, 36, 0x40}),
+          "the interval wraps modulo 2^32");
+    bucket = {0, 0xFFFFFFFF, 0xFFFFFFF0, 0};
+    check(kenema::police(bucket, 0x7FFFFFFF, 80) && same(bucket, {0, 0xFFFFFFFF, 0xFFFFFFAF, 0x7FFFFFFF}),
+          "the credit saturates at the burst");
+    bucket = {31, 10, 5, 0};
+    check(!kenema::police(bucket, 0x7FFFFFFF, 6) && same(bucket, {31, 10, 5, 0x7FFFFFFF}),
+          "shift 31 earns nothing below 2^31 ticks");
+    bucket = {0, 0, 0, 0};
+    check(kenema::police(bucket, 1000, 0) && same(bucket, {0, 0, 0, 1000}),
+          "a zero length conforms with burst 0");
+
+    // Reset configuration, core reset and the model's own policers
+    kenema::Model model(cases + "/rules.hex", cases + "/sram.hex");
+    check(same(model.policer(0), {10, 1024, 0, 0}), "policer 0 resets to shift 10, burst 1024");
+    bool others = true;
+    for (int index = 1; index < kenema::policers; index++)
+        others = others && same(model.policer(index), {0, 0, 0, 0});
+    check(others, "policers 1 to 15 reset to zero");
+    model.set_policer(5, {3, 500, 400, 77});
+    check(model.police(5, 77 + 8 * 36, 436) && same(model.policer(5), {3, 500, 0, 365}),
+          "police through the model");
+    model.set_policer(0, {10, 1024, 1000, 99});
+    model.core_reset();
+    check(same(model.policer(0), {10, 1024, 0, 0}) && same(model.policer(5), {3, 500, 0, 0}),
+          "a core reset clears credit and stamp and keeps shift and burst");
+
+    // A hook answers POLICE and leaves the model's policers alone
+    std::vector<uint8_t> arp(64, 0);
+    arp[12] = 0x08;
+    arp[13] = 0x06;
+    std::vector<kenema::PoliceRequest> requests;
+    int answer = 0;
+    model.set_police_hook([&](const kenema::PoliceRequest &request) {
+        requests.push_back(request);
+        return answer;
+    });
+    check(model.classify(3, arp.data(), 64, 1234).rule == 14, "hook says exceed");
+    answer = 1;
+    check(model.classify(3, arp.data(), 64, 1235).rule == 4, "hook says conform");
+    check(requests.size() == 2 && requests[0].policer == 0 && requests[0].port == 3 &&
+              requests[0].stamp == 1234 && requests[0].length == 64,
+          "hook sees policer, port, stamp and length");
+    check(same(model.policer(0), {10, 1024, 0, 0}), "hook leaves policer 0 alone");
+    answer = -1;
+    const size_t counted = model.frames();
+    check(throws<std::runtime_error>([&] { model.classify(3, arp.data(), 64, 1236); }) &&
+              model.frames() == counted,
+          "no outcome throws and counts nothing");
+    model.set_police_hook(nullptr);
+    model.set_policer(0, {0, 64, 64, 0});
+    check(model.classify(3, arp.data(), 64, 0).rule == 4 && model.policer(0).credit == 0,
+          "without the hook the model polices again");
 }
 
 // C interface
@@ -362,7 +497,13 @@ void test_c_interface(const std::string &cases)
     if (!model)
         return;
 
-    // Replay the frames through the C calls
+    // Load the key and replay the frames through the C calls
+    const kenema::HashKey key = read_key(cases + "/hash_key.hex");
+    int key_errors = 0;
+    for (int address = 0; address < kenema::hash_key_words; address++)
+        key_errors += kenema_model_set_hash_key(model, address, key[static_cast<size_t>(address)]) != 0;
+    check(key_errors == 0 && kenema_model_hash_word(model, 5, 9) == kenema::hash_word(5, 9, key),
+          "key loaded through kenema_model_set_hash_key");
     const std::vector<Frame> frames = read_frames(cases + "/frames.txt");
     const std::vector<std::string> expected = read_lines(cases + "/expected.txt");
     int mismatches = 0;
@@ -370,8 +511,8 @@ void test_c_interface(const std::string &cases)
         int rule = -1;
         int frame_class = -1;
         const int code = kenema_model_classify(model, frames[index].port, frames[index].bytes.data(),
-                                               static_cast<int>(frames[index].bytes.size()), 0, &rule,
-                                               &frame_class);
+                                               static_cast<int>(frames[index].bytes.size()),
+                                               frames[index].stamp, &rule, &frame_class);
         std::ostringstream got;
         got << index << ' ' << frames[index].port << ' ' << code << ' ' << rule << ' '
             << frame_class;
@@ -381,8 +522,9 @@ void test_c_interface(const std::string &cases)
     check(mismatches == 0, "every frame through kenema_model_classify");
 
     kenema::Model reference(rules, sram);
+    reference.set_hash_key(key);
     for (const Frame &frame : frames)
-        reference.classify(frame.port, frame.bytes.data(), frame.bytes.size(), 0);
+        reference.classify(frame.port, frame.bytes.data(), frame.bytes.size(), frame.stamp);
     bool same = true;
     for (int index = 0; index < kenema::counters; index++)
         same = same && kenema_model_counter(model, index) == reference.counter(index);
@@ -398,6 +540,49 @@ void test_c_interface(const std::string &cases)
           "classify of 10 bytes returns -1");
     check(kenema_model_sram_word(model, 1u << 19) == 0, "SRAM address 0x80000 reads 0");
     check(kenema_model_counter(model, 4096) == 0, "counter 4096 reads 0");
+
+    // Policers and the hook
+    unsigned state[4] = {};
+    check(kenema_model_set_policer(model, 2, 1, 100, 10, 50) == 0 &&
+              kenema_model_police(model, 2, 50 + 2 * 60, 70) == 1 &&
+              kenema_model_policer(model, 2, &state[0], &state[1], &state[2], &state[3]) == 0 &&
+              state[0] == 1 && state[1] == 100 && state[2] == 0 && state[3] == 170,
+          "set, police and read policer 2");
+    check(kenema_model_police(model, 2, 171, 1) == 0, "policer 2 exceeds");
+    check(kenema_model_set_policer(model, 16, 0, 0, 0, 0) == -1 &&
+              kenema_model_police(model, 16, 0, 0) == -1 &&
+              kenema_model_policer(model, -1, nullptr, nullptr, nullptr, nullptr) == -1 &&
+              kenema_model_set_hash_key(model, 128, 0) == -1,
+          "policer and key indices out of range return -1");
+    kenema_model_core_reset(model);
+    kenema_model_policer(model, 2, &state[0], &state[1], &state[2], &state[3]);
+    check(state[0] == 1 && state[1] == 100 && state[2] == 0 && state[3] == 0, "core reset");
+
+    struct Answers {
+        int outcome;
+        int calls;
+        unsigned stamp;
+    } answers{1, 0, 0};
+    auto hook = [](void *user, int policer, int, unsigned stamp, unsigned) {
+        Answers &given = *static_cast<Answers *>(user);
+        given.calls++;
+        given.stamp = stamp;
+        return policer == 0 ? given.outcome : -1;
+    };
+    std::vector<uint8_t> arp(64, 0);
+    arp[12] = 0x08;
+    arp[13] = 0x06;
+    check(kenema_model_set_police_hook(model, hook, &answers) == 0, "install the hook");
+    rule = 0;
+    check(kenema_model_classify(model, 1, arp.data(), 64, 777, &rule, nullptr) == 0 && rule == 4 &&
+              answers.calls == 1 && answers.stamp == 777,
+          "the hook answers conform");
+    answers.outcome = -1;
+    check(kenema_model_classify(model, 1, arp.data(), 64, 778, &rule, nullptr) == -1,
+          "a hook without an outcome makes classify return -1");
+    check(kenema_model_set_police_hook(model, nullptr, nullptr) == 0 &&
+              kenema_model_classify(model, 1, arp.data(), 64, 779, &rule, nullptr) == 1 && rule == 14,
+          "removing the hook restores the model's policers");
     kenema_model_close(model);
     kenema_model_close(nullptr);
 }
@@ -415,6 +600,8 @@ int main(int argc, char **argv)
     const std::string scratch = argv[2];
 
     group("crc32c_word", [&] { test_crc(cases); });
+    group("hash_word", [&] { test_hash(cases); });
+    group("policers", [&] { test_policers(cases); });
     group("frames", [&] { test_frames(cases); });
     group("image files", [&] { test_images(cases, scratch); });
     group("arguments", [&] { test_arguments(cases); });

@@ -41,7 +41,8 @@ constexpr uint64_t stall_limit = 200000;
 constexpr uint64_t drain_cycles = 64;
 
 struct Options {
-  std::string stimulus, rules, rules_rtl, sram, label = "engine_cosim";
+  std::string stimulus, rules, rules_rtl, sram, hash_key, label = "engine_cosim";
+  std::vector<std::string> policers;
   uint32_t seed = 1;
   int verdict_stall = 25;
   int table_stall = 20;
@@ -49,6 +50,7 @@ struct Options {
   int sram_latency_min = 11;
   int sram_latency_max = 15;
   long parity_after = -1;
+  long police_flip = -1;
   long limit = 0;
   long interval = 0;
   bool model_at_end = false;
@@ -82,6 +84,9 @@ struct Record {
   int end_rule = -1;
   int verdict_code = -1;
   int verdict_rule = -1;
+  int police_requests = 0;
+  int police_outcome = -1;
+  int police_used = 0;
 };
 
 struct TableResponse {
@@ -168,6 +173,26 @@ bool read_rules(const std::string &path, std::vector<uint32_t> &words) {
   return true;
 }
 
+bool read_hash_key(const std::string &path, std::vector<uint32_t> &key) {
+  std::ifstream input(path);
+  if (!input) {
+    fprintf(stderr, "cannot read %s\n", path.c_str());
+    return false;
+  }
+  std::string line;
+  while (std::getline(input, line)) {
+    line = line.substr(0, line.find('#'));
+    if (line.find_first_not_of(" \t\r") == std::string::npos)
+      continue;
+    key.push_back(static_cast<uint32_t>(std::stoul(line, nullptr, 16)));
+  }
+  if (key.size() != 128) {
+    fprintf(stderr, "%s: expected 128 key words, read %zu\n", path.c_str(), key.size());
+    return false;
+  }
+  return true;
+}
+
 bool read_sram(const std::string &path, std::vector<uint64_t> &sram) {
   std::ifstream input(path);
   if (!input) {
@@ -195,13 +220,15 @@ bool read_sram(const std::string &path, std::vector<uint64_t> &sram) {
 class Bench {
  public:
   Bench(const Options &options, std::vector<Frame> frames, std::vector<uint32_t> rules,
-        std::vector<uint64_t> sram, void *model)
+        std::vector<uint64_t> sram, std::vector<uint32_t> hash_key, void *model)
       : options_(options), frames_(std::move(frames)), rules_(std::move(rules)),
-        sram_(std::move(sram)), model_(model), random_(options.seed) {
+        sram_(std::move(sram)), hash_key_(std::move(hash_key)), model_(model),
+        random_(options.seed) {
     context_ = std::make_unique<VerilatedContext>();
     top_ = std::make_unique<Vengine_cosim_top>(context_.get());
     key_.fill(-1);
     slot_record_.fill(-1);
+    kenema_model_set_police_hook(model_, &Bench::police_hook, this);
   }
 
   int run();
@@ -209,6 +236,8 @@ class Bench {
  private:
   bool chance(int percent) { return static_cast<int>(random_() % 100) < percent; }
   int uniform(int low, int high) { return low + static_cast<int>(random_() % (high - low + 1)); }
+
+  static int police_hook(void *user, int policer, int port, unsigned stamp, unsigned length);
 
   void fail(const char *format, ...) __attribute__((format(printf, 2, 3)));
   void check_frame(Record &record);
@@ -226,7 +255,10 @@ class Bench {
   std::vector<Frame> frames_;
   std::vector<uint32_t> rules_;
   std::vector<uint64_t> sram_;
+  std::vector<uint32_t> hash_key_;
+  size_t key_written_ = 0;
   void *model_;
+  Record *classifying_ = nullptr;
   std::mt19937 random_;
   std::unique_ptr<VerilatedContext> context_;
   std::unique_ptr<Vengine_cosim_top> top_;
@@ -275,6 +307,9 @@ class Bench {
   uint64_t sram_reads_ = 0;
   uint64_t sram_writes_ = 0;
   uint64_t grants_ = 0;
+  uint64_t police_requests_ = 0;
+  uint64_t police_passed_ = 0;
+  uint64_t context_starts_ = 0;
   uint64_t header_words_ = 0;
   uint64_t latency_total_ = 0;
   uint64_t latency_max_ = 0;
@@ -311,15 +346,35 @@ Record *Bench::find(int port, int seq, const char *where) {
   return &records_[index];
 }
 
+// The model's POLICE takes the outcome that the bench gave the RTL for the same frame.
+int Bench::police_hook(void *user, int policer, int port, unsigned stamp, unsigned length) {
+  Bench &bench = *static_cast<Bench *>(user);
+  Record *record = bench.classifying_;
+  if (!record || record->police_requests != 1 || record->police_used++) {
+    bench.protocol_errors_++;
+    bench.fail("model polices frame %d with policer %d, but the RTL sent %d police requests",
+               record ? record->frame : -1, policer, record ? record->police_requests : 0);
+    return -1;
+  }
+  if (static_cast<uint32_t>(port) != static_cast<uint32_t>(bench.frames_[record->frame].port) ||
+      stamp != record->stamp || length != bench.frames_[record->frame].bytes.size()) {
+    bench.protocol_errors_++;
+    bench.fail("model polices frame %d with stamp %u length %u", record->frame, stamp, length);
+  }
+  return record->police_outcome;
+}
+
 void Bench::call_model(Record &record) {
   if (record.model_called || record.victim)
     return;
   const Frame &frame = frames_[record.frame];
   int rule = 0;
   int frame_class = 0;
+  classifying_ = &record;
   record.expected_code =
       kenema_model_classify(model_, frame.port, frame.bytes.data(),
                             static_cast<int>(frame.bytes.size()), record.stamp, &rule, &frame_class);
+  classifying_ = nullptr;
   record.expected_rule = rule;
   record.model_called = true;
   if (record.expected_code < 0) {
@@ -370,8 +425,46 @@ void Bench::sample_engine() {
     descriptor_valid_ = false;
   }
 
+  // count frame starts
+  context_starts_ += static_cast<uint64_t>(__builtin_popcount(top_->context_start));
+
+  // Answer a POLICE from the model's policers in request order, and keep the
+  // outcome for the model's own POLICE of the same frame.
+  if (top_->table_request_valid && table_ready_ && top_->table_request_police) {
+    int context = top_->table_request_context;
+    int port = top_->table_request_port;
+    int index = slot_record_[context];
+    uint32_t stamp = top_->table_request_stamp;
+    uint32_t length = top_->table_request_length;
+    int outcome = kenema_model_police(model_, static_cast<int>(top_->table_request_key & 15), stamp,
+                                      length);
+    if (index < 0 || !records_[index].accepted || records_[index].port != port) {
+      protocol_errors_++;
+      fail("police request from context %d port %d without its frame", context, port);
+    } else {
+      Record &record = records_[index];
+      const Frame &frame = frames_[record.frame];
+      if (stamp != record.stamp || length != frame.bytes.size() ||
+          static_cast<int>(top_->table_request_seq) != record.seq) {
+        protocol_errors_++;
+        fail("police request of frame %d carries stamp %u length %u seq %d, expected %u %zu %d",
+             record.frame, stamp, length, static_cast<int>(top_->table_request_seq), record.stamp,
+             frame.bytes.size(), record.seq);
+      }
+      record.police_requests++;
+      record.police_outcome = outcome;
+    }
+    uint64_t due = std::max(cycle_ + uniform(1, 8), table_last_due_ + 1);
+    table_last_due_ = due;
+    // A flipped answer reaches the RTL only, as a seeded fault.
+    bool flip = static_cast<long>(police_requests_) == options_.police_flip;
+    table_responses_.push_back({due, context, static_cast<uint32_t>((outcome == 1) != flip)});
+    police_requests_++;
+    police_passed_ += outcome == 1;
+  }
+
   // answer a rule table lookup
-  if (top_->table_request_valid && table_ready_) {
+  if (top_->table_request_valid && table_ready_ && !top_->table_request_police) {
     int context = top_->table_request_context;
     int port = top_->table_request_port;
     int record = slot_record_[context];
@@ -481,8 +574,22 @@ void Bench::sample_engine() {
 void Bench::drive_engine() {
   top_->engine_reset = cycle_ < 8;
   if (cycle_ == 8) {
-    resetting_ = false;
     engine_ = top_->engine_number;
+    last_progress_ = cycle_;
+  }
+
+  // Write the hash key after reset and hold traffic off until it is in.
+  top_->hash_key_write = 0;
+  if (cycle_ >= 8 && key_written_ < hash_key_.size()) {
+    top_->hash_key_write = 1;
+    top_->hash_key_address = static_cast<uint32_t>(key_written_);
+    top_->hash_key_data = hash_key_[key_written_];
+    kenema_model_set_hash_key(model_, static_cast<int>(key_written_), hash_key_[key_written_]);
+    key_written_++;
+    return;
+  }
+  if (resetting_ && cycle_ >= 8) {
+    resetting_ = false;
     last_progress_ = cycle_;
   }
 
@@ -665,6 +772,8 @@ void Bench::final_checks() {
   if (options_.parity_after >= 0)
     check(parity_fired_, "parity error injected");
 
+  // check one context start per frame
+  check(context_starts_ == records_.size(), "one context start per frame");
   check(protocol_errors_ == 0, "interface protocol");
 }
 
@@ -692,6 +801,9 @@ void Bench::report_rates() {
          options_.label.c_str(), static_cast<double>(table_lookups_) / frames,
          static_cast<double>(sram_reads_) / frames, static_cast<double>(sram_writes_) / frames,
          static_cast<double>(grants_) / frames);
+  printf("%s: %" PRIu64 " police requests, %" PRIu64 " conform, %" PRIu64 " exceed\n",
+         options_.label.c_str(), police_requests_, police_passed_,
+         police_requests_ - police_passed_);
 }
 
 int Bench::run() {
@@ -783,7 +895,9 @@ void usage() {
           "         [--verdict-stall PERCENT] [--table-stall PERCENT] [--sram-stall PERCENT]\n"
           "         [--sram-latency MIN MAX] [--parity-after FRAMES] [--limit FRAMES]"
           " [--label NAME]\n"
-          "         [--interval NS] [--model-order grant|end] [--messages N]\n");
+          "         [--interval NS] [--model-order grant|end] [--messages N]\n"
+          "         [--hash-key FILE] [--policer INDEX:SHIFT:BURST:CREDIT:STAMP]..."
+          " [--police-flip N]\n");
 }
 
 }  // namespace
@@ -815,6 +929,9 @@ int main(int argc, char **argv) {
     else if (option == "--limit") options.limit = std::stol(value());
     else if (option == "--label") options.label = value();
     else if (option == "--messages") options.messages = std::stoi(value());
+    else if (option == "--hash-key") options.hash_key = value();
+    else if (option == "--police-flip") options.police_flip = std::stol(value());
+    else if (option == "--policer") options.policers.push_back(value());
     else if (option == "--interval") options.interval = std::stol(value());
     else if (option == "--model-order") {
       std::string order = value();
@@ -841,10 +958,12 @@ int main(int argc, char **argv) {
   std::vector<Frame> frames;
   std::vector<uint32_t> rules;
   std::vector<uint64_t> sram(sram_words, 0);
+  std::vector<uint32_t> hash_key;
   bool inputs_read = false;
   try {
     inputs_read = read_stimulus(options.stimulus, options.limit, frames) && !frames.empty() &&
-                  read_rules(options.rules_rtl, rules) && read_sram(options.sram, sram);
+                  read_rules(options.rules_rtl, rules) && read_sram(options.sram, sram) &&
+                  (options.hash_key.empty() || read_hash_key(options.hash_key, hash_key));
   } catch (const std::exception &error) {
     fprintf(stderr, "bad number in an input file: %s\n", error.what());
   }
@@ -858,7 +977,20 @@ int main(int argc, char **argv) {
     return 1;
   }
 
-  int status = Bench(options, std::move(frames), std::move(rules), std::move(sram), model).run();
+  // Configure the model's policers, which answer the RTL's POLICE requests
+  for (const std::string &text : options.policers) {
+    unsigned index = 0, shift = 0, burst = 0, credit = 0, stamp = 0;
+    if (sscanf(text.c_str(), "%u:%u:%u:%u:%u", &index, &shift, &burst, &credit, &stamp) != 5 ||
+        kenema_model_set_policer(model, static_cast<int>(index), shift, burst, credit, stamp)) {
+      fprintf(stderr, "bad policer %s\n", text.c_str());
+      printf("0 passed, 1 failed\n");
+      kenema_model_close(model);
+      return 1;
+    }
+  }
+
+  int status = Bench(options, std::move(frames), std::move(rules), std::move(sram),
+                     std::move(hash_key), model).run();
   kenema_model_close(model);
   return status;
 }

@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "tools" / "kasm"))
 import framegen  # noqa: E402
+import isa  # noqa: E402
 import isasim  # noqa: E402
 import traffic  # noqa: E402
 
@@ -46,13 +47,18 @@ def write_stimulus(path, frames, engine):
     print(f"make_stimulus: {len(frames)} frames in {path}")
 
 
+def hash_key(arguments):
+    return isa.read_hash_key(arguments.hash_key) if arguments.hash_key else None
+
+
 def isa_engine(arguments, sram_path):
     if not arguments.program:
         return None
     if not arguments.rules:
         raise ValueError("--program needs --rules")
     return isasim.Engine(isasim.read_program(arguments.program),
-                         isasim.read_rules(arguments.rules), isasim.read_sram(sram_path))
+                         isasim.read_rules(arguments.rules), isasim.read_sram(sram_path),
+                         key=hash_key(arguments))
 
 
 def link_frames(arguments):
@@ -80,7 +86,8 @@ def established(arguments):
         server = f"10.{rng.randrange(256)}.{rng.randrange(256)}.{rng.randrange(1, 255)}"
         client_port = rng.randrange(32768, 61000)
         service, rule = rng.choice([(502, 30), (20000, 32)])
-        h = traffic.flow_hash(traffic.ip(client), traffic.ip(server), client_port, service, 6)
+        h = traffic.flow_hash(traffic.ip(client), traffic.ip(server), client_port, service, 6,
+                              hash_key(arguments))
         address = link_base + (h & 0xFFFF)
         if client == server or address in sram:
             continue
@@ -188,6 +195,7 @@ def main(argv=None):
     for command in (link, flows, talk):
         command.add_argument("--program", help="program.hex, to count issues with the ISA simulator")
         command.add_argument("--rules", help="rules.hex, with --program")
+        command.add_argument("--hash-key", help="hash key file, default key when absent")
         command.add_argument("-o", "--output", required=True)
 
     swap = commands.add_parser("swap-rules", help="copy a rule image with two rule numbers swapped")

@@ -9,11 +9,24 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 GENERATOR = ROOT / "tb" / "engine_cosim" / "make_stimulus.py"
-PROGRAM = ROOT / "build" / "kasm" / "program.hex"
-RULES = ROOT / "build" / "kasm" / "rules" / "default" / "rules.hex"
-HOSTS = ROOT / "build" / "kasm" / "rules" / "default" / "sram.hex"
-MIXED_FRAMES = ROOT / "build" / "kasm" / "mixed.frames"
-MIXED_SRAM = ROOT / "build" / "kasm" / "mixed.sram.hex"
+KASM = ROOT / "build" / "kasm"
+
+# The ARP policer refills every 64 ticks, so that ARP frames offered back to
+# back meet both outcomes.
+POLICER = "0:6:1024:1024:0"
+
+
+def inputs(kasm):
+    global PROGRAM, RULES, HOSTS, MIXED_FRAMES, MIXED_SRAM, HASH_KEY
+    PROGRAM = kasm / "program.hex"
+    RULES = kasm / "rules" / "default" / "rules.hex"
+    HOSTS = kasm / "mixed.hosts.hex"
+    MIXED_FRAMES = kasm / "mixed.frames"
+    MIXED_SRAM = kasm / "mixed.sram.hex"
+    HASH_KEY = kasm / "hash_key.hex"
+
+
+inputs(KASM)
 
 # The current program ends every locked frame right after its state write, and a
 # waiter is granted only at that write, so frames of one flow end in grant order
@@ -52,6 +65,7 @@ def short_cases():
              baseline="mixed-e0"),
         Case("end-order-e0", 0, ["conversation", "--count", "3000"], "hosts",
              ["--model-order", "end"], baseline="conversation-e0", listed=END_ORDER_NOTE),
+        Case("police-flip-e0", 0, ["link"], "mixed", ["--police-flip", "40"], baseline="mixed-e0"),
     ]
 
 
@@ -79,6 +93,8 @@ def long_cases():
                            "--table-stall", "50", "--verdict-stall", "60"]))
     cases.append(Case("swapped-rules-e0", 0, ["link", "--remap"], "mixed",
                       ["--rules-rtl", "swapped"], baseline="remapped-e0-s1"))
+    cases.append(Case("police-flip-e0", 0, ["link", "--remap"], "mixed", ["--police-flip", "500"],
+                      baseline="remapped-e0-s1"))
     cases.append(Case("end-order-e0", 0,
                       ["conversation", "--count", "20000", "--flows", "8", "--seed", "1"], "hosts",
                       ["--model-order", "end", "--seed", "7"], baseline="conversation-e0",
@@ -101,9 +117,9 @@ class Runner:
         self.results = {}
 
     def prepare(self):
-        for path in (PROGRAM, RULES, HOSTS, MIXED_FRAMES, MIXED_SRAM):
+        for path in (PROGRAM, RULES, HOSTS, MIXED_FRAMES, MIXED_SRAM, HASH_KEY):
             if not path.exists():
-                raise RuntimeError(f"missing input {path.relative_to(ROOT)}")
+                raise RuntimeError(f"missing input {path}")
         swapped = self.build / "swapped_rules.hex"
         result = run([sys.executable, GENERATOR, "swap-rules", "--rules", RULES,
                       "--swap", *SWAPPED_RULES, "-o", swapped])
@@ -118,10 +134,10 @@ class Runner:
             return self.stimuli[key]
         path = self.build / f"{case.name}.stim"
         command = [sys.executable, GENERATOR, *case.stimulus, "--engine", case.engine,
-                   "--program", PROGRAM, "--rules", RULES, "-o", path]
+                   "--program", PROGRAM, "--rules", RULES, "--hash-key", HASH_KEY, "-o", path]
         if case.sram == "generated":
             sram = self.build / f"{case.name}.sram.hex"
-            command += ["--sram", sram]
+            command += ["--sram", sram, "--hosts", HOSTS]
         else:
             sram = MIXED_SRAM if case.sram == "mixed" else HOSTS
             command += ["--sram", sram]
@@ -140,11 +156,12 @@ class Runner:
         binary = self.build / f"e{case.engine}" / "Vengine_cosim_top"
         log = self.build / f"{case.name}.log"
         result = run([binary, "--stimulus", stimulus, "--rules", RULES, "--sram", sram,
-                      "--label", case.name, *options], log)
+                      "--hash-key", HASH_KEY, "--policer", POLICER, "--label", case.name,
+                      *options], log)
         lines = result.stdout.splitlines()
         for line in lines:
             if re.search(r"issue rate|frames per second|descriptor to verdict|header write|"
-                         r"FAIL|injected|match the model", line):
+                         r"FAIL|injected|match the model|police requests", line):
                 print(f"  {line}")
         summary = re.fullmatch(r"(\d+) passed, (\d+) failed", lines[-1]) if lines else None
         if not summary:
@@ -169,8 +186,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the engine co-simulation cases.")
     parser.add_argument("--set", choices=["short", "long"], default="short")
     parser.add_argument("--build", default="build/engine_cosim")
+    parser.add_argument("--kasm", default="build/kasm", help="folder of the program, rules and frames")
     parser.add_argument("--only", help="run only the cases whose name contains this text")
     arguments = parser.parse_args(argv)
+    inputs(ROOT / arguments.kasm)
     build = ROOT / arguments.build
     build.mkdir(parents=True, exist_ok=True)
 

@@ -34,9 +34,10 @@ def load_image(path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: compare_model.py ISASIM MODEL ISASIM_SRAM MODEL_SRAM")
-    isasim_file, model_file, isasim_sram, model_sram = sys.argv[1:]
+    if len(sys.argv) != 7:
+        sys.exit("usage: compare_model.py ISASIM MODEL ISASIM_SRAM MODEL_SRAM "
+                 "ISASIM_POLICERS MODEL_POLICERS")
+    isasim_file, model_file, isasim_sram, model_sram, isasim_policers, model_policers = sys.argv[1:]
 
     # Compare verdict and rule frame by frame
     program = load_results(isasim_file, (1, 2))
@@ -64,7 +65,25 @@ def main():
             if program_words.get(address) != model_words.get(address):
                 print(f"compare: SRAM {address:05x} program {program_words.get(address, 0):08x}"
                       f" model {model_words.get(address, 0):08x}")
-    print(f"compare: {len(program)} frames, {len(program_words)} SRAM words")
+    # Compare the final policer states
+    program_policers = load_results(isasim_policers, (1, 2, 3, 4))
+    model_policers = load_results(model_policers, (1, 2, 3, 4))
+    if len(program_policers) == 16 and program_policers == model_policers:
+        passed += 1
+    else:
+        failed += 1
+        print(f"compare: policers program {program_policers} model {model_policers}")
+
+    # Count the policed frames, which must not be none
+    policed = sum(1 for _, rule in program.values() if rule == 14)
+    arp = sum(1 for _, rule in program.values() if rule == 4)
+    if policed and arp:
+        passed += 1
+    else:
+        failed += 1
+        print("compare: the frames exercise no ARP policing")
+    print(f"compare: {len(program)} frames, {len(program_words)} SRAM words, "
+          f"{arp} ARP frames forwarded, {policed} policed")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

@@ -9,6 +9,7 @@ ROOT = HERE.parent.parent
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "tools" / "rules"))
 import framegen as fg  # noqa: E402
+import isa  # noqa: E402
 import isasim  # noqa: E402
 import kasm  # noqa: E402
 import rules as rulecompiler  # noqa: E402
@@ -17,14 +18,17 @@ import traffic  # noqa: E402
 A, B = "10.0.0.1", "10.0.0.2"
 A6, B6 = "2001:db8::1", "2001:db8::2"
 V100 = [fg.vlan(100)]
+KEY = traffic.TEST_KEY
 RIVALS = {B: [f"10.7.0.{n}" for n in range(1, 9)], B6: [f"2001:db8:7::{n}" for n in range(1, 9)]}
 
 
 def rival(low, high, client_port, service, proto):
     """Another client with a port that puts its flow at the index of low to high."""
-    index = traffic.flow_hash(traffic.ip(low), traffic.ip(high), client_port, service, proto) & 0xFFFF
+    index = traffic.flow_hash(traffic.ip(low), traffic.ip(high), client_port, service, proto,
+                              KEY) & 0xFFFF
     for address in RIVALS[high]:
-        port = traffic.colliding_port(traffic.ip(address), traffic.ip(high), service, proto, index)
+        port = traffic.colliding_port(traffic.ip(address), traffic.ip(high), service, proto, index,
+                                      KEY)
         if port is not None:
             return address, port
     raise RuntimeError(f"no rival flow for {low} to {high}")
@@ -58,7 +62,8 @@ def udp(frame_builder, low, high, tags=()):
 def frame_kinds():
     """(kind, class entry, [(path, port, frame)]) in table order."""
     kinds = [
-        ("ARP", (1,), [("forward", 0, fg.ethernet(0x0806, bytes(28)))]),
+        ("ARP", (1,), [("forward", 0, fg.ethernet(0x0806, bytes(28))),
+                       ("policed", 0, fg.ethernet(0x0806, bytes(28)))]),
         ("OTHER", (0,), [("EtherType allowed", 0, fg.ethernet(0x88B8, bytes(46))),
                          ("EtherType denied", 1, fg.ethernet(0x88CC, bytes(46))),
                          ("EtherType miss", 0, fg.ethernet(0x1234, bytes(46)))]),
@@ -102,10 +107,14 @@ def rows():
     assembler = kasm.Assembler().assemble(str(ROOT / "ucode" / "classify.kasm"))
     walker = kasm.Paths(assembler)
     walker.bound()
-    ruleset = rulecompiler.compile_text((ROOT / "tests" / "cases" / "default.rules").read_text())
+    ruleset = rulecompiler.compile_text((ROOT / "tests" / "cases" / "default.rules").read_text(), KEY)
     result = []
     for kind, entries, paths in frame_kinds():
-        engine = isasim.Engine(assembler.image(), ruleset.table, ruleset.sram)
+        # Give the ARP policer one frame of credit, so the second ARP frame is policed.
+        policers = isa.reset_policers()
+        policers[0] = isa.Policer(10, 64, 64, 0)
+        engine = isasim.Engine(assembler.image(), ruleset.table, ruleset.sram, key=KEY,
+                               policers=policers)
         bound = static_bound(assembler, walker, entries)
         for path, port, frame in paths:
             outcome = engine.run(port, frame)

@@ -96,5 +96,7 @@ def icmp6(source, destination, kind, tags=()):
     return ethernet(0x86DD, ipv6(source, destination, 58, icmp(kind)), tags)
 
 
-def frame_line(port, frame):
-    return f"{port} {frame.hex()}"
+def frame_line(port, frame, stamp=None):
+    if stamp is None:
+        return f"{port} {frame.hex()}"
+    return f"{port} @{stamp} {frame.hex()}"

@@ -43,17 +43,19 @@ SRC_RA, SRC_X, SRC_R, SRC_DCLASS, SRC_DLEN, SRC_DSTAMP, SRC_F, SRC_ZERO = range(
 BSEL_RB, BSEL_IMM, BSEL_IMM_HIGH, BSEL_IMM_SIGNED = range(4)
 
 ALU_OPS = ["pass", "add", "sub", "and", "or", "xor", "rotm", "minu",
-           "maxu", "crc", "self", "swapf", "shl", "shr"]
+           "maxu", "hash", "self", "swapf", "shl", "shr"]
 AOP = {name: code for code, name in enumerate(ALU_OPS)}
 # operations that ignore operand B
 ALU_UNARY = {"pass", "swapf"}
-ALU_COMMUTATIVE = {"add", "and", "or", "xor", "minu", "maxu", "crc"}
+ALU_COMMUTATIVE = {"add", "and", "or", "xor", "minu", "maxu", "hash"}
 
 COP_NONE, COP_EQ, COP_NE, COP_LT, COP_GE, COP_EQB, COP_NEB, COP_GTU = range(8)
 
 SOP_NEXT, SOP_JUMP, SOP_BRT, SOP_BRF, SOP_CALL, SOP_RET, SOP_MWAY = range(7)
 
-SIDE_NONE, SIDE_TABLE, SIDE_FLOCK, SIDE_SREAD, SIDE_SWRITE, SIDE_END = range(6)
+SIDE_NONE, SIDE_TABLE, SIDE_FLOCK, SIDE_SREAD, SIDE_SWRITE, SIDE_END, SIDE_POLICE = range(7)
+# side operations after which the context waits for R
+SIDE_WAITS = (SIDE_TABLE, SIDE_FLOCK, SIDE_SREAD, SIDE_POLICE)
 
 KEY_ALU, KEY_X, KEY_RB, KEY_R = range(4)
 
@@ -66,7 +68,7 @@ END_ALWAYS, END_IF_TRUE, END_IF_FALSE = range(3)
 RESERVED_CODES = {
     "sop": {7},
     "aop": {14, 15},
-    "side": {6, 7},
+    "side": {7},
     "xbase": {3},
     "mw": {6, 7},
     "endcond": {3},
@@ -77,6 +79,7 @@ MAX_STACK = 8
 MAX_ISSUES = 64
 MAX_LOCKED = 3
 RULE_FAULT = 13
+RULE_POLICED = 14
 TABLE_COUNT = 6
 
 
@@ -115,6 +118,97 @@ def crc32c_word(state, word):
         bit = (state ^ (word >> i)) & 1
         state = (state >> 1) ^ (0x82F63B78 if bit else 0)
     return state
+
+
+# hash key, eight tables of sixteen words, word 16n + i
+KEY_TABLES = 8
+KEY_WORDS = 16 * KEY_TABLES
+
+
+def mix32(value):
+    value ^= value >> 16
+    value = (value * 0x85EBCA6B) & 0xFFFFFFFF
+    value ^= value >> 13
+    value = (value * 0xC2B2AE35) & 0xFFFFFFFF
+    return value ^ (value >> 16)
+
+
+# The default key must not be affine in the word number, or the tables cancel
+def default_hash_key():
+    return [mix32(((index + 1) * 0x9E3779B9) & 0xFFFFFFFF) for index in range(KEY_WORDS)]
+
+
+DEFAULT_HASH_KEY = None
+
+
+def hash_word(state, word, key=None):
+    key = key or DEFAULT_HASH_KEY
+    value = (state ^ word) & 0xFFFFFFFF
+    result = 0
+    for table in range(KEY_TABLES):
+        result ^= key[16 * table + ((value >> (4 * table)) & 15)]
+    return result
+
+
+DEFAULT_HASH_KEY = default_hash_key()
+
+
+def read_hash_key(path):
+    """Key file: 128 lines of eight hex digits, line 16n + i holds K[n][i]."""
+    key = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            if len(text) != 8 or any(digit not in "0123456789abcdefABCDEF" for digit in text):
+                raise ValueError(f"{path}:{number}: expected 8 hex digits")
+            key.append(int(text, 16))
+    if len(key) != KEY_WORDS:
+        raise ValueError(f"{path}: {len(key)} key words, expected {KEY_WORDS}")
+    return key
+
+
+def write_hash_key(path, key):
+    with open(path, "w") as handle:
+        handle.write("".join(f"{word:08x}\n" for word in key))
+
+
+# policers
+POLICERS = 16
+POLICER_RESET = {0: (10, 1024)}
+
+
+class Policer:
+    def __init__(self, shift=0, burst=0, credit=0, stamp=0):
+        self.shift = shift
+        self.burst = burst
+        self.credit = credit
+        self.stamp = stamp
+
+    def update(self, stamp, length):
+        """One POLICE: refill by the arrival stamp, then take the length. Returns 1 to pass."""
+        interval = (stamp - self.stamp) & 0xFFFFFFFF
+        if interval >> 31:
+            interval = 0
+        else:
+            self.stamp = stamp
+        self.credit = min(self.burst, self.credit + (interval >> self.shift))
+        if self.credit >= length:
+            self.credit -= length
+            return 1
+        return 0
+
+    def state(self):
+        return (self.shift, self.burst, self.credit, self.stamp)
+
+
+def reset_policers():
+    policers = [Policer() for _ in range(POLICERS)]
+    for index, (shift, burst) in POLICER_RESET.items():
+        policers[index].shift = shift
+        policers[index].burst = burst
+    return policers
 
 
 def rotate_right(value, amount):

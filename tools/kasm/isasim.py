@@ -177,7 +177,8 @@ def read_sram(path):
     return sram
 
 
-def read_frames(path):
+def read_frames(path, stamps=False):
+    """(port, frame) pairs, or (port, stamp, frame) with stamps, which default to 0."""
     frames = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.split("#", 1)[0].strip()
@@ -187,8 +188,27 @@ def read_frames(path):
         port = int(port)
         if not 0 <= port < 8:
             raise ValueError(f"{path}:{number}: port {port} is not 0 to 7")
-        frames.append((port, bytes.fromhex("".join(data.split()))))
+        stamp = 0
+        data = data.strip()
+        if data.startswith("@"):
+            text, _, data = data[1:].partition(" ")
+            if not text.isdigit() or int(text) >> 32:
+                raise ValueError(f"{path}:{number}: stamp '{text}' is not 0 to 2^32 - 1")
+            stamp = int(text)
+        frame = bytes.fromhex("".join(data.split()))
+        frames.append((port, stamp, frame) if stamps else (port, frame))
     return frames
+
+
+def parse_policer(text):
+    """INDEX:SHIFT:BURST:CREDIT:STAMP, as the --policer option gives it."""
+    fields = text.split(":")
+    if len(fields) != 5 or not all(field.isdigit() for field in fields):
+        raise ValueError(f"policer '{text}' is not INDEX:SHIFT:BURST:CREDIT:STAMP")
+    index, shift, burst, credit, stamp = (int(field) for field in fields)
+    if index >= isa.POLICERS or shift >= 32 or max(burst, credit, stamp) >> 32:
+        raise ValueError(f"policer '{text}' is out of range")
+    return index, isa.Policer(shift, burst, credit, stamp)
 
 
 # ----------------------------------------------------------------------------
@@ -203,7 +223,8 @@ class UndefinedRead(Exception):
 
 
 class Result:
-    def __init__(self, verdict, rule, issued, writes, fault=None, trace=None, state=None):
+    def __init__(self, verdict, rule, issued, writes, fault=None, trace=None, state=None,
+                 policed=None):
         self.verdict = verdict
         self.rule = rule
         self.issued = issued
@@ -211,6 +232,7 @@ class Result:
         self.fault = fault
         self.trace = trace or []
         self.state = state
+        self.policed = policed or []
 
     def __repr__(self):
         return (f"Result({VERDICT_NAMES[self.verdict]} rule={self.rule} issued={self.issued}"
@@ -218,11 +240,16 @@ class Result:
 
 
 class Engine:
-    def __init__(self, program, rules, sram=None, slot_fill=0xA5):
+    def __init__(self, program, rules, sram=None, slot_fill=0xA5, key=None, policers=None):
         self.program = program
         self.rules = rules
         self.sram = dict(sram or {})
         self.slot_fill = slot_fill
+        self.key = list(key) if key else isa.default_hash_key()
+        self.policers = policers if policers is not None else isa.reset_policers()
+
+    def police(self, index, stamp, length):
+        return self.policers[index].update(stamp, length)
 
     def lookup(self, table, key, port):
         word = self.rules[table * 1024 + (key & 0x3FF)]
@@ -248,6 +275,7 @@ class Engine:
         slot = self.slot(frame)
         writes = []
         trace = []
+        policed = []
         issued = 0
         try:
             while True:
@@ -257,14 +285,15 @@ class Engine:
                 trace.append(pc)
                 issued += 1
                 outcome = self.step(state, isa.decode(self.program[pc]), port, link,
-                                    dclass, dlen, stamp, slot, writes)
+                                    dclass, dlen, stamp, slot, writes, policed)
                 if outcome is not None:
-                    return Result(outcome[0], outcome[1], issued, writes, trace=trace, state=state)
+                    return Result(outcome[0], outcome[1], issued, writes, trace=trace, state=state,
+                                  policed=policed)
         except ProgramFault as fault:
             return Result(FAULT, isa.RULE_FAULT, issued, writes, fault=str(fault), trace=trace,
-                          state=state)
+                          state=state, policed=policed)
 
-    def step(self, state, w, port, link, dclass, dlen, stamp, slot, writes):
+    def step(self, state, w, port, link, dclass, dlen, stamp, slot, writes, policed):
         regs = state["regs"]
 
         def register(number):
@@ -307,7 +336,7 @@ class Engine:
                     imm = w["imm"]
                     b = (lambda: register(w["rb"]), lambda: imm, lambda: imm << 16,
                          lambda: imm | (0xFFFF0000 if imm & 0x8000 else 0))[w["bsel"]]()
-                cached.append(alu(operation, a, b, w["sh"], state["f"]) & 0xFFFFFFFF)
+                cached.append(alu(operation, a, b, w["sh"], state["f"], self.key) & 0xFFFFFFFF)
             return cached[0]
 
         # key, data or rule source, with R as it was before this word
@@ -370,7 +399,8 @@ class Engine:
             next_pc = w["target"] | index
 
         # side operation
-        keyed = side in (isa.SIDE_TABLE, isa.SIDE_FLOCK, isa.SIDE_SREAD, isa.SIDE_SWRITE)
+        keyed = side in (isa.SIDE_TABLE, isa.SIDE_FLOCK, isa.SIDE_SREAD, isa.SIDE_SWRITE,
+                         isa.SIDE_POLICE)
         key = side_source() if keyed else 0
         outcome = None
         if side == isa.SIDE_TABLE:
@@ -382,6 +412,10 @@ class Engine:
             new_r = self.sram.get(state["lock"], 0)
         elif side == isa.SIDE_SREAD:
             new_r = self.sram.get(link * LINK_WORDS + HOST_OFFSET + (key & 0xFFFF), 0)
+        elif side == isa.SIDE_POLICE:
+            length = dlen & 0x7FF
+            new_r = self.police(key & 15, stamp, length)
+            policed.append((key & 15, stamp, length, new_r))
         elif side == isa.SIDE_SWRITE:
             if state["lock"] is None:
                 raise ProgramFault("SWRITE without a lock")
@@ -402,13 +436,13 @@ class Engine:
             regs[w["rd"]] = alu_result()
         if w["setf"]:
             state["f"] = condition
-        if side in (isa.SIDE_TABLE, isa.SIDE_FLOCK, isa.SIDE_SREAD):
+        if side in isa.SIDE_WAITS:
             state["r"] = new_r
         state["pc"] = next_pc
         return outcome
 
 
-def alu(operation, a, b, sh, f):
+def alu(operation, a, b, sh, f, key):
     if operation == "pass":
         return a
     if operation == "add":
@@ -427,8 +461,8 @@ def alu(operation, a, b, sh, f):
         return min(a, b)
     if operation == "maxu":
         return max(a, b)
-    if operation == "crc":
-        return isa.crc32c_word(a, b)
+    if operation == "hash":
+        return isa.hash_word(a, b, key)
     if operation == "self":
         return a if f else b
     if operation == "swapf":
@@ -452,20 +486,29 @@ def main(argv=None):
     parser.add_argument("--program", required=True, help="control store hex, 1,024 words")
     parser.add_argument("--rules", required=True, help="rules.hex, 8,192 words")
     parser.add_argument("--sram", help="sparse SRAM image")
-    parser.add_argument("--frames", required=True, help="one frame a line: port hex-bytes")
+    parser.add_argument("--frames", required=True, help="one frame a line: port [@stamp] hex-bytes")
+    parser.add_argument("--hash-key", help="hash key, 128 words, default key when absent")
+    parser.add_argument("--policer", action="append", default=[],
+                        help="INDEX:SHIFT:BURST:CREDIT:STAMP, replaces the reset state")
     parser.add_argument("--dump-sram", help="write the final nonzero SRAM words")
+    parser.add_argument("--dump-policers", help="write the final policer states")
     parser.add_argument("--trace", action="store_true", help="print the issued addresses")
     arguments = parser.parse_args(argv)
     try:
+        key = isa.read_hash_key(arguments.hash_key) if arguments.hash_key else None
+        policers = isa.reset_policers()
+        for text in arguments.policer:
+            index, policer = parse_policer(text)
+            policers[index] = policer
         engine = Engine(read_program(arguments.program), read_rules(arguments.rules),
-                        read_sram(arguments.sram))
-        frames = read_frames(arguments.frames)
+                        read_sram(arguments.sram), key=key, policers=policers)
+        frames = read_frames(arguments.frames, stamps=True)
     except (OSError, ValueError) as error:
         print(f"isasim: {error}", file=sys.stderr)
         return 1
-    for index, (port, frame) in enumerate(frames):
+    for index, (port, stamp, frame) in enumerate(frames):
         try:
-            result = engine.run(port, frame, stamp=index)
+            result = engine.run(port, frame, stamp=stamp)
         except UndefinedRead as error:
             print(f"isasim: frame {index}: {error}", file=sys.stderr)
             return 1
@@ -474,6 +517,10 @@ def main(argv=None):
             print("  " + " ".join(f"{pc:03x}" for pc in result.trace))
     if arguments.dump_sram:
         write_sram(arguments.dump_sram, engine.sram)
+    if arguments.dump_policers:
+        with open(arguments.dump_policers, "w") as handle:
+            for index, policer in enumerate(engine.policers):
+                handle.write(f"{index} " + " ".join(str(field) for field in policer.state()) + "\n")
     return 0
 
 

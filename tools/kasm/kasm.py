@@ -48,7 +48,7 @@ TOKEN = re.compile(r"""
 """, re.VERBOSE)
 
 KEYWORDS = {"goto", "bt", "bf", "call", "ret", "mway", "table", "flock",
-            "sread", "swrite", "end", "next"}
+            "sread", "swrite", "police", "end", "next"}
 REGISTER = re.compile(r"^r([0-9]|[12][0-9]|3[01])$")
 
 
@@ -451,7 +451,7 @@ class Parser:
         instruction.set("xoff", offset)
         instruction.set("xsize", size - 1)
 
-    # r4=crc(r4,r2)  l4=add(r5,#8)  _=rotm(dclass,16,#0xfff)
+    # r4=hash(r4,r2)  l4=add(r5,#8)  _=rotm(dclass,16,#0xfff)
     def clause_alu(self, instruction, clause, where):
         target = clause[0]
         if target == "_":
@@ -673,7 +673,8 @@ class Parser:
             self.side_end(instruction, rest, where)
             return
         instruction.set("side", {"table": isa.SIDE_TABLE, "flock": isa.SIDE_FLOCK,
-                                 "sread": isa.SIDE_SREAD, "swrite": isa.SIDE_SWRITE}[head])
+                                 "sread": isa.SIDE_SREAD, "swrite": isa.SIDE_SWRITE,
+                                 "police": isa.SIDE_POLICE}[head])
         name = "data" if head == "swrite" else "key"
         if name not in rest or rest[rest.index(name) + 1:rest.index(name) + 2] != ["="]:
             raise AsmError(f"{head} needs {name}=alu, {name}=x, {name}=r or {name}=rN", where)
@@ -1019,8 +1020,9 @@ class Paths:
         count = None if lock is None else lock + 1
         if count is not None and sop in (isa.SOP_CALL, isa.SOP_RET):
             self.fail("call or return inside a locked section", address, trail)
-        if count is not None and side in (isa.SIDE_TABLE, isa.SIDE_SREAD, isa.SIDE_FLOCK):
-            name = {isa.SIDE_TABLE: "TABLE", isa.SIDE_SREAD: "SREAD", isa.SIDE_FLOCK: "FLOCK"}[side]
+        if count is not None and side in isa.SIDE_WAITS:
+            name = {isa.SIDE_TABLE: "TABLE", isa.SIDE_SREAD: "SREAD", isa.SIDE_FLOCK: "FLOCK",
+                    isa.SIDE_POLICE: "POLICE"}[side]
             self.fail(f"{name} while a lock is held, the lock must not be held across a wait",
                       address, trail)
         if side == isa.SIDE_FLOCK:

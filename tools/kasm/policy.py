@@ -9,12 +9,19 @@ SYN_LO, SYN_HI, ESTABLISHED, CLOSING, UDP_FLOW = 1, 2, 3, 4, 5
 TCP_STATES = (SYN_LO, SYN_HI, ESTABLISHED, CLOSING)
 LIVE_STATES = (SYN_LO, SYN_HI, ESTABLISHED, UDP_FLOW)
 RULE_FLOW_BUSY = 11
+RULE_POLICED = 14
+POLICER_ARP = 0
 
 
 class Policy:
-    def __init__(self, rules, sram=None):
+    def __init__(self, rules, sram=None, key=None, policers=None):
         self.rules = rules
         self.sram = dict(sram or {})
+        self.key = key or isa.DEFAULT_HASH_KEY
+        self.policers = policers if policers is not None else isa.reset_policers()
+
+    def hash(self, state, word):
+        return isa.hash_word(state, word, self.key)
 
     def lookup(self, table, key, port):
         word = self.rules[table * 1024 + (key & 0x3FF)]
@@ -22,7 +29,7 @@ class Policy:
         allowed = hit and bool((word >> (17 + port)) & 1)
         return hit, allowed, bool((word >> 16) & 1), word & 0xFFF
 
-    def classify(self, port, frame):
+    def classify(self, port, frame, stamp=0):
         """Returns (verdict, rule, writes) as the classification section states."""
         d = parse(frame)
         writes = []
@@ -38,7 +45,9 @@ class Policy:
             if not allowed:
                 return DROP, rule, writes
         if d.frame_class == ARP:
-            return FORWARD, 4, writes
+            if self.policers[POLICER_ARP].update(stamp, len(frame)):
+                return FORWARD, 4, writes
+            return DROP, RULE_POLICED, writes
         if d.frame_class == OTHER:
             l3 = d.l3_base - 2
             hit, allowed, _, rule = self.lookup(1, be16(frame, l3 - 2), port)
@@ -81,12 +90,12 @@ class Policy:
             lo, hi, ports = src, dst, (sport << 16) | dport
         else:
             lo, hi, ports = dst, src, (dport << 16) | sport
-        h = isa.crc32c_word(isa.crc32c_word(isa.crc32c_word(lo, d.proto), hi), ports)
+        h = self.hash(self.hash(self.hash(lo, d.proto), hi), ports)
         flags = frame[l4 + 13] if is_tcp else 0
         opening = (flags & 0x17) == 0x02 if is_tcp else True
 
         if opening:
-            g = isa.crc32c_word(src, 255)
+            g = self.hash(src, 255)
             host = self.sram.get(link * LINK_WORDS + HOST_OFFSET + (g & 0xFFFF), 0)
             if host >> 16 == g >> 16 and (host >> 12) & 15 == 1:
                 return DROP, host & 0xFFF, writes

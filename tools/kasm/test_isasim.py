@@ -15,10 +15,11 @@ FRAME = fg.tcp4("10.1.2.3", "10.4.5.6", 0x1234, 0x5678, fg.SYN | fg.ACK)
 EMPTY_RULES = [0] * 8192
 
 
-def run(text, frame=FRAME, port=0, rules=EMPTY_RULES, sram=None):
+def run(text, frame=FRAME, port=0, rules=EMPTY_RULES, sram=None, key=None, policers=None,
+        stamp=0):
     assembler, _ = kasm.assemble_text(text)
-    engine = isasim.Engine(assembler.image(), rules, sram)
-    return engine.run(port, frame), engine
+    engine = isasim.Engine(assembler.image(), rules, sram, key=key, policers=policers)
+    return engine.run(port, frame, stamp=stamp), engine
 
 
 def register(text, number, **options):
@@ -52,14 +53,48 @@ class Alu(unittest.TestCase):
         self.assertEqual(self.alu("rotm(r1,8,#0xffff)"), 0x0102)
         self.assertEqual(self.alu("rotm(r1,16,#-1)"), 0x02030A01)
 
-    def test_crc(self):
-        # crc32c_word(1, 0) is the polynomial itself after one shift, then 31 more steps
-        state = 1
-        for _ in range(32):
-            state = (state >> 1) ^ (0x82F63B78 if state & 1 else 0)
-        self.assertEqual(register("r1=add(zero,#1)\nr2=crc(r1,#0)", 2), state)
-        self.assertEqual(self.alu("crc(r1,r2)"), isa.crc32c_word(self.a, self.b))
-        self.assertEqual(self.alu("crc(r1,r2)"), self.alu("crc(r2,r1)"))
+    def test_hash(self):
+        # Each key word is its own table, entry and a marker bit, so the result
+        # names the entry that every nibble selected.
+        key = [table << 28 | entry << 24 | 1 << (4 * table + entry % 4) for table in range(8)
+               for entry in range(16)]
+        expected = 0
+        for table in range(8):
+            entry = ((self.a ^ self.b) >> (4 * table)) & 15
+            expected ^= table << 28 | entry << 24 | 1 << (4 * table + entry % 4)
+        self.assertEqual(register(self.load + "r3=hash(r1,r2)", 3, key=key), expected)
+        self.assertEqual(register(self.load + "r3=hash(r2,r1)", 3, key=key), expected)
+        self.assertEqual(register("r1=add(zero,#0x10)\nr2=hash(r1,#0x1)", 2, key=key),
+                         key[0 * 16 + 1] ^ key[1 * 16 + 1] ^ key[2 * 16] ^ key[3 * 16] ^ key[4 * 16]
+                         ^ key[5 * 16] ^ key[6 * 16] ^ key[7 * 16])
+
+    def test_default_hash_key(self):
+        # K[n][i] is the MurmurHash3 finalizer of (16n + i + 1) times the golden ratio
+        def mix(value):
+            value ^= value >> 16
+            value = value * 0x85EBCA6B % (1 << 32)
+            value ^= value >> 13
+            value = value * 0xC2B2AE35 % (1 << 32)
+            return value ^ value >> 16
+
+        def word(index):
+            return mix((index + 1) * 0x9E3779B9 % (1 << 32))
+
+        key = isa.default_hash_key()
+        self.assertEqual(len(key), 128)
+        self.assertEqual(key[0], word(0))
+        self.assertEqual(key[16 * 7 + 15], word(127))
+        value = self.a ^ self.b
+        expected = 0
+        for table in range(8):
+            expected ^= word(16 * table + (value >> (4 * table) & 15))
+        self.assertEqual(self.alu("hash(r1,r2)"), expected)
+
+    def test_default_key_spreads(self):
+        # An affine default key collapses the hash to sixteen values
+        key = isa.default_hash_key()
+        results = {isa.hash_word(0, value * 0x01010101 + value, key) for value in range(4096)}
+        self.assertGreater(len(results), 4000)
 
     def test_flag_operations(self):
         a, b = self.a, self.b
@@ -154,7 +189,7 @@ class Sequencer(unittest.TestCase):
 
     def test_reserved_encodings_fault(self):
         end = {"side": isa.SIDE_END}
-        cases = [{"sop": 7}, {"aop": 14}, {"aop": 15}, {"side": 6}, {"side": 7},
+        cases = [{"sop": 7}, {"aop": 14}, {"aop": 15}, {"side": 7},
                  {"xbase": 3, "xen": 1}, {"xbase": 3}, {"mw": 6}, {"mw": 7},
                  {"endcond": 3, **end}, {"endcond": 3}]
         for fields in cases:
@@ -207,6 +242,38 @@ class SideOperations(unittest.TestCase):
         self.assertEqual(result.state["regs"][3], 0xBEEF)
         self.assertEqual(result.writes, [(3 * 0x20000 + 0x1234, 0xCAFE)])
         self.assertEqual(engine.sram[3 * 0x20000 + 0x1234], 0xCAFE)
+
+    def test_police(self):
+        text = "_=add(zero,#0x23)  police key=alu\nr1=r\nend forward rule=16"
+        arp = fg.ethernet(0x0806, bytes(28), minimum=80)
+
+        # policer 3 from bits 3:0 of the key, the frame length from DLEN
+        policers = [isa.Policer() for _ in range(16)]
+        policers[3] = isa.Policer(4, 200, 0, 100)
+        result, engine = run(text, frame=arp, policers=policers, stamp=100 + 16 * 80)
+        self.assertEqual(result.state["regs"][1], 1)
+        self.assertEqual(result.policed, [(3, 100 + 16 * 80, 80, 1)])
+        self.assertEqual(engine.policers[3].state(), (4, 200, 0, 100 + 16 * 80))
+        self.assertEqual([policer.state() for policer in engine.policers[:3]], [(0, 0, 0, 0)] * 3)
+
+        # exceeding leaves the credit and R = 0
+        result = engine.run(0, arp, stamp=100 + 16 * 80 + 16 * 79)
+        self.assertEqual(result.state["regs"][1], 0)
+        self.assertEqual(engine.policers[3].state(), (4, 200, 79, 100 + 16 * 80 + 16 * 79))
+
+        # an older stamp counts as no time and keeps the stored one
+        engine.policers[3] = isa.Policer(0, 1000, 80, 5000)
+        result = engine.run(0, arp, stamp=4000)
+        self.assertEqual((result.state["regs"][1], engine.policers[3].state()), (1, (0, 1000, 0, 5000)))
+
+        # the credit saturates at the burst and never wraps
+        engine.policers[3] = isa.Policer(0, 0xFFFFFFFF, 0xFFFFFFF0, 0)
+        engine.run(0, arp, stamp=0x7FFFFFFF)
+        self.assertEqual(engine.policers[3].state(), (0, 0xFFFFFFFF, 0xFFFFFFFF - 80, 0x7FFFFFFF))
+
+    def test_reset_policers(self):
+        states = [policer.state() for policer in isa.reset_policers()]
+        self.assertEqual(states, [(10, 1024, 0, 0)] + [(0, 0, 0, 0)] * 15)
 
     def test_lock_misuse_faults(self):
         flock = isa.encode({"side": isa.SIDE_FLOCK})

@@ -110,6 +110,10 @@ class FieldPositions(unittest.TestCase):
         w = word("x=l4+2:2 sread key=x\n" + END)
         self.assertEqual(bits(w, 124, 122), 3)
         self.assertEqual(bits(w, 129, 128), 1)
+        w = word("_=or(zero,#2) police key=alu\n" + END)
+        self.assertEqual((bits(w, 124, 122), bits(w, 129, 128), bits(w, 109, 94)), (6, 0, 2))
+        w = word("police key=r7\n" + END)
+        self.assertEqual((bits(w, 124, 122), bits(w, 129, 128), bits(w, 83, 79)), (6, 2, 7))
 
     def test_end_fields(self):
         w = word("c=f==1 end drop rule=r on !c\n" + END)
@@ -163,6 +167,13 @@ class Errors(unittest.TestCase):
         self.assertIn(fragment, message)
         if line is not None:
             self.assertIn(f"<text>:{line}", message)
+
+    def test_police_needs_a_key(self):
+        self.assertRejects("police\n" + END, "police needs key=alu")
+        self.assertRejects("police 3 key=r1\n" + END, "unexpected '3' in police")
+
+    def test_crc_is_gone(self):
+        self.assertRejects("r1=crc(r2,#1)\n" + END, "'crc ( r2 , # 1 )' is not an operand source")
 
     def test_field_range(self):
         self.assertRejects("r1=add(r2,#0x12345) " + END, "cannot be encoded", 1)
@@ -253,7 +264,7 @@ class LockedSection(unittest.TestCase):
 
     def test_wait_inside_locked_section_is_rejected(self):
         for wait, name in (("x=l4+2:2 table 2 key=x", "TABLE"), ("sread key=r", "SREAD"),
-                           ("x=l4+0:2 flock key=x", "FLOCK")):
+                           ("x=l4+0:2 flock key=x", "FLOCK"), ("police key=r0", "POLICE")):
             with self.assertRaises(kasm.AsmError) as caught:
                 assemble(self.LOCK + "r1=r\n" + wait + "\nswrite data=r1\n" + END)
             self.assertIn(f"{name} while a lock is held, the lock must not be held across a wait",
@@ -315,7 +326,7 @@ class PathBound(unittest.TestCase):
 class Syntax(unittest.TestCase):
 
     def test_commutative_operands_swap(self):
-        w = word("x=l3+0:4 r1=crc(r2,x) " + END)
+        w = word("x=l3+0:4 r1=hash(r2,x) " + END)
         self.assertEqual(bits(w, 71, 69), 1)
         self.assertEqual(bits(w, 83, 79), 2)
 

@@ -12,6 +12,7 @@ ROOT = HERE.parent.parent
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "tools" / "rules"))
 import framegen as fg  # noqa: E402
+import isa  # noqa: E402
 import isasim  # noqa: E402
 import kasm  # noqa: E402
 import policy  # noqa: E402
@@ -22,28 +23,45 @@ PROGRAM_SOURCE = Path(os.environ.get("KASM_SOURCE", ROOT / "ucode" / "classify.k
 RULES_SOURCE = ROOT / "tests" / "cases" / "default.rules"
 FORWARD, DROP = isasim.FORWARD, isasim.DROP
 BUDGET = 18
+KEY = traffic.TEST_KEY
 
 
 def build():
     assembler, paths = kasm.assemble_file(str(PROGRAM_SOURCE), report=False)
-    ruleset = rulecompiler.compile_text(RULES_SOURCE.read_text())
+    ruleset = rulecompiler.compile_text(RULES_SOURCE.read_text(), KEY)
     return assembler.image(), paths, ruleset.table, ruleset.sram
 
 
 PROGRAM, PATHS, RULES, SRAM = build()
 
 
-flow_hash, ip, flow_address = traffic.flow_hash, traffic.ip, traffic.flow_address
+ip, flow_address = traffic.ip, traffic.flow_address
+
+
+def flow_hash(src, dst, sport, dport, proto):
+    return traffic.flow_hash(src, dst, sport, dport, proto, KEY)
+
+
+def full_policers():
+    """Reset policers with policer 0 holding its whole burst at stamp 0."""
+    policers = isa.reset_policers()
+    policers[0].credit = policers[0].burst
+    return policers
+
+
+def engine(sram=SRAM, policers=None):
+    return isasim.Engine(PROGRAM, RULES, sram, key=KEY,
+                         policers=full_policers() if policers is None else policers)
 
 
 class Directed(unittest.TestCase):
     """Expected outcomes worked out by hand from the classification section."""
 
     def setUp(self):
-        self.engine = isasim.Engine(PROGRAM, RULES, SRAM)
+        self.engine = engine()
 
-    def expect(self, port, frame, verdict, rule):
-        result = self.engine.run(port, frame)
+    def expect(self, port, frame, verdict, rule, stamp=0):
+        result = self.engine.run(port, frame, stamp=stamp)
         self.assertIsNone(result.fault)
         self.assertEqual((isasim.VERDICT_NAMES[result.verdict], result.rule),
                          (isasim.VERDICT_NAMES[verdict], rule))
@@ -59,6 +77,48 @@ class Directed(unittest.TestCase):
         self.expect(0, fg.ethernet(0x0800, fg.ipv4("1.1.1.1", "2.2.2.2", 17, bytes(7))), DROP, 7)
         self.expect(0, fg.ethernet(0x0800, fg.ipv4("1.1.1.1", "2.2.2.2", 47, bytes(8))), DROP, 8)
         self.expect(0, fg.ethernet(0x86DD, fg.ipv6("::1", "::2", 0, bytes(8))), DROP, 8)
+
+    def test_arp_policer(self):
+        self.engine.policers = isa.reset_policers()
+        arp = fg.ethernet(0x0806, bytes(28))
+        tagged = fg.ethernet(0x0806, bytes(28), tags=[fg.vlan(100)])
+
+        # 2^16 ticks at shift 10 earn exactly one 64-byte frame
+        result = self.expect(0, arp, FORWARD, 4, stamp=1 << 16)
+        self.assertEqual(result.policed, [(0, 1 << 16, 64, 1)])
+        self.assertEqual(result.issued, 3)
+        result = self.expect(1, arp, DROP, 14, stamp=(1 << 16) + 84)
+        self.assertEqual(result.policed, [(0, (1 << 16) + 84, 64, 0)])
+        self.assertEqual(result.issued, 4)
+        self.assertEqual(self.engine.policers[0].state(), (10, 1024, 0, (1 << 16) + 84))
+
+        # An older stamp earns nothing and leaves the stored stamp.
+        self.expect(2, arp, DROP, 14, stamp=1000)
+        self.assertEqual(self.engine.policers[0].state(), (10, 1024, 0, (1 << 16) + 84))
+
+        # A long idle fills the bucket to its burst of sixteen frames.
+        start = (1 << 16) + 84 + (1 << 30)
+        for number in range(16):
+            self.expect(5, tagged, FORWARD, 4, stamp=start + 84 * number)
+        self.expect(5, tagged, DROP, 14, stamp=start + 84 * 16)
+
+        # A tagged frame refused by its VLAN never reaches the policer.
+        result = self.expect(0, fg.ethernet(0x0806, bytes(28), tags=[fg.vlan(999)]), DROP, 2,
+                             stamp=start + (1 << 20))
+        self.assertEqual(result.policed, [])
+
+        # The interval wraps modulo 2^32.
+        self.engine.policers[0] = isa.Policer(0, 100, 0, 0xFFFFFFC0)
+        self.expect(0, arp, FORWARD, 4, stamp=0x40)
+        self.assertEqual(self.engine.policers[0].state(), (0, 100, 36, 0x40))
+
+        # The length is the whole frame with its FCS.
+        long_arp = fg.ethernet(0x0806, bytes(28), minimum=100)
+        self.engine.policers[0] = isa.Policer(0, 1 << 20, 99, 0)
+        self.expect(0, long_arp, DROP, 14)
+        self.engine.policers[0] = isa.Policer(0, 1 << 20, 100, 0)
+        self.expect(0, long_arp, FORWARD, 4)
+        self.expect(0, long_arp, DROP, 14)
 
     def test_tags_and_vlans(self):
         three = fg.ethernet(0x0806, bytes(28), tags=[fg.vlan(100), fg.vlan(100), fg.vlan(100)])
@@ -260,7 +320,8 @@ class Directed(unittest.TestCase):
         def rival(service, proto):
             for number in range(1, 20):
                 other = f"10.7.0.{number}"
-                port = traffic.colliding_port(ip(other), ip(server), service, proto, h & 0xFFFF)
+                port = traffic.colliding_port(ip(other), ip(server), service, proto, h & 0xFFFF,
+                                              KEY)
                 if port is not None:
                     self.assertEqual(flow_address(0, flow_hash(ip(other), ip(server), port,
                                                                service, proto)), address)
@@ -318,15 +379,18 @@ class Random(unittest.TestCase):
 
     def test_mixed_frames(self):
         count = 10000
-        stream = traffic.Traffic().stream(20261220, count, SRAM)
+        stream = traffic.Traffic(KEY).stream(20261220, count, SRAM)
         sram = next(stream)
-        engine = isasim.Engine(PROGRAM, RULES, sram)
-        reference = policy.Policy(RULES, sram)
+        program = isasim.Engine(PROGRAM, RULES, sram, key=KEY)
+        reference = policy.Policy(RULES, sram, key=KEY)
         seen = set()
         busy = {}
-        for index, (port, frame) in enumerate(stream):
-            result = engine.run(port, frame)
-            expected = reference.classify(port, frame)
+        arp = {}
+        for index, (port, stamp, frame) in enumerate(stream):
+            result = program.run(port, frame, stamp=stamp)
+            expected = reference.classify(port, frame, stamp)
+            if isasim.parse(frame).frame_class == isasim.ARP:
+                arp[result.rule] = arp.get(result.rule, 0) + 1
             seen.add(isasim.parse(frame).dclass)
             if result.rule == policy.RULE_FLOW_BUSY:
                 name = isasim.CLASS_NAMES[isasim.parse(frame).frame_class]
@@ -336,7 +400,12 @@ class Random(unittest.TestCase):
             self.assertLessEqual(result.issued, PATHS["longest"])
             if index % 2500 == 2499:
                 print(f"    {index + 1} of {count} frames agree", flush=True)
-        self.assertEqual(engine.sram, reference.sram)
+        self.assertEqual(program.sram, reference.sram)
+        self.assertEqual([policer.state() for policer in program.policers],
+                         [policer.state() for policer in reference.policers])
+        print(f"    ARP frames by rule: {dict(sorted(arp.items()))}", flush=True)
+        self.assertGreaterEqual(arp.get(4, 0), 100)
+        self.assertGreaterEqual(arp.get(14, 0), 100)
         every_class = set(range(13)) | set(range(16, 29)) | {16 + isasim.TAGS}
         self.assertEqual(seen, every_class)
         print(f"    rule 11 by class: {dict(sorted(busy.items()))}", flush=True)
@@ -347,20 +416,20 @@ class Random(unittest.TestCase):
 
 class IssueCounts(unittest.TestCase):
 
-    def count(self, port, frame, engine=None):
-        engine = engine or isasim.Engine(PROGRAM, RULES, SRAM)
-        return engine.run(port, frame).issued
+    def count(self, port, frame, program=None):
+        program = program or engine()
+        return program.run(port, frame).issued
 
     def test_static_bound(self):
         self.assertLess(PATHS["longest"], 64)
         self.assertLessEqual(max(PATHS["locks"].values()), 3)
 
     def test_common_cases_within_budget(self):
-        engine = isasim.Engine(PROGRAM, RULES, SRAM)
-        syn = self.count(0, fg.tcp4("10.0.0.1", "10.0.0.2", 40000, 502, fg.SYN), engine)
-        syn_ack = self.count(1, fg.tcp4("10.0.0.2", "10.0.0.1", 502, 40000, fg.SYN | fg.ACK), engine)
-        low = self.count(0, fg.tcp4("10.0.0.1", "10.0.0.2", 40000, 502, fg.ACK), engine)
-        high = self.count(1, fg.tcp4("10.0.0.2", "10.0.0.1", 502, 40000, fg.ACK), engine)
+        program = engine()
+        syn = self.count(0, fg.tcp4("10.0.0.1", "10.0.0.2", 40000, 502, fg.SYN), program)
+        syn_ack = self.count(1, fg.tcp4("10.0.0.2", "10.0.0.1", 502, 40000, fg.SYN | fg.ACK), program)
+        low = self.count(0, fg.tcp4("10.0.0.1", "10.0.0.2", 40000, 502, fg.ACK), program)
+        high = self.count(1, fg.tcp4("10.0.0.2", "10.0.0.1", 502, 40000, fg.ACK), program)
         for value in (syn, syn_ack, low, high):
             self.assertLessEqual(value, BUDGET)
         self.assertEqual((syn, syn_ack, low, high), (12, 10, 8, 8))
@@ -392,17 +461,29 @@ class CommandLine(unittest.TestCase):
             (out / "program.hex").write_text("".join(f"{w:036x}\n" for w in PROGRAM))
             (out / "rules.hex").write_text("".join(f"{w:08x}\n" for w in RULES))
             (out / "sram.hex").write_text("".join(f"{a:05x} {d:08x}\n" for a, d in SRAM.items()))
-            frames = ["# two frames", fg.frame_line(0, fg.tcp4("10.0.0.1", "10.0.0.2", 1, 502, fg.SYN)),
-                      fg.frame_line(0, fg.ethernet(0x0806, bytes(28)))]
+            isa.write_hash_key(out / "key.hex", KEY)
+            arp = fg.ethernet(0x0806, bytes(28))
+            frames = ["# four frames", fg.frame_line(0, fg.tcp4("10.0.0.1", "10.0.0.2", 1, 502, fg.SYN)),
+                      fg.frame_line(0, arp, 1 << 16), fg.frame_line(1, arp, (1 << 16) + 84),
+                      fg.frame_line(1, arp, (1 << 17) + 84)]
             (out / "f.frames").write_text("\n".join(frames) + "\n")
-            result = subprocess.run(
-                [sys.executable, str(HERE / "isasim.py"), "--program", str(out / "program.hex"),
-                 "--rules", str(out / "rules.hex"), "--sram", str(out / "sram.hex"),
-                 "--frames", str(out / "f.frames"), "--dump-sram", str(out / "after.hex")],
-                capture_output=True, text=True)
+            command = [sys.executable, str(HERE / "isasim.py"), "--program", str(out / "program.hex"),
+                       "--rules", str(out / "rules.hex"), "--sram", str(out / "sram.hex"),
+                       "--frames", str(out / "f.frames"), "--dump-sram", str(out / "after.hex"),
+                       "--hash-key", str(out / "key.hex")]
+            result = subprocess.run(command, capture_output=True, text=True)
             self.assertEqual(result.returncode, 0, result.stderr)
-            self.assertEqual(result.stdout.splitlines(), ["0 0 30 12", "1 0 4 2"])
-            self.assertEqual(len((out / "after.hex").read_text().splitlines()), len(SRAM) + 1)
+            self.assertEqual(result.stdout.splitlines(), ["0 0 30 12", "1 0 4 3", "2 1 14 4", "3 0 4 3"])
+            after = isasim.read_sram(out / "after.hex")
+            h = flow_hash(ip("10.0.0.1"), ip("10.0.0.2"), 1, 502, 6)
+            self.assertEqual(after, {**SRAM, flow_address(0, h): h >> 16 << 16 | 1 << 12 | 30})
+
+            # a policer given on the command line replaces its reset state
+            result = subprocess.run(command + ["--policer", "0:7:64:0:0"], capture_output=True, text=True)
+            self.assertEqual(result.returncode, 0, result.stderr)
+            self.assertEqual(result.stdout.splitlines()[1:], ["1 0 4 3", "2 1 14 4", "3 0 4 3"])
+            result = subprocess.run(command + ["--policer", "16:0:64:0:0"], capture_output=True, text=True)
+            self.assertEqual(result.returncode, 1)
 
     def test_isasim_rejects_bad_input(self):
         with tempfile.TemporaryDirectory() as folder:

@@ -7,12 +7,21 @@ import framegen as fg
 import isa
 
 
-def flow_hash(src, dst, sport, dport, proto):
+def random_key(seed):
+    rng = random.Random(seed)
+    return [rng.getrandbits(32) for _ in range(isa.KEY_WORDS)]
+
+
+# key of the tests and of the mixed frames, as make_key.py writes it by default
+TEST_KEY = random_key(1)
+
+
+def flow_hash(src, dst, sport, dport, proto, key=None):
     if src < dst:
         lo, hi, ports = src, dst, sport << 16 | dport
     else:
         lo, hi, ports = dst, src, dport << 16 | sport
-    return isa.crc32c_word(isa.crc32c_word(isa.crc32c_word(lo, proto), hi), ports)
+    return isa.hash_word(isa.hash_word(isa.hash_word(lo, proto, key), hi, key), ports, key)
 
 
 def ip(text):
@@ -26,37 +35,51 @@ def flow_address(link, h):
     return link * 0x20000 + (h & 0xFFFF)
 
 
-# crc32c_word(s, w) is crc32c_word(s ^ w, 0), which is linear in s ^ w, so
-# the index of a port can be solved for instead of searched.
+# The last hash step is a xor of one key word per nibble, so the client port
+# only selects the words of its own four nibbles. Tabulate what those four
+# words give for each 16-bit value and look the wanted index up.
 PORT_INDEXES = {}
 
 
-def port_indexes(shift):
-    """Maps an index contribution to the ports that give it, for a port at bit shift."""
-    if shift not in PORT_INDEXES:
-        images = [isa.crc32c_word(1 << (shift + bit), 0) & 0xFFFF for bit in range(16)]
+def port_indexes(key, shift):
+    """Maps the low half that the port nibbles give to the 16-bit values giving it."""
+    cache = (tuple(key), shift)
+    if cache not in PORT_INDEXES:
+        first = shift // 4
+        low = [key[16 * first + (u & 15)] ^ key[16 * (first + 1) + (u >> 4)] for u in range(256)]
+        high = [key[16 * (first + 2) + (u & 15)] ^ key[16 * (first + 3) + (u >> 4)]
+                for u in range(256)]
         table = {}
-        value = 0
-        for step in range(1 << 16):
-            gray = step ^ (step >> 1)
-            if step:
-                value ^= images[(step & -step).bit_length() - 1]
-            table.setdefault(value, []).append(gray)
-        PORT_INDEXES[shift] = table
-    return PORT_INDEXES[shift]
+        for upper in range(256):
+            for lower in range(256):
+                table.setdefault((high[upper] ^ low[lower]) & 0xFFFF, []).append(upper << 8 | lower)
+        PORT_INDEXES[cache] = table
+    return PORT_INDEXES[cache]
 
 
-def colliding_port(client, server, service, proto, index):
+def colliding_port(client, server, service, proto, index, key=None):
     """A client port that puts the flow at index, or None when the addresses cannot."""
+    key = key or isa.DEFAULT_HASH_KEY
     low_side = client < server
-    fixed = flow_hash(client, server, 0, service, proto)
+    lo, hi = (client, server) if low_side else (server, client)
     shift = 16 if low_side else 0
-    ports = port_indexes(shift).get((fixed ^ index) & 0xFFFF)
-    return ports[0] if ports else None
+    base = isa.hash_word(isa.hash_word(lo, proto, key), hi, key)
+    base ^= service if low_side else service << 16
+    fixed = 0
+    for table in range(8):
+        if not shift // 4 <= table < shift // 4 + 4:
+            fixed ^= key[16 * table + (base >> (4 * table) & 15)]
+    values = port_indexes(key, shift).get((fixed ^ index) & 0xFFFF)
+    if not values:
+        return None
+    return values[0] ^ (base >> shift & 0xFFFF)
 
 
 class Traffic:
     """Frames of every class, with conversations that drive the flow states."""
+
+    def __init__(self, key=None):
+        self.key = key or isa.DEFAULT_HASH_KEY
 
     V4 = ["10.0.0.1", "10.0.0.2", "10.0.0.3", "192.0.2.66", "198.51.100.7", "203.0.113.9"]
     V6 = ["2001:db8::1", "2001:db8::2", "2001:db8:0:1::bad", "fe80::1"]
@@ -139,7 +162,7 @@ class Traffic:
                                       tcp=bool(number & 1), v6=bool(number & 2))
                 rival["service"] = rng.choice(self.STATEFUL[rival["tcp"]])
                 port = colliding_port(ip(rival["client"]), ip(rival["server"]), rival["service"],
-                                      6 if rival["tcp"] else 17, index)
+                                      6 if rival["tcp"] else 17, index, self.key)
                 if port is None:
                     continue
                 rival["client_port"] = port
@@ -153,7 +176,7 @@ class Traffic:
 
     def flow_hash_of(self, flow):
         return flow_hash(ip(flow["client"]), ip(flow["server"]), flow["client_port"],
-                         flow["service"], 6 if flow["tcp"] else 17)
+                         flow["service"], 6 if flow["tcp"] else 17, self.key)
 
     def conversation_frame(self, rng, flow):
         forward = rng.random() < 0.55
@@ -182,13 +205,38 @@ class Traffic:
                 signature << 16 | rng.randrange(16) << 12 | rng.randrange(16, 2048)
         return sram
 
+    def arrivals(self, rng, frame):
+        """Ticks of 8 ns to the next arrival stamp, now and then a long idle."""
+        if rng.random() < 0.002:
+            return rng.randrange(1 << 18, 1 << 21)
+        return rng.randrange(1, (len(frame) + 20) // 2)
+
     def stream(self, seed, count, hosts):
-        """Yields the seeded SRAM image first, then (port, frame) pairs."""
+        """Yields the seeded SRAM image first, then (port, stamp, frame) triples.
+
+        ARP floods run at line rate on one port, enough to empty the ARP
+        policer's bucket. Some stamps are older than the one before, as
+        frames of other links can reach a policer first.
+        """
         rng = random.Random(seed)
         flows = self.flows(rng)
         yield self.seeded_sram(rng, flows, hosts)
+        stamp = 3 << 20
+        flood = 0
+        flood_port = 0
         for _ in range(count):
-            if rng.random() < 0.6:
-                yield self.conversation_frame(rng, rng.choice(flows))
+            if flood:
+                flood -= 1
+                tags = [fg.vlan(100)] if rng.random() < 0.2 else []
+                port, frame = flood_port, fg.ethernet(0x0806, bytes(28), tags)
+                stamp += 84
             else:
-                yield rng.randrange(8), self.frame(rng)
+                if rng.random() < 0.003:
+                    flood, flood_port = rng.randrange(20, 120), rng.randrange(8)
+                if rng.random() < 0.6:
+                    port, frame = self.conversation_frame(rng, rng.choice(flows))
+                else:
+                    port, frame = rng.randrange(8), self.frame(rng)
+                stamp += self.arrivals(rng, frame)
+            late = rng.randrange(1, 400) if rng.random() < 0.05 else 0
+            yield port, (stamp - late) & 0xFFFFFFFF, frame

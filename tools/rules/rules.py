@@ -4,6 +4,10 @@
 import argparse
 import ipaddress
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "kasm"))
+import isa  # noqa: E402
 
 TABLES = {"vlan": 0, "ethertype": 1, "tcp": 2, "udp": 3, "icmp": 4, "icmpv6": 5}
 KEY_LIMIT = {"vlan": 4095, "ethertype": 0xFFFF, "tcp": 0xFFFF, "udp": 0xFFFF,
@@ -22,13 +26,6 @@ class RuleError(Exception):
         super().__init__(f"line {line}: {message}" if line else message)
 
 
-def crc32c_word(state, word):
-    for i in range(32):
-        bit = (state ^ (word >> i)) & 1
-        state = (state >> 1) ^ (0x82F63B78 if bit else 0)
-    return state
-
-
 def fold_address(text, line):
     try:
         address = ipaddress.ip_address(text)
@@ -40,8 +37,8 @@ def fold_address(text, line):
     return (value >> 96 ^ value >> 64 ^ value >> 32 ^ value) & 0xFFFFFFFF
 
 
-def host_hash(source):
-    return crc32c_word(source, HOST_WORD)
+def host_hash(source, key):
+    return isa.hash_word(source, HOST_WORD, key)
 
 
 def parse_number(text, line):
@@ -98,7 +95,8 @@ def check_rule(options, line):
 
 
 class RuleSet:
-    def __init__(self):
+    def __init__(self, key=None):
+        self.key = list(key) if key else isa.default_hash_key()
         self.table = [0] * (TABLE_COUNT * TABLE_WORDS)
         self.table_owner = {}   # word index -> (kind, key, line)
         self.sram = {}
@@ -151,7 +149,7 @@ class RuleSet:
         action = parse_number(options.get("action", "1"), line)
         if not 0 <= action <= 15:
             raise RuleError(f"action {action} is not 0 to 15", line)
-        g = host_hash(source)
+        g = host_hash(source, self.key)
         address = link * LINK_WORDS + HOST_OFFSET + (g & 0xFFFF)
         if address in self.sram_owner:
             other = self.sram_owner[address]
@@ -171,8 +169,8 @@ class RuleSet:
                     handle.write(f"{address:05x} {self.sram[address]:08x}\n")
 
 
-def compile_text(text):
-    rules = RuleSet()
+def compile_text(text, key=None):
+    rules = RuleSet(key)
     for number, line in enumerate(text.splitlines(), 1):
         rules.add_line(line, number)
     return rules
@@ -183,12 +181,14 @@ def main(argv=None):
     parser.add_argument("source")
     parser.add_argument("--rules-hex", help="rule table image, 8,192 words")
     parser.add_argument("--sram-hex", help="sparse SRAM image of the host entries")
+    parser.add_argument("--hash-key", help="hash key file, 128 words, default key when absent")
     arguments = parser.parse_args(argv)
     try:
+        key = isa.read_hash_key(arguments.hash_key) if arguments.hash_key else None
         with open(arguments.source) as handle:
-            rules = compile_text(handle.read())
+            rules = compile_text(handle.read(), key)
         rules.write(arguments.rules_hex, arguments.sram_hex)
-    except (RuleError, OSError) as error:
+    except (RuleError, OSError, ValueError) as error:
         print(f"rules: {arguments.source}: {error}", file=sys.stderr)
         return 1
     print(f"rules: {arguments.source}: {len(rules.table_owner)} table entries, "

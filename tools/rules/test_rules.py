@@ -1,5 +1,6 @@
 # Rule compiler tests
 
+import random
 import subprocess
 import sys
 import tempfile
@@ -12,11 +13,25 @@ sys.path.insert(0, str(HERE))
 import rules  # noqa: E402
 
 
-def crc_step(state, word):
-    for bit in range(32):
-        feedback = (state ^ (word >> bit)) & 1
-        state = (state >> 1) ^ (0x82F63B78 if feedback else 0)
-    return state
+def mix32(value):
+    value ^= value >> 16
+    value = value * 0x85EBCA6B & 0xFFFFFFFF
+    value ^= value >> 13
+    value = value * 0xC2B2AE35 & 0xFFFFFFFF
+    return value ^ value >> 16
+
+
+# Default key and tabulation written out again, apart from the assembler's copy
+DEFAULT_KEY = [[mix32((16 * table + entry + 1) * 0x9E3779B9 & 0xFFFFFFFF) for entry in range(16)]
+               for table in range(8)]
+
+
+def keyed(state, word, key=DEFAULT_KEY):
+    value = state ^ word
+    result = 0
+    for table in range(8):
+        result ^= key[table][value >> (4 * table) & 15]
+    return result
 
 
 class TableEntries(unittest.TestCase):
@@ -47,11 +62,19 @@ class TableEntries(unittest.TestCase):
 
     def test_host_entries(self):
         ruleset = rules.compile_text("host 2 10.1.2.3 rule 100\nhost 3 2001:db8::1 rule 101 action 4\n")
-        g = crc_step(0x0A010203, 255)
+        g = keyed(0x0A010203, 255)
         self.assertEqual(ruleset.sram[2 * 0x20000 + 0x10000 + (g & 0xFFFF)], (g >> 16) << 16 | 1 << 12 | 100)
         folded = 0x20010DB8 ^ 0 ^ 0 ^ 1
-        g = crc_step(folded, 255)
+        g = keyed(folded, 255)
         self.assertEqual(ruleset.sram[3 * 0x20000 + 0x10000 + (g & 0xFFFF)], (g >> 16) << 16 | 4 << 12 | 101)
+
+    def test_host_entries_follow_the_key(self):
+        rng = random.Random(7)
+        key = [rng.getrandbits(32) for _ in range(128)]
+        ruleset = rules.compile_text("host 1 10.1.2.3 rule 100\n", key)
+        g = keyed(0x0A010203, 255, [key[16 * table:16 * table + 16] for table in range(8)])
+        self.assertEqual(ruleset.sram, {0x30000 + (g & 0xFFFF): (g >> 16) << 16 | 1 << 12 | 100})
+        self.assertNotEqual(ruleset.sram, rules.compile_text("host 1 10.1.2.3 rule 100\n").sram)
 
 
 class Rejections(unittest.TestCase):
@@ -84,7 +107,7 @@ class Rejections(unittest.TestCase):
     def test_shared_host_word(self):
         seen = {}
         for value in range(1 << 16):
-            index = crc_step(0x0A000000 | value, 255) & 0xFFFF
+            index = keyed(0x0A000000 | value, 255) & 0xFFFF
             if index in seen:
                 break
             seen[index] = value
@@ -113,6 +136,27 @@ class CommandLine(unittest.TestCase):
                 address, data = line.split()
                 self.assertEqual((len(address), len(data)), (5, 8))
                 self.assertEqual(int(address, 16) >> 16 & 1, 1)
+
+    def test_hash_key_file(self):
+        with tempfile.TemporaryDirectory() as folder:
+            out = Path(folder)
+            source = out / "one.rules"
+            source.write_text("host 0 10.1.2.3 rule 100\n")
+            key = [(0x01000193 * (index + 1)) & 0xFFFFFFFF for index in range(128)]
+            (out / "key.hex").write_text("".join(f"{word:08x}\n" for word in key))
+            command = [sys.executable, str(HERE / "rules.py"), str(source), "--sram-hex",
+                       str(out / "sram.hex"), "--hash-key", str(out / "key.hex")]
+            result = subprocess.run(command, capture_output=True, text=True)
+            self.assertEqual(result.returncode, 0, result.stderr)
+            g = keyed(0x0A010203, 255, [key[16 * table:16 * table + 16] for table in range(8)])
+            self.assertEqual((out / "sram.hex").read_text(),
+                             f"{0x10000 + (g & 0xFFFF):05x} {(g >> 16) << 16 | 1 << 12 | 100:08x}\n")
+
+            # a key file one word short is refused
+            (out / "key.hex").write_text("".join(f"{word:08x}\n" for word in key[:127]))
+            result = subprocess.run(command, capture_output=True, text=True)
+            self.assertEqual(result.returncode, 1)
+            self.assertIn("127 key words, expected 128", result.stderr)
 
     def test_error_exit(self):
         with tempfile.TemporaryDirectory() as folder:
