@@ -1,12 +1,12 @@
 # Rule tables and SRAM controller
 
-CENTRE_BUILD := build/centre
+CENTRE_BUILD := $(BUILD)/centre
 CENTRE_SEED  ?= 1
 CENTRE_RULES ?= tests/cases/model/rules.hex
 CENTRE_PNR_SEED ?= 1
 
 CENTRE_CDC_RTL  := rtl/cdc/sync_bit.sv rtl/cdc/sync_session.sv rtl/cdc/async_fifo.sv
-RULE_TABLES_RTL := rtl/centre/rule_tables.sv
+RULE_TABLES_RTL := rtl/centre/rule_tables.sv rtl/centre/policers.sv
 SRAM_RTL        := $(CENTRE_CDC_RTL) rtl/centre/sram_requester.sv rtl/centre/sram_sequencer.sv \
                    rtl/centre/sram_controller.sv
 SRAM_TB         := sim/models/ddr_output.sv sim/models/sram_clock_out.sv \

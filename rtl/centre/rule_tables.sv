@@ -12,6 +12,10 @@ module rule_tables #(
     input  logic [3:0]       table_request_port,
     input  logic [3:0][2:0]  table_request_table,
     input  logic [3:0][15:0] table_request_key,
+    input  logic [3:0]       table_request_police,
+    input  logic [3:0][10:0] table_request_length,
+    input  logic [3:0][31:0] table_request_stamp,
+    input  logic [3:0][5:0]  table_request_seq,
 
     output logic [3:0]       table_response_valid,
     output logic [3:0][3:0]  table_response_context,
@@ -22,7 +26,23 @@ module rule_tables #(
     input  logic [12:0]      host_address,
     input  logic [31:0]      host_data,
     output logic             host_read_valid,
-    output logic [31:0]      host_read_data
+    output logic [31:0]      host_read_data,
+
+    input  logic             policer_host_valid,
+    input  logic             policer_host_write,
+    input  logic [5:0]       policer_host_address,
+    input  logic [31:0]      policer_host_write_data,
+    output logic             policer_host_done,
+    output logic [31:0]      policer_host_read_data,
+
+    output logic             police_trace_valid,
+    output logic [3:0]       police_trace_index,
+    output logic [31:0]      police_trace_stamp,
+    output logic [10:0]      police_trace_length,
+    output logic             police_trace_pass,
+    output logic [1:0]       police_trace_engine,
+    output logic             police_trace_port,
+    output logic [5:0]       police_trace_seq
 );
 
   // Eight tables of 1,024 words, table number in address bits 12:10
@@ -39,7 +59,7 @@ module rule_tables #(
   logic        grant_any;
   logic [15:0] granted_key;
 
-  assign host_access = host_write || host_read;
+  assign host_access = host_write || host_read || policer_host_valid;
 
   always_comb begin
     grant = '0;
@@ -59,8 +79,8 @@ module rule_tables #(
   assign granted_key = table_request_key[grant_engine];
 
   // Lookup stage
-  // A host access takes the stage instead of a lookup, so the table RAM needs
-  // only one port.
+  // A host access takes the stage instead of a lookup, so the table RAM and
+  // the policers see one access at a time.
   logic        lookup_valid;
   logic        lookup_write;
   logic        lookup_host;
@@ -70,6 +90,14 @@ module rule_tables #(
   logic [3:0]  lookup_context;
   logic        lookup_port;
   logic [5:0]  lookup_tag;
+  logic        lookup_police;
+  logic [10:0] lookup_length;
+  logic [31:0] lookup_stamp;
+  logic [5:0]  lookup_seq;
+  logic        lookup_policer_host;
+  logic        lookup_policer_write;
+  logic [5:0]  lookup_policer_address;
+  logic [31:0] lookup_policer_data;
 
   always_ff @(posedge engine_clk) begin
     if (engine_reset) begin
@@ -83,6 +111,14 @@ module rule_tables #(
       lookup_context <= '0;
       lookup_port    <= 1'b0;
       lookup_tag     <= '0;
+      lookup_police  <= 1'b0;
+      lookup_length  <= '0;
+      lookup_stamp   <= '0;
+      lookup_seq     <= '0;
+      lookup_policer_host    <= 1'b0;
+      lookup_policer_write   <= 1'b0;
+      lookup_policer_address <= '0;
+      lookup_policer_data    <= '0;
     end else begin
       if (grant_any) last_engine <= grant_engine;
       lookup_valid   <= grant_any;
@@ -95,8 +131,48 @@ module rule_tables #(
       lookup_context <= table_request_context[grant_engine];
       lookup_port    <= table_request_port[grant_engine];
       lookup_tag     <= granted_key[15:10];
+      lookup_police  <= grant_any && table_request_police[grant_engine];
+      lookup_length  <= table_request_length[grant_engine];
+      lookup_stamp   <= table_request_stamp[grant_engine];
+      lookup_seq     <= table_request_seq[grant_engine];
+      lookup_policer_host    <= policer_host_valid;
+      lookup_policer_write   <= policer_host_write;
+      lookup_policer_address <= policer_host_address;
+      lookup_policer_data    <= policer_host_write_data;
     end
   end
+
+  // Policers
+  // A police request goes down the lookup pipeline beside a table read that
+  // nobody uses, and its outcome replaces R in the response.
+  logic police_pass;
+
+  policers policer_bank (
+      .clk                (engine_clk),
+      .reset              (engine_reset),
+      .request_valid      (lookup_valid && lookup_police),
+      .request_index      (lookup_address[3:0]),
+      .request_length     (lookup_length),
+      .request_stamp      (lookup_stamp),
+      .request_engine     (lookup_engine),
+      .request_port       (lookup_port),
+      .request_seq        (lookup_seq),
+      .request_pass       (police_pass),
+      .host_valid         (lookup_policer_host),
+      .host_write         (lookup_policer_write),
+      .host_address       (lookup_policer_address),
+      .host_write_data    (lookup_policer_data),
+      .host_done          (policer_host_done),
+      .host_read_data     (policer_host_read_data),
+      .police_trace_valid (police_trace_valid),
+      .police_trace_index (police_trace_index),
+      .police_trace_stamp (police_trace_stamp),
+      .police_trace_length(police_trace_length),
+      .police_trace_pass  (police_trace_pass),
+      .police_trace_engine(police_trace_engine),
+      .police_trace_port  (police_trace_port),
+      .police_trace_seq   (police_trace_seq)
+  );
 
   // Table read
   logic [31:0] word;
@@ -106,6 +182,7 @@ module rule_tables #(
   logic [3:0]  read_context;
   logic        read_port;
   logic [5:0]  read_tag;
+  logic        read_police;
 
   always_ff @(posedge engine_clk) begin
     if (lookup_write) words[lookup_address] <= lookup_data;
@@ -120,6 +197,7 @@ module rule_tables #(
       read_context <= '0;
       read_port    <= 1'b0;
       read_tag     <= '0;
+      read_police  <= 1'b0;
     end else begin
       read_valid   <= lookup_valid;
       read_host    <= lookup_host;
@@ -127,6 +205,7 @@ module rule_tables #(
       read_context <= lookup_context;
       read_port    <= lookup_port;
       read_tag     <= lookup_tag;
+      read_police  <= lookup_police;
     end
   end
 
@@ -160,7 +239,7 @@ module rule_tables #(
       table_response_valid <= '0;
       if (read_valid) table_response_valid[read_engine] <= 1'b1;
       response_context <= read_context;
-      response_data    <= result;
+      response_data    <= read_police ? {31'd0, police_pass} : result;
       host_read_valid  <= read_host;
       host_read_data   <= word;
     end

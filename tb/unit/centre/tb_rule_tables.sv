@@ -46,6 +46,10 @@ module tb_rule_tables;
       .table_request_port    (request_port),
       .table_request_table   (request_table),
       .table_request_key     (request_key),
+      .table_request_police  ('0),
+      .table_request_length  ('0),
+      .table_request_stamp   ('0),
+      .table_request_seq     ('0),
       .table_response_valid  (response_valid),
       .table_response_context(response_context),
       .table_response_data   (response_data),
@@ -54,7 +58,11 @@ module tb_rule_tables;
       .host_address          (host_address),
       .host_data             (host_data),
       .host_read_valid       (host_read_valid),
-      .host_read_data        (host_read_data)
+      .host_read_data        (host_read_data),
+      .policer_host_valid    (1'b0),
+      .policer_host_write    (1'b0),
+      .policer_host_address  ('0),
+      .policer_host_write_data('0)
   );
 
   // Reference copy of the tables
