@@ -20,6 +20,8 @@ MEM_DIR    ?= $(abspath $(BUILD)/mem)
 
 # Synthesis
 # Each stage drops its stamp before it runs, so an interrupted run is redone.
+# DP16KD is declared only in the yosys simulation library, which defines its
+# flip-flop cells twice, so slang keeps the first definition of each.
 SYNTH_DIR    := $(BUILD)/synth
 SYNTH_JSON   := $(SYNTH_DIR)/kenema_acl.json
 SYNTH_INPUTS  = $(SYNTH_DIR)/sources.f $(FLOW)/synth.tcl $(SYNTH_SOURCES) $(wildcard $(MEM_DIR)/*.hex)
@@ -32,7 +34,9 @@ synth: mem
 	@{ echo "-D SYNTHESIS"; \
 	   echo "-D KENEMA_CONTROL_STORE_FILE='\"$(MEM_DIR)/control_store.hex\"'"; \
 	   echo "-D KENEMA_RULES_FILE='\"$(MEM_DIR)/rules.hex\"'"; \
+	   echo "--allow-lib-module-redef"; \
 	   echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; \
+	   echo "-v $$(yosys-config --datdir)/ecp5/cells_sim.v"; \
 	   printf '%s\n' $(SYNTH_SOURCES); } > $(SYNTH_DIR)/sources.f.$$$$; \
 	 cmp -s $(SYNTH_DIR)/sources.f.$$$$ $(SYNTH_DIR)/sources.f || \
 	   cp $(SYNTH_DIR)/sources.f.$$$$ $(SYNTH_DIR)/sources.f; \
@@ -101,6 +105,7 @@ pnr: synth
 	    python3 $(FLOW)/stamp.py write $(PNR_DIR)/pnr.stamp --key "$(PNR_KEY)" $(SYNTH_JSON) $(LPF); \
 	fi
 	python3 $(FLOW)/timing_summary.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log
+	python3 $(FLOW)/hold_check.py $(PNR_DIR)/nextpnr.log
 
 # Bitstream
 bitstream: pnr

@@ -3,9 +3,8 @@
 PORT_RTL   := rtl/common/kenema_pkg.sv rtl/port/packet_buffer.sv rtl/port/egress.sv \
               rtl/port/header_dispatch.sv rtl/port/port_pair.sv
 PORT_TB    := tb/unit/port/port_tb.sv
-PORT_BUILD := build/port
+PORT_BUILD := $(BUILD)/port
 PORT_SEED  ?= 1
-PORT_SEEDS ?= 1 2 3 4
 
 .PHONY: test-port lint-port ooc-port
 
@@ -23,15 +22,28 @@ test-port: $(PORT_BUILD)/port_tb/Vport_tb
 	grep -q "^[0-9]* passed, 0 failed" $(PORT_BUILD)/test-port.out
 
 # Out of context: one link's two buffers, dispatch and two egress units
-ooc-port:
-	mkdir -p $(PORT_BUILD)/ooc
-	TMPDIR=/tmp yosys -q -l $(PORT_BUILD)/ooc/yosys.log \
-	  -p 'read_slang -DSYNTHESIS $(PORT_RTL); hierarchy -top port_pair; proc; select -assert-none t:$$dlatch t:$$adlatch t:$$dlatchsr; synth_ecp5 -nowidelut -top port_pair -json $(PORT_BUILD)/ooc/port_pair.json; tee -o $(PORT_BUILD)/ooc/stat.txt stat'
-	for seed in $(PORT_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 125 --seed $$seed \
-	    --json $(PORT_BUILD)/ooc/port_pair.json -l $(PORT_BUILD)/ooc/nextpnr-$$seed.log > /dev/null 2>&1 & \
+# The target is a third above core_clk, three seeds side by side.
+PORT_OOC_FREQUENCY ?= 167
+PORT_OOC_SEEDS     ?= 1 2 3
+PORT_OOC           := $(PORT_BUILD)/ooc
+
+$(PORT_OOC)/port_pair.json: $(PORT_RTL)
+	@mkdir -p $(PORT_OOC)
+	@{ echo "-D SYNTHESIS"; \
+	   echo "--allow-lib-module-redef"; \
+	   echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; \
+	   echo "-v $$(yosys-config --datdir)/ecp5/cells_sim.v"; \
+	   printf '%s\n' $(PORT_RTL); } > $(PORT_OOC)/sources.f
+	TMPDIR=/tmp yosys -q -l $(PORT_OOC)/yosys.log \
+	  -p 'read_slang -f $(PORT_OOC)/sources.f --top port_pair; hierarchy -check -top port_pair; synth_ecp5 -nowidelut -top port_pair -json $@; tee -q -o $(PORT_OOC)/stat.txt stat'
+	python3 tools/flow/check_latches.py $(PORT_OOC)/yosys.log
+
+ooc-port: $(PORT_OOC)/port_pair.json
+	@rm -f $(PORT_OOC)/nextpnr-*.log
+	@for seed in $(PORT_OOC_SEEDS); do \
+	  echo "ooc-port: nextpnr grade 8 seed $$seed at $(PORT_OOC_FREQUENCY) MHz"; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(PORT_OOC_FREQUENCY) \
+	    --seed $$seed --json $< -l $(PORT_OOC)/nextpnr-$$seed.log \
+	    --report $(PORT_OOC)/report-$$seed.json > /dev/null 2>&1 & \
 	done; wait
-	grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD" $(PORT_BUILD)/ooc/nextpnr-$(firstword $(PORT_SEEDS)).log | tail -3
-	for seed in $(PORT_SEEDS); do \
-	  echo "seed $$seed: $$(grep 'Max frequency' $(PORT_BUILD)/ooc/nextpnr-$$seed.log | tail -1 | sed 's/^Info: //')"; \
-	done
+	python3 tools/flow/ooc_summary.py $(PORT_OOC) $(PORT_OOC_FREQUENCY) $(PORT_OOC_SEEDS)

@@ -97,8 +97,8 @@ so a pass stays close to its minimum.
      - 0.12 us
      - 0.12 us
    * - Header copy (up to 32 words), parse, descriptor crossing
-     - 0.30 us
-     - 0.30 us
+     - 0.31 us
+     - 0.31 us
    * - 18 issues at one per pass of 87.5 ns (grade 8) or 100 ns (grade 7)
      - 1.58 us
      - 1.80 us
@@ -109,13 +109,15 @@ so a pass stays close to its minimum.
      - 0.30 us
      - 0.30 us
    * - Verdict crossing, ring read, transmit start
-     - 0.25 us
-     - 0.25 us
+     - 0.27 us
+     - 0.27 us
    * - Total
-     - 2.73 us
-     - 2.97 us
+     - 2.76 us
+     - 3.00 us
 
-Both totals are below the 4 us bound. The locked section, from grant to the
+Both totals are below the 4 us bound. The ring's block RAM output register
+adds one core_clk cycle to the header copy and two to the start of egress,
+24 ns in all, which the two rows include. The locked section, from grant to the
 state write, is at most three passes, 262 ns on grade 8 and 300 ns on grade 7,
 which is shorter than the 336 ns between two frames of one engine. One flow in
 both directions at line rate is therefore sustained.
@@ -151,11 +153,81 @@ Relay bound
 -----------
 
 The bypass relay must drop within 10 ms of a core lock loss or an engine stall.
-The watchdog counts in osc_clk, whose nominal frequency and tolerance (taken
-as 15 %) are given in the clock and reset plan. Every timeout is at least 1 ms
-at the fastest oscillator, which makes it at most 1 ms x 1.15 / 0.85 = 1.36 ms
-at the slowest. The relay release time is a board figure, assumed to be 5 ms at
-most. The bound is then 1.36 ms + 5 ms = 6.4 ms, with 3.6 ms in hand.
+The watchdog counts in osc_clk, whose period P is 412.9 ns nominal. Its
+tolerance is taken as 15 % either way, as the clock and reset plan assumes,
+and the relay release time is a board figure, assumed to be 5 ms at most.
+
+An age is cleared at some time t0 and then counts ticks 1,024 P apart. The
+first tick comes within one tick period of t0, so the age reaches 3 more than
+two and at most three tick periods after t0. The stalled flag is then
+registered, crosses into osc_clk through two stages and is registered again as
+relay_drive. That adds 2 to 3 P, and the crossing of the tick into the monitor
+clock adds a few monitor cycles, which together stay below one P. relay_drive
+therefore falls more than 2,048 P and at most 3,076 P after t0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 15 % fast
+     - Nominal
+     - 15 % slow
+   * - P
+     - 359.0 ns
+     - 412.9 ns
+     - 485.8 ns
+   * - Tick period, 1,024 P
+     - 367.7 us
+     - 422.8 us
+     - 497.4 us
+   * - Shortest hold that can trip, 2,048 P
+     - 735 us
+     - 846 us
+     - 995 us
+   * - Longest stall detection, 3,076 P
+     - 1.104 ms
+     - 1.270 ms
+     - 1.494 ms
+
+An engine stall thus drops the relay within 1.494 ms + 5 ms = 6.5 ms, with
+3.5 ms in hand. A lock loss drops it within 4 P of the PLL's LOCK output
+falling, 1.9 us at the slow oscillator, so the bound is 5.0 ms plus the time
+the PLL takes to report the loss. A frame normally stays in an engine or a
+ring for a few microseconds, as the latency budget shows, which is about 180
+times shorter than the shortest hold that can trip.
+
+The top-level testbench checks each trip case against the window below, with
+P the period of the oscillator model, which is 412.9 ns / (1 + N / 100) for
+the plusarg osc_percent=N. Every window is measured to the fall of
+relay_drive, and the cause bits are those of the WATCHDOG register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - t0
+     - relay_drive falls after t0
+     - Cause bits set
+   * - Context stall in engine e
+     - Last engine_clk edge at which the context was idle or started its frame
+     - More than 2,048 P, at most 3,076 P
+     - Bit 2 of link e
+   * - Direction stall on port p of link e
+     - Last core_clk edge at which port p held no frame or released one
+     - More than 2,048 P, at most 3,076 P
+     - Bit 3 of link e
+   * - PLL lock loss
+     - Fall of either LOCK output
+     - More than 3 P, at most 4 P
+     - Bit 1 of every enabled link
+   * - ref_clk stopped
+     - Last rising edge of ref_clk
+     - 14 to 21 P through the presence monitor, or earlier through LOCK
+     - Bit 0 of every enabled link within 21 P, and bit 1 once LOCK falls
+
+The PLL models drop LOCK LOSS_NS after the last reference edge, well before
+the presence monitor times out, so a stopped ref_clk in simulation trips
+through bit 1 first and sets bit 0 within 21 P.
 
 Full-length run
 ---------------

@@ -13,8 +13,8 @@ core_reset.
 Ring
 ----
 
-A ring holds 4,096 words of 36 bits in eight block RAMs, inferred as four
-lanes of 4K x 9. A stored frame is one descriptor word followed by its data
+A ring holds 4,096 words of 36 bits in eight DP16KD block RAMs, four lanes of
+two 2K x 9 blocks. A stored frame is one descriptor word followed by its data
 words, as the unit interfaces section states. The descriptor is written when
 the MAC reports the frame good, at the position reserved before its first data
 word. Bits 35:33 of every word are zero.
@@ -38,7 +38,11 @@ Read port
 
 Dispatch and egress share the ring's read port. When both ask in the same
 cycle they take turns, and a lone request is granted at once. Data comes back
-in the next cycle.
+two cycles after the grant, from the block RAM output register (REGMODE
+OUTREG), and a 2:1 multiplexer then picks the block. The bare array has a
+clock to output of 4.3 ns on grade 8, which left too little of the cycle for
+the route to dispatch, while the output register takes 0.7 ns. Dispatch
+registers the word once more before it chooses the port.
 
 A started transmit cannot run dry. The transmitter starts a frame when its
 last word or 12 of its words are in its FIFO and then takes one word in four
@@ -79,14 +83,15 @@ is copied while that descriptor waits for ``desc_ready``.
 Timing
 ~~~~~~
 
-A 64-byte frame takes 24 cycles from one selection to the next when egress
-does not read the same ring, and at most 41 when egress takes every other read
-cycle. Dispatch sees a committed frame 2 cycles after frame_end, and a frame
-waits for at most one frame of the other port. Its descriptor is therefore
-sent within 2 + 41 + 41 = 84 cycles (0.67 µs) of frame_end. The line-rate
-test, with both ports in step, fails above that. Note that this is more than
-the 0.30 µs of the latency budget for the header copy step, which a single
-frame of 64 bytes meets with 24 cycles (0.19 µs).
+A 64-byte frame takes 25 cycles from one selection to the next when egress
+does not read the same ring, and at most 42 when egress takes every other read
+cycle. The read latency of three cycles, two in the block RAM and one in
+dispatch, costs one cycle a frame against the single registered read of
+earlier builds. Dispatch sees a committed frame 2 cycles after frame_end, and
+a frame waits for at most one frame of the other port. Its descriptor is
+therefore sent within 2 + 42 + 42 = 86 cycles (0.69 µs) of frame_end. Note
+that this is more than the 0.30 µs of the latency budget for the header copy
+step, which a single frame of 64 bytes meets with 25 cycles (0.20 µs).
 
 Bypass
 ~~~~~~
@@ -117,11 +122,14 @@ its ring space freed at once. A forwarded frame is pushed word by word with
 ``push_last`` on its last word and ``push_bytes`` equal to L mod 4, and its
 space is freed when the last word is taken.
 
-Egress starts a forwarded frame within 36 cycles once its verdict and those
+Egress starts a forwarded frame within 38 cycles once its verdict and those
 of the frames ahead of it are in and the wire is free. That is 3 cycles to see
-the verdict, 4 to read the descriptor and 24 to pass 12 words at one read in
-two cycles, with the rest for the queue and the transmitter's start. The
-line-rate test fails above that.
+the verdict, 5 to read the descriptor and 25 to pass 12 words at one read in
+two cycles, with the rest for the queue and the transmitter's start.
+
+A frame whose verdict is fault is dropped like a drop verdict, unless
+``fault_forward`` is 1 when the verdict reaches dispatch. It is then passed to
+egress as forward and sent.
 
 A frame counts as waiting from its forward verdict until ``tx_frame_done``.
 ``gap_short`` is 1 while more than one frame waits, so the frame on the wire
@@ -212,6 +220,18 @@ indexed by the ingress port, transmit signals by the port that sends, so
      - in
      - 2
      - From mac_transmit
+   * - fault_forward
+     - in
+     - 1
+     - Send frames with the fault verdict instead of dropping them (FAULT_ACTION bit of the link)
+   * - frame_waiting
+     - out
+     - 2
+     - Ring d holds a committed frame that egress has not released, registered
+   * - frame_released
+     - out
+     - 2
+     - One-cycle pulse as egress of ring d releases a frame, sent or dropped
    * - stat_select
      - in
      - 2

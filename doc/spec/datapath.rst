@@ -24,7 +24,8 @@ Each port owns a ring of 4,096 words of 36 bits. A stored frame is one
 descriptor word followed by its data words. The descriptor holds the length in
 bits 10:0 and bits 21:0 of the arrival stamp in bits 32:11. The arrival stamp
 is the core_clk cycle count at the frame_end pulse. The ring has one write port
-(the MAC side) and one read port shared by dispatch and egress.
+(the MAC side) and one read port shared by dispatch and egress. A read returns
+its word two cycles after the grant, from the block RAM output register.
 
 Dispatch to engine
 ------------------

@@ -17,6 +17,7 @@ module egress
   input  logic        egress_data_valid,
   input  logic [35:0] read_data,
   output logic [12:0] release_pointer,
+  output logic        frame_released,
 
   output logic        push_valid,
   output logic [31:0] push_word,
@@ -43,24 +44,28 @@ module egress
   logic [12:0] read_pointer;
   logic [8:0]  words_to_read;
   logic        more_words;
+  logic        more_words_next;
+  logic        send_ready;
   logic [2:0]  queue_credit;
+  logic [2:0]  queue_credit_next;
   logic        frame_finished;
 
-  // Keep the word queue in flops, since block RAM data arrives late in the
-  // cycle and distributed RAM needs its write data early.
+  // Keep the word queue in flops. In distributed RAM it saves about 200 LUTs
+  // a link but puts a RAM read in front of push_last and frame_finished.
   (* ram_style = "registers" *)
   logic [32:0] queue [0:3];
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
+  logic        word_last_issued;
   logic        word_last_pending;
   logic        queue_push;
   logic        queue_pop;
 
   logic [5:0]  waiting;
 
-  assign head_forward = verdict[head_seq[4:0]] == VERDICT_FORWARD;
-  assign frame_words  = 9'((frame_length + 11'd3) >> 2);
+  assign frame_words = 9'((frame_length + 11'd3) >> 2);
 
   // Hold verdicts by sequence number
   // Dispatch keeps fewer than 32 frames of this port between dispatch and
@@ -71,12 +76,16 @@ module egress
 
   // Look up the head a cycle ahead
   // The lookup is cleared as a frame finishes, so the entry just released is
-  // never taken for the next head.
+  // never taken for the next head. The verdict is written before the head
+  // counts as resolved, and its descriptor read takes three cycles more.
   always_ff @(posedge core_clk)
-    if (core_reset)
+    if (core_reset) begin
       head_resolved <= 1'b0;
-    else
+      head_forward  <= 1'b0;
+    end else begin
       head_resolved <= resolved[head_seq[4:0]] && !frame_finished;
+      head_forward  <= verdict[head_seq[4:0]] == VERDICT_FORWARD;
+    end
 
   always_ff @(posedge core_clk)
     if (core_reset) begin
@@ -90,8 +99,23 @@ module egress
 
   // Issue ring reads, descriptor first
   assign egress_address = read_pointer[11:0];
-  assign egress_read    = state == IDLE ? head_resolved :
-                          state == SEND && more_words && queue_credit != 3'd0;
+  assign egress_read    = state == IDLE ? head_resolved : state == SEND && send_ready;
+
+  // Decide the next data read a cycle ahead
+  // The request then comes straight from flops, which keeps the read port
+  // arbitration short.
+  assign more_words_next   = state == DECIDE ? 1'b1 :
+                             state == SEND && egress_grant ? words_to_read != 9'd1 : more_words;
+  assign queue_credit_next = queue_credit - {2'b0, egress_grant && state == SEND} + {2'b0, queue_pop};
+
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      more_words <= 1'b0;
+      send_ready <= 1'b0;
+    end else begin
+      more_words <= more_words_next;
+      send_ready <= more_words_next && queue_credit_next != 3'd0;
+    end
 
   assign queue_push = egress_data_valid && state == SEND;
   assign queue_pop  = push_valid && push_ready;
@@ -108,7 +132,6 @@ module egress
       release_pointer <= '0;
       frame_length    <= '0;
       words_to_read   <= '0;
-      more_words      <= 1'b0;
     end else begin
       case (state)
         IDLE:
@@ -125,7 +148,6 @@ module egress
 
         DECIDE: begin
           words_to_read <= frame_words;
-          more_words    <= 1'b1;
 
           if (head_forward) begin
             state <= SEND;
@@ -141,7 +163,6 @@ module egress
           if (egress_grant) begin
             read_pointer  <= read_pointer + 1'b1;
             words_to_read <= words_to_read - 1'b1;
-            more_words    <= words_to_read != 9'd1;
           end
 
           if (frame_finished) begin
@@ -156,11 +177,22 @@ module egress
     end
 
   // Mark the last word as it is read
+  // The mark follows the word through both block RAM read stages.
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      word_last_issued  <= 1'b0;
+      word_last_pending <= 1'b0;
+    end else begin
+      word_last_issued  <= egress_grant && state == SEND && words_to_read == 9'd1;
+      word_last_pending <= word_last_issued;
+    end
+
+  // Report each frame that leaves the ring
   always_ff @(posedge core_clk)
     if (core_reset)
-      word_last_pending <= 1'b0;
+      frame_released <= 1'b0;
     else
-      word_last_pending <= egress_grant && state == SEND && words_to_read == 9'd1;
+      frame_released <= frame_finished;
 
   // Word queue towards the transmit side
   always_ff @(posedge core_clk)
@@ -168,22 +200,25 @@ module egress
       queue[queue_write] <= {word_last_pending, read_data[31:0]};
 
   // The credit counts free entries less the reads still in flight.
+  assign queue_count_next = queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
+
   always_ff @(posedge core_clk)
     if (core_reset) begin
       queue_write  <= '0;
       queue_read   <= '0;
       queue_count  <= '0;
       queue_credit <= 3'd4;
+      push_valid   <= 1'b0;
     end else begin
       if (queue_push)
         queue_write <= queue_write + 1'b1;
       if (queue_pop)
         queue_read <= queue_read + 1'b1;
-      queue_count  <= queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
-      queue_credit <= queue_credit - {2'b0, egress_grant && state == SEND} + {2'b0, queue_pop};
+      queue_count  <= queue_count_next;
+      queue_credit <= queue_credit_next;
+      push_valid   <= queue_count_next != 3'd0;
     end
 
-  assign push_valid = queue_count != 0;
   assign push_word  = queue[queue_read][31:0];
   assign push_last  = queue[queue_read][32];
   assign push_bytes = frame_length[1:0];

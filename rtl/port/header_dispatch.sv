@@ -14,7 +14,7 @@ module header_dispatch
   output logic [1:0]       dispatch_read,
   output logic [11:0]      dispatch_address,
   input  logic [1:0]       dispatch_grant,
-  input  logic [1:0]       dispatch_data_valid,
+  input  logic             fault_forward,
   input  logic [1:0][35:0] read_data,
 
   input  logic [1:0][5:0]  head_seq,
@@ -82,10 +82,13 @@ module header_dispatch
   logic [12:0] read_pointer;
   logic [5:0]  reads_issued;
   logic [5:0]  read_limit;
-  logic [5:0]  reads_next;
   logic [5:0]  limit_next;
+  logic        more_if_read;
+  logic        more_if_idle;
   logic        more_reads;
   logic        ring_valid;
+  logic [1:0]  read_issued;
+  logic [1:0]  read_returning;
   logic [1:0][35:0] port_word;
   logic [35:0] ring_word;
   logic [5:0]  return_count;
@@ -98,6 +101,7 @@ module header_dispatch
   logic        copy_done;
   logic [5:0]  descriptor_slot_words;
   logic        desc_known;
+  logic        desc_sized;
   logic [10:0] frame_length;
   logic [21:0] stamp_low;
   logic [8:0]  frame_words;
@@ -136,8 +140,7 @@ module header_dispatch
   logic        fragment;
   logic [20:0] checksum;
 
-  logic [16:0] fold_once;
-  logic [15:0] fold_twice;
+  logic        checksum_ok;
   logic [6:0]  l3_offset;
   logic [6:0]  l3_base;
   logic [6:0]  ihl_bytes;
@@ -240,48 +243,44 @@ module header_dispatch
 
   assign abort = state != IDLE && !bypass_frame && (engine_in_reset || !engine_open);
 
-  // Frame sizes in words
+  // Frame sizes in words, from the registered length
   assign descriptor_length     = ring_word[10:0];
-  assign descriptor_words      = 9'((descriptor_length + 11'd3) >> 2);
+  assign descriptor_words      = 9'((frame_length + 11'd3) >> 2);
   assign descriptor_ring_words = descriptor_words > 9'd32 ? 6'd32 : 6'(descriptor_words);
-  assign descriptor_slot_words = descriptor_length > 11'd125 ? 6'd32 : 6'((descriptor_length + 11'd5) >> 2);
+  assign descriptor_slot_words = frame_length > 11'd125 ? 6'd32 : 6'((frame_length + 11'd5) >> 2);
 
   // Ring reads
   // Every stored frame has at least 16 data words, so 16 are read before the
   // descriptor has come back.
-  assign reads_next = reads_issued + {5'b0, dispatch_grant[port]};
-  assign limit_next = desc_known && !bypass_frame ? ring_words + 6'd1 : read_limit;
-
-  always_comb begin
-    dispatch_read       = '0;
-    dispatch_read[port] = state == READ && more_reads;
-  end
+  assign limit_next = desc_sized && !bypass_frame ? ring_words + 6'd1 : read_limit;
 
   assign dispatch_address = read_pointer[11:0];
 
-  // Register the returning word
-  // Both rings are registered before the port is chosen, because the block
-  // RAM output leaves little of the cycle. Words 1 to 16 always belong to the
-  // frame, and the descriptor is known before any later word comes back.
+  // Flag the returning word
+  // Ring words come from the block RAM output register two cycles after the
+  // grant and are registered once more here, before the port is chosen.
+  // Words 1 to 16 always belong to the frame.
   always_ff @(posedge core_clk)
     if (core_reset) begin
+      {read_returning, read_issued} <= '0;
+      port_word     <= '0;
       ring_valid    <= 1'b0;
       ring_first    <= 1'b0;
       ring_in_frame <= 1'b0;
       ring_last     <= 1'b0;
-      port_word     <= '0;
     end else begin
-      ring_valid    <= state == READ && dispatch_data_valid[port];
+      {read_returning, read_issued} <= {read_issued, dispatch_grant};
+      port_word     <= read_data;
+      ring_valid    <= state == READ && read_returning[port];
       ring_first    <= return_count == 6'd0;
       ring_in_frame <= return_count != 6'd0 && (return_count <= 6'd16 || return_count <= ring_words);
       ring_last     <= return_count == ring_words;
-      port_word     <= read_data;
     end
 
   always_ff @(posedge core_clk)
     if (core_reset || state == IDLE)
       return_count <= '0;
-    else if (state == READ && dispatch_data_valid[port])
+    else if (state == READ && read_returning[port])
       return_count <= return_count + 1'b1;
 
   assign ring_word = port_word[port];
@@ -377,8 +376,9 @@ module header_dispatch
   // Most terms lag the parse by one cycle, which classify allows for. The
   // length checks lag by two, which is safe because the IP length is final by
   // slot word 7 and classify comes after slot word 16.
-  assign fold_once    = {1'b0, checksum[15:0]} + {12'b0, checksum[20:16]};
-  assign fold_twice   = fold_once[15:0] + {15'b0, fold_once[16]};
+  // The sum folds to 0xFFFF exactly when its low half is the complement of
+  // its carries, because the carries never exceed 31. No adder is needed.
+  assign checksum_ok  = checksum[15:0] == ~{11'b0, checksum[20:16]};
   assign l3_offset    = 7'd14 + {3'b0, tags, 2'b00};
   assign l3_base      = l3_offset + 7'd2;
   assign ihl_bytes    = {1'b0, ihl_words, 2'b00};
@@ -401,7 +401,7 @@ module header_dispatch
       ipv4_header_ok <= ip_version == 4'd4 && ihl_words >= 4'd5 &&
                         ip_length >= {9'b0, ihl_bytes} &&
                         l3_count >= {1'b0, ihl_words} &&
-                        fold_twice == 16'hFFFF;
+                        checksum_ok;
       ipv6_header_ok <= ip_version == 4'd6 && l3_count >= 5'd2;
 
       room_ipv4 <= {1'b0, frame_length} - {5'b0, l3_offset} - 12'd4;
@@ -461,7 +461,7 @@ module header_dispatch
 
   // Verdict intake
   // A verdict counts only if its slot is outstanding for the same port and
-  // sequence number. A code of 3 is taken as a drop.
+  // sequence number. Code 3 is a drop, and a fault is sent if fault_forward.
   assign verdict_slot  = verdict_data[VERDICT_SLOT_LSB +: 4];
   assign verdict_port  = verdict_data[VERDICT_PORT_BIT];
   assign verdict_seq   = verdict_data[VERDICT_SEQ_LSB +: 6];
@@ -500,12 +500,12 @@ module header_dispatch
         resolve_valid[verdict_port] <= 1'b1;
         resolve_seq                 <= verdict_seq;
         resolve_code                <= verdict_code == VERDICT_FORWARD ? VERDICT_FORWARD :
-                                       verdict_code == VERDICT_FAULT   ? VERDICT_FAULT :
-                                                                         VERDICT_DROP;
+                                       verdict_code != VERDICT_FAULT   ? VERDICT_DROP :
+                                       fault_forward ? VERDICT_FORWARD : VERDICT_FAULT;
       end else if (sweep) begin
         resolve_valid[slot_port[sweep_slot]] <= 1'b1;
         resolve_seq                          <= slot_seq[sweep_slot];
-        resolve_code                         <= VERDICT_FAULT;
+        resolve_code                         <= fault_forward ? VERDICT_FORWARD : VERDICT_FAULT;
       end
     end
 
@@ -561,6 +561,7 @@ module header_dispatch
       reads_issued     <= '0;
       more_reads       <= 1'b0;
       desc_known       <= 1'b0;
+      desc_sized       <= 1'b0;
       words_done       <= 1'b0;
       needs_pad        <= 1'b0;
       padded           <= 1'b0;
@@ -573,7 +574,8 @@ module header_dispatch
       previous_half    <= '0;
       desc_data        <= '0;
     end else if (abort) begin
-      state <= IDLE;
+      state      <= IDLE;
+      more_reads <= 1'b0;
     end else begin
       case (state)
         IDLE:
@@ -588,6 +590,7 @@ module header_dispatch
             reads_issued  <= '0;
             more_reads    <= 1'b1;
             desc_known    <= 1'b0;
+            desc_sized    <= 1'b0;
             words_done    <= 1'b0;
             padded        <= 1'b0;
             slot_count    <= '0;
@@ -596,25 +599,30 @@ module header_dispatch
           end
 
         READ: begin
-          if (dispatch_grant[port])
+          if (dispatch_grant[port]) begin
             read_pointer <= read_pointer + 1'b1;
+            reads_issued <= reads_issued + 1'b1;
+          end
 
-          reads_issued <= reads_next;
-          read_limit   <= limit_next;
-          more_reads   <= dispatch_grant[port] ? reads_issued + 6'd1 < limit_next :
-                                                 reads_issued < limit_next;
+          read_limit <= limit_next;
+          more_reads <= dispatch_grant[port] ? more_if_read : more_if_idle;
 
           if (descriptor_event) begin
             frame_length <= descriptor_length;
             stamp_low    <= ring_word[32:11];
-            frame_words  <= descriptor_words;
-            ring_words   <= descriptor_ring_words;
-            needs_pad    <= descriptor_slot_words != descriptor_ring_words;
             desc_known   <= 1'b1;
           end
 
           if (word_event && ring_last)
             words_done <= 1'b1;
+
+          // Size the frame a cycle after its descriptor, off the ring path
+          if (desc_known) begin
+            frame_words <= descriptor_words;
+            ring_words  <= descriptor_ring_words;
+            needs_pad   <= descriptor_slot_words != descriptor_ring_words;
+            desc_sized  <= 1'b1;
+          end
 
           if (pad_event)
             padded <= 1'b1;
@@ -624,7 +632,7 @@ module header_dispatch
             previous_half <= ring_word[15:0];
           end
 
-          if ((descriptor_event && bypass_frame) || copy_done)
+          if ((desc_sized && bypass_frame) || copy_done)
             state <= CLASSIFY;
         end
 
@@ -653,6 +661,17 @@ module header_dispatch
         default: state <= IDLE;
       endcase
     end
+
+  // Read requests
+  // more_reads is cleared whenever dispatch leaves READ, which keeps the
+  // state decode out of the read port arbitration.
+  always_comb begin
+    dispatch_read       = '0;
+    dispatch_read[port] = more_reads;
+  end
+
+  assign more_if_read = reads_issued + 6'd1 < limit_next;
+  assign more_if_idle = reads_issued < limit_next;
 
   // Counters
   always_ff @(posedge core_clk)

@@ -24,7 +24,6 @@ module packet_buffer
   output logic        egress_grant,
   output logic        dispatch_grant,
   output logic        egress_data_valid,
-  output logic        dispatch_data_valid,
   output logic [35:0] read_data,
 
   input  logic [1:0]  stat_select,
@@ -33,7 +32,7 @@ module packet_buffer
 
   logic        frame_open;
   logic [12:0] committed;
-  logic        ring_write_held;
+  logic [1:0]  ring_block_write;
   logic [11:0] ring_write_address_held;
   logic [35:0] ring_write_data_held;
   logic        frame_overflow;
@@ -49,6 +48,10 @@ module packet_buffer
   logic [35:0] ring_write_data;
   logic [31:0] overflow_drops;
   logic        egress_first;
+  logic        egress_data_next;
+  logic        read_block_array;
+  logic        read_block_output;
+  logic [17:0] block_output [0:1][0:3];
   logic        read_enable;
   logic [11:0] read_address;
 
@@ -119,11 +122,11 @@ module packet_buffer
   // addresses a word in the cycle it is written.
   always_ff @(posedge core_clk)
     if (core_reset) begin
-      ring_write_held <= 1'b0;
-      commit_pointer  <= '0;
+      ring_block_write <= '0;
+      commit_pointer   <= '0;
     end else begin
-      ring_write_held <= ring_write;
-      commit_pointer  <= committed;
+      ring_block_write <= {ring_write && ring_write_address[11], ring_write && !ring_write_address[11]};
+      commit_pointer   <= committed;
     end
 
   always_ff @(posedge core_clk) begin
@@ -146,31 +149,114 @@ module packet_buffer
       egress_first <= !egress_first;
 
   // Ring in four lanes of 4K x 9
-  // Each lane maps to two 2K x 9 blocks behind one 2:1 multiplexer. A single
-  // 4K x 36 memory maps to 512 x 36 blocks behind an 8:1 multiplexer, which
-  // the block RAM output delay leaves no time for.
-  for (genvar lane = 0; lane < 4; lane++) begin : lanes
-    // Reads only touch committed words, which are never being written, so no
-    // write-to-read bypass is needed.
-    (* no_rw_check *)
-    logic [8:0] ring [0:4095];
-
-    always_ff @(posedge core_clk)
-      if (ring_write_held)
-        ring[ring_write_address_held] <= ring_write_data_held[9 * lane +: 9];
-
-    always_ff @(posedge core_clk)
-      if (read_enable)
-        read_data[9 * lane +: 9] <= ring[read_address];
-  end
-
+  // Each lane is two 2K x 9 blocks behind one 2:1 multiplexer. A single 4K x
+  // 36 memory maps to 512 x 36 blocks behind an 8:1 multiplexer. Reads use
+  // the block RAM output register (REGMODE OUTREG), so data comes two cycles
+  // after the grant, because the 4.3 ns clock to output of the bare array
+  // limited core_clk. The block select is held like the array word, which
+  // keeps its value while read_enable is low.
   always_ff @(posedge core_clk)
     if (core_reset) begin
-      egress_data_valid   <= 1'b0;
-      dispatch_data_valid <= 1'b0;
+      read_block_array  <= 1'b0;
+      read_block_output <= 1'b0;
     end else begin
-      egress_data_valid   <= egress_grant;
-      dispatch_data_valid <= dispatch_grant;
+      if (read_enable)
+        read_block_array <= read_address[11];
+      read_block_output <= read_block_array;
+    end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    for (genvar block = 0; block < 2; block++) begin : blocks
+`ifdef SYNTHESIS
+      logic [17:0] write_data;
+
+      assign write_data = {9'b0, ring_write_data_held[9 * lane +: 9]};
+
+      DP16KD #(
+        .DATA_WIDTH_A        (9),
+        .DATA_WIDTH_B        (9),
+        .REGMODE_A           ("NOREG"),
+        .REGMODE_B           ("OUTREG"),
+        .RESETMODE           ("SYNC"),
+        .ASYNC_RESET_RELEASE ("SYNC"),
+        .WRITEMODE_A         ("NORMAL"),
+        .WRITEMODE_B         ("NORMAL"),
+        .CSDECODE_A          ("0b000"),
+        .CSDECODE_B          ("0b000"),
+        .GSR                 ("DISABLED")
+      ) ring (
+        .CLKA (core_clk), .CEA (1'b1), .OCEA (1'b1), .RSTA (1'b0), .WEA (ring_block_write[block]),
+        .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+        .ADA13 (ring_write_address_held[10]), .ADA12 (ring_write_address_held[9]),
+        .ADA11 (ring_write_address_held[8]), .ADA10 (ring_write_address_held[7]),
+        .ADA9 (ring_write_address_held[6]), .ADA8 (ring_write_address_held[5]),
+        .ADA7 (ring_write_address_held[4]), .ADA6 (ring_write_address_held[3]),
+        .ADA5 (ring_write_address_held[2]), .ADA4 (ring_write_address_held[1]),
+        .ADA3 (ring_write_address_held[0]), .ADA2 (1'b0), .ADA1 (1'b0), .ADA0 (1'b0),
+        .DIA17 (write_data[17]), .DIA16 (write_data[16]), .DIA15 (write_data[15]),
+        .DIA14 (write_data[14]), .DIA13 (write_data[13]), .DIA12 (write_data[12]),
+        .DIA11 (write_data[11]), .DIA10 (write_data[10]), .DIA9 (write_data[9]),
+        .DIA8 (write_data[8]), .DIA7 (write_data[7]), .DIA6 (write_data[6]),
+        .DIA5 (write_data[5]), .DIA4 (write_data[4]), .DIA3 (write_data[3]),
+        .DIA2 (write_data[2]), .DIA1 (write_data[1]), .DIA0 (write_data[0]),
+        .DOA17 (), .DOA16 (), .DOA15 (), .DOA14 (), .DOA13 (), .DOA12 (), .DOA11 (), .DOA10 (), .DOA9 (),
+        .DOA8 (), .DOA7 (), .DOA6 (), .DOA5 (), .DOA4 (), .DOA3 (), .DOA2 (), .DOA1 (), .DOA0 (),
+
+        .CLKB (core_clk), .CEB (read_enable), .OCEB (1'b1), .RSTB (core_reset), .WEB (1'b0),
+        .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+        .ADB13 (read_address[10]), .ADB12 (read_address[9]), .ADB11 (read_address[8]),
+        .ADB10 (read_address[7]), .ADB9 (read_address[6]), .ADB8 (read_address[5]),
+        .ADB7 (read_address[4]), .ADB6 (read_address[3]), .ADB5 (read_address[2]),
+        .ADB4 (read_address[1]), .ADB3 (read_address[0]), .ADB2 (1'b0), .ADB1 (1'b0), .ADB0 (1'b0),
+        .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0), .DIB12 (1'b0),
+        .DIB11 (1'b0), .DIB10 (1'b0), .DIB9 (1'b0), .DIB8 (1'b0), .DIB7 (1'b0), .DIB6 (1'b0),
+        .DIB5 (1'b0), .DIB4 (1'b0), .DIB3 (1'b0), .DIB2 (1'b0), .DIB1 (1'b0), .DIB0 (1'b0),
+        .DOB17 (block_output[block][lane][17]), .DOB16 (block_output[block][lane][16]),
+        .DOB15 (block_output[block][lane][15]), .DOB14 (block_output[block][lane][14]),
+        .DOB13 (block_output[block][lane][13]), .DOB12 (block_output[block][lane][12]),
+        .DOB11 (block_output[block][lane][11]), .DOB10 (block_output[block][lane][10]),
+        .DOB9 (block_output[block][lane][9]), .DOB8 (block_output[block][lane][8]),
+        .DOB7 (block_output[block][lane][7]), .DOB6 (block_output[block][lane][6]),
+        .DOB5 (block_output[block][lane][5]), .DOB4 (block_output[block][lane][4]),
+        .DOB3 (block_output[block][lane][3]), .DOB2 (block_output[block][lane][2]),
+        .DOB1 (block_output[block][lane][1]), .DOB0 (block_output[block][lane][0])
+      );
+`else
+      // Reads only touch committed words, which are never being written, so no
+      // write-to-read bypass is needed.
+      logic [8:0] ring [0:2047];
+      logic [8:0] array_word;
+
+      always_ff @(posedge core_clk)
+        if (ring_block_write[block])
+          ring[ring_write_address_held[10:0]] <= ring_write_data_held[9 * lane +: 9];
+
+      always_ff @(posedge core_clk)
+        if (core_reset)
+          array_word <= '0;
+        else if (read_enable)
+          array_word <= ring[read_address[10:0]];
+
+      always_ff @(posedge core_clk)
+        if (core_reset)
+          block_output[block][lane] <= '0;
+        else
+          block_output[block][lane] <= {9'b0, array_word};
+`endif
+    end
+
+    assign read_data[9 * lane +: 9] = read_block_output ? block_output[1][lane][8:0] :
+                                                          block_output[0][lane][8:0];
+  end
+
+  // Flag the data two cycles after each grant
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      egress_data_next  <= 1'b0;
+      egress_data_valid <= 1'b0;
+    end else begin
+      egress_data_next  <= egress_grant;
+      egress_data_valid <= egress_data_next;
     end
 
   // Statistics

@@ -7,6 +7,7 @@ module port_pair
   input  logic                     core_reset,
 
   input  logic                     link_bypass,
+  input  logic                     fault_forward,
   input  logic                     engine_in_reset,
   input  logic                     engine_idle,
 
@@ -36,6 +37,9 @@ module port_pair
   output logic [1:0]               gap_short,
   input  logic [1:0]               tx_frame_done,
 
+  output logic [1:0]               frame_waiting,
+  output logic [1:0]               frame_released,
+
   input  logic [1:0]               stat_select,
   output logic [1:0][31:0]         buffer_stat,
   output logic [31:0]              dispatch_stat
@@ -50,7 +54,6 @@ module port_pair
   logic [1:0]       dispatch_read;
   logic [11:0]      dispatch_address;
   logic [1:0]       dispatch_grant;
-  logic [1:0]       dispatch_data_valid;
   logic [1:0][35:0] read_data;
   logic [1:0][5:0]  head_seq;
   logic [1:0]       resolve_valid;
@@ -80,7 +83,6 @@ module port_pair
       .egress_grant        (egress_grant[d]),
       .dispatch_grant      (dispatch_grant[d]),
       .egress_data_valid   (egress_data_valid[d]),
-      .dispatch_data_valid (dispatch_data_valid[d]),
       .read_data           (read_data[d]),
       .stat_select         (stat_select),
       .stat_value          (buffer_stat[d])
@@ -99,6 +101,7 @@ module port_pair
       .egress_data_valid (egress_data_valid[d]),
       .read_data         (read_data[d]),
       .release_pointer   (release_pointer[d]),
+      .frame_released    (frame_released[d]),
       .push_valid        (push_valid[d ^ 1]),
       .push_word         (push_word[d ^ 1]),
       .push_last         (push_last[d ^ 1]),
@@ -109,17 +112,25 @@ module port_pair
     );
   end
 
+  // Flag a ring that holds frames not yet released
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      frame_waiting <= '0;
+    else
+      for (int d = 0; d < 2; d++)
+        frame_waiting[d] <= commit_pointer[d] != release_pointer[d];
+
   header_dispatch dispatch (
     .core_clk            (core_clk),
     .core_reset          (core_reset),
     .link_bypass         (link_bypass),
+    .fault_forward       (fault_forward),
     .engine_in_reset     (engine_in_reset),
     .engine_idle         (engine_idle),
     .commit_pointer      (commit_pointer),
     .dispatch_read       (dispatch_read),
     .dispatch_address    (dispatch_address),
     .dispatch_grant      (dispatch_grant),
-    .dispatch_data_valid (dispatch_data_valid),
     .read_data           (read_data),
     .head_seq            (head_seq),
     .resolve_valid       (resolve_valid),

@@ -14,6 +14,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 LATCHES = os.path.join(HERE, "check_latches.py")
 TIMING = os.path.join(HERE, "timing_summary.py")
 STAMP = os.path.join(HERE, "stamp.py")
+HOLD = os.path.join(HERE, "hold_check.py")
+HOLD_CASE = os.path.join(HERE, "..", "..", "tests", "cases", "flow", "hold_skew.sv")
 
 CLEAN = """// Clean register
 module clean (input logic clk, input logic reset, input logic [3:0] d, output logic [3:0] q);
@@ -40,6 +42,39 @@ endmodule
 GOOD_LOG = """Info: constraining clock net 'rgmii_rxc[0]' to 125.00 MHz
 Info: Generating derived timing constraints...
 Info:     Derived frequency constraint of 125.0 MHz for net core_clk
+"""
+
+
+ROUTED_LOG = """Info: Routing complete.
+Info: Router1 time 0.18s
+
+Info: Critical path report for clock 'clk' (posedge -> posedge):
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source first.Q
+Info:      setup  0.00  0.90 Source second.M
+{extra}
+Info: Max frequency for clock 'clk': 691.08 MHz (PASS at 125.00 MHz)
+
+Info: Program finished normally.
+"""
+
+HOLD_VIOLATION = """Info: 1 Hold/min time violations (showing 10 worst paths):
+
+Warning: Hold/min time violation for clock 'posedge clk':
+Info:       type curr  total name
+Info:   clk-skew -0.63 -0.63 Net clk (56,2) -> (56,2)
+Info:                          Sink second.CLK
+Info:   clk-to-q  0.33 -0.30 Source first.Q
+Info:    routing  0.32  0.01 Net stage (56,2) -> (56,2)
+Info:                          Sink second.M
+Info:       hold -0.23 -0.22 Source second.M
+Info: 0.10 ns logic, -0.32 ns routing
+"""
+
+DERIVED_CLOCK = """Info: Critical path report for cross-domain path 'posedge clk' -> 'posedge slow':
+Info:       type curr  total name
+Info: clk-to-clk  1.44  1.44 Net  (87,26) -> (88,26)
+Info:                          Sink second.CLK
 """
 
 
@@ -148,6 +183,75 @@ class TimingSummary(unittest.TestCase):
         self.write({"$glbnet$core_clk": {"achieved": 200.0, "constraint": 125.0}}, log="Info: x\n")
         code, output = run([TIMING, self.report, self.log])
         self.assertEqual(code, 1, output)
+
+
+class HoldCheck(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.mkdtemp(prefix="hold_")
+        self.log = os.path.join(self.folder, "nextpnr.log")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def check(self, text):
+        with open(self.log, "w") as handle:
+            handle.write(text)
+        return run([HOLD, self.log])
+
+    def route(self, *options):
+        """Synthesize the shift register case, place and route it, and return the log."""
+        json = os.path.join(self.folder, "hold_skew.json")
+        env = dict(os.environ, TMPDIR="/tmp")
+        subprocess.run(["yosys", "-q", "-p", f"read_slang {os.path.abspath(HOLD_CASE)} --top hold_skew; "
+                        f"synth_ecp5 -nowidelut -top hold_skew -json {json}"],
+                       cwd=self.folder, capture_output=True, env=env)
+        subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+                        "--freq", "125", "--seed", "1", "--lpf-allow-unconstrained",
+                        "--timing-allow-fail", "--json", json, "-l", self.log, *options],
+                       cwd=self.folder, capture_output=True)
+        return self.log
+
+    def test_clean_log_passes(self):
+        code, output = self.check(ROUTED_LOG.format(extra=""))
+        self.assertEqual(code, 0, output)
+
+    def test_hold_violation_fails(self):
+        code, output = self.check(ROUTED_LOG.format(extra=HOLD_VIOLATION))
+        self.assertEqual(code, 1, output)
+        self.assertIn("-0.22 ns", output)
+
+    def test_clock_derived_through_logic_fails(self):
+        code, output = self.check(ROUTED_LOG.format(extra=DERIVED_CLOCK))
+        self.assertEqual(code, 1, output)
+        self.assertIn("derived through logic", output)
+
+    def test_log_without_routing_fails(self):
+        code, output = self.check("Info: Placed 10 cells\nInfo: Program finished normally.\n")
+        self.assertEqual(code, 1, output)
+
+    def test_log_without_routed_timing_fails(self):
+        text = ROUTED_LOG.format(extra="").split("Info: Critical path")[0] + "Info: Program finished normally.\n"
+        code, output = self.check(text)
+        self.assertEqual(code, 1, output)
+
+    def test_unfinished_log_fails(self):
+        code, output = self.check(ROUTED_LOG.format(extra="").replace("Info: Program finished normally.", ""))
+        self.assertEqual(code, 1, output)
+
+    def test_missing_log_fails(self):
+        code, output = run([HOLD, os.path.join(self.folder, "none.log")])
+        self.assertEqual(code, 1, output)
+
+    def test_skewed_clock_in_general_routing_fails(self):
+        log = self.route("--no-promote-globals")
+        code, output = run([HOLD, log])
+        self.assertEqual(code, 1, output)
+        self.assertIn("hold violations", output)
+
+    def test_same_netlist_on_global_clock_passes(self):
+        log = self.route()
+        code, output = run([HOLD, log])
+        self.assertEqual(code, 0, output)
 
 
 class Stamp(unittest.TestCase):

@@ -52,6 +52,7 @@ module port_tb;
     .core_clk         (core_clk),
     .core_reset       (core_reset),
     .link_bypass      (link_bypass),
+    .fault_forward    (1'b0),
     .engine_in_reset  (engine_in_reset),
     .engine_idle      (engine_idle),
     .frame_word_valid (frame_word_valid),
@@ -75,6 +76,8 @@ module port_tb;
     .push_ready       ({push_ready[0], push_ready[1]}),
     .gap_short        ({gap_short[0], gap_short[1]}),
     .tx_frame_done    ({tx_frame_done[0], tx_frame_done[1]}),
+    .frame_waiting    (),
+    .frame_released   (),
     .stat_select      (stat_select),
     .buffer_stat      (buffer_stat),
     .dispatch_stat    (dispatch_stat)

@@ -8,12 +8,13 @@ redone when an input changes and skipped otherwise, whatever the file dates.
 |---|---|---|
 | `make synth` | yosys (read_slang, `synth_ecp5 -nowidelut`), then the latch check | `build/synth/kenema_acl.json`, `yosys.log`, `utilisation.txt` |
 | `make pack-check` | nextpnr-ecp5 `--pack-only` on the netlist with the constraint file, and a count of global clocks | `build/flow/pack/pack.log` |
-| `make pnr SEED=n SPEED=8` | full place and route with `--placer static`, then the timing summary | `build/pnr/<speed>-<seed>/kenema_acl.config`, `report.json`, `nextpnr.log`, `placed.svg` |
+| `make pnr SEED=n SPEED=8` | full place and route (`--placer heap --router router1`), then the timing summary and the hold check | `build/pnr/<speed>-<seed>-<placer>-<router>/kenema_acl.config`, `report.json`, `nextpnr.log`, `placed.svg` |
 | `make bitstream SEED=n SPEED=8` | ecppack of the routed configuration | `build/pnr/<speed>-<seed>/kenema_acl.bit` |
 | `make test-clock-reset` | clock and reset unit testbench in Icarus and Verilator | `build/flow/clock_reset/` |
-| `make test-flow` | tests of the latch check, timing summary and stamps | |
+| `make ooc-port` | packet buffer and dispatch of one link out of context at 167 MHz, three seeds side by side | `build/port/ooc/nextpnr-<seed>.log`, `report-<seed>.json` |
+| `make test-flow` | tests of the latch check, timing summary, hold check and stamps | |
 
-SEED defaults to 1 and SPEED to 8. The device is the LFE5U-85F in CABGA554.
+SEED defaults to 3 and SPEED to 8. The device is the LFE5U-85F in CABGA554.
 
 ## Source sets
 
@@ -22,7 +23,10 @@ the packages first (`rtl/common/*_pkg.sv`, then any other `*_pkg.sv`), then the
 portable RTL and `rtl/ecp5/`. Simulation uses `sim/models/` in place of
 `rtl/ecp5/`. `mk/flow.mk` exports the two lists as `SYNTH_SOURCES` and
 `SIM_SOURCES`. Synthesis defines `SYNTHESIS` and takes the ECP5 cell
-declarations from the installed yosys, so no vendor file is kept here.
+declarations from the installed yosys (`cells_bb.v`, and `cells_sim.v` for
+DP16KD), so no vendor file is kept here. A unit that instantiates a primitive
+outside `rtl/ecp5/`, as the packet buffer does with its block RAMs, keeps a
+behavioural model of it under `ifndef SYNTHESIS`.
 
 ## Memory initialisation
 
@@ -48,3 +52,18 @@ word), or when the report or the constraint step of the log is missing.
 nextpnr derives the PLL output and OSCG constraints itself from the FREQUENCY
 of ref_clk. The flow never passes `--timing-allow-fail` or
 `--lpf-allow-unconstrained`.
+
+`hold_check.py` reads a nextpnr log and fails when nextpnr reports a hold
+violation, when the log has no timing report after routing, or when a path
+runs between two clocks derived from each other through logic. nextpnr-ecp5
+0.11.1 checks hold on every register pair of one clock and prints
+`N Hold/min time violations` only when N is not zero, so the check first
+makes sure that the routed report is there. For clocks derived through logic
+it applies the delay between the clocks with the wrong sign, which hides a
+real violation and invents a false one, so such a design is refused. The
+check runs after `make pnr` and for each seed of `make ooc-port`, and
+`runs/hold-check.md` records what it does and does not cover.
+
+`ooc_summary.py` prints each out-of-context seed's Fmax, cells and worst path,
+runs the hold check on its log, and fails when a seed misses the target or a
+log is missing or unfinished.
