@@ -226,10 +226,41 @@ Host SPI protocol
 -----------------
 
 The host port is an SPI slave in mode 0 (spi_sck idle low, data sampled on the
-rising edge and changed on the falling edge), most significant bit first. The
-pins are oversampled in host_clk, so spi_sck must stay below 6.25 MHz and
-spi_cs_n must stay high for at least 160 ns between transfers. A transfer
-starts when spi_cs_n falls and ends when it rises.
+rising edge), most significant bit first. A transfer starts when spi_cs_n falls
+and ends when it rises, and it carries one register access. The pins are
+oversampled in host_clk, which sets the timing below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - spi_sck frequency
+     -
+     - 6.25 MHz
+   * - spi_sck high time, low time
+     - 80 ns
+     -
+   * - spi_mosi setup before and hold after a rising edge of spi_sck
+     - 25 ns
+     -
+   * - spi_cs_n fall to the first rising edge of spi_sck
+     - 40 ns
+     -
+   * - Last rising edge of spi_sck to spi_cs_n rise
+     - 80 ns
+     -
+   * - spi_cs_n high between transfers
+     - 160 ns
+     -
+   * - spi_miso change after a rising edge of spi_sck, before the output
+       delay
+     - 40 ns
+     - 60 ns
+
+spi_miso changes while spi_sck is still high and holds each bit until after
+the next rising edge, where the host samples it.
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +284,29 @@ starts when spi_cs_n falls and ends when it rises.
      -
      - Data bits 15:0
 
-The status byte of a read is 0x00 on success, 0x01 when the domain behind the
-register was in reset and 0x02 when the data is not ready yet. A write to a domain in reset is discarded and sets
-bit 0 of the status register. Any other command is ignored until spi_cs_n rises.
-host_irq_n is asserted low while any bit of the interrupt status register is set
-and enabled.
+.. list-table::
+   :header-rows: 1
+
+   * - Status byte
+     - Meaning
+   * - 0x00
+     - The read was performed and the data follows.
+   * - 0x01
+     - The access failed and the data is zero. The domain behind the register
+       was in reset or was reset during the access, the register refused the
+       access (SRAM_DATA, LOADER), or the unit behind it did not answer.
+   * - 0x02
+     - The data was not ready when the status byte started, and the data is
+       zero. The host must read again.
+
+The read access starts after the address and must be answered within eight SCK
+periods less two host_clk cycles, which is 62 host_clk cycles at 6.25 MHz. A
+read that has not started by then because an earlier write is still out is not
+performed. A write is performed after the last data bit, and a transfer that
+ends earlier writes nothing. A write that fails is discarded. Every access
+that fails, read or write, sets bit 0 of STATUS. Any other command is ignored
+until spi_cs_n rises. host_irq_n is asserted low while any bit of
+INTERRUPT_STATUS is set and enabled.
 
 Register map
 ------------
@@ -279,57 +328,67 @@ read as zero and ignore writes.
    * - 0x0001
      - STATUS
      - read
-     - Bit 0 last access hit a domain in reset (cleared by reading), bits 2:1
-       PLL A and B locked, bit 3 ref_clk present, bits 15:8 receive clock
-       present per port, bits 19:16 relay energized per link
+     - Bit 0 an access failed since STATUS was last read (cleared by the
+       read), bits 2:1 PLL A and PLL B locked, bit 3 ref_clk present, bit 4
+       SRAM clear after power-up running, bits 15:8 receive clock present per
+       port, bits 19:16 relay energized per link
    * - 0x0002
      - CONTROL
      - read, write
      - Bits 3:0 link enable (energize the relay while healthy), bits 7:4
        logical bypass per link, bits 11:8 engine halt request per engine,
-       bit 12 core reset, bit 13 engine reset, bit 14 SRAM reset, bit 15 host
-       reset request (each reset bit holds its domain in reset while set)
+       bit 12 core reset, bit 13 engine reset, bit 14 SRAM reset (each holds
+       its domain in reset while set), bit 15 host reset (resets the host
+       domain once and clears itself), bits 17:16 hold phy_reset_n low for
+       the left and right PHYs. Reset value 0. A host domain reset keeps the
+       value.
    * - 0x0003
      - HALTED
      - read
-     - Bits 3:0 engine halted and drained
+     - Bit e set when the halt bit of engine e has been set for seven
+       engine_clk cycles and engine e holds no frame
    * - 0x0004
      - INTERRUPT_STATUS
      - read, write 1 to clear
-     - Bit 0 counter double-bit error, bit 1 watchdog trip, bit 2 engine
-       program fault, bit 3 receive clock lost
+     - Bit 0 counter double-bit error, bit 1 watchdog trip (rising edge),
+       bit 2 engine program fault (the fault count of an engine changed),
+       bit 3 receive clock lost (a bit of STATUS bits 15:8 fell). Cleared by
+       a host domain reset.
    * - 0x0005
      - INTERRUPT_ENABLE
      - read, write
-     - Same bits as INTERRUPT_STATUS
+     - Same bits as INTERRUPT_STATUS. A host domain reset keeps the value.
    * - 0x0006
      - COUNTER_ECC
      - read
-     - Bits 11:0 index of the last double-bit error, bits 31:16 corrected
-       single-bit errors
+     - Bits 11:0 index of the last double-bit error, bit 15 a counter update
+       queue overflowed, bits 31:16 corrected single-bit errors (saturating)
    * - 0x0007
      - FAULT_ACTION
      - read, write
-     - Bit e set forwards the fault-verdict frames of link e, clear drops them
-       (reset value 0)
+     - Bit e set forwards the fault-verdict frames of link e, clear drops them.
+       Reset value 0. A host domain reset keeps the value.
    * - 0x0100 + 16 x port + n
      - MAC statistics
      - read
-     - Counter n of the port, as the MAC section lists
+     - Counter n (0 to 9) of the port, as the MAC section lists
    * - 0x0200 + 16 x port + n
-     - Buffer and egress statistics
+     - Buffer statistics
      - read
-     - Counter n of the port's buffer and egress
+     - n = 0 good frames that did not fit in the ring, 1 ring words in use
    * - 0x0300 + 16 x engine + n
      - Engine status
      - read
-     - n = 0 busy context mask, 1 fault count, 2 stale verdicts of the link
+     - n = 0 busy context mask, 1 fault count, 2 stale verdicts of the link,
+       3 faulted frames (fault verdicts and engine resets), 4 frames forwarded
+       in bypass
    * - 0x1000 to 0x1005
      - LOADER
      - write
-     - 0x1000 word address (bits 9:0), 0x1001 to 0x1005 word bits 31:0,
-       63:32, 95:64, 127:96 and 143:128. Writing 0x1005 writes the word into
-       both control stores.
+     - 0x1000 word address (bits 9:0), 0x1001 to 0x1004 word bits 31:0,
+       63:32, 95:64 and 127:96, 0x1005 word bits 143:128 in bits 15:0.
+       Writing 0x1005 writes the word into both control stores if HALTED
+       reads 0xF, and otherwise discards it and fails.
    * - 0x2000 to 0x3FFF
      - RULE_TABLE
      - read, write
@@ -337,36 +396,50 @@ read as zero and ignore writes.
    * - 0x4000 to 0x5FFF
      - RULE_COUNTER
      - read, write to clear
-     - Counter n / 2, low word at even and high word at odd addresses.
-       Reading the low word latches the high word. Writing the low word
-       clears the whole 64-bit counter.
-   * - 0x6000 to 0x603F
+     - Counter n / 2 (counter 2r counts the packets and 2r + 1 the bytes of
+       rule r), low word at even and high word at odd addresses. Reading the
+       low word latches the high word, and reading the high word returns the
+       latch. Writing the low word clears the whole 64-bit counter. Writing
+       the high word is ignored.
+   * - 0x6000 + 4 x p + f
      - POLICER
      - read, write
-     - Policer n / 4: rate, burst, credit, stored stamp
+     - Field f of policer p (p = 0 to 15): f = 0 shift (bits 4:0, the rate is
+       2^-shift bytes per 8 ns), 1 burst, 2 credit, 3 stamp. Shift and burst
+       are reset only at power-up, to 10 and 1,024 for policer 0 and to 0 for
+       the others. Credit and stamp return to 0 after every core reset.
    * - 0x7000
      - SRAM_ADDRESS
-     - write
-     - Bits 18:0 SRAM word address
+     - read, write
+     - Bits 18:0 SRAM word address (bits 18:17 link, bit 16 host table,
+       bits 15:0 index). Writing starts a read of the word. A write while an
+       SRAM access runs fails.
    * - 0x7001
      - SRAM_DATA
      - read, write
-     - Writing SRAM_ADDRESS starts a read, and reading SRAM_DATA returns its
-       data with status byte 0x02 (busy) until the data has arrived. Writing
-       SRAM_DATA writes the data to SRAM_ADDRESS. Flow-table addresses go
-       through the owning engine's lock table.
+     - Reading returns the word of the last read, or the data of the last
+       write once it is queued for the SRAM. The status is 0x02 while the
+       access runs and 0x01 if it failed. Writing writes the data to
+       SRAM_ADDRESS. A write while an SRAM access runs fails. Both tables are
+       reached through the lock table of the link's engine.
    * - 0x7100, 0x7101
      - MDIO
      - read, write
-     - MDIO master left and right: bits 31:16 data, bits 9:5 PHY, bits 4:0
-       register, a write of bit 30 starts a read
+     - PHY management, left and right. A write starts a management frame
+       with bits 15:0 data, bits 20:16 register, bits 25:21 PHY, bit 26 1 for
+       a read and 0 for a write, and is ignored while busy. A read returns the
+       data of the last management read in bits 15:0 and busy in bit 31.
    * - 0x7200
      - WATCHDOG
      - read
-     - Trip causes per link
-
-The host port, the loader and the registers behind them are specified here
-but not yet built.
+     - Bits 4e + 3 to 4e trip causes of link e: bit 0 ref_clk lost, bit 1 PLL
+       lock lost, bit 2 context stalled, bit 3 direction stalled
+   * - 0x7300 + 16 x n + i
+     - HASH_KEY
+     - write
+     - Word i of hash key table n (n = 0 to 7, i = 0 to 15), written to all
+       four engines. Reads as zero. The default key until the first write is
+       given in the engine section.
 
 Requests that meet
 ------------------
@@ -383,9 +456,9 @@ follows.
    * - Rule counter
      - An engine update and a host read of the same counter in the same
        cycle
-     - The arbiter orders them. The read returns the value before or after the
-       update, never a mix, and the 64-bit pair is consistent. The order
-       between them is free.
+     - The counter unit orders them. The read returns the value before or
+       after the update, never a mix, and the high word read next belongs to
+       the same value. The order between them is free.
    * - Rule counter
      - Two updates to one counter within the pipeline depth
      - Both are applied, because every operation takes the newest value in
@@ -399,20 +472,26 @@ follows.
      - The host waits for the lock like a context. The host's value is seen by
        every later holder.
    * - Flow entry
+     - A host read and frames of the flow
+     - The host waits for the lock like a context and reads the state that
+       the last holder wrote, even if that write is still queued for the SRAM.
+       Frames that ask for the lock meanwhile wait behind the host for a few
+       cycles.
+   * - Flow entry
      - A posted state write and a later locked read of the same entry after the
        lock was freed
      - The read returns the written state, because one engine's SRAM requests
        are performed in order.
    * - SRAM
      - Host read or write of a host-table word and engine reads
-     - The arbiter orders them and the order between them is free. A host
-       write is seen by every engine read that starts after the write is
-       acknowledged.
+     - The lock table of the link's engine orders them and the order between
+       them is free. A host write is seen by every engine read that starts
+       after SRAM_DATA reads back the written data.
    * - Control store
-     - A host write while an engine of the store runs
-     - Not allowed. The loader writes only while both engines of the store are
-       halted, and a write at any other time is discarded and sets bit 0 of
-       STATUS.
+     - A host write while an engine would fetch
+     - Cannot meet. The loader writes only while HALTED reads 0xF, when no
+       engine holds a frame and no engine fetches. A LOADER commit at any
+       other time is discarded, fails and sets bit 0 of STATUS.
    * - Link bypass
      - Switching bypass with frames in flight
      - Frames already dispatched keep their verdicts. Frames dispatched after
@@ -425,9 +504,21 @@ follows.
    * - Rule counter
      - A host clear and an engine update of the same counter
      - The clear is one operation on the 64-bit word, so no carry can fall
-       between its halves. An update ordered after the clear counts from zero.
+       between its halves. An update ordered after the clear counts from zero,
+       and one ordered before it is lost with it. The order is free.
    * - Policer
      - Frames of different flows on one policer
      - Updates are applied in arrival-stamp order where they arrive in order.
        An older stamp counts as a zero interval. The testbench applies the
        traced order to the model.
+   * - Policer
+     - A host access and an update of the same policer
+     - Each is applied whole, one after the other. A host read returns the
+       field before or after an update, never a mix. A host write of credit or
+       stamp is seen by every update applied after it. The order between a
+       host access and an update that meet is free.
+   * - Hash key
+     - A HASH_KEY write while frames are classified
+     - A frame can be hashed with old and new key words. Write the key only
+       while every link is in logical bypass, and clear the flow and host
+       tables after it.

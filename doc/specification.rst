@@ -37,6 +37,7 @@ port in arrival order and sends the forwarded ones on the partner port.
 .. include:: spec/sram.rst
 .. include:: spec/counters.rst
 .. include:: spec/host.rst
+.. include:: spec/watchdog.rst
 .. include:: spec/resets.rst
 .. include:: spec/assembler.rst
 .. include:: spec/model.rst

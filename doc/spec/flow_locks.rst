@@ -264,13 +264,15 @@ Host requester
 The host port reaches flow-table and host-table words of link e through the
 lock table of engine e. A flow-entry read is a FLOCK followed by an END, and a
 flow-entry write is a FLOCK followed by an SWRITE. A host-table read is an
-SREAD. The host waits for a held lock like a context, and its value is seen by
+SREAD, and a host-table write is an SREAD of the word followed by an SWRITE
+that holds no lock. The lock table sends that SWRITE to the word of the host's
+last SREAD, because host-table words are never locked. The host waits for a held lock like a context, and its value is seen by
 every later holder. The host port issues its second operation in the cycle
 after its answer, because it holds the write data before it sends the FLOCK, so
-the host holds a lock for a few cycles only. A host write is acknowledged on
-the register bus once its SRAM write has entered the request queue. A host
+the host holds a lock for a few cycles only. A host write is complete once its SRAM write has entered the request queue,
+and SRAM_DATA then reads back with status 0. A host
 access to an engine in reset, or cut by an engine reset, ends with the error
-flag (Host port and watchdog).
+flag (Host port).
 
 Resets
 ------

@@ -31,6 +31,8 @@ module clock_reset #(
     output logic       engine_reset,
     output logic       sram_reset,
     output logic       host_reset,
+    output logic       engine_power_reset,
+    output logic       host_power_reset,
     output logic [7:0] rx_reset,
     output logic [7:0] rx_clock_present,
     output logic       sram_drain_request,
@@ -174,6 +176,28 @@ module clock_reset #(
       .enable (pll_domains_up),
       .request(reset_request_host),
       .reset  (host_reset)
+  );
+
+  // Resets of state kept across host requests
+  // The rule counters and the host configuration registers restart only from
+  // power-up, board reset or a PLL lock loss, never from a domain reset that
+  // the host asks for.
+  domain_reset #(
+      .HOLD_CYCLES(HOLD_CYCLES)
+  ) engine_power_domain (
+      .clk    (engine_clk),
+      .enable (pll_domains_up),
+      .request(1'b0),
+      .reset  (engine_power_reset)
+  );
+
+  domain_reset #(
+      .HOLD_CYCLES(HOLD_CYCLES)
+  ) host_power_domain (
+      .clk    (host_clk),
+      .enable (pll_domains_up),
+      .request(1'b0),
+      .reset  (host_power_reset)
   );
 
   drained_reset #(

@@ -55,6 +55,9 @@ module kenema_acl_top #(
   logic       engine_reset;
   logic       sram_reset;
   logic       host_reset;
+  logic       engine_power_reset;
+  logic       host_power_reset;
+  logic       engine_reset_centre;
   logic [7:0] rx_reset;
   logic [7:0] rx_clock_present;
   logic       sram_drain_request;
@@ -72,7 +75,7 @@ module kenema_acl_top #(
 
   logic        sram_dq_drive;
   logic [35:0] sram_dq_out;
-  logic        mdio_enable;
+  logic [ 1:0] mdio_drive;
   logic [ 1:0] mdio_out;
 
   // Clock sources
@@ -122,6 +125,8 @@ module kenema_acl_top #(
       .engine_reset         (engine_reset),
       .sram_reset           (sram_reset),
       .host_reset           (host_reset),
+      .engine_power_reset   (engine_power_reset),
+      .host_power_reset     (host_power_reset),
       .rx_reset             (rx_reset),
       .rx_clock_present     (rx_clock_present),
       .sram_drain_request   (sram_drain_request),
@@ -131,13 +136,188 @@ module kenema_acl_top #(
       .ref_clock_present_osc(ref_clock_present_osc)
   );
 
-  // Host register bus (not built)
-  assign reset_request_core   = 1'b0;
-  assign reset_request_engine = 1'b0;
-  assign reset_request_sram   = 1'b0;
-  assign reset_request_host   = 1'b0;
-  assign spi_miso             = 1'b0;
-  assign host_irq_n           = 1'b1;
+  // Host port and register bus
+  logic        access_valid;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_write_data;
+  logic        access_done;
+  logic [ 1:0] access_status;
+  logic [31:0] access_read_data;
+
+  logic        core_bus_start;
+  logic        core_bus_write;
+  logic [15:0] core_bus_address;
+  logic [31:0] core_bus_write_data;
+  logic        core_bus_done;
+  logic [31:0] core_bus_read_data;
+  logic        core_bus_not_ready;
+  logic        core_bus_error;
+
+  logic        engine_bus_start;
+  logic        engine_bus_write;
+  logic [15:0] engine_bus_address;
+  logic [31:0] engine_bus_write_data;
+  logic        engine_bus_done;
+  logic [31:0] engine_bus_read_data;
+  logic        engine_bus_not_ready;
+  logic        engine_bus_error;
+
+  logic [3:0]      link_enable_host;
+  logic [3:0]      link_bypass_host;
+  logic [3:0]      engine_halt_host;
+  logic [3:0]      fault_forward_host;
+  logic [3:0]      relay_state;
+  logic [3:0][3:0] trip_cause;
+  logic            trip;
+  logic            sram_clear_busy;
+
+  logic            counter_error_engine;
+  logic            engine_fault_engine;
+  logic            counter_error_host;
+  logic            engine_fault_host;
+
+  logic            pll_core_locked_host;
+  logic            pll_engine_locked_host;
+  logic            ref_clock_present_host;
+  logic            sram_clear_busy_host;
+  logic [7:0]      rx_clock_present_host;
+  logic [3:0]      relay_state_host;
+  logic [3:0][3:0] trip_cause_host;
+  logic            trip_host;
+
+  spi_slave host_spi (
+      .clk              (host_clk),
+      .reset            (host_reset),
+      .spi_sck          (spi_sck),
+      .spi_cs_n         (spi_cs_n),
+      .spi_mosi         (spi_mosi),
+      .spi_miso         (spi_miso),
+      .access_valid     (access_valid),
+      .access_write     (access_write),
+      .access_address   (access_address),
+      .access_write_data(access_write_data),
+      .access_done      (access_done),
+      .access_status    (access_status),
+      .access_read_data (access_read_data)
+  );
+
+  // Bring status into host_clk
+  sync_bit #(.WIDTH(33)) host_status (
+      .clk(host_clk),
+      .d  ({pll_core_locked, pll_engine_locked, ref_clock_present_osc, sram_clear_busy,
+            rx_clock_present, relay_state, trip_cause, trip}),
+      .q  ({pll_core_locked_host, pll_engine_locked_host, ref_clock_present_host, sram_clear_busy_host,
+            rx_clock_present_host, relay_state_host, trip_cause_host, trip_host})
+  );
+
+  // Bring engine events into host_clk
+  // The source side resets only from power-up, because an engine reset with
+  // the toggle high would show as an event.
+  sync_pulse counter_error_sync (
+      .source_clk       (engine_clk),
+      .source_reset     (engine_power_reset),
+      .source_pulse     (counter_error_engine),
+      .destination_clk  (host_clk),
+      .destination_reset(host_reset),
+      .destination_pulse(counter_error_host)
+  );
+
+  sync_pulse engine_fault_sync (
+      .source_clk       (engine_clk),
+      .source_reset     (engine_power_reset),
+      .source_pulse     (engine_fault_engine),
+      .destination_clk  (host_clk),
+      .destination_reset(host_reset),
+      .destination_pulse(engine_fault_host)
+  );
+
+  host_registers host (
+      .clk                 (host_clk),
+      .reset               (host_reset),
+      .power_reset         (host_power_reset),
+      .access_valid        (access_valid),
+      .access_write        (access_write),
+      .access_address      (access_address),
+      .access_write_data   (access_write_data),
+      .access_done         (access_done),
+      .access_status       (access_status),
+      .access_read_data    (access_read_data),
+      .pll_core_locked     (pll_core_locked_host),
+      .pll_engine_locked   (pll_engine_locked_host),
+      .ref_clock_present   (ref_clock_present_host),
+      .sram_clear_busy     (sram_clear_busy_host),
+      .rx_clock_present    (rx_clock_present_host),
+      .relay_energized     (relay_state_host),
+      .watchdog_cause      (trip_cause_host),
+      .watchdog_trip       (trip_host),
+      .counter_error_event (counter_error_host),
+      .engine_fault_event  (engine_fault_host),
+      .link_enable         (link_enable_host),
+      .link_bypass         (link_bypass_host),
+      .engine_halt         (engine_halt_host),
+      .fault_forward       (fault_forward_host),
+      .reset_request_core  (reset_request_core),
+      .reset_request_engine(reset_request_engine),
+      .reset_request_sram  (reset_request_sram),
+      .reset_request_host  (reset_request_host),
+      .phy_reset_n         (phy_reset_n),
+      .host_irq_n          (host_irq_n),
+      .phy_mdc             (phy_mdc),
+      .mdio_out            (mdio_out),
+      .mdio_drive          (mdio_drive),
+      .mdio_in             (phy_mdio),
+      .core_clk            (core_clk),
+      .core_reset          (core_reset),
+      .core_bus_start      (core_bus_start),
+      .core_bus_write      (core_bus_write),
+      .core_bus_address    (core_bus_address),
+      .core_bus_write_data (core_bus_write_data),
+      .core_bus_done       (core_bus_done),
+      .core_bus_read_data  (core_bus_read_data),
+      .core_bus_not_ready  (core_bus_not_ready),
+      .core_bus_error      (core_bus_error),
+      .engine_clk          (engine_clk),
+      .engine_reset        (engine_reset_centre),
+      .engine_bus_start    (engine_bus_start),
+      .engine_bus_write    (engine_bus_write),
+      .engine_bus_address  (engine_bus_address),
+      .engine_bus_write_data(engine_bus_write_data),
+      .engine_bus_done     (engine_bus_done),
+      .engine_bus_read_data(engine_bus_read_data),
+      .engine_bus_not_ready(engine_bus_not_ready),
+      .engine_bus_error    (engine_bus_error)
+  );
+
+  for (genvar side = 0; side < 2; side++) begin : mdio_pin
+    assign phy_mdio[side] = mdio_drive[side] ? mdio_out[side] : 'z;
+  end
+
+  // Bring the host configuration into its domains
+  // These bits are quasi-static. A change takes effect a few cycles later in
+  // each domain, which the register map allows.
+  logic [3:0] link_bypass;
+  logic [3:0] fault_forward;
+  logic [3:0] engine_halt;
+  logic [3:0] link_enable_osc;
+
+  sync_bit #(.WIDTH(8)) core_configuration (
+      .clk(core_clk),
+      .d  ({link_bypass_host, fault_forward_host}),
+      .q  ({link_bypass, fault_forward})
+  );
+
+  sync_bit #(.WIDTH(4)) engine_configuration (
+      .clk(engine_clk),
+      .d  (engine_halt_host),
+      .q  (engine_halt)
+  );
+
+  sync_bit #(.WIDTH(4)) osc_configuration (
+      .clk(osc_clk),
+      .d  (link_enable_host),
+      .q  (link_enable_osc)
+  );
 
   // Reset tree
   // Each link and the centre take a registered copy of their domain resets,
@@ -148,7 +328,6 @@ module kenema_acl_top #(
   // merge; on the signal alone it does not.
   logic [3:0] core_reset_link;
   logic [3:0] engine_reset_link;
-  logic       engine_reset_centre;
 
   for (genvar e = 0; e < 4; e++) begin : reset_copy
     logic core_copy;
@@ -185,6 +364,10 @@ module kenema_acl_top #(
   logic [3:0]       table_request_port;
   logic [3:0][2:0]  table_request_table;
   logic [3:0][15:0] table_request_key;
+  logic [3:0]       table_request_police;
+  logic [3:0][10:0] table_request_length;
+  logic [3:0][31:0] table_request_stamp;
+  logic [3:0][5:0]  table_request_seq;
   logic [3:0]       table_response_valid;
   logic [3:0][3:0]  table_response_context;
   logic [3:0][31:0] table_response_data;
@@ -195,6 +378,19 @@ module kenema_acl_top #(
   logic [3:0][16:0] sram_request_address;
   logic [3:0][31:0] sram_request_data;
   logic [3:0][4:0]  sram_request_tag;
+
+  logic             table_host_write;
+  logic             table_host_read;
+  logic [12:0]      table_host_address;
+  logic [31:0]      table_host_data;
+  logic             table_host_read_valid;
+  logic [31:0]      table_host_read_data;
+  logic             policer_host_valid;
+  logic             policer_host_write;
+  logic [5:0]       policer_host_address;
+  logic [31:0]      policer_host_write_data;
+  logic             policer_host_done;
+  logic [31:0]      policer_host_read_data;
   logic [3:0]       sram_response_valid;
   logic [3:0][4:0]  sram_response_tag;
   logic [3:0][31:0] sram_response_data;
@@ -204,16 +400,58 @@ module kenema_acl_top #(
   logic [3:0][9:0]   cs_address;
   logic [3:0][143:0] cs_data;
 
-  logic [3:0] link_bypass;
-  assign link_bypass = '0;
+  logic [3:0]        counter_update_valid;
+  logic [3:0][11:0]  counter_update_rule;
+  logic [3:0][10:0]  counter_update_bytes;
+  logic [3:0][15:0]  context_busy;
+  logic [3:0][15:0]  fault_count;
+
+  logic [3:0]        host_lock_valid;
+  logic [3:0]        host_lock_ready;
+  logic [3:0][1:0]   host_lock_operation;
+  logic [3:0][31:0]  host_lock_value;
+  logic [3:0]        host_lock_answer_valid;
+  logic [3:0]        host_lock_answer_error;
+  logic [3:0][31:0]  host_lock_answer_data;
+  logic [3:0]        host_lock_write_done;
+
+  logic              hash_key_write;
+  logic [6:0]        hash_key_address;
+  logic [31:0]       hash_key_data;
+
+  logic              store_write;
+  logic [9:0]        store_address;
+  logic [143:0]      store_data;
+
+  // Age tick and stall flags of the watchdog
+  logic              age_toggle;
+  logic              age_toggle_engine;
+  logic              age_toggle_core;
+  logic [3:0]        engine_stalled;
+  logic [3:0][1:0]   direction_stalled;
+
+  sync_bit age_toggle_engine_sync (
+      .clk(engine_clk),
+      .d  (age_toggle),
+      .q  (age_toggle_engine)
+  );
+
+  sync_bit age_toggle_core_sync (
+      .clk(core_clk),
+      .d  (age_toggle),
+      .q  (age_toggle_core)
+  );
+
+  // Statistics selects, driven by the core register block
+  logic [3:0]       mac_stat_select;
+  logic [7:0][31:0] mac_stat_value;
+  logic [1:0]       link_stat_select;
+  logic [7:0][31:0] buffer_stat;
+  logic [3:0][31:0] dispatch_stat;
 
   // RGMII MACs
   for (genvar k = 0; k < 8; k++) begin : port
-    logic [3:0]  stat_select;
-    logic [31:0] stat_value;
     logic        fifo_drop;
-
-    assign stat_select = '0;
 
     mac_receive mac_rx (
         .rx_clk          (rgmii_rxc[k]),
@@ -258,8 +496,8 @@ module kenema_acl_top #(
         .fifo_drop     (fifo_drop),
         .tx_frame_done (tx_frame_done[k]),
         .tx_frame_bytes(tx_frame_bytes[k]),
-        .stat_select   (stat_select),
-        .stat_value    (stat_value)
+        .stat_select   (mac_stat_select),
+        .stat_value    (mac_stat_value[k])
     );
   end
 
@@ -272,6 +510,7 @@ module kenema_acl_top #(
     logic                     core_desc_ready;
     logic [DESC_WIDTH-1:0]    core_desc_data;
     logic                     core_desc_full;
+    logic                     engine_desc_fifo_valid;
     logic                     engine_desc_valid;
     logic                     engine_desc_ready;
     logic [DESC_WIDTH-1:0]    engine_desc_data;
@@ -282,16 +521,16 @@ module kenema_acl_top #(
     logic                     core_verdict_valid;
     logic                     core_verdict_ready;
     logic [VERDICT_WIDTH-1:0] core_verdict_data;
-    logic [15:0]              context_busy;
     logic                     engine_in_reset;
     logic                     engine_idle;
-    logic [1:0][31:0]         buffer_stat;
-    logic [31:0]              dispatch_stat;
+    logic [1:0]               frame_waiting;
+    logic [1:0]               frame_released;
+    logic [15:0]              context_start;
 
     // Bring the engine state into core_clk
     sync_bit #(.WIDTH(2)) engine_state (
         .clk  (core_clk),
-        .d    ({engine_reset, ~|context_busy}),
+        .d    ({engine_reset, ~|context_busy[e]}),
         .q    ({engine_in_reset, engine_idle})
     );
 
@@ -299,6 +538,7 @@ module kenema_acl_top #(
         .core_clk        (core_clk),
         .core_reset      (core_reset_link[e]),
         .link_bypass     (link_bypass[e]),
+        .fault_forward   (fault_forward[e]),
         .engine_in_reset (engine_in_reset),
         .engine_idle     (engine_idle),
         .frame_word_valid(frame_word_valid[2*e+1:2*e]),
@@ -322,9 +562,11 @@ module kenema_acl_top #(
         .push_ready      (push_ready[2*e+1:2*e]),
         .gap_short       (gap_short[2*e+1:2*e]),
         .tx_frame_done   (tx_frame_done[2*e+1:2*e]),
-        .stat_select     (2'd0),
-        .buffer_stat     (buffer_stat),
-        .dispatch_stat   (dispatch_stat)
+        .frame_waiting   (frame_waiting),
+        .frame_released  (frame_released),
+        .stat_select     (link_stat_select),
+        .buffer_stat     (buffer_stat[2*e+1:2*e]),
+        .dispatch_stat   (dispatch_stat[e])
     );
 
     // Descriptors into engine_clk
@@ -343,10 +585,13 @@ module kenema_acl_top #(
         .write_free  (),
         .read_clk    (engine_clk),
         .read_reset  (engine_reset_link[e]),
-        .read_valid  (engine_desc_valid),
+        .read_valid  (engine_desc_fifo_valid),
         .read_data   (engine_desc_data),
         .read_enable (engine_desc_valid && engine_desc_ready)
     );
+
+    // Hold a halted engine's descriptors in the queue
+    assign engine_desc_valid = engine_desc_fifo_valid && !engine_halt[e];
 
     // Verdicts into core_clk
     assign engine_verdict_ready = ~engine_verdict_full;
@@ -391,6 +636,10 @@ module kenema_acl_top #(
         .table_request_port    (table_request_port[e]),
         .table_request_table   (table_request_table[e]),
         .table_request_key     (table_request_key[e]),
+        .table_request_police  (table_request_police[e]),
+        .table_request_length  (table_request_length[e]),
+        .table_request_stamp   (table_request_stamp[e]),
+        .table_request_seq     (table_request_seq[e]),
         .table_response_valid  (table_response_valid[e]),
         .table_response_context(table_response_context[e]),
         .table_response_data   (table_response_data[e]),
@@ -404,19 +653,23 @@ module kenema_acl_top #(
         .sram_response_tag     (sram_response_tag[e]),
         .sram_response_data    (sram_response_data[e]),
         .sram_response_error   (sram_response_error[e]),
-        .host_lock_valid       (1'b0),
-        .host_lock_ready       (),
-        .host_lock_operation   (2'd0),
-        .host_lock_value       (32'd0),
-        .host_lock_answer_valid(),
-        .host_lock_answer_error(),
-        .host_lock_answer_data (),
-        .host_lock_write_done  (),
-        .counter_update_valid  (),
-        .counter_update_rule   (),
-        .counter_update_bytes  (),
-        .context_busy          (context_busy),
-        .fault_count           (),
+        .host_lock_valid       (host_lock_valid[e]),
+        .host_lock_ready       (host_lock_ready[e]),
+        .host_lock_operation   (host_lock_operation[e]),
+        .host_lock_value       (host_lock_value[e]),
+        .host_lock_answer_valid(host_lock_answer_valid[e]),
+        .host_lock_answer_error(host_lock_answer_error[e]),
+        .host_lock_answer_data (host_lock_answer_data[e]),
+        .host_lock_write_done  (host_lock_write_done[e]),
+        .hash_key_write        (hash_key_write),
+        .hash_key_address      (hash_key_address),
+        .hash_key_data         (hash_key_data),
+        .counter_update_valid  (counter_update_valid[e]),
+        .counter_update_rule   (counter_update_rule[e]),
+        .counter_update_bytes  (counter_update_bytes[e]),
+        .context_busy          (context_busy[e]),
+        .context_start         (context_start),
+        .fault_count           (fault_count[e]),
         .heartbeat             (),
         .trace_grant_valid     (),
         .trace_grant_host      (),
@@ -427,6 +680,25 @@ module kenema_acl_top #(
         .trace_end_seq         (),
         .trace_end_verdict     (),
         .trace_end_rule        ()
+    );
+
+    // Ages of contexts and directions
+    stall_monitor context_ages (
+        .clk           (engine_clk),
+        .reset         (engine_reset_link[e]),
+        .age_toggle    (age_toggle_engine),
+        .context_busy  (context_busy[e]),
+        .context_start (context_start),
+        .engine_stalled(engine_stalled[e])
+    );
+
+    direction_monitor direction_ages (
+        .clk              (core_clk),
+        .reset            (core_reset_link[e]),
+        .age_toggle       (age_toggle_core),
+        .frame_waiting    (frame_waiting),
+        .frame_released   (frame_released),
+        .direction_stalled(direction_stalled[e])
     );
   end
 
@@ -439,9 +711,9 @@ module kenema_acl_top #(
         .a_enable    (cs_enable[2*s]),
         .a_address   (cs_address[2*s]),
         .a_data      (cs_data[2*s]),
-        .host_write  (1'b0),
-        .host_address('0),
-        .host_data   ('0),
+        .host_write  (store_write),
+        .host_address(store_address),
+        .host_data   (store_data),
         .b_enable    (cs_enable[2*s+1]),
         .b_address   (cs_address[2*s+1]),
         .b_data      (cs_data[2*s+1])
@@ -460,21 +732,143 @@ module kenema_acl_top #(
       .table_request_port    (table_request_port),
       .table_request_table   (table_request_table),
       .table_request_key     (table_request_key),
+      .table_request_police  (table_request_police),
+      .table_request_length  (table_request_length),
+      .table_request_stamp   (table_request_stamp),
+      .table_request_seq     (table_request_seq),
       .table_response_valid  (table_response_valid),
       .table_response_context(table_response_context),
       .table_response_data   (table_response_data),
-      .host_write            (1'b0),
-      .host_read             (1'b0),
-      .host_address          ('0),
-      .host_data             ('0),
-      .host_read_valid       (),
-      .host_read_data        ()
+      .host_write            (table_host_write),
+      .host_read             (table_host_read),
+      .host_address          (table_host_address),
+      .host_data             (table_host_data),
+      .host_read_valid       (table_host_read_valid),
+      .host_read_data        (table_host_read_data),
+      .policer_host_valid    (policer_host_valid),
+      .policer_host_write    (policer_host_write),
+      .policer_host_address  (policer_host_address),
+      .policer_host_write_data(policer_host_write_data),
+      .policer_host_done     (policer_host_done),
+      .policer_host_read_data(policer_host_read_data),
+      .police_trace_valid    (),
+      .police_trace_index    (),
+      .police_trace_stamp    (),
+      .police_trace_length   (),
+      .police_trace_pass     (),
+      .police_trace_engine   (),
+      .police_trace_port     (),
+      .police_trace_seq      ()
+  );
+
+  // Rule counters
+  // They restart only from power-up or a PLL lock loss, so an engine reset
+  // never loses a count.
+  logic         counter_host_valid;
+  logic         counter_host_ready;
+  logic         counter_host_clear;
+  logic [11:0]  counter_host_index;
+  logic         counter_host_done;
+  logic [63:0]  counter_host_value;
+  logic         counter_ecc_double;
+  logic [11:0]  counter_ecc_double_index;
+  logic [15:0]  counter_ecc_single_count;
+  logic         counter_update_overflow;
+
+  rule_counters counters (
+      .clk             (engine_clk),
+      .reset           (engine_power_reset),
+      .update_valid    (counter_update_valid),
+      .update_rule     (counter_update_rule),
+      .update_bytes    (counter_update_bytes),
+      .host_valid      (counter_host_valid),
+      .host_ready      (counter_host_ready),
+      .host_clear      (counter_host_clear),
+      .host_index      (counter_host_index),
+      .host_done       (counter_host_done),
+      .host_value      (counter_host_value),
+      .ecc_double      (counter_ecc_double),
+      .ecc_double_index(counter_ecc_double_index),
+      .ecc_single_count(counter_ecc_single_count),
+      .update_overflow (counter_update_overflow)
+  );
+
+  // Register blocks of the core and engine domains
+  core_registers core_bus (
+      .clk             (core_clk),
+      .reset           (core_reset),
+      .bus_start       (core_bus_start),
+      .bus_write       (core_bus_write),
+      .bus_address     (core_bus_address),
+      .bus_write_data  (core_bus_write_data),
+      .bus_done        (core_bus_done),
+      .bus_read_data   (core_bus_read_data),
+      .bus_not_ready   (core_bus_not_ready),
+      .bus_error       (core_bus_error),
+      .mac_stat_select (mac_stat_select),
+      .mac_stat_value  (mac_stat_value),
+      .link_stat_select(link_stat_select),
+      .buffer_stat     (buffer_stat),
+      .dispatch_stat   (dispatch_stat)
+  );
+
+  engine_registers engine_bus (
+      .clk                     (engine_clk),
+      .reset                   (engine_reset_centre),
+      .bus_start               (engine_bus_start),
+      .bus_write               (engine_bus_write),
+      .bus_address             (engine_bus_address),
+      .bus_write_data          (engine_bus_write_data),
+      .bus_done                (engine_bus_done),
+      .bus_read_data           (engine_bus_read_data),
+      .bus_not_ready           (engine_bus_not_ready),
+      .bus_error               (engine_bus_error),
+      .halt_request            (engine_halt),
+      .context_busy            (context_busy),
+      .fault_count             (fault_count),
+      .store_write             (store_write),
+      .store_address           (store_address),
+      .store_data              (store_data),
+      .table_host_write        (table_host_write),
+      .table_host_read         (table_host_read),
+      .table_host_address      (table_host_address),
+      .table_host_data         (table_host_data),
+      .table_host_read_valid   (table_host_read_valid),
+      .table_host_read_data    (table_host_read_data),
+      .counter_host_valid      (counter_host_valid),
+      .counter_host_ready      (counter_host_ready),
+      .counter_host_clear      (counter_host_clear),
+      .counter_host_index      (counter_host_index),
+      .counter_host_done       (counter_host_done),
+      .counter_host_value      (counter_host_value),
+      .counter_ecc_double      (counter_ecc_double),
+      .counter_ecc_double_index(counter_ecc_double_index),
+      .counter_ecc_single_count(counter_ecc_single_count),
+      .counter_update_overflow (counter_update_overflow),
+      .policer_host_valid      (policer_host_valid),
+      .policer_host_write      (policer_host_write),
+      .policer_host_address    (policer_host_address),
+      .policer_host_write_data (policer_host_write_data),
+      .policer_host_done       (policer_host_done),
+      .policer_host_read_data  (policer_host_read_data),
+      .host_lock_valid         (host_lock_valid),
+      .host_lock_ready         (host_lock_ready),
+      .host_lock_operation     (host_lock_operation),
+      .host_lock_value         (host_lock_value),
+      .host_lock_answer_valid  (host_lock_answer_valid),
+      .host_lock_answer_error  (host_lock_answer_error),
+      .host_lock_answer_data   (host_lock_answer_data),
+      .host_lock_write_done    (host_lock_write_done),
+      .hash_key_write          (hash_key_write),
+      .hash_key_address        (hash_key_address),
+      .hash_key_data           (hash_key_data),
+      .counter_error_event     (counter_error_engine),
+      .engine_fault_event      (engine_fault_engine)
   );
 
   // SRAM controller
   // The data bus is written as a conditional because yosys-slang reads a plain
   // 'z as undefined but keeps a tristate buffer that is turned off.
-  logic sram_clear_busy;
   logic sram_power_up;
   logic sram_power_up_latched;
   logic sram_clear_request;
@@ -536,15 +930,31 @@ module kenema_acl_top #(
       .pad(sram_clk)
   );
 
-  // PHY management (not built)
-  assign mdio_enable = 1'b0;
-  assign mdio_out    = '0;
-  assign phy_mdio    = mdio_enable ? mdio_out : 'z;
-  assign phy_mdc     = '0;
-  assign phy_reset_n = '1;
+  // Watchdog and relays
+  logic [3:0]      engine_stalled_osc;
+  logic [3:0][1:0] direction_stalled_osc;
 
-  // Watchdog and relays (not built)
-  assign relay_drive = '0;
-  assign fault_n     = 1'b0;
+  sync_bit #(.WIDTH(12)) stall_sync (
+      .clk(osc_clk),
+      .d  ({engine_stalled, direction_stalled}),
+      .q  ({engine_stalled_osc, direction_stalled_osc})
+  );
+
+  watchdog relay_watchdog (
+      .clk                  (osc_clk),
+      .reset                (osc_reset),
+      .pll_locked_osc       (pll_locked_osc),
+      .ref_clock_present_osc(ref_clock_present_osc),
+      .engine_stalled       (engine_stalled_osc),
+      .direction_stalled    (direction_stalled_osc),
+      .link_enable          (link_enable_osc),
+      .age_toggle           (age_toggle),
+      .relay_drive          (relay_state),
+      .fault_n              (fault_n),
+      .trip_cause           (trip_cause),
+      .trip                 (trip)
+  );
+
+  assign relay_drive = relay_state;
 
 endmodule

@@ -1,0 +1,99 @@
+// PHY management master
+
+module mdio_master (
+    input  logic        clk,
+    input  logic        reset,
+    output logic        mdc_rise,
+    output logic        mdc_fall,
+    input  logic        start,
+    input  logic        read,
+    input  logic [ 4:0] phy,
+    input  logic [ 4:0] register_number,
+    input  logic [15:0] write_data,
+    output logic        busy,
+    output logic [15:0] read_data,
+    output logic        mdc,
+    output logic        mdio_out,
+    output logic        mdio_drive,
+    input  logic        mdio_in
+);
+
+  localparam int MDC_CYCLES  = 20;
+  localparam int FRAME_BITS  = 64;
+  localparam int READ_DRIVEN = 46;
+
+  logic [4:0]  phase;
+  logic        step;
+  logic        reading;
+  logic [6:0]  bit_index;
+  logic [63:0] frame;
+  logic [15:0] read_shift;
+  logic        mdio_sampled;
+
+  // Divide host_clk by 20
+  assign mdc_rise = phase == 5'(MDC_CYCLES - 1);
+  assign mdc_fall = phase == 5'(MDC_CYCLES / 2 - 1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= '0;
+      mdc   <= 1'b0;
+      step  <= 1'b0;
+    end else begin
+      phase <= mdc_rise ? 5'd0 : phase + 5'd1;
+      if (mdc_rise) mdc <= 1'b1;
+      else if (mdc_fall) mdc <= 1'b0;
+      step <= mdc_fall;
+    end
+  end
+
+  // Sample the PHY's data
+  sync_bit mdio_sync (
+      .clk(clk),
+      .d  (mdio_in),
+      .q  (mdio_sampled)
+  );
+
+  // Send one management frame per start
+  // MDIO moves one cycle after MDC falls and is sampled as MDC rises. A read
+  // releases the line after the register address, for the turnaround and data.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy       <= 1'b0;
+      reading    <= 1'b0;
+      bit_index  <= '0;
+      frame      <= '0;
+      read_shift <= '0;
+      read_data  <= '0;
+      mdio_out   <= 1'b0;
+      mdio_drive <= 1'b0;
+    end else if (!busy) begin
+      if (start) begin
+        busy      <= 1'b1;
+        reading   <= read;
+        bit_index <= '0;
+        frame     <= {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01, phy, register_number,
+                      2'b10, write_data};
+      end
+    end else begin
+      if (step) begin
+        if (bit_index == 7'(FRAME_BITS)) begin
+          busy       <= 1'b0;
+          mdio_drive <= 1'b0;
+          if (reading) read_data <= read_shift;
+        end else begin
+          mdio_out   <= frame[63];
+          mdio_drive <= !reading || bit_index < 7'(READ_DRIVEN);
+          frame      <= {frame[62:0], 1'b0};
+          bit_index  <= bit_index + 7'd1;
+        end
+      end
+
+      // Take data bits 15 to 0, which are frame bits 48 to 63
+      if (mdc_rise && reading && bit_index > 7'(FRAME_BITS - 16)) begin
+        read_shift <= {read_shift[14:0], mdio_sampled};
+      end
+    end
+  end
+
+endmodule
