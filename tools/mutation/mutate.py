@@ -22,7 +22,13 @@ GROUPS = {
     "port": (r"rtl/port/.*\.sv$", "make --no-print-directory test-port BUILD={work}"),
     "mac": (r"rtl/mac/.*\.sv$", "make --no-print-directory test-mac BUILD={work}"),
     "cdc": (r"rtl/cdc/.*\.sv$", "make --no-print-directory test-cdc BUILD={work}"),
-    "centre": (r"rtl/centre/.*\.sv$", "make --no-print-directory test-centre BUILD={work}"),
+    "centre": (r"rtl/centre/(?!rule_counters|policers).*\.sv$",
+               "make --no-print-directory test-centre BUILD={work}"),
+    "counters": (r"rtl/centre/(rule_counters|policers)\.sv$",
+                 "make --no-print-directory test-counters BUILD={work}"),
+    "host": (r"rtl/host/.*\.sv$", "make --no-print-directory test-host BUILD={work}"),
+    "watchdog": (r"rtl/top/(watchdog|stall_monitor|direction_monitor)\.sv$",
+                 "make --no-print-directory test-watchdog BUILD={work}"),
     "constraints": (r"constraints/kenema_acl\.lpf$",
                     "python3 tools/pins/check_pins.py {build}/synth/kenema_acl.json"),
     "assembler": (r"tools/kasm/kasm\.py$", "make --no-print-directory test-kasm BUILD={work}"),
@@ -82,12 +88,18 @@ def applicable(text):
     return found
 
 
-def draw(count, seed):
+def draw(count, seed, groups=None):
     rows = read_table()
     generator = random.Random(seed + len(rows))
     files = tracked_files()
     next_id = len(rows) + 1
-    groups = ["constraints", "engine", "port", "mac", "centre", "cdc", "assembler"]
+    rotation = ["constraints", "engine", "port", "mac", "centre", "cdc", "assembler",
+                "counters", "host", "watchdog"]
+    for group in groups or []:
+        if group not in GROUPS:
+            sys.exit(f"mutate: no group {group}")
+    offset = 0 if groups else len(rows)
+    groups = groups or rotation
 
     # Draw one row per group in turn so every kind of fault is planted
     attempts = 0
@@ -96,7 +108,7 @@ def draw(count, seed):
         attempts += 1
         if attempts > 10000:
             sys.exit("mutate: could not draw enough lines")
-        group = groups[(len(rows) + added) % len(groups)]
+        group = groups[(offset + added) % len(groups)]
         pattern = re.compile(GROUPS[group][0])
         candidates = [name for name in files if pattern.search(name)]
         if not candidates:
@@ -182,11 +194,12 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, default=3)
     draw_parser.add_argument("--seed", type=int, default=2026)
+    draw_parser.add_argument("--group", action="append", help="draw only from these groups, in turn")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", default="build")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.count, arguments.seed)
+        draw(arguments.count, arguments.seed, arguments.group)
     else:
         run(arguments.build)
 
