@@ -164,10 +164,16 @@ def run(build):
             lines = handle.read().split("\n")
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index].replace("\t", " ") != row["original"]:
-            print(f"mutate: {row['id']} line has changed, fault not planted")
-            missed += 1
-            shutil.rmtree(work)
-            continue
+            # Follow a line that edits above it have moved, if it is unique
+            matches = [number for number, text in enumerate(lines)
+                       if text.replace("\t", " ") == row["original"]]
+            if len(matches) != 1:
+                print(f"mutate: {row['id']} line has changed, fault not planted")
+                missed += 1
+                shutil.rmtree(work)
+                continue
+            index = matches[0]
+            print(f"mutate: {row['id']} line moved to {index + 1}")
         lines[index] = row["mutated"]
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
