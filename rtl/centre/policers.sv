@@ -3,6 +3,7 @@
 module policers (
     input  logic        clk,
     input  logic        reset,
+    input  logic        stamp_reset,
 
     input  logic        request_valid,
     input  logic [3:0]  request_index,
@@ -125,7 +126,6 @@ module policers (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stamp_written     <= '0;
       update            <= 1'b0;
       host_access       <= 1'b0;
       host_read         <= 1'b0;
@@ -147,7 +147,6 @@ module policers (
       update_port       <= 1'b0;
       update_seq        <= '0;
     end else begin
-      if ((request_valid && !older) || (host_store && field == STAMP)) stamp_written[index] <= 1'b1;
       update            <= request_valid;
       host_access       <= host_valid;
       host_read         <= host_valid && !host_write;
@@ -216,10 +215,23 @@ module policers (
 
   always_ff @(posedge clk) if (credit_store) credit_memory[update_index] <= next_credit;
 
+  // Forget stamps and credits on a core reset
+  // The stamp counter restarts with the core domain, so stored stamps are
+  // cleared then. An engine reset alone keeps them, because the stamps of
+  // later frames still follow on.
+  always_ff @(posedge clk) begin
+    if (stamp_reset) begin
+      stamp_written  <= '0;
+      credit_written <= '0;
+    end else if (!reset) begin
+      if ((request_valid && !older) || (host_store && field == STAMP)) stamp_written[index] <= 1'b1;
+      if (credit_store) credit_written[update_index] <= 1'b1;
+    end
+  end
+
   // Report the read and the update
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_written      <= '0;
       host_done           <= 1'b0;
       host_read_data      <= '0;
       police_trace_valid  <= 1'b0;
@@ -231,7 +243,6 @@ module policers (
       police_trace_port   <= 1'b0;
       police_trace_seq    <= '0;
     end else begin
-      if (credit_store) credit_written[update_index] <= 1'b1;
       host_done           <= host_access;
       host_read_data      <= host_read ? (host_credit_field ? credit : held_value) : 32'd0;
       police_trace_valid  <= update;

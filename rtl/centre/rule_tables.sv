@@ -5,6 +5,7 @@ module rule_tables #(
 ) (
     input  logic             engine_clk,
     input  logic             engine_reset,
+    input  logic             policer_stamp_reset,
 
     input  logic [3:0]       table_request_valid,
     output logic [3:0]       table_request_ready,
@@ -150,6 +151,7 @@ module rule_tables #(
   policers policer_bank (
       .clk                (engine_clk),
       .reset              (engine_reset),
+      .stamp_reset        (policer_stamp_reset),
       .request_valid      (lookup_valid && lookup_police),
       .request_index      (lookup_address[3:0]),
       .request_length     (lookup_length),

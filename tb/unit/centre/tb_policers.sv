@@ -56,6 +56,7 @@ module tb_policers;
   rule_tables dut (
       .engine_clk             (engine_clk),
       .engine_reset           (engine_reset),
+      .policer_stamp_reset    (engine_reset),
       .table_request_valid    (request_valid),
       .table_request_ready    (request_ready),
       .table_request_context  (request_context),
