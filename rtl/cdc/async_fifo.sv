@@ -146,12 +146,24 @@ module async_fifo #(
   assign fetch          = read_open && stored && (read_valid ? read_enable : !read_reset);
   assign next_read_gray = to_gray(read_pointer + 1'b1);
 
+  // Register both empty tests and fetch, and pick after the flops
+  // fetch comes late from the reader's ready. Merged into one next-state
+  // function, the choice and the two tests made a chain of seven LUTs behind
+  // it, so stored is formed from three flops instead.
+  logic stored_after_fetch;
+  logic stored_without_fetch;
+  logic fetched;
+
+  assign stored = fetched ? stored_after_fetch : stored_without_fetch;
+
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
       read_pointer      <= '0;
       read_pointer_gray <= '0;
-      stored            <= 1'b0;
-      holding           <= 1'b0;
+      stored_after_fetch   <= 1'b0;
+      stored_without_fetch <= 1'b0;
+      fetched              <= 1'b0;
+      holding              <= 1'b0;
     end else begin
       if (read_closing) begin
         read_pointer      <= '0;
@@ -160,7 +172,9 @@ module async_fifo #(
         read_pointer      <= read_pointer + 1'b1;
         read_pointer_gray <= next_read_gray;
       end
-      stored <= fetch ? next_read_gray != write_gray_stages[1] : read_pointer_gray != write_gray_stages[1];
+      stored_after_fetch   <= next_read_gray != write_gray_stages[1];
+      stored_without_fetch <= read_pointer_gray != write_gray_stages[1];
+      fetched              <= fetch;
       if (read_closing) holding <= 1'b0;
       else if (fetch) holding <= 1'b1;
       else if (read_enable) holding <= 1'b0;

@@ -31,6 +31,9 @@ module engine_hash (
   logic [6:0]  write_address;
   logic [31:0] write_data;
 
+  // Start with no write, as the device does after configuration
+  initial write = 1'b0;
+
   always_ff @(posedge clk)
     if (reset) begin
       write <= 1'b0;
@@ -58,8 +61,10 @@ module engine_hash (
       for (int i = 0; i < 16; i++)
         entries[i] = DEFAULT_KEY[32*i +: 32];
 
+    // Gate the write with reset, because the write register holds no defined
+    // value before the first reset edge.
     always_ff @(posedge clk)
-      if (write && write_address[6:4] == 3'(n))
+      if (write && !reset && write_address[6:4] == 3'(n))
         entries[write_address[3:0]] <= write_data;
 
     assign lookups[n] = entries[index[4*n +: 4]];

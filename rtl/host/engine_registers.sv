@@ -131,6 +131,16 @@ module engine_registers (
 
   assign store_data = {loader_top, loader_word};
 
+  // Start the memory write strobes low, as the device does after configuration
+  initial begin
+    store_write        = 1'b0;
+    hash_key_write     = 1'b0;
+    table_host_write   = 1'b0;
+    table_host_read    = 1'b0;
+    counter_host_valid = 1'b0;
+    policer_host_valid = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       loader_word   <= '0;

@@ -36,6 +36,9 @@ module domain_reset #(
     end
   end
 
+  // Start in reset as the device does after configuration
+  initial running = 1'b0;
+
   assign reset = ~running;
 
 endmodule

@@ -64,6 +64,9 @@ module drained_reset #(
     end
   end
 
+  // Start in reset as the device does after configuration
+  initial running = 1'b0;
+
   assign reset = ~running;
 
 endmodule

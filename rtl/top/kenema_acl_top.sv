@@ -57,7 +57,11 @@ module kenema_acl_top #(
   logic       host_reset;
   logic       engine_power_reset;
   logic       host_power_reset;
-  logic       engine_reset_centre;
+  logic       engine_reset_bridge;
+  logic       engine_reset_tables;
+  logic       engine_reset_registers;
+  logic       engine_reset_sram;
+  logic       core_reset_engine;
   logic [7:0] rx_reset;
   logic [7:0] rx_clock_present;
   logic       sram_drain_request;
@@ -278,7 +282,7 @@ module kenema_acl_top #(
       .core_bus_not_ready  (core_bus_not_ready),
       .core_bus_error      (core_bus_error),
       .engine_clk          (engine_clk),
-      .engine_reset        (engine_reset_centre),
+      .engine_reset        (engine_reset_bridge),
       .engine_bus_start    (engine_bus_start),
       .engine_bus_write    (engine_bus_write),
       .engine_bus_address  (engine_bus_address),
@@ -329,18 +333,33 @@ module kenema_acl_top #(
   logic [3:0] core_reset_link;
   logic [3:0] engine_reset_link;
 
+  // Each copy holds the running state, so a flop at zero after configuration
+  // means reset, as in domain_reset.
   for (genvar e = 0; e < 4; e++) begin : reset_copy
-    logic core_copy;
-    logic engine_copy;
+    logic core_running;
+    logic engine_running;
 
-    (* keep *) always_ff @(posedge core_clk) core_copy <= core_reset;
-    (* keep *) always_ff @(posedge engine_clk) engine_copy <= engine_reset;
+    initial core_running = 1'b0;
+    initial engine_running = 1'b0;
 
-    assign core_reset_link[e]   = core_copy;
-    assign engine_reset_link[e] = engine_copy;
+    (* keep *) always_ff @(posedge core_clk) core_running <= !core_reset;
+    (* keep *) always_ff @(posedge engine_clk) engine_running <= !engine_reset;
+
+    assign core_reset_link[e]   = !core_running;
+    assign engine_reset_link[e] = !engine_running;
   end
 
-  (* keep *) always_ff @(posedge engine_clk) engine_reset_centre <= engine_reset;
+  // Give each centre unit its own copy, because one copy spread over the
+  // whole die was the longest engine_clk path.
+  logic [3:0] centre_running;
+
+  initial centre_running = '0;
+
+  for (genvar unit = 0; unit < 4; unit++) begin : centre_copy
+    (* keep *) always_ff @(posedge engine_clk) centre_running[unit] <= !engine_reset;
+  end
+
+  assign {engine_reset_sram, engine_reset_registers, engine_reset_tables, engine_reset_bridge} = ~centre_running;
 
   // Per-port and per-link signals
   logic [7:0]       frame_word_valid;
@@ -725,7 +744,8 @@ module kenema_acl_top #(
       .INIT_FILE(`KENEMA_RULES_FILE)
   ) rule_memory (
       .engine_clk            (engine_clk),
-      .engine_reset          (engine_reset_centre),
+      .engine_reset          (engine_reset_tables),
+      .policer_stamp_reset   (core_reset_engine),
       .table_request_valid   (table_request_valid),
       .table_request_ready   (table_request_ready),
       .table_request_context (table_request_context),
@@ -759,6 +779,14 @@ module kenema_acl_top #(
       .police_trace_engine   (),
       .police_trace_port     (),
       .police_trace_seq      ()
+  );
+
+  // Bring the core reset into engine_clk for the policer stamps
+
+  sync_bit core_reset_sync (
+      .clk(engine_clk),
+      .d  (core_reset),
+      .q  (core_reset_engine)
   );
 
   // Rule counters
@@ -814,7 +842,7 @@ module kenema_acl_top #(
 
   engine_registers engine_bus (
       .clk                     (engine_clk),
-      .reset                   (engine_reset_centre),
+      .reset                   (engine_reset_registers),
       .bus_start               (engine_bus_start),
       .bus_write               (engine_bus_write),
       .bus_address             (engine_bus_address),
@@ -892,7 +920,7 @@ module kenema_acl_top #(
 
   sram_controller #(.TAG_WIDTH(5)) flow_memory (
       .engine_clk          (engine_clk),
-      .engine_reset        (engine_reset_centre),
+      .engine_reset        (engine_reset_sram),
       .sram_clk            (sram_domain_clk),
       .sram_reset          (sram_reset),
       .sram_request_valid  (sram_request_valid),
