@@ -21,7 +21,7 @@ $(KASM_PROGRAM): $(KASM_SOURCE) $(KASM_TOOLS)
 # compile every rule set into build/kasm/rules/<name>/
 rules: $(foreach name,$(KASM_RULESETS),$(KASM_BUILD)/rules/$(name)/rules.hex)
 
-$(KASM_BUILD)/rules/%/rules.hex: tests/cases/%.rules tools/rules/rules.py
+$(KASM_BUILD)/rules/%/rules.hex: tests/cases/%.rules tools/rules/rules.py tools/kasm/isa.py
 	@mkdir -p $(dir $@)
 	$(KASM_PYTHON) tools/rules/rules.py $< --rules-hex $@ --sram-hex $(dir $@)sram.hex
 

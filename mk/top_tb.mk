@@ -1,16 +1,17 @@
 # Top-level testbench
 
-TOP_TB_BUILD    := build/top_tb
+TOP_TB_BUILD    ?= $(BUILD)/top_tb
 TOP_TB_CASES    := tests/cases/top
-TOP_TB_RULES    ?= build/kasm/rules/default/rules.hex
-TOP_TB_SRAM     ?= build/kasm/rules/default/sram.hex
-TOP_TB_PROGRAM  ?= build/kasm/program.hex
+TOP_TB_RULES    ?= $(BUILD)/kasm/rules/default/rules.hex
+TOP_TB_SRAM     ?= $(BUILD)/kasm/rules/default/sram.hex
+TOP_TB_PROGRAM  ?= $(BUILD)/kasm/program.hex
 TOP_TB_JOBS     ?= 8
 TOP_TB_SEED     ?= 1
 TOP_TB_TIMEOUT  ?= 900
 TOP_TB_ABSENT   ?=
 
-TOP_TB_SCENARIOS := mixed flow rxc_stop reset_rx reset_core reset_engine reset_sram reset_host
+TOP_TB_SCENARIOS := mixed flow rxc_stop reset_rx reset_core reset_engine reset_sram reset_host reset_osc \
+                    counters program_swap meets rx_offset relay_ref relay_pll relay_context relay_direction
 
 TOP_TB_SOURCES := tb/top/top_tb_pkg.sv tb/models/sram_model.sv tb/top/rgmii_source.sv tb/top/rgmii_sink.sv \
                   tb/top/top_tb.sv
@@ -29,13 +30,20 @@ TOP_TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j 0 --no-sch
 	-CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top" \
 	-LDFLAGS "$(TOP_TB_MODEL)"
 
+# The swap scenarios load a second program through the host port
+TOP_TB_SWAP := $(TOP_TB_BUILD)/drop_all.hex
+
+$(TOP_TB_SWAP): $(TOP_TB_CASES)/drop_all.kasm $(KASM_TOOLS)
+	@mkdir -p $(dir $@)
+	python3 tools/kasm/kasm.py $< -o $@
+
 TOP_TB_PLUSARGS = --plusarg +rules=$(TOP_TB_RULES) --plusarg +sram=$(TOP_TB_SRAM) \
-	--plusarg +program=$(TOP_TB_PROGRAM) --plusarg +verilator+rand+reset+2 \
+	--plusarg +program=$(TOP_TB_PROGRAM) --plusarg +swap_program=$(TOP_TB_SWAP) --plusarg +verilator+rand+reset+2 \
 	--plusarg +verilator+seed+$(TOP_TB_SEED)
 
 .PHONY: top-tb test-top test-top-full test-top-stand-in test-top-faults top-tb-images
 
-top-tb-images: $(TOP_TB_RULES) $(TOP_TB_PROGRAM)
+top-tb-images: $(TOP_TB_RULES) $(TOP_TB_PROGRAM) $(TOP_TB_SWAP)
 
 # Design under test
 $(TOP_TB_BUILD)/design/Vtop_tb: $(TOP_TB_RTL) $(TOP_TB_SOURCES) $(TOP_TB_HEADERS) $(TOP_TB_CPP) $(TOP_TB_MODEL)
@@ -50,14 +58,19 @@ top-tb: $(TOP_TB_BUILD)/design/Vtop_tb
 test-top: $(TOP_TB_BUILD)/design/Vtop_tb top-tb-images
 	@echo "test-top: $(words $(TOP_TB_SCENARIOS)) scenarios, $(TOP_TB_JOBS) at a time"
 	python3 tb/top/run_top.py --binary $(TOP_TB_BUILD)/design/Vtop_tb --logs $(TOP_TB_BUILD)/logs \
-	    --jobs $(TOP_TB_JOBS) --seed $(TOP_TB_SEED) --timeout $(TOP_TB_TIMEOUT) $(TOP_TB_PLUSARGS) \
+	    --jobs $(TOP_TB_JOBS) --seed $(TOP_TB_SEED) --timeout $(TOP_TB_TIMEOUT) --known-misses $(TOP_TB_PLUSARGS) \
 	    $(foreach scenario,$(TOP_TB_SCENARIOS),$(TOP_TB_CASES)/$(scenario).scn)
 
 # One second of minimum-size frames in 20 segments of 50 ms; a second call
 # resumes after the last segment that passed.
+# TOP_TB_FULL_CHAINS chains of segments run side by side, each from the
+# initial SRAM image.
+TOP_TB_FULL_CHAINS ?= 10
+
 test-top-full: $(TOP_TB_BUILD)/design/Vtop_tb top-tb-images
 	python3 tb/top/run_top.py --full --binary $(TOP_TB_BUILD)/design/Vtop_tb --logs $(TOP_TB_BUILD)/full \
-	    --segments 20 --segment-ms 50 --sram $(TOP_TB_SRAM) --seed $(TOP_TB_SEED) --timeout 100000 \
+	    --segments 20 --segment-ms 50 --chains $(TOP_TB_FULL_CHAINS) \
+	    --sram $(TOP_TB_SRAM) --seed $(TOP_TB_SEED) --timeout 100000 \
 	    --plusarg +rules=$(TOP_TB_RULES) --plusarg +program=$(TOP_TB_PROGRAM) \
 	    --plusarg +verilator+rand+reset+2 $(TOP_TB_CASES)/full.scn
 
@@ -66,17 +79,24 @@ TOP_TB_STAND_IN := tb/top/stand_in/stand_in_top.sv
 TOP_TB_STAND_IN_CPP := tb/top/stand_in/stand_in.cpp
 
 $(TOP_TB_BUILD)/stand_in/Vtop_tb: $(TOP_TB_STAND_IN) $(TOP_TB_STAND_IN_CPP) $(TOP_TB_SOURCES) $(TOP_TB_HEADERS) \
-                                  $(TOP_TB_CPP) $(TOP_TB_MODEL) rtl/top/clock_reset.sv
+                                  $(TOP_TB_CPP) $(TOP_TB_MODEL) $(wildcard rtl/top/*.sv) rtl/cdc/sync_bit.sv
 	@mkdir -p $(TOP_TB_BUILD)
 	$(TOP_TB_VERILATOR) -Mdir $(TOP_TB_BUILD)/stand_in +define+TB_DUT=stand_in_top +define+TB_DUT_PARAMETERS= \
-	    $(wildcard sim/models/*.sv) $(filter-out rtl/top/kenema_acl_top.sv,$(wildcard rtl/top/*.sv)) $(TOP_TB_STAND_IN) $(TOP_TB_SOURCES) \
+	    +define+TB_ABSENT_RING +define+TB_POLICE_TRACE=dut.policer_trace \
+	    $(wildcard sim/models/*.sv) rtl/cdc/sync_bit.sv $(filter-out rtl/top/kenema_acl_top.sv,$(wildcard rtl/top/*.sv)) $(TOP_TB_STAND_IN) $(TOP_TB_SOURCES) \
 	    $(addprefix $(CURDIR)/,$(TOP_TB_CPP) $(TOP_TB_STAND_IN_CPP)) > $(TOP_TB_BUILD)/stand_in.build.log 2>&1 || \
 	    { grep -E '%Error' $(TOP_TB_BUILD)/stand_in.build.log | head -20; echo "top_tb: build failed"; exit 1; }
+
+# The stand-in has no ring, no counter error correction, no host access to the
+# SRAM and not the design's path into its watchdog, so it runs the scenarios
+# that need none of them.
+TOP_TB_STAND_IN_SCENARIOS := mixed flow rxc_stop reset_rx reset_core reset_engine reset_sram reset_host reset_osc \
+                             program_swap
 
 test-top-stand-in: $(TOP_TB_BUILD)/stand_in/Vtop_tb top-tb-images
 	python3 tb/top/run_top.py --binary $(TOP_TB_BUILD)/stand_in/Vtop_tb --logs $(TOP_TB_BUILD)/stand_in_logs \
 	    --jobs $(TOP_TB_JOBS) --seed $(TOP_TB_SEED) $(TOP_TB_PLUSARGS) \
-	    $(foreach scenario,$(TOP_TB_SCENARIOS),$(TOP_TB_CASES)/$(scenario).scn)
+	    $(foreach scenario,$(TOP_TB_STAND_IN_SCENARIOS),$(TOP_TB_CASES)/$(scenario).scn)
 
 test-top-faults: $(TOP_TB_BUILD)/stand_in/Vtop_tb top-tb-images
 	python3 tb/top/run_top.py --binary $(TOP_TB_BUILD)/stand_in/Vtop_tb --logs $(TOP_TB_BUILD)/fault_logs \

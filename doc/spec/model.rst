@@ -73,6 +73,8 @@ The interface is declared in ``model/include/kenema_model.hpp`` in namespace
      - Returns the verdict, updates the SRAM and counts the frame.
    * - ``sram_word(address)``
      - Returns one 32-bit SRAM word. The address has 19 bits.
+   * - ``set_sram_word(address, value)``
+     - Replaces one SRAM word, as a host write does. Throws ``std::out_of_range`` beyond 19 bits.
    * - ``counter(index)``
      - Returns counter 0 to 4,095. Counter 2r holds the packets and 2r + 1 the bytes of rule r.
    * - ``frames()``
@@ -134,6 +136,9 @@ function throws. Each one prints the reason for an error on stderr.
    * - ``kenema_model_sram_word(m, address)``
      - the SRAM word
      - 0
+   * - ``kenema_model_set_sram_word(m, address, value)``
+     - 0, after the word is replaced (a host write seen at its lock grant)
+     - -1, nothing changed
    * - ``kenema_model_counter(m, index)``
      - the counter
      - 0

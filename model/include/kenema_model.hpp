@@ -94,6 +94,7 @@ public:
     Verdict classify(int port, const uint8_t *frame, size_t length, uint32_t stamp);
 
     uint32_t sram_word(uint32_t address) const;
+    void set_sram_word(uint32_t address, uint32_t value);
     uint64_t counter(int index) const;
     size_t frames() const;
 

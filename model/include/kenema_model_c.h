@@ -10,6 +10,7 @@ void *kenema_model_open(const char *rules, const char *sram);
 int kenema_model_classify(void *m, int port, const unsigned char *frame, int length,
                           unsigned stamp, int *rule, int *frame_class);
 unsigned kenema_model_sram_word(void *m, unsigned address);
+int kenema_model_set_sram_word(void *m, unsigned address, unsigned value);
 unsigned long long kenema_model_counter(void *m, int index);
 void kenema_model_close(void *m);
 

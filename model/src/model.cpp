@@ -596,6 +596,13 @@ uint32_t Model::sram_word(uint32_t address) const
     return sram_[address];
 }
 
+void Model::set_sram_word(uint32_t address, uint32_t value)
+{
+    if (address >= sram_words)
+        throw std::out_of_range("SRAM address " + std::to_string(address) + " beyond 19 bits");
+    sram_[address] = value;
+}
+
 uint64_t Model::counter(int index) const
 {
     if (index < 0 || index >= counters)

@@ -55,6 +55,19 @@ unsigned kenema_model_sram_word(void *m, unsigned address)
     }
 }
 
+int kenema_model_set_sram_word(void *m, unsigned address, unsigned value)
+{
+    if (!m)
+        return -1;
+    try {
+        static_cast<Model *>(m)->set_sram_word(address, value);
+        return 0;
+    } catch (const std::exception &error) {
+        std::fprintf(stderr, "kenema_model_set_sram_word: %s\n", error.what());
+        return -1;
+    }
+}
+
 unsigned long long kenema_model_counter(void *m, int index)
 {
     if (!m)

@@ -3,7 +3,9 @@
 #include "kenema_model_c.h"
 
 #include <algorithm>
+#include <array>
 #include <chrono>
+#include <cctype>
 #include <cmath>
 #include <cstdarg>
 #include <cstdio>
@@ -18,13 +20,37 @@
 
 using namespace tb;
 
+// The model has no call that writes an SRAM word yet. It is declared weak, so
+// the host write under a lock is reported as a check that cannot run until then.
+extern "C" int kenema_model_set_sram_word(void *m, unsigned address, unsigned data) __attribute__((weak));
+
 namespace {
 
 constexpr uint64_t ns = 1000;
 constexpr uint64_t latency_bound_ps = 4000 * ns;
 constexpr uint64_t reopen_margin_ps = 2000 * ns;
+
+// Two minimum frames with their descriptors
+constexpr uint32_t ring_margin_words = 36;
+
+// A frame stored this close to a bypass switch may be classified or forwarded
+// unclassified, because it can wait in the ring for a context across the switch
+constexpr uint64_t bypass_margin_before_ps = 20000 * ns;
+constexpr uint64_t bypass_margin_after_ps = 2000 * ns;
+
+// Frames stored up to this long after a forced stall ends may still queue behind it
+constexpr uint64_t stall_margin_ps = 300000 * ns;
+
+// Longest wait for a relay to fall, twice the longest stall detection at the slowest oscillator
+constexpr uint64_t relay_timeout_ps = 3000000 * ns;
+
+// Verdicts between a frame's model call and its counter update, for reads that meet updates
+constexpr uint64_t meet_lag = 16;
 constexpr int forward = 0, drop = 1, fault = 2;
-constexpr int core = 0, engine = 1, sram_domain = 2, host = 3, receive = 4;
+
+// Rule of the program that the swap scenarios load, which drops every frame
+constexpr int swap_rule = 15;
+constexpr int core = 0, engine = 1, sram_domain = 2, host = 3, receive = 4, oscillator = 12;
 const char *domain_names[] = {"core", "engine", "sram", "host"};
 
 // MAC counter order of the register map
@@ -60,6 +86,10 @@ struct Record {
     bool passed_over = false;
     bool failed = false;
     uint64_t latency_ps = 0;
+    bool bypass = false;
+    bool bypass_either = false;
+    int program = 0;
+    bool stall_exempt = false;
 };
 
 struct Port {
@@ -95,12 +125,17 @@ struct Port {
     bool tx_fresh = true;
     uint64_t tx_end_ps = 0;
 
+    // a forced stall of this port's frames, exempt from the latency bound
+    bool stall_window = false;
+    uint64_t stall_end_ps = 0;
+
     // expected counters since the last core reset
     uint64_t counters[counter_count] = {};
     uint64_t missing = 0;
 };
 
 struct Window {
+    uint64_t entered_ps = 0;
     bool requested = false;
     bool in_reset = false;
     bool open = false;
@@ -112,6 +147,33 @@ struct Window {
     uint64_t first_sram_ps = 0;
     uint64_t first_trace_ps = 0;
     uint64_t first_mac_ps = 0;
+};
+
+// One host register access, or a step between accesses
+enum class Step { access, mark_on, mark_off };
+enum class Expect { none, equal, wait, counter_low, counter_high, policer, poll, in_reset, first, meet_low,
+                    meet_high, in_progress, discarded };
+
+struct HostOperation {
+    Step step = Step::access;
+    bool write = false;
+    uint32_t address = 0;
+    uint32_t data = 0;
+    Expect expect = Expect::none;
+    uint32_t expected = 0;
+    uint32_t mask = 0xFFFFFFFFu;
+    int delay_ns = 0;
+    int first_cycle = -1;
+    int domain = -1;
+    int index = 0;
+    uint64_t until_ps = 0;
+    uint64_t span_ps = 0;
+};
+
+struct PoliceOutcome {
+    int pass = 0;
+    int policer = 0;
+    bool used = false;
 };
 
 struct Bench {
@@ -133,6 +195,7 @@ struct Bench {
 
     std::vector<std::string> commands;
     size_t command_index = 0;
+    long long args[2] = {0, 0};
 
     uint64_t passed = 0;
     uint64_t failed = 0;
@@ -148,6 +211,76 @@ struct Bench {
     uint64_t now_ps = 0;
     uint64_t progress_frames = 0;
     double progress_wall = 0;
+
+    // Host port
+    std::string rules_path;
+    std::deque<HostOperation> host_queue;
+    HostOperation host_current;
+    uint64_t host_started_ps = 0;
+    uint64_t host_accesses = 0;
+    bool host_log = std::getenv("TOP_TB_HOST_LOG") != nullptr;
+    bool flow_debug = std::getenv("TOP_TB_FLOW_DEBUG") != nullptr;
+    uint32_t control = 0;
+    std::vector<std::array<uint32_t, 5>> store;
+    uint64_t poll_start_ps = 0;
+    int polls_refused = 0, polls_accepted = 0;
+    uint64_t meet_last = 0;
+    uint64_t meet_floor = 0, meet_start_model = 0;
+    uint32_t meet_low = 0;
+
+    // Rule counters from the update probe, and the memory read back
+    std::vector<uint64_t> updated = std::vector<uint64_t>(4096, 0);
+    std::vector<int64_t> last_update_cycle = std::vector<int64_t>(2048, -1000);
+    uint64_t distance_seen[9] = {};
+    bool distances_required = false;
+    bool counter_probe = false;
+    std::vector<std::array<uint64_t, 2>> memory_words;
+    std::vector<std::array<int, 2>> memory_syndromes;
+    std::vector<int> poisoned = std::vector<int>(2048, 0);
+    bool counters_compared = false;
+    int memory_width = 0;
+    uint32_t hash_tables[4][128] = {};
+
+    // Policers
+    std::unordered_map<uint32_t, PoliceOutcome> police_outcomes;
+    uint64_t police_updates = 0, police_passed = 0;
+    bool police_probe = true;
+    Record *classifying = nullptr;
+    int classifying_engine = 0;
+
+    // Ring occupancy per port in fifths and halves of the traffic time
+    uint64_t run_start_ps = 0, run_total_ps = 0;
+    uint32_t ring_peak[8] = {}, ring_fifth[8][5] = {}, ring_half[8][2] = {};
+    bool ring_probe = false, ring_bound = false;
+
+    // Frames carried per port and the worst latency
+    uint64_t carried[8] = {}, verdict_drops[8] = {};
+    std::string latency_where;
+
+    // Relays
+    struct HostLock {
+        uint32_t address;
+        bool write;
+        uint32_t value;
+    };
+    std::deque<HostLock> host_locks[4];
+    uint64_t host_grants = 0;
+
+    // Logical bypass and the program in the stores, from the host's writes
+    bool link_bypass[4] = {};
+    uint64_t bypass_switch_ps[4] = {};
+    bool switched[4] = {};
+    int program = 0;
+    std::string main_program, swap_program;
+    std::vector<uint64_t> counter_extra = std::vector<uint64_t>(4096, 0);
+    int irq_pin = 1;
+
+    int relay_pins = 0, fault_pin = 1;
+    bool osc_in_reset = false;
+    int event_code = -1;
+    uint64_t event_ps = 0;
+    int relay_links = 0;
+    int osc_percent = 0;
 };
 
 Bench bench;
@@ -257,11 +390,12 @@ void log_record(const Record &record)
 {
     if (!bench.frame_log)
         return;
-    std::fprintf(bench.frame_log, "%s %d %s %zu %s seq=%d model=%d/%d rtl=%d/%d out=%d latency=%.3f%s\n",
+    std::fprintf(bench.frame_log, "%s %d %s %zu %s seq=%d model=%d/%d rtl=%d/%d out=%d latency=%.3f flow=%05x%s\n",
                  identity_name(record.frame.identity).c_str(), record.frame.port, record.frame.label,
                  record.frame.bytes.size(), record.skipped ? "skipped" : record.stored ? "stored" : "refused",
                  record.seq, record.model_code, record.model_rule, record.rtl_code, record.rtl_rule,
-                 record.out ? 1 : 0, us(record.latency_ps), record.failed ? " FAILED" : "");
+                 record.out ? 1 : 0, us(record.latency_ps), record.frame.has_flow ? record.frame.flow_address : 0,
+                 record.failed ? " FAILED" : "");
 }
 
 void retire(int port)
@@ -399,9 +533,18 @@ void store(int port, Record &record, uint64_t now_ps)
     record.epoch = bench.epoch;
     state.next_seq = (state.next_seq + 1) % 64;
     Record *previous = state.by_seq[record.seq];
-    if (previous && !previous->ended && !previous->fault_risk && !previous->loss_risk)
+    if (previous && !previous->ended && !previous->fault_risk && !previous->loss_risk && !previous->bypass &&
+        !previous->bypass_either && !previous->out && !state.stall_window)
         report(now_ps, previous, "still without a verdict when sequence number %d came round", record.seq);
     state.by_seq[record.seq] = &record;
+    int link = port / 2;
+    bool near_switch = bench.switched[link] && now_ps < bench.bypass_switch_ps[link] + bypass_margin_after_ps &&
+                       now_ps + bypass_margin_before_ps > bench.bypass_switch_ps[link];
+    record.bypass_either = near_switch;
+    record.bypass = bench.link_bypass[link] && !near_switch;
+    record.program = bench.program;
+    if (state.stall_window && now_ps < state.stall_end_ps)
+        record.stall_exempt = true;
     if (state.resumed_ps && record.start_ps > state.window_end_ps)
         state.recovered++;
     if (window_open(engine) || window_open(sram_domain))
@@ -495,6 +638,12 @@ void mac_end(int port, int status, int length, uint64_t now_ps)
 Record *find_sequence(int port, int seq)
 {
     Port &state = bench.ports[port];
+
+    // More than 64 frames can wait in a ring behind a stall, so take the oldest
+    // stored frame of this epoch that still waits for its verdict
+    for (Record &record : state.records)
+        if (record.stored && !record.ended && record.seq == (seq & 63) && record.epoch == bench.epoch)
+            return &record;
     Record *record = state.by_seq[seq & 63];
     if (record && record->stored && !record->ended)
         return record;
@@ -513,9 +662,11 @@ void call_model(Record &record, uint64_t now_ps)
             record.unsettled = true;
     }
     int rule = 0, frame_class = 0;
+    bench.classifying = &record;
     int code = kenema_model_classify(bench.model, frame.port, frame.bytes.data(),
                                      static_cast<int>(frame.bytes.size()),
                                      static_cast<unsigned>(record.end_ps / (8 * ns)), &rule, &frame_class);
+    bench.classifying = nullptr;
     if (code < 0)
         report(now_ps, &record, "the reference model refused the frame");
     record.model_called = true;
@@ -537,11 +688,39 @@ void note_trace(uint64_t now_ps)
             bench.windows[domain].first_trace_ps = now_ps;
 }
 
-void grant(int engine_number, int port_in_link, int seq, uint64_t now_ps)
+void host_grant(int engine_number, uint64_t now_ps)
+{
+    bench.host_grants++;
+    std::deque<Bench::HostLock> &locks = bench.host_locks[engine_number];
+    if (locks.empty()) {
+        report(now_ps, nullptr, "engine %d grants a lock to the host, which asked for none", engine_number);
+        return;
+    }
+    Bench::HostLock lock = locks.front();
+    locks.pop_front();
+    if (!lock.write)
+        return;
+
+    // The host's value is the entry's state from its grant on, for the model too
+    if (!kenema_model_set_sram_word) {
+        report(now_ps, nullptr, "check cannot run: the model cannot take a host write to the SRAM");
+        return;
+    }
+    kenema_model_set_sram_word(bench.model, lock.address, lock.value);
+    bench.pending_writes[lock.address].push_back(lock.value);
+    std::printf("top_tb: %.3f us: host holds the lock of flow entry %05x and writes %08x\n", us(now_ps),
+                lock.address, lock.value);
+}
+
+void grant(int engine_number, int port_in_link, int seq, int host, uint64_t now_ps)
 {
     int port = 2 * engine_number + port_in_link;
     note_trace(now_ps);
     bench.grants++;
+    if (host) {
+        host_grant(engine_number, now_ps);
+        return;
+    }
     Record *record = find_sequence(port, seq);
     if (!record || !record->stored) {
         report(now_ps, nullptr, "engine %d grants a lock to port %d sequence %d, which holds no frame",
@@ -557,7 +736,18 @@ void grant(int engine_number, int port_in_link, int seq, uint64_t now_ps)
         return;
     }
     record->granted = true;
-    call_model(*record, now_ps);
+    if (bench.flow_debug) {
+        std::printf("top_tb: %.3f us: engine %d grants %s (%s) seq %d, flow entry %05x, frame ", us(now_ps),
+                    engine_number, identity_name(record->frame.identity).c_str(), record->frame.label, seq,
+                    record->frame.has_flow ? record->frame.flow_address : 0);
+        for (uint8_t byte : record->frame.bytes)
+            std::printf("%02x", byte);
+        std::printf("\n");
+    }
+    if (record->bypass)
+        report(now_ps, record, "lock grant in logical bypass");
+    if (record->program == 0)
+        call_model(*record, now_ps);
 }
 
 void end_frame(int engine_number, int port_in_link, int seq, int verdict, int rule, uint64_t now_ps)
@@ -570,8 +760,19 @@ void end_frame(int engine_number, int port_in_link, int seq, int verdict, int ru
                port, seq);
         return;
     }
-    if (!record->model_called)
+    if (record->bypass)
+        report(now_ps, record, "classified in logical bypass");
+    if (record->program == 1) {
+        record->model_called = true;
+        record->model_code = drop;
+        record->model_rule = swap_rule;
+        if (verdict == drop && rule == swap_rule) {
+            bench.counter_extra[2 * swap_rule]++;
+            bench.counter_extra[2 * swap_rule + 1] += record->frame.bytes.size();
+        }
+    } else if (!record->model_called) {
         call_model(*record, now_ps);
+    }
     record->ended = true;
     record->rtl_code = verdict;
     record->rtl_rule = rule;
@@ -590,8 +791,10 @@ void end_frame(int engine_number, int port_in_link, int seq, int verdict, int ru
             report(now_ps, record, "verdict %d rule %d, the model gives %d rule %d", verdict, rule,
                    record->model_code, record->model_rule);
     }
-    if (verdict != forward)
+    if (verdict != forward) {
         bench.dropped++;
+        bench.verdict_drops[port]++;
+    }
     bool after_reset = false;
     bool windows_closed = true;
     for (int domain = 0; domain < 4; domain++) {
@@ -669,6 +872,7 @@ void sent_frame(int port, uint64_t now_ps)
     }
     record->out = true;
     bench.forwarded++;
+    bench.carried[port]++;
     state.counters[8]++;
     state.counters[9] += frame.size();
 
@@ -676,9 +880,9 @@ void sent_frame(int port, uint64_t now_ps)
         report(now_ps, record, "a frame that the MAC must refuse was sent");
     else if (!record->stored)
         report(now_ps, record, "sent although it never entered the ring");
-    else if (!record->ended)
+    else if (!record->ended && !record->bypass && !record->bypass_either)
         report(now_ps, record, "sent before its verdict");
-    else if (record->rtl_code != forward)
+    else if (record->ended && record->rtl_code != forward)
         report(now_ps, record, "sent after verdict %d", record->rtl_code);
 
     // Arrival order: every earlier stored frame must be out or dropped
@@ -695,7 +899,7 @@ void sent_frame(int port, uint64_t now_ps)
                 continue;
             if (other.ended && other.rtl_code == forward)
                 report(now_ps, &other, "overtaken by %s and never sent", identity_name(record->frame.identity).c_str());
-            else if (!other.ended && !other.fault_risk)
+            else if (!other.ended && !other.fault_risk && !other.bypass && !other.bypass_either)
                 report(now_ps, &other, "overtaken by %s before its verdict", identity_name(record->frame.identity).c_str());
         }
         source.out_cursor = index + 1;
@@ -708,9 +912,18 @@ void sent_frame(int port, uint64_t now_ps)
     uint64_t latency = state.tx_start_ps > ready ? state.tx_start_ps - ready : 0;
     uint64_t raw = state.tx_start_ps > record->end_ps ? state.tx_start_ps - record->end_ps : 0;
     record->latency_ps = latency;
-    if (record->store_risk || record->loss_risk || record->fault_risk) {
+    if (source.stall_window && record->end_ps < source.stall_end_ps)
+        record->stall_exempt = true;
+    if (record->store_risk || record->loss_risk || record->fault_risk || record->stall_exempt) {
         bench.latency_reset_max = std::max(bench.latency_reset_max, latency);
     } else {
+        if (latency > bench.latency_max) {
+            char where[160];
+            std::snprintf(where, sizeof where, "%s (%s, %zu bytes) leaving port %d at %.3f us",
+                          identity_name(record->frame.identity).c_str(), record->frame.label,
+                          record->frame.bytes.size(), port, us(state.tx_start_ps));
+            bench.latency_where = where;
+        }
         bench.latency_max = std::max(bench.latency_max, latency);
         bench.latency_raw_max = std::max(bench.latency_raw_max, raw);
         bench.latency_sum += latency;
@@ -764,6 +977,13 @@ void reset_request(int domain, int level, uint64_t now_ps)
 
 void reset_edge(int domain, int level, uint64_t now_ps)
 {
+    if (domain == oscillator) {
+        bench.osc_in_reset = level != 0;
+        if (bench.started)
+            std::printf("top_tb: %.3f us: oscillator domain %s reset, relay_drive %x, fault_n %d\n", us(now_ps),
+                        level ? "enters" : "leaves", bench.relay_pins, bench.fault_pin);
+        return;
+    }
     if (domain >= receive) {
         int port = domain - receive;
         Port &state = bench.ports[port];
@@ -781,6 +1001,8 @@ void reset_edge(int domain, int level, uint64_t now_ps)
     }
 
     Window &window = bench.windows[domain];
+    if (level)
+        window.entered_ps = now_ps;
     if (!bench.started) {
         window.in_reset = level != 0;
         return;
@@ -789,6 +1011,7 @@ void reset_edge(int domain, int level, uint64_t now_ps)
         window.in_reset = true;
         if (domain == core) {
             bench.epoch++;
+            kenema_model_core_reset(bench.model);
             for (Port &state : bench.ports) {
                 std::copy(std::begin(state.by_seq), std::end(state.by_seq), std::begin(state.old_by_seq));
                 std::fill(std::begin(state.by_seq), std::end(state.by_seq), nullptr);
@@ -846,6 +1069,417 @@ void report_windows(uint64_t now_ps)
     }
 }
 
+// Policers
+
+uint32_t police_key(int engine_number, int port_in_link, int seq)
+{
+    return static_cast<uint32_t>((engine_number << 7) | (port_in_link << 6) | (seq & 63));
+}
+
+// Apply one traced update to the model's policers and compare the outcome
+void police(int index, uint32_t stamp, int length, int pass, int engine_number, int port_in_link, int seq,
+            uint64_t now_ps)
+{
+    int expected = kenema_model_police(bench.model, index & 15, stamp, static_cast<unsigned>(length));
+    bench.police_updates++;
+    bench.police_passed += pass != 0;
+    check(expected == pass, now_ps, "policer %d at stamp %u, length %d: the design gives %s, the model %s", index,
+          stamp, length, pass ? "pass" : "exceed", expected == 1 ? "pass" : expected == 0 ? "exceed" : "an error");
+
+    PoliceOutcome &outcome = bench.police_outcomes[police_key(engine_number, port_in_link, seq)];
+    outcome.pass = pass;
+    outcome.policer = index;
+    outcome.used = false;
+}
+
+// The model asks for the outcome of the frame it is classifying
+int police_hook(void *, int policer, int port, unsigned, unsigned)
+{
+    Record *record = bench.classifying;
+    if (!record) {
+        report(bench.now_ps, nullptr, "the model polices outside a classification");
+        return -1;
+    }
+    auto found = bench.police_outcomes.find(police_key(port / 2, port % 2, record->seq));
+    if (found == bench.police_outcomes.end() || found->second.used) {
+        report(bench.now_ps, record, "the model polices with policer %d, the design traced no update", policer);
+        return -1;
+    }
+    found->second.used = true;
+    if (found->second.policer != policer)
+        report(bench.now_ps, record, "the model uses policer %d, the design policer %d", policer,
+               found->second.policer);
+    return found->second.pass;
+}
+
+// Rule counters
+
+// Hsiao (72,64) check columns: the bytes of weight 3 in ascending order, then
+// the first eight of weight 5
+const std::array<uint8_t, 64> &check_columns()
+{
+    static std::array<uint8_t, 64> columns = [] {
+        std::array<uint8_t, 64> table{};
+        int next = 0;
+        for (int weight = 3; weight <= 5; weight += 2)
+            for (int value = 0; value < 256 && next < 64; value++)
+                if (__builtin_popcount(static_cast<unsigned>(value)) == weight)
+                    table[next++] = static_cast<uint8_t>(value);
+        return table;
+    }();
+    return columns;
+}
+
+int syndrome_of(uint64_t data, uint8_t check_bits)
+{
+    uint8_t syndrome = check_bits;
+    for (int bit = 0; bit < 64; bit++)
+        if ((data >> bit) & 1)
+            syndrome ^= check_columns()[bit];
+    return syndrome;
+}
+
+void counter_update(int engine_number, int rule, int bytes, int64_t cycle, uint64_t now_ps)
+{
+    bench.counter_probe = true;
+    if (rule < 0 || rule > 2047) {
+        report(now_ps, nullptr, "engine %d updates counter of rule %d", engine_number, rule);
+        return;
+    }
+    bench.updated[2 * rule]++;
+    bench.updated[2 * rule + 1] += static_cast<uint64_t>(bytes);
+    int64_t distance = cycle - bench.last_update_cycle[rule];
+    if (distance >= 0 && distance <= 8)
+        bench.distance_seen[distance]++;
+    bench.last_update_cycle[rule] = cycle;
+}
+
+void counter_word(int index, int width, const uint32_t *words)
+{
+    if (bench.memory_words.size() < 2048) {
+        bench.memory_words.assign(2048, {0, 0});
+        bench.memory_syndromes.assign(2048, {0, 0});
+    }
+    if (index < 0 || index >= 2048 || width != 144)
+        return;
+    auto bits = [&](int low, int count) {
+        uint64_t value = 0;
+        for (int bit = 0; bit < count; bit++) {
+            int position = low + bit;
+            value |= static_cast<uint64_t>((words[position / 32] >> (position % 32)) & 1) << bit;
+        }
+        return value;
+    };
+    for (int half = 0; half < 2; half++) {
+        uint64_t data = bits(72 * half, 64);
+        uint8_t check_bits = static_cast<uint8_t>(bits(72 * half + 64, 8));
+        bench.memory_words[index][half] = data;
+        bench.memory_syndromes[index][half] = syndrome_of(data, check_bits);
+    }
+}
+
+// Every counter in the memory against the model and against the traced updates
+void counter_memory_done(int depth, int width, uint64_t now_ps)
+{
+    if (depth != 2048 || width != 144) {
+        report(now_ps, nullptr, "check cannot run: the counter memory is %d words of %d bits, the testbench reads "
+                                "2048 of 144", depth, width);
+        return;
+    }
+    bool model_comparable = bench.faults == 0 && bench.unsettled.empty();
+    int against_model = 0, against_updates = 0, bad_check = 0, nonzero = 0;
+    for (int index = 0; index < 4096; index++) {
+        int word = index / 2, half = index % 2;
+        uint64_t value = bench.memory_words[word][half];
+        int syndrome = bench.memory_syndromes[word][half];
+        uint64_t expected = kenema_model_counter(bench.model, index) + bench.counter_extra[index];
+        nonzero += value != 0;
+        if (bench.poisoned[word])
+            continue;
+        if (syndrome && bad_check++ < 5)
+            report(now_ps, nullptr, "counter %d holds %llu with check syndrome %02x", index,
+                   static_cast<unsigned long long>(value), syndrome);
+        if (model_comparable && value != expected && against_model++ < 5)
+            report(now_ps, nullptr, "counter %d holds %llu, the model gives %llu", index,
+                   static_cast<unsigned long long>(value), static_cast<unsigned long long>(expected));
+        if (bench.counter_probe && value != bench.updated[index] && against_updates++ < 5)
+            report(now_ps, nullptr, "counter %d holds %llu, the traced updates add up to %llu", index,
+                   static_cast<unsigned long long>(value), static_cast<unsigned long long>(bench.updated[index]));
+    }
+    check(bad_check == 0, now_ps, "%d counter words have a nonzero syndrome", bad_check);
+    if (model_comparable)
+        check(against_model == 0, now_ps, "%d of 4096 counters differ from the model", against_model);
+    else
+        std::printf("top_tb: counters not compared with the model, because %llu frames ended with a fault or a "
+                    "reset cut a flow\n", static_cast<unsigned long long>(bench.faults));
+    if (bench.counter_probe)
+        check(against_updates == 0, now_ps, "%d of 4096 counters differ from the traced updates", against_updates);
+    else
+        report(now_ps, nullptr, "check cannot run: no counter update was seen at the counter unit");
+    bench.counters_compared = true;
+    std::printf("top_tb: %.3f us: 4096 rule counters read from the memory, %d nonzero\n", us(now_ps), nonzero);
+}
+
+// Ring occupancy
+
+void ring_level(int port, uint32_t used, uint64_t now_ps)
+{
+    bench.ring_probe = true;
+    bench.ring_peak[port] = std::max(bench.ring_peak[port], used);
+    if (!bench.run_total_ps || now_ps < bench.run_start_ps)
+        return;
+    uint64_t offset = now_ps - bench.run_start_ps;
+    if (offset >= bench.run_total_ps)
+        return;
+    int fifth = static_cast<int>(5 * offset / bench.run_total_ps);
+    int half = static_cast<int>(2 * offset / bench.run_total_ps);
+    bench.ring_fifth[port][fifth] = std::max(bench.ring_fifth[port][fifth], used);
+    bench.ring_half[port][half] = std::max(bench.ring_half[port][half], used);
+}
+
+// Relays
+
+const char *event_names[] = {"ref_clk stopped", "core PLL lock lost", "engine context stalled",
+                             "direction stalled"};
+
+void relay_pins(int drive, int fault_level, uint64_t now_ps)
+{
+    if (bench.osc_in_reset && drive && bench.started)
+        report(now_ps, nullptr, "relay_drive %x while the oscillator domain is in reset", drive);
+    bench.relay_pins = drive;
+    bench.fault_pin = fault_level;
+}
+
+// Window from the start of the stopped age to the fall of relay_drive, in
+// oscillator periods (Budgets, Relay bound)
+struct RelayWindow {
+    double above_periods;
+    double within_periods;
+};
+
+const RelayWindow relay_windows[] = {{0, 21}, {3, 4}, {2048, 3076}, {2048, 3076}};
+
+void relay_measured(int drive, uint64_t elapsed_ps, uint64_t age_ps, uint64_t now_ps)
+{
+    const char *name = event_names[bench.event_code & 3];
+    const RelayWindow &window = relay_windows[bench.event_code & 3];
+    double period_ps = 412.9e3 / (1.0 + bench.osc_percent / 100.0);
+    double periods = static_cast<double>(age_ps) / period_ps;
+    bool fallen = (drive & bench.relay_links) == 0;
+    std::printf("top_tb: %.3f us: %s, relay_drive of links %x %s %.3f ms after the event and %.1f oscillator "
+                "periods after the age started, window above %.0f and within %.0f periods, fault_n %d\n",
+                us(now_ps), name, bench.relay_links, fallen ? "fell" : "still high",
+                static_cast<double>(elapsed_ps) / 1e9, periods, window.above_periods, window.within_periods,
+                bench.fault_pin);
+    check(fallen, now_ps, "%s: relay_drive of links %x did not fall", name, bench.relay_links);
+    if (fallen)
+        check(periods > window.above_periods && periods <= window.within_periods, now_ps,
+              "%s: relay_drive fell %.1f oscillator periods after the age started, outside %.0f to %.0f", name,
+              periods, window.above_periods, window.within_periods);
+    check((drive & ~bench.relay_links & 15) == (0xF & ~bench.relay_links), now_ps,
+          "%s: relay_drive %x, links outside %x must stay inline", name, drive, bench.relay_links);
+}
+
+// Host port
+
+void host_queue_write(uint32_t address, uint32_t data)
+{
+    HostOperation operation;
+    operation.write = true;
+    operation.address = address;
+    operation.data = data;
+    bench.host_queue.push_back(operation);
+}
+
+void host_queue_read(uint32_t address, Expect expect, uint32_t expected = 0, uint32_t mask = 0xFFFFFFFFu)
+{
+    HostOperation operation;
+    operation.address = address;
+    operation.expect = expect;
+    operation.expected = expected;
+    operation.mask = mask;
+    bench.host_queue.push_back(operation);
+}
+
+void host_queue_mark(Step step, int domain)
+{
+    HostOperation operation;
+    operation.step = step;
+    operation.domain = domain;
+    bench.host_queue.push_back(operation);
+}
+
+// A register that each domain answers, for the accesses around its reset
+uint32_t domain_register(int domain)
+{
+    switch (domain) {
+    case core: return 0x0100;
+    case engine: return 0x0300;
+    default: return 0x0000;
+    }
+}
+
+void control_written(uint32_t data, uint64_t now_ps)
+{
+    for (int link = 0; link < 4; link++) {
+        bool bypass = (data >> (4 + link)) & 1;
+        if (bypass == bench.link_bypass[link])
+            continue;
+        bench.link_bypass[link] = bypass;
+        bench.bypass_switch_ps[link] = now_ps;
+        bench.switched[link] = true;
+        std::printf("top_tb: %.3f us: link %d %s logical bypass\n", us(now_ps), link, bypass ? "enters" : "leaves");
+
+        // Frames already stored just before the switch may go either way
+        for (int side = 0; side < 2; side++)
+            for (Record &record : bench.ports[2 * link + side].records)
+                if (record.stored && !record.ended && !record.out &&
+                    record.end_ps + bypass_margin_before_ps > now_ps) {
+                    record.bypass_either = true;
+                    record.bypass = false;
+                }
+    }
+}
+
+// The model's policers take the host's configuration as the design does
+void policer_written(uint32_t address, uint32_t data)
+{
+    int index = static_cast<int>((address >> 2) & 15);
+    unsigned fields[4] = {0, 0, 0, 0};
+    kenema_model_policer(bench.model, index, &fields[0], &fields[1], &fields[2], &fields[3]);
+    fields[address & 3] = data;
+    kenema_model_set_policer(bench.model, index, fields[0], fields[1], fields[2], fields[3]);
+}
+
+void host_done(int status, uint32_t value, int unknown, uint64_t now_ps)
+{
+    HostOperation operation = bench.host_current;
+    bench.host_accesses++;
+    if (bench.host_log)
+        std::printf("top_tb: %.3f us: host %s %04x status %02x data %08x\n", us(now_ps),
+                    operation.write ? "write" : "read", operation.address, status,
+                    operation.write ? operation.data : value);
+    const char *kind = operation.write ? "write" : "read";
+    if (unknown)
+        report(now_ps, nullptr, "host %s of %04x: spi_miso undefined", kind, operation.address);
+
+    // Accesses that the domain's reset may refuse
+    if (operation.expect == Expect::poll || operation.expect == Expect::in_reset) {
+        const Window &window = bench.windows[operation.domain];
+        bool whole = window.in_reset && window.entered_ps <= bench.host_started_ps;
+        if (status == 1) {
+            bench.polls_refused++;
+            bool touched = window.in_reset || window.release_ps >= bench.host_started_ps;
+            check(touched, now_ps, "host read of %04x refused with status 1, but the %s domain was not in reset",
+                  operation.address, domain_names[operation.domain]);
+        } else {
+            bench.polls_accepted++;
+            check(!whole, now_ps, "host read of %04x accepted with status %d while the %s domain was in reset",
+                  operation.address, status, domain_names[operation.domain]);
+        }
+        if (operation.expect == Expect::poll && now_ps < operation.until_ps) {
+            bench.host_queue.push_front(operation);
+        }
+        return;
+    }
+
+    if (operation.write) {
+        if (operation.address == 0x0002)
+            control_written(operation.data, now_ps);
+        if (operation.address >= 0x6000 && operation.address < 0x6040)
+            policer_written(operation.address, operation.data);
+        bench.passed++;
+        return;
+    }
+    bool status_ok = status == 0 || (status == 2 && operation.expect == Expect::wait);
+    if (operation.expect != Expect::in_progress && operation.expect != Expect::discarded)
+        check(status_ok, now_ps, "host read of %04x returns status %02x", operation.address, status);
+
+    switch (operation.expect) {
+    case Expect::none:
+        break;
+    case Expect::equal:
+        check((value & operation.mask) == (operation.expected & operation.mask), now_ps,
+              "host read of %04x gives %08x, expected %08x under mask %08x", operation.address, value,
+              operation.expected, operation.mask);
+        break;
+    case Expect::wait:
+        if (status == 0 && (value & operation.mask) == (operation.expected & operation.mask)) {
+            std::printf("top_tb: %.3f us: register %04x reads %08x\n", us(now_ps), operation.address, value);
+            break;
+        }
+        if (now_ps >= operation.until_ps) {
+            report(now_ps, nullptr, "register %04x still reads %08x, expected %08x under mask %08x",
+                   operation.address, value, operation.expected, operation.mask);
+            break;
+        }
+        operation.delay_ns = 2000;
+        bench.host_queue.push_front(operation);
+        break;
+    case Expect::counter_low:
+        bench.meet_low = value;
+        break;
+    case Expect::counter_high: {
+        uint64_t read = (static_cast<uint64_t>(value) << 32) | bench.meet_low;
+        int index = operation.index;
+        if (bench.poisoned[index / 2]) {
+            std::printf("top_tb: counter %d with a double-bit error reads %llu\n", index,
+                        static_cast<unsigned long long>(read));
+            break;
+        }
+        uint64_t expected = kenema_model_counter(bench.model, index) + bench.counter_extra[index];
+        check(read == expected, now_ps, "host read of counter %d gives %llu, the model %llu", index,
+              static_cast<unsigned long long>(read), static_cast<unsigned long long>(expected));
+        break;
+    }
+    case Expect::meet_low:
+        bench.meet_low = value;
+        bench.meet_floor = kenema_model_counter(bench.model, operation.index);
+        if (bench.meet_start_model < bench.meet_floor)
+            bench.meet_floor = bench.meet_start_model;
+        break;
+    case Expect::meet_high: {
+        uint64_t read = (static_cast<uint64_t>(value) << 32) | bench.meet_low;
+        uint64_t model = kenema_model_counter(bench.model, operation.index);
+        check(read >= bench.meet_last, now_ps, "counter %d read %llu after %llu", operation.index,
+              static_cast<unsigned long long>(read), static_cast<unsigned long long>(bench.meet_last));
+        check(read <= model && read + meet_lag >= bench.meet_floor, now_ps,
+              "counter %d read %llu while the model counts from %llu to %llu", operation.index,
+              static_cast<unsigned long long>(read), static_cast<unsigned long long>(bench.meet_floor),
+              static_cast<unsigned long long>(model));
+        bench.meet_last = read;
+        break;
+    }
+    case Expect::policer: {
+        uint32_t fields[4] = {0, 0, 0, 0};
+        kenema_model_policer(bench.model, operation.index / 4, &fields[0], &fields[1], &fields[2], &fields[3]);
+        check(value == fields[operation.index % 4], now_ps, "policer %d field %d reads %u, expected %u",
+              operation.index / 4, operation.index % 4, value, fields[operation.index % 4]);
+        break;
+    }
+    case Expect::first:
+        check(value == operation.expected, now_ps, "first access after the %s reset reads %08x, expected %08x",
+              domain_names[operation.domain], value, operation.expected);
+        break;
+    case Expect::in_progress: {
+        const Window &window = bench.windows[host];
+        if (!window.in_reset && window.release_ps < bench.host_started_ps)
+            report(now_ps, nullptr, "check cannot run: the host reset did not overlap the transfer");
+        std::printf("top_tb: transfer cut by the host reset gave status %02x and data %08x\n", status, value);
+        check(!(status == 0 && value == operation.expected), now_ps,
+              "a transfer that the host reset cut was answered in full");
+        break;
+    }
+    case Expect::discarded:
+        check((value & operation.mask) == (operation.expected & operation.mask), now_ps,
+              "register %04x reads %08x after a write in reset, expected %08x", operation.address, value,
+              operation.expected);
+        break;
+    default:
+        break;
+    }
+}
+
 // Scenario
 
 uint64_t parse_time(const std::string &text)
@@ -880,6 +1514,181 @@ int domain_code(const std::string &name)
     return -1;
 }
 
+uint32_t number(const std::string &text)
+{
+    return static_cast<uint32_t>(std::stoul(text, nullptr, 0));
+}
+
+// Control store image, one 144-bit word of 36 hex digits a line
+bool read_program(const std::string &path, std::vector<std::array<uint32_t, 5>> &words)
+{
+    std::ifstream file(path);
+    if (!file)
+        return false;
+    words.assign(1024, {0, 0, 0, 0, 0});
+    std::string line;
+    size_t index = 0;
+    while (std::getline(file, line) && index < 1024) {
+        line = line.substr(0, line.find_first_of("/#"));
+        line.erase(std::remove_if(line.begin(), line.end(), [](char c) { return std::isspace(c); }), line.end());
+        if (line.empty())
+            continue;
+        if (line.size() > 36)
+            return false;
+        line.insert(0, 36 - line.size(), '0');
+        for (int part = 0; part < 5; part++) {
+            size_t end = 36 - 8 * static_cast<size_t>(part);
+            size_t start = end >= 8 ? end - 8 : 0;
+            words[index][part] = static_cast<uint32_t>(std::stoul(line.substr(start, end - start), nullptr, 16));
+        }
+        index++;
+    }
+    return index > 0;
+}
+
+// Write the nonzero words of a program that differ from what the stores hold.
+// Words left from the previous program are unreachable from the new one.
+bool queue_program(const std::string &path, bool discard)
+{
+    std::vector<std::array<uint32_t, 5>> words;
+    if (!read_program(path, words)) {
+        std::printf("top_tb: cannot read the program image %s\n", path.c_str());
+        return false;
+    }
+    int changed = 0;
+    for (uint32_t index = 0; index < 1024; index++) {
+        bool empty = words[index] == std::array<uint32_t, 5>{0, 0, 0, 0, 0};
+        if (empty || words[index] == bench.store[index])
+            continue;
+        host_queue_write(0x1000, index);
+        for (uint32_t part = 0; part < 5; part++)
+            host_queue_write(0x1001 + part, words[index][part]);
+        changed++;
+    }
+    std::printf("top_tb: loading %d changed words of %s%s\n", changed, path.c_str(),
+                discard ? " while the engines run" : "");
+    if (discard) {
+        host_queue_read(0x0001, Expect::equal, 1, 1);
+        return true;
+    }
+    for (uint32_t index = 0; index < 1024; index++)
+        if (words[index] != std::array<uint32_t, 5>{0, 0, 0, 0, 0})
+            bench.store[index] = words[index];
+    return true;
+}
+
+// A random hash key, written before any traffic. The tables built with the
+// old key are cleared in the SRAM model and the reference model, which is what
+// the host does with SRAM writes, too slow to simulate here.
+void set_key(uint32_t seed)
+{
+    if (bench.started) {
+        std::printf("top_tb: hash_key must come before the first run\n");
+        std::exit(1);
+    }
+    std::mt19937 random(seed);
+    uint32_t key[128];
+    for (uint32_t index = 0; index < 128; index++) {
+        key[index] = static_cast<uint32_t>(random());
+        host_queue_write(0x7300 + index, key[index]);
+    }
+    set_hash_key(key);
+    for (int link = 0; link < 4; link++) {
+        bench.images->blocked_hosts[link].clear();
+        bench.images->other_hosts[link].clear();
+        bench.images->flows[link].clear();
+    }
+    std::fill(bench.sram.begin(), bench.sram.end(), 0);
+    kenema_model_close(bench.model);
+    bench.model = kenema_model_open(bench.rules_path.c_str(), "/dev/null");
+    kenema_model_set_police_hook(bench.model, police_hook, nullptr);
+    for (int index = 0; index < 128; index++)
+        kenema_model_set_hash_key(bench.model, index, key[index]);
+    std::printf("top_tb: hash key from seed %u, flow and host tables cleared\n", seed);
+}
+
+uint32_t rule_word(int index)
+{
+    std::ifstream file(bench.rules_path);
+    std::string line;
+    for (int line_number = 0; std::getline(file, line); line_number++)
+        if (line_number == index)
+            return static_cast<uint32_t>(std::stoul(line, nullptr, 16));
+    return 0;
+}
+
+// Reset a domain through CONTROL, with reads of the domain throughout
+void queue_reset(int domain, uint64_t duration)
+{
+    constexpr uint32_t id = 0x4B41434Cu;
+    if (domain == host) {
+        host_queue_write(0x0002, bench.control | 0x8000u);
+        host_queue_read(0x0000, Expect::in_progress, id);
+        host_queue_write(0x0002, bench.control | 0x8000u);
+        host_queue_read(0x0000, Expect::first, id);
+        bench.host_queue.back().first_cycle = host;
+        bench.host_queue.back().domain = host;
+        host_queue_read(0x0002, Expect::equal, bench.control);
+        return;
+    }
+
+    // A rule table word that the program never reads
+    constexpr int spare = 7 * 1024 + 5;
+    uint32_t bit = 1u << (12 + domain);
+    host_queue_write(0x0002, bench.control | bit);
+    host_queue_mark(Step::mark_on, domain);
+    if (domain == engine)
+        host_queue_write(0x2000 + spare, ~rule_word(spare));
+
+    // The SRAM domain has no register of its own, and its pins are watched by the SRAM model
+    if (domain == sram_domain) {
+        host_queue_mark(Step::mark_off, domain);
+        host_queue_write(0x0002, bench.control);
+        bench.host_queue.back().delay_ns = static_cast<int>(duration / ns);
+        return;
+    }
+    host_queue_read(domain_register(domain), Expect::poll);
+    bench.host_queue.back().domain = domain;
+    bench.host_queue.back().span_ps = duration;
+    host_queue_mark(Step::mark_off, domain);
+    host_queue_write(0x0002, bench.control);
+    host_queue_read(domain_register(domain), Expect::poll);
+    bench.host_queue.back().domain = domain;
+    bench.host_queue.back().span_ps = 4000 * ns;
+    if (domain == engine) {
+        host_queue_read(0x2000 + spare, Expect::discarded, rule_word(spare));
+        host_queue_read(0x0001, Expect::equal, 1, 1);
+    }
+}
+
+// The host writes the flow entry of the link's busiest flow while frames hold its lock
+bool queue_flow_write(int link, uint32_t rule)
+{
+    if (!kenema_model_set_sram_word) {
+        report(bench.now_ps, nullptr, "check cannot run: the model cannot take a host write to the SRAM");
+        return false;
+    }
+    const Port &state = bench.ports[2 * link];
+    for (auto record = state.records.rbegin(); record != state.records.rend(); ++record) {
+        if (!record->frame.has_flow || !record->granted)
+            continue;
+        uint32_t address = record->frame.flow_address;
+        uint32_t value = (kenema_model_sram_word(bench.model, address) & 0xFFFFF000u) | (rule & 0xFFF);
+        host_queue_write(0x7000, address);
+        host_queue_read(0x7001, Expect::wait, 0, 0);
+        bench.host_queue.back().span_ps = 100000 * ns;
+        host_queue_write(0x7001, value);
+        host_queue_read(0x7001, Expect::wait, value, 0xFFFFFFFFu);
+        bench.host_queue.back().span_ps = 100000 * ns;
+        bench.host_locks[link].push_back({address, false, 0});
+        bench.host_locks[link].push_back({address, true, value});
+        std::printf("top_tb: host writes flow entry %05x with rule %u\n", address, rule);
+        return true;
+    }
+    report(bench.now_ps, nullptr, "check cannot run: link %d carries no flow to write", link);
+    return false;
+}
+
 void finish_checks(uint64_t now_ps);
 
 // Every flow entry write must carry the next state that the model reached for
@@ -905,9 +1714,17 @@ void check_flow_write(uint32_t address, uint32_t data, int lanes)
             pending.erase(pending.begin(), found + 1);
         return;
     }
-    if (pending.empty())
+    if (pending.empty()) {
         report(bench.now_ps, nullptr, "SRAM write of %08x to flow entry %05x, which no lock grant changed", data,
                address);
+        if (bench.flow_debug)
+            for (Port &state : bench.ports)
+                for (Record &record : state.records)
+                    if (record.frame.has_flow && record.frame.flow_address == address)
+                        std::printf("top_tb:   %s %s seq %d stored %d granted %d model %d ended %d\n",
+                                    identity_name(record.frame.identity).c_str(), record.frame.label, record.seq,
+                                    record.stored, record.granted, record.model_called, record.ended);
+    }
     else
         report(bench.now_ps, nullptr, "SRAM write of %08x to flow entry %05x, the model's next state is %08x", data,
                address, pending.front());
@@ -919,8 +1736,8 @@ void check_flow_write(uint32_t address, uint32_t data, int lanes)
 
 extern "C" {
 
-int tb_open(const char *scenario, const char *rules, const char *sram_image, int seed, const char *dump,
-            const char *frame_log)
+int tb_open(const char *scenario, const char *rules, const char *sram_image, const char *program_image, int seed,
+            const char *dump, const char *frame_log)
 {
     bench.wall_start = std::chrono::steady_clock::now();
     std::setvbuf(stdout, nullptr, _IOLBF, 0);
@@ -937,6 +1754,26 @@ int tb_open(const char *scenario, const char *rules, const char *sram_image, int
             bench.commands.push_back(line);
     }
 
+    // The clock offsets are needed before the first command runs
+    for (const std::string &command : bench.commands) {
+        std::istringstream fields(command);
+        std::string word, value;
+        if (!(fields >> word >> value))
+            continue;
+        if (word == "run")
+            bench.run_total_ps += parse_time(value);
+        else if (word == "ref_ppm")
+            bench.ref_ppm = std::atof(value.c_str());
+        else if (word == "osc_percent")
+            bench.osc_percent = std::atoi(value.c_str());
+    }
+    bench.rules_path = rules;
+    bench.main_program = program_image;
+    if (!read_program(program_image, bench.store)) {
+        std::printf("top_tb: cannot read the program image %s\n", program_image);
+        return 1;
+    }
+
     bench.images = std::make_unique<Images>();
     std::string error;
     if (!bench.images->load(rules, sram_image, error)) {
@@ -948,6 +1785,17 @@ int tb_open(const char *scenario, const char *rules, const char *sram_image, int
         std::printf("top_tb: the reference model cannot load %s and %s\n", rules, sram_image);
         return 1;
     }
+    kenema_model_set_police_hook(bench.model, police_hook, nullptr);
+
+    // The model must start from the default key of the design. Where it does
+    // not, that is one failure, and the model is given the design's key so the
+    // rest of the run still compares verdicts.
+    uint32_t model_hash = kenema_model_hash_word(bench.model, 0x0A000105u, 0xC0A80114u);
+    uint32_t design_hash = hash_word(0x0A000105u, 0xC0A80114u);
+    check(model_hash == design_hash, 0, "the model's default hash key gives %08x where the design's gives %08x",
+          model_hash, design_hash);
+    for (int index = 0; index < 128; index++)
+        kenema_model_set_hash_key(bench.model, index, current_hash_key()[index]);
 
     // Load the SRAM with byte parity
     bench.sram.assign(1u << 19, 0);
@@ -1007,7 +1855,8 @@ int tb_command(int *argument, long long *duration_ps)
         } else if (word == "rxc") {
             need(4);
             for (int port : parse_ports(args[0])) {
-                bench.ports[port].offset_ppm = std::atof(args[1].c_str()) * (args[0] == "all" ? (port % 2 ? -1 : 1) * (1 + port / 2) / 4.0 : 1.0);
+                bool spread = args[0] == "all" && !(args.size() > 4 && args[4] == "same");
+                bench.ports[port].offset_ppm = std::atof(args[1].c_str()) * (spread ? (port % 2 ? -1 : 1) * (1 + port / 2) / 4.0 : 1.0);
                 bench.ports[port].swing_ppm = std::atof(args[2].c_str());
                 bench.ports[port].period_us = std::max(1.0, std::atof(args[3].c_str()) * (1.0 + 0.13 * port));
             }
@@ -1016,7 +1865,8 @@ int tb_command(int *argument, long long *duration_ps)
             Mix mix;
             mix.name = args[1];
             mix.single_flow = mix.name == "flow";
-            mix.minimum_only = mix.name == "minimum" || mix.single_flow;
+            mix.arp_flood = mix.name == "arp";
+            mix.minimum_only = mix.name == "minimum" || mix.single_flow || mix.arp_flood;
             if (mix.name != "mixed" && !mix.minimum_only && !mix.single_flow) {
                 std::printf("top_tb: unknown mix %s\n", mix.name.c_str());
                 std::exit(1);
@@ -1038,12 +1888,152 @@ int tb_command(int *argument, long long *duration_ps)
                     state.window = true;
                     state.window_end_ps = bench.now_ps + 2000000;
                 }
+            if (!bench.started)
+                bench.run_start_ps = bench.now_ps;
             bench.started = true;
             *duration_ps = static_cast<long long>(parse_time(args[0]));
             return 1;
         } else if (word == "reset") {
             need(2);
-            *argument = domain_code(args[0]);
+            int domain = domain_code(args[0]);
+            if (domain < 0) {
+                std::printf("top_tb: unknown domain %s\n", args[0].c_str());
+                std::exit(1);
+            }
+            queue_reset(domain, parse_time(args[1]));
+            return 5;
+        } else if (word == "write") {
+            need(2);
+            host_queue_write(number(args[0]), number(args[1]));
+            return 5;
+        } else if (word == "read") {
+            need(2);
+            host_queue_read(number(args[0]), Expect::equal, number(args[1]),
+                            args.size() > 2 ? number(args[2]) : 0xFFFFFFFFu);
+            return 5;
+        } else if (word == "wait") {
+            need(4);
+            host_queue_read(number(args[0]), Expect::wait, number(args[1]), number(args[2]));
+            bench.host_queue.back().span_ps = parse_time(args[3]);
+            return 5;
+        } else if (word == "control") {
+            need(2);
+            if (args[0] == "set")
+                bench.control |= number(args[1]);
+            else
+                bench.control &= ~number(args[1]);
+            host_queue_write(0x0002, bench.control);
+            return 5;
+        } else if (word == "load") {
+            need(1);
+            bool discard = args.size() > 1 && args[1] == "discard";
+            bool swap = args[0] == "swap";
+            if (!queue_program(swap ? bench.swap_program : bench.main_program, discard))
+                std::exit(1);
+            if (!discard)
+                bench.program = swap;
+            return 5;
+        } else if (word == "hash_key") {
+            need(1);
+            set_key(static_cast<uint32_t>(std::atoi(args[0].c_str())));
+            bench.commands.insert(bench.commands.begin() + static_cast<long>(bench.command_index), "hash_key_check");
+            return 5;
+        } else if (word == "hash_key_check") {
+            return 10;
+        } else if (word == "counters") {
+            bench.commands.insert(bench.commands.begin() + static_cast<long>(bench.command_index), "counters_host");
+            return 6;
+        } else if (word == "counters_host") {
+            int queued = 0;
+            for (int index = 0; index < 4096; index++) {
+                if (!kenema_model_counter(bench.model, index) && !bench.counter_extra[index] &&
+                    !bench.poisoned[index / 2])
+                    continue;
+                host_queue_read(0x4000 + 2 * static_cast<uint32_t>(index), Expect::counter_low);
+                host_queue_read(0x4001 + 2 * static_cast<uint32_t>(index), Expect::counter_high);
+                bench.host_queue.back().index = index;
+                queued++;
+            }
+            std::printf("top_tb: reading %d nonzero counters through the host port\n", queued);
+            return 5;
+        } else if (word == "counter_read") {
+            need(1);
+            uint32_t index = number(args[0]);
+            host_queue_read(0x4000 + 2 * index, Expect::counter_low);
+            host_queue_read(0x4001 + 2 * index, Expect::counter_high);
+            bench.host_queue.back().index = static_cast<int>(index);
+            return 5;
+        } else if (word == "policers") {
+            for (int index = 0; index < 64; index++) {
+                host_queue_read(0x6000 + static_cast<uint32_t>(index), Expect::policer);
+                bench.host_queue.back().index = index;
+            }
+            return 5;
+        } else if (word == "flip") {
+            need(2);
+            int index = static_cast<int>(number(args[0]));
+            *argument = index / 2;
+            bench.args[0] = 72 * (index % 2) + std::atoi(args[1].c_str());
+            bench.args[1] = args.size() > 2 ? 72 * (index % 2) + std::atoi(args[2].c_str()) : -1;
+            if (args.size() > 2)
+                bench.poisoned[index / 2] = 1;
+            return 7;
+        } else if (word == "meet_counter") {
+            need(2);
+            int rule = std::atoi(args[0].c_str());
+            if (args[0] == "busiest")
+                for (int candidate = 0; candidate < 2048; candidate++)
+                    if (kenema_model_counter(bench.model, 2 * candidate) > kenema_model_counter(bench.model, 2 * rule))
+                        rule = candidate;
+            std::printf("top_tb: host reads the packet counter of rule %d while engines update it\n", rule);
+            for (int read = 0; read < std::atoi(args[1].c_str()); read++) {
+                host_queue_read(0x4000 + 4 * static_cast<uint32_t>(rule), Expect::meet_low);
+                bench.host_queue.back().index = 2 * rule;
+                host_queue_read(0x4001 + 4 * static_cast<uint32_t>(rule), Expect::meet_high);
+                bench.host_queue.back().index = 2 * rule;
+            }
+            bench.meet_last = 0;
+            return 5;
+        } else if (word == "meet_flow") {
+            need(2);
+            if (!queue_flow_write(std::atoi(args[0].c_str()), number(args[1])))
+                continue;
+            return 5;
+        } else if (word == "relay") {
+            need(3);
+            static const char *codes[] = {"ref_stop", "pll_unlock", "context", "direction"};
+            int code = static_cast<int>(std::find(codes, codes + 4, args[0]) - codes);
+            if (code == 4) {
+                std::printf("top_tb: unknown relay event %s\n", args[0].c_str());
+                std::exit(1);
+            }
+            *argument = code;
+            bench.args[0] = std::atoi(args[1].c_str());
+            bench.args[1] = static_cast<long long>(number(args[2]));
+            bench.event_code = code;
+            bench.relay_links = static_cast<int>(number(args[2]));
+            *duration_ps = static_cast<long long>(relay_timeout_ps);
+            return 8;
+        } else if (word == "restore") {
+            need(2);
+            static const char *codes[] = {"ref_stop", "pll_unlock", "context", "direction"};
+            *argument = static_cast<int>(std::find(codes, codes + 4, args[0]) - codes);
+            bench.args[0] = std::atoi(args[1].c_str());
+            return 9;
+        } else if (word == "irq") {
+            need(1);
+            check(bench.irq_pin == std::atoi(args[0].c_str()), bench.now_ps, "host_irq_n is %d, expected %s",
+                  bench.irq_pin, args[0].c_str());
+        } else if (word == "osc_percent") {
+            need(1);
+            bench.osc_percent = std::atoi(args[0].c_str());
+        } else if (word == "ring_bound") {
+            bench.ring_bound = true;
+        } else if (word == "distances") {
+            bench.distances_required = true;
+        } else if (word == "reset_forced") {
+            need(2);
+            *argument = args[0] == "osc" ? 4 : domain_code(args[0]);
             if (*argument < 0) {
                 std::printf("top_tb: unknown domain %s\n", args[0].c_str());
                 std::exit(1);
@@ -1066,6 +2056,157 @@ int tb_command(int *argument, long long *duration_ps)
         }
     }
     return 0;
+}
+
+void tb_swap_program(const char *path)
+{
+    bench.swap_program = path ? path : "";
+}
+
+void tb_irq(int level, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (level != bench.irq_pin && bench.started)
+        std::printf("top_tb: %.3f us: host_irq_n %s\n", us(bench.now_ps), level ? "released" : "asserted");
+    bench.irq_pin = level;
+}
+
+long long tb_arg(int index)
+{
+    return index >= 0 && index < 2 ? bench.args[index] : 0;
+}
+
+int tb_osc_percent()
+{
+    return bench.osc_percent;
+}
+
+int tb_host_next(int *write, int *address, int *data, int *delay_ns, int *first_cycle)
+{
+    while (!bench.host_queue.empty()) {
+        HostOperation operation = bench.host_queue.front();
+        bench.host_queue.pop_front();
+        if (operation.step == Step::mark_on || operation.step == Step::mark_off) {
+            reset_request(operation.domain, operation.step == Step::mark_on, bench.now_ps);
+            continue;
+        }
+        if ((operation.expect == Expect::poll || operation.expect == Expect::wait) && !operation.until_ps)
+            operation.until_ps = bench.now_ps + operation.span_ps;
+        bench.host_current = operation;
+        *write = operation.write;
+        *address = static_cast<int>(operation.address);
+        *data = static_cast<int>(operation.data);
+        *delay_ns = operation.delay_ns;
+        *first_cycle = operation.first_cycle;
+        return 1;
+    }
+    return 0;
+}
+
+void tb_spi_start(long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    bench.host_started_ps = bench.now_ps;
+    if (bench.host_current.expect == Expect::meet_low)
+        bench.meet_start_model = kenema_model_counter(bench.model, bench.host_current.index);
+}
+
+void tb_host_done(int status, int value, int unknown, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    host_done(status, static_cast<uint32_t>(value), unknown, bench.now_ps);
+}
+
+void tb_relay_pins(int drive, int fault_level, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    relay_pins(drive, fault_level, bench.now_ps);
+}
+
+void tb_event(int event_code, int level, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+
+    // Frames held up by a forced stall are not held to the latency bound
+    std::vector<int> stalled;
+    if (event_code == 2)
+        stalled = {2 * static_cast<int>(bench.args[0]), 2 * static_cast<int>(bench.args[0]) + 1};
+    if (event_code == 3)
+        stalled = {static_cast<int>(bench.args[0])};
+    for (int port : stalled) {
+        bench.ports[port].stall_window = true;
+        bench.ports[port].stall_end_ps = level ? ~uint64_t(0) : bench.now_ps + stall_margin_ps;
+    }
+    std::printf("top_tb: %.3f us: %s %s\n", us(bench.now_ps), event_names[event_code & 3],
+                level ? "starts" : "ends");
+}
+
+void tb_relay_measured(int drive, long long elapsed_ps, long long age_ps, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    relay_measured(drive, static_cast<uint64_t>(elapsed_ps), static_cast<uint64_t>(age_ps), bench.now_ps);
+}
+
+void tb_police(int index, int stamp, int length, int pass, int engine_number, int port_in_link, int seq,
+               long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (!bench.started)
+        return;
+    police(index, static_cast<uint32_t>(stamp), length, pass, engine_number, port_in_link, seq, bench.now_ps);
+}
+
+void tb_absent_policers()
+{
+    bench.police_probe = false;
+}
+
+void tb_counter_update(int engine_number, int rule, int bytes, long long cycle, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    counter_update(engine_number, rule, bytes, cycle, bench.now_ps);
+}
+
+void tb_counter_word(int index, int width, int word0, int word1, int word2, int word3, int word4)
+{
+    uint32_t words[5] = {static_cast<uint32_t>(word0), static_cast<uint32_t>(word1), static_cast<uint32_t>(word2),
+                         static_cast<uint32_t>(word3), static_cast<uint32_t>(word4)};
+    bench.memory_width = width;
+    counter_word(index, width, words);
+}
+
+void tb_counter_memory_done(int depth, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    counter_memory_done(depth, bench.memory_width, bench.now_ps);
+}
+
+void tb_hash_key_word(int engine_number, int word, int value)
+{
+    if (engine_number >= 0 && engine_number < 4 && word >= 0 && word < 128)
+        bench.hash_tables[engine_number][word] = static_cast<uint32_t>(value);
+}
+
+// Every engine must hold the key the testbench hashes with
+void tb_hash_key_done(long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    for (int engine_number = 0; engine_number < 4; engine_number++) {
+        int wrong = 0;
+        for (int word = 0; word < 128; word++) {
+            uint32_t expected = current_hash_key()[word];
+            if (bench.hash_tables[engine_number][word] != expected && wrong++ < 3)
+                report(bench.now_ps, nullptr, "engine %d holds hash key word %d (table %d entry %d) %08x, expected %08x",
+                       engine_number, word, word / 16, word % 16, bench.hash_tables[engine_number][word], expected);
+        }
+        check(wrong == 0, bench.now_ps, "engine %d holds %d wrong hash key words", engine_number, wrong);
+    }
+}
+
+void tb_ring_level(int port, int used, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    ring_level(port, static_cast<uint32_t>(used), bench.now_ps);
 }
 
 double tb_ref_ppm()
@@ -1099,6 +2240,15 @@ void tb_tx_byte(int port, int value, int enable_rise, int enable_fall, long long
 {
     bench.now_ps = static_cast<uint64_t>(rise_ps);
     Port &state = bench.ports[port];
+
+    // Registers start from random values in Verilator, so the pins carry
+    // nothing to check before the first scenario command runs
+    if (!bench.started) {
+        state.tx_active = false;
+        state.tx_error = false;
+        state.tx_fresh = true;
+        return;
+    }
     uint64_t now_ps = static_cast<uint64_t>(rise_ps);
     if (enable_rise != enable_fall)
         state.tx_error = true;
@@ -1144,12 +2294,12 @@ void tb_mac_end(int port, int status, int length, long long now_ps)
     mac_end(port, status, length, static_cast<uint64_t>(now_ps));
 }
 
-void tb_grant(int engine_number, int port_in_link, int seq, long long now_ps)
+void tb_grant(int engine_number, int port_in_link, int seq, int host_grant, long long now_ps)
 {
     bench.now_ps = static_cast<uint64_t>(now_ps);
     if (!bench.started)
         return;
-    grant(engine_number, port_in_link, seq, static_cast<uint64_t>(now_ps));
+    grant(engine_number, port_in_link, seq, host_grant, static_cast<uint64_t>(now_ps));
 }
 
 void tb_end(int engine_number, int port_in_link, int seq, int verdict, int rule, long long now_ps)
@@ -1276,6 +2426,11 @@ void tb_progress(long long now_ps)
 void tb_finish(long long now_ps)
 {
     bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (!bench.model || !bench.generator) {
+        std::printf("%llu passed, %llu failed\n", static_cast<unsigned long long>(bench.passed),
+                    static_cast<unsigned long long>(std::max<uint64_t>(bench.failed, 1)));
+        std::exit(1);
+    }
     finish_checks(static_cast<uint64_t>(now_ps));
 }
 
@@ -1286,6 +2441,9 @@ namespace {
 void finish_checks(uint64_t now_ps)
 {
     report_windows(~uint64_t(0));
+
+    // Print the end-of-run checks even when the run printed its share of errors
+    bench.printed = 0;
 
     // Every frame must have come to its end
     for (int port = 0; port < 8; port++) {
@@ -1299,6 +2457,9 @@ void finish_checks(uint64_t now_ps)
             }
             if (!record.seen && !record.store_risk)
                 report(now_ps, &record, "never reached the MAC interface of port %d", port);
+            else if (record.stored && (record.bypass || record.bypass_either) && !record.ended && !record.out &&
+                     !record.loss_risk)
+                report(now_ps, &record, "forwarded in logical bypass but never sent");
             else if (record.stored && !record.ended && !record.fault_risk && !record.loss_risk)
                 report(now_ps, &record, "never got a verdict");
             else if (record.stored && record.ended && record.rtl_code == forward && !record.loss_risk)
@@ -1360,6 +2521,40 @@ void finish_checks(uint64_t now_ps)
                         unsettled_words);
     }
 
+    // Policer outcomes, each taken by the model exactly once
+    int unused = 0;
+    for (const auto &entry : bench.police_outcomes)
+        unused += !entry.second.used;
+    if (bench.police_updates)
+        check(unused == 0, now_ps, "%d policer updates of the design belong to no frame the model policed", unused);
+
+    // Every lock the host asked for must have been granted
+    for (int link = 0; link < 4; link++)
+        for (const Bench::HostLock &lock : bench.host_locks[link])
+            report(now_ps, nullptr, "the host's lock of flow entry %05x was never granted", lock.address);
+
+    // Same-index counter updates at every distance from 1 to 8 cycles
+    if (bench.distances_required) {
+        if (!bench.counter_probe)
+            report(now_ps, nullptr, "check cannot run: no counter update was seen at the counter unit");
+        std::string seen;
+        for (int distance = 0; distance <= 8; distance++)
+            seen += " " + std::to_string(distance) + ":" + std::to_string(bench.distance_seen[distance]);
+        std::printf("top_tb: same-rule counter updates by distance in cycles%s\n", seen.c_str());
+        for (int distance = 1; distance <= 8; distance++)
+            check(bench.distance_seen[distance] > 0, now_ps, "no two updates of one rule %d cycles apart",
+                  distance);
+    }
+
+    // Ring occupancy must not grow from the first to the second half
+    if (bench.ring_bound && !bench.ring_probe)
+        report(now_ps, nullptr, "check cannot run: the ring occupancy is not probed");
+    if (bench.ring_bound && bench.ring_probe)
+        for (int port = 0; port < 8; port++)
+            check(bench.ring_half[port][1] <= bench.ring_half[port][0] + ring_margin_words, now_ps,
+                  "port %d ring peak grows from %u words in the first half to %u in the second", port,
+                  bench.ring_half[port][0], bench.ring_half[port][1]);
+
     // Dump the SRAM
     if (!bench.sram_dump.empty()) {
         FILE *file = std::fopen(bench.sram_dump.c_str(), "w");
@@ -1396,6 +2591,25 @@ void finish_checks(uint64_t now_ps)
         std::printf("top_tb: transmit gaps %llu, %llu below 12 bytes, shortest %d bytes\n",
                     static_cast<unsigned long long>(bench.gaps), static_cast<unsigned long long>(bench.short_gaps),
                     bench.gap_min);
+    for (int port = 0; port < 8; port++) {
+        std::printf("top_tb: port %d: %llu frames carried to port %d, %llu dropped by verdict", port,
+                    static_cast<unsigned long long>(bench.carried[port ^ 1]), port ^ 1,
+                    static_cast<unsigned long long>(bench.verdict_drops[port]));
+        if (bench.ring_probe)
+            std::printf(", ring peak %u words, first fifth %u, last fifth %u, halves %u and %u", bench.ring_peak[port],
+                        bench.ring_fifth[port][0], bench.ring_fifth[port][4], bench.ring_half[port][0],
+                        bench.ring_half[port][1]);
+        std::printf("\n");
+    }
+    if (!bench.latency_where.empty())
+        std::printf("top_tb: worst latency at %s\n", bench.latency_where.c_str());
+    if (bench.host_accesses)
+        std::printf("top_tb: %llu host accesses, %d refused and %d accepted around resets, %llu host lock grants\n",
+                    static_cast<unsigned long long>(bench.host_accesses), bench.polls_refused, bench.polls_accepted,
+                    static_cast<unsigned long long>(bench.host_grants));
+    if (bench.police_updates)
+        std::printf("top_tb: %llu policer updates, %llu passed\n", static_cast<unsigned long long>(bench.police_updates),
+                    static_cast<unsigned long long>(bench.police_passed));
     std::printf("top_tb: %.3f us simulated in %.0f s\n", us(now_ps), wall);
     check(bench.forwarded > 0, now_ps, "no frame was forwarded");
     std::printf("%llu passed, %llu failed\n", static_cast<unsigned long long>(bench.passed),

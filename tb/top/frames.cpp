@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <fstream>
 #include <sstream>
+#include <unordered_map>
 
 namespace tb {
 
@@ -17,17 +18,68 @@ uint32_t crc32c_word(uint32_t state, uint32_t word)
     return state;
 }
 
-// Undo the hash step bit by bit. The polynomial has bit 31 set and the shifted
-// state has it clear, so the top bit of each state tells which branch was taken.
-uint32_t crc32c_unword(uint32_t result, uint32_t word)
+// Keyed flow hash, one key word per nibble of state xor word
+static uint32_t hash_key[128];
+
+// Finalizer of MurmurHash3, which spreads the default key words
+static uint32_t mix32(uint32_t value)
 {
-    uint32_t state = result;
-    for (int i = 31; i >= 0; i--) {
-        uint32_t bit = state >> 31;
-        uint32_t shifted = state ^ (bit ? 0x82F63B78u : 0);
-        state = (shifted << 1) | (bit ^ ((word >> i) & 1));
+    value ^= value >> 16;
+    value *= 0x85EBCA6Bu;
+    value ^= value >> 13;
+    value *= 0xC2B2AE35u;
+    return value ^ (value >> 16);
+}
+
+// The design's key from configuration, word 16n + i holding K[n][i]
+[[maybe_unused]] static bool key_ready = [] {
+    for (uint32_t index = 0; index < 128; index++)
+        hash_key[index] = mix32((index + 1) * 0x9E3779B9u);
+    return true;
+}();
+
+void set_hash_key(const uint32_t *key)
+{
+    std::copy(key, key + 128, hash_key);
+}
+
+const uint32_t *current_hash_key()
+{
+    return hash_key;
+}
+
+uint32_t hash_word(uint32_t state, uint32_t word)
+{
+    uint32_t value = state ^ word;
+    uint32_t result = 0;
+    for (int table = 0; table < 8; table++)
+        result ^= hash_key[16 * table + ((value >> (4 * table)) & 15)];
+    return result;
+}
+
+// Find a value that hashes to the target. The low and high half each select
+// four key words, so tabulate the low halves and look each high half up.
+bool hash_preimage(uint32_t target, uint32_t &value)
+{
+    std::unordered_map<uint32_t, uint32_t> low_halves;
+    low_halves.reserve(1 << 16);
+    for (uint32_t low = 0; low < (1u << 16); low++) {
+        uint32_t part = 0;
+        for (int table = 0; table < 4; table++)
+            part ^= hash_key[16 * table + ((low >> (4 * table)) & 15)];
+        low_halves.emplace(part, low);
     }
-    return state;
+    for (uint32_t high = 0; high < (1u << 16); high++) {
+        uint32_t part = 0;
+        for (int table = 4; table < 8; table++)
+            part ^= hash_key[16 * table + ((high >> (4 * (table - 4))) & 15)];
+        auto found = low_halves.find(target ^ part);
+        if (found != low_halves.end()) {
+            value = (high << 16) | found->second;
+            return true;
+        }
+    }
+    return false;
 }
 
 uint32_t ethernet_crc(const uint8_t *data, size_t length)
@@ -116,7 +168,7 @@ bool flow_entry(const std::vector<uint8_t> &bytes, int port, uint32_t &address)
     uint32_t low = std::min(source, destination), high = std::max(source, destination);
     uint32_t ports = source < destination ? (source_port << 16) | destination_port
                                           : (destination_port << 16) | source_port;
-    uint32_t hash = crc32c_word(crc32c_word(crc32c_word(low, static_cast<uint32_t>(proto)), high), ports);
+    uint32_t hash = hash_word(hash_word(hash_word(low, static_cast<uint32_t>(proto)), high), ports);
     address = static_cast<uint32_t>(port / 2) * 0x20000u + (hash & 0xFFFF);
     return true;
 }
@@ -171,8 +223,13 @@ bool Images::load(const std::string &rules, const std::string &sram, std::string
         int field = static_cast<int>((data >> 12) & 0xF);
 
         // Recover a source address for each host entry
+        uint32_t preimage = 0;
+        if (!hash_preimage(hash, preimage)) {
+            error = "SRAM word " + address_text + " has no key that hashes to it";
+            return false;
+        }
         if (address & 0x10000) {
-            uint32_t source = crc32c_unword(hash, 255);
+            uint32_t source = preimage ^ 255u;
             (field == 1 ? blocked_hosts : other_hosts)[link].push_back(source);
             continue;
         }
@@ -184,9 +241,8 @@ bool Images::load(const std::string &rules, const std::string &sram, std::string
             Flow flow;
             flow.proto = field == 5 ? 17 : 6;
             flow.high = 0xC0000000u | (search() & 0x3FFFFFFFu);
-            flow.ports = search();
-            uint32_t after_low = crc32c_unword(crc32c_unword(hash, flow.ports), flow.high);
-            flow.low = crc32c_unword(after_low, static_cast<uint32_t>(flow.proto));
+            flow.low = search() & 0xBFFFFFFFu;
+            flow.ports = hash_word(hash_word(flow.low, static_cast<uint32_t>(flow.proto)), flow.high) ^ preimage;
             int dport = static_cast<int>(flow.ports & 0xFFFF);
             bool stateless = false;
             for (const RuleEntry &entry : tables[flow.proto == 6 ? 2 : 3])
@@ -301,7 +357,7 @@ uint32_t Generator::flow_address(int link, const uint32_t *source, const uint32_
         high = src;
         ports = (uint32_t(destination_port) << 16) | source_port;
     }
-    uint32_t hash = crc32c_word(crc32c_word(crc32c_word(low, static_cast<uint32_t>(proto)), high), ports);
+    uint32_t hash = hash_word(hash_word(hash_word(low, static_cast<uint32_t>(proto)), high), ports);
     return static_cast<uint32_t>(link) * 0x20000u + (hash & 0xFFFF);
 }
 
@@ -439,6 +495,9 @@ Frame Generator::next(int port, double now_us)
     Frame frame;
     if (mix.single_flow) {
         frame = connection_frame(port, now_us, false);
+    } else if (mix.arp_flood) {
+        frame = plain_frame(port, 0);
+        frame.label = "arp flood";
     } else if (mix.minimum_only) {
         int choice = pick({55, 5, 40});
         if (choice == 0)

@@ -11,7 +11,10 @@
 namespace tb {
 
 uint32_t crc32c_word(uint32_t state, uint32_t word);
-uint32_t crc32c_unword(uint32_t result, uint32_t word);
+uint32_t hash_word(uint32_t state, uint32_t word);
+bool hash_preimage(uint32_t target, uint32_t &value);
+void set_hash_key(const uint32_t *key);
+const uint32_t *current_hash_key();
 uint32_t ethernet_crc(const uint8_t *data, size_t length);
 
 // MAC frame status at the core side of the MAC
@@ -65,6 +68,7 @@ struct Mix {
     int load = 90;
     bool minimum_only = false;
     bool single_flow = false;
+    bool arp_flood = false;
 };
 
 class Generator {

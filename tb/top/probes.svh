@@ -20,24 +20,50 @@
 `define TB_ENGINE_RESET dut.engine_reset
 `define TB_SRAM_RESET   dut.sram_reset
 `define TB_HOST_RESET   dut.host_reset
+`define TB_OSC_RESET    dut.osc_reset
 `define TB_RX_RESET     dut.rx_reset
 
-// Host reset requests, forced at clock_reset because the host port is not built
+// Reset requests at clock_reset, forced only where no register can raise them
 `define TB_REQUEST_CORE   dut.clocks.reset_request_core
 `define TB_REQUEST_ENGINE dut.clocks.reset_request_engine
 `define TB_REQUEST_SRAM   dut.clocks.reset_request_sram
 `define TB_REQUEST_HOST   dut.clocks.reset_request_host
+`define TB_POWER_ON_RESET dut.clocks.power_on_reset
 
-// Frequency controls of the PLL models
+// Frequency controls of the PLL and oscillator models
 `define TB_CORE_PLL_PPM   dut.core_pll.ppm
 `define TB_ENGINE_PLL_PPM dut.engine_pll.ppm
+`define TB_OSC_PERCENT    dut.internal_oscillator.percent
+
+// Nets forced by the relay cases that no pin can reach
+`define TB_CORE_PLL_LOCKED      dut.pll_core_locked
+`define TB_TABLE_RESPONSE_VALID dut.table_response_valid
+`define TB_RESOLVE_VALID(e)     dut.link[e].ports.resolve_valid
 
 // MAC to packet buffer stream and MAC counters of port k
 `define TB_MAC(k)          dut.port[k].mac_rx
 `define TB_MAC_COUNTERS(k) dut.port[k].mac_stats
 
+// Ring of port k, its committed and released pointers
+`define TB_RING(k)         dut.link[(k)/2].ports.port[(k)%2].buffer
+`define TB_RING_RELEASE(k) dut.link[(k)/2].ports.port[(k)%2].buffer.release_pointer
+
+// Ports of link e, with the age inputs of the watchdog
+`define TB_DIRECTION(e) dut.link[e].ports
+
 // Engine of link e, with its trace outputs
-`define TB_ENGINE(e) dut.link[e].engine
+`define TB_ENGINE(e)     dut.link[e].engine
+`define TB_GRANT_HOST(e) dut.link[e].engine.trace_grant_host
+
+// Hash key table of nibble n in engine e, entry i holding key word 16n + i
+`define TB_HASH_ENTRIES(e, n) dut.link[e].engine.hash.tables[n].entries
+
+// Rule counter unit and its memory, and the policer trace
+`define TB_RULE_COUNTERS  dut.counters
+`define TB_COUNTER_MEMORY dut.counters.memory
+`ifndef TB_POLICE_TRACE
+`define TB_POLICE_TRACE dut.rule_memory
+`endif
 
 // Memories that the testbench loads
 `define TB_RULE_MEMORY      dut.rule_memory.words

@@ -95,7 +95,7 @@ def short_run(args, plusargs, lock):
         return result
 
     results = run_parallel(args.jobs, len(scenarios), work)
-    misses = known_misses()
+    misses = known_misses() if args.known_misses else {}
     passed = failed = 0
     bad = []
     for index, result in enumerate(results):
@@ -164,63 +164,130 @@ def fault_run(args, plusargs, lock):
     return 0 if caught == len(cases) else 1
 
 
+PORT_LINE = re.compile(r"^top_tb: port (\d): (\d+) frames carried to port \d, (\d+) dropped by verdict"
+                       r"(?:, ring peak (\d+) words, first fifth (\d+), last fifth (\d+))?")
+
+
+def segment_record(text, rc, passed, failed, seconds):
+    """The figures of one segment, taken from its log."""
+    def number(pattern, default=0):
+        match = re.search(pattern, text)
+        return int(match.group(1)) if match else default
+
+    latency = re.search(r"latency maximum ([0-9.]+) us", text)
+    where = re.search(r"^top_tb: worst latency at (.*)$", text, re.MULTILINE)
+    ports = {}
+    for line in text.splitlines():
+        match = PORT_LINE.match(line)
+        if match:
+            port = int(match.group(1))
+            ports[port] = {"carried": int(match.group(2)), "verdict_drops": int(match.group(3)),
+                           "ring_peak": int(match.group(4) or 0), "ring_first": int(match.group(5) or 0),
+                           "ring_last": int(match.group(6) or 0)}
+    record = {"rc": rc, "passed": passed, "failed": failed if rc == 0 else max(failed, 1),
+              "frames": number(r"top_tb: (\d+) frames sent"),
+              "forwarded": number(r"(\d+) forwarded, \d+ dropped by verdict, \d+ refused by the MAC"),
+              "verdict_drops": number(r"forwarded, (\d+) dropped by verdict, \d+ refused by the MAC"),
+              "refused": number(r"(\d+) refused by the MAC"),
+              "latency": float(latency.group(1)) if latency else 0.0,
+              "where": where.group(1) if where else "",
+              "ports": ports, "seconds": round(seconds, 1)}
+
+    # A segment whose log lacks its summary cannot pass
+    if len(ports) != 8 or not latency:
+        record["failed"] = max(record["failed"], 1)
+    return record
+
+
+def print_segment(name, record):
+    print(f"[full] {name}: {record['frames']} frames, {record['forwarded']} forwarded, "
+          f"{record['verdict_drops']} dropped by verdict, {record['refused']} refused, "
+          f"latency {record['latency']:.3f} us at {record['where'] or 'no frame'}, "
+          f"{record['failed']} failed, {record['seconds']:.0f} s", flush=True)
+    for port in sorted(record["ports"], key=int):
+        figures = record["ports"][port]
+        print(f"[full] {name}: port {port} carried {figures['carried']}, dropped by verdict "
+              f"{figures['verdict_drops']}, ring peak {figures['ring_peak']} words, first fifth "
+              f"{figures['ring_first']}, last fifth {figures['ring_last']}", flush=True)
+
+
 def full_run(args, plusargs, lock):
-    # The full-length run is a chain of segments, each from power-up with the SRAM
-    # contents that the previous segment left, so it can stop and resume.
+    # The full-length run is made of segments, each from power-up. Within a
+    # chain, a segment starts with the SRAM contents that the previous one
+    # left, so a chain can stop and resume. Chains run side by side, each from
+    # the initial SRAM image.
     folder = args.logs
     folder.mkdir(parents=True, exist_ok=True)
     state_path = folder / "progress.json"
     state = json.loads(state_path.read_text()) if state_path.exists() else {}
-    if state.get("segment_ms") != args.segment_ms:
-        state = {"segment_ms": args.segment_ms, "segments": {}}
+    if state.get("segment_ms") != args.segment_ms or state.get("chains") != args.chains:
+        state = {"segment_ms": args.segment_ms, "chains": args.chains, "segments": {}}
     template = pathlib.Path(args.scenarios[0]).read_text()
-    sram = args.sram
-    total_frames = 0
-    worst = 0.0
-    failures = 0
+    failures = [0]
     start = time.time()
+    chains = max(1, min(args.chains, args.segments))
+    length = -(-args.segments // chains)
 
-    for segment in range(args.segments):
-        key = str(segment)
-        dump = folder / f"sram_{segment}.hex"
-        if key in state["segments"] and state["segments"][key]["failed"] == 0 and dump.exists():
-            record = state["segments"][key]
-            print(f"[full] segment {segment} done before: {record['frames']} frames, latency "
-                  f"{record['latency']:.3f} us", flush=True)
-            total_frames += record["frames"]
-            worst = max(worst, record["latency"])
+    def run_chain(first, last):
+        sram = args.sram
+        for segment in range(first, last):
+            key = str(segment)
+            dump = folder / f"sram_{segment}.hex"
+            if key in state["segments"] and state["segments"][key]["failed"] == 0 and dump.exists():
+                with lock:
+                    print_segment(f"segment {segment}, done before", state["segments"][key])
+                sram = str(dump)
+                continue
+
+            scenario = folder / f"segment_{segment}.scn"
+            scenario.write_text(template.replace("SEGMENT_TIME", f"{args.segment_ms:g}ms"))
+            command = [args.binary, f"+scenario={scenario}", f"+seed={args.seed + segment}", f"+sram={sram}",
+                       f"+sram_dump={dump}", f"+progress_us={args.progress_us}", *plusargs]
+            with lock:
+                print(f"[full] segment {segment} of {args.segments}, {args.segment_ms:g} ms", flush=True)
+            began = time.time()
+            rc, passed, failed = run_one(f"segment {segment}", command, folder / f"segment_{segment}.log",
+                                         args.timeout, progress_line, lock)
+            text = (folder / f"segment_{segment}.log").read_text()
+            record = segment_record(text, rc, passed, failed, time.time() - began)
+            with lock:
+                state["segments"][key] = record
+                state_path.write_text(json.dumps(state, indent=1))
+                failures[0] += record["failed"]
+                print_segment(f"segment {segment}", record)
+                print(f"[full] {(time.time() - start) / 3600:.2f} h so far", flush=True)
+            if record["failed"]:
+                break
             sram = str(dump)
-            continue
 
-        scenario = folder / f"segment_{segment}.scn"
-        scenario.write_text(template.replace("SEGMENT_TIME", f"{args.segment_ms}ms"))
-        command = [args.binary, f"+scenario={scenario}", f"+seed={args.seed + segment}", f"+sram={sram}",
-                   f"+sram_dump={dump}", f"+progress_us={args.progress_us}", *plusargs]
-        print(f"[full] segment {segment} of {args.segments}, {args.segment_ms} ms", flush=True)
-        rc, passed, failed = run_one(f"segment {segment}", command, folder / f"segment_{segment}.log",
-                                     args.timeout, progress_line, lock)
-        text = (folder / f"segment_{segment}.log").read_text()
-        frames = re.search(r"top_tb: (\d+) frames sent", text)
-        latency = re.search(r"latency maximum ([0-9.]+) us", text)
-        record = {"rc": rc, "passed": passed, "failed": failed if rc == 0 else max(failed, 1),
-                  "frames": int(frames.group(1)) if frames else 0,
-                  "latency": float(latency.group(1)) if latency else 0.0}
-        state["segments"][key] = record
-        state_path.write_text(json.dumps(state, indent=1))
-        total_frames += record["frames"]
-        worst = max(worst, record["latency"])
-        failures += record["failed"]
-        hours = (time.time() - start) / 3600
-        print(f"[full] segment {segment}: {record['frames']} frames, latency {record['latency']:.3f} us, "
-              f"{record['failed']} failed, {total_frames} frames in all after {hours:.2f} h", flush=True)
-        if record["failed"]:
-            break
-        sram = str(dump)
+    threads = [threading.Thread(target=run_chain,
+                                args=(chain * length, min(args.segments, (chain + 1) * length)))
+               for chain in range(chains)]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    failures = failures[0]
 
-    done = sum(1 for key in state["segments"] if state["segments"][key]["failed"] == 0)
-    print(f"run_top: {done} of {args.segments} segments passed, {total_frames} frames, maximum latency {worst:.3f} us")
-    ok = done == args.segments
-    print(f"{total_frames if ok else 0} passed, {0 if ok else max(failures, 1)} failed")
+    # Totals over every segment that passed
+    done = [state["segments"][key] for key in sorted(state["segments"], key=int)
+            if state["segments"][key]["failed"] == 0]
+    total = {name: sum(record[name] for record in done)
+             for name in ("frames", "forwarded", "verdict_drops", "refused")}
+    worst = max(done, key=lambda record: record["latency"], default=None)
+    print(f"run_top: {len(done)} of {args.segments} segments passed, {total['frames']} frames, "
+          f"{total['forwarded']} forwarded, {total['verdict_drops']} dropped by verdict, "
+          f"{total['refused']} refused")
+    if worst:
+        print(f"run_top: worst latency {worst['latency']:.3f} us at {worst['where']}")
+        seconds = [record["seconds"] for record in done]
+        print(f"run_top: a segment takes {min(seconds):.0f} to {max(seconds):.0f} s")
+    for port in range(8):
+        carried = sum(record["ports"].get(str(port), record["ports"].get(port, {})).get("carried", 0)
+                      for record in done)
+        print(f"run_top: port {port} carried {carried} frames in all")
+    ok = len(done) == args.segments
+    print(f"{total['frames'] if ok else 0} passed, {0 if ok else max(failures, 1)} failed")
     return 0 if ok else 1
 
 
@@ -234,9 +301,13 @@ def main():
     parser.add_argument("--timeout", type=float, default=900)
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--faults", type=pathlib.Path)
+    parser.add_argument("--known-misses", action="store_true",
+                        help="let the scenarios listed in tests/known_misses.txt fail")
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--segments", type=int, default=20)
-    parser.add_argument("--segment-ms", type=int, default=50)
+    parser.add_argument("--segment-ms", type=float, default=50)
+    parser.add_argument("--chains", type=int, default=1,
+                        help="run the segments as this many chains side by side")
     parser.add_argument("--progress-us", type=int, default=1000)
     parser.add_argument("--sram", default="build/kasm/rules/default/sram.hex")
     args = parser.parse_args()

@@ -64,10 +64,11 @@ module top_tb;
       .fault_n      (fault_n)
   );
 
-  // Board oscillator
+  // Board oscillator, which a relay case can stop
   real ref_half_ns = 20.0;
+  bit  ref_running = 1'b1;
 
-  always #(ref_half_ns) ref_clk = ~ref_clk;
+  always #(ref_half_ns) ref_clk = ref_running ? ~ref_clk : 1'b0;
 
   // Link partners and their PHYs
   for (genvar port = 0; port < 8; port++) begin : partner
@@ -87,6 +88,9 @@ module top_tb;
         .tx_ctl(rgmii_tx_ctl[port])
     );
   end
+
+  // PHY management lines float high on the board
+  assign (weak1, weak0) phy_mdio = 2'b11;
 
   // SRAM
   logic sram_armed = 1'b0;
@@ -133,7 +137,7 @@ module top_tb;
     always @(posedge `TB_ENGINE_CLK) begin
       if (`TB_ENGINE(engine).trace_grant_valid)
         tb_grant(engine, {31'd0, `TB_ENGINE(engine).trace_grant_port},
-                 {26'd0, `TB_ENGINE(engine).trace_grant_seq}, now_ps());
+                 {26'd0, `TB_ENGINE(engine).trace_grant_seq}, {31'd0, `TB_GRANT_HOST(engine)}, now_ps());
       if (`TB_ENGINE(engine).trace_end_valid)
         tb_end(engine, {31'd0, `TB_ENGINE(engine).trace_end_port}, {26'd0, `TB_ENGINE(engine).trace_end_seq},
                {30'd0, `TB_ENGINE(engine).trace_end_verdict}, {20'd0, `TB_ENGINE(engine).trace_end_rule},
@@ -142,15 +146,99 @@ module top_tb;
   end
 `endif
 
+  // Policer updates in the order they are applied
+`ifndef TB_ABSENT_POLICERS
+  always @(posedge `TB_ENGINE_CLK)
+    if (`TB_POLICE_TRACE.police_trace_valid)
+      tb_police({28'd0, `TB_POLICE_TRACE.police_trace_index}, `TB_POLICE_TRACE.police_trace_stamp,
+                {21'd0, `TB_POLICE_TRACE.police_trace_length}, {31'd0, `TB_POLICE_TRACE.police_trace_pass},
+                {30'd0, `TB_POLICE_TRACE.police_trace_engine}, {31'd0, `TB_POLICE_TRACE.police_trace_port},
+                {26'd0, `TB_POLICE_TRACE.police_trace_seq}, now_ps());
+`endif
+
+  // Rule counter updates, with the engine_clk cycle for the distance check
+  longint engine_cycle = 0;
+
+  always @(posedge `TB_ENGINE_CLK) engine_cycle <= engine_cycle + 1;
+
+`ifndef TB_ABSENT_RULE_COUNTERS
+  always @(posedge `TB_ENGINE_CLK)
+    if (!`TB_RULE_COUNTERS.reset)
+      for (int engine = 0; engine < 4; engine++)
+        if (`TB_RULE_COUNTERS.update_valid[engine])
+          tb_counter_update(engine, {20'd0, `TB_RULE_COUNTERS.update_rule[engine]},
+                            {21'd0, `TB_RULE_COUNTERS.update_bytes[engine]}, engine_cycle, now_ps());
+`endif
+
   // Domain resets
   always @(`TB_CORE_RESET) tb_reset_edge(0, {31'd0, `TB_CORE_RESET}, now_ps());
   always @(`TB_ENGINE_RESET) tb_reset_edge(1, {31'd0, `TB_ENGINE_RESET}, now_ps());
   always @(`TB_SRAM_RESET) tb_reset_edge(2, {31'd0, `TB_SRAM_RESET}, now_ps());
   always @(`TB_HOST_RESET) tb_reset_edge(3, {31'd0, `TB_HOST_RESET}, now_ps());
+  always @(`TB_OSC_RESET) tb_reset_edge(12, {31'd0, `TB_OSC_RESET}, now_ps());
 
   for (genvar port = 0; port < 8; port++) begin : receive_reset
     always @(`TB_RX_RESET[port]) tb_reset_edge(4 + port, {31'd0, `TB_RX_RESET[port]}, now_ps());
   end
+
+  // Start of each age that the watchdog keeps, as the relay bound defines it:
+  // the last edge at which a context was idle or started its frame, and the
+  // last edge at which a port held no frame or released one
+  longint context_idle_ps[4][16];
+  logic [15:0] context_busy[4];
+  longint port_idle_ps[8];
+  longint reference_edge_ps = 0;
+
+  always @(posedge ref_clk) reference_edge_ps = now_ps();
+
+  for (genvar engine = 0; engine < 4; engine++) begin : age_probe
+    always @(posedge `TB_ENGINE_CLK) begin
+      context_busy[engine] = `TB_ENGINE(engine).context_busy;
+      for (int slot = 0; slot < 16; slot++)
+        if (!`TB_ENGINE(engine).context_busy[slot] || `TB_ENGINE(engine).context_start[slot])
+          context_idle_ps[engine][slot] = now_ps();
+    end
+
+    always @(posedge `TB_CORE_CLK)
+      for (int side = 0; side < 2; side++)
+        if (!`TB_DIRECTION(engine).frame_waiting[side] || `TB_DIRECTION(engine).frame_released[side])
+          port_idle_ps[2*engine+side] = now_ps();
+  end
+
+  // Start of the age that the event stops
+  function automatic longint age_start(input int event_code, input int target, input longint event_ps);
+    longint oldest;
+    case (event_code)
+      0: return reference_edge_ps;
+      1: return event_ps;
+      2: begin
+        oldest = now_ps();
+        for (int slot = 0; slot < 16; slot++)
+          if (context_busy[target][slot] && context_idle_ps[target][slot] < oldest)
+            oldest = context_idle_ps[target][slot];
+        return oldest;
+      end
+      default: return port_idle_ps[target];
+    endcase
+  endfunction
+
+  // Relay, fault and interrupt pins
+  always @(relay_drive or fault_n) tb_relay_pins({28'd0, relay_drive}, {31'd0, fault_n}, now_ps());
+  always @(host_irq_n) tb_irq({31'd0, host_irq_n}, now_ps());
+
+  // Ring occupancy of every port, sampled each microsecond
+`ifndef TB_ABSENT_RING
+  for (genvar port = 0; port < 8; port++) begin : ring_probe
+    logic [12:0] used;
+
+    assign used = `TB_RING(port).commit_pointer - `TB_RING_RELEASE(port);
+
+    always begin
+      #1000;
+      if (!`TB_CORE_RESET) tb_ring_level(port, {19'd0, used}, now_ps());
+    end
+  end
+`endif
 
   // MAC counters, read by forcing the statistics select
   event read_counters;
@@ -180,11 +268,164 @@ module top_tb;
     end
   end
 
+  // Host SPI port, mode 0 at host_clk / 8
+  real sck_half_ns = 80.0;
+
+  task automatic spi_byte(input logic [7:0] out, output logic [7:0] in);
+    for (int index = 7; index >= 0; index--) begin
+      spi_mosi = out[index];
+      #(sck_half_ns);
+      in[index] = spi_miso;
+      spi_sck = 1'b1;
+      #(sck_half_ns);
+      spi_sck = 1'b0;
+    end
+  endtask
+
+  task automatic spi_access(input int write, input int address, input int data, output int status,
+                            output int value, output int unknown);
+    logic [7:0] in;
+    logic [7:0] status_byte;
+    logic [31:0] read_value;
+
+    spi_cs_n = 1'b0;
+    tb_spi_start(now_ps());
+    #(sck_half_ns);
+    spi_byte(write != 0 ? 8'h01 : 8'h02, in);
+    spi_byte(address[15:8], in);
+    spi_byte(address[7:0], in);
+    if (write != 0) begin
+      for (int shift = 24; shift >= 0; shift -= 8) spi_byte(data[shift+:8], in);
+      status_byte = '0;
+      read_value  = '0;
+    end else begin
+      spi_byte(8'h00, in);
+      spi_byte(8'h00, status_byte);
+      for (int shift = 24; shift >= 0; shift -= 8) begin
+        spi_byte(8'h00, in);
+        read_value[shift+:8] = in;
+      end
+    end
+    #(sck_half_ns);
+    spi_cs_n = 1'b1;
+    unknown = {31'd0, $isunknown({status_byte, read_value})};
+    status  = {24'd0, status_byte};
+    value   = read_value;
+    #(2.0 * sck_half_ns);
+  endtask
+
+  // Counter memory, read and written by hierarchical name
+  localparam int COUNTER_WORDS = 160;
+
+  task automatic dump_counter_memory();
+`ifdef TB_ABSENT_RULE_COUNTERS
+    absent("the rule counter memory");
+`else
+    logic [COUNTER_WORDS-1:0] word;
+    for (int index = 0; index < $size(`TB_COUNTER_MEMORY); index++) begin
+      word = COUNTER_WORDS'(`TB_COUNTER_MEMORY[index]);
+      tb_counter_word(index, $bits(`TB_COUNTER_MEMORY[0]), word[31:0], word[63:32], word[95:64], word[127:96],
+                      word[159:128]);
+    end
+    tb_counter_memory_done($size(`TB_COUNTER_MEMORY), now_ps());
+`endif
+  endtask
+
+  task automatic flip_counter_bits(input int index, input int first, input int second);
+`ifdef TB_ABSENT_RULE_COUNTERS
+    absent("the rule counter memory");
+`else
+    `TB_COUNTER_MEMORY[index][first] = ~`TB_COUNTER_MEMORY[index][first];
+    if (second >= 0) `TB_COUNTER_MEMORY[index][second] = ~`TB_COUNTER_MEMORY[index][second];
+    $display("top_tb: %0.3f us: counter word %0d, bits %0d and %0d flipped", $realtime / 1000.0, index, first,
+             second);
+`endif
+  endtask
+
+  // Hash key tables of every engine, read by hierarchical name
+  event read_hash_keys;
+
+`ifndef TB_ABSENT_HASH_KEY
+  for (genvar engine = 0; engine < 4; engine++) begin : key_probe
+    for (genvar nibble = 0; nibble < 8; nibble++) begin : table_probe
+      always @(read_hash_keys)
+        for (int entry = 0; entry < 16; entry++)
+          tb_hash_key_word(engine, 16 * nibble + entry, `TB_HASH_ENTRIES(engine, nibble)[entry]);
+    end
+  end
+`endif
+
+  task automatic dump_hash_keys();
+`ifdef TB_ABSENT_HASH_KEY
+    absent("the hash key tables");
+`else
+    ->read_hash_keys;
+    #1;
+    tb_hash_key_done(now_ps());
+`endif
+  endtask
+
+  // Relay cases
+  // Each case starts its event at a pin where one exists. The context and
+  // direction stalls have no pin that causes them, so they are forced on
+  // internal nets: the table responses of an engine, or the verdicts that
+  // egress of one ingress port takes.
+  task automatic start_event(input int event_code, input int target);
+    case (event_code)
+      0: ref_running = 1'b0;
+      1: force `TB_CORE_PLL_LOCKED = 1'b0;
+      2:
+      case (target)
+        0: force `TB_TABLE_RESPONSE_VALID[0] = 1'b0;
+        1: force `TB_TABLE_RESPONSE_VALID[1] = 1'b0;
+        2: force `TB_TABLE_RESPONSE_VALID[2] = 1'b0;
+        default: force `TB_TABLE_RESPONSE_VALID[3] = 1'b0;
+      endcase
+      default:
+      case (target)
+        0: force `TB_RESOLVE_VALID(0)[0] = 1'b0;
+        1: force `TB_RESOLVE_VALID(0)[1] = 1'b0;
+        2: force `TB_RESOLVE_VALID(1)[0] = 1'b0;
+        3: force `TB_RESOLVE_VALID(1)[1] = 1'b0;
+        4: force `TB_RESOLVE_VALID(2)[0] = 1'b0;
+        5: force `TB_RESOLVE_VALID(2)[1] = 1'b0;
+        6: force `TB_RESOLVE_VALID(3)[0] = 1'b0;
+        default: force `TB_RESOLVE_VALID(3)[1] = 1'b0;
+      endcase
+    endcase
+  endtask
+
+  task automatic end_event(input int event_code, input int target);
+    case (event_code)
+      0: ref_running = 1'b1;
+      1: release `TB_CORE_PLL_LOCKED;
+      2:
+      case (target)
+        0: release `TB_TABLE_RESPONSE_VALID[0];
+        1: release `TB_TABLE_RESPONSE_VALID[1];
+        2: release `TB_TABLE_RESPONSE_VALID[2];
+        default: release `TB_TABLE_RESPONSE_VALID[3];
+      endcase
+      default:
+      case (target)
+        0: release `TB_RESOLVE_VALID(0)[0];
+        1: release `TB_RESOLVE_VALID(0)[1];
+        2: release `TB_RESOLVE_VALID(1)[0];
+        3: release `TB_RESOLVE_VALID(1)[1];
+        4: release `TB_RESOLVE_VALID(2)[0];
+        5: release `TB_RESOLVE_VALID(2)[1];
+        6: release `TB_RESOLVE_VALID(3)[0];
+        default: release `TB_RESOLVE_VALID(3)[1];
+      endcase
+    endcase
+  endtask
+
   // Scenario
   string  scenario = "tests/cases/top/mixed.scn";
   string  rules = "build/kasm/rules/default/rules.hex";
   string  sram_image = "build/kasm/rules/default/sram.hex";
   string  program_image = "build/kasm/program.hex";
+  string  swap_image = "";
   string  dump = "";
   string  frame_log = "";
   int     seed = 1;
@@ -194,6 +435,15 @@ module top_tb;
   real    ppm;
   real    waited_ns;
   int     file;
+  int     write;
+  int     address;
+  int     data;
+  int     status;
+  int     value;
+  int     unknown;
+  int     delay_ns;
+  int     first_cycle;
+  longint started_ps;
 
   task automatic absent(input string what);
     tb_fail({"check cannot run, missing from the design under test: ", what}, now_ps());
@@ -208,6 +458,31 @@ module top_tb;
     end
   endtask
 
+  function automatic logic domain_in_reset(input int domain);
+    case (domain)
+      0: return `TB_CORE_RESET;
+      1: return `TB_ENGINE_RESET;
+      2: return `TB_SRAM_RESET;
+      default: return `TB_HOST_RESET;
+    endcase
+  endfunction
+
+  // Wait for the release of a domain, to start a transfer in its first cycle
+  // The reset may have begun before the transfer ahead of this one ended, so
+  // the domain is polled rather than waited on for an edge.
+  task automatic await_release(input int domain);
+    waited_ns = 0.0;
+    while (!domain_in_reset(domain) && waited_ns < 10000.0) begin
+      #1;
+      waited_ns += 1.0;
+    end
+    if (!domain_in_reset(domain)) begin
+      tb_fail("check cannot run: the domain was not in reset before the first-cycle access", now_ps());
+      return;
+    end
+    while (domain_in_reset(domain)) #1;
+  endtask
+
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("rules=%s", rules));
@@ -216,17 +491,21 @@ module top_tb;
     void'($value$plusargs("sram_dump=%s", dump));
     void'($value$plusargs("frame_log=%s", frame_log));
     void'($value$plusargs("seed=%d", seed));
-    if (tb_open(scenario, rules, sram_image, seed, dump, frame_log) != 0) begin
+    void'($value$plusargs("swap_program=%s", swap_image));
+    tb_swap_program(swap_image);
+    if (tb_open(scenario, rules, sram_image, program_image, seed, dump, frame_log) != 0) begin
       tb_fail("the testbench could not start", now_ps());
       tb_finish(now_ps());
     end
 
-    // Offset the reference and the PLL models with it
+    // Offset the reference and the PLL models with it, and run SCK at host_clk / 8
     ppm = tb_ref_ppm();
     ref_half_ns = 20.0 / (1.0 + ppm * 1.0e-6);
+    sck_half_ns = 80.0 / (1.0 + ppm * 1.0e-6);
     #0.001;
     `TB_CORE_PLL_PPM   = int'(ppm);
     `TB_ENGINE_PLL_PPM = int'(ppm);
+    `TB_OSC_PERCENT    = tb_osc_percent();
 
     // Load the rule tables and the program
 `ifdef TB_ABSENT_MEMORIES
@@ -254,6 +533,9 @@ module top_tb;
 `ifdef TB_ABSENT_SRAM_DRIVE
     absent("the SRAM data drive enable");
 `endif
+`ifdef TB_ABSENT_POLICERS
+    tb_absent_policers();
+`endif
 
     // Power up
     #1000;
@@ -262,6 +544,7 @@ module top_tb;
     if (waited_ns >= 400000.0) tb_fail("the design did not leave reset within 400 us", now_ps());
     $display("top_tb: %0.3f us: every domain is out of reset", $realtime / 1000.0);
     sram_armed = 1'b1;
+    dump_hash_keys();
 
     // Run the scenario
     forever begin
@@ -269,13 +552,15 @@ module top_tb;
       case (command)
         1: #(duration_ps / 1000.0);
 
+        // Reset forced at clock_reset, where no register or pin can cause it alone
         2: begin
           tb_reset_request(argument, 1, now_ps());
           case (argument)
             0: force `TB_REQUEST_CORE = 1'b1;
             1: force `TB_REQUEST_ENGINE = 1'b1;
             2: force `TB_REQUEST_SRAM = 1'b1;
-            default: force `TB_REQUEST_HOST = 1'b1;
+            3: force `TB_REQUEST_HOST = 1'b1;
+            default: force `TB_POWER_ON_RESET = 1'b1;
           endcase
           #(duration_ps / 1000.0);
 
@@ -285,7 +570,8 @@ module top_tb;
             0: force `TB_REQUEST_CORE = 1'b0;
             1: force `TB_REQUEST_ENGINE = 1'b0;
             2: force `TB_REQUEST_SRAM = 1'b0;
-            default: force `TB_REQUEST_HOST = 1'b0;
+            3: force `TB_REQUEST_HOST = 1'b0;
+            default: force `TB_POWER_ON_RESET = 1'b0;
           endcase
           tb_reset_request(argument, 0, now_ps());
         end
@@ -309,6 +595,41 @@ module top_tb;
           end
           if (tb_quiet(now_ps()) == 0) $display("top_tb: %0.3f us: still busy after the drain time", $realtime / 1000.0);
           #2000;
+        end
+
+        // Host transfers queued by the bridge
+        5: begin
+          while (tb_host_next(write, address, data, delay_ns, first_cycle) != 0) begin
+            if (delay_ns > 0) #(delay_ns);
+            if (first_cycle >= 0) await_release(first_cycle);
+            spi_access(write, address, data, status, value, unknown);
+            tb_host_done(status, value, unknown, now_ps());
+          end
+        end
+
+        6: dump_counter_memory();
+
+        10: dump_hash_keys();
+
+        7: flip_counter_bits(argument, int'(tb_arg(0)), int'(tb_arg(1)));
+
+        // Relay case: start the event and time relay_drive until it falls
+        8: begin
+          started_ps = now_ps();
+          tb_event(argument, 1, started_ps);
+          start_event(argument, int'(tb_arg(0)));
+          waited_ns = 0.0;
+          while ((relay_drive & 4'(tb_arg(1))) != 4'd0 && waited_ns < duration_ps / 1000.0) begin
+            #10;
+            waited_ns += 10.0;
+          end
+          tb_relay_measured({28'd0, relay_drive}, now_ps() - started_ps,
+                            now_ps() - age_start(argument, int'(tb_arg(0)), started_ps), now_ps());
+        end
+
+        9: begin
+          end_event(argument, int'(tb_arg(0)));
+          tb_event(argument, 0, now_ps());
         end
 
         default: begin

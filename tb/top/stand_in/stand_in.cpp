@@ -38,6 +38,7 @@ struct Held {
     bool write = false;
     uint32_t written = 0;
     uint64_t hold_ps = 0;
+    bool classified = false;
 };
 
 using HeldPointer = std::shared_ptr<Held>;
@@ -80,6 +81,16 @@ struct Link {
     std::deque<HeldPointer> ends;
 };
 
+struct PoliceUpdate {
+    int index;
+    uint32_t stamp;
+    int length;
+    int pass;
+    int engine;
+    int port;
+    int seq;
+};
+
 struct SramOperation {
     bool write;
     uint32_t address;
@@ -114,6 +125,14 @@ struct StandIn {
     bool burst_done = false;
     bool dead_port = false;
     std::vector<uint32_t> diverged;
+    std::deque<PoliceUpdate> police;
+    uint64_t police_last_ps = 0;
+    Held *classifying = nullptr;
+    int bypass = 0;
+    bool program_replaced = false;
+    uint32_t counter_high = 0;
+    int police_count = 0;
+    std::vector<uint64_t> counts = std::vector<uint64_t>(4096, 0);
 };
 
 StandIn stand_in;
@@ -133,10 +152,20 @@ bool fault_is(const char *name)
 
 void classify(Held &held, uint64_t now_ps)
 {
+    // The only program the testbench swaps in drops every frame with rule 15
+    if (stand_in.program_replaced) {
+        held.code = 1;
+        held.rule = 15;
+        held.lock = false;
+        return;
+    }
     uint32_t before = held.lock ? kenema_model_sram_word(stand_in.model, held.flow_address) : 0;
     int rule = 0;
+    stand_in.classifying = &held;
     held.code = kenema_model_classify(stand_in.model, held.port, held.bytes.data(),
-                                      static_cast<int>(held.bytes.size()), 0, &rule, nullptr);
+                                      static_cast<int>(held.bytes.size()),
+                                      static_cast<unsigned>(held.stored_ps / (8 * ns)), &rule, nullptr);
+    stand_in.classifying = nullptr;
     held.rule = rule;
     if (held.code < 0) {
         tb_fail("stand-in: the model refused a stored frame", static_cast<long long>(now_ps));
@@ -160,8 +189,20 @@ void post_write(Held &held)
         stand_in.sram_queue.push_back({true, held.flow_address, held.written, 0, true});
 }
 
+// Police from the model's own buckets and trace each update
+int police_hook(void *, int policer, int, unsigned stamp, unsigned length)
+{
+    Held *held = stand_in.classifying;
+    int pass = kenema_model_police(stand_in.model, policer, stamp, length);
+    if (held)
+        stand_in.police.push_back({policer, stamp, static_cast<int>(length), pass, held->port / 2, held->port % 2,
+                                   held->seq});
+    return pass;
+}
+
 void core_reset_all()
 {
+    kenema_model_core_reset(stand_in.model);
     for (Port &port : stand_in.ports) {
         port.fifo.clear();
         port.open = nullptr;
@@ -188,6 +229,11 @@ extern "C" {
 int si_open(const char *rules, const char *sram, const char *fault)
 {
     stand_in.model = kenema_model_open(rules, sram);
+    if (stand_in.model) {
+        kenema_model_set_police_hook(stand_in.model, police_hook, nullptr);
+        for (int index = 0; index < 128; index++)
+            kenema_model_set_hash_key(stand_in.model, index, current_hash_key()[index]);
+    }
     stand_in.fault = fault ? fault : "";
     if (!stand_in.fault.empty())
         std::printf("stand-in: planted fault %s\n", fault);
@@ -318,9 +364,15 @@ int si_mac(int port_number, int present, int core_reset, long long now_ps, int *
         port.next_seq = (port.next_seq + 1) % 64;
         if (port_number == 3 && fault_is("seq") && held->seq == 10)
             port.next_seq = (port.next_seq + 1) % 64;
-        held->lock = flow_entry(held->bytes, port_number, held->flow_address);
+        held->lock = flow_entry(held->bytes, port_number, held->flow_address) && !stand_in.program_replaced;
         port.ring.push_back(held);
-        stand_in.links[port_number / 2].waiting.push_back(held);
+        if (stand_in.bypass >> (port_number / 2) & 1) {
+            held->ended = true;
+            held->code = forward;
+            held->dispatched = true;
+        } else {
+            stand_in.links[port_number / 2].waiting.push_back(held);
+        }
     } else {
         port.counters[frame.status + 1]++;
     }
@@ -336,7 +388,7 @@ int si_stat(int port, int select)
 
 // One engine_clk cycle of link e: dispatch, grants, ends and their traces
 int si_engine(int number, int engine_reset, long long now_ps, int *grant_port, int *grant_seq, int *end_port,
-              int *end_seq, int *verdict, int *rule)
+              int *end_seq, int *verdict, int *rule, int *bytes)
 {
     Link &link = stand_in.links[number];
     uint64_t now = static_cast<uint64_t>(now_ps);
@@ -423,15 +475,18 @@ int si_engine(int number, int engine_reset, long long now_ps, int *grant_port, i
         if (fault_is("double_grant") && ++stand_in.grant_count == 12)
             link.grants.push_front(held);
     }
-    if (!link.ends.empty() && (!link.ends.front()->lock || link.ends.front()->grant_traced)) {
+    if (!link.ends.empty() && !link.ends.front()->lock && !link.ends.front()->classified) {
+        classify(*link.ends.front(), now);
+        link.ends.front()->classified = true;
+    }
+    bool police_quiet = stand_in.police.empty() && now > stand_in.police_last_ps;
+    if (!link.ends.empty() && police_quiet && (!link.ends.front()->lock || link.ends.front()->grant_traced)) {
         HeldPointer held = link.ends.front();
         link.ends.pop_front();
         if (fault_is("stuck") && stand_in.ends == 29) {
             stand_in.ends++;
             return events;
         }
-        if (!held->lock)
-            classify(*held, now);
         stand_in.ends++;
         if (stand_in.ends == 15 && fault_is("verdict"))
             held->code ^= 1;
@@ -448,6 +503,11 @@ int si_engine(int number, int engine_reset, long long now_ps, int *grant_port, i
         *end_seq = held->seq;
         *verdict = held->code;
         *rule = held->rule;
+        *bytes = static_cast<int>(held->bytes.size());
+        if (held->code != fault && held->rule >= 0 && held->rule < 2048) {
+            stand_in.counts[2 * held->rule]++;
+            stand_in.counts[2 * held->rule + 1] += held->bytes.size();
+        }
         events |= 2;
     }
     return events;
@@ -489,9 +549,10 @@ int si_tx(int port_number, int core_reset, long long now_ps)
         if (held->hold_ps > now)
             return 0;
 
-        // Planted faults take the first chance after ten frames
+        // Planted faults take the first chance after ten frames. The late frame
+        // waits for forty, because frames of the first 2 us may be held anyway.
         stand_in.sent++;
-        bool chance = stand_in.sent >= 10 && !stand_in.planted;
+        bool chance = stand_in.sent >= (fault_is("late") ? 40 : 10) && !stand_in.planted;
         if (chance && fault_is("late")) {
             held->hold_ps = now + 5000 * ns;
             stand_in.planted = true;
@@ -609,6 +670,98 @@ void si_sram_data(long long value, long long now_ps)
                       operation.address, static_cast<unsigned long long>(word), operation.expected);
         tb_fail(text, now_ps);
     }
+}
+
+// One policer update a cycle, in the order the model applied them
+int si_police(long long now_ps, int *index, int *stamp, int *length, int *pass, int *engine, int *port, int *seq)
+{
+    if (stand_in.police.empty())
+        return 0;
+    PoliceUpdate update = stand_in.police.front();
+    stand_in.police.pop_front();
+    if (fault_is("police") && ++stand_in.police_count == 20)
+        update.pass ^= 1;
+    stand_in.police_last_ps = static_cast<uint64_t>(now_ps);
+    *index = update.index;
+    *stamp = static_cast<int>(update.stamp);
+    *length = update.length;
+    *pass = update.pass;
+    *engine = update.engine;
+    *port = update.port;
+    *seq = update.seq;
+    return 1;
+}
+
+// Registers behind the host port that the model holds
+int si_counter(int address)
+{
+    int index = (address & 0x1FFF) / 2;
+    uint64_t value = stand_in.counts[static_cast<size_t>(index)];
+    if (address & 1)
+        return static_cast<int>(stand_in.counter_high);
+    stand_in.counter_high = static_cast<uint32_t>(value >> 32);
+    return static_cast<int>(value);
+}
+
+int si_policer(int address)
+{
+    unsigned fields[4] = {0, 0, 0, 0};
+    kenema_model_policer(stand_in.model, (address >> 2) & 15, &fields[0], &fields[1], &fields[2], &fields[3]);
+    return static_cast<int>(fields[address & 3]);
+}
+
+void si_control(int control, int program_replaced)
+{
+    stand_in.bypass = (control >> 4) & 15;
+    stand_in.program_replaced = program_replaced != 0;
+}
+
+void si_policer_write(int address, int data)
+{
+    unsigned fields[4] = {0, 0, 0, 0};
+    int index = (address >> 2) & 15;
+    kenema_model_policer(stand_in.model, index, &fields[0], &fields[1], &fields[2], &fields[3]);
+    fields[address & 3] = static_cast<unsigned>(data);
+    kenema_model_set_policer(stand_in.model, index, fields[0], fields[1], fields[2], fields[3]);
+}
+
+// One word of the counter memory: the packet and byte counters of a rule, each
+// with the Hsiao check bits of the design
+void si_counter_word(int word, int *word0, int *word1, int *word2, int *word3, int *word4)
+{
+    static uint8_t columns[64];
+    static bool ready = false;
+    if (!ready) {
+        int next = 0;
+        for (int weight = 3; weight <= 5; weight += 2)
+            for (int value = 0; value < 256 && next < 64; value++)
+                if (__builtin_popcount(static_cast<unsigned>(value)) == weight)
+                    columns[next++] = static_cast<uint8_t>(value);
+        ready = true;
+    }
+    uint32_t bits[5] = {0, 0, 0, 0, 0};
+    for (int half = 0; half < 2; half++) {
+        uint64_t data = stand_in.counts[static_cast<size_t>(2 * word + half)];
+        uint8_t check = 0;
+        for (int bit = 0; bit < 64; bit++)
+            if ((data >> bit) & 1)
+                check ^= columns[bit];
+        for (int bit = 0; bit < 72; bit++) {
+            int value = bit < 64 ? static_cast<int>((data >> bit) & 1) : (check >> (bit - 64)) & 1;
+            int position = 72 * half + bit;
+            bits[position / 32] |= static_cast<uint32_t>(value) << (position % 32);
+        }
+    }
+    *word0 = static_cast<int>(bits[0]);
+    *word1 = static_cast<int>(bits[1]);
+    *word2 = static_cast<int>(bits[2]);
+    *word3 = static_cast<int>(bits[3]);
+    *word4 = static_cast<int>(bits[4]);
+}
+
+int si_hash_key(int word)
+{
+    return static_cast<int>(current_hash_key()[word & 127]);
 }
 
 }
