@@ -41,9 +41,10 @@ and says so where that test does not exist yet.
        once granted. A lock is released by the write or by any end of the
        holder's frame. The watchdog ages each context and each direction.
      - Murphi models with faults and resets (fourteen seeded faults caught).
-       The testbench cases listed in the flow lock section are not all
-       written yet, and the stuck-direction case waits for the watchdog,
-       which is not built.
+       Watchdog unit test (context and direction ages, sticky trip), and the
+       top-level relay_context and relay_direction scenarios, in which one
+       context never retires or one direction stops while the other runs and
+       the relay time is measured against the relay bound.
    * - R3
      - medium
      - Order against the model. Locks were granted in the order contexts
@@ -54,7 +55,9 @@ and says so where that test does not exist yet.
        trace that the testbench follows when it calls the model. Policers
        refill by arrival stamp.
      - Top-level testbench with overlapping frames of one flow on both ports.
-       Policer case (policers not built).
+       Policer unit test (stamp rule, trace order), and the top-level mixed
+       and counters scenarios with ARP floods, in which the RTL's policer
+       trace is applied to the model in trace order.
    * - R4
      - high
      - Counter forwarding window. Block RAM output, SECDED decode, a 64-bit add
@@ -64,8 +67,10 @@ and says so where that test does not exist yet.
      - Every operation compares its index with all operations in flight
        through the write cycle and takes the newest value. A double-bit error
        skips the write, latches the index and flags the host.
-     - Counter unit not built. Planned: assertion on every counter against the
-       model, same-index updates at distances 1 to 8, ECC injection.
+     - Counter unit test (every distance 1 to 8 separately, single- and
+       double-bit injection), and the top-level counters scenario: every
+       counter against the model, the distances seen at the counter unit, and
+       ECC injection read back through the host port.
    * - R5
      - high
      - One-sided FIFO reset. Port 5's RXC stopped 25 words into a frame. The
@@ -83,8 +88,10 @@ and says so where that test does not exist yet.
        never dropped.
      - Watchdog and relay drive on the on-chip oscillator, with a ref_clk
        presence check.
-     - Clock and reset unit test of the presence and lock outputs. Relay
-       timing test waits for the watchdog (not built).
+     - Clock and reset unit test of the presence and lock outputs, the
+       watchdog unit test at the nominal oscillator and 15 % either way, and
+       the top-level relay_ref and relay_pll scenarios, which stop ref_clk or
+       drop the core PLL lock and measure the relay time.
    * - R7
      - medium
      - PLL B VCO at its floor. 80 and 100 MHz share a VCO only at multiples of
@@ -114,8 +121,9 @@ and says so where that test does not exist yet.
        flow entry.
      - The SRAM domain drains before it resets, and its pin registers reset
        synchronously.
-     - SRAM-domain reset in mid-traffic with writes in flight (not written
-       yet).
+     - The top-level reset_sram scenario resets the SRAM domain with flow
+       writes in flight, the SRAM model checks that no write carries undefined
+       data, and the flow state is compared with the model afterwards.
    * - S1
      - high
      - Core reset alone with ten frames in engine 0. The rings and sequence
@@ -137,7 +145,8 @@ and says so where that test does not exist yet.
      - A negative interval counts as zero and the later stamp is kept.
        Stamps restart after a core reset. Policer updates are traced with
        their stamps and applied to the model in that order.
-     - Policers not built. The rule is in the specification.
+     - Policer unit test with an older stamp (zero interval, stamp kept), and
+       the trace-ordered model in the top-level testbench.
    * - S3
      - high
      - An engine reset asserted asynchronously cleared the address and write
@@ -155,7 +164,9 @@ and says so where that test does not exist yet.
        were served from the table, so the host's write was never seen.
      - Host accesses to the flow table go through the owning engine's lock
        table as a seventeenth requester.
-     - Murphi models include the host. Host port not built.
+     - Murphi models include the host. The top-level meets scenario writes a
+       flow entry through the host port while a frame holds its lock, and the
+       next holder sees the host's value.
 
 Review of the specification
 ---------------------------
@@ -180,9 +191,17 @@ specification only. The rows marked open stay in the known issues.
      - A flow is identified by a 32-bit hash only, and the CRC is linear, so a
        SYN to a refused service can be crafted to match an established flow's
        entry and is forwarded.
-     - Open. A full key needs four SRAM words per flow against the three
-       accesses a frame may use. Listed in the known issues.
-     - None.
+     - Flow and host keys are hashed with a keyed tabulation hash (HASH) whose
+       4,096-bit key the host writes through HASH_KEY, and the tables are
+       cleared after each new key. A frame of no open flow then matches an
+       entry with a chance of at most 3f x 2^-16, where f is the occupied
+       fraction of the flow table (classification section). Still open: two
+       IPv6 sources that fold to the same 32 bits, the public default key
+       until the host writes one, and flows of two protocols whose first
+       words differ by the protocol numbers.
+     - Simulator tests test_default_hash_key and test_default_key_spreads,
+       the model's hash vectors, the program tests under a random key, and
+       the engine co-simulation with the key written through its port.
    * - T2
      - high
      - An allowed SYN whose index collides with a live flow replaced the live
@@ -233,12 +252,14 @@ specification only. The rows marked open stay in the known issues.
        the faulted frames.
      - The counter unit resets only at power-up and on PLL B lock loss, and
        dispatch counts the frames that a reset faulted.
-     - Counter unit not built.
+     - Counter unit test of the reset rule, and the top-level reset_engine
+       scenario, after which every counter still matches the model.
    * - T9
      - medium
      - A host flow-table read had no tag and could miss its SPI byte.
      - The host reads with tag 16 in two steps, with a busy status.
-     - Host port not built.
+     - Engine register unit test (SRAM_DATA busy until the data arrives), and
+       the top-level meets scenario.
    * - T10
      - medium
      - The host table is direct-mapped, so two colliding addresses cannot both
@@ -251,7 +272,8 @@ specification only. The rows marked open stay in the known issues.
      - A host reset cleared CONTROL and put every link into bypass.
      - CONTROL, FAULT_ACTION and the interrupt enables reset only at power-up
        and on PLL A lock loss.
-     - Host port not built.
+     - Host port unit test, and the top-level reset_host scenario with a
+       transfer in progress.
    * - T12
      - low
      - Undefined encodings, a FAULT_ACTION contradiction, the global clock

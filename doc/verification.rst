@@ -748,3 +748,44 @@ replaces the source file of the same name:
 
 With idle ports the design never drives sram_dq or phy_mdio in the window, so
 only their drive enables are checked there.
+
+Planted faults
+--------------
+
+``tools/mutation/mutants.tsv`` lists faults planted one at a time in a copy
+of the tree. Each row names a group, and the group's own check must fail on the
+copy. The rows are drawn by ``python3 tools/mutation/mutate.py draw``, which
+picks a line at random and one operator from a fixed list, and they are run by
+``make mutation-check`` in CI. A row is never removed. A fault whose line has
+moved is planted at the line's new place if the same text occurs exactly once
+in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Files
+     - Check that must fail
+   * - constraints
+     - constraints/kenema_acl.lpf
+     - the pin check on the synthesized netlist
+   * - engine, port, mac, cdc, centre
+     - rtl/engine, rtl/port, rtl/mac, rtl/cdc, rtl/centre without the counters
+     - the unit tests of that folder
+   * - counters
+     - rule_counters.sv and policers.sv
+     - ``make test-counters``
+   * - host
+     - rtl/host
+     - ``make test-host``
+   * - watchdog
+     - watchdog.sv, stall_monitor.sv, direction_monitor.sv
+     - ``make test-watchdog``
+   * - assembler
+     - tools/kasm/kasm.py
+     - ``make test-kasm``
+
+Row M7 sets the reset value of the stall monitor's previous toggle to 1. The
+monitor ignores the toggle in the first cycle after reset through its primed
+flag, so the value is never seen and the row is listed as equivalent. M8 was
+drawn from the same group in its place.
