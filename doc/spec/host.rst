@@ -267,9 +267,11 @@ core_registers drives one statistics select to all eight MACs
 (mac_stat_select) and one to all four links (link_stat_select, which port_pair
 passes to both packet buffers and to header dispatch). In the cycle after
 bus_start it sets the select for the counter named by the address, and a
-one-hot pick of the unit to read. The cycle after, each link ORs the values of
-its picked units into a register, and the cycle after that the four link
-registers are ORed into bus_read_data. bus_done comes three cycles after
+one-hot pick of the unit to read. The top level registers the selects at every
+port and link and registers every statistics value on its way back, so the
+values are steady two cycles later. The cycle after that, each link ORs the
+values of its picked units into a register, and the cycle after that the four
+link registers are ORed into bus_read_data. bus_done comes five cycles after
 bus_start. A select of 15 for the MACs and 3 for the links reads zero and is
 used when no counter of that kind is addressed.
 

@@ -51,7 +51,7 @@ module core_registers (
   logic [7:0] mac_pick;
   logic [7:0] buffer_pick;
   logic [3:0] dispatch_pick;
-  logic [1:0] stage;
+  logic [3:0] stage;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -86,16 +86,18 @@ module core_registers (
     end
   end
 
-  // Answer three cycles after the start
+  // Answer five cycles after the start
+  // The top level registers the selects and the values once each on their
+  // way across the die.
   always_ff @(posedge clk) begin
     if (reset) begin
       stage         <= '0;
       bus_done      <= 1'b0;
       bus_read_data <= '0;
     end else begin
-      stage    <= {stage[0], bus_start};
-      bus_done <= stage[1];
-      if (stage[1]) bus_read_data <= link_value[0] | link_value[1] | link_value[2] | link_value[3];
+      stage    <= {stage[2:0], bus_start};
+      bus_done <= stage[3];
+      if (stage[3]) bus_read_data <= link_value[0] | link_value[1] | link_value[2] | link_value[3];
     end
   end
 

@@ -471,6 +471,21 @@ module kenema_acl_top #(
   // RGMII MACs
   for (genvar k = 0; k < 8; k++) begin : port
     logic        fifo_drop;
+    logic [3:0]  stat_select;
+    logic [31:0] stat_value;
+
+    // Register the statistics select and value at the port
+    // They cross the die to and from the core register block, and the block
+    // waits for both registers.
+    always_ff @(posedge core_clk) begin
+      if (core_reset_link[k/2]) begin
+        stat_select       <= 4'd15;
+        mac_stat_value[k] <= '0;
+      end else begin
+        stat_select       <= mac_stat_select;
+        mac_stat_value[k] <= stat_value;
+      end
+    end
 
     mac_receive mac_rx (
         .rx_clk          (rgmii_rxc[k]),
@@ -515,8 +530,8 @@ module kenema_acl_top #(
         .fifo_drop     (fifo_drop),
         .tx_frame_done (tx_frame_done[k]),
         .tx_frame_bytes(tx_frame_bytes[k]),
-        .stat_select   (mac_stat_select),
-        .stat_value    (mac_stat_value[k])
+        .stat_select   (stat_select),
+        .stat_value    (stat_value)
     );
   end
 
@@ -545,6 +560,22 @@ module kenema_acl_top #(
     logic [1:0]               frame_waiting;
     logic [1:0]               frame_released;
     logic [15:0]              context_start;
+    logic [1:0]               link_select;
+    logic [1:0][31:0]         link_buffer_stat;
+    logic [31:0]              link_dispatch_stat;
+
+    // Register the statistics select and values at the link
+    always_ff @(posedge core_clk) begin
+      if (core_reset_link[e]) begin
+        link_select                <= 2'd3;
+        buffer_stat[2*e+1:2*e]     <= '0;
+        dispatch_stat[e]           <= '0;
+      end else begin
+        link_select                <= link_stat_select;
+        buffer_stat[2*e+1:2*e]     <= link_buffer_stat;
+        dispatch_stat[e]           <= link_dispatch_stat;
+      end
+    end
 
     // Bring the engine state into core_clk
     sync_bit #(.WIDTH(2)) engine_state (
@@ -583,9 +614,9 @@ module kenema_acl_top #(
         .tx_frame_done   (tx_frame_done[2*e+1:2*e]),
         .frame_waiting   (frame_waiting),
         .frame_released  (frame_released),
-        .stat_select     (link_stat_select),
-        .buffer_stat     (buffer_stat[2*e+1:2*e]),
-        .dispatch_stat   (dispatch_stat[e])
+        .stat_select     (link_select),
+        .buffer_stat     (link_buffer_stat),
+        .dispatch_stat   (link_dispatch_stat)
     );
 
     // Descriptors into engine_clk

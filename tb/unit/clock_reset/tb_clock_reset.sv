@@ -110,6 +110,8 @@ module tb_clock_reset;
   logic       engine_reset;
   logic       sram_reset;
   logic       host_reset;
+  logic       engine_power_reset;
+  logic       host_power_reset;
   logic [7:0] rx_reset;
   logic [7:0] rx_clock_present;
   logic       sram_drain_request;
@@ -140,6 +142,8 @@ module tb_clock_reset;
       .engine_reset         (engine_reset),
       .sram_reset           (sram_reset),
       .host_reset           (host_reset),
+      .engine_power_reset   (engine_power_reset),
+      .host_power_reset     (host_power_reset),
       .rx_reset             (rx_reset),
       .rx_clock_present     (rx_clock_present),
       .sram_drain_request   (sram_drain_request),
@@ -319,6 +323,11 @@ module tb_clock_reset;
   int changes_present = 0;
 
   always @(core_reset) changes_core++;
+
+  // Resets of the state kept across host requests
+  int changes_power = 0;
+
+  always @(engine_power_reset or host_power_reset) changes_power++;
   always @(engine_reset) changes_engine++;
   always @(sram_reset) changes_sram++;
   always @(host_reset) changes_host++;
@@ -458,6 +467,7 @@ module tb_clock_reset;
   // Host reset of the core, engine or host domain alone
   task automatic host_reset_domain(input int domain);
     string name;
+    int    power_before;
     int    request_edges;
     int    clear_edges;
     int    core_before;
@@ -469,6 +479,7 @@ module tb_clock_reset;
 
     name = domain == 0 ? "core" : domain == 1 ? "engine" : "host";
     $display("host reset of the %s domain", name);
+    power_before  = changes_power;
     core_before   = changes_core;
     engine_before = changes_engine;
     sram_before   = changes_sram;
@@ -527,6 +538,8 @@ module tb_clock_reset;
           (domain == 2) == (changes_host != host_before) && changes_sram == sram_before &&
           changes_rx == rx_before && changes_osc == osc_before, {"only the ", name,
                                                                  " reset moved, with the engine domain after a core reset"});
+    check(changes_power == power_before && engine_power_reset === 1'b0 && host_power_reset === 1'b0,
+          {"engine_power_reset and host_power_reset stay low through the ", name, " reset"});
   endtask
 
   // Host reset of the SRAM domain, drained or timed out

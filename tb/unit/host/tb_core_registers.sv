@@ -101,7 +101,7 @@ module tb_core_registers;
   endfunction
 
   // One access, answered three cycles after bus_start
-  localparam int DONE_LATENCY = 3;
+  localparam int DONE_LATENCY = 5;
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data);
