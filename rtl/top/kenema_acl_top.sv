@@ -56,6 +56,8 @@ module kenema_acl_top #(
   logic       sram_reset;
   logic       host_reset;
   logic       engine_power_reset;
+  logic       counter_reset;
+  logic       event_reset;
   logic       host_power_reset;
   logic       engine_reset_bridge;
   logic       engine_reset_tables;
@@ -220,7 +222,7 @@ module kenema_acl_top #(
   // the toggle high would show as an event.
   sync_pulse counter_error_sync (
       .source_clk       (engine_clk),
-      .source_reset     (engine_power_reset),
+      .source_reset     (event_reset),
       .source_pulse     (counter_error_engine),
       .destination_clk  (host_clk),
       .destination_reset(host_reset),
@@ -229,7 +231,7 @@ module kenema_acl_top #(
 
   sync_pulse engine_fault_sync (
       .source_clk       (engine_clk),
-      .source_reset     (engine_power_reset),
+      .source_reset     (event_reset),
       .source_pulse     (engine_fault_engine),
       .destination_clk  (host_clk),
       .destination_reset(host_reset),
@@ -360,6 +362,17 @@ module kenema_acl_top #(
   end
 
   assign {engine_reset_sram, engine_reset_registers, engine_reset_tables, engine_reset_bridge} = ~centre_running;
+
+  // Copy the power-level engine reset for the counters and the event crossings
+  logic [1:0] power_running;
+
+  initial power_running = '0;
+
+  for (genvar unit = 0; unit < 2; unit++) begin : power_copy
+    (* keep *) always_ff @(posedge engine_clk) power_running[unit] <= !engine_power_reset;
+  end
+
+  assign {event_reset, counter_reset} = ~power_running;
 
   // Per-port and per-link signals
   logic [7:0]       frame_word_valid;
@@ -555,6 +568,9 @@ module kenema_acl_top #(
     logic                     core_verdict_valid;
     logic                     core_verdict_ready;
     logic [VERDICT_WIDTH-1:0] core_verdict_data;
+    logic                     fifo_verdict_valid;
+    logic                     fifo_verdict_ready;
+    logic [VERDICT_WIDTH-1:0] fifo_verdict_data;
     logic                     engine_in_reset;
     logic                     engine_idle;
     logic [1:0]               frame_waiting;
@@ -659,9 +675,26 @@ module kenema_acl_top #(
         .write_free  (),
         .read_clk    (core_clk),
         .read_reset  (core_reset_link[e]),
-        .read_valid  (core_verdict_valid),
-        .read_data   (core_verdict_data),
-        .read_enable (core_verdict_valid && core_verdict_ready)
+        .read_valid  (fifo_verdict_valid),
+        .read_data   (fifo_verdict_data),
+        .read_enable (fifo_verdict_valid && fifo_verdict_ready)
+    );
+
+    // Register verdicts between the queue and dispatch
+    // Dispatch checks a verdict against its slot tables before it takes it,
+    // and that check behind the queue's read logic was the longest core_clk
+    // path. The buffer is emptied while the engine is in reset, as the queue
+    // is, and dispatch discards any verdict whose slot is no longer
+    // outstanding.
+    skid_buffer #(.WIDTH(VERDICT_WIDTH)) verdict_register (
+        .clk      (core_clk),
+        .reset    (core_reset_link[e] || engine_in_reset),
+        .in_valid (fifo_verdict_valid),
+        .in_ready (fifo_verdict_ready),
+        .in_data  (fifo_verdict_data),
+        .out_valid(core_verdict_valid),
+        .out_ready(core_verdict_ready),
+        .out_data (core_verdict_data)
     );
 
     engine #(.ENGINE(e)) engine (
@@ -836,7 +869,7 @@ module kenema_acl_top #(
 
   rule_counters counters (
       .clk             (engine_clk),
-      .reset           (engine_power_reset),
+      .reset           (counter_reset),
       .update_valid    (counter_update_valid),
       .update_rule     (counter_update_rule),
       .update_bytes    (counter_update_bytes),

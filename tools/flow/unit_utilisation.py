@@ -55,6 +55,7 @@ MODULE_UNITS = {
     "rule_counters": "counters",
     "policers": "counters",
     "egress": "egress",
+    "skid_buffer": "egress",
     "spi_slave": "host",
     "host_registers": "host",
     "core_registers": "host",
@@ -83,6 +84,7 @@ SHARED_MODULES = {"async_fifo", "sync_bit", "sync_pulse", "sync_session", "sync_
 # counted with the engine they feed.
 PATH_UNITS = [
     (re.compile(r"^kenema_acl_top\.link\[\d+\]\.(descriptor|verdict)_fifo$"), "engine"),
+    (re.compile(r"^kenema_acl_top\.link\[\d+\]\.verdict_register$"), "egress"),
 ]
 
 # Cell types
