@@ -65,7 +65,8 @@ The targets take these variables:
      - empty
      - Probes to leave out of the build (``MAC``, ``ENGINE``, ``COUNTERS``,
        ``MEMORIES``, ``SRAM_DRIVE``, ``RULE_COUNTERS``, ``POLICERS``,
-       ``RING``). A check that needs a probe left out is reported as failed.
+       ``RING``, ``DISPATCH``). A check that needs a probe left out is
+       reported as failed. Leaving out ``RING`` also leaves out ``DISPATCH``.
 
 The runner prints the progress of every scenario with its name in brackets,
 then one result line per scenario, and last the sum of all checks. A scenario
@@ -279,7 +280,11 @@ number. The testbench applies the update to the model's policer, compares the
 outcome and keeps it. When the model reaches the POLICE of that frame, its
 hook returns the kept outcome, so the model's verdict follows the design's
 order of updates. Host writes to the POLICER registers are applied to the
-model as well.
+model as well. An update whose frame still waits for its verdict when an
+engine or core reset begins, or that is traced during such a reset, stays
+applied to the model's policers, because the design applied it too. The model
+may never classify that frame, so the update is listed at the end of the run
+but not counted as unused.
 
 The counter unit is probed at its update inputs. Two updates of one rule in
 different engine_clk cycles count at their distance, and ``distances`` fails
@@ -455,7 +460,20 @@ frames that the specification lets it touch:
 * a frame that never reaches the ring (core reset, receive domain),
 * a stored frame that is lost or cut on the transmit pins (core reset),
 * a fault verdict (engine and SRAM resets),
+* a frame whose verdict the engine traced but dispatch had not yet taken when
+  the engine or core reset began, which dispatch may then fault and drop
+  (engine and core resets),
 * a latency above the bound, reported separately.
+
+Dispatch takes a verdict when its verdict input completes a handshake, which
+the testbench probes at the port pair of each link. From that cycle on, the
+traced verdict decides the frame, so a forwarded frame whose verdict was taken
+before the reset must still be sent. The summary gives the verdicts taken, the
+traced verdicts still queued at a reset and how many of those frames were
+never sent. It reports an error when dispatch takes a code that differs from
+the traced code of a frame still held. Without the dispatch probe (the
+stand-in), every traced verdict must decide its frame, as if dispatch had
+taken it at once.
 
 A frame that held a flow lock when a reset or fault cut it may or may not have
 written its state. Its flow entry may then end with any state that the model

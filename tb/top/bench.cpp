@@ -90,6 +90,8 @@ struct Record {
     bool bypass_either = false;
     int program = 0;
     bool stall_exempt = false;
+    bool taken = false;
+    bool verdict_risk = false;
 };
 
 struct Port {
@@ -174,6 +176,8 @@ struct PoliceOutcome {
     int pass = 0;
     int policer = 0;
     bool used = false;
+    bool reset_cut = false;
+    uint64_t at_ps = 0;
 };
 
 struct Bench {
@@ -201,6 +205,8 @@ struct Bench {
     uint64_t failed = 0;
     int printed = 0;
     uint64_t sent = 0, forwarded = 0, dropped = 0, refused = 0, faults = 0, risky = 0, not_compared = 0;
+    uint64_t verdicts_taken = 0, verdicts_at_risk = 0, verdicts_lost = 0;
+    bool dispatch_probe = true;
     uint64_t latency_max = 0, latency_raw_max = 0, latency_sum = 0, latency_count = 0, latency_reset_max = 0;
     uint64_t short_gaps = 0, gaps = 0;
     int gap_min = 1000;
@@ -806,6 +812,29 @@ void end_frame(int engine_number, int port_in_link, int seq, int verdict, int ru
     retire(port);
 }
 
+// Verdicts that dispatch takes from the verdict register. From here on the
+// traced verdict decides the frame, whatever reset follows.
+void take_verdict(int engine_number, int port_in_link, int seq, int code, uint64_t now_ps)
+{
+    int port = 2 * engine_number + port_in_link;
+    bench.verdicts_taken++;
+
+    // Drop verdicts may already be retired, so only a match is checked
+    Record *record = nullptr;
+    for (Record &candidate : bench.ports[port].records)
+        if (candidate.stored && candidate.ended && !candidate.taken && candidate.seq == (seq & 63) &&
+            candidate.epoch == bench.epoch) {
+            record = &candidate;
+            break;
+        }
+    if (!record)
+        return;
+    record->taken = true;
+    record->verdict_risk = false;
+    if (code != record->rtl_code)
+        report(now_ps, record, "dispatch takes verdict %d, the engine traced %d", code, record->rtl_code);
+}
+
 // Transmit side
 
 void sent_frame(int port, uint64_t now_ps)
@@ -897,6 +926,10 @@ void sent_frame(int port, uint64_t now_ps)
             other.passed_over = true;
             if (other.loss_risk)
                 continue;
+            if (other.verdict_risk) {
+                bench.verdicts_lost++;
+                continue;
+            }
             if (other.ended && other.rtl_code == forward)
                 report(now_ps, &other, "overtaken by %s and never sent", identity_name(record->frame.identity).c_str());
             else if (!other.ended && !other.fault_risk && !other.bypass && !other.bypass_either)
@@ -914,7 +947,8 @@ void sent_frame(int port, uint64_t now_ps)
     record->latency_ps = latency;
     if (source.stall_window && record->end_ps < source.stall_end_ps)
         record->stall_exempt = true;
-    if (record->store_risk || record->loss_risk || record->fault_risk || record->stall_exempt) {
+    if (record->store_risk || record->loss_risk || record->fault_risk || record->verdict_risk ||
+        record->stall_exempt) {
         bench.latency_reset_max = std::max(bench.latency_reset_max, latency);
     } else {
         if (latency > bench.latency_max) {
@@ -942,6 +976,12 @@ void mark_in_flight(int domain, uint64_t now_ps)
         for (Record &record : state.records) {
             if (record.out || record.skipped || (record.seen && !record.stored))
                 continue;
+            // A traced verdict that dispatch has not taken may be swept by the reset
+            if (record.ended && !record.taken && !record.verdict_risk && bench.dispatch_probe &&
+                (domain == core || domain == engine)) {
+                record.verdict_risk = true;
+                bench.verdicts_at_risk++;
+            }
             if (domain != core && record.ended)
                 continue;
             if (domain == core) {
@@ -956,6 +996,17 @@ void mark_in_flight(int domain, uint64_t now_ps)
             bench.risky++;
         }
     }
+
+    // Excuse an unused policer update only while its frame still waits for a verdict
+    if (domain == core || domain == engine)
+        for (auto &entry : bench.police_outcomes) {
+            if (entry.second.used || entry.second.reset_cut)
+                continue;
+            int port = static_cast<int>(entry.first >> 6);
+            for (const Record &record : bench.ports[port].records)
+                if (record.stored && !record.ended && record.seq == static_cast<int>(entry.first & 63))
+                    entry.second.reset_cut = true;
+        }
     (void)now_ps;
 }
 
@@ -1090,6 +1141,8 @@ void police(int index, uint32_t stamp, int length, int pass, int engine_number, 
     outcome.pass = pass;
     outcome.policer = index;
     outcome.used = false;
+    outcome.reset_cut = bench.windows[core].in_reset || bench.windows[engine].in_reset;
+    outcome.at_ps = now_ps;
 }
 
 // The model asks for the outcome of the frame it is classifying
@@ -2310,6 +2363,21 @@ void tb_end(int engine_number, int port_in_link, int seq, int verdict, int rule,
     end_frame(engine_number, port_in_link, seq, verdict, rule, static_cast<uint64_t>(now_ps));
 }
 
+void tb_dispatch(int engine_number, int port_in_link, int seq, int code, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (!bench.started)
+        return;
+    take_verdict(engine_number, port_in_link, seq, code, bench.now_ps);
+}
+
+void tb_absent_dispatch()
+{
+    bench.dispatch_probe = false;
+    std::printf("top_tb: no dispatch probe, so every traced verdict must decide its frame across an engine "
+                "reset\n");
+}
+
 void tb_reset_request(int domain, int level, long long now_ps)
 {
     bench.now_ps = static_cast<uint64_t>(now_ps);
@@ -2397,7 +2465,8 @@ int tb_quiet(long long now_ps)
                 return 0;
             if (record.stored && !record.ended && !record.fault_risk && !record.loss_risk)
                 return 0;
-            if (record.stored && record.ended && record.rtl_code == forward && !record.loss_risk)
+            if (record.stored && record.ended && record.rtl_code == forward && !record.loss_risk &&
+                !record.verdict_risk)
                 return 0;
         }
     }
@@ -2462,10 +2531,13 @@ void finish_checks(uint64_t now_ps)
                 report(now_ps, &record, "forwarded in logical bypass but never sent");
             else if (record.stored && !record.ended && !record.fault_risk && !record.loss_risk)
                 report(now_ps, &record, "never got a verdict");
-            else if (record.stored && record.ended && record.rtl_code == forward && !record.loss_risk)
+            else if (record.stored && record.ended && record.rtl_code == forward && !record.loss_risk &&
+                     !record.verdict_risk)
                 report(now_ps, &record, "forwarded by its verdict but never sent");
             else if (!record.failed)
                 bench.passed++;
+            if (record.verdict_risk && !record.out)
+                bench.verdicts_lost++;
             log_record(record);
         }
     }
@@ -2521,10 +2593,23 @@ void finish_checks(uint64_t now_ps)
                         unsettled_words);
     }
 
-    // Policer outcomes, each taken by the model exactly once
-    int unused = 0;
-    for (const auto &entry : bench.police_outcomes)
-        unused += !entry.second.used;
+    // Policer outcomes, each taken by the model exactly once unless a reset ended its frame
+    int unused = 0, cut = 0;
+    for (const auto &entry : bench.police_outcomes) {
+        if (entry.second.used)
+            continue;
+        if (entry.second.reset_cut) {
+            std::printf("top_tb: policer %d update at %.3f us for engine %u port %u sequence %u, whose frame a "
+                        "reset ended\n", entry.second.policer, us(entry.second.at_ps), entry.first >> 7,
+                        (entry.first >> 6) & 1, entry.first & 63);
+            cut++;
+        } else {
+            unused++;
+        }
+    }
+    if (cut)
+        std::printf("top_tb: %d policer updates of frames that a reset ended before the model classified them\n",
+                    cut);
     if (bench.police_updates)
         check(unused == 0, now_ps, "%d policer updates of the design belong to no frame the model policed", unused);
 
@@ -2580,6 +2665,11 @@ void finish_checks(uint64_t now_ps)
                 static_cast<unsigned long long>(bench.grants), static_cast<unsigned long long>(bench.sram_reads),
                 static_cast<unsigned long long>(bench.sram_writes), static_cast<unsigned long long>(bench.risky),
                 static_cast<unsigned long long>(bench.not_compared));
+    if (bench.dispatch_probe)
+        std::printf("top_tb: %llu verdicts taken by dispatch, %llu traced verdicts still queued at a reset, %llu of "
+                    "their frames never sent\n", static_cast<unsigned long long>(bench.verdicts_taken),
+                    static_cast<unsigned long long>(bench.verdicts_at_risk),
+                    static_cast<unsigned long long>(bench.verdicts_lost));
     if (bench.latency_count)
         std::printf("top_tb: latency maximum %.3f us (%.3f us including the wait behind the previous frame), "
                     "mean %.3f us\n", us(bench.latency_max), us(bench.latency_raw_max),

@@ -58,6 +58,13 @@
 // Hash key table of nibble n in engine e, entry i holding key word 16n + i
 `define TB_HASH_ENTRIES(e, n) dut.link[e].engine.hash.tables[n].entries
 
+// Ports of link e, whose verdict input is that of dispatch. The stand-in has
+// no ring and no dispatch, so leaving out the ring leaves out this probe too.
+`define TB_DISPATCH(e) dut.link[e].ports
+`ifdef TB_ABSENT_RING
+`define TB_ABSENT_DISPATCH
+`endif
+
 // Rule counter unit and its memory, and the policer trace
 `define TB_RULE_COUNTERS  dut.counters
 `define TB_COUNTER_MEMORY dut.counters.memory

@@ -156,6 +156,25 @@ module top_tb;
                 {26'd0, `TB_POLICE_TRACE.police_trace_seq}, now_ps());
 `endif
 
+  // Verdicts that dispatch takes from the verdict register
+  import "DPI-C" function void tb_dispatch(input int engine, input int port, input int seq, input int code,
+                                           input longint now_ps);
+  import "DPI-C" function void tb_absent_dispatch();
+
+`ifndef TB_ABSENT_DISPATCH
+  for (genvar engine = 0; engine < 4; engine++) begin : dispatch_probe
+    logic [kenema_pkg::VERDICT_WIDTH-1:0] verdict;
+
+    assign verdict = `TB_DISPATCH(engine).verdict_data;
+
+    always @(posedge `TB_CORE_CLK)
+      if (`TB_DISPATCH(engine).verdict_valid && `TB_DISPATCH(engine).verdict_ready)
+        tb_dispatch(engine, {31'd0, verdict[kenema_pkg::VERDICT_PORT_BIT]},
+                    {26'd0, verdict[kenema_pkg::VERDICT_SEQ_LSB +: 6]},
+                    {30'd0, verdict[kenema_pkg::VERDICT_CODE_LSB +: 2]}, now_ps());
+  end
+`endif
+
   // Rule counter updates, with the engine_clk cycle for the distance check
   longint engine_cycle = 0;
 
@@ -535,6 +554,9 @@ module top_tb;
 `endif
 `ifdef TB_ABSENT_POLICERS
     tb_absent_policers();
+`endif
+`ifdef TB_ABSENT_DISPATCH
+    tb_absent_dispatch();
 `endif
 
     // Power up
