@@ -71,7 +71,7 @@ Figures come from the commit named in each row. CI figures are from a run of
 
 | Item | Result | Commit |
 |---|---|---|
-| CI | all 25 stages pass in 16 min 27 s on 15 cores, beside the full-length run (mutation check 8.5 min, synthesis 7.2 min, both beside the tests) | 49ca6fc |
+| CI | all 25 stages pass in 15 min 4 s on 15 cores (the planted-fault table takes 6.9 min and synthesis about 7 min, beside the tests) | 02631e4 |
 | Top-level testbench, short | 17 of 17 scenarios pass, 27 of 27 planted testbench faults caught | d243cb4 |
 | Latency in the short scenarios | at most 3.17 us against 4 us, except 3.992 us after the 30 us engine reset of reset_engine | dec4774 |
 | Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,910 and 2,904 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | b4ce573 |
