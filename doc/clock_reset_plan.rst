@@ -170,6 +170,12 @@ Ports of clock_reset
      - out
      - own clock
      - Domain resets, high active
+   * - engine_power_reset, host_power_reset
+     - out
+     - engine_clk, host_clk
+     - Resets of the rule counters and of the host configuration registers,
+       asserted from power-up, board reset and PLL lock loss only, never by a
+       host request
    * - rx_reset[7:0]
      - out
      - rx_clk[k]
@@ -367,13 +373,14 @@ stand-in SRAM controller, and checks every edge count and time above.
        clock
      - 24
 
-Each simulator reports 105 passed, 0 failed.
+Each simulator reports 108 passed, 0 failed. Three of the checks show that no host-requested reset moves engine_power_reset or host_power_reset, the resets of the rule counters and of the host configuration.
 
 Limits
 ------
 
 * The OSCG tolerance is assumed, as stated above.
-* nextpnr 0.11 does not analyse hold on the ECP5, so the flow checks setup
-  only.
+* nextpnr-ecp5 0.11.1 checks hold after routing but sees no skew on global
+  clocks, no fast corner and no crossing between unrelated clocks, so the
+  flow's hold check covers what nextpnr reports and no more.
 * A synchronous reset cannot assert while its clock is stopped. Logic in a
   domain whose clock restarts runs three edges with its old state.
