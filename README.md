@@ -151,7 +151,10 @@ Each item says what is missing or wrong and why.
   back to back across the release, so the first access lands within one SPI
   transfer of it, and the SRAM domain is checked at its pins only. PHY
   management is tested in its unit testbench only, not at the top level.
-- Grade 7 has not been attempted beyond out-of-context engine timing. The
+- Grade 7 is not met. The grade-8 image routed on grade 7 misses core_clk on
+  every seed (105.9 to 112.1 MHz) and engine_clk on two of four (78.8 and
+  79.4 MHz), with no hold violation (runs/pnr-8-grade7.md). The engine has
+  not been reorganized for grade 7. The
   grade-7 grant-to-grant time of one flow has less than two cycles in hand
   against the 336 ns between frames.
 - The flow hash is keyed, but the default key is public until the host
