@@ -5,7 +5,7 @@ Release 1.0.0
 -------------
 
 Release 1.0.0 is the grade-8 image of kenema-acl for the LFE5U-85F in
-CABGA554. It classifies minimum-size frames at line rate on all eight ports
+CABGA554, at commit 5dbe388. It classifies minimum-size frames at line rate on all eight ports
 with four microcode engines, and it is the image that a board is brought up
 with. Build it with ``make image SEED=3 SPEED=8`` as the build guide
 describes. The README gives every figure of the release with the commit and

@@ -8,7 +8,7 @@ hardware-threaded microcode engines, sixteen contexts each, run the
 classification program and decide whether each frame is forwarded to the
 partner port or dropped.
 
-Release 1.0.0 is the grade-8 image, tagged `v1.0.0`. Its release notes are in
+Release 1.0.0 is the grade-8 image at commit 5dbe388. Its release notes are in
 `doc/release_notes.rst`, and the status below gives every figure of the
 release with the commit that made it. Grade 7 is not supported yet.
 
@@ -88,7 +88,7 @@ after the other, in about four hours on 15 cores.
 
 ## Status
 
-Release 1.0.0 is the commit tagged `v1.0.0`. Figures come from the commit named in each
+Release 1.0.0 is commit 5dbe388. Figures come from the commit named in each
 row. Commits after 9b63819 change no synthesized logic: they remove a module
 that nothing instantiated and change scripts, tests and documents, so the
 netlist of 9b63819 is the netlist of the release. CI figures are from a run of
