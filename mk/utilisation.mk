@@ -6,9 +6,9 @@ UTILISATION_INPUTS   = $(SYNTH_DIR)/sources.f $(FLOW)/unit_utilisation.tcl $(SYN
                        $(wildcard $(MEM_DIR)/*.hex)
 UTILISATION_KEY      = $(shell yosys -V) $(MEM_DIR)
 
-# UTILISATION_BASELINE=units.json of an earlier run fails any unit above its
-# LUT figure there plus one tenth.
-UTILISATION_BASELINE ?=
+# Release 1.0 is the baseline. A unit above its LUT or block RAM figure there
+# plus one tenth fails; UTILISATION_BASELINE= with no value drops the check.
+UTILISATION_BASELINE ?= runs/utilisation-baseline.json
 
 .PHONY: utilisation test-utilisation
 

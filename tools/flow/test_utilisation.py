@@ -230,6 +230,22 @@ class UnitUtilisation(unittest.TestCase):
         self.assertIn("Microcode engine with context and header RAM: 570 LUTs against a limit of 569",
                       output)
 
+    def test_block_rams_beyond_baseline_fail(self):
+        baseline = os.path.join(self.folder, "baseline.json")
+        code, output = self.run_script()
+        self.assertEqual(code, 0, output)
+        with open(self.units) as handle:
+            data = json.load(handle)
+        for row in data["units"]:
+            if row["dp16kd"]:
+                shrunk = row["dp16kd"] // 2
+                row["dp16kd"] = shrunk
+        with open(baseline, "w") as handle:
+            json.dump(data, handle)
+        code, output = self.run_script(extra=["--baseline", baseline])
+        self.assertEqual(code, 1, output)
+        self.assertIn("DP16KD against a limit of", output)
+
 
 class ModuleMap(unittest.TestCase):
     def test_every_rtl_module_is_assigned(self):

@@ -256,21 +256,25 @@ def unit_rows(totals):
 
 
 def load_baseline(path):
-    """Return unit key -> grade-7 LUT limit of an earlier run."""
+    """Return unit key -> (LUT limit, block RAM limit) for grade 7 from an earlier run."""
     with open(path) as handle:
-        return {row["key"]: int(row["grade7_limit"]) for row in json.load(handle)["units"]}
+        return {row["key"]: (int(row["grade7_limit"]), grade7_limit(int(row["dp16kd"])))
+                for row in json.load(handle)["units"]}
 
 
-def check_baseline(rows, baseline, path):
-    """Fail a unit whose LUTs exceed the baseline plus one tenth."""
+def apply_baseline(rows, baseline, path):
+    """Give each unit the limits of the baseline and fail a unit above either."""
     failures = []
     for row in rows:
         if row["key"] not in baseline:
             failures.append(f"{row['title']}: not in the baseline {path}")
             continue
-        limit = baseline[row["key"]]
-        if row["luts"] > limit:
-            failures.append(f"{row['title']}: {row['luts']} LUTs against a limit of {limit}")
+        row["lut_limit"], row["dp16kd_limit"] = baseline[row["key"]]
+        if row["luts"] > row["lut_limit"]:
+            failures.append(f"{row['title']}: {row['luts']} LUTs against a limit of {row['lut_limit']}")
+        if row["dp16kd"] > row["dp16kd_limit"]:
+            failures.append(f"{row['title']}: {row['dp16kd']} DP16KD against a limit of "
+                            f"{row['dp16kd_limit']}")
     return failures
 
 
@@ -282,7 +286,7 @@ def paragraph(text):
     return textwrap.fill(" ".join(text.split()), width=80).splitlines() + [""]
 
 
-def write_markdown(path, rows, comparison, definitions, sources):
+def write_markdown(path, rows, comparison, definitions, sources, baseline_path=None):
     lines = ["# Unit utilisation", ""]
     lines += paragraph(f"""
         These figures come from a synthesis of {TOP} that keeps the module hierarchy
@@ -300,6 +304,18 @@ def write_markdown(path, rows, comparison, definitions, sources):
         above its limit.""")
     lines += [f"Statistics are read from `{sources[0]}` and the flattened netlist from "
               f"`{sources[1]}`.", ""]
+    if baseline_path:
+        lines += paragraph(f"""
+            The limits below are those of the baseline `{baseline_path}` plus one tenth,
+            for LUTs and for block RAMs.""")
+        lines += ["| Unit | LUTs | LUT limit | DP16KD | DP16KD limit | Within |",
+                  "|---|---:|---:|---:|---:|---|"]
+        for row in rows:
+            within = "yes" if row["luts"] <= row.get("lut_limit", -1) and \
+                row["dp16kd"] <= row.get("dp16kd_limit", -1) else "no"
+            lines.append(f"| {row['title']} | {number(row['luts'])} | {number(row.get('lut_limit'))} | "
+                         f"{row['dp16kd']} | {number(row.get('dp16kd_limit'))} | {within} |")
+        lines.append("")
     lines += [
         "| Unit | Count | LUTs | Budget | Ratio | DPR16X4 | FF | DP16KD | Multipliers | Grade-7 limit |",
         "|---|---:|---:|---:|---:|---:|---:|---:|---:|---:|",
@@ -393,6 +409,8 @@ def main():
     # Compare with the flattened netlist
     comparison, failures = compare_flat(summed, flat)
     rows = unit_rows(totals)
+    if baseline is not None:
+        failures += apply_baseline(rows, baseline, options.baseline)
 
     # Report
     print(f"unit utilisation: {'unit':<46} {'LUTs':>7} {'budget':>7} {'ratio':>6} "
@@ -402,6 +420,10 @@ def main():
         print(f"unit utilisation: {row['title']:<46} {row['luts']:>7} "
               f"{number(row['lut_budget']):>7} {ratio:>6} {row['dpr16x4']:>5} {row['ff']:>7} "
               f"{row['dp16kd']:>7} {row['grade7_limit']:>7}")
+    if baseline is not None:
+        for row in rows:
+            print(f"unit utilisation: {row['title']:<46} LUTs {row['luts']:>7} of {number(row.get('lut_limit')):>7}, "
+                  f"DP16KD {row['dp16kd']:>3} of {number(row.get('dp16kd_limit')):>3} (grade-7 limits)")
     for name, value, reference, difference in comparison:
         print(f"unit utilisation: {name:<16} units {value:>7} flattened {reference:>7} "
               f"{difference:+6.1f} %")
@@ -409,7 +431,7 @@ def main():
     if options.markdown:
         os.makedirs(os.path.dirname(os.path.abspath(options.markdown)), exist_ok=True)
         write_markdown(options.markdown, rows, comparison, definitions,
-                       (options.modules, options.flat))
+                       (options.modules, options.flat), options.baseline)
         print(f"unit utilisation: wrote {options.markdown}")
     # Keep a run with a broken hierarchy from becoming a baseline
     if options.json and problems:
@@ -418,9 +440,6 @@ def main():
         with open(options.json, "w") as handle:
             json.dump({"units": rows}, handle, indent=1)
         print(f"unit utilisation: wrote {options.json}")
-
-    if baseline is not None:
-        failures += check_baseline(rows, baseline, options.baseline)
 
     for failure in failures:
         print(f"unit utilisation: {failure}")
