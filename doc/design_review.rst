@@ -29,8 +29,10 @@ and says so where that test does not exist yet.
        without a second read, and the write is posted. The locked section is
        at most three instructions, which the assembler enforces.
      - Assembler test that rejects a four-instruction locked section, the
-       top-level flow scenario (one connection in both directions at line
-       rate, short), and the full-length run of forwarded flows, in which
+       top-level scenarios ``flow``, ``one_flow`` and ``flow_states`` (one
+       connection in both directions of a link at line rate for up to 1 ms,
+       in ``flow_states`` with every frame changing or testing its state),
+       and the full-length run of forwarded flows, in which
        sixteen flows a link carry both directions at line rate for one
        second with every ring flat at 68 words (runs/full-run-2.md).
    * - R2

@@ -71,8 +71,9 @@ The targets take these variables:
      - empty
      - Probes to leave out of the build (``MAC``, ``ENGINE``, ``COUNTERS``,
        ``MEMORIES``, ``SRAM_DRIVE``, ``RULE_COUNTERS``, ``POLICERS``,
-       ``RING``, ``DISPATCH``). A check that needs a probe left out is
-       reported as failed. Leaving out ``RING`` also leaves out ``DISPATCH``.
+       ``RING``, ``DISPATCH``, ``HEADER_RAM``). A check that needs a probe
+       left out is reported as failed. Leaving out ``RING`` also leaves out
+       ``DISPATCH``.
 
 The runner prints the progress of every scenario with its name in brackets,
 then one result line per scenario, and last the sum of all checks. A scenario
@@ -244,9 +245,26 @@ maps to the entry: the low and high 16 bits of the value each select four key
 words, so the low halves are tabulated and each high half is looked up.
 85 % of the frames are as short as their headers allow, at least 64 bytes, and
 the rest run up to 1,526 bytes. The ``minimum`` traffic is 64-byte frames only,
-``flow`` is one TCP connection that both ports of a link carry at line rate
-once it is open, and ``arp`` is an ARP flood of 64-byte frames, which the
-program polices with policer 0.
+and ``arp`` is an ARP flood of 64-byte frames, which the program polices with
+policer 0.
+
+``flow`` is one TCP connection to service 502 that both ports of a link carry
+at line rate once it is open. Its SYN waits until 5 us after the link's first
+frame, because a frame that starts while a receive FIFO still reopens after
+power-up may be refused, and a refused SYN leaves every later frame of the
+connection without a flow. Until the handshake is done the ports send ARP
+frames. The client's address is the lower one, so the client's port sends in
+the lo-side orientation and the server's port swapped.
+
+``flow_states`` is also one TCP connection to service 502 per link, on a flow
+entry that no other flow and no entry of the SRAM image holds, but every frame
+of it tests or changes its state. Both ports step through SYN, SYN and ACK,
+ACK, FIN with ACK and RST with ACK at line rate, the second port one step
+ahead, and each port skips a step one time in eight, so the two directions
+meet in every state. Most of these frames hold the flow lock up to a state
+write. Which frame of a pair is granted first decides the verdicts, and the
+model follows the grant order as everywhere else. The ports send frames to
+the stateless UDP service 514 for the first 5 us.
 
 Checks
 ------
@@ -320,6 +338,15 @@ Checks
    * - PHY management
      - The frame, timing and turnaround checks above, and phy_reset_n as
        CONTROL bits 17:16 set it.
+   * - Header RAM order
+     - Every read of a header RAM slot whose context holds a frame comes at
+       the fourth engine_clk edge after the slot's last write or later. A slot
+       never written since power-up is not checked. An engine that ends frames
+       with no such read fails the check as one that cannot run.
+   * - Flow frames
+     - With ``flow_frames``, every frame of the link's connection that is
+       forwarded leaves within 4 us of its last byte, with the wait behind
+       earlier frames included, and with ``forwarded`` none is dropped.
 
 Latency runs from the end of the last byte at the receive pins to the rising
 TXC edge of the first preamble byte. A frame that waits behind the previous
@@ -349,6 +376,20 @@ engine or core reset begins, or that is traced during such a reset, stays
 applied to the model's policers, because the design applied it too. The model
 may never classify that frame, so the update is listed at the end of the run
 but not counted as unused.
+
+The header RAM order is checked at the ports of each engine's header RAM.
+Dispatch writes a slot in core_clk, and the engine reads it in engine_clk
+after the slot's descriptor has crossed the descriptor FIFO. A descriptor
+written at a core_clk edge moves the FIFO's Gray write pointer at that edge,
+passes two synchronizer stages and the registered empty test at the next three
+engine_clk edges and is readable after the fourth, which gives the bound of
+four edges. The RAM has no read enable and samples an address at every edge,
+so an edge counts as a read only while the context of the addressed slot is
+busy, as the engine's context_busy output shows. At the end of each run the
+testbench prints, per engine, the reads checked, the early ones, the closest
+read in engine_clk edges, the most contexts busy at once and the most lock
+requests waiting at the lock table's ports, each counted from the FLOCK taken
+to its grant.
 
 The counter unit is probed at its update inputs. Two updates of one rule in
 different engine_clk cycles count at their distance, and ``distances`` fails
@@ -466,6 +507,10 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
        links L, or end the event
    * - ``distances``, ``ring_bound``
      - Require every counter update distance, or a ring peak that does not grow
+   * - ``flow_frames L [forwarded]``
+     - Report the frames of link L's connection by port and kind, hold them
+       to the bound with the wait included, and with ``forwarded`` require
+       every one to be forwarded
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +527,17 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
        traffic on the other links
      - Every frame of the flow is forwarded within the bound (Budgets,
        Latency)
+   * - ``one_flow``
+     - One TCP connection opened through the rules and then carried in both
+       directions of link 0 at line rate for 1 ms, 64-byte frames at line
+       rate on every other port
+     - Every frame of the connection is forwarded, and within 4 us even with
+       the wait behind earlier frames included
+   * - ``flow_states``
+     - The ``flow_states`` traffic on link 0 for 1 ms, 64-byte frames at line
+       rate on every other port
+     - The verdicts of the model, drops included, and every forwarded frame
+       of the connection within 4 us with the wait included
    * - ``rxc_stop``
      - RXC of port 5 stopped inside a frame for 30 us
      - The cut frame is counted as aborted and never sent, the seven other
@@ -772,11 +828,17 @@ them differently.
    * - MDIO drive and output
      - ``dut.mdio_drive``, ``dut.mdio_out``
      - MDIO contention, and the planted MDIO fault
+   * - Header RAM and lock table
+     - ``dut.link[e].engine.headers`` and ``dut.link[e].engine.locks``, at
+       their ports only
+     - Header RAM order, lock requests waiting
    * - Ports forced by the design faults
      - ``dut.port[0].mac_rx.read_valid``, the descriptor and verdict
        handshakes of ``dut.link[0]``, ``dut.sram_request_valid`` and
        ``_ready``, the request queue of ``dut.flow_memory``, the two bus
-       starts and the push handshake
+       starts and the push handshake, header_write, header_address and
+       header_data of ``dut.link[0]`` with the write port of its header RAM,
+       and operation_ready of link 0's lock table
      - Design faults
 
 The MAC counters are read in the order rx_good_frames, rx_good_bytes,
@@ -834,9 +896,15 @@ not know has not caught its fault.
      - MAC interface, verdict and recovery
 
 The design faults in ``tests/cases/top/design_faults.txt`` are planted in the
-design run by the plusarg ``port_fault``. Each opens one port for the length of
-a domain reset, forcing its valid and ready high, or disturbs the management
-pins during the first frame on the left side.
+design run by the plusarg ``port_fault``. Most open one port for the length of
+a domain reset, forcing its valid and ready high, or disturb the management
+pins during the first frame on the left side. ``header_late`` forces every
+write of link 0's header RAM 16 core_clk cycles late through a delay line,
+which has the same effect on the order as a descriptor sent 128 ns early. The engine still reads every
+word after it is written, so only the header RAM order can see it.
+``lock_slow`` and ``lock_states`` hold operation_ready of link 0's lock table
+low in 15 of every 16 engine_clk cycles, which slows every lock hand-off of
+the link below the rate of one flow at line rate.
 
 .. list-table::
    :header-rows: 1
@@ -867,6 +935,12 @@ pins during the first frame on the left side.
    * - phy_reset_n held high
      - ``mdio``
      - phy_reset_n
+   * - Every header RAM write of link 0 16 core_clk cycles late
+     - ``flow``
+     - Header RAM order, and no other check
+   * - Link 0's lock table taking an operation in one cycle of 16
+     - ``one_flow``, ``flow_states``
+     - Flow frames, then every frame of link 0 still waiting for its verdict
 
 Results
 -------
@@ -920,6 +994,68 @@ the top level that holds every unit.
        0.01 ns of host_clk / 20, MDIO setup 180 ns and hold 220 ns at least,
        no contention, every read as written or at its default after the PHY
        reset
+   * - ``make test-top TOP_TB_JOBS=4``, seed 1, RTL of 5dbe388 (seven-cycle
+       pass), with the header RAM order check, ``one_flow`` and
+       ``flow_states``
+     - 23 of 23 scenarios pass, 55,513 checks, 143 s on four cores. In every
+       scenario each engine's closest header RAM read came 8 engine_clk edges
+       after the slot's last write, against the 4 required.
+   * - ``make test-top-faults TOP_TB_JOBS=4``, seed 1, the same tree
+     - 27 of 27 stand-in faults and 16 of 16 design faults caught.
+       ``header_late`` fails 312 checks, which are its 312 early reads (the
+       closest at 0 edges), and every other check passes. ``lock_slow`` is
+       first caught by a frame of the flow at 4.150 us with the wait
+       included, and ``lock_states`` at 5.310 us.
+
+The two one-flow scenarios of that run gave these figures for the connection
+on link 0. Latency is given by the rule of the latency check and with the wait
+behind earlier frames included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario, seed
+     - Port
+     - Frames of the flow
+     - Forwarded
+     - Dropped by verdict
+     - Worst latency
+     - With the wait
+   * - ``one_flow``, 22
+     - 0
+     - 1,470
+     - 1,470
+     - 0
+     - 2.030 us
+     - 2.078 us
+   * - ``one_flow``, 22
+     - 1
+     - 1,470
+     - 1,470
+     - 0
+     - 2.317 us
+     - 2.317 us
+   * - ``flow_states``, 23
+     - 0
+     - 1,481
+     - 1,023
+     - 458
+     - 2.686 us
+     - 2.750 us
+   * - ``flow_states``, 23
+     - 1
+     - 1,481
+     - 390
+     - 1,091
+     - 2.045 us
+     - 2.117 us
+
+In ``one_flow`` the worst frames are the handshake, and the data frames reach
+2.078 us with the wait. Engine 0 had at most 8 of its 16 contexts busy, with
+at most one lock request waiting in ``one_flow`` and three in
+``flow_states``, and the rings of ports 0 and 1 peaked at 51 and 68 words. The
+worst latency of each whole run, other links included, was 2.707 and
+2.686 us.
 
 The key words are wrong from power-up. The key write register of each engine
 starts from a random value and is cleared only at the first reset edge, while
@@ -950,6 +1086,9 @@ hosts that pass.
    * - ``program_swap``, ``meets``, ``mixed``
      - 2.0 to 2.5 ms
      - 24 to 40 s
+   * - ``one_flow``, ``flow_states``
+     - 1.05 ms
+     - 19 to 25 s
 
 The relay cases, with the oscillator 15 % slow (P = 485.8 ns), measured a
 core PLL lock loss and a stopped ref_clk dropping every relay 3.5 P after the
@@ -993,6 +1132,22 @@ Limits
   been run against the design.
 * The MDIO register has no turnaround status yet, so ``mdio_turnaround``
   fails and is listed as a known miss.
+* The latency check leaves out the wait behind the previous frame from the
+  end of that frame, even when the previous frame was itself waiting for its
+  verdict rather than being sent. A backlog that grows steadily therefore
+  shows only in the figure with the wait included. ``lock_slow`` reached
+  168 us with the wait and 2.648 us by the rule. Only ``flow_frames`` holds
+  the figure with the wait to the bound.
+* The header RAM order is checked against the four edges that the
+  descriptor FIFO guarantees, while dispatch and the engine's pipeline add
+  four more in every run, so a slot handed over up to about four edges early
+  still passes.
+  A read at the same instant as a write to its slot counts as a distance of
+  zero.
+* ``flow_states`` checks every verdict against the model and the latency,
+  but not that every state is reached. In its run every kind of frame
+  except SYN was both forwarded and dropped on each port, and a SYN was always
+  forwarded on port 0 and always dropped on port 1.
 * The PHY model sees the management pins without pad or board delays, so
   setup and hold are checked against the master's own 9 and 11 host_clk
   cycles, not against the 10 ns of clause 22 less the board.

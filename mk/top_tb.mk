@@ -12,7 +12,7 @@ TOP_TB_ABSENT   ?=
 
 TOP_TB_SCENARIOS := mixed flow rxc_stop reset_rx reset_core reset_engine reset_sram reset_host reset_osc \
                     counters program_swap meets rx_offset relay_ref relay_pll relay_context relay_direction \
-                    mdio mdio_turnaround registers forged_flows
+                    mdio mdio_turnaround registers forged_flows one_flow flow_states
 
 TOP_TB_SOURCES := tb/top/top_tb_pkg.sv tb/models/sram_model.sv tb/top/rgmii_source.sv tb/top/rgmii_sink.sv \
                   tb/top/mdio_phy.sv tb/top/top_tb.sv
@@ -95,7 +95,7 @@ $(TOP_TB_BUILD)/stand_in/Vtop_tb: $(TOP_TB_STAND_IN) $(TOP_TB_STAND_IN_CPP) $(TO
                                   $(TOP_TB_CPP) $(TOP_TB_MODEL) $(wildcard rtl/top/*.sv) rtl/cdc/sync_bit.sv
 	@mkdir -p $(TOP_TB_BUILD)
 	$(TOP_TB_VERILATOR) -Mdir $(TOP_TB_BUILD)/stand_in +define+TB_DUT=stand_in_top +define+TB_DUT_PARAMETERS= \
-	    +define+TB_ABSENT_RING +define+TB_ABSENT_MDIO_DRIVE +define+TB_POLICE_TRACE=dut.policer_trace \
+	    +define+TB_ABSENT_RING +define+TB_ABSENT_HEADER_RAM +define+TB_ABSENT_MDIO_DRIVE +define+TB_POLICE_TRACE=dut.policer_trace \
 	    $(wildcard sim/models/*.sv) rtl/cdc/sync_bit.sv $(filter-out rtl/top/kenema_acl_top.sv,$(wildcard rtl/top/*.sv)) $(TOP_TB_STAND_IN) $(TOP_TB_SOURCES) \
 	    $(addprefix $(CURDIR)/,$(TOP_TB_CPP) $(TOP_TB_STAND_IN_CPP)) > $(TOP_TB_BUILD)/stand_in.build.log 2>&1 || \
 	    { grep -E '%Error' $(TOP_TB_BUILD)/stand_in.build.log | head -20; echo "top_tb: build failed"; exit 1; }

@@ -313,8 +313,10 @@ The header RAM is not a library module, and its crossing is safe by the order
 of dispatch. Dispatch writes the last word of a slot at least one core_clk
 cycle before the slot's descriptor enters the descriptor FIFO, and the
 descriptor reaches the engine 4 or 5 engine_clk cycles later, so the engine
-never reads a slot word that is less than 50 ns old. The check does not prove
-that order, which rests on the dispatch RTL alone.
+never reads a slot word that is less than 50 ns old. This check does not prove
+that order. The top-level testbench asserts it at the RAM's ports instead:
+every read of a slot whose context holds a frame must come at the fourth
+engine_clk edge after the slot's last write or later (Verification, Checks).
 
 For the bound, the check reads the SDF that nextpnr writes with ``--sdf`` on
 the routed design. Along every routed path from a source register to the

@@ -13,6 +13,7 @@
 #include <cstdlib>
 #include <deque>
 #include <fstream>
+#include <map>
 #include <memory>
 #include <sstream>
 #include <string>
@@ -92,6 +93,7 @@ struct Record {
     bool passed_over = false;
     bool failed = false;
     uint64_t latency_ps = 0;
+    uint64_t raw_latency_ps = 0;
     bool bypass = false;
     bool bypass_either = false;
     int program = 0;
@@ -421,6 +423,45 @@ void log_record(const Record &record)
                  record.failed ? " FAILED" : "");
 }
 
+// Frames of the flows on the links that a scenario watches, by port and kind
+struct FlowTally {
+    uint64_t frames = 0, forwarded = 0, dropped = 0, latency_max = 0, raw_max = 0;
+};
+
+struct FlowLinks {
+    bool watched[4] = {};
+    bool forwarded_only[4] = {};
+    FlowTally ports[8];
+    std::map<std::string, FlowTally> kinds[8];
+};
+
+FlowLinks flow_links;
+
+// The watched link carries one flow and its egress is never offered more than
+// line rate, so the wait behind earlier frames is held to the bound as well.
+// Without this a backlog that grows hides behind the previous frame.
+void tally_flow_frame(Record &record)
+{
+    int port = record.frame.port;
+    if (!flow_links.watched[port / 2] || !record.frame.connection || !record.stored || !record.ended)
+        return;
+    for (FlowTally *tally : {&flow_links.ports[port], &flow_links.kinds[port][record.frame.label]}) {
+        tally->frames++;
+        if (record.rtl_code != forward) {
+            tally->dropped++;
+        } else if (record.out) {
+            tally->forwarded++;
+            tally->latency_max = std::max(tally->latency_max, record.latency_ps);
+            tally->raw_max = std::max(tally->raw_max, record.raw_latency_ps);
+        }
+    }
+    bool exempt = record.store_risk || record.loss_risk || record.fault_risk || record.verdict_risk ||
+                  record.stall_exempt;
+    if (record.out && !exempt && record.raw_latency_ps >= latency_bound_ps)
+        report(bench.now_ps, &record, "latency %.3f us including the wait behind earlier frames",
+               us(record.raw_latency_ps));
+}
+
 void retire(int port)
 {
     Port &state = bench.ports[port];
@@ -430,6 +471,7 @@ void retire(int port)
         if (!record.failed)
             bench.passed++;
         log_record(record);
+        tally_flow_frame(record);
         for (int seq = 0; seq < 64; seq++) {
             if (state.by_seq[seq] == &record)
                 state.by_seq[seq] = nullptr;
@@ -891,6 +933,8 @@ void end_frame(int engine_number, int port_in_link, int seq, int verdict, int ru
         bench.dropped++;
         bench.verdict_drops[port]++;
     }
+    if (verdict != forward && record->frame.connection && flow_links.forwarded_only[engine_number])
+        report(now_ps, record, "a frame of the open flow is dropped with rule %d", rule);
     bool after_reset = false;
     bool windows_closed = true;
     for (int domain = 0; domain < 4; domain++) {
@@ -1040,6 +1084,7 @@ void sent_frame(int port, uint64_t now_ps)
     uint64_t latency = state.tx_start_ps > ready ? state.tx_start_ps - ready : 0;
     uint64_t raw = state.tx_start_ps > record->end_ps ? state.tx_start_ps - record->end_ps : 0;
     record->latency_ps = latency;
+    record->raw_latency_ps = raw;
     if (source.stall_window && record->end_ps < source.stall_end_ps)
         record->stall_exempt = true;
     bool draining = bench.recovery && record->end_ps >= bench.recovery_entered_ps &&
@@ -2208,13 +2253,15 @@ int tb_command(int *argument, long long *duration_ps)
             mix.single_flow = mix.name == "flow";
             mix.arp_flood = mix.name == "arp";
             mix.forward_flows = mix.name == "forward";
-            mix.minimum_only = mix.name == "minimum" || mix.single_flow || mix.arp_flood || mix.forward_flows;
+            mix.flow_states = mix.name == "flow_states";
+            mix.minimum_only = mix.name == "minimum" || mix.single_flow || mix.arp_flood || mix.forward_flows ||
+                               mix.flow_states;
             if (mix.name != "mixed" && !mix.minimum_only && !mix.single_flow) {
                 std::printf("top_tb: unknown mix %s\n", mix.name.c_str());
                 std::exit(1);
             }
             mix.load = args.size() > 2 ? std::atoi(args[2].c_str()) : 90;
-            if (mix.single_flow)
+            if (mix.single_flow || mix.flow_states)
                 mix.load = 100;
             for (int port : parse_ports(args[0]))
                 bench.generator->set_mix(port, mix);
@@ -2389,6 +2436,15 @@ int tb_command(int *argument, long long *duration_ps)
             bench.drain_required = true;
         } else if (word == "distances") {
             bench.distances_required = true;
+        } else if (word == "flow_frames") {
+            need(1);
+            int link = std::atoi(args[0].c_str());
+            if (link < 0 || link > 3) {
+                std::printf("top_tb: flow_frames needs a link from 0 to 3\n");
+                std::exit(1);
+            }
+            flow_links.watched[link] = true;
+            flow_links.forwarded_only[link] = args.size() > 1 && args[1] == "forwarded";
         } else if (word == "phy") {
             need(3);
             int side = args[0] == "right" ? 1 : 0;
@@ -2928,6 +2984,7 @@ void finish_checks(uint64_t now_ps)
                 if (!record.failed && &record != state.rx_frame)
                     bench.passed++;
                 log_record(record);
+                tally_flow_frame(record);
                 continue;
             }
             if (!record.seen && !record.store_risk)
@@ -3073,6 +3130,32 @@ void finish_checks(uint64_t now_ps)
             check(bench.ring_half[port][1] <= bench.ring_half[port][0] + ring_margin_words, now_ps,
                   "port %d ring peak grows from %u words in the first half to %u in the second", port,
                   bench.ring_half[port][0], bench.ring_half[port][1]);
+
+    // Frames of the watched flows, every one forwarded where the scenario says so
+    for (int link = 0; link < 4; link++) {
+        if (!flow_links.watched[link])
+            continue;
+        for (int port = 2 * link; port <= 2 * link + 1; port++) {
+            const FlowTally &tally = flow_links.ports[port];
+            std::printf("top_tb: port %d flow: %llu frames, %llu forwarded, %llu dropped by verdict, worst latency "
+                        "%.3f us, %.3f us including the wait behind earlier frames\n", port,
+                        static_cast<unsigned long long>(tally.frames), static_cast<unsigned long long>(tally.forwarded),
+                        static_cast<unsigned long long>(tally.dropped), us(tally.latency_max), us(tally.raw_max));
+            for (const auto &kind : flow_links.kinds[port])
+                std::printf("top_tb: port %d flow: %s, %llu frames, %llu forwarded, %llu dropped, worst latency "
+                            "%.3f us, %.3f us including the wait\n", port, kind.first.c_str(),
+                            static_cast<unsigned long long>(kind.second.frames),
+                            static_cast<unsigned long long>(kind.second.forwarded),
+                            static_cast<unsigned long long>(kind.second.dropped), us(kind.second.latency_max),
+                            us(kind.second.raw_max));
+            check(tally.frames > 0, now_ps, "check cannot run: port %d carried no frame of the flow", port);
+            if (flow_links.forwarded_only[link])
+                check(tally.dropped == 0 && tally.forwarded == tally.frames, now_ps,
+                      "port %d: %llu of %llu frames of the open flow forwarded", port,
+                      static_cast<unsigned long long>(tally.forwarded),
+                      static_cast<unsigned long long>(tally.frames));
+        }
+    }
 
     // Dump the SRAM
     if (!bench.sram_dump.empty()) {

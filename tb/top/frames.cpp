@@ -281,6 +281,10 @@ bool Images::load(const std::string &rules, const std::string &sram, std::string
 
 // Generator
 
+// A frame that starts while a receive FIFO still reopens after power-up may be
+// refused, so a flow opens only this long after its link's first frame
+constexpr double reopen_us = 5.0;
+
 Generator::Generator(const Images &images, uint32_t seed) : images_(images), random_(seed)
 {
     for (int port = 0; port < 8; port++)
@@ -517,6 +521,8 @@ Frame Generator::next(int port, double now_us)
     Frame frame;
     if (mix.forward_flows) {
         frame = forward_frame(port, now_us);
+    } else if (mix.flow_states) {
+        frame = state_frame(port, now_us);
     } else if (mix.single_flow) {
         frame = connection_frame(port, now_us, false);
     } else if (mix.arp_flood) {
@@ -584,6 +590,10 @@ Frame Generator::connection_frame(int port, double now_us, bool allow_new)
     // Fill with ARP while the single flow waits for its handshake
     bool fresh = eligible.empty() || (allow_new && open < 12 && random_() % 4 == 0);
     if (mix.single_flow && open > 0)
+        fresh = false;
+    if (mix.single_flow && single_start_us_[link] < 0)
+        single_start_us_[link] = now_us;
+    if (mix.single_flow && now_us < single_start_us_[link] + reopen_us)
         fresh = false;
     if (eligible.empty() && !fresh) {
         Shape plain;
@@ -706,6 +716,7 @@ Frame Generator::connection_frame(int port, double now_us, bool allow_new)
     frame.label = label;
     frame.bytes = ethernet(port, shape, ethertype, l3);
     frame.has_flow = true;
+    frame.connection = true;
     frame.flow_address = connection.flow_address;
     finish(frame, port, frame_length(port, static_cast<int>(frame.bytes.size())));
     return frame;
@@ -769,7 +780,6 @@ Frame Generator::forward_frame(int port, double now_us)
     // The first steps wait until the receive FIFOs have surely reopened after
     // power-up, because a refused opening frame would leave its flow closed.
     constexpr double step_spacing_us = 4.0;
-    constexpr double reopen_us = 5.0;
     std::vector<size_t> eligible;
     std::vector<Connection> &flows = forward_flows_[link];
     for (size_t i = 0; i < flows.size() && now_us >= forward_start_us_[link] + reopen_us; i++) {
@@ -784,19 +794,8 @@ Frame Generator::forward_frame(int port, double now_us)
     }
 
     // Fill the wire with a stateless service while the handshakes run
-    if (eligible.empty()) {
-        std::vector<uint8_t> l4 = udp(static_cast<uint16_t>(32768 + random_() % 1000), 514);
-        std::vector<uint8_t> id = identity_bytes(serial_[port]);
-        l4.insert(l4.end(), id.begin(), id.end());
-        uint32_t source = 0x0A000000u | (static_cast<uint32_t>(link) << 16) | 0x0500u | (random_() & 0xFF);
-        uint32_t destination = 0x0A000000u | (static_cast<uint32_t>(link) << 16) | 0x0600u | (random_() & 0xFF);
-        Frame frame;
-        Shape shape;
-        frame.label = "stateless udp while flows open";
-        frame.bytes = ethernet(port, shape, 0x0800, ipv4(17, source, destination, l4, 0, 0, false, -1));
-        finish(frame, port, 64);
-        return frame;
-    }
+    if (eligible.empty())
+        return stateless_frame(port, "stateless udp while flows open");
 
     Connection &connection = flows[eligible[random_() % eligible.size()]];
     bool client = side == connection.client_side;
@@ -831,6 +830,81 @@ Frame Generator::forward_frame(int port, double now_us)
     frame.bytes = ethernet(port, shape, 0x0800, ipv4(connection.udp ? 17 : 6, source[0], destination[0], l4, 0, 0,
                                                      false, -1));
     frame.has_flow = true;
+    frame.flow_address = connection.flow_address;
+    finish(frame, port, 64);
+    return frame;
+}
+
+// A minimum frame to the stateless UDP service 514, which every port may reach
+Frame Generator::stateless_frame(int port, const char *label)
+{
+    int link = port / 2;
+    std::vector<uint8_t> l4 = udp(static_cast<uint16_t>(32768 + random_() % 1000), 514);
+    std::vector<uint8_t> id = identity_bytes(serial_[port]);
+    l4.insert(l4.end(), id.begin(), id.end());
+    uint32_t source = 0x0A000000u | (static_cast<uint32_t>(link) << 16) | 0x0500u | (random_() & 0xFF);
+    uint32_t destination = 0x0A000000u | (static_cast<uint32_t>(link) << 16) | 0x0600u | (random_() & 0xFF);
+    Frame frame;
+    Shape shape;
+    frame.label = label;
+    frame.bytes = ethernet(port, shape, 0x0800, ipv4(17, source, destination, l4, 0, 0, false, -1));
+    finish(frame, port, 64);
+    return frame;
+}
+
+// One TCP connection per link whose every frame changes or tests its state.
+// Each port steps through SYN, SYN and ACK, ACK, FIN and RST at line rate and
+// skips a step one time in eight, so the two directions meet in every state.
+// Which frame of a pair takes the lock first decides the verdicts, and the
+// model follows the design's grant order.
+Frame Generator::state_frame(int port, double now_us)
+{
+    static const int flags[5] = {0x02, 0x12, 0x10, 0x11, 0x14};
+    static const char *labels[5] = {"tcp syn", "tcp syn ack", "tcp ack", "tcp fin", "tcp rst"};
+    int link = port / 2;
+    int side = port % 2;
+    Connection &connection = state_flows_[link];
+
+    // Take an entry that no other flow and no entry of the SRAM image holds
+    if (state_start_us_[link] < 0) {
+        state_start_us_[link] = now_us;
+        connection.link = link;
+        connection.client_side = 0;
+        connection.server_port = 502;
+        for (;;) {
+            uint32_t host = next_host_++;
+            connection.client_port = static_cast<uint16_t>(32768 + random_() % 28000);
+            connection.client[0] = 0x0A000000u | (static_cast<uint32_t>(link) << 16) | 0x0100u | (host & 0xFF) |
+                                   ((host & 0x7F00) << 9);
+            connection.server[0] = 0x0A000000u | (static_cast<uint32_t>(link) << 16) | 0x0200u | ((host * 7) & 0xFF);
+            connection.flow_address = flow_address(link, connection.client, connection.server, false, 6,
+                                                   connection.client_port, connection.server_port);
+            if (images_.flow_entries.count(connection.flow_address) == 0 &&
+                std::find(retired_.begin(), retired_.end(), connection.flow_address) == retired_.end())
+                break;
+        }
+    }
+    if (now_us < state_start_us_[link] + reopen_us ||
+        std::find(retired_.begin(), retired_.end(), connection.flow_address) != retired_.end())
+        return stateless_frame(port, "stateless udp while the flow waits");
+
+    int step = (state_steps_[port] + side) % 5;
+    state_steps_[port] += random_() % 8 == 0 ? 2 : 1;
+    bool client = side == connection.client_side;
+    const uint32_t *source = client ? connection.client : connection.server;
+    const uint32_t *destination = client ? connection.server : connection.client;
+    uint16_t source_port = client ? connection.client_port : connection.server_port;
+    uint16_t destination_port = client ? connection.server_port : connection.client_port;
+    std::vector<uint8_t> l4 = tcp(source_port, destination_port, flags[step]);
+    std::vector<uint8_t> id = identity_bytes(serial_[port]);
+    l4.insert(l4.end(), id.begin(), id.end());
+
+    Frame frame;
+    Shape shape;
+    frame.label = labels[step];
+    frame.bytes = ethernet(port, shape, 0x0800, ipv4(6, source[0], destination[0], l4, 0, 0, false, -1));
+    frame.has_flow = true;
+    frame.connection = true;
     frame.flow_address = connection.flow_address;
     finish(frame, port, 64);
     return frame;

@@ -34,6 +34,7 @@ struct Frame {
     int error_byte = -1;
     const char *label = "";
     bool has_flow = false;
+    bool connection = false;
     uint32_t flow_address = 0;
 
     int expected_status() const;
@@ -72,6 +73,7 @@ struct Mix {
     bool single_flow = false;
     bool arp_flood = false;
     bool forward_flows = false;
+    bool flow_states = false;
 };
 
 class Generator {
@@ -136,6 +138,8 @@ private:
     Frame bad_frame(int port, int choice);
     Frame forward_frame(int port, double now_us);
     void open_forward_flows(int link);
+    Frame stateless_frame(int port, const char *label);
+    Frame state_frame(int port, double now_us);
     void finish(Frame &frame, int port, int length);
 
     const Images &images_;
@@ -146,6 +150,10 @@ private:
     std::vector<uint32_t> retired_;
     std::vector<Connection> forward_flows_[4];
     double forward_start_us_[4] = {0, 0, 0, 0};
+    double single_start_us_[4] = {-1, -1, -1, -1};
+    Connection state_flows_[4];
+    double state_start_us_[4] = {-1, -1, -1, -1};
+    int state_steps_[8] = {0, 0, 0, 0, 0, 0, 0, 0};
     uint32_t next_host_ = 1;
 };
 

@@ -55,6 +55,13 @@
 `define TB_ENGINE(e)     dut.link[e].engine
 `define TB_GRANT_HOST(e) dut.link[e].engine.trace_grant_host
 
+// Header RAM and flow lock table of engine e, watched at their own ports
+`define TB_HEADER_RAM(e) dut.link[e].engine.headers
+`define TB_LOCKS(e)      dut.link[e].engine.locks
+
+// Header RAM write of link e as dispatch drives it, which a planted fault delays
+`define TB_HEADER_SOURCE(e) dut.link[e]
+
 // Hash key table of nibble n in engine e, entry i holding key word 16n + i
 `define TB_HASH_ENTRIES(e, n) dut.link[e].engine.hash.tables[n].entries
 

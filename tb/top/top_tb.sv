@@ -215,6 +215,105 @@ module top_tb;
                             {21'd0, `TB_RULE_COUNTERS.update_bytes[engine]}, engine_cycle, now_ps());
 `endif
 
+  // Header RAM read order
+  // A descriptor written into its FIFO at a core_clk edge moves the FIFO's
+  // write_pointer_gray at that edge, passes two Gray stages and the registered
+  // empty test at the next three engine_clk edges and is readable after the
+  // fourth. Dispatch writes a slot's last word no later than its descriptor,
+  // so a read of the slot before the fourth engine_clk edge after that word
+  // means the slot was handed over early.
+  localparam int HEADER_READ_EDGES = 4;
+  localparam logic [1:0] FLOCK = 2'd0;
+
+  int header_reads[4] = '{default: 0};
+  int header_closest[4] = '{default: 1 << 30};
+  int header_late_reads[4] = '{default: 0};
+  int engine_ends[4] = '{default: 0};
+  int busy_peak[4] = '{default: 0};
+  int lock_waiting[4] = '{default: 0};
+  int lock_waiting_peak[4] = '{default: 0};
+
+`ifndef TB_ABSENT_HEADER_RAM
+  for (genvar engine = 0; engine < 4; engine++) begin : header_order
+    longint     written_ps[16] = '{default: 0};
+    longint     read_ps[16] = '{default: -1};
+    int         edges_since[16] = '{default: 0};
+    bit         written[16] = '{default: 1'b0};
+    logic [3:0] write_slot;
+    logic [3:0] read_slot;
+
+    // Restart the count of a slot at each write
+    // A read at the same instant as the write is a distance of zero, whichever
+    // of the two blocks runs first.
+    always @(posedge `TB_HEADER_RAM(engine).core_clk)
+      if (`TB_HEADER_RAM(engine).write) begin
+        write_slot = `TB_HEADER_RAM(engine).write_address[8:5];
+        if (read_ps[write_slot] == now_ps()) begin
+          header_late_reads[engine]++;
+          tb_fail($sformatf("engine %0d reads header RAM slot %0d at the edge that writes it", engine,
+                            write_slot), now_ps());
+        end
+        written[write_slot]     = 1'b1;
+        written_ps[write_slot]  = now_ps();
+        edges_since[write_slot] = 0;
+      end
+
+    // Check every read of a slot whose context holds a frame
+    // The RAM has no read enable and samples an address at every edge, so an
+    // edge counts as a read only while the addressed context is busy.
+    always @(posedge `TB_HEADER_RAM(engine).clk) begin
+      for (int slot = 0; slot < 16; slot++)
+        if (now_ps() > written_ps[slot] && edges_since[slot] < (1 << 30)) edges_since[slot]++;
+
+      read_slot = `TB_HEADER_RAM(engine).read_address[8:5];
+      if (written[read_slot] && `TB_ENGINE(engine).context_busy[read_slot]) begin
+        header_reads[engine]++;
+        read_ps[read_slot] = now_ps();
+        if (edges_since[read_slot] < header_closest[engine]) header_closest[engine] = edges_since[read_slot];
+        if (edges_since[read_slot] < HEADER_READ_EDGES) begin
+          header_late_reads[engine]++;
+          tb_fail($sformatf("engine %0d reads header RAM slot %0d %0d engine_clk edges after its last write, at least %0d required",
+                            engine, read_slot, edges_since[read_slot], HEADER_READ_EDGES), now_ps());
+        end
+      end
+
+      if ($countones(`TB_ENGINE(engine).context_busy) > busy_peak[engine])
+        busy_peak[engine] = $countones(`TB_ENGINE(engine).context_busy);
+      if (`TB_ENGINE(engine).trace_end_valid) engine_ends[engine]++;
+    end
+
+    // Count contexts whose flow lock request is not yet granted
+    always @(posedge `TB_LOCKS(engine).clk)
+      if (`TB_LOCKS(engine).reset) begin
+        lock_waiting[engine] = 0;
+      end else begin
+        if (`TB_LOCKS(engine).operation_valid && `TB_LOCKS(engine).operation_ready &&
+            `TB_LOCKS(engine).operation == FLOCK)
+          lock_waiting[engine]++;
+        if (`TB_LOCKS(engine).grant_valid && !`TB_LOCKS(engine).grant_requester[4]) lock_waiting[engine]--;
+        if (lock_waiting[engine] > lock_waiting_peak[engine]) lock_waiting_peak[engine] = lock_waiting[engine];
+      end
+  end
+`endif
+
+  // Report the read order and the pressure on each engine
+  task automatic report_engines();
+`ifdef TB_ABSENT_HEADER_RAM
+    $display("top_tb: no header RAM probe, so the read order of the header RAM is not checked");
+`else
+    for (int engine = 0; engine < 4; engine++) begin
+      $display("top_tb: engine %0d: %0d header RAM reads of busy slots, %0d of them early, closest %0s engine_clk edges after the slot's last write (at least %0d required), at most %0d of 16 contexts busy, at most %0d lock requests waiting",
+               engine, header_reads[engine], header_late_reads[engine],
+               header_reads[engine] > 0 ? $sformatf("%0d", header_closest[engine]) : "none", HEADER_READ_EDGES,
+               busy_peak[engine], lock_waiting_peak[engine]);
+      if (engine_ends[engine] > 0 && header_reads[engine] == 0)
+        tb_fail($sformatf("check cannot run: engine %0d ended %0d frames but no header RAM read was seen", engine,
+                          engine_ends[engine]), now_ps());
+      else if (header_late_reads[engine] == 0) tb_pass();
+    end
+`endif
+  endtask
+
   // Domain resets
   always @(`TB_CORE_RESET) tb_reset_edge(0, {31'd0, `TB_CORE_RESET}, now_ps());
   always @(`TB_ENGINE_RESET) tb_reset_edge(1, {31'd0, `TB_ENGINE_RESET}, now_ps());
@@ -307,6 +406,41 @@ module top_tb;
   // has none of these ports.
 `ifndef TB_ABSENT_RING
   string port_fault = "";
+
+  // Delay line of link 0's header RAM writes, for the header_late fault
+  localparam int HEADER_DELAY = 16;
+
+  logic [41:0] header_line[HEADER_DELAY];
+  bit          header_delayed = 1'b0;
+
+  always @(posedge `TB_CORE_CLK) begin
+    for (int stage = HEADER_DELAY - 1; stage > 0; stage--) header_line[stage] <= header_line[stage-1];
+    header_line[0] <= {`TB_HEADER_SOURCE(0).header_write, `TB_HEADER_SOURCE(0).header_address,
+                       `TB_HEADER_SOURCE(0).header_data};
+  end
+
+  // Force each delayed write again at every falling edge
+  // A force takes the value of its expression only when it runs, so one force
+  // at the start would hold the write port still.
+  always @(negedge `TB_CORE_CLK)
+    if (header_delayed) begin
+      force `TB_HEADER_RAM(0).write = header_line[HEADER_DELAY-1][41];
+      force `TB_HEADER_RAM(0).write_address = header_line[HEADER_DELAY-1][40:32];
+      force `TB_HEADER_RAM(0).write_data = header_line[HEADER_DELAY-1][31:0];
+    end
+
+  // Throttle of engine 0's lock table, for the lock_slow faults
+  localparam int LOCK_SLOW_CYCLES = 16;
+
+  bit lock_throttled = 1'b0;
+  int lock_phase = 0;
+
+  always @(negedge `TB_ENGINE_CLK)
+    if (lock_throttled) begin
+      lock_phase = (lock_phase + 1) % LOCK_SLOW_CYCLES;
+      if (lock_phase == 0) release `TB_LOCKS(0).operation_ready;
+      else force `TB_LOCKS(0).operation_ready = 1'b0;
+    end
 
   initial begin
     if ($value$plusargs("port_fault=%s", port_fault)) begin
@@ -404,6 +538,14 @@ module top_tb;
         end
         "phy_reset": force phy_reset_n[0] = 1'b1;
         "phy_late": ;
+
+        // Every header RAM write of link 0 lands 16 core_clk cycles late, as if
+        // dispatch sent each descriptor that much early
+        "header_late": header_delayed = 1'b1;
+
+        // Engine 0's lock table takes an operation in one engine_clk cycle of
+        // 16 only, which slows every lock hand-off of link 0
+        "lock_slow", "lock_states": lock_throttled = 1'b1;
         default: tb_fail({"unknown planted port fault ", port_fault}, now_ps());
       endcase
     end
@@ -833,6 +975,7 @@ module top_tb;
         default: begin
           ->read_counters;
           #100;
+          report_engines();
           tb_finish(now_ps());
         end
       endcase
