@@ -26,7 +26,7 @@ ENGINE_CASES := alu alu_immediate conditions sequencer extract_slot extract_base
                 lock_back_to_back_same_flow lock_write_during_fill \
                 lock_host_write_under_lock lock_reset_read_in_flight \
                 lock_reset_posted_write lock_sram_reset_locked_read \
-                lock_two_new_flows lock_release_then_flock
+                lock_two_new_flows lock_release_then_flock lock_handoff
 
 lint-engine:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
@@ -56,7 +56,7 @@ test-engine: $(ENGINE_BUILD)/tb/Vengine_unit_top $(ENGINE_BUILD)/xcheck.vvp
 	     END { if (n != 2) f++; print "engine: " p " passed, " f " failed"; exit f != 0 }' \
 	  $(ENGINE_BUILD)/test.log
 
-# out-of-context timing of one engine with its control store
+# out-of-context timing of two engines on one control store, as in the image
 ENGINE_SYNTH = read_slang -D SYNTHESIS $(ENGINE_RTL) rtl/engine/engine_ooc.sv --top engine_ooc; \
                synth_ecp5 -nowidelut -top engine_ooc -json $@; stat
 

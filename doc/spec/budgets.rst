@@ -114,8 +114,8 @@ Buffers
        4 us of latency a port has six minimum frames in flight.
    * - Header slots
      - 16 per engine
-     - 2.98 million frames a second for about 2.2 us each in the engine is
-       6.6 frames on average.
+     - 2.98 million frames a second for about 2.5 us each in the engine is
+       7.5 frames on average.
    * - Frames between dispatch and egress
      - 32 per port
      - Sequence numbers are kept modulo 64.
@@ -125,10 +125,10 @@ Latency
 
 Latency runs from the last byte of a frame at the receive pins to the first
 preamble byte at the transmit pins, not counting time spent behind a frame
-already being sent on the egress port. A pass is seven engine cycles on grade 8
-and eight on grade 7. With one flow carried in both directions of a link at
-line rate, the waiters are parked in the lock table and do not count as ready,
-so a pass stays close to its minimum.
+already being sent on the egress port. A pass is eight engine cycles on both
+grades, so the two columns are equal. With one flow carried in both directions
+of a link at line rate, the waiters are parked in the lock table and do not
+count as ready, so a pass stays close to its minimum.
 
 .. list-table::
    :header-rows: 1
@@ -142,12 +142,11 @@ so a pass stays close to its minimum.
    * - Header copy (up to 32 words), parse, descriptor crossing
      - 0.31 us
      - 0.31 us
-   * - 23 issues, the longest path, at one per pass of 87.5 ns (grade 8) or
-       100 ns (grade 7)
-     - 2.01 us
+   * - 23 issues, the longest path, at one per pass of 100 ns
+     - 2.30 us
      - 2.30 us
    * - Two rule table lookups, one pass each
-     - 0.18 us
+     - 0.20 us
      - 0.20 us
    * - Two SRAM round trips of 150 ns
      - 0.30 us
@@ -156,16 +155,23 @@ so a pass stays close to its minimum.
      - 0.28 us
      - 0.28 us
    * - Total
-     - 3.20 us
+     - 3.51 us
      - 3.51 us
 
 Both totals are below the 4 us bound. The ring's block RAM output register
 adds one core_clk cycle to the header copy and two to the start of egress,
 24 ns in all, and the two-cycle verdict check in dispatch adds one more, 8 ns,
-which the rows include. The locked section, from grant to the
-state write, is at most three passes, 262 ns on grade 8 and 300 ns on grade 7,
-which is shorter than the 336 ns between two frames of one engine. One flow in
-both directions at line rate is therefore sustained.
+which the rows include.
+
+A frame that takes a flow lock holds it for at most three passes, and the lock
+passes to the next frame of the flow two cycles after the third pass ends.
+That is 3 x 8 + 2 = 26 engine cycles, 325 ns at 12.5 ns on both grades,
+against the 336 ns between two frames of one engine, so one flow in both
+directions of a link at line rate is sustained with 11 ns in hand. The lock
+operations of other frames that the lock table takes first add at least 37.5 ns
+each and are not in that figure. They are absorbed by the frames that hold the
+lock for two passes (225 ns), which are most frames of a flow (Flow locks,
+Lock hand-off).
 
 The bound does not cover a frame that a reset may lose or fault (Resets). That
 is every frame whose last byte arrives while a core, engine or SRAM reset is

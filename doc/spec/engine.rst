@@ -10,13 +10,14 @@ result register R, two header base registers (L3 and L4), an issue counter and
 number 31 is not a general register: as a destination it writes the L4 base,
 and as a source it returns an undefined value, so the assembler rejects it.
 
-Every cycle the engine selects one ready context round-robin and reads its
-next 144-bit microinstruction from the control store. A context is ready when
-it holds a frame, is not in the pipeline and is not waiting for a lookup. A
-context leaves the ready mask when it is selected and rejoins it when write back
-has stored its next program counter, so one context has at most one instruction
-in the pipeline and there are no hazards between the instructions of one
-context.
+Every cycle the engine selects one ready context and reads its next 144-bit
+microinstruction from the control store. A ready context that holds a flow
+lock is selected ahead of the others, and each of the two groups is served
+round-robin. A context is ready when it holds a frame, is not in the pipeline
+and is not waiting for a lookup. A context leaves the ready mask when it is
+selected and rejoins it when write back has stored its next program counter,
+so one context has at most one instruction in the pipeline and there are no
+hazards between the instructions of one context.
 
 Pipeline
 --------
@@ -27,35 +28,42 @@ Pipeline
    * - Stage
      - Cycle
      - Work
-   * - Select
+   * - Pick
      - 0
-     - Round-robin choice from the registered ready mask, program counter read
-       from distributed RAM, control store address presented
-   * - Control store read
+     - Choice of a context from the registered ready mask, lock holders first
+   * - Address
      - 1
-     - Block RAM read of the 144-bit word
-   * - Decode
+     - Program counter read from distributed RAM, control store address
+       presented
+   * - Fetch
      - 2
-     - Register file and header RAM addresses formed, descriptor and R read
-   * - Operand read
+     - Block RAM read of the 144-bit word, registered in the engine
+   * - Word
      - 3
-     - Register file and header RAM block RAM reads
-   * - Execute
+     - Register file and header RAM addresses formed from the registered word
+   * - Decode
      - 4
-     - Header extract, ALU, condition, multiway index, next program counter
-   * - Write back
+     - Register file and header RAM block RAM reads, faults, descriptor and R
+       sources
+   * - Operand
      - 5
+     - Header extract, operand selection, next address candidates
+   * - Execute
+     - 6
+     - ALU, condition, multiway index
+   * - Write back
+     - 7
      - Register, program counter, stack and flag writes, side operation issued,
        ready bit set
 
-A pass is the time from one selection of a context to the next. On grade 8 a
-pass is at least six cycles, and the engine may add one stage where timing
-needs it, which makes seven. The latency budget assumes seven. With at least as
-many ready contexts as a pass has cycles, the engine issues every cycle.
+A pass is the time from one selection of a context to the next. It is eight
+cycles on both speed grades, and the latency budget assumes eight. With at
+least eight ready contexts, the engine issues every cycle.
 
-The two timing loops are the ready mask to control store address path (select)
-and the condition to next program counter path (execute). Both must close out
-of context at 107 MHz on grade 8, which is 80 MHz with a third in hand.
+The two timing loops are the ready mask to control store address path (pick
+and address) and the condition to next program counter path (execute and
+write back). Each spans one cycle, and both must close out of context at
+107 MHz on both grades, which is 80 MHz with a third in hand.
 
 Instruction word
 ----------------

@@ -6,12 +6,12 @@ set in the microcode engine section is the contract, and nothing here changes
 it. Where that section leaves a choice open, the choice made is stated under
 `Choices left open by the instruction set`_.
 
-The engine (module ``engine``) is a seven-stage pipeline shared by sixteen
+The engine (module ``engine``) is an eight-stage pipeline shared by sixteen
 contexts. A context has at most one instruction in flight, so no stage ever
 has to forward a result or stall for another instruction of the same
 context. Every stage boundary is a register. A block RAM output is registered
-after at most one LUT, except the control store output, which also forms the
-register file and header RAM addresses in the cycle it arrives.
+after at most one LUT, and the control store output is registered in the
+engine before any logic uses it.
 
 Pipeline
 --------
@@ -24,8 +24,9 @@ Pipeline
      - Work
    * - Pick
      - 0
-     - Round-robin choice from the registered ready mask. The chosen context
-       leaves the ready mask, and its number and fresh flag are registered.
+     - Choice from the registered ready mask, lock holders first. The chosen
+       context leaves the ready mask, and its number and fresh flag are
+       registered.
    * - Address
      - 1
      - Program counter read from distributed RAM with the registered number,
@@ -33,38 +34,41 @@ Pipeline
        context are read and registered.
    * - Fetch
      - 2
-     - Control store read. The register file and header RAM addresses are
-       formed from the control store output and presented in the same cycle:
-       ra and rb for the two register file copies, and the base plus xoff for
-       the header RAM. The descriptor, R, F, issue count and stack depth of
-       the context are read.
-   * - Decode
+     - Control store read. The 144-bit output is registered in the engine's
+       own word register, with no logic in front of it.
+   * - Word
      - 3
+     - The register file and header RAM addresses are formed from the word
+       register and presented: ra and rb for the two register file copies,
+       and the base plus xoff for the header RAM. The descriptor, R, F, issue
+       count and stack depth of the context are read.
+   * - Decode
+     - 4
      - Register file and header RAM outputs registered, with r0 and r31 and
        the B operand form applied in one LUT. Faults found from the word and
        the context state, descriptor sources selected for asel, csel and
        msel, return address read, issue count and stack depth of the next
        instruction formed.
    * - Operand
-     - 4
+     - 5
      - Header extract, the three source multiplexers, rotator amount and
        mask, ALU group decode, hash table index (A xor B), multiway index, and
        the two next address candidates (condition true and false) of every
        sop but MWAY.
    * - Execute
-     - 5
+     - 6
      - ALU with the hash table read, condition, MWAY candidates. For both
        values of the condition, whether the frame ends and which lock table
        operation is sent.
    * - Write back
-     - 6
+     - 7
      - Next program counter, register file, L4 base, F, stack and counts
        written, side operation sent, ready bit set.
 
-A pass is seven cycles on both speed grades, one cycle less than the latency
-budget allows on grade 7. A context that rejoins the ready mask at the end of
-write back can be picked in the next cycle, so the engine issues every cycle
-while seven or more contexts are ready.
+A pass is eight cycles on both speed grades, and one RTL serves both. A
+context that rejoins the ready mask at the end of write back can be picked in
+the next cycle, so the engine issues every cycle while eight or more contexts
+are ready.
 
 A descriptor is taken into an intake register whenever that register is empty,
 and is installed in its context in the next cycle if the slot is free. Install
@@ -91,7 +95,7 @@ Context state
    * - Issue count and stack depth
      - Distributed RAM, 16 x 11
      - Write back
-     - Fetch
+     - Word
    * - Return stacks
      - Distributed RAM, 128 x 10
      - Write back (CALL)
@@ -99,7 +103,7 @@ Context state
    * - Descriptor fields
      - Distributed RAM, 16 x 86
      - Descriptor install
-     - Fetch
+     - Word
    * - Dispatch L3 and L4 bases
      - Distributed RAM, 16 x 14
      - Descriptor install
@@ -111,15 +115,15 @@ Context state
    * - R from table lookups
      - Distributed RAM, 16 x 32
      - Table response
-     - Fetch
+     - Word
    * - R from SRAM reads and lock grants
      - Distributed RAM, 16 x 32
      - Lock table answer
-     - Fetch
+     - Word
    * - Source of R (zero, table or SRAM)
      - Flip-flops, 16 x 2
      - Install, responses
-     - Fetch
+     - Word
    * - Ready, busy, fresh, F, fault pending, lock owned, waiting flags
      - Flip-flops, 16 each
      - Several
@@ -127,11 +131,11 @@ Context state
    * - Registers r1 to r30
      - Two DP16KD, 512 x 32 each, written together
      - Write back
-     - Fetch (address), decode (data)
+     - Word (address), decode (data)
    * - Header slots
      - One DP16KD, 512 x 32, written in core_clk
      - Dispatch
-     - Fetch (address), decode (data)
+     - Word (address), decode (data)
    * - Hash key
      - Distributed RAM, eight tables of 16 x 32
      - Hash key write port
@@ -151,28 +155,37 @@ The two timing loops
 --------------------
 
 The loop from the ready mask to the control store address is cut by the pick
-register. Pick only chooses. It subtracts the one-hot bit above the last grant
-from the ready mask written out twice, which clears the lowest ready bit at or
-above that position, so the wrap-round search is one carry chain and one LUT.
-The address stage then reads the program counter with a registered number. A
-context leaves the ready mask in the cycle it is picked, so it cannot be
-picked twice.
+register and costs one cycle, the pick. Two searches run side by side, one
+over the ready contexts that own a flow lock and one over every ready
+context, each with its own last-grant pointer. Each subtracts the one-hot bit
+above its last grant from its mask written out twice, which clears the lowest
+set bit at or above that position, so the wrap-round search is one carry chain
+and one LUT. The lock holders' search wins whenever one of them is ready, and
+only the pointer of the search that won moves. That costs one multiplexer
+level after the two carry chains. A context can be picked at most once a
+pass, so the lock holders can hold off the other contexts only while eight or
+more of them hold locks, and every locked section ends within three passes. The address stage then reads the program
+counter with a registered number. A context leaves the ready mask in the cycle
+it is picked, so it cannot be picked twice.
 
-The loop from the condition to the next program counter is cut after execute.
-The operand stage forms both next address candidates and the multiway index,
-and execute ORs the index, and for the true candidate the condition bit, into
-the MWAY target. Execute registers the condition, and write back picks a
-candidate with one LUT before the program counter write. The end of the frame
-and the lock table operation are prepared the same way, so write back only
-picks between two prepared values before it commits.
+The loop from the condition to the next program counter is cut after execute
+and costs one cycle, write back. The operand stage forms both next address
+candidates and the multiway index, and execute ORs the index, and for the true
+candidate the condition bit, into the MWAY target. Execute registers the
+condition, and write back picks a candidate with one LUT before the program
+counter write. The end of the frame and the lock table operation are prepared
+the same way, so write back only picks between two prepared values before it
+commits.
 
 Three more paths needed work to reach 107 MHz on grade 7:
 
-* The register file and header RAM are addressed from the control store
-  output. This path (block RAM output, base multiplexer, 7-bit add, block RAM
-  address) has the least margin on grade 7 and is the first to check when the
-  top level is placed, because there the control store output serves two
-  engines.
+* The control store output is registered in the fetch stage, in a 144-bit
+  word register of each engine, and the register file and header RAM
+  addresses (base multiplexer, 7-bit add, block RAM address) are formed from
+  that register in the word stage. Formed straight from the store output, this
+  path limited every out-of-context run of one engine (9.23 ns on grade 7,
+  seed 1), and in the image one store port serves each of the two engines
+  beside it. The register costs one cycle of every pass.
 * The ALU decodes its operation into a one-hot group select in the operand
   stage, uses one adder for ADD, SUB and the MINU and MAXU comparison, and
   leaves the choice of A or B for MINU and MAXU to write back.
@@ -230,16 +243,17 @@ one verdict in the queue and it never fills. When the verdict stream backs up, t
 and every context goes on running.
 
 FLOCK, SREAD, SWRITE, and the end of a frame whose context holds a lock, send
-an operation to a four-entry queue in front of the lock table.
-When that queue is full, write back does not commit the instruction. Its
-context goes back to the ready mask with its state unchanged and issues the
-same instruction on a later pass. A replay is not counted as an issued
-instruction.
+an operation to the lock table. Write back hands it to the table directly when
+the four-entry operation queue in front of the table is empty and the table
+can take it, and pushes it into the queue otherwise. When that queue is full,
+write back does not commit the instruction. Its context goes back to the ready
+mask with its state unchanged and issues the same instruction on a later pass.
+A replay is not counted as an issued instruction.
 
 The lock table (module ``lock_table``) follows the flow locks section cycle
-for cycle: take, match, apply, one operation at a time, with the host as
-requester 16 taken ahead of the queue from a one-entry register in the engine.
-It sends every SRAM request, SREAD included, through one request register that
+for cycle: take, match, apply, one operation at a time. The host is requester
+16, and its one-entry register in the engine is taken ahead of the queue and
+of write back. The table sends every SRAM request, SREAD included, through one request register that
 it holds until sram_request_ready takes it. The table has seventeen entries.
 Entry 16 and requester 16 keep their fields in registers, and entries and
 requesters 0 to 15 in distributed RAM of sixteen words, because a seventeenth
@@ -249,10 +263,18 @@ compared all at once in the match cycle.
 Every SRAM read result is registered where it enters the engine, with a flag
 that says whether its requester waits for a locked or a plain read, and is
 filled in by the table in the next cycle. The table's answer register then
-writes R and sets the ready bit of the context, or answers the host.
+writes R, or answers the host. The ready bit of the context is set one cycle
+earlier, from the wake_valid and wake_requester outputs of the table, which
+are the next value of the answer register. R is first read in the word stage,
+three cycles after the pick, so the context always reads its answer.
 
-Faults
-------
+When the queue is empty, the table takes the holder's SWRITE or END in its
+write-back cycle, matches it in the next cycle and applies it in the cycle
+after, which grants the next waiter. The new holder is picked in the cycle
+after the apply. The pick of lock holders first keeps each pass of a locked
+section at eight cycles. The flow locks section gives the budget that follows
+(Flow locks, Lock hand-off).
+
 Faults
 ------
 
@@ -265,7 +287,7 @@ Faults
        above 5, endcond 3
      - Decode
    * - Misaligned extract (lane plus xsize above 3)
-     - Decode, from the lane formed in fetch
+     - Decode, from the lane formed in the word stage
    * - CALL with eight entries, RET with none
      - Decode
    * - FLOCK while owning a lock, SWRITE without one
@@ -385,77 +407,92 @@ cycle the host writes it returns an undefined value.
 Results
 -------
 
-Out of context, one engine with its control store, ``synth_ecp5 -nowidelut``
-and ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer static
---freq 107``. The CRC columns are the engine before the keyed hash and the
-policer request, run again with the same tools.
+Out of context, two engines on ports A and B of one control store, as in the
+image (module ``engine_ooc``), with ``synth_ecp5 -nowidelut`` and
+``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer static
+--freq 107``. The runs below are those of ``make -f mk/engine.mk ooc-engine``,
+seeds 1 to 3 on both grades. Every limiting path lies in engine 1, the engine
+on port B.
 
 .. list-table::
    :header-rows: 1
 
    * - Grade
-     - Seed 1
-     - Seed 2
-     - Seed 3
-     - Seed 1, CRC
-     - Seed 2, CRC
-     - Seed 3, CRC
+     - Seed
+     - Maximum frequency
+     - Limiting path
+     - Delay
    * - 8
-     - 126.63 MHz
-     - 133.26 MHz
-     - 132.17 MHz
-     - 137.16 MHz
-     - 123.89 MHz
-     - 137.70 MHz
+     - 1
+     - 129.82 MHz
+     - Header word to the multiway index (operand)
+     - 7.70 ns
+   * - 8
+     - 2
+     - 126.07 MHz
+     - Lock table own entry to a ready bit (wake-up)
+     - 7.93 ns
+   * - 8
+     - 3
+     - 132.01 MHz
+     - Ready mask to the picked context number (pick)
+     - 7.57 ns
    * - 7
-     - 108.37 MHz
-     - 112.80 MHz
-     - 114.77 MHz
-     - 112.82 MHz
-     - 104.03 MHz (missed)
-     - 117.16 MHz
+     - 1
+     - 112.88 MHz
+     - Ready mask to the picked context number (pick)
+     - 8.86 ns
+   * - 7
+     - 2
+     - 116.21 MHz
+     - Lock table own entry to a ready bit (wake-up)
+     - 8.60 ns
+   * - 7
+     - 3
+     - 113.01 MHz
+     - Lock table key to the registered match (match)
+     - 8.85 ns
 
-Every run, before and after, is limited by the header RAM address formed from
-the control store output, so the spread between seeds is the placement of
-that path. The ALU result arrives at 7.34 to 7.52 ns on grade 7 against 7.70
-to 7.91 ns with the CRC, and the hash index at 6.89 to 6.97 ns.
+No run is limited by a path from the control store. With the seven-stage
+pipeline, the same flow on one engine beside its store reached 126.63, 133.26
+and 132.17 MHz on grade 8 and 108.37, 112.80 and 114.77 MHz on grade 7, and
+every one of those runs was limited by the header RAM address formed from the
+store output (9.23 ns on grade 7, seed 1). The pick and wake-up paths grew
+with the pick of lock holders first and the early ready bit, and the key match
+of the lock table is unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Engine and control store
-     - With the CRC
+     - Two engines and control store
      - Budget
    * - LUTs (TRELLIS_COMB, distributed RAM included)
-     - 5,057 (5,046 engine, 11 control store)
-     - 4,716 (4,705 engine)
+     - 10,315 (about 5,152 per engine, 11 control store)
      - 4,500 per engine and 400 per control store
    * - Distributed RAMs (TRELLIS_DPR16X4)
-     - 196
-     - 119
+     - 392
      -
    * - Flip-flops
-     - 2,738
-     - 2,552
+     - 5,848
      -
    * - Block RAMs
-     - 11 (3 engine, 8 control store)
-     - 11
+     - 14 (3 per engine, 8 control store)
      - 3 per engine and 8 per control store
 
-The control store alone maps to exactly eight DP16KD and 11 LUTs (the port A
-address multiplexer). The hash unit alone maps to 64 TRELLIS_DPR16X4, 104
-LUT4 and 40 flip-flops. Each distributed RAM occupies six TRELLIS_COMB sites,
-so the key tables cost about 380 LUTs and their XOR tree about 100, against
-about 180 for the CRC matrix they replace. The policer fields of the request queue add 13 distributed
-RAMs and the stamp pipeline 96 flip-flops. The engine is now 546 LUTs, 12 %,
-over its budget. The seventeenth requester and entry of the lock table cost
-about 300 LUTs, and the seventeen key comparators of the table alone about
-320.
-
-The header RAM address path has the least margin, and in the full image the
-control store output also serves a second engine.
+Against one engine of the seven-stage pipeline (5,046 LUTs, 2,738
+flip-flops), an engine takes about 106 more LUTs and 186 more flip-flops. The
+word register takes 144 of the flip-flops, and the other word stage registers
+and the pointer of the second search take the rest. The LUTs are about what
+the second search (a 32-bit carry chain and the multiplexer behind it) and the
+38-bit operation multiplexer in front of the lock table need. The control
+store alone maps to exactly eight DP16KD and 11 LUTs (the port A address
+multiplexer). The hash unit alone maps to 64 TRELLIS_DPR16X4, 104 LUT4 and 40
+flip-flops. Each distributed RAM occupies six TRELLIS_COMB sites, so the key
+tables cost about 380 LUTs and their XOR tree about 100. The engine is about
+650 LUTs, 14 %, over its budget. The seventeenth requester and entry of the
+lock table cost about 300 LUTs, and the seventeen key comparators of the
+table alone about 320.
 
 Testing
 -------
@@ -463,9 +500,10 @@ Testing
 ``make -f mk/engine.mk test-engine`` builds the unit testbench with Verilator,
 generates the cases with ``tb/unit/engine/engine_cases.py`` and runs them, then
 runs a four-state check in Icarus. ``make -f mk/engine.mk ooc-engine`` repeats
-the timing runs above on seeds 1 to 3 of both grades and fails if a run is
-missing or no seed of a grade meets 107 MHz, if the control store does not map
-to eight DP16KD or if the hash unit does not map to 64 TRELLIS_DPR16X4.
+the timing runs above on seeds 1 to 3 of both grades, six runs side by side,
+and prints the limiting path of each. It fails if a run is missing, crashed or
+misses 107 MHz, if the control store does not map to eight DP16KD or if the
+hash unit does not map to 64 TRELLIS_DPR16X4.
 
 The case generator holds a small encoder for microinstructions and an
 interpreter written from the instruction set, which gives the expected verdict,
@@ -530,6 +568,12 @@ fault count and that the engine is idle.
        of locked SRAM reads it must cause where the section gives one. The SRAM
        reset is modelled by answering the queued reads with an error and
        closing the request stream for 60 cycles.
+   * - lock_handoff
+     - Five frames of one flow, each with a locked section of three passes,
+       while eleven frames without a lock keep the other contexts ready.
+       From the third grant on, each grant must come at most 26 cycles after
+       the one before. The first holder waits for its locked read, so the
+       second grant is not timed.
 
 Each check was seen to fail on a copy of the RTL with one fault planted:
 seventeen faults, among them a wrong shift mask, a strict GE, a lost lock
@@ -550,3 +594,7 @@ as reserved. They pass with a POLICE that does not make its context wait,
 because no case reads R after a POLICE, and they cannot see a fault in the key
 write port, which is tied off. The stamp of every policed frame in the cases is
 0, and context_start is checked only for unknown values.
+
+The case lock_handoff fails with 38 cycles between grants when lock holders
+are not picked first, and with 27 cycles when write back does not hand its
+operation to the table or when the ready bit waits for the answer register.

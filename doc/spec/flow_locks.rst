@@ -161,11 +161,13 @@ Timing
 ------
 
 The lock table runs in engine_clk and works on one operation at a time. Write
-back pushes an operation into a four-entry operation queue. When the queue is
-full, the instruction does not commit and its context stays ready, so it issues
-again on a later pass and write back never stalls. The host port has a
-one-entry operation register of its own, which the table takes ahead of the
-queue.
+back hands its operation straight to the table when the operation queue is
+empty and the table can take it. Otherwise the operation goes into a
+four-entry operation queue, which the table empties in order, so operations
+still reach the table in write-back order. When the queue is full, the
+instruction does not commit and its context stays ready, so it issues again on
+a later pass and write back never stalls. The host port has a one-entry
+operation register of its own, which the table takes ahead of both.
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +175,9 @@ queue.
    * - Cycle
      - Work
    * - 0, take
-     - The operation is taken from the host register or the queue head. This
-       happens only when no operation is in the table and the SRAM request
-       register is empty.
+     - The operation is taken from the host register, the queue head or write
+       back. This happens only when no operation is in the table and the SRAM
+       request register is empty.
    * - 1, match
      - For FLOCK, key is compared with the key of every valid entry, and the
        lowest free entry is found. The requester's own fields are read. The
@@ -188,10 +190,12 @@ queue.
 A read result from the SRAM port is registered in the cycle it arrives and
 filled in during the next cycle, when it writes the entry state and loads the
 answer register. The fill and the apply share the state write port and the
-answer register, so the apply is held in a fill cycle. An answer reaches the
-context in the cycle after it is registered, when the engine writes R and sets
-the ready bit. The SRAM request register passes its request to the controller's
-request queue as soon as sram_request_ready allows.
+answer register, so the apply is held in a fill cycle. The engine sets the
+ready bit of the answered context in the cycle the answer register is loaded,
+and writes R in the next cycle from the answer register. R is first read three
+cycles after the pick, so the context always sees its answer. The SRAM request
+register passes its request to the controller's request queue as soon as
+sram_request_ready allows.
 
 Because only one operation is in the table at a time, a match never sees a
 table that an unfinished apply is about to change, and the table needs no
@@ -200,11 +204,62 @@ bypass.
 
 An operation takes at least three cycles, and a frame brings at most three
 (SREAD, FLOCK and SWRITE or END) and two read results. That is at most eleven
-cycles of the 26.9 engine cycles per frame at line rate (Budgets), 41 %. When
-the queue is empty, the lock passes from one holder to the next in four cycles.
-An SWRITE pushed at write back in cycle w is taken in cycle w + 1 and applied in
-cycle w + 3, and the next holder is ready in cycle w + 4. Each operation ahead
-in the queue adds at least three cycles.
+cycles of the 26.9 engine cycles per frame at line rate (Budgets), 41 %.
+
+Lock hand-off
+~~~~~~~~~~~~~
+
+When the queue is empty, an SWRITE or END at write back in cycle w is taken in
+cycle w, matched in cycle w + 1 and applied in cycle w + 2, which grants the
+next waiter. The waiter is ready in cycle w + 3 and is picked in that cycle. A
+ready context that holds a lock is picked ahead of every other ready context
+(Engine micro-architecture, The two timing loops), so each pass of a locked
+section takes exactly eight cycles unless another lock holder is ready in the
+same cycle or the SWRITE finds the operation queue full.
+
+One frame of a flow therefore holds the flow for three passes of eight cycles
+and a hand-off of two cycles, 26 engine cycles from its grant to the next
+grant of the flow when its locked section is three instructions long. At
+12.5 ns a cycle that is 325 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - Grant of the holder (apply), ready bit set
+     - 0
+   * - First pick of the holder
+     - 1
+   * - Third pick, the SWRITE
+     - 17
+   * - Write back of the SWRITE, taken by the table
+     - 24
+   * - Match
+     - 25
+   * - Apply, grant of the next holder
+     - 26
+
+One flow in both directions of a link at line rate brings a frame every
+336 ns to one engine (Budgets), which leaves 11 ns. The budget does not cover
+operations of other frames that the table takes ahead of the SWRITE, such as
+the FLOCK of the next frame of the flow, each of which adds at least three
+cycles (37.5 ns). These are absorbed because most frames hold the flow for two
+passes, 18 cycles or 225 ns, which leaves 111 ns. Over one frame of three
+passes and one of two, the flow is held for 44 of the 53.76 cycles (672 ns) in
+which the two frames arrive, which leaves room for three operations ahead. In
+the classification program only three paths hold a flow for three passes, and
+each changes the TCP state of the flow: the answer to an opening SYN (table
+tcp_answer), a FIN or RST on an established flow (table tcp_finish) and an RST
+on a half-open or closing flow (tcp_reset). An established TCP flow and every
+UDP frame hold the lock for two passes.
+
+The take from write back, the ready bit set with the answer register and the
+pick of lock holders first came with the eight-cycle pass. Without them the
+hand-off takes 28 cycles (350 ns) for three passes, and with only one of the
+two cycle savings it takes 27 (337.5 ns), both above the 336 ns. The engine
+unit testbench checks the 26 cycles in the case lock_handoff, with eleven other
+contexts ready.
 
 SRAM requests and their order
 -----------------------------
@@ -421,7 +476,11 @@ The models leave out the following:
 * In the pipeline model, the second flow key, the take and match cycles merged
   into one (nothing can change a key or a valid bit between them), the
   registered fill and answer merged into the cycle in which a result arrives,
-  and the read capture registers merged into the data phase.
+  and the read capture registers merged into the data phase. The model takes
+  an operation from the queue in the cycle after write back pushed it. The
+  RTL takes it from write back directly when the queue is empty and matches
+  it one cycle later, so the apply comes in the same cycle in both, and the
+  order of operations is the same. The model therefore needed no change.
 * In the message model, request queues deeper than two. A request queue of
   three did not finish within five minutes.
 

@@ -202,10 +202,13 @@ module engine
   logic [15:0] pick_grant;
   logic [3:0]  pick_context;
 
+  // Pick a context that holds a flow lock first, so the passes of its
+  // locked section are not delayed by other frames.
   engine_select pick (
     .clk(clk),
     .reset(reset),
     .ready(ready),
+    .holding(lock_owned),
     .grant_valid(pick_valid),
     .grant(pick_grant),
     .grant_index(pick_context)
@@ -267,41 +270,73 @@ module engine
   // ------------------------------------------------------------------
   // Fetch
 
-  logic [DESCRIPTOR_BITS-1:0] fetch_descriptor;
-  logic [31:0] fetch_result;
-  logic [6:0]  fetch_issued;
-  logic [3:0]  fetch_depth;
+  // Register the control store output before any logic sees it. The block
+  // RAM has no output register, and its clock-to-output delay with the route
+  // to either engine of a pair leaves no room for logic in this cycle.
+  logic         word_valid;
+  logic [3:0]   word_context;
+  logic [9:0]   word_pc;
+  logic         word_fresh;
+  logic [6:0]   word_l3, word_l4;
+  logic [143:0] word_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_valid <= 1'b0;
+      word_context <= '0;
+      word_pc <= '0;
+      word_fresh <= 1'b0;
+      word_l3 <= '0;
+      word_l4 <= '0;
+      word_data <= '0;
+    end else begin
+      word_valid <= fetch_valid;
+      word_context <= fetch_context;
+      word_pc <= fetch_pc;
+      word_fresh <= fetch_fresh;
+      word_l3 <= fetch_l3;
+      word_l4 <= fetch_l4;
+      word_data <= cs_data;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Word
+
+  logic [DESCRIPTOR_BITS-1:0] word_descriptor;
+  logic [31:0] word_result;
+  logic [6:0]  word_issued;
+  logic [3:0]  word_depth;
 
   // read issue count and stack depth
-  assign {fetch_issued, fetch_depth} = fetch_fresh ? 11'd0 : counts[fetch_context];
+  assign {word_issued, word_depth} = word_fresh ? 11'd0 : counts[word_context];
 
-  assign fetch_descriptor = descriptors[fetch_context];
+  assign word_descriptor = descriptors[word_context];
 
   always_comb
-    case (result_source[fetch_context])
-      RESULT_TABLE:  fetch_result = table_results[fetch_context];
-      RESULT_MEMORY: fetch_result = memory_results[fetch_context];
-      default:       fetch_result = 32'd0;
+    case (result_source[word_context])
+      RESULT_TABLE:  word_result = table_results[word_context];
+      RESULT_MEMORY: word_result = memory_results[word_context];
+      default:       word_result = 32'd0;
     endcase
 
-  // Address the register file and header RAM straight from the control
-  // store output, which gives execute a second cycle.
+  // address the register file and header RAM from the registered word
   logic [4:0] c_ra, c_rb;
   logic [1:0] c_xbase, c_xsize;
   logic [6:0] c_xoff, c_base, c_byte;
   logic [8:0] register_a_address, register_b_address, header_read_address;
 
-  assign c_ra = cs_data[F_RA +: 5];
-  assign c_rb = cs_data[F_RB +: 5];
-  assign c_xbase = cs_data[F_XBASE +: 2];
-  assign c_xoff = cs_data[F_XOFF +: 7];
-  assign c_xsize = cs_data[F_XSIZE +: 2];
-  assign c_base = (c_xbase == 2'd1) ? fetch_l3 : (c_xbase == 2'd2) ? fetch_l4 : 7'd0;
+  assign c_ra = word_data[F_RA +: 5];
+  assign c_rb = word_data[F_RB +: 5];
+  assign c_xbase = word_data[F_XBASE +: 2];
+  assign c_xoff = word_data[F_XOFF +: 7];
+  assign c_xsize = word_data[F_XSIZE +: 2];
+  assign c_base = (c_xbase == 2'd1) ? word_l3 : (c_xbase == 2'd2) ? word_l4 : 7'd0;
   assign c_byte = c_base + c_xoff;
 
-  assign register_a_address = {fetch_context, c_ra};
-  assign register_b_address = {fetch_context, c_rb};
-  assign header_read_address = {fetch_context, c_byte[6:2]};
+  assign register_a_address = {word_context, c_ra};
+  assign register_b_address = {word_context, c_rb};
+  assign header_read_address = {word_context, c_byte[6:2]};
 
   logic                       decode_valid;
   logic [3:0]                 decode_context;
@@ -333,18 +368,18 @@ module engine
       decode_lock_owned <= 1'b0;
       decode_extract_end <= '0;
     end else begin
-      decode_valid <= fetch_valid;
-      decode_context <= fetch_context;
-      decode_pc <= fetch_pc;
-      decode_word <= cs_data;
-      decode_descriptor <= fetch_descriptor;
-      decode_l4 <= fetch_l4;
-      decode_result <= fetch_result;
-      decode_flag <= flag[fetch_context];
-      decode_depth <= fetch_depth;
-      decode_issued <= fetch_issued;
-      decode_fault_pending <= fault_pending[fetch_context];
-      decode_lock_owned <= lock_owned[fetch_context];
+      decode_valid <= word_valid;
+      decode_context <= word_context;
+      decode_pc <= word_pc;
+      decode_word <= word_data;
+      decode_descriptor <= word_descriptor;
+      decode_l4 <= word_l4;
+      decode_result <= word_result;
+      decode_flag <= flag[word_context];
+      decode_depth <= word_depth;
+      decode_issued <= word_issued;
+      decode_fault_pending <= fault_pending[word_context];
+      decode_lock_owned <= lock_owned[word_context];
       decode_extract_end <= {1'b0, c_byte[1:0]} + {1'b0, c_xsize};
     end
   end
@@ -1070,18 +1105,32 @@ module engine
   logic [1:0]  operation_code;
   logic [3:0]  operation_context;
   logic [31:0] operation_value;
+  logic        queued_valid;
+  logic [37:0] queued_operation;
+  logic        w_operation_sent;
+  logic        w_operation_direct;
+
+  // Hand the operation of write back straight to the lock table when the
+  // queue is empty. This saves a cycle of every lock hand-off and keeps
+  // the operations in write-back order.
+  assign w_operation_sent = w_commit && w_operation;
+  assign w_operation_direct = w_operation_sent && !queued_valid && operation_ready;
 
   engine_queue #(.WIDTH(38), .DEPTH_LOG2(2)) operation_queue (
     .clk(clk),
     .reset(reset),
-    .push(w_commit && w_operation),
+    .push(w_operation_sent && !w_operation_direct),
     .push_data({w_operation_code, writeback_context, w_side_value}),
     .full(operation_queue_full),
     .level(),
-    .out_valid(operation_valid),
-    .out_data({operation_code, operation_context, operation_value}),
+    .out_valid(queued_valid),
+    .out_data(queued_operation),
     .out_ready(operation_ready)
   );
+
+  assign operation_valid = queued_valid || w_operation_sent;
+  assign {operation_code, operation_context, operation_value} =
+    queued_valid ? queued_operation : {w_operation_code, writeback_context, w_side_value};
 
   // register the responses where they enter
   logic        table_response_ok;
@@ -1125,10 +1174,13 @@ module engine
   logic [15:0] sram_index;
   logic        grant_valid;
   logic [4:0]  grant_requester;
+  logic        wake_valid;
+  logic [4:0]  wake_requester;
   logic        answer_valid, answer_failed;
   logic [4:0]  answer_requester;
   logic [31:0] answer_data;
   logic        answer_context;
+  logic        wake_context;
 
   // hold one host operation, which the lock table takes ahead of the queue
   logic        host_operation_valid;
@@ -1192,6 +1244,8 @@ module engine
     .sram_tag(sram_request_tag),
     .grant_valid(grant_valid),
     .grant_requester(grant_requester),
+    .wake_valid(wake_valid),
+    .wake_requester(wake_requester),
     .answer_valid(answer_valid),
     .answer_requester(answer_requester),
     .answer_failed(answer_failed),
@@ -1221,6 +1275,7 @@ module engine
   // Lookup results
 
   assign answer_context = answer_valid && !answer_requester[4];
+  assign wake_context = wake_valid && !wake_requester[4];
 
   always_ff @(posedge clk) begin
     if (table_response_ok)
@@ -1298,10 +1353,12 @@ module engine
           ready[c] <= 1'b1;
         end
 
+        if (wake_context && wake_requester[3:0] == 4'(c))
+          ready[c] <= 1'b1;
+
         if (answer_context && answer_requester[3:0] == 4'(c)) begin
           waiting_lock[c] <= 1'b0;
           waiting_sram[c] <= 1'b0;
-          ready[c] <= 1'b1;
           if (answer_failed)
             fault_pending[c] <= 1'b1;
           else

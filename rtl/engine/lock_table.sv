@@ -37,7 +37,9 @@ module lock_table (
   output logic        grant_valid,
   output logic [4:0]  grant_requester,
 
-  // answer to a waiting requester
+  // answer to a waiting requester, and its wake-up a cycle ahead
+  output logic        wake_valid,
+  output logic [4:0]  wake_requester,
   output logic        answer_valid,
   output logic [4:0]  answer_requester,
   output logic        answer_failed,
@@ -242,6 +244,21 @@ module lock_table (
     end
   end
 
+  // Choose the requester that the answer register will hold. The engine
+  // sets its ready bit from this, a cycle before R is written, because R is
+  // first read three cycles after the pick.
+  always_comb begin
+    wake_valid = 1'b0;
+    wake_requester = fill_requester;
+    if (fill_valid)
+      wake_valid = 1'b1;
+    else if (matched && own_holder && next_exists) begin
+      wake_requester = next_requester;
+      wake_valid = current_operation == SWRITE
+                || (current_operation == FRAME_END && entry_state_valid[own_entry]);
+    end
+  end
+
   // load the SRAM request and answer registers
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -258,14 +275,12 @@ module lock_table (
     end else begin
       if (sram_ready)
         sram_valid <= 1'b0;
-      answer_valid <= 1'b0;
-      answer_requester <= current_requester;
+      answer_valid <= wake_valid;
+      answer_requester <= wake_requester;
       answer_failed <= 1'b0;
       answer_data <= own_state;
 
       if (fill_valid) begin
-        answer_valid <= 1'b1;
-        answer_requester <= fill_requester;
         answer_failed <= fill_error;
         answer_data <= fill_data;
       end else if (matched) begin
@@ -288,10 +303,6 @@ module lock_table (
               sram_write <= 1'b1;
               sram_index <= own_index;
               answer_data <= current_value;
-              if (next_exists) begin
-                answer_valid <= 1'b1;
-                answer_requester <= next_requester;
-              end
             end else if (current_requester[4]) begin
               sram_valid <= 1'b1;
               sram_write <= 1'b1;
@@ -299,15 +310,10 @@ module lock_table (
               sram_index <= host_table_index;
             end
           default:
-            if (own_holder && next_exists) begin
-              if (entry_state_valid[own_entry]) begin
-                answer_valid <= 1'b1;
-                answer_requester <= next_requester;
-              end else begin
-                sram_valid <= 1'b1;
-                sram_index <= own_index;
-                sram_tag <= next_requester;
-              end
+            if (own_holder && next_exists && !entry_state_valid[own_entry]) begin
+              sram_valid <= 1'b1;
+              sram_index <= own_index;
+              sram_tag <= next_requester;
             end
         endcase
       end

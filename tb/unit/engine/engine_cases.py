@@ -515,6 +515,32 @@ def case_locks(name, classes, key, options, sram=None):
     write_case(name, program, frames, sram=start, options=dict(options, lock_key=key))
 
 
+# One flow handed on from holder to holder while eleven other frames keep
+# their contexts ready. A holder's locked section is three passes of eight
+# cycles, and the next holder is granted two cycles after the third pass.
+
+def case_lock_handoff(key):
+    program = [
+        op(cop="EQ", csel="DCLASS", cmask=8, cval=8, sop="BRT", target="spin"),
+        op(side="FLOCK", aop="ADD", asel="ZERO", bsel=1, imm=key),
+        op(cop="EQ", csel="DCLASS", cmask=4, cval=4, sop="BRT", target="fault"),
+        op(cop="EQ", csel="DCLASS", cmask=1, cval=1, side="END", endcond=1, rulesel=1, keysel=3),
+        op(aop="ADD", asel="R", bsel=1, imm=1, side="SWRITE"),
+        op(side="END", rulesel=1, keysel=3),
+        op(label="fault", aop=14),
+        op(label="spin", aop="ADD", asel="ZERO", bsel=1, imm=28, rd=2),
+        op(label="again", aop="SUB", ra=2, bsel=1, imm=1, rd=2),
+        op(cop="NE", csel="RA", ra=2, cmask=0xFFFF, cval=0, sop="BRT", target="again"),
+        end(51),
+    ]
+    classes = [8] * 6 + [0] * 5 + [8] * 5
+    frames = [make_frame(index, index, bytes(128), cls=cls) for index, cls in enumerate(classes)]
+    write_case("lock_handoff", program, frames, sram={key: 0x100, key + 2: 0x200},
+               options={"no_header": 1, "sram_minimum": 40, "sram_latency": 0,
+                        "request_stall": 0, "lock_reads": 1, "handoff_cycles": 3 * 8 + 2},
+               lock_key=key)
+
+
 def main():
     case_alu()
     case_alu_immediate()
@@ -556,6 +582,7 @@ def main():
     case_locks("lock_two_new_flows", [0, 2], 0x010B, dict(slow, sram_minimum=1, lock_reads=2))
     case_locks("lock_release_then_flock", [1, 0, 1, 0, 1, 0], 0x010C,
                dict(slow, sram_minimum=1))
+    case_lock_handoff(0x010D)
 
 
 main()

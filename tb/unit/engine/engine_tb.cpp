@@ -190,6 +190,7 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
   long lock_key = c.option("lock_key", -1);
   long lock_reads_expected = c.option("lock_reads", -1);
   long fair_spread = c.option("fair_spread", 0);
+  long handoff_cycles = c.option("handoff_cycles", 0);
   bool write_headers = !c.option("no_header", 0);
   long reset_at = c.option("reset_at", -1);
   long sram_error_at = c.option("sram_error_at", -1);
@@ -216,6 +217,7 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
   std::vector<int> slot_frame(16, -1);
   std::map<unsigned, int> identity_frame;
   std::vector<int> grant_order;
+  std::vector<uint64_t> grant_cycles;
   std::vector<uint32_t> counters_expected, counters_seen;
   size_t next_frame = 0;
   int header_word = -1;
@@ -448,6 +450,7 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
       }
     }
     if (top->trace_grant_valid) {
+      grant_cycles.push_back(bench.engine_cycles);
       if (top->trace_grant_host) {
         host_granted = true;
         grant_order.push_back(-1);
@@ -502,13 +505,15 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
   // In a lock case each frame sees the value left by the holder before it,
   // or the value read from the SRAM when its grant needed a read. Frames of
   // odd class release without writing, and class bit 2 faults after the
-  // read. The host writes host_value.
+  // read. Class bit 3 marks a frame that takes no lock. The host writes
+  // host_value.
+  auto takes_lock = [&](const Frame &f) { return lock_key >= 0 && !(f.descriptor[0] >> 54 & 8); };
   std::map<uint32_t, long> lock_value;
   std::map<int, unsigned> lock_rule;
   std::set<int> lock_fault;
   if (lock_key >= 0) {
     for (auto &f : c.frames)
-      if (!f.lost && f.grant_index < 0) {
+      if (!f.lost && takes_lock(f) && f.grant_index < 0) {
         why = "a frame was never granted the lock";
         return false;
       }
@@ -544,6 +549,21 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
       why = "the host was never granted";
       return false;
     }
+
+    // check every hand-off after the first grant against the budget
+    for (size_t g = 2; handoff_cycles > 0 && g < grant_cycles.size(); g++) {
+      uint64_t spacing = grant_cycles[g] - grant_cycles[g - 1];
+      printf("  grant %zu follows grant %zu after %llu cycles\n", g, g - 1, (unsigned long long)spacing);
+      if (spacing > (uint64_t)handoff_cycles) {
+        why = "grant " + std::to_string(g) + " comes " + std::to_string(spacing) +
+              " cycles after the one before, budget " + std::to_string(handoff_cycles);
+        return false;
+      }
+    }
+    if (handoff_cycles > 0 && grant_cycles.size() < 3) {
+      why = "fewer than two hand-offs to check";
+      return false;
+    }
   }
 
   // compare
@@ -552,7 +572,7 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
     if (f.lost) continue;
     int verdict = f.verdict;
     unsigned rule = f.rule;
-    if (lock_key >= 0) {
+    if (takes_lock(f)) {
       verdict = lock_fault.count((int)i) ? 2 : 0;
       rule = lock_fault.count((int)i) ? 13 : lock_rule[(int)i];
     }
