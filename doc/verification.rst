@@ -655,9 +655,10 @@ Full-length run
 
 ``make test-top-full`` sends one second of 64-byte frames at line rate on all
 eight ports, with the reference 100 ppm slow and the receive clocks up to
-100 ppm fast, so the transmitters must shorten the gap (Budgets, Rates). It
-passes when no frame is dropped other than by its verdict, every verdict
-matches the model and every latency is below the bound.
+100 ppm fast, so a backlog builds behind the fastest ports and their
+transmitters must shorten some gaps (Budgets, Rates). It passes when no frame
+is dropped other than by its verdict, every verdict matches the model and every
+latency is below the bound.
 
 The run is 20 segments of 50 ms. Each segment starts from power-up with the
 SRAM contents that the previous one left, and its state is kept in
@@ -672,7 +673,7 @@ backlog shows.
 The default traffic (``MIX=minimum``, ``tests/cases/top/full.scn``) drops more
 than half of the frames by verdict, so no egress port runs at line rate. With
 ``MIX=forward`` (``tests/cases/top/full_forward.scn``) nearly every frame is
-forwarded and every transmitter must use the 8-byte gap for the whole run.
+forwarded and every egress runs at line rate for the whole run.
 Each link first opens sixteen flows between its two ports, three in four TCP
 and one in four UDP, to services that admit the opening port and keep state.
 Each TCP flow takes SYN, SYN and ACK, and ACK, 4 us apart so that each step is
@@ -689,7 +690,12 @@ state. Each mix keeps its state in its own folder
 prints the forwarded fraction, the transmit gaps below 12 bytes and the
 shortest gap, and per port the frames carried and dropped and the carried
 frames as a fraction of line rate (64-byte frames with a 12-byte gap at the
-nominal clock).
+nominal clock). Each segment log also gives, per transmit port, the gaps and
+how many of them were below 12 bytes. Because every segment starts from
+power-up with empty rings, the backlog of four frames that calls for short
+gaps builds only on the ports whose ingress runs fastest, and at 200 ppm only
+after about 10 ms, so a segment shows fewer short gaps than a port in steady
+state would send.
 
 .. list-table::
    :header-rows: 1

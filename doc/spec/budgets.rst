@@ -88,11 +88,25 @@ because each address digest takes four hash steps, but they are longer.
 
 The receive clock of a port comes from its link partner and may differ from the
 local reference by 100 ppm either way, so an ingress port can run 200 ppm faster
-than its egress partner. At minimum-size line rate that is 298 frames a second
-more than a transmitter with a 12-byte gap can send. The transmitter shortens
-the gap to 8 bytes while more than one frame waits for its port, which gives
-it 80 bytes per minimum frame and 5 % of spare capacity, and the backlog
-drains.
+than its egress partner. At minimum-size line rate the ingress then brings
+84 x 200 ppm = 0.0168 bytes per frame more than a transmitter with a 12-byte gap
+can send, which is 298 frames a second. The transmitter keeps the 12-byte gap
+and shortens a gap to 8 bytes only behind a backlog of four frames (MAC,
+Transmit), so the backlog behind a fast ingress grows by one frame every
+84 / 0.0168 = 5,000 frames (3.4 ms) until four frames wait, and then stays
+there. Each short gap removes 4 bytes, so 0.0168 / 4 = 0.42 % of the gaps are
+short on such a port, about 6,250 a second. With every gap short a minimum
+frame takes 80 bytes, which leaves 5 % of spare capacity, so a larger backlog
+drains. An egress whose clock is as fast as its ingress or faster never builds
+the backlog and sends only 12-byte gaps.
+
+The four frames of the backlog hold 72 words of the ring (17 words and a
+descriptor each), and together with the frames in the engines they stay well
+inside the 32-frame window (Buffers). A frame that joins the backlog waits
+about 4 x 672 ns = 2.69 us behind the frames ahead of it. Latency leaves out
+time spent behind frames being sent on the egress port, so this wait is not
+part of the bound, but it adds to the delay that a frame of a fast port sees
+from end to end.
 
 Buffers
 -------

@@ -149,9 +149,10 @@ A frame whose verdict is fault is dropped like a drop verdict, unless
 ``fault_forward`` is 1 when the verdict reaches dispatch. It is then passed to
 egress as forward and sent.
 
-A frame counts as waiting from its forward verdict until ``tx_frame_done``.
-``gap_short`` is 1 while more than one frame waits, so the frame on the wire
-is followed by the 8-byte gap whenever another frame is queued behind it.
+Egress also chooses the gap that follows each frame (MAC, Transmit). It counts
+a frame from its forward verdict until ``tx_frame_done``, so the frame whose
+last byte is being sent is still in the count. ``gap_short`` is 1 while the
+count is five or more, which is four or more frames waiting behind that frame.
 
 Resets
 ------
@@ -233,7 +234,8 @@ indexed by the ingress port, transmit signals by the port that sends, so
    * - gap_short
      - out
      - 2
-     - To mac_transmit
+     - To mac_transmit, 1 while four or more forwarded frames wait behind the
+       frame being sent
    * - tx_frame_done
      - in
      - 2
@@ -336,8 +338,8 @@ frame with its bytes and its place in arrival order. The tests are these:
    * - Dispatch burst during a long transmit
      - No underrun
    * - Short gap
-     - A lone frame is followed by a 12-byte gap, a burst of eight by seven
-       8-byte gaps
+     - A lone frame is followed by a 12-byte gap. A burst of eight pushed four
+       times faster than the wire leaves four 8-byte gaps and then 12-byte gaps
    * - Stamp across the 22-bit wrap
      - The upper stamp bits come from the previous period
    * - Line rate

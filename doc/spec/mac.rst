@@ -153,16 +153,39 @@ last word, 0 meaning 4) into a prefetch FIFO of 32 words in distributed RAM.
 It starts a frame once the frame's last word is in the FIFO or at least 12 of
 its words are, so the frame cannot run dry at the push rate of the packet
 buffer. It sends seven 0x55 bytes, the SFD 0xD5 and then the frame bytes
-exactly as pushed. After the last byte it leaves an idle gap of 12 bytes, or 8
-bytes when gap_short is 1 in the cycle of that last byte. TX_CTL carries TX_EN
-in both halves of the clock, and TX_ER is never asserted. TXC is a DDR output
-cell clocked by tx_shift_clk that drives 1 in the rising half and 0 in the
-falling half, so it leads the data by 90 degrees.
+exactly as pushed. TX_CTL carries TX_EN in both halves of the clock, and TX_ER
+is never asserted. TXC is a DDR output cell clocked by tx_shift_clk that drives
+1 in the rising half and 0 in the falling half, so it leads the data by 90
+degrees.
+
+Frames are separated by the standard 12-byte inter-frame gap. A gap is
+shortened to 8 bytes only while the backlog behind the port needs it. The gap
+after a frame is 8 bytes if, when the last byte of that frame is sent, four or
+more further frames with a forward verdict wait for the port, and 12 bytes
+otherwise. A frame waits from the cycle in which egress takes its forward
+verdict until its first preamble byte, whether or not the frames ahead of it
+have their verdicts yet. A lone frame, or a burst in which fewer than four
+frames wait behind the one being sent, is therefore followed by 12-byte gaps.
+The gap is measured at the RGMII transmit pins from the last FCS byte of one
+frame, after which TX_CTL is low, to the first preamble byte of the next, in
+whole bytes of 8 ns. It can be longer than 8 or 12 bytes when the next frame
+is not ready, but never shorter. The resulting short-gap fraction and backlog
+are derived in Budgets, Rates.
+
+In cycles, egress adds a forward verdict to its count at the core_clk edge at
+which it samples ``resolve_valid`` high, and mac_transmit samples gap_short at
+the edge at which it loads the last byte into its output register. ddr_output
+puts that byte on the pins in the cycle that starts three edges later. A
+verdict taken at edge n therefore counts for a last byte loaded at edge n + 1
+or later, which leaves the pins in the cycle starting at edge n + 4 or later,
+and not for an earlier one.
 
 If the FIFO runs empty in the middle of a frame, which the start rule rules
 out, the frame is cut short with TX_EN low, tx_underrun is set until
 core_reset and a simulation assertion fires. The rest of that frame is
-discarded when it arrives, and the frame is not counted.
+discarded when it arrives, and the frame is not counted. No tx_frame_done is
+given for it, so egress goes on counting it as waiting, and until core_reset
+the short gap follows three waiting frames instead of four.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +213,7 @@ discarded when it arrives, and the frame is not counted.
    * - gap_short
      - in
      - 1
-     - 1 while more than one frame waits for this port
+     - Sampled with the last byte of a frame, 1 asks for an 8-byte gap after it
    * - rgmii_txd, rgmii_tx_ctl, rgmii_txc
      - out
      - 4, 1, 1
@@ -306,7 +329,7 @@ SFD, 60 frames back to back with an 8-byte gap, a receive clock lost in the
 middle of a 1500-byte frame, and a core reset in the middle of a frame with six
 more frames arriving while core is held. On the transmit side it decodes the
 pins at the TXC edges and checks the preamble, the SFD, the bytes and FCS as
-pushed, TX_CTL in both halves, gaps of exactly 12 and 8 bytes between frames
-that wait, pushes slowed to one word in three cycles, and the tx counters. A
-second run pushes one word in nine cycles and must see the underrun assertion,
-tx_underrun and a frame cut short.
+pushed, TX_CTL in both halves, gaps of exactly 12 bytes between frames that
+wait and of exactly 8 bytes while gap_short is 1, pushes slowed to one word in
+three cycles, and the tx counters. A second run pushes one word in nine cycles
+and must see the underrun assertion, tx_underrun and a frame cut short.

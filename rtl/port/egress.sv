@@ -63,6 +63,8 @@ module egress
   logic        queue_push;
   logic        queue_pop;
 
+  localparam int GAP_BACKLOG = 4;
+
   logic [5:0]  waiting;
 
   assign frame_words = 9'((frame_length + 11'd3) >> 2);
@@ -224,8 +226,6 @@ module egress
   assign push_bytes = frame_length[1:0];
 
   // Count forwarded frames from verdict until tx_frame_done
-  // The frame on the wire is still counted, so gap_short asks for the short
-  // gap as soon as one more frame is queued behind it.
   always_ff @(posedge core_clk)
     if (core_reset)
       waiting <= '0;
@@ -234,7 +234,10 @@ module egress
                + {5'b0, resolve_valid && resolve_code == VERDICT_FORWARD}
                - {5'b0, tx_frame_done && waiting != 0};
 
-  assign gap_short = waiting > 6'd1;
+  // Ask for the short gap only behind a backlog
+  // The frame whose last byte is being sent is still counted, so four frames
+  // waiting behind it read as five.
+  assign gap_short = waiting > 6'(GAP_BACKLOG);
 
 `ifndef SYNTHESIS
   // Check only after a reset, because flops start from random values

@@ -218,6 +218,7 @@ struct Bench {
     bool across = false;
     uint64_t latency_max = 0, latency_raw_max = 0, latency_sum = 0, latency_count = 0, latency_reset_max = 0;
     uint64_t short_gaps = 0, gaps = 0;
+    uint64_t port_gaps[8] = {}, port_short_gaps[8] = {};
     int gap_min = 1000;
     uint64_t grants = 0;
     uint64_t verdicts_after[4] = {0, 0, 0, 0};
@@ -956,9 +957,12 @@ void sent_frame(int port, uint64_t now_ps)
     // Inter-frame gap
     if (!fresh) {
         bench.gaps++;
+        bench.port_gaps[port]++;
         bench.gap_min = std::min(bench.gap_min, state.tx_idle);
-        if (state.tx_idle < 12)
+        if (state.tx_idle < 12) {
             bench.short_gaps++;
+            bench.port_short_gaps[port]++;
+        }
         if (state.tx_idle < 8)
             report(now_ps, nullptr, "port %d leaves a gap of %d bytes", port, state.tx_idle);
     }
@@ -3129,6 +3133,13 @@ void finish_checks(uint64_t now_ps)
         std::printf("top_tb: transmit gaps %llu, %llu below 12 bytes, shortest %d bytes\n",
                     static_cast<unsigned long long>(bench.gaps), static_cast<unsigned long long>(bench.short_gaps),
                     bench.gap_min);
+    for (int port = 0; port < 8; port++)
+        if (bench.port_gaps[port])
+            std::printf("top_tb: port %d sends %llu transmit gaps, %llu below 12 bytes (%.3f %%)\n", port,
+                        static_cast<unsigned long long>(bench.port_gaps[port]),
+                        static_cast<unsigned long long>(bench.port_short_gaps[port]),
+                        100.0 * static_cast<double>(bench.port_short_gaps[port]) /
+                            static_cast<double>(bench.port_gaps[port]));
     for (int port = 0; port < 8; port++) {
         std::printf("top_tb: port %d: %llu frames carried to port %d, %llu dropped by verdict", port,
                     static_cast<unsigned long long>(bench.carried[port ^ 1]), port ^ 1,

@@ -1304,6 +1304,9 @@ module port_tb;
     end_test();
 
     // Gap rule
+    // The burst arrives four times faster than the wire, so four or more
+    // frames wait behind each of the first four, and three, two, one and
+    // none behind the others.
     begin_test("short gap while frames wait");
     link_bypass = 1'b1;
     queue_frame(make_case(0, 31));
@@ -1314,8 +1317,8 @@ module port_tb;
       queue_frame(make_case(0, 31));
     wait_quiet(2000);
     $display("  %0d short and %0d long gaps", short_gaps[0], long_gaps[0]);
-    if (short_gaps[0] != 7 || long_gaps[0] != 2)
-      fail("a burst of eight frames must leave seven short gaps and one long");
+    if (short_gaps[0] != 4 || long_gaps[0] != 5)
+      fail("a burst of eight frames must leave four short gaps and then long ones");
     check_outcomes();
     end_test();
 
@@ -1336,8 +1339,8 @@ module port_tb;
     end_test();
 
     // Line rate
-    // Ingress runs one frame in 40 a byte faster than egress, which only the
-    // short gap can absorb.
+    // Ingress runs one frame in 40 a byte faster than egress. Over 3,000
+    // frames that builds less than one frame of backlog, so no gap is short.
     begin_test("minimum-size frames at line rate");
     source_mode = 1;
     source_fast_every = 40;
