@@ -3,6 +3,7 @@
 PORT_RTL   := rtl/common/kenema_pkg.sv rtl/port/packet_buffer.sv rtl/port/egress.sv \
               rtl/port/header_dispatch.sv rtl/port/port_pair.sv
 PORT_TB    := tb/unit/port/port_tb.sv
+GAP_TB     := sim/models/ddr_output.sv rtl/mac/mac_transmit.sv tb/unit/port/gap_tb.sv
 PORT_BUILD := $(BUILD)/port
 PORT_SEED  ?= 1
 
@@ -17,9 +18,17 @@ $(PORT_BUILD)/port_tb/Vport_tb: $(PORT_RTL) $(PORT_TB)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module port_tb -Mdir $(PORT_BUILD)/port_tb -o Vport_tb $(PORT_RTL) $(PORT_TB)
 
-test-port: $(PORT_BUILD)/port_tb/Vport_tb
+$(PORT_BUILD)/gap_tb/Vgap_tb: $(PORT_RTL) $(GAP_TB)
+	mkdir -p $(PORT_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module gap_tb -Mdir $(PORT_BUILD)/gap_tb -o Vgap_tb $(PORT_RTL) $(GAP_TB)
+
+# The gap test runs even when the datapath test fails, so both are reported.
+test-port: $(PORT_BUILD)/port_tb/Vport_tb $(PORT_BUILD)/gap_tb/Vgap_tb
 	$(PORT_BUILD)/port_tb/Vport_tb +seed=$(PORT_SEED) | tee $(PORT_BUILD)/test-port.out
+	$(PORT_BUILD)/gap_tb/Vgap_tb +seed=$(PORT_SEED) | tee $(PORT_BUILD)/test-gap.out
 	grep -q "^[0-9]* passed, 0 failed" $(PORT_BUILD)/test-port.out
+	grep -q "^[0-9]* passed, 0 failed" $(PORT_BUILD)/test-gap.out
 
 # Out of context: one link's two buffers, dispatch and two egress units
 # The target is a third above core_clk, three seeds side by side.

@@ -343,3 +343,43 @@ frame with its bytes and its place in arrival order. The tests are these:
    * - Line rate
      - 3,000 frames of 64 bytes, with ingress one byte in 40 frames faster
        than egress, drop nothing and meet the latency figures above
+
+The same target then runs the gap testbench (tb/unit/port/gap_tb.sv), which
+joins the link to its two RGMII transmitters and measures every gap at the
+transmit pins as the idle bytes between the last FCS byte of one frame and the
+first preamble byte of the next, sampled at both edges of TXC. The testbench
+keeps its own count of waiting frames, the forward verdicts taken at the
+verdict port less the frames whose preamble has started at the pins, and
+derives the expected gap of each frame from that count at its last byte.
+Dispatch and egress need about seven cycles to carry a verdict to the gap
+choice as seen at the pins, so a gap whose count changes from 12 cycles before
+to 4 cycles after the end of the frame at the pins accepts either length and
+is reported as undecided. A frame whose verdict, or that of a frame ahead of
+it, came less than 48 cycles before that end may not be queued in time, and
+its gap is only checked against the expected length as a minimum. Every gap is
+printed with its count as the test runs. The cases are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it shows
+   * - Lone frame
+     - One forwarded frame is sent on the partner port and nothing follows it
+   * - Bursts
+     - Bursts of two, three and four frames with their verdicts released
+       together leave six gaps, all of 12 bytes
+   * - Backlog of twelve
+     - Twelve 64-byte frames with every verdict in before the first leaves
+       give eight 8-byte gaps and then three of 12 bytes
+   * - Backlog of sixteen
+     - Sixteen frames of 64 to 200 bytes on the other port give twelve 8-byte
+       gaps and then three of 12 bytes
+   * - Drops in the backlog
+     - Sixteen frames with five drop verdicts and one fault verdict, four of
+       them at the tail, give six 8-byte gaps and three of 12 bytes, so the
+       dropped frames are not counted as waiting
+   * - Random verdicts
+     - 400 frames on both ports, arriving up to 12 cycles faster than they
+       leave with verdicts delayed up to 300 cycles, so the backlog moves
+       between none and about six, with every gap checked against the count
