@@ -172,9 +172,9 @@ lies above PCLKT7_0 (N6) on the ball map.
 
 Each receive data and control pin feeds its IDDRX1F through the input delay of
 its I/O cell, set to SCLK_CENTERED, and each transmit pin leaves from an
-ODDRX1F. ``make pins-io`` places and routes
-ports 0 and 1 with these constraints and checks the cells, as the interface
-timing section of the specification describes.
+ODDRX1F. ``make pins-io`` (grade 8) and ``make pins-io-7`` (grade 7) place
+and route ports 0 and 1 with these constraints and check the cells, as the
+interface timing section of the specification describes.
 
 The PHY management pins of each side sit in the upper bank, next to the
 transmit groups of that bank.

@@ -10,17 +10,25 @@ The make targets pins-io (RGMII, SPI and MDIO) and pins-centre (SRAM) place and
 route the pin logic with the project's constraints and fail unless every cell
 is where this section says. The other pins (board_reset_n, phy_reset_n,
 host_irq_n, relay_drive and fault_n) carry asynchronous levels from fabric
-registers and have no budget.
+registers and have no budget. sram_bw_n and sram_adv_ld_n are tied low, and
+sram_oe_n changes only when the SRAM domain enters or leaves reset, so they
+have no budget either.
+
+Every budget is given for grade 8 and grade 7. Pins, I/O standards and clocks
+are the same on both grades, so only the device and routed figures change.
 
 Each figure below is marked with its source. A data sheet or standard figure
 names its document and table, and a routed figure names its run. Design
-figures follow from the RTL or the PLL settings, and figures of the Trellis
-timing model are the cell delays that nextpnr uses. Every other figure is
-assumed and must be replaced with the part, board or data sheet figure before
-the board is released. nextpnr-ecp5 models the primary clock networks with
-zero delay and skew and times no path to a pad, so no clock insertion delay
-and no pad-to-pad skew can be taken from a routed design. The RGMII budgets
-therefore use figures for whole DDR interfaces, which include them.
+figures follow from the RTL or the PLL settings. Trellis figures are the cell
+delays of the Trellis database timing data for the grade (folders speed_8 and
+speed_7 under ECP5/timing), minimum to maximum, as ``tools/pins/io_budget.py``
+reads them. Every other figure is assumed and must be replaced with the part,
+board or data sheet figure before the board is released. nextpnr-ecp5 uses the
+Trellis data for the fabric, but it gives the I/O logic fixed delays, models
+the primary clock networks with zero delay and skew, and times no path to a
+pad. No clock insertion delay and no pad-to-pad skew can therefore be taken
+from a routed design, and the RGMII budgets use figures for whole DDR
+interfaces, which include them.
 
 RGMII receive
 -------------
@@ -33,55 +41,76 @@ through a DELAYG with DEL_MODE SCLK_CENTERED before its IDDRX1F. This is the
 GDDRX1_RX.SCLK.Centered interface of the ECP5 and ECP5-5G High-Speed I/O
 Interface technical note, and the setup and hold given for that interface
 apply with this delay setting only. nextpnr sets 39 delay taps for
-SCLK_CENTERED. The pins-io run shows all ten receive pins of ports 0 and 1
-with 39 taps in the routed netlist and in the configuration read back from
-the bitstream, and the transmit pins with none.
+SCLK_CENTERED on both grades. The pins-io runs of grade 8 and grade 7 show all
+ten receive pins of ports 0 and 1 with 39 taps in the routed netlist and in
+the configuration read back from the bitstream, and the transmit pins with
+none.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Grade 8
+     - Grade 7
      - Source
    * - Data setup before RXC at the FPGA pins (TsetupR), minimum
+     - 1.0 ns
      - 1.0 ns
      - Reduced Gigabit Media Independent Interface (RGMII) Version 2.0,
        timing table, receiver with integrated delay
    * - Data hold after RXC at the FPGA pins (TholdR), minimum
      - 1.0 ns
-     - Reduced Gigabit Media Independent Interface (RGMII) Version 2.0,
-       timing table, receiver with integrated delay
+     - 1.0 ns
+     - As above
    * - Setup required by a centred DDR input with the clock on a PCLK pin
        (tSU_GDDRX1_centered)
      - 0.52 ns
-     - Assumed, taken as the figure of the ECP5 and ECP5-5G Family Data
-       Sheet, External Switching Characteristics table,
+     - 0.60 ns
+     - Assumed. Grade 8 is taken as the figure of the ECP5 and ECP5-5G Family
+       Data Sheet, External Switching Characteristics table,
        GDDRX1_RX.SCLK.Centered. Check it against the current revision.
+       Grade 7 adds the grade-7 increase of the Trellis figures below.
    * - Hold required by the same input (tHO_GDDRX1_centered)
      - 0.52 ns
+     - 0.57 ns
      - Assumed, as above
+   * - IDDRX1F setup and hold
+     - 0.305 and 0.197 ns
+     - 0.353 and 0.215 ns
+     - Trellis
+   * - LVCMOS25 input buffer, pad to PADDI
+     - 0.826 to 0.876 ns
+     - 0.857 to 0.940 ns
+     - Trellis
    * - Mismatch between the RXC trace and the RXD and RX_CTL traces
+     - 0.1 ns
      - 0.1 ns
      - Assumed board figure
 
 The RGMII figures are taken at the receiver pins, so the board flight time is
-in them and only the mismatch is added.
+in them and only the mismatch is added. The data sheet figure of grade 7 could
+not be read, so the grade-8 figure is raised by the change of the IDDRX1F setup
+(0.048 ns) or hold (0.018 ns) plus the change of the input buffer spread
+(0.033 ns). The clock network and the delay taps are not in the Trellis data,
+and their change with the grade is not covered.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Margin
-     - Both grades
+     - Grade 8
+     - Grade 7
    * - Setup at the IDDRX1F
      - TsetupR - tSU - mismatch
      - 0.38 ns
+     - 0.30 ns
    * - Hold at the IDDRX1F
      - TholdR - tHO - mismatch
      - 0.38 ns
+     - 0.33 ns
 
-The centred figures are taken for both grades, so the margins are the same on
-grade 7. A PHY that does not delay RXC needs the aligned interface (DEL_MODE
+A PHY that does not delay RXC needs the aligned interface (DEL_MODE
 SCLK_ALIGNED and other figures), which this design does not support.
 
 RGMII transmit
@@ -107,8 +136,7 @@ by 2.0 ns, before the errors below.
        timing table, transmitter with integrated delay
    * - Data hold after TXC at the FPGA pins (TholdT), minimum
      - 1.2 ns
-     - Reduced Gigabit Media Independent Interface (RGMII) Version 2.0,
-       timing table, transmitter with integrated delay
+     - As above
    * - TXC delay after the data launch (CLKOS CPHASE 4 against CLKOP CPHASE 3,
        VCO 500 MHz)
      - 2.0 ns
@@ -116,8 +144,12 @@ by 2.0 ns, before the errors below.
    * - Spread of DDR output changes about the launching edge, between pins
        of one bank (tDIA_GDDRX1, tDIB_GDDRX1)
      - 0.30 ns
-     - Assumed, taken as the GDDRX1_TX.SCLK.Aligned figure of the ECP5 and
-       ECP5-5G Family Data Sheet, External Switching Characteristics table
+     - Assumed for both grades, taken as the GDDRX1_TX.SCLK.Aligned figure of
+       the ECP5 and ECP5-5G Family Data Sheet, External Switching
+       Characteristics table
+   * - Spread of the ODDRX1F and LVCMOS25 output buffer delays
+     - 0.034 ns (grade 8), 0.007 ns (grade 7)
+     - Trellis
    * - Static phase error between CLKOP and CLKOS, duty-cycle difference
        included
      - 0.10 ns
@@ -127,17 +159,25 @@ by 2.0 ns, before the errors below.
      - 0.10 ns
      - Assumed, nextpnr reports zero
 
+TXC and the data pins leave through the same cells and buffer type, so their
+absolute delay, which is about 0.2 ns longer on grade 7, cancels. The Trellis
+spread of those cells does not grow on grade 7, so the assumed 0.30 ns is kept
+for both grades.
+
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Margin
-     - Both grades
+     - Grade 8
+     - Grade 7
    * - Setup at the FPGA pins
      - 2.0 - 0.30 - 0.10 - 0.10 - TsetupT
      - 0.30 ns
+     - 0.30 ns
    * - Hold at the FPGA pins
      - 2.0 - 0.30 - 0.10 - 0.10 - TholdT
+     - 0.30 ns
      - 0.30 ns
 
 The board is covered by the RGMII figures, which leave 0.2 ns between the
@@ -155,8 +195,10 @@ edge that takes them. Read data leaves the SRAM after one of its edges and is
 captured in the I/O cell one full period later, at the falling edge of
 sram_clk. The address, CE_n, WE_n and write data registers and the read
 capture register are in the I/O cells, and pins-centre counts them (57
-output registers, 36 input registers and the clock ODDRX1F). No I/O register
-was added, so the SRAM round trip is unchanged. The budget is for 100 MHz.
+output registers, 36 input registers and the clock ODDRX1F). The budget
+script checks that each of these pads has its I/O logic in the routed whole
+image as well. No I/O register was added, so the SRAM round trip is unchanged.
+The budget is for 100 MHz.
 
 The SRAM is a 512K x 36 pipelined, no-turnaround synchronous SRAM, and no part
 is chosen yet. Its figures below are assumed values typical of that class at
@@ -192,11 +234,17 @@ is chosen yet. Its figures below are assumed values typical of that class at
    * - Board mismatch between signals, and skew between I/O cells
      - 0.1 ns and 0.2 ns
      - Assumed
+   * - Error of a half period of sram_clk at the I/O cells (d)
+     - 0.5 ns
+     - Assumed, a PLL output duty cycle of 45 to 55 %
 
-The FPGA figures are the cell delays of nextpnr's Trellis timing model for
-each grade, minimum to maximum. The bus enable is a fabric register, because
-nextpnr puts an inverter between a tristate enable and the pad, and its figure
-is the routed path of the pins-centre harness, seed 1.
+The FPGA figures are Trellis figures of the LVCMOS33 buffer and the I/O
+logic. The bus enable is a fabric register, because nextpnr puts an inverter
+between a tristate enable and the pad. Its figure is the clock-to-output of
+that register, the routes to the 36 inverters and on to the pads, and the
+inverter, all from the SDF of the whole image, plus the Trellis tristate
+buffer delay. It is taken over the release netlist routed on grade 8, seeds 1
+to 4, and on grade 7, seeds 1 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -217,10 +265,13 @@ is the routed path of the pins-centre harness, seed 1.
    * - Input register setup and hold
      - 0.32 and 0.26 ns
      - 0.38 and 0.29 ns
+   * - Tristate buffer, PADDT to pad
+     - 2.11 to 2.54 ns
+     - 2.16 to 2.78 ns
    * - Clock edge to bus enable at the pad (fabric register, route,
-       inverter, tristate buffer), ten
-     - 3.90 to 7.62 ns
-     - 3.60 to 7.72 ns
+       inverter, route, tristate buffer), ten
+     - 3.41 to 10.50 ns
+     - 3.20 to 11.30 ns
 
 With the period T = 10 ns and the mismatch and skew together 0.3 ns, the
 margins are:
@@ -233,13 +284,13 @@ margins are:
      - Grade 8
      - Grade 7
    * - Setup at the SRAM (address, control, write data)
-     - T/2 + tck min - tq max - tS - 0.3
-     - 2.55 ns
-     - 2.42 ns
+     - T/2 - d + tck min - tq max - tS - 0.3
+     - 2.05 ns
+     - 1.92 ns
    * - Hold at the SRAM
-     - T/2 + tq min - tck max - tH - 0.3
-     - 4.10 ns
-     - 3.91 ns
+     - T/2 - d + tq min - tck max - tH - 0.3
+     - 3.60 ns
+     - 3.41 ns
    * - Read data setup at the FPGA
      - T - tck max - 2b - tCO - tin max - setup - 0.3
      - 0.98 ns
@@ -249,28 +300,90 @@ margins are:
      - 5.42 ns
      - 5.63 ns
    * - Bus enable on before write data (enable one cycle ahead)
-     - 3T/2 + tck min - ten max - tS - 0.3
-     - 8.14 ns
-     - 8.24 ns
+     - 3T/2 - d + tck min - ten max - tS - 0.3
+     - 4.75 ns
+     - 4.16 ns
    * - Bus free, read then write after two idle cycles, at the FPGA pad
-     - T/2 + ten min - tck max - 2b - tCHZ
-     - 1.46 ns
-     - 0.80 ns
+     - T/2 - d + ten min - tck max - 2b - tCHZ
+     - 0.48 ns
+     - -0.10 ns, missed
    * - Bus free, write then read, at the SRAM pad
-     - T/2 + tck min + tCLZ - ten max
-     - 1.24 ns
-     - 1.34 ns
+     - T/2 - d + tck min + tCLZ - ten max
+     - -2.15 ns, missed
+     - -2.74 ns, missed
 
-With one idle cycle the read data would still be on the bus when the early
-enable turns on (-8.54 ns on grade 8), and an enable at the data cycle would
-miss the SRAM setup by 1.86 ns. The smallest margins are the read data setup at
-the FPGA and the bus turnaround from read to write, both on grade 7. The
-turnaround margins depend on the placement of the enable register. The
-pins-centre runs of seed 1 routed the enable to its inverters in 1.21 to
-2.97 ns on grade 8 and 1.15 to 3.38 ns on grade 7, and the inverters to the
-pads in 0.56 to 0.95 ns and 0.15 to 0.93 ns. Note that the
-capture register in the I/O cell moves its word to a rising-edge register half
-a period later, and nextpnr times that path.
+The read data is launched and captured on falling edges, so d does not enter
+its checks. Every other check spans half a period and charges d.
+
+The turnaround from a write to a read is missed on both grades, and the
+turnaround from a read to a write on grade 7. The enable register is placed
+near one end of the SRAM pins, and its routes to the inverters of the far byte
+lanes take up to 6.7 ns on grade 8 and 6.8 ns on grade 7, against at most 3.0
+and 3.4 ns in the pins-centre harness. The FPGA then still drives the bus when
+the SRAM starts to drive the read data. At the near pads the enable is early
+instead, and on grade 7, seed 2, it turns on 0.10 ns before the SRAM has let go
+of the bus. That miss is smaller than d, so it rests on the assumed duty cycle.
+The margins of each run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ten
+     - Read then write
+     - Write then read
+   * - Grade 8, seed 1
+     - 3.50 to 8.31 ns
+     - 0.56 ns
+     - 0.04 ns
+   * - Grade 8, seed 2
+     - 3.47 to 8.30 ns
+     - 0.54 ns
+     - 0.06 ns
+   * - Grade 8, seed 3
+     - 3.41 to 9.51 ns
+     - 0.48 ns
+     - -1.15 ns
+   * - Grade 8, seed 4
+     - 3.68 to 10.50 ns
+     - 0.75 ns
+     - -2.15 ns
+   * - Grade 7, seed 1
+     - 3.38 to 10.50 ns
+     - 0.08 ns
+     - -1.94 ns
+   * - Grade 7, seed 2
+     - 3.20 to 10.42 ns
+     - -0.10 ns
+     - -1.85 ns
+   * - Grade 7, seed 3
+     - 3.42 to 9.73 ns
+     - 0.12 ns
+     - -1.17 ns
+   * - Grade 7, seed 4
+     - 3.61 to 11.30 ns
+     - 0.31 ns
+     - -2.74 ns
+
+Each run is the release netlist routed on the grade and seed of its row. The
+grade-7 runs miss core_clk and engine_clk, so a grade-7 image that meets them
+will be placed differently and must be checked again with ``make io-budget
+SPEED=7``.
+
+Neither overlap reaches the capture of read data, so no read is corrupted. Both
+drivers are on the bus for the length of the miss, though, at every such
+turnaround, which stresses both output stages and the supply. Nothing in the
+constraint file can fix it, because nextpnr times no path to a pad. A copy of
+the enable register for each byte lane, which synthesis must not merge, would
+let the placer put each copy beside its own nine pads. The tristate register of
+the I/O cell, reached through the wrapper that the SRAM section describes,
+would remove the fabric route altogether. Neither has been tried. With one idle
+cycle the read data would still be on the bus when the early enable turns on,
+and an enable at the data cycle would miss the SRAM setup, so the enable cannot
+simply move by a cycle.
+
+Note that the capture register in the I/O cell moves its word to a
+rising-edge register half a period later, and nextpnr times that path.
 
 SPI host port
 -------------
@@ -298,14 +411,15 @@ against the sampling.
      - 160 ns
      - Interface document, host SPI protocol
    * - Skew between the input pads of spi_sck and spi_mosi (tin spread)
-     - 0.1 ns
-     - nextpnr Trellis timing model, as in the SRAM budget
+     - 0.05 ns (grade 8), 0.10 ns (grade 7)
+     - Trellis, as in the SRAM budget
    * - Input register setup and hold
-     - 0.38 and 0.29 ns
-     - nextpnr Trellis timing model, grade 7
+     - 0.32 and 0.26 ns (grade 8), 0.38 and 0.29 ns (grade 7)
+     - Trellis
    * - spi_miso clock edge to pad, SLEWRATE=SLOW
      - 5 ns
-     - Assumed, maximum for both grades
+     - Assumed, maximum for both grades. The Trellis figures, which leave out
+       the slew rate, are 3.2 ns (grade 8) and 3.5 ns (grade 7).
    * - Host setup and hold for spi_miso
      - 10 ns and 10 ns
      - Assumed, host part
@@ -323,18 +437,23 @@ next rising edge.
 
    * - Check
      - Margin
-     - Both grades
+     - Grade 8
+     - Grade 7
    * - spi_mosi setup at the input register
      - 25 - skew - setup
+     - 24.6 ns
      - 24.5 ns
    * - spi_mosi hold at the input register
      - 25 - 20 - skew - hold - setup
+     - 4.3 ns
      - 4.2 ns
    * - spi_miso setup at the host
      - 160 - 60 - 5 - 2 x 1 - 10
      - 83 ns
+     - 83 ns
    * - spi_miso hold at the host
      - 40 - 10
+     - 30 ns
      - 30 ns
 
 The spi_mosi hold budget charges the register's setup window as well as its
@@ -371,13 +490,17 @@ the PHY management section.
      - Design, PHY management section
    * - Clock edge to pad for phy_mdc and MDIO, LVCMOS25, SLEWRATE=SLOW
      - 2 to 5 ns
-     - Assumed, both grades
-   * - Clock edge to MDIO enable at the pad (fabric register and inverter)
-     - up to 10 ns
-     - Assumed, after the routed SRAM enable path of up to 7.72 ns
-   * - Pad to input register and register setup and hold
-     - 1.06 ns, 0.38 and 0.29 ns
-     - nextpnr Trellis timing model, grade 7
+     - Assumed for both grades. The Trellis figures, which leave out the slew
+       rate, are 2.8 ns (grade 8) and 3.0 ns (grade 7).
+   * - Clock edge to MDIO enable at the pad (fabric register, route,
+       inverter, route, LVCMOS25 tristate buffer)
+     - 3.21 to 4.69 ns (grade 8), 3.30 to 5.45 ns (grade 7)
+     - Routed, the release netlist on each grade, seeds 1 to 4, with the
+       Trellis buffer delay
+   * - Pad to input register (LVCMOS25), maximum, and register setup and hold
+     - 0.88 ns, 0.32 and 0.26 ns (grade 8), 0.94 ns, 0.38 and 0.29 ns
+       (grade 7)
+     - Trellis
    * - Board flight time, each way
      - 0 to 1 ns
      - Assumed board figure
@@ -387,22 +510,28 @@ the PHY management section.
 
    * - Check
      - Margin
-     - Both grades
+     - Grade 8
+     - Grade 7
    * - MDIO setup at the PHY
      - 180 - (5 - 2) - 1 - 10
+     - 166 ns
      - 166 ns
    * - MDIO hold at the PHY
      - 220 - (5 - 2) - 1 - 10
      - 206 ns
+     - 206 ns
    * - Read data setup at the input register
-     - 360 - 5 - 2 x 1 - 300 - 1.06 - 0.38
-     - 51.5 ns
+     - 360 - 5 - 2 x 1 - 300 - tin - setup
+     - 51.8 ns
+     - 51.7 ns
    * - Read data hold at the input register
-     - 40 + 2 + 0 - 0.29
+     - 40 + 2 + 0 - hold
+     - 41.7 ns
      - 41.7 ns
    * - Master released before the PHY drives the second turnaround bit
-     - 200 - 20 - 10
-     - 170 ns
+     - 200 - 20 - enable
+     - 175.3 ns
+     - 174.5 ns
 
 The setup and hold at the PHY charge the full spread of the two output delays
 as skew between phy_mdc and MDIO.
@@ -417,16 +546,28 @@ Checking the pins
      - What it checks
    * - make pins-io
      - Synthesizes a harness with RGMII ports 0 and 1, the SPI slave and both
-       MDIO masters, places and routes it with the project's constraints
-       (PINS_IO_SPEED=7 for grade 7), packs the bitstream with ecppack and reads
-       it back with ecpunpack. It fails unless each receive pin has its
-       IDDRX1F and 39 delay taps in the routed netlist and in the bitstream,
-       each transmit pin its ODDRX1F without delay, and the SPI and MDIO
-       registers are in their I/O cells.
+       MDIO masters, places and routes it with the project's constraints on
+       grade 8, packs the bitstream with ecppack and reads it back with
+       ecpunpack. It fails unless each receive pin has its IDDRX1F and 39
+       delay taps in the routed netlist and in the bitstream, each transmit
+       pin its ODDRX1F without delay, and the SPI and MDIO registers are in
+       their I/O cells.
+   * - make pins-io-7
+     - The same on grade 7 (PINS_IO_SPEED=7), in its own folder
    * - make pins-centre
-     - The SRAM registers in the I/O cells and the routed bus enable
+     - The SRAM registers in the I/O cells and the routed bus enable of the
+       harness (CENTRE_SPEED=7 for grade 7)
+   * - make io-budget SPEED=7
+     - Reads the Trellis data of the grade and the SDF of the whole image
+       routed on it (IO_BUDGET_SEEDS, 1 to 4 by default), checks that the SDF
+       holds the cell delays of that grade and that every interface pad has
+       its I/O logic, and prints every figure and margin of this section. It
+       fails on a negative margin.
    * - make test-pins
-     - The constraint check and the I/O cell check on good and bad inputs
+     - The constraint check, the I/O cell check and the budget script on good
+       and bad inputs
 
-The pins-io check was seen to fail on the receive cells without their delay
-(ten pins with 0 taps, and no delay word in the bitstream).
+CI runs pins-io and pins-io-7. The pins-io check was seen to fail on the
+receive cells without their delay (ten pins with 0 taps, and no delay word in
+the bitstream). The budget tests were seen to fail when the script read the
+grade-8 folder for grade 7 and when it accepted an SDF of another grade.

@@ -127,18 +127,18 @@ A lone read is answered 175 to 188 ns after its request was accepted, with the
 two clocks in any phase. Most of that time is spent in the two queue crossings.
 
 A write is not chosen until two cycles have passed without a read. The data bus
-enable is a fabric register, because nextpnr puts an inverter between a
-tristate enable and the pad, so it reaches the pads up to 7.7 ns (grade 7) after
-its clock edge. It is therefore turned on one cycle ahead of the write data, and
-the read data of the last read must be off the bus before that. The timing
-budget below shows that one idle cycle is not enough. Reads follow writes and
-reads with no gap, and writes follow writes with no gap. A read is chosen only
-while the engine's response queue has eight free entries, so a response never
-finds its queue full. At full load with 30 % writes, the unit test measures
-0.76 operations per SRAM cycle. The worst mix of the classification program,
-two reads and one write per frame with every write behind a read, gives three
-operations in five cycles, 60 million a second against the 35.7 million that
-the budgets section requires.
+enable is a fabric register, because nextpnr puts an inverter between a tristate
+enable and the pad, so it reaches the pads several nanoseconds after its clock
+edge, as the SRAM budget of the interface timing section shows. It is therefore
+turned on one cycle ahead of the write data, and the read data of the last read
+must be off the bus before that. The timing budget below shows that one idle
+cycle is not enough. Reads follow writes and reads with no gap, and writes
+follow writes with no gap. A read is chosen only while the engine's response
+queue has eight free entries, so a response never finds its queue full. At full
+load with 30 % writes, the unit test measures 0.76 operations per SRAM cycle.
+The worst mix of the classification program, two reads and one write per frame
+with every write behind a read, gives three operations in five cycles, 60
+million a second against the 35.7 million that the budgets section requires.
 
 Every write stores even byte parity in bits 35:32, bit 32 + i over data byte i.
 Every read checks it, and a mismatch sets sram_response_error with the data as
