@@ -349,11 +349,18 @@ Checks
        earlier frames included, and with ``forwarded`` none is dropped.
 
 Latency runs from the end of the last byte at the receive pins to the rising
-TXC edge of the first preamble byte. A frame that waits behind the previous
-frame on its transmit port has that wait left out, as the specification
-defines it (Budgets, Latency), and the end of the previous frame plus 8 bytes
-counts as the earliest start. The summary gives the maximum and where it
-occurred, and the maximum with the wait included.
+TXC edge of the first preamble byte, less the time in which the transmit port
+was busy with earlier frames and their gaps (Budgets, Latency). The testbench
+keeps a running total of busy time for each transmit port. A frame adds the
+time from the rising TXC edge of its first preamble byte to the end of its
+last byte, and its gap adds 96 ns, or less when the next frame starts sooner,
+so an 8-byte gap adds 64 ns. The total is taken for each frame at the end of
+its last byte in, and again at the start of the frame on the transmit pins,
+and the difference is subtracted. The rule does not depend on the gap that
+the transmitter chooses, and a frame that waits behind earlier frames which
+are themselves still waiting for a verdict has that wait counted. The summary
+gives the maximum and where it occurred, and the maximum with the whole wait
+behind earlier frames included.
 
 The verdict check follows the specification (Unit interfaces, Dispatch to
 engine). A sequence number counts the good frames of a port stored in its ring,
@@ -946,7 +953,7 @@ the link below the rate of one flow at line rate.
      - Header RAM order, and no other check
    * - Link 0's lock table taking an operation in one cycle of 16
      - ``one_flow``, ``flow_states``
-     - Flow frames, then every frame of link 0 still waiting for its verdict
+     - Flow frames and latency
 
 Results
 -------
@@ -1012,10 +1019,33 @@ the top level that holds every unit.
        closest at 0 edges), and every other check passes. ``lock_slow`` is
        first caught by a frame of the flow at 4.150 us with the wait
        included, and ``lock_states`` at 5.310 us.
+   * - ``make test-top TOP_TB_JOBS=4``, seed 1, RTL of 468394a, latency by
+       the busy time of the transmit port
+     - 23 of 23 scenarios pass. The worst latency of every scenario is the
+       same as by the earlier rule, which left out the whole wait behind the
+       previous frame, except in ``registers`` and ``reset_sram``, where it
+       is 32 ns lower. The worst is 3.348 us (``rxc_stop``). In
+       ``reset_engine`` the 466 frames of the drain reach 12.328 us (6.104 us
+       before), the last at or above 4 us ends 42.9 us after the release, and
+       the 273 frames after the point reach 2.588 us.
+   * - ``make test-top-faults TOP_TB_JOBS=4``, seed 1, the same tree
+     - 27 of 27 stand-in faults and 16 of 16 design faults caught.
+       ``lock_slow`` reaches 27.048 us by the latency rule, against 2.648 us
+       by the earlier rule, and 168.310 us with the whole wait. With
+       ``flow_frames`` taken out of the scenario, ``lock_slow`` still fails
+       the latency check from 4.086 us on and ``lock_states`` from 4.438 us
+       on.
+   * - ``make test-top-stand-in TOP_TB_JOBS=4``, seed 1, the same tree
+     - 10 of 10 scenarios pass, 11,984 checks
+   * - ``make test-top-full MIX=forward``, seeds 1 and 2, two segments of
+       2 ms, the same tree
+     - 47,632 frames, every egress at 99.994 % of line rate with 38,724 of
+       47,600 gaps below 12 bytes, worst latency 1.240 us by both rules.
 
-The two one-flow scenarios of that run gave these figures for the connection
-on link 0. Latency is given by the rule of the latency check and with the wait
-behind earlier frames included.
+The two one-flow scenarios of the run on 5dbe388 gave these figures for the
+connection on link 0, and the run on 468394a gave the same. Latency is given
+by the rule of the latency check and with the wait behind earlier frames
+included.
 
 .. list-table::
    :header-rows: 1
@@ -1138,12 +1168,6 @@ Limits
   been run against the design.
 * The MDIO register has no turnaround status yet, so ``mdio_turnaround``
   fails and is listed as a known miss.
-* The latency check leaves out the wait behind the previous frame from the
-  end of that frame, even when the previous frame was itself waiting for its
-  verdict rather than being sent. A backlog that grows steadily therefore
-  shows only in the figure with the wait included. ``lock_slow`` reached
-  168 us with the wait and 2.648 us by the rule. Only ``flow_frames`` holds
-  the figure with the wait to the bound.
 * The header RAM order is checked against the four edges that the
   descriptor FIFO guarantees, while dispatch and the engine's pipeline add
   four more in every run, so a slot handed over up to about four edges early

@@ -138,11 +138,17 @@ Latency
 -------
 
 Latency runs from the last byte of a frame at the receive pins to the first
-preamble byte at the transmit pins, not counting time spent behind a frame
-already being sent on the egress port. A pass is eight engine cycles on both
-grades, so the two columns are equal. With one flow carried in both directions
-of a link at line rate, the waiters are parked in the lock table and do not
-count as ready, so a pass stays close to its minimum.
+preamble byte at the transmit pins, less the time within that interval in
+which the egress port sends earlier frames. A frame occupies the port from its
+first preamble byte to its last byte and for the 12-byte gap (96 ns) after it,
+or until the next frame starts if that is sooner. Time in which the port idles
+while a frame waits, for its own verdict or behind an earlier frame still
+waiting for one, counts. Egress sends the frames of a port in arrival order,
+so a frame cannot pass one queued ahead of it, and each earlier frame on the
+port is then a frame already being sent. A pass is eight engine cycles on both grades, so the
+two columns are equal. With one flow carried in both directions of a link at
+line rate, the waiters are parked in the lock table and do not count as ready,
+so a pass stays close to its minimum.
 
 .. list-table::
    :header-rows: 1

@@ -35,6 +35,8 @@ struct Expected {
     uint64_t end_ps = 0;
     int code = -1;
     int rule = -1;
+    uint64_t busy_mark_ps = 0;
+    bool busy_marked = false;
 };
 
 struct Port {
@@ -49,6 +51,7 @@ struct Port {
 
     // frames that the model forwards or drops, in arrival order
     std::deque<Expected> pending;
+    size_t busy_cursor = 0;
 
     // transmit monitor
     bool tx_active = false;
@@ -57,6 +60,10 @@ struct Port {
     std::vector<uint8_t> tx_bytes;
     uint64_t tx_start_ps = 0, tx_last_ps = 0, tx_end_ps = 0;
     int tx_idle = 0;
+
+    // busy time of the transmit pins, through the last frame end and at the current frame start
+    bool tx_ended = false;
+    uint64_t busy_ps = 0, busy_start_ps = 0;
 
     uint64_t counters[counter_count] = {};
     uint64_t sent = 0, carried = 0, dropped = 0;
@@ -162,6 +169,20 @@ void frame_done(int port, uint64_t now_ps)
     state.pending.push_back(std::move(expected));
 }
 
+// A frame keeps the transmit pins busy from its first preamble byte to its
+// end, and then for a 12-byte gap unless the next frame starts sooner. The
+// moment must not lie before the last start or end of a frame on the pins.
+constexpr uint64_t busy_gap_ps = 96 * ns;
+
+uint64_t busy_at(const Port &state, uint64_t at_ps)
+{
+    if (state.tx_active)
+        return state.busy_start_ps + (at_ps > state.tx_start_ps ? at_ps - state.tx_start_ps : 0);
+    if (!state.tx_ended || at_ps <= state.tx_end_ps)
+        return state.busy_ps;
+    return state.busy_ps + std::min(at_ps - state.tx_end_ps, busy_gap_ps);
+}
+
 // A frame seen at the transmit pins of a port, which carries its partner's frames
 void frame_sent(int port, uint64_t now_ps)
 {
@@ -216,11 +237,12 @@ void frame_sent(int port, uint64_t now_ps)
         check(frame == entry.frame.bytes, now_ps, "%s sent on port %d with different contents",
               identity_name(identity).c_str(), port);
 
-    // Latency, leaving out the wait behind the previous frame on this port
-    uint64_t ready = entry.end_ps;
-    if (!fresh && state.tx_end_ps + 64 * ns > ready)
-        ready = state.tx_end_ps + 64 * ns;
-    uint64_t latency = state.tx_start_ps > ready ? state.tx_start_ps - ready : 0;
+    // Latency, leaving out the time the pins spent on earlier frames and their gaps
+    uint64_t raw = state.tx_start_ps > entry.end_ps ? state.tx_start_ps - entry.end_ps : 0;
+    if (!entry.busy_marked)
+        report(now_ps, "%s sent with no busy time taken at its last byte", identity_name(identity).c_str());
+    uint64_t busy = state.busy_start_ps - std::min(entry.busy_mark_ps, state.busy_start_ps);
+    uint64_t latency = raw > busy ? raw - busy : 0;
     if (latency > bench.latency_max) {
         char where[160];
         std::snprintf(where, sizeof where, "%s (%s, %zu bytes) leaving port %d at %.3f us",
@@ -232,6 +254,8 @@ void frame_sent(int port, uint64_t now_ps)
     check(latency < latency_bound_ps, now_ps, "%s latency %.3f us", identity_name(identity).c_str(), us(latency));
     bench.forwarded++;
     source.carried++;
+    size_t removed = static_cast<size_t>(found - source.pending.begin()) + 1;
+    source.busy_cursor -= std::min(source.busy_cursor, removed);
     source.pending.erase(source.pending.begin(), found + 1);
 }
 
@@ -435,8 +459,20 @@ void tb_tx_byte(int port, int value, int enable_rise, int enable_fall, long long
     }
     if (enable_rise != enable_fall)
         state.tx_error = true;
+
+    // Take the busy time at the last byte of each frame that has ended on the partner port
+    Port &source = bench.ports[port ^ 1];
+    for (; source.busy_cursor < source.pending.size(); source.busy_cursor++) {
+        Expected &entry = source.pending[source.busy_cursor];
+        if (entry.end_ps > now)
+            break;
+        entry.busy_mark_ps = busy_at(state, entry.end_ps);
+        entry.busy_marked = true;
+    }
+
     if (enable_rise) {
         if (!state.tx_active) {
+            state.busy_start_ps = busy_at(state, now);
             state.tx_active = true;
             state.tx_bytes.clear();
             state.tx_start_ps = now;
@@ -449,6 +485,8 @@ void tb_tx_byte(int port, int value, int enable_rise, int enable_fall, long long
         state.tx_active = false;
         frame_sent(port, now);
         state.tx_end_ps = state.tx_last_ps + 8 * ns;
+        state.busy_ps = state.busy_start_ps + (state.tx_end_ps - state.tx_start_ps);
+        state.tx_ended = true;
         state.tx_idle = 0;
         state.tx_error = false;
     }

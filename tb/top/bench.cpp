@@ -94,6 +94,8 @@ struct Record {
     bool failed = false;
     uint64_t latency_ps = 0;
     uint64_t raw_latency_ps = 0;
+    uint64_t busy_mark_ps = 0;
+    bool busy_marked = false;
     bool bypass = false;
     bool bypass_either = false;
     int program = 0;
@@ -107,6 +109,7 @@ struct Port {
     uint32_t front_serial = 1;
     size_t mac_cursor = 0;
     size_t out_cursor = 0;
+    size_t busy_cursor = 0;
     Record *by_seq[64] = {};
     Record *old_by_seq[64] = {};
     int next_seq = 0;
@@ -134,6 +137,11 @@ struct Port {
     bool tx_error = false;
     bool tx_fresh = true;
     uint64_t tx_end_ps = 0;
+
+    // busy time of the transmit pins, through the last frame end and at the current frame start
+    bool tx_ended = false;
+    uint64_t busy_ps = 0;
+    uint64_t busy_start_ps = 0;
 
     // a forced stall of this port's frames, exempt from the latency bound
     bool stall_window = false;
@@ -440,7 +448,6 @@ FlowLinks flow_links;
 
 // The watched link carries one flow and its egress is never offered more than
 // line rate, so the wait behind earlier frames is held to the bound as well.
-// Without this a backlog that grows hides behind the previous frame.
 void tally_flow_frame(Record &record)
 {
     int port = record.frame.port;
@@ -485,6 +492,8 @@ void retire(int port)
             state.mac_cursor--;
         if (state.out_cursor)
             state.out_cursor--;
+        if (state.busy_cursor)
+            state.busy_cursor--;
     }
 }
 
@@ -972,6 +981,20 @@ void take_verdict(int engine_number, int port_in_link, int seq, int code, uint64
 
 // Transmit side
 
+// A frame keeps the transmit pins busy from its first preamble byte to its
+// end, and then for a 12-byte gap unless the next frame starts sooner. The
+// moment must not lie before the last start or end of a frame on the pins.
+constexpr uint64_t busy_gap_ps = 96 * ns;
+
+uint64_t busy_at(const Port &state, uint64_t at_ps)
+{
+    if (state.tx_active)
+        return state.busy_start_ps + (at_ps > state.tx_start_ps ? at_ps - state.tx_start_ps : 0);
+    if (!state.tx_ended || at_ps <= state.tx_end_ps)
+        return state.busy_ps;
+    return state.busy_ps + std::min(at_ps - state.tx_end_ps, busy_gap_ps);
+}
+
 void sent_frame(int port, uint64_t now_ps)
 {
     Port &state = bench.ports[port];
@@ -1081,12 +1104,12 @@ void sent_frame(int port, uint64_t now_ps)
         source.out_cursor = index + 1;
     }
 
-    // Latency, leaving out the wait behind the previous frame on this port
-    uint64_t ready = record->end_ps;
-    if (!fresh && state.tx_end_ps + 64 * ns > ready)
-        ready = state.tx_end_ps + 64 * ns;
-    uint64_t latency = state.tx_start_ps > ready ? state.tx_start_ps - ready : 0;
+    // Latency, leaving out the time the pins spent on earlier frames and their gaps
     uint64_t raw = state.tx_start_ps > record->end_ps ? state.tx_start_ps - record->end_ps : 0;
+    if (!record->busy_marked)
+        report(now_ps, record, "sent with no busy time taken at its last byte");
+    uint64_t busy = state.busy_start_ps - std::min(record->busy_mark_ps, state.busy_start_ps);
+    uint64_t latency = raw > busy ? raw - busy : 0;
     record->latency_ps = latency;
     record->raw_latency_ps = raw;
     if (source.stall_window && record->end_ps < source.stall_end_ps)
@@ -2704,8 +2727,21 @@ void tb_tx_byte(int port, int value, int enable_rise, int enable_fall, long long
     uint64_t now_ps = static_cast<uint64_t>(rise_ps);
     if (enable_rise != enable_fall)
         state.tx_error = true;
+
+    // Take the busy time at the last byte of each frame that has ended on the partner port
+    Port &source = bench.ports[port ^ 1];
+    while (source.busy_cursor < source.records.size()) {
+        Record &record = source.records[source.busy_cursor];
+        if (!record.end_ps || record.end_ps > now_ps)
+            break;
+        record.busy_mark_ps = busy_at(state, record.end_ps);
+        record.busy_marked = true;
+        source.busy_cursor++;
+    }
+
     if (enable_rise) {
         if (!state.tx_active) {
+            state.busy_start_ps = busy_at(state, now_ps);
             state.tx_active = true;
             state.tx_bytes.clear();
             state.tx_start_ps = now_ps;
@@ -2718,6 +2754,8 @@ void tb_tx_byte(int port, int value, int enable_rise, int enable_fall, long long
         state.tx_active = false;
         sent_frame(port, now_ps);
         state.tx_end_ps = state.tx_last_ps + 8 * ns;
+        state.busy_ps = state.busy_start_ps + (state.tx_end_ps - state.tx_start_ps);
+        state.tx_ended = true;
         state.tx_idle = 0;
         state.tx_error = false;
     }
@@ -3192,7 +3230,7 @@ void finish_checks(uint64_t now_ps)
                     static_cast<unsigned long long>(bench.verdicts_at_risk),
                     static_cast<unsigned long long>(bench.verdicts_lost));
     if (bench.latency_count)
-        std::printf("top_tb: latency maximum %.3f us (%.3f us including the wait behind the previous frame), "
+        std::printf("top_tb: latency maximum %.3f us (%.3f us including the wait behind earlier frames), "
                     "mean %.3f us\n", us(bench.latency_max), us(bench.latency_raw_max),
                     us(bench.latency_sum / bench.latency_count));
     if (bench.latency_reset_max)
