@@ -266,6 +266,19 @@ write. Which frame of a pair is granted first decides the verdicts, and the
 model follows the grant order as everywhere else. The ports send frames to
 the stateless UDP service 514 for the first 5 us.
 
+``pair LINK PERIOD FIRST LAST STEP`` gives both ports of a link to one tagged
+IPv6 TCP flow to service 502 with VLAN 100, 82-byte frames. The low port sends
+RST frames, which clear the entry in three locked passes when the flow is
+half-open. The high port sends SYN frames from a source whose host entry
+matches with action 2, so each takes the 23-issue path and opens the flow
+again. The command writes that host entry into the SRAM and the model before
+the run. Frame k of the low port ends at a start time plus k periods, and
+frame k of the high port an offset later, which steps from FIRST to LAST and
+back by STEP. At the end the testbench prints the worst latency of both frames
+for each offset, the worst frame of each side with its lock grant, verdict
+and transmit times, and fails every frame whose net latency reaches 4 us (Budgets,
+Latency, Measured worst case).
+
 Checks
 ------
 
@@ -343,6 +356,10 @@ Checks
        the fourth engine_clk edge after the slot's last write or later. A slot
        never written since power-up is not checked. An engine that ends frames
        with no such read fails the check as one that cannot run.
+   * - Header RAM slot reuse
+     - No header RAM write goes to a slot whose context is busy. An engine
+       that ends frames with no header RAM write fails the check as one that
+       cannot run.
    * - Flow frames
      - With ``flow_frames``, every frame of the link's connection that is
        forwarded leaves within 4 us of its last byte, with the wait behind
@@ -390,6 +407,14 @@ testbench prints, per engine, the reads checked, the early ones, the closest
 read in engine_clk edges, the most contexts busy at once and the most lock
 requests waiting at the lock table's ports, each counted from the FLOCK taken
 to its grant.
+
+The same block checks slot reuse at each core_clk edge that writes the header
+RAM, against context_busy of the slot's context. Dispatch hands a slot back
+only after the slot's verdict has crossed into core_clk, several engine_clk
+edges after context_busy falls, so the check does not depend on the order of
+two clock edges that meet. The testbench prints, per engine, the writes
+checked, those into a busy slot and the fewest engine_clk edges between a
+context going idle and the next write to its slot.
 
 The counter unit is probed at its update inputs. Two updates of one rule in
 different engine_clk cycles count at their distance, and ``distances`` fails
@@ -538,6 +563,11 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
        rate on every other port
      - The verdicts of the model, drops included, and every forwarded frame
        of the connection within 4 us with the wait included
+   * - ``latency_pair``
+     - ``pair 0 1us -496ns 496ns 8ns`` for 300 us, 64-byte frames at line rate
+       on every other port
+     - The verdicts of the model, and every pair frame within 4 us by its net
+       latency. It fails (Budgets, Latency) and is a known miss.
    * - ``rxc_stop``
      - RXC of port 5 stopped inside a frame for 30 us
      - The cut frame is counted as aborted and never sent, the seven other
@@ -907,7 +937,13 @@ a domain reset, forcing its valid and ready high, or disturb the management
 pins during the first frame on the left side. ``header_late`` forces every
 write of link 0's header RAM 16 core_clk cycles late through a delay line,
 which has the same effect on the order as a descriptor sent 128 ns early. The engine still reads every
-word after it is written, so only the header RAM order can see it.
+word after it is written, so only the two header RAM checks can see it. The
+slot reuse check sees it first, because a late write lands after its context
+has taken the frame.
+``busy_late`` forces the busy flag of engine 0's context 0 high for 2 us
+after the first frame of that context ends, then low for one edge, which
+delays the clear as a slow verdict path would. Dispatch refills the slot in
+that time, so the slot reuse check sees it first.
 ``lock_slow`` and ``lock_states`` hold operation_ready of link 0's lock table
 low in 15 of every 16 engine_clk cycles, which slows every lock hand-off of
 the link below the rate of one flow at line rate.
@@ -943,7 +979,10 @@ the link below the rate of one flow at line rate.
      - phy_reset_n
    * - Every header RAM write of link 0 16 core_clk cycles late
      - ``flow``
-     - Header RAM order, and no other check
+     - Header RAM slot reuse, then header RAM order
+   * - Context 0 of engine 0 busy for 2 us after a frame
+     - ``flow``
+     - Header RAM slot reuse
    * - Link 0's lock table taking an operation in one cycle of 16
      - ``one_flow``, ``flow_states``
      - Flow frames, then every frame of link 0 still waiting for its verdict
@@ -1012,6 +1051,20 @@ the top level that holds every unit.
        closest at 0 edges), and every other check passes. ``lock_slow`` is
        first caught by a frame of the flow at 4.150 us with the wait
        included, and ``lock_states`` at 5.310 us.
+   * - ``make test-top TOP_TB_JOBS=4``, seed 1, RTL of a7bebb8 (eight-cycle
+       pass), with the header RAM slot reuse check and ``latency_pair``
+     - 24 scenarios, 55,514 checks passed. ``latency_pair`` (seed 24) fails
+       7 checks with SYNs up to 4.157 us and is listed as a known miss, every
+       other scenario passes. No header RAM write reached a busy slot, and
+       the closest came 9 engine_clk edges after its context went idle.
+   * - ``make test-top-faults TOP_TB_JOBS=4``, seed 1, the same tree as the
+       row above
+     - 27 of 27 stand-in faults and 17 of 17 design faults caught.
+       ``busy_late`` is first caught by the slot reuse check, a write to slot
+       0 of engine 0 at 42.700 us while its context was busy, and fails 34
+       checks in all.
+       ``header_late`` is now first caught by the slot reuse check at
+       41.988 us and fails 900 checks.
 
 The two one-flow scenarios of that run gave these figures for the connection
 on link 0. Latency is given by the rule of the latency check and with the wait
@@ -1143,7 +1196,11 @@ Limits
   verdict rather than being sent. A backlog that grows steadily therefore
   shows only in the figure with the wait included. ``lock_slow`` reached
   168 us with the wait and 2.648 us by the rule. Only ``flow_frames`` holds
-  the figure with the wait to the bound.
+  the figure with the wait to the bound. In ``latency_pair`` the rule gives
+  3.549 us where the net latency is 4.213 us, and with ``lock_slow`` planted
+  on a sweep of SYNs ending 256 to 496 ns before the RST it gives 3.861 us
+  where the net latency is 5.405 us, so that scenario holds its own net
+  figure to the bound.
 * The header RAM order is checked against the four edges that the
   descriptor FIFO guarantees, while dispatch and the engine's pipeline add
   four more in every run, so a slot handed over up to about four edges early

@@ -139,51 +139,153 @@ Latency
 
 Latency runs from the last byte of a frame at the receive pins to the first
 preamble byte at the transmit pins, not counting time spent behind a frame
-already being sent on the egress port. A pass is eight engine cycles on both
-grades, so the two columns are equal. With one flow carried in both directions
-of a link at line rate, the waiters are parked in the lock table and do not
-count as ready, so a pass stays close to its minimum.
+already being sent on the egress port. The engine runs at 80 MHz and dispatch
+at 125 MHz on both grades, and a pass is eight engine cycles on both, so every
+cycle count below is the same on grade 7 and grade 8 and the two columns are
+equal. Only the device changes between them, which moves timing closure and
+not these counts.
+
+The budget is taken for the longest path of the program, a tagged IPv6 SYN
+from the high side of its flow whose source has a host entry that does not
+block (23 issues, 82 bytes), in the worst case that the design allows. Both
+ports of the link end a frame together, so the frame first waits in dispatch
+while the other port's frame is copied. The other frame belongs to the same
+flow and holds its lock for three passes, and its FLOCK reaches the lock table
+one write back ahead of this frame's FLOCK, when the entry is not in the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
+     - Cycles
      - Grade 8
      - Grade 7
    * - Receive, FCS check, FIFO crossing, ring commit
+     -
      - 0.12 us
      - 0.12 us
+   * - Wait in dispatch while the other port's 82-byte frame is copied
+     - 30 core_clk
+     - 0.24 us
+     - 0.24 us
    * - Header copy (up to 32 words), parse, descriptor crossing
+     -
      - 0.31 us
      - 0.31 us
-   * - 23 issues, the longest path, at one per pass of 100 ns
+   * - 23 issues, one per pass
+     - 23 x 8
      - 2.30 us
      - 2.30 us
    * - Two rule table lookups, one pass each
+     - 2 x 8
      - 0.20 us
      - 0.20 us
-   * - Two SRAM round trips of 150 ns
-     - 0.30 us
-     - 0.30 us
+   * - Host entry read (SREAD), one SRAM round trip
+     - 18 to 19
+     - 0.24 us
+     - 0.24 us
+   * - Flow lock (FLOCK) behind the other frame's locked read and three passes
+     - 43 to 44
+     - 0.55 us
+     - 0.55 us
    * - Verdict crossing, verdict check, ring read, transmit start
+     -
      - 0.28 us
      - 0.28 us
    * - Total
-     - 3.51 us
-     - 3.51 us
+     -
+     - 4.24 us
+     - 4.24 us
 
-Both totals are below the 4 us bound. The ring's block RAM output register
-adds one core_clk cycle to the header copy and two to the start of egress,
-24 ns in all, and the two-cycle verdict check in dispatch adds one more, 8 ns,
-which the rows include.
+The total is 0.24 us above the 4 us bound on both grades, so the bound is not
+met on this path. Without the other frame the same frame takes
+0.12 + 0.31 + 2.30 + 0.20 + 2 x 0.24 + 0.28 = 3.69 us. The excess comes from
+the flow lock, which costs 0.55 us where a plain round trip costs 0.24 us, and
+from the wait in dispatch. The ring's block RAM output register adds one
+core_clk cycle to each copy and two to the start of egress, and the two-cycle
+verdict check in dispatch adds one more, which the rows include.
+
+The engine cycles of a lookup are counted from write back, as the extra cycles
+before the next pick against the one cycle of an operation that does not wait.
+An SREAD or FLOCK written back in cycle w is taken by the lock table in cycle w,
+matched in w + 1 and applied in w + 2, and the request register holds it in
+w + 3, where the request queue accepts it. The SRAM controller answers 175 to
+188 ns (14 to 15 engine cycles) after it accepts a request (Rule tables and
+SRAM controller, SRAM controller). The result is registered where it enters
+the engine and filled in during the next cycle, which sets the ready bit, so
+the context is picked in cycle w + 19 or w + 20, 18 to 19 cycles (225 to
+238 ns) later than without the read.
+
+The FLOCK of this frame is taken four cycles after the other frame's FLOCK,
+because that FLOCK loads an SRAM request and the table takes nothing while
+the request register is full. The other frame is picked after its locked read
+in cycle w + 19 or w + 20, issues its SWRITE two passes later, and the SWRITE
+grants this frame three cycles after its write back (Flow locks, Lock
+hand-off). This frame is picked in the cycle after the grant, 44 to 45 cycles
+after its own write back, and gets the state from the table with no SRAM read
+of its own.
+
+The rule table rows keep one pass per lookup. The header copy rows assume that
+egress does not read the same ring while dispatch copies. When egress takes
+every other read cycle, a copy of 82 bytes takes up to 52 cycles instead of 30
+(Packet buffer, dispatch and egress, Timing), which can add up to 0.35 us to
+the two dispatch rows together. A pass longer than eight cycles, which needs
+more than eight ready contexts in one engine, is not covered either.
+
+Measured worst case
+~~~~~~~~~~~~~~~~~~~
+
+The top-level scenario latency_pair produces this case on link 0. Port 0 sends
+tagged IPv6 RST frames of one flow, which clear the entry in three locked
+passes, and port 1 sends SYN frames of the same flow on the 23-issue path,
+one frame every microsecond on each port. The offset between the two ends steps
+by 8 ns across one period and back, and every other port receives minimum
+frames at line rate. Its report gives the worst latency of each frame for each
+offset in three forms. Raw latency runs from the last byte to the first
+preamble byte. Net latency leaves out the time by which the frame ahead on the
+egress port delayed the start past the earliest start after the verdict, and
+the scenario fails when a net latency reaches 4 us. The bench's general
+measure is printed as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame of the pair
+     - Worst net
+     - Raw
+     - SYN end after RST end
+     - Bench's general measure
+   * - SYN, 23 issues
+     - 4.213 us
+     - 4.213 us
+     - +25 ns
+     - 3.549 us
+   * - RST, 19 issues
+     - 3.406 us
+     - 3.406 us
+     - +329 ns
+     - 2.990 us
+
+The figures come from the RTL of commit a7bebb8 with seed 1. The simulation
+does not depend on the speed grade. In the worst SYN the lock was granted
+3.650 us after the last byte, against about 3.0 us without a wait. The verdict
+followed 0.300 us after the grant and the transmit start 0.263 us after the
+verdict, so the frame did not wait on egress. The lock was held by the RST of
+the next pair, which ended about 1 us after the SYN but reaches its FLOCK about
+0.9 us sooner. Thirteen SYNs are above 4 us, all with the SYN ending 17 to
+145 ns after an RST. The same sweep limited to SYNs ending 256 to 496 ns
+before the RST stays at 3.709 us. The bench's general measure leaves out all of
+the time after the last byte in which the previous frame of the egress port
+was still to be sent, so on this link it reports 3.549 us and does not see the
+excess.
 
 A frame that takes a flow lock holds it for at most three passes, and the lock
 passes to the next frame of the flow two cycles after the third pass ends.
 That is 3 x 8 + 2 = 26 engine cycles, 325 ns at 12.5 ns on both grades,
 against the 336 ns between two frames of one engine, so one flow in both
 directions of a link at line rate is sustained with 11 ns in hand. The lock
-operations of other frames that the lock table takes first add at least 37.5 ns
-each and are not in that figure. They are absorbed by the frames that hold the
+operations of other frames that the lock table takes first add 37.5 ns each,
+or 50 ns when they load an SRAM request, and are not in that figure. They are absorbed by the frames that hold the
 lock for two passes (225 ns), which are most frames of a flow (Flow locks,
 Lock hand-off).
 

@@ -202,9 +202,13 @@ table that an unfinished apply is about to change, and the table needs no
 bypass. The model check below shows what a pipelined table would have to
 bypass.
 
-An operation takes at least three cycles, and a frame brings at most three
-(SREAD, FLOCK and SWRITE or END) and two read results. That is at most eleven
-cycles of the 26.9 engine cycles per frame at line rate (Budgets), 41 %.
+An operation takes three cycles, or four when its apply loads the SRAM
+request register, because the next take waits until the register is empty
+again. A frame brings at most three operations (SREAD, FLOCK and SWRITE or END),
+each of which can load a request, and two read results, each of which can hold
+an apply for one cycle. That is at most 3 x 4 + 2 = 14 cycles of the 26.9
+engine cycles per frame at line rate (Budgets), 52 %, while the request queue
+takes each request in the cycle after its apply.
 
 Lock hand-off
 ~~~~~~~~~~~~~
@@ -243,11 +247,12 @@ grant of the flow when its locked section is three instructions long. At
 One flow in both directions of a link at line rate brings a frame every
 336 ns to one engine (Budgets), which leaves 11 ns. The budget does not cover
 operations of other frames that the table takes ahead of the SWRITE, such as
-the FLOCK of the next frame of the flow, each of which adds at least three
-cycles (37.5 ns). These are absorbed because most frames hold the flow for two
+the FLOCK of the next frame of the flow, each of which adds three cycles
+(37.5 ns), or four (50 ns) when it loads an SRAM request. These are absorbed because most frames hold the flow for two
 passes, 18 cycles or 225 ns, which leaves 111 ns. Over one frame of three
 passes and one of two, the flow is held for 44 of the 53.76 cycles (672 ns) in
-which the two frames arrive, which leaves room for three operations ahead. In
+which the two frames arrive, which leaves room for three operations ahead, or
+two that load an SRAM request. In
 the classification program only three paths hold a flow for three passes, and
 each changes the TCP state of the flow: the answer to an opening SYN (table
 tcp_answer), a FIN or RST on an established flow (table tcp_finish) and an RST
@@ -552,7 +557,7 @@ Decisions
 The following were decided while writing the models.
 
 * The table works on one operation at a time instead of one per cycle. It
-  needs no bypass, and it uses at most 41 % of the cycles at line rate.
+  needs no bypass, and it uses at most 52 % of the cycles at line rate.
 * The table has seventeen entries, one per requester, so it can never be full.
 * The SRAM port never refuses a request. During a drain, requests wait in the
   request register, so a write is never dropped while the table already holds

@@ -100,6 +100,8 @@ struct Record {
     bool stall_exempt = false;
     bool taken = false;
     bool verdict_risk = false;
+    uint64_t grant_ps = 0;
+    uint64_t verdict_ps = 0;
 };
 
 struct Port {
@@ -463,6 +465,8 @@ void tally_flow_frame(Record &record)
                us(record.raw_latency_ps));
 }
 
+void tally_pair_frame(const Record &record);
+
 void retire(int port)
 {
     Port &state = bench.ports[port];
@@ -473,6 +477,7 @@ void retire(int port)
             bench.passed++;
         log_record(record);
         tally_flow_frame(record);
+        tally_pair_frame(record);
         for (int seq = 0; seq < 64; seq++) {
             if (state.by_seq[seq] == &record)
                 state.by_seq[seq] = nullptr;
@@ -567,6 +572,200 @@ void directed_verdict(const Record &record, uint64_t now_ps)
           frame.port, live, frame.live);
 }
 
+// Frame pairs of the latency scenario. Frame k of the low port of the link
+// ends at start + k x period, and frame k of the high port an offset later.
+// The offset steps from first to last and back, so consecutive frames of a
+// port never move by more than one step.
+constexpr uint64_t pair_frame_ps = (8 + 82) * 8 * ns;
+constexpr int pair_host_rule = 64;
+
+struct PairFrame {
+    bool seen = false;
+    bool out = false;
+    bool forwarded = false;
+    uint64_t end_ps = 0, grant_ps = 0, verdict_ps = 0, tx_ps = 0, latency_ps = 0, raw_ps = 0;
+};
+
+struct PairSweep {
+    int link = -1;
+    uint64_t period_ps = 0;
+    int64_t first_ps = 0;
+    int64_t step_ps = 0;
+    int steps = 1;
+    uint64_t start_ps = 0;
+    uint64_t started[2] = {0, 0};
+    std::map<uint64_t, uint64_t> iteration;
+    std::vector<PairFrame> frames[2];
+};
+
+PairSweep pair;
+
+int64_t pair_offset(uint64_t k)
+{
+    if (pair.steps < 2)
+        return pair.first_ps;
+    uint64_t turn = 2 * static_cast<uint64_t>(pair.steps - 1);
+    uint64_t index = k % turn;
+    if (index >= static_cast<uint64_t>(pair.steps))
+        index = turn - index;
+    return pair.first_ps + static_cast<int64_t>(index) * pair.step_ps;
+}
+
+// Hold a port of the pair until its next frame is due
+bool pair_due(int port, uint64_t now_ps)
+{
+    if (pair.start_ps == 0) {
+        int64_t earliest = std::min<int64_t>(pair.first_ps, pair.first_ps + (pair.steps - 1) * pair.step_ps);
+        pair.start_ps = bench.run_start_ps + reopen_margin_ps + 2000 * ns + pair_frame_ps +
+                        static_cast<uint64_t>(std::max<int64_t>(0, -earliest));
+    }
+    int side = port % 2;
+    uint64_t k = pair.started[side];
+    int64_t end = static_cast<int64_t>(pair.start_ps + k * pair.period_ps) + (side ? pair_offset(k) : 0);
+    return static_cast<int64_t>(now_ps + pair_frame_ps) >= end;
+}
+
+void pair_started(const Record &record)
+{
+    int side = record.frame.port % 2;
+    uint64_t k = pair.started[side]++;
+    pair.iteration[record.frame.identity] = k;
+    if (pair.frames[side].size() <= k)
+        pair.frames[side].resize(k + 1);
+}
+
+void tally_pair_frame(const Record &record)
+{
+    auto found = pair.iteration.find(record.frame.identity);
+    if (found == pair.iteration.end())
+        return;
+    PairFrame &frame = pair.frames[record.frame.port % 2][found->second];
+    pair.iteration.erase(found);
+    frame.seen = true;
+    frame.end_ps = record.end_ps;
+    frame.grant_ps = record.granted ? record.grant_ps : 0;
+    frame.verdict_ps = record.verdict_ps;
+    frame.forwarded = record.ended && record.rtl_code == forward;
+    frame.out = record.out;
+    frame.latency_ps = record.latency_ps;
+    frame.raw_ps = record.raw_latency_ps;
+    frame.tx_ps = record.end_ps + record.raw_latency_ps;
+}
+
+// Latency of the pair frames, measured three ways. Each port of the link
+// transmits only the other port's pair frames, so the frame ahead of frame k
+// on its egress is the last one forwarded before it. Net latency leaves out
+// the time by which that frame, on the wire with its gap, pushed the start of
+// frame k past the earliest start after its verdict. The earliest start is
+// the shortest verdict-to-transmit time of the run.
+constexpr uint64_t pair_wire_ps = (8 + 82 + 12) * 8 * ns;
+
+struct PairWorst {
+    uint64_t net = 0, raw = 0, bench = 0;
+    size_t at = 0;
+};
+
+void report_pair(uint64_t now_ps)
+{
+    if (pair.link < 0)
+        return;
+    static const char *names[2] = {"rst", "syn"};
+    const int low = 2 * pair.link;
+    const int64_t step = static_cast<int64_t>(8 * ns);
+    size_t pairs = std::min(pair.frames[0].size(), pair.frames[1].size());
+
+    // Net latency of every forwarded frame
+    std::vector<uint64_t> net[2];
+    uint64_t egress_start[2] = {~uint64_t(0), ~uint64_t(0)};
+    for (int side = 0; side < 2; side++)
+        for (const PairFrame &frame : pair.frames[side])
+            if (frame.seen && frame.out && frame.verdict_ps)
+                egress_start[side] = std::min(egress_start[side], frame.tx_ps - frame.verdict_ps);
+    for (int side = 0; side < 2; side++) {
+        net[side].assign(pair.frames[side].size(), 0);
+        const PairFrame *ahead = nullptr;
+        for (size_t k = 0; k < pair.frames[side].size(); k++) {
+            const PairFrame &frame = pair.frames[side][k];
+            if (!frame.seen || !frame.out)
+                continue;
+            uint64_t behind = 0;
+            if (ahead && frame.verdict_ps) {
+                uint64_t earliest = frame.verdict_ps + egress_start[side];
+                uint64_t free = std::min(frame.tx_ps, ahead->tx_ps + pair_wire_ps);
+                behind = free > earliest ? free - earliest : 0;
+            }
+            net[side][k] = frame.raw_ps - behind;
+            ahead = &frame;
+        }
+    }
+
+    // Worst of each side by offset between the two ends, in steps of 8 ns
+    std::map<int64_t, std::array<uint64_t, 2>> by_offset;
+    PairWorst worst[2];
+    size_t complete = 0, forwarded[2] = {0, 0}, over = 0;
+    for (size_t k = 0; k < pairs; k++) {
+        const PairFrame &rst = pair.frames[0][k];
+        const PairFrame &syn = pair.frames[1][k];
+        if (!rst.seen || !syn.seen)
+            continue;
+        complete++;
+        int64_t offset = static_cast<int64_t>(syn.end_ps) - static_cast<int64_t>(rst.end_ps);
+        int64_t bucket = (offset >= 0 ? offset + step / 2 : offset - step / 2) / step;
+        std::array<uint64_t, 2> &row = by_offset[bucket];
+        for (int side = 0; side < 2; side++) {
+            const PairFrame &frame = side ? syn : rst;
+            if (!frame.out)
+                continue;
+            forwarded[side]++;
+            row[side] = std::max(row[side], net[side][k]);
+            PairWorst &top = worst[side];
+            if (net[side][k] > top.net) {
+                top.net = net[side][k];
+                top.at = k;
+            }
+            top.raw = std::max(top.raw, frame.raw_ps);
+            top.bench = std::max(top.bench, frame.latency_ps);
+            if (net[side][k] >= latency_bound_ps) {
+                over++;
+                report(now_ps, nullptr, "pair %zu: %s of port %d, %+lld ns from the other end, net latency %.3f us",
+                       k, names[side], low + side, static_cast<long long>(offset / static_cast<int64_t>(ns)),
+                       us(net[side][k]));
+            }
+        }
+    }
+
+    std::printf("top_tb: pair on ports %d and %d: %zu pairs, %zu rst and %zu syn frames forwarded, %zu offsets, "
+                "shortest verdict to transmit %.3f us (rst) and %.3f us (syn)\n",
+                low, low + 1, complete, forwarded[0], forwarded[1], by_offset.size(),
+                forwarded[0] ? us(egress_start[0]) : 0.0, forwarded[1] ? us(egress_start[1]) : 0.0);
+    for (const auto &row : by_offset)
+        std::printf("top_tb: pair offset %+5lld ns: rst %.3f us, syn %.3f us net\n",
+                    static_cast<long long>(row.first * 8), us(row.second[0]), us(row.second[1]));
+    for (int side = 0; side < 2; side++) {
+        if (!forwarded[side])
+            continue;
+        const PairWorst &top = worst[side];
+        const PairFrame &frame = pair.frames[side][top.at];
+        const PairFrame &other = pair.frames[1 - side][top.at];
+        int64_t offset = static_cast<int64_t>(pair.frames[1][top.at].end_ps) -
+                         static_cast<int64_t>(pair.frames[0][top.at].end_ps);
+        std::printf("top_tb: pair worst %s: net %.3f us in pair %zu at offset %+lld ns (raw %.3f us), "
+                    "worst raw %.3f us, worst as the bench measures %.3f us\n",
+                    names[side], us(top.net), top.at, static_cast<long long>(offset / static_cast<int64_t>(ns)),
+                    us(frame.raw_ps), us(top.raw), us(top.bench));
+        if (frame.grant_ps && frame.verdict_ps)
+            std::printf("top_tb: pair worst %s: last byte to lock grant %.3f us, grant to verdict %.3f us, verdict to "
+                        "transmit %.3f us, the %s was granted %+.3f us from it\n",
+                        names[side], us(frame.grant_ps - frame.end_ps), us(frame.verdict_ps - frame.grant_ps),
+                        us(frame.tx_ps - frame.verdict_ps), names[1 - side],
+                        other.grant_ps ? (static_cast<double>(other.grant_ps) - static_cast<double>(frame.grant_ps)) / 1e6
+                                       : 0.0);
+    }
+    check(complete > 0 && forwarded[1] > 0, now_ps, "check cannot run: no pair of the latency sweep completed");
+    if (complete > 0 && over == 0)
+        bench.passed++;
+}
+
 void start_frame(int port, uint64_t now_ps)
 {
     Port &state = bench.ports[port];
@@ -580,6 +779,8 @@ void start_frame(int port, uint64_t now_ps)
         record.store_risk = true;
     if (window_open(core))
         record.loss_risk = true;
+    if (pair.link == port / 2)
+        pair_started(record);
     state.records.push_back(std::move(record));
     state.rx_frame = &state.records.back();
     state.rx_state = 1;
@@ -598,6 +799,8 @@ int next_rx_byte(int port, uint64_t now_ps)
         if (!bench.sending)
             return 0;
         if (directed.ports[port] && !directed_ready(port, now_ps))
+            return 0;
+        if (pair.link == port / 2 && !pair_due(port, now_ps))
             return 0;
         start_frame(port, now_ps);
     }
@@ -874,6 +1077,7 @@ void grant(int engine_number, int port_in_link, int seq, int host, uint64_t now_
         return;
     }
     record->granted = true;
+    record->grant_ps = now_ps;
     if (bench.flow_debug) {
         std::printf("top_tb: %.3f us: engine %d grants %s (%s) seq %d, flow entry %05x, frame ", us(now_ps),
                     engine_number, identity_name(record->frame.identity).c_str(), record->frame.label, seq,
@@ -912,6 +1116,7 @@ void end_frame(int engine_number, int port_in_link, int seq, int verdict, int ru
         call_model(*record, now_ps);
     }
     record->ended = true;
+    record->verdict_ps = now_ps;
     record->rtl_code = verdict;
     record->rtl_rule = rule;
     directed_verdict(*record, now_ps);
@@ -2440,6 +2645,45 @@ int tb_command(int *argument, long long *duration_ps)
             bench.drain_required = true;
         } else if (word == "distances") {
             bench.distances_required = true;
+        } else if (word == "pair") {
+            need(5);
+            const int link = std::atoi(args[0].c_str());
+            auto signed_time = [](const std::string &text) {
+                return text[0] == '-' ? -static_cast<int64_t>(parse_time(text.substr(1)))
+                                      : static_cast<int64_t>(parse_time(text));
+            };
+            pair.link = link;
+            pair.period_ps = parse_time(args[1]);
+            pair.first_ps = signed_time(args[2]);
+            pair.step_ps = std::max<int64_t>(1, signed_time(args[4]));
+            pair.steps = 1 + static_cast<int>((signed_time(args[3]) - pair.first_ps) / pair.step_ps);
+            // Each port needs its frame, a 12-byte gap and one step within a period
+            const uint64_t shortest = pair_frame_ps + 96 * ns + static_cast<uint64_t>(pair.step_ps);
+            if (link < 0 || link > 3 || pair.steps < 1 || pair.period_ps < shortest) {
+                std::printf("top_tb: pair needs a link from 0 to 3, a period of at least %.3f us and last >= first\n",
+                            us(shortest));
+                std::exit(1);
+            }
+
+            // Preload the host entry of the high side in the SRAM and the model
+            if (!kenema_model_set_sram_word) {
+                report(bench.now_ps, nullptr, "check cannot run: the model cannot take the host entry of the pair");
+                continue;
+            }
+            const HostEntry entry = bench.generator->open_pair(link, pair_host_rule);
+            bench.sram[entry.address] = parity_of(entry.word) | entry.word;
+            kenema_model_set_sram_word(bench.model, entry.address, entry.word);
+
+            Mix mix;
+            mix.name = "pair";
+            mix.latency_pair = true;
+            mix.load = 100;
+            bench.generator->set_mix(2 * link, mix);
+            bench.generator->set_mix(2 * link + 1, mix);
+            std::printf("top_tb: pair on link %d every %.3f us, offset %+.3f to %+.3f us in %d steps, host entry "
+                        "%05x = %08x\n", link, us(pair.period_ps), pair.first_ps / 1e6,
+                        (pair.first_ps + (pair.steps - 1) * pair.step_ps) / 1e6, pair.steps, entry.address,
+                        entry.word);
         } else if (word == "flow_frames") {
             need(1);
             int link = std::atoi(args[0].c_str());
@@ -3134,6 +3378,8 @@ void finish_checks(uint64_t now_ps)
             check(bench.ring_half[port][1] <= bench.ring_half[port][0] + ring_margin_words, now_ps,
                   "port %d ring peak grows from %u words in the first half to %u in the second", port,
                   bench.ring_half[port][0], bench.ring_half[port][1]);
+
+    report_pair(now_ps);
 
     // Frames of the watched flows, every one forwarded where the scenario says so
     for (int link = 0; link < 4; link++) {

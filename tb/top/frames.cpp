@@ -519,7 +519,9 @@ Frame Generator::next(int port, double now_us)
     serial_[port]++;
     const Mix &mix = mixes_[port];
     Frame frame;
-    if (mix.forward_flows) {
+    if (mix.latency_pair) {
+        frame = pair_frame(port);
+    } else if (mix.forward_flows) {
         frame = forward_frame(port, now_us);
     } else if (mix.flow_states) {
         frame = state_frame(port, now_us);
@@ -907,6 +909,75 @@ Frame Generator::state_frame(int port, double now_us)
     frame.connection = true;
     frame.flow_address = connection.flow_address;
     finish(frame, port, 64);
+    return frame;
+}
+
+// Latency pair of a link
+//
+// Both ports carry one tagged IPv6 TCP flow to service 502. The high side
+// (port 2e + 1) sends a SYN from a source whose host entry matches without
+// blocking, the longest path of the program, and opens the flow. The low side
+// (port 2e) sends an RST, which clears the entry in three locked passes.
+
+HostEntry Generator::open_pair(int link, int rule)
+{
+    Connection &connection = pair_flows_[link];
+    connection.link = link;
+    connection.client_side = 1;
+    connection.ipv6 = true;
+    connection.vlan = 100;
+    connection.server_port = 502;
+
+    // Take addresses that make the client the high side, on free entries
+    HostEntry entry;
+    for (;;) {
+        uint32_t host = next_host_++;
+        uint32_t client[4] = {0xFD000000u | static_cast<uint32_t>(link), 0, 0x00070000u, host};
+        uint32_t server[4] = {0xFD000000u | static_cast<uint32_t>(link), 0, 0x00080000u, host};
+        uint32_t high = address_digest(client, true);
+        uint32_t low = address_digest(server, true);
+        if (high <= low)
+            continue;
+        for (int i = 0; i < 4; i++) {
+            connection.client[i] = client[i];
+            connection.server[i] = server[i];
+        }
+        connection.client_port = static_cast<uint16_t>(32768 + random_() % 28000);
+        connection.flow_address = flow_address(link, connection.client, connection.server, true, 6,
+                                               connection.client_port, connection.server_port);
+        uint32_t hash = hash_word(high, 255);
+        entry.address = static_cast<uint32_t>(link) * 0x20000u + 0x10000u + (hash & 0xFFFF);
+        entry.word = (hash & 0xFFFF0000u) | (2u << 12) | (static_cast<uint32_t>(rule) & 0xFFF);
+        bool taken = images_.flow_entries.count(connection.flow_address) != 0 ||
+                     std::find(retired_.begin(), retired_.end(), connection.flow_address) != retired_.end();
+        for (const std::vector<uint32_t> *hosts : {&images_.blocked_hosts[link], &images_.other_hosts[link]})
+            for (uint32_t source : *hosts)
+                taken |= (hash_word(source, 255) & 0xFFFF) == (hash & 0xFFFF);
+        if (!taken)
+            return entry;
+    }
+}
+
+Frame Generator::pair_frame(int port)
+{
+    const Connection &connection = pair_flows_[port / 2];
+    bool client = port % 2 == connection.client_side;
+    const uint32_t *source = client ? connection.client : connection.server;
+    const uint32_t *destination = client ? connection.server : connection.client;
+    uint16_t source_port = client ? connection.client_port : connection.server_port;
+    uint16_t destination_port = client ? connection.server_port : connection.client_port;
+
+    Shape shape;
+    shape.tags = 1;
+    shape.vlan = connection.vlan;
+    Frame frame;
+    frame.label = client ? "pair syn" : "pair rst";
+    frame.bytes = ethernet(port, shape, 0x86DD,
+                           ipv6(6, source, destination, tcp(source_port, destination_port, client ? 0x02 : 0x14), -1));
+    frame.has_flow = true;
+    frame.connection = true;
+    frame.flow_address = connection.flow_address;
+    finish(frame, port, 82);
     return frame;
 }
 

@@ -74,6 +74,13 @@ struct Mix {
     bool arp_flood = false;
     bool forward_flows = false;
     bool flow_states = false;
+    bool latency_pair = false;
+};
+
+// Host-table word that the latency pair of a link needs
+struct HostEntry {
+    uint32_t address = 0;
+    uint32_t word = 0;
 };
 
 class Generator {
@@ -85,6 +92,7 @@ public:
     Frame next(int port, double now_us);
     int gap_bytes(int port, size_t frame_length);
     void retire_flow(uint32_t address);
+    HostEntry open_pair(int link, int rule);
 
 private:
     struct Connection {
@@ -140,6 +148,7 @@ private:
     void open_forward_flows(int link);
     Frame stateless_frame(int port, const char *label);
     Frame state_frame(int port, double now_us);
+    Frame pair_frame(int port);
     void finish(Frame &frame, int port, int length);
 
     const Images &images_;
@@ -154,6 +163,7 @@ private:
     Connection state_flows_[4];
     double state_start_us_[4] = {-1, -1, -1, -1};
     int state_steps_[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    Connection pair_flows_[4];
     uint32_t next_host_ = 1;
 };
 

@@ -99,6 +99,7 @@
 `define TB_FAULT_ENGINE_START  dut.engine_bus_start
 `define TB_FAULT_PUSH_VALID    dut.push_valid
 `define TB_FAULT_PUSH_READY    dut.push_ready
+`define TB_FAULT_BUSY          dut.link[0].engine.busy
 
 // High while the FPGA drives phy_mdio, per side
 `define TB_MDIO_DRIVE dut.mdio_drive

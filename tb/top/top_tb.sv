@@ -215,7 +215,7 @@ module top_tb;
                             {21'd0, `TB_RULE_COUNTERS.update_bytes[engine]}, engine_cycle, now_ps());
 `endif
 
-  // Header RAM read order
+  // Header RAM read order and slot reuse
   // A descriptor written into its FIFO at a core_clk edge moves the FIFO's
   // write_pointer_gray at that edge, passes two Gray stages and the registered
   // empty test at the next three engine_clk edges and is readable after the
@@ -228,6 +228,9 @@ module top_tb;
   int header_reads[4] = '{default: 0};
   int header_closest[4] = '{default: 1 << 30};
   int header_late_reads[4] = '{default: 0};
+  int header_writes[4] = '{default: 0};
+  int header_busy_writes[4] = '{default: 0};
+  int header_idle_closest[4] = '{default: 1 << 30};
   int engine_ends[4] = '{default: 0};
   int busy_peak[4] = '{default: 0};
   int lock_waiting[4] = '{default: 0};
@@ -238,6 +241,7 @@ module top_tb;
     longint     written_ps[16] = '{default: 0};
     longint     read_ps[16] = '{default: -1};
     int         edges_since[16] = '{default: 0};
+    int         idle_edges[16] = '{default: 1 << 30};
     bit         written[16] = '{default: 1'b0};
     logic [3:0] write_slot;
     logic [3:0] read_slot;
@@ -248,6 +252,20 @@ module top_tb;
     always @(posedge `TB_HEADER_RAM(engine).core_clk)
       if (`TB_HEADER_RAM(engine).write) begin
         write_slot = `TB_HEADER_RAM(engine).write_address[8:5];
+
+        // Fail a write into the slot of a context that still runs its frame
+        // A slot is handed back only after its verdict has crossed to dispatch,
+        // which is several engine_clk edges after context_busy falls, so the
+        // check does not depend on the order of two edges at one instant.
+        header_writes[engine]++;
+        if (`TB_ENGINE(engine).context_busy[write_slot]) begin
+          header_busy_writes[engine]++;
+          tb_fail($sformatf("dispatch writes header RAM slot %0d of engine %0d while its context is busy",
+                            write_slot, engine), now_ps());
+        end else if (idle_edges[write_slot] < header_idle_closest[engine]) begin
+          header_idle_closest[engine] = idle_edges[write_slot];
+        end
+
         if (read_ps[write_slot] == now_ps()) begin
           header_late_reads[engine]++;
           tb_fail($sformatf("engine %0d reads header RAM slot %0d at the edge that writes it", engine,
@@ -264,6 +282,11 @@ module top_tb;
     always @(posedge `TB_HEADER_RAM(engine).clk) begin
       for (int slot = 0; slot < 16; slot++)
         if (now_ps() > written_ps[slot] && edges_since[slot] < (1 << 30)) edges_since[slot]++;
+
+      // Count the edges since each context last held a frame
+      for (int slot = 0; slot < 16; slot++)
+        if (`TB_ENGINE(engine).context_busy[slot]) idle_edges[slot] = 0;
+        else if (idle_edges[slot] < (1 << 30)) idle_edges[slot]++;
 
       read_slot = `TB_HEADER_RAM(engine).read_address[8:5];
       if (written[read_slot] && `TB_ENGINE(engine).context_busy[read_slot]) begin
@@ -306,10 +329,17 @@ module top_tb;
                engine, header_reads[engine], header_late_reads[engine],
                header_reads[engine] > 0 ? $sformatf("%0d", header_closest[engine]) : "none", HEADER_READ_EDGES,
                busy_peak[engine], lock_waiting_peak[engine]);
+      $display("top_tb: engine %0d: %0d header RAM writes, %0d of them into a busy context's slot, closest %0s engine_clk edges after the context went idle",
+               engine, header_writes[engine], header_busy_writes[engine],
+               header_idle_closest[engine] < (1 << 30) ? $sformatf("%0d", header_idle_closest[engine]) : "none");
       if (engine_ends[engine] > 0 && header_reads[engine] == 0)
         tb_fail($sformatf("check cannot run: engine %0d ended %0d frames but no header RAM read was seen", engine,
                           engine_ends[engine]), now_ps());
       else if (header_late_reads[engine] == 0) tb_pass();
+      if (engine_ends[engine] > 0 && header_writes[engine] == 0)
+        tb_fail($sformatf("check cannot run: engine %0d ended %0d frames but no header RAM write was seen", engine,
+                          engine_ends[engine]), now_ps());
+      else if (header_busy_writes[engine] == 0) tb_pass();
     end
 `endif
   endtask
@@ -542,6 +572,18 @@ module top_tb;
         // Every header RAM write of link 0 lands 16 core_clk cycles late, as if
         // dispatch sent each descriptor that much early
         "header_late": header_delayed = 1'b1;
+
+        // Engine 0 clears the busy flag of context 0 2 us late after a frame,
+        // so dispatch refills the slot while the context still counts as busy
+        "busy_late": begin
+          @(negedge `TB_ENGINE(0).context_busy[0]);
+          force `TB_FAULT_BUSY[0] = 1'b1;
+          #2us;
+          force `TB_FAULT_BUSY[0] = 1'b0;
+          @(posedge `TB_ENGINE_CLK);
+          #1;
+          release `TB_FAULT_BUSY[0];
+        end
 
         // Engine 0's lock table takes an operation in one engine_clk cycle of
         // 16 only, which slows every lock hand-off of link 0
