@@ -371,9 +371,12 @@ was busy with earlier frames and their gaps (Budgets, Latency). The testbench
 keeps a running total of busy time for each transmit port. A frame adds the
 time from the rising TXC edge of its first preamble byte to the end of its
 last byte, and its gap adds 96 ns, or less when the next frame starts sooner,
-so an 8-byte gap adds 64 ns. The total is taken for each frame at the end of
-its last byte in, and again at the start of the frame on the transmit pins,
-and the difference is subtracted. The rule does not depend on the gap that
+so an 8-byte gap adds 64 ns. The total is taken for each frame when dispatch
+takes its verdict (at the end of its last byte in for a frame in bypass), and
+again at the start of the frame on the transmit pins, and the difference is
+subtracted, so the time the port is busy while the frame is still being
+classified counts. The gate-level bench sees no verdict and takes the first
+total at the last byte in, which leaves out more. The rule does not depend on the gap that
 the transmitter chooses, and a frame that waits behind earlier frames which
 are themselves still waiting for a verdict has that wait counted. The summary
 gives the maximum and where it occurred, and the maximum with the whole wait

@@ -138,8 +138,8 @@ Latency
 -------
 
 Latency runs from the last byte of a frame at the receive pins to the first
-preamble byte at the transmit pins, less the time within that interval in
-which the egress port sends earlier frames. A frame occupies the port from its
+preamble byte at the transmit pins, less the time in which the frame, once
+classified, waits while the egress port sends earlier frames. A frame occupies the port from its
 first preamble byte to its last byte and for the 12-byte gap (96 ns) after it,
 or until the next frame starts if that is sooner. Time in which the port idles
 while a frame waits, for its own verdict or behind an earlier frame still

@@ -96,6 +96,8 @@ struct Record {
     uint64_t raw_latency_ps = 0;
     uint64_t busy_mark_ps = 0;
     bool busy_marked = false;
+    uint64_t busy_verdict_ps = 0;
+    bool busy_at_verdict = false;
     bool bypass = false;
     bool bypass_either = false;
     int program = 0;
@@ -1163,6 +1165,10 @@ void end_frame(int engine_number, int port_in_link, int seq, int verdict, int ru
 
 // Verdicts that dispatch takes from the verdict register. From here on the
 // traced verdict decides the frame, whatever reset follows.
+uint64_t busy_at(const Port &state, uint64_t at_ps);
+
+// Until its verdict is taken a frame is still being classified, so the time
+// behind earlier frames counts only from then on.
 void take_verdict(int engine_number, int port_in_link, int seq, int code, uint64_t now_ps)
 {
     int port = 2 * engine_number + port_in_link;
@@ -1180,6 +1186,8 @@ void take_verdict(int engine_number, int port_in_link, int seq, int code, uint64
         return;
     record->taken = true;
     record->verdict_risk = false;
+    record->busy_verdict_ps = busy_at(bench.ports[port ^ 1], now_ps);
+    record->busy_at_verdict = true;
     if (code != record->rtl_code)
         report(now_ps, record, "dispatch takes verdict %d, the engine traced %d", code, record->rtl_code);
 }
@@ -1313,7 +1321,9 @@ void sent_frame(int port, uint64_t now_ps)
     uint64_t raw = state.tx_start_ps > record->end_ps ? state.tx_start_ps - record->end_ps : 0;
     if (!record->busy_marked)
         report(now_ps, record, "sent with no busy time taken at its last byte");
-    uint64_t busy = state.busy_start_ps - std::min(record->busy_mark_ps, state.busy_start_ps);
+    uint64_t busy_from = record->busy_at_verdict ? std::max(record->busy_mark_ps, record->busy_verdict_ps)
+                                                 : record->busy_mark_ps;
+    uint64_t busy = state.busy_start_ps - std::min(busy_from, state.busy_start_ps);
     uint64_t latency = raw > busy ? raw - busy : 0;
     record->latency_ps = latency;
     record->raw_latency_ps = raw;

@@ -157,3 +157,18 @@ order, so the wait is time behind a frame already being sent. The rule by busy
 time is kept. On the same tree it passes 23 of 23 scenarios with 55,422
 checks, and the planted faults are all caught (16 of 16), `lock_slow` first at
 a frame of the flow with 4.230 us.
+
+## Busy time counted from the verdict
+
+In `latency_pair` the rule above gave 3.549 us for a SYN that reached the pins
+4.157 us after its last byte and never waited for the port: it left out the
+time the port spent on earlier frames while the SYN was still in its engine.
+The busy time is now taken from the moment dispatch takes the frame's verdict
+(from the last byte for a frame in bypass), so the port's work during
+classification counts. On the merge with main (e059459 and this change)
+`make test-top TOP_TB_JOBS=6` passes 24 of 24 scenarios or lists them, with
+55,514 checks; `latency_pair` gives 4.155 us by the rule and stays a known
+miss, and the worst of the others is 3.621 us. `make test-top-faults` catches
+27 of 27 stand-in faults and 17 of 17 design faults, `lock_slow` first at
+4.230 us. The gate-level bench sees no verdict and keeps the last byte as the
+start.
