@@ -119,6 +119,8 @@ Testbench
      - One transmit monitor
    * - ``tb/top/mdio_phy.sv``
      - The clause 22 PHY model of one side
+   * - ``tb/top/clock_meter.sv``
+     - The meter that times the edges of one clock
    * - ``tb/top/reset_checker.sv``
      - The port checks around domain resets, bound into kenema_acl_top
    * - ``tb/models/sram_model.sv``
@@ -147,6 +149,16 @@ runs at the percentage that the scenario gives. Each receive clock runs at
 of every receive clock against core_clk moves throughout the run. Most
 scenarios spread the offsets from 20 to 100 ppm, half of the ports fast and
 half slow. ``rx_offset`` runs every receive clock 3 % fast on purpose.
+
+Every clock source keeps the ideal time of its next edge in real picoseconds
+and waits for the rounded difference to it, so no edge is more than 0.5 ps
+from its ideal time and the offset holds over the whole run. Waiting for the
+half period itself would round it to the 1 ps time step, which loses any
+offset below 250 ppm on a receive clock. A meter on each clock times windows
+of rising edges, and the testbench prints every clock's offset as requested
+and as measured, and each receive clock's offset against ref_clk. A clock
+that is never timed, or whose measured offset is more than 1 ppm from the
+requested one, fails the run.
 
 The PHYs are taken to be strapped for internal delay on receive and none on
 transmit, as the plan assumes for the board. The source therefore changes RXD
@@ -711,8 +723,9 @@ Full-length run
 
 ``make test-top-full`` sends one second of 64-byte frames at line rate on all
 eight ports, with the reference 100 ppm slow and the receive clocks up to
-100 ppm fast, so a backlog builds behind the fastest ports and their
-transmitters must shorten some gaps (Budgets, Rates). It passes when no frame
+100 ppm fast. Port 6 is held at 100 ppm fast for the whole run, so it runs
+200 ppm faster than its egress, a backlog builds behind it and the transmitter
+of port 7 must shorten some gaps (Budgets, Rates). It passes when no frame
 is dropped other than by its verdict, every verdict matches the model and every
 latency is below the bound.
 
@@ -749,8 +762,8 @@ frames as a fraction of line rate (64-byte frames with a 12-byte gap at the
 nominal clock). Each segment log also gives, per transmit port, the gaps and
 how many of them were below 12 bytes. Because every segment starts from
 power-up with empty rings, the backlog of four frames that calls for short
-gaps builds only on the ports whose ingress runs fastest, and at 200 ppm only
-after about 10 ms, so a segment shows fewer short gaps than a port in steady
+gaps takes about 14 ms to build from the clock offset alone at 200 ppm
+(Budgets, Rates), so a segment shows fewer short gaps than a port in steady
 state would send.
 
 .. list-table::
@@ -799,6 +812,10 @@ them differently.
      - ``dut.core_pll.ppm``, ``dut.engine_pll.ppm``,
        ``dut.internal_oscillator.percent``
      - Reference and oscillator offsets
+   * - Clock meters
+     - ``dut.core_clk``, ``dut.engine_clk``, ``dut.host_clk``,
+       ``dut.sram_domain_clk``, ``dut.osc_clk``
+     - Measured clock offsets
    * - MAC stream
      - ``dut.port[k].mac_rx`` with frame_word_valid, frame_word, frame_end,
        frame_status, frame_length

@@ -15,7 +15,7 @@ TOP_TB_SCENARIOS := mixed flow rxc_stop reset_rx reset_core reset_engine reset_s
                     mdio mdio_turnaround registers forged_flows one_flow flow_states
 
 TOP_TB_SOURCES := tb/top/top_tb_pkg.sv tb/models/sram_model.sv tb/top/rgmii_source.sv tb/top/rgmii_sink.sv \
-                  tb/top/mdio_phy.sv tb/top/top_tb.sv
+                  tb/top/mdio_phy.sv tb/top/clock_meter.sv tb/top/top_tb.sv
 TOP_TB_CHECKS  := tb/top/reset_checker.sv
 TOP_TB_HEADERS := tb/top/probes.svh tb/top/frames.hpp tb/top/forged.hpp
 TOP_TB_CPP     := tb/top/bench.cpp tb/top/frames.cpp tb/top/forged.cpp

@@ -25,8 +25,17 @@ module oscillator #(
     osc_clk = 1'b0;
   end
 
+  // Keep the next ideal edge in real picoseconds and wait for the rounded
+  // difference, so that the fraction of a picosecond in the half period does
+  // not add up. $realtime is copied before it is scaled, because Verilator
+  // casts it to an integer inside an expression.
+  real     edge_ps;
+  realtime now;
+
   always begin
-    #(NOMINAL_HALF_NS / (1.0 + percent / 100.0));
+    edge_ps += 1000.0 * NOMINAL_HALF_NS / (1.0 + percent / 100.0);
+    now = $realtime;
+    #((edge_ps - now * 1000.0) / 1000.0);
     osc_clk = stopped ? 1'b0 : ~osc_clk;
   end
 

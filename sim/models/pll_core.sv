@@ -42,27 +42,47 @@ module pll_core #(
     return nominal_ns / (1.0 + ppm * 1.0e-6);
   endfunction
 
+  // Each output keeps its next ideal edge in real picoseconds and waits for the
+  // rounded difference, because a 1 ps time step would round any offset below
+  // 125 ppm out of the 4 ns half period.
+  real core_edge_ps;
+  real shift_edge_ps;
+  real host_edge_ps;
+  real sram_edge_ps;
+
+  // Copy $realtime before scaling it, because Verilator casts it to an integer
+  // inside an expression.
+  function automatic real delay_to(input real edge_ps);
+    realtime now = $realtime;
+    return (edge_ps - now * 1000.0) / 1000.0;
+  endfunction
+
   // Output clocks keep running when the reference stops, as a free-running VCO does
   always begin
-    #(scaled(4.0));
+    core_edge_ps += 1000.0 * scaled(4.0);
+    #(delay_to(core_edge_ps));
     core_clk = stopped ? 1'b0 : ~core_clk;
   end
 
   initial begin
-    #(scaled(2.0));
+    shift_edge_ps = 1000.0 * scaled(2.0);
+    #(delay_to(shift_edge_ps));
     forever begin
-      #(scaled(4.0));
+      shift_edge_ps += 1000.0 * scaled(4.0);
+      #(delay_to(shift_edge_ps));
       tx_shift_clk = stopped ? 1'b0 : ~tx_shift_clk;
     end
   end
 
   always begin
-    #(scaled(10.0));
+    host_edge_ps += 1000.0 * scaled(10.0);
+    #(delay_to(host_edge_ps));
     host_clk = stopped ? 1'b0 : ~host_clk;
   end
 
   always begin
-    #(scaled(5.0));
+    sram_edge_ps += 1000.0 * scaled(5.0);
+    #(delay_to(sram_edge_ps));
     sram_clk = stopped ? 1'b0 : ~sram_clk;
   end
 

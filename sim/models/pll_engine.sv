@@ -32,8 +32,17 @@ module pll_engine #(
     engine_clk          = 1'b0;
   end
 
+  // Keep the next ideal edge in real picoseconds and wait for the rounded
+  // difference, because a 1 ps time step would round any offset below 80 ppm
+  // out of the 6.25 ns half period. $realtime is copied before it is scaled,
+  // because Verilator casts it to an integer inside an expression.
+  real     edge_ps;
+  realtime now;
+
   always begin
-    #(6.25 / (1.0 + ppm * 1.0e-6));
+    edge_ps += 6250.0 / (1.0 + ppm * 1.0e-6);
+    now = $realtime;
+    #((edge_ps - now * 1000.0) / 1000.0);
     engine_clk = stopped ? 1'b0 : ~engine_clk;
   end
 

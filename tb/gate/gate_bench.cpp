@@ -495,6 +495,7 @@ void tb_pass()
 // Bridge functions of the top-level package that no module here calls
 void tb_absent_policers() { unused("tb_absent_policers"); }
 long long tb_arg(int) { unused("tb_arg"); return 0; }
+void tb_clock_window(int, int, long long, long long) { unused("tb_clock_window"); }
 int tb_command(int*, long long*) { unused("tb_command"); return 0; }
 int tb_counter_count() { unused("tb_counter_count"); return 0; }
 void tb_counter_memory_done(int, long long) { unused("tb_counter_memory_done"); }

@@ -499,6 +499,97 @@ double half_period_ns(Port &state, uint64_t now_ps)
     return 4.0 / (1.0 + ppm * 1e-6);
 }
 
+// Clock meters
+// Clocks 0 to 7 are the receive clocks. A meter times whole windows of rising
+// edges, and each window is set against the periods that the bench asked for
+// over the same cycles, so a clock source that rounds its period to the time
+// step shows here as the whole of its offset.
+constexpr int clock_count = 14;
+constexpr double clock_tolerance_ppm = 1.0;
+constexpr uint64_t clock_settle_ps = 1000 * ns;
+
+struct Meter {
+    uint64_t windows = 0, cycles = 0;
+    double measured_ps = 0, requested_ps = 0;
+};
+
+Meter meters[clock_count];
+uint64_t rx_clock_set_ps[8] = {};
+
+const char *clock_names[clock_count] = {"rxc 0", "rxc 1", "rxc 2", "rxc 3", "rxc 4", "rxc 5", "rxc 6", "rxc 7",
+                                        "ref_clk", "core_clk", "engine_clk", "host_clk", "sram_clk", "osc_clk"};
+const double clock_nominal_ps[clock_count] = {8000, 8000, 8000, 8000, 8000, 8000, 8000, 8000,
+                                              40000, 8000, 12500, 20000, 10000, 1e6 * 128.0 / 310.0};
+
+// Period that a clock was asked for at a time
+double requested_period_ps(int clock, uint64_t at_ps)
+{
+    if (clock < 8)
+        return 2000.0 * half_period_ns(bench.ports[clock], at_ps);
+    if (clock == 8)
+        return clock_nominal_ps[clock] / (1.0 + bench.ref_ppm * 1e-6);
+    if (clock == 13)
+        return clock_nominal_ps[clock] / (1.0 + bench.osc_percent / 100.0);
+
+    // The PLL models take the reference offset as a whole number of ppm
+    return clock_nominal_ps[clock] / (1.0 + static_cast<double>(std::lround(bench.ref_ppm)) * 1e-6);
+}
+
+void clock_window(int clock, uint64_t cycles, uint64_t first_ps, uint64_t last_ps)
+{
+    if (clock < 0 || clock >= clock_count || cycles == 0)
+        return;
+
+    // Skip a receive window that began before the traffic or before the
+    // scenario last set the clock
+    if (clock < 8 && (!bench.started || first_ps < std::max(bench.run_start_ps, rx_clock_set_ps[clock]) + clock_settle_ps))
+        return;
+
+    // Step through the requested periods, since a receive clock drifts
+    double requested = 0;
+    for (uint64_t cycle = 0; cycle < cycles; cycle++)
+        requested += requested_period_ps(clock, first_ps + static_cast<uint64_t>(requested));
+
+    Meter &meter = meters[clock];
+    meter.windows++;
+    meter.cycles += cycles;
+    meter.measured_ps += static_cast<double>(last_ps - first_ps);
+    meter.requested_ps += requested;
+}
+
+void report_clocks(uint64_t now_ps)
+{
+    // Offset over every window, against the nominal frequency
+    auto ppm = [](int clock, double ps) {
+        return (clock_nominal_ps[clock] * static_cast<double>(meters[clock].cycles) / ps - 1.0) * 1e6;
+    };
+
+    const Meter &reference = meters[8];
+    for (int clock = 0; clock < clock_count; clock++) {
+        const Meter &meter = meters[clock];
+        if (!meter.windows) {
+            report(now_ps, nullptr, "check cannot run: no whole window of %s was timed", clock_names[clock]);
+            continue;
+        }
+        double requested = ppm(clock, meter.requested_ps);
+        double measured = ppm(clock, meter.measured_ps);
+        std::printf("top_tb: %s: %llu cycles in %llu windows, %+.3f ppm requested, %+.3f ppm measured",
+                    clock_names[clock], static_cast<unsigned long long>(meter.cycles),
+                    static_cast<unsigned long long>(meter.windows), requested, measured);
+
+        // Set each receive clock against the reference as measured
+        if (clock < 8 && reference.windows) {
+            double against = ((1.0 + measured * 1e-6) / (1.0 + ppm(8, reference.measured_ps) * 1e-6) - 1.0) * 1e6;
+            double wanted = ((1.0 + requested * 1e-6) / (1.0 + ppm(8, reference.requested_ps) * 1e-6) - 1.0) * 1e6;
+            std::printf(", %+.3f ppm against ref_clk (%+.3f requested)", against, wanted);
+        }
+        std::printf("\n");
+        check(std::fabs(measured - requested) <= clock_tolerance_ppm, now_ps,
+              "%s runs at %+.3f ppm, %+.3f ppm requested, more than %.1f ppm apart", clock_names[clock], measured,
+              requested, clock_tolerance_ppm);
+    }
+}
+
 // Directed frames of the forged flow scenario. A port given to them sends
 // nothing else, and each frame waits for the verdict of the one before, so
 // the program sees the frames in the order of the list.
@@ -2249,6 +2340,7 @@ int tb_command(int *argument, long long *duration_ps)
                 bench.ports[port].offset_ppm = std::atof(args[1].c_str()) * (spread ? (port % 2 ? -1 : 1) * (1 + port / 2) / 4.0 : 1.0);
                 bench.ports[port].swing_ppm = std::atof(args[2].c_str());
                 bench.ports[port].period_us = std::max(1.0, std::atof(args[3].c_str()) * (1.0 + 0.13 * port));
+                rx_clock_set_ps[port] = bench.now_ps;
             }
         } else if (word == "mix") {
             need(2);
@@ -2672,6 +2764,11 @@ int tb_rx_byte(int port, long long now_ps, double *half_ns)
     Port &state = bench.ports[port];
     *half_ns = half_period_ns(state, static_cast<uint64_t>(now_ps));
     return next_rx_byte(port, static_cast<uint64_t>(now_ps));
+}
+
+void tb_clock_window(int clock, int cycles, long long first_ps, long long last_ps)
+{
+    clock_window(clock, static_cast<uint64_t>(cycles), static_cast<uint64_t>(first_ps), static_cast<uint64_t>(last_ps));
 }
 
 int tb_rx_stopped(int port)
@@ -3242,6 +3339,7 @@ void finish_checks(uint64_t now_ps)
     if (bench.police_updates)
         std::printf("top_tb: %llu policer updates, %llu passed\n", static_cast<unsigned long long>(bench.police_updates),
                     static_cast<unsigned long long>(bench.police_passed));
+    report_clocks(now_ps);
     std::printf("top_tb: %.3f us simulated in %.0f s\n", us(now_ps), wall);
     check(bench.forwarded > 0, now_ps, "no frame was forwarded");
     std::printf("%llu passed, %llu failed\n", static_cast<unsigned long long>(bench.passed),

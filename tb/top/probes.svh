@@ -16,6 +16,9 @@
 // Clocks and domain resets
 `define TB_CORE_CLK     dut.core_clk
 `define TB_ENGINE_CLK   dut.engine_clk
+`define TB_HOST_CLK     dut.host_clk
+`define TB_SRAM_CLK     dut.sram_domain_clk
+`define TB_OSC_CLK      dut.osc_clk
 `define TB_CORE_RESET   dut.core_reset
 `define TB_ENGINE_RESET dut.engine_reset
 `define TB_SRAM_RESET   dut.sram_reset

@@ -65,10 +65,17 @@ module top_tb;
   );
 
   // Board oscillator, which a relay case can stop
+  // Each edge aims at its ideal time in real picoseconds rather than adding the
+  // rounded half period, which would move the offset in steps of 50 ppm.
   real ref_half_ns = 20.0;
+  real ref_edge_ps;
   bit  ref_running = 1'b1;
 
-  always #(ref_half_ns) ref_clk = ref_running ? ~ref_clk : 1'b0;
+  always begin
+    ref_edge_ps += ref_half_ns * 1000.0;
+    #((ref_edge_ps - now_ps()) / 1000.0);
+    ref_clk = ref_running ? ~ref_clk : 1'b0;
+  end
 
   // Link partners and their PHYs
   for (genvar port = 0; port < 8; port++) begin : partner
@@ -88,6 +95,61 @@ module top_tb;
         .tx_ctl(rgmii_tx_ctl[port])
     );
   end
+
+  // Clock meters, checked against the offsets that the scenario asks for
+  for (genvar port = 0; port < 8; port++) begin : receive_meter
+    clock_meter #(
+        .CLOCK     (port),
+        .NOMINAL_PS(8000)
+    ) meter (
+        .clk(rgmii_rxc[port])
+    );
+  end
+
+  clock_meter #(
+      .CLOCK     (8),
+      .NOMINAL_PS(40000)
+  ) reference_meter (
+      .clk(ref_clk)
+  );
+
+  clock_meter #(
+      .CLOCK     (9),
+      .NOMINAL_PS(8000)
+  ) core_meter (
+      .clk(`TB_CORE_CLK)
+  );
+
+  clock_meter #(
+      .CLOCK     (10),
+      .NOMINAL_PS(12500)
+  ) engine_meter (
+      .clk(`TB_ENGINE_CLK)
+  );
+
+  clock_meter #(
+      .CLOCK     (11),
+      .NOMINAL_PS(20000)
+  ) host_meter (
+      .clk(`TB_HOST_CLK)
+  );
+
+  clock_meter #(
+      .CLOCK     (12),
+      .NOMINAL_PS(10000)
+  ) sram_meter (
+      .clk(`TB_SRAM_CLK)
+  );
+
+  // The oscillator runs near 2.4 MHz, so its windows are shorter to fit the
+  // shortest scenario
+  clock_meter #(
+      .CLOCK        (13),
+      .NOMINAL_PS   (412903),
+      .WINDOW_CYCLES(100)
+  ) oscillator_meter (
+      .clk(`TB_OSC_CLK)
+  );
 
   // PHY management lines float high on the board
   assign (weak1, weak0) phy_mdio = 2'b11;

@@ -21,6 +21,10 @@ package top_tb_pkg;
   import "DPI-C" function int tb_rx_stopped(input int port);
   import "DPI-C" function void tb_rx_resume(input int port, input longint now_ps);
 
+  // Clock meters
+  import "DPI-C" function void tb_clock_window(input int clock, input int cycles, input longint first_ps,
+                                               input longint last_ps);
+
   // Transmit pins
   import "DPI-C" function void tb_tx_byte(input int port, input int value, input int enable_rise,
                                           input int enable_fall, input longint rise_ps);
@@ -71,8 +75,12 @@ package top_tb_pkg;
   import "DPI-C" function void tb_sram_write(input int address, input longint data, input int lanes,
                                              input longint now_ps);
 
+  // Copy $realtime before scaling it, because Verilator 5.046 casts $realtime
+  // to an integer inside an expression and so drops the fraction of a
+  // nanosecond.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
 endpackage
