@@ -567,7 +567,7 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
      - ``pair 0 1us -496ns 496ns 8ns`` for 300 us, 64-byte frames at line rate
        on every other port
      - The verdicts of the model, and every pair frame within 4 us by its net
-       latency. It fails (Budgets, Latency) and is a known miss.
+       latency. The worst figures are in Budgets, Latency.
    * - ``rxc_stop``
      - RXC of port 5 stopped inside a frame for 30 us
      - The cut frame is counted as aborted and never sent, the seven other
@@ -1065,6 +1065,18 @@ the top level that holds every unit.
        checks in all.
        ``header_late`` is now first caught by the slot reuse check at
        41.988 us and fails 900 checks.
+   * - ``make test-top TOP_TB_JOBS=5``, seed 1, working tree of e059459 with
+       the seven-cycle pass of the eight-stage pipeline (early ready bit,
+       two-cycle SREAD and SWRITE in the lock table)
+     - 24 of 24 scenarios pass, 59,978 checks. ``latency_pair`` (seed 24)
+       passes with its worst SYN at 3.861 us and is no longer a known miss.
+       No header RAM write reached a busy slot, and the closest came 10
+       engine_clk edges after its context went idle.
+   * - ``make test-top-faults TOP_TB_JOBS=5``, seed 1, the same tree as the
+       row above
+     - 27 of 27 stand-in faults and 17 of 17 design faults caught.
+       ``header_late`` fails 918 checks and ``busy_late`` 34, both first
+       caught by the slot reuse check.
 
 The two one-flow scenarios of that run gave these figures for the connection
 on link 0. Latency is given by the rule of the latency check and with the wait

@@ -26,7 +26,8 @@ ENGINE_CASES := alu alu_immediate conditions sequencer extract_slot extract_base
                 lock_back_to_back_same_flow lock_write_during_fill \
                 lock_host_write_under_lock lock_reset_read_in_flight \
                 lock_reset_posted_write lock_sram_reset_locked_read \
-                lock_two_new_flows lock_release_then_flock lock_handoff
+                lock_two_new_flows lock_release_then_flock lock_handoff \
+                pass_length
 
 lint-engine:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \

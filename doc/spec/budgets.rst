@@ -140,7 +140,7 @@ Latency
 Latency runs from the last byte of a frame at the receive pins to the first
 preamble byte at the transmit pins, not counting time spent behind a frame
 already being sent on the egress port. The engine runs at 80 MHz and dispatch
-at 125 MHz on both grades, and a pass is eight engine cycles on both, so every
+at 125 MHz on both grades, and the pass lengths are the same on both, so every
 cycle count below is the same on grade 7 and grade 8 and the two columns are
 equal. Only the device changes between them, which moves timing closure and
 not these counts.
@@ -172,65 +172,78 @@ one write back ahead of this frame's FLOCK, when the entry is not in the table.
      -
      - 0.31 us
      - 0.31 us
-   * - 23 issues, one per pass
-     - 23 x 8
-     - 2.30 us
-     - 2.30 us
-   * - Two rule table lookups, one pass each
-     - 2 x 8
-     - 0.20 us
-     - 0.20 us
+   * - 23 issues, 22 passes of seven cycles and the END
+     - 22 x 7 + 8
+     - 2.025 us
+     - 2.025 us
+   * - Two rule table lookups
+     - 2 x 9
+     - 0.225 us
+     - 0.225 us
    * - Host entry read (SREAD), one SRAM round trip
      - 18 to 19
-     - 0.24 us
-     - 0.24 us
+     - 0.238 us
+     - 0.238 us
    * - Flow lock (FLOCK) behind the other frame's locked read and three passes
-     - 43 to 44
-     - 0.55 us
-     - 0.55 us
+     - 41 to 42
+     - 0.525 us
+     - 0.525 us
    * - Verdict crossing, verdict check, ring read, transmit start
      -
      - 0.28 us
      - 0.28 us
    * - Total
      -
-     - 4.24 us
-     - 4.24 us
+     - 3.963 us
+     - 3.963 us
 
-The total is 0.24 us above the 4 us bound on both grades, so the bound is not
-met on this path. Without the other frame the same frame takes
-0.12 + 0.31 + 2.30 + 0.20 + 2 x 0.24 + 0.28 = 3.69 us. The excess comes from
-the flow lock, which costs 0.55 us where a plain round trip costs 0.24 us, and
-from the wait in dispatch. The ring's block RAM output register adds one
-core_clk cycle to each copy and two to the start of egress, and the two-cycle
-verdict check in dispatch adds one more, which the rows include.
+The total is 37 ns below the 4 us bound on both grades, which is less than the
+jitter that the measured worst case below shows. Without the other frame the
+same frame takes 0.12 + 0.31 + 2.025 + 0.225 + 2 x 0.238 + 0.28 = 3.436 us.
+The flow lock costs 0.525 us where a plain round trip costs 0.238 us, and the
+wait in dispatch 0.24 us. The ring's block RAM output register adds one core_clk cycle to each
+copy and two to the start of egress, and the two-cycle verdict check in
+dispatch adds one more, which the rows include.
 
-The engine cycles of a lookup are counted from write back, as the extra cycles
-before the next pick against the one cycle of an operation that does not wait.
-An SREAD or FLOCK written back in cycle w is taken by the lock table in cycle w,
-matched in w + 1 and applied in w + 2, and the request register holds it in
-w + 3, where the request queue accepts it. The SRAM controller answers 175 to
-188 ns (14 to 15 engine cycles) after it accepts a request (Rule tables and
-SRAM controller, SRAM controller). The result is registered where it enters
-the engine and filled in during the next cycle, which sets the ready bit, so
-the context is picked in cycle w + 19 or w + 20, 18 to 19 cycles (225 to
-238 ns) later than without the read.
+A pass is seven cycles for every instruction of this path that does not wait,
+the END with endcond 1 of a host entry that does not block included (Microcode
+engine, Pipeline). The END that hands over the verdict takes eight cycles from
+its pick to the verdict queue. The engine cycles of a lookup are counted from
+write back, as the extra cycles before the next pick against an operation that
+does not wait, whose context is picked in its own write back cycle w.
 
-The FLOCK of this frame is taken four cycles after the other frame's FLOCK,
-because that FLOCK loads an SRAM request and the table takes nothing while
-the request register is full. The other frame is picked after its locked read
-in cycle w + 19 or w + 20, issues its SWRITE two passes later, and the SWRITE
-grants this frame three cycles after its write back (Flow locks, Lock
-hand-off). This frame is picked in the cycle after the grant, 44 to 45 cycles
-after its own write back, and gets the state from the table with no SRAM read
-of its own.
+A TABLE written back in cycle w is offered to the rule tables in w + 1 and
+accepted in w + 1, or in w + 4 behind the three other engines. The response
+comes three cycles after acceptance (Rule tables and SRAM controller), is
+registered where it enters the engine and sets the ready bit in the next
+cycle, so the context is picked in w + 6 to w + 9.
 
-The rule table rows keep one pass per lookup. The header copy rows assume that
-egress does not read the same ring while dispatch copies. When egress takes
-every other read cycle, a copy of 82 bytes takes up to 52 cycles instead of 30
-(Packet buffer, dispatch and egress, Timing), which can add up to 0.35 us to
-the two dispatch rows together. A pass longer than eight cycles, which needs
-more than eight ready contexts in one engine, is not covered either.
+An SREAD written back in cycle w is taken by the lock table in cycle w and
+applied in w + 1, and the request register holds it in w + 2, where the request
+queue accepts it. The SRAM controller answers 175 to 188 ns (14 to 15 engine
+cycles) after it accepts a request (Rule tables and SRAM controller, SRAM
+controller). The result is registered where it enters the engine and filled in
+during the next cycle, which sets the ready bit, so the context is picked in
+cycle w + 18 or w + 19.
+
+A FLOCK needs a match cycle, so a FLOCK written back in cycle t is applied in
+t + 2 and its request is accepted in t + 3. The other frame's FLOCK is written
+back in cycle t and this frame's in w = t + 1. This frame's FLOCK is taken in
+t + 4, because the table takes nothing while the request register is full.
+The other frame is picked after its locked read in cycle t + 19 or t + 20,
+issues its SWRITE two passes of seven cycles later, and the SWRITE grants this
+frame one cycle after its write back (Flow locks, Lock hand-off), in t + 41 or
+t + 42. This frame is picked in the cycle after the grant, w + 41 or w + 42,
+and gets the state from the table with no SRAM read of its own.
+
+The header copy rows assume that egress does not read the same ring while
+dispatch copies. When egress takes every other read cycle, a copy of 82 bytes
+takes up to 52 cycles instead of 30 (Packet buffer, dispatch and egress,
+Timing), which can add up to 0.35 us to the two dispatch rows together. A pass
+longer than seven cycles for an instruction that does not wait, which needs
+more than seven ready contexts in one engine, is not covered either. Neither
+is the one issue slot lost when an END with endcond 1 or 2 does end its frame
+and its context was picked again in the END's write back cycle.
 
 Measured worst case
 ~~~~~~~~~~~~~~~~~~~
@@ -256,37 +269,67 @@ measure is printed as well.
      - SYN end after RST end
      - Bench's general measure
    * - SYN, 23 issues
-     - 4.213 us
-     - 4.213 us
-     - +25 ns
-     - 3.549 us
+     - 3.861 us
+     - 3.861 us
+     - +33 ns
+     - 3.461 us
    * - RST, 19 issues
-     - 3.406 us
-     - 3.406 us
-     - +329 ns
-     - 2.990 us
+     - 3.134 us
+     - 3.134 us
+     - -15 ns
+     - 2.750 us
 
-The figures come from the RTL of commit a7bebb8 with seed 1. The simulation
-does not depend on the speed grade. In the worst SYN the lock was granted
-3.650 us after the last byte, against about 3.0 us without a wait. The verdict
-followed 0.300 us after the grant and the transmit start 0.263 us after the
+The figures come from the RTL with the seven-cycle pass, on commit e059459,
+with seed 1. The simulation does not depend on the speed grade. In the worst
+SYN the lock was granted 3.323 us after the last byte. The verdict followed
+0.275 us after the grant (22 cycles) and the transmit start 0.263 us after the
 verdict, so the frame did not wait on egress. The lock was held by the RST of
-the next pair, which ended about 1 us after the SYN but reaches its FLOCK about
-0.9 us sooner. Thirteen SYNs are above 4 us, all with the SYN ending 17 to
-145 ns after an RST. The same sweep limited to SYNs ending 256 to 496 ns
-before the RST stays at 3.709 us. The bench's general measure leaves out all of
-the time after the last byte in which the previous frame of the egress port
-was still to be sent, so on this link it reports 3.549 us and does not see the
-excess.
+the next pair. No frame reaches 4 us. The bench's general measure leaves out
+all of the time after the last byte in which the previous frame of the egress
+port was still to be sent, so on this link it reports 3.461 us.
+
+The worst SYN moves with the seed and with small changes of timing elsewhere
+by up to about 0.1 us, because the other links load the SRAM controller and
+the rule tables and the clock domains meet at different phases. The budget's
+37 ns in hand is less than that, and the six seeds below leave 107 ns or
+more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Worst SYN, eight-cycle pass (commit e059459)
+     - Worst SYN, seven-cycle pass
+   * - 1
+     - 4.213 us
+     - 3.861 us
+   * - 2
+     - 4.109 us
+     - 3.893 us
+   * - 3
+     - 4.133 us
+     - 3.869 us
+   * - 4
+     - 4.269 us
+     - 3.893 us
+   * - 5
+     - 4.173 us
+     - 3.885 us
+   * - 6
+     - 4.109 us
+     - 3.885 us
+
+With the eight-cycle pass, thirteen SYNs of seed 1 were above 4 us, all ending
+17 to 145 ns after an RST.
 
 A frame that takes a flow lock holds it for at most three passes, and the lock
-passes to the next frame of the flow two cycles after the third pass ends.
-That is 3 x 8 + 2 = 26 engine cycles, 325 ns at 12.5 ns on both grades,
+passes to the next frame of the flow one cycle after the third pass ends.
+That is 1 + 3 x 7 + 1 = 23 engine cycles, 287.5 ns at 12.5 ns on both grades,
 against the 336 ns between two frames of one engine, so one flow in both
-directions of a link at line rate is sustained with 11 ns in hand. The lock
-operations of other frames that the lock table takes first add 37.5 ns each,
-or 50 ns when they load an SRAM request, and are not in that figure. They are absorbed by the frames that hold the
-lock for two passes (225 ns), which are most frames of a flow (Flow locks,
+directions of a link at line rate is sustained with 48.5 ns in hand. The lock
+operations of other frames that the lock table takes first add 25 to 50 ns
+each and are not in that figure. They are absorbed by the frames that hold the
+lock for two passes (200 ns), which are most frames of a flow (Flow locks,
 Lock hand-off).
 
 The bound does not cover a frame that a reset may lose or fault (Resets). That

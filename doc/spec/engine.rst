@@ -15,9 +15,9 @@ microinstruction from the control store. A ready context that holds a flow
 lock is selected ahead of the others, and each of the two groups is served
 round-robin. A context is ready when it holds a frame, is not in the pipeline
 and is not waiting for a lookup. A context leaves the ready mask when it is
-selected and rejoins it when write back has stored its next program counter,
-so one context has at most one instruction in the pipeline and there are no
-hazards between the instructions of one context.
+selected and rejoins it in time for its next instruction to read the state
+that write back stores, so there are no hazards between the instructions of
+one context.
 
 Pipeline
 --------
@@ -50,15 +50,28 @@ Pipeline
      - Header extract, operand selection, next address candidates
    * - Execute
      - 6
-     - ALU, condition, multiway index
+     - ALU, condition, multiway index, ready bit set for an instruction that
+       waits for no answer
    * - Write back
      - 7
      - Register, program counter, stack and flag writes, side operation issued,
-       ready bit set
+       ready bit set for the other instructions that do not end the frame
 
-A pass is the time from one selection of a context to the next. It is eight
-cycles on both speed grades, and the latency budget assumes eight. With at
-least eight ready contexts, the engine issues every cycle.
+A pass is the time from one selection of a context to the next, and it is the
+same on both speed grades. An instruction without TABLE, POLICE, SREAD or FLOCK
+that does not fault and is not an END with endcond 0 lets its context rejoin
+the ready mask from execute. The context can then be selected in the write back
+cycle of that instruction, so its pass is seven cycles. An END with endcond 1
+or 2 is one of these. When its condition does end the frame, a selection made
+in its write back cycle is dropped in the address stage and costs one issue
+slot. After TABLE, POLICE, SREAD or FLOCK the context rejoins when its answer
+arrives, so that pass is at least eleven cycles, and exactly eleven for a TABLE
+answered in the cycle after its request leaves the engine. When the lock table
+queue is full, write back does not commit the instruction and the context
+issues it again. An uncommitted FLOCK or SREAD rejoins at the end of write
+back, so that pass is eight cycles, and an uncommitted SWRITE or END has
+already rejoined from execute. With at least seven ready contexts, the engine
+issues every cycle.
 
 The two timing loops are the ready mask to control store address path (pick
 and address) and the condition to next program counter path (execute and

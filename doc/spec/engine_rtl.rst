@@ -59,22 +59,91 @@ Pipeline
      - 6
      - ALU with the hash table read, condition, MWAY candidates. For both
        values of the condition, whether the frame ends and which lock table
-       operation is sent.
+       operation is sent. Ready bit set and fresh flag cleared when the early
+       flag is set.
    * - Write back
      - 7
      - Next program counter, register file, L4 base, F, stack and counts
-       written, side operation sent, ready bit set.
+       written, side operation sent, ready bit set when the early flag is
+       clear and the context neither waits nor ends its frame.
 
-A pass is eight cycles on both speed grades, and one RTL serves both. A
-context that rejoins the ready mask at the end of write back can be picked in
-the next cycle, so the engine issues every cycle while eight or more contexts
-are ready.
+One RTL serves both speed grades. The operand stage registers an early flag
+for every instruction that does not fault and whose side is none, SWRITE, or
+END with endcond 1 or 2. Execute then sets the ready bit, so the context can be
+picked in the write back cycle of the instruction and its pass is seven
+cycles. The flag comes from the word and the fault, which are registered a
+stage before, and never from the condition, so neither timing loop grows. A
+context that rejoins at the end of write back can be picked in the next cycle,
+so its pass is eight cycles. The engine issues every cycle while seven or more
+contexts are ready.
+
+Early ready
+-----------
+
+A pick in write back cycle 7 starts the next pass, whose address stage is
+cycle 8. Every piece of state that write back stores is written at the end of
+cycle 7 and is first read by the next pass in cycle 8 or later, so no state
+needs a bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Written at the end of
+     - First read by the next pass
+   * - Fresh flag
+     - Execute (6)
+     - Pick (7)
+   * - Program counter
+     - Write back (7)
+     - Address (8)
+   * - L4 base and its written flag
+     - Write back (7)
+     - Address (8)
+   * - Issue count and stack depth
+     - Write back (7)
+     - Word (10)
+   * - F
+     - Write back (7)
+     - Word (10)
+   * - Lock owned
+     - Write back (7)
+     - Pick (7) and word (10)
+   * - Registers r1 to r30
+     - Write back (7)
+     - Word (10), as the block RAM address
+   * - Return stack
+     - Write back (7)
+     - Decode (11)
+   * - R, its source and fault pending
+     - Answers only
+     - Word (10)
+
+The fresh flag is read by the pick itself, so an early instruction clears it
+in execute. An early instruction always commits except an SWRITE or END that
+finds the lock table queue full, and the first instruction of a frame cannot
+be either because a fresh context owns no lock. The pick reads lock owned only
+to put lock holders first, so an SWRITE gives its context that priority once
+more in its own write back cycle, which does no harm.
+
+Write back sets no ready bit for an early instruction. An uncommitted SWRITE or
+END leaves every piece of state as it was, so a pick made in its write back
+cycle reads the same program counter and issues the same instruction again,
+and a context that was not picked then stays ready. When an END with endcond 1
+or 2 does end the frame, write back clears the ready bit, and the address stage
+drops a pick that was made in the write back cycle (finished_valid and
+finished_context name the context for one cycle). The dropped pick costs one
+issue slot and reaches neither the fetch stage nor the heartbeat. A new frame
+can be installed in the slot at the end of the drop cycle at the earliest.
 
 A descriptor is taken into an intake register whenever that register is empty,
 and is installed in its context in the next cycle if the slot is free. Install
-writes the descriptor fields and bases, clears the context state and sets the
-ready bit, so the first instruction of a frame is picked two cycles after the
-descriptor was taken. Bit c of context_start is asserted for exactly one cycle
+clears the context state and sets the ready bit, so the first instruction of a
+frame is picked two cycles after the descriptor was taken. The descriptor
+fields and bases are written in the cycle after the install, from the intake
+register, which holds the descriptor until then. The address stage of the
+first pick reads the bases in the cycle after that write. The write is delayed
+to keep the load on the install flag small (see Results). Bit c of context_start is asserted for exactly one cycle
 per frame installed in context c, in the first cycle in which context_busy[c]
 reads 1. The watchdog's stall monitor clears the age of the context on it.
 
@@ -163,7 +232,7 @@ set bit at or above that position, so the wrap-round search is one carry chain
 and one LUT. The lock holders' search wins whenever one of them is ready, and
 only the pointer of the search that won moves. That costs one multiplexer
 level after the two carry chains. A context can be picked at most once a
-pass, so the lock holders can hold off the other contexts only while eight or
+pass, so the lock holders can hold off the other contexts only while seven or
 more of them hold locks, and every locked section ends within three passes. The address stage then reads the program
 counter with a registered number. A context leaves the ready mask in the cycle
 it is picked, so it cannot be picked twice.
@@ -251,7 +320,10 @@ mask with its state unchanged and issues the same instruction on a later pass.
 A replay is not counted as an issued instruction.
 
 The lock table (module ``lock_table``) follows the flow locks section cycle
-for cycle: take, match, apply, one operation at a time. The host is requester
+for cycle, one operation at a time. A FLOCK or END is taken, matched and
+applied in three cycles. SREAD and SWRITE need neither the key compare nor the
+state of the entry, so the table reads the requester's own fields as it takes
+them and applies them in the next cycle. The host is requester
 16, and its one-entry register in the engine is taken ahead of the queue and
 of write back. The table sends every SRAM request, SREAD included, through one request register that
 it holds until sram_request_ready takes it. The table has seventeen entries.
@@ -268,12 +340,11 @@ earlier, from the wake_valid and wake_requester outputs of the table, which
 are the next value of the answer register. R is first read in the word stage,
 three cycles after the pick, so the context always reads its answer.
 
-When the queue is empty, the table takes the holder's SWRITE or END in its
-write-back cycle, matches it in the next cycle and applies it in the cycle
-after, which grants the next waiter. The new holder is picked in the cycle
-after the apply. The pick of lock holders first keeps each pass of a locked
-section at eight cycles. The flow locks section gives the budget that follows
-(Flow locks, Lock hand-off).
+When the queue is empty, the table takes the holder's SWRITE in its
+write-back cycle and applies it in the next cycle, which grants the next
+waiter. An END is applied a cycle later. The new holder is picked in the cycle after the apply. The pick of
+lock holders first keeps each pass of a locked section at seven cycles. The
+flow locks section gives the budget that follows (Flow locks, Lock hand-off).
 
 Faults
 ------
@@ -411,8 +482,8 @@ Out of context, two engines on ports A and B of one control store, as in the
 image (module ``engine_ooc``), with ``synth_ecp5 -nowidelut`` and
 ``nextpnr-ecp5 --85k --package CABGA554 --out-of-context --placer static
 --freq 107``. The runs below are those of ``make -f mk/engine.mk ooc-engine``,
-seeds 1 to 3 on both grades. Every limiting path lies in engine 1, the engine
-on port B.
+seeds 1 to 3 on both grades, on the seven-cycle pass (the engine's
+out-of-context run records give the runs that led to it).
 
 .. list-table::
    :header-rows: 1
@@ -424,42 +495,51 @@ on port B.
      - Delay
    * - 8
      - 1
-     - 129.82 MHz
-     - Header word to the multiway index (operand)
-     - 7.70 ns
+     - 129.40 MHz
+     - Lock owned flags to the picked context number (pick)
+     - 7.73 ns
    * - 8
      - 2
-     - 126.07 MHz
-     - Lock table own entry to a ready bit (wake-up)
-     - 7.93 ns
+     - 126.39 MHz
+     - Lock owned flags to the picked context number (pick)
+     - 7.91 ns
    * - 8
      - 3
-     - 132.01 MHz
-     - Ready mask to the picked context number (pick)
-     - 7.57 ns
+     - 134.61 MHz
+     - Lock owned flags to the picked context number (pick)
+     - 7.43 ns
    * - 7
      - 1
-     - 112.88 MHz
-     - Ready mask to the picked context number (pick)
-     - 8.86 ns
+     - 117.45 MHz
+     - Lock owned flags to the picked context number (pick)
+     - 8.51 ns
    * - 7
      - 2
-     - 116.21 MHz
-     - Lock table own entry to a ready bit (wake-up)
-     - 8.60 ns
+     - 112.49 MHz
+     - Lock owned flags to the picked context number (pick)
+     - 8.89 ns
    * - 7
      - 3
-     - 113.01 MHz
-     - Lock table key to the registered match (match)
-     - 8.85 ns
+     - 115.86 MHz
+     - Operand word to the multiway index (operand)
+     - 8.63 ns
 
 No run is limited by a path from the control store. With the seven-stage
 pipeline, the same flow on one engine beside its store reached 126.63, 133.26
 and 132.17 MHz on grade 8 and 108.37, 112.80 and 114.77 MHz on grade 7, and
 every one of those runs was limited by the header RAM address formed from the
-store output (9.23 ns on grade 7, seed 1). The pick and wake-up paths grew
-with the pick of lock holders first and the early ready bit, and the key match
-of the lock table is unchanged.
+store output (9.23 ns on grade 7, seed 1). With the eight-cycle pass the
+grade-7 runs reached 112.88, 116.21 and 113.01 MHz, limited by the pick, the
+wake-up from the lock table and the key match.
+
+Three forms of the seven-cycle pass missed 107 MHz on grade 7 before this one.
+The ready bit is written as a set mask and a clear mask, because the wake-up
+reached it through the priority chain of the per-context loop (9.83 ns). The
+descriptor fields are written in the cycle after the install, because the
+install flag, which enabled every field write, was placed across the die
+(10.43 ns). An END keeps its match cycle in the lock table, because the state
+valid flag of its entry, read at the take through the requester's entry
+number, took 9.71 ns.
 
 .. list-table::
    :header-rows: 1
@@ -468,13 +548,13 @@ of the lock table is unchanged.
      - Two engines and control store
      - Budget
    * - LUTs (TRELLIS_COMB, distributed RAM included)
-     - 10,315 (about 5,152 per engine, 11 control store)
+     - 10,518 (about 5,253 per engine, 11 control store)
      - 4,500 per engine and 400 per control store
    * - Distributed RAMs (TRELLIS_DPR16X4)
-     - 392
+     - 396
      -
    * - Flip-flops
-     - 5,848
+     - 5,866
      -
    * - Block RAMs
      - 14 (3 per engine, 8 control store)
@@ -485,12 +565,15 @@ flip-flops), an engine takes about 106 more LUTs and 186 more flip-flops. The
 word register takes 144 of the flip-flops, and the other word stage registers
 and the pointer of the second search take the rest. The LUTs are about what
 the second search (a 32-bit carry chain and the multiplexer behind it) and the
-38-bit operation multiplexer in front of the lock table need. The control
-store alone maps to exactly eight DP16KD and 11 LUTs (the port A address
+38-bit operation multiplexer in front of the lock table need. The seven-cycle
+pass adds about 100 LUTs, 9 flip-flops and 2 distributed RAMs per engine, for
+the set and clear masks of the ready bits, the drop of a pick after an END and
+the second read of the requesters' entry and next waiter in the lock table.
+The control store alone maps to exactly eight DP16KD and 11 LUTs (the port A address
 multiplexer). The hash unit alone maps to 64 TRELLIS_DPR16X4, 104 LUT4 and 40
 flip-flops. Each distributed RAM occupies six TRELLIS_COMB sites, so the key
 tables cost about 380 LUTs and their XOR tree about 100. The engine is about
-650 LUTs, 14 %, over its budget. The seventeenth requester and entry of the
+750 LUTs, 17 %, over its budget. The seventeenth requester and entry of the
 lock table cost about 300 LUTs, and the seventeen key comparators of the
 table alone about 320.
 
@@ -571,9 +654,15 @@ fault count and that the engine is idle.
    * - lock_handoff
      - Five frames of one flow, each with a locked section of three passes,
        while eleven frames without a lock keep the other contexts ready.
-       From the third grant on, each grant must come at most 26 cycles after
+       From the third grant on, each grant must come at most 23 cycles after
        the one before. The first holder waits for its locked read, so the
        second grant is not timed.
+   * - pass_length
+     - One frame alone, so every control store read is its own. The pass
+       after each instruction must be seven cycles for ADD, a taken BRT, CALL,
+       RET, SWRITE and an END with endcond 1 that does not end, exactly eleven
+       for a TABLE answered in the cycle after its request leaves, and at
+       least eight for a FLOCK.
 
 Each check was seen to fail on a copy of the RTL with one fault planted:
 seventeen faults, among them a wrong shift mask, a strict GE, a lost lock
@@ -595,6 +684,17 @@ because no case reads R after a POLICE, and they cannot see a fault in the key
 write port, which is tied off. The stamp of every policed frame in the cases is
 0, and context_start is checked only for unknown values.
 
-The case lock_handoff fails with 38 cycles between grants when lock holders
-are not picked first, and with 27 cycles when write back does not hand its
-operation to the table or when the ready bit waits for the answer register.
+The case lock_handoff failed with 38 cycles between grants when lock holders
+were not picked first, and with 27 cycles when write back did not hand its
+operation to the table or when the ready bit waited for the answer register,
+on the eight-cycle pass. With the early ready bit disabled (the early flag
+tied to 0), it fails with 25 cycles and pass_length fails on its first pass
+(8 cycles). With a match cycle for every lock table operation, lock_handoff
+fails with 24 cycles. With the fresh flag cleared only in write back,
+pass_length fails with 11 control store reads in place of 10, because the
+second instruction of the frame is fetched from address 0 again. No other
+case sees this fault, because their first instructions can be issued twice
+without a visible effect. A missing drop of the pick after an END that ends
+fails six cases with a verdict for an idle slot, and so does a ready bit left
+set by such an END (two cases). Own fields read from the previous requester
+at the take fail 17 cases on a timeout.

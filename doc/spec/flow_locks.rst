@@ -172,17 +172,22 @@ operation register of its own, which the table takes ahead of both.
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
+   * - Cycle (FLOCK, END)
+     - Cycle (SREAD, SWRITE)
      - Work
    * - 0, take
+     - 0, take
      - The operation is taken from the host register, the queue head or write
        back. This happens only when no operation is in the table and the SRAM
-       request register is empty.
+       request register is empty. For SREAD and SWRITE the requester's own
+       fields are read and registered in the same cycle.
    * - 1, match
-     - For FLOCK, key is compared with the key of every valid entry, and the
-       lowest free entry is found. The requester's own fields are read. The
-       results are registered.
+     -
+     - For FLOCK, the key is compared with the key of every valid entry, and
+       the lowest free entry is found. The requester's own fields and the
+       state valid flag of its entry are read. The results are registered.
    * - 2, apply
+     - 1, apply
      - The table and requester fields are updated, the SRAM request register
        and the answer register are loaded. The apply waits while a read
        result is being filled in.
@@ -199,32 +204,45 @@ sram_request_ready allows.
 
 Because only one operation is in the table at a time, a match never sees a
 table that an unfinished apply is about to change, and the table needs no
-bypass. The model check below shows what a pipelined table would have to
-bypass.
+bypass. SREAD and SWRITE read only the requester fields, which change in an
+apply and never in a take, so they can read them in their take cycle without a
+bypass either. An END also needs the state valid flag of its entry, read in
+its match cycle. Only a fill can set that flag outside an apply, and a holder
+sends no operation while its locked read is outstanding, so the flag cannot
+change before the apply. The END keeps its match cycle because the flag's
+multiplexer behind the requester's entry number was too long for the take
+cycle (Engine micro-architecture, Results). The model check below shows what a pipelined table
+would have to bypass.
 
-An operation takes three cycles, or four when its apply loads the SRAM
-request register, because the next take waits until the register is empty
-again. A frame brings at most three operations (SREAD, FLOCK and SWRITE or END),
-each of which can load a request, and two read results, each of which can hold
-an apply for one cycle. That is at most 3 x 4 + 2 = 14 cycles of the 26.9
-engine cycles per frame at line rate (Budgets), 52 %, while the request queue
-takes each request in the cycle after its apply.
+A FLOCK or END takes three cycles and an SREAD or SWRITE two, with one more
+cycle when the apply loads the SRAM request register, because the next take
+waits until the register is empty again. A frame brings at most three
+operations (SREAD, FLOCK and SWRITE or END), each of which can load a request,
+and two read results, each of which can hold an apply for one cycle. That is at
+most 3 + 4 + 4 + 2 = 13 cycles of the 26.9 engine cycles per frame at line
+rate (Budgets), 48 %, while the request queue takes each request in the cycle
+after its apply.
 
 Lock hand-off
 ~~~~~~~~~~~~~
 
-When the queue is empty, an SWRITE or END at write back in cycle w is taken in
-cycle w, matched in cycle w + 1 and applied in cycle w + 2, which grants the
-next waiter. The waiter is ready in cycle w + 3 and is picked in that cycle. A
-ready context that holds a lock is picked ahead of every other ready context
-(Engine micro-architecture, The two timing loops), so each pass of a locked
-section takes exactly eight cycles unless another lock holder is ready in the
-same cycle or the SWRITE finds the operation queue full.
+When the queue is empty, an SWRITE at write back in cycle w is taken in cycle w
+and applied in cycle w + 1, which grants the next waiter. The waiter is ready
+in cycle w + 2 and is picked in that cycle. An END is matched in w + 1 and
+applied in w + 2, so a hand-off by an END takes one cycle more. A locked section holds no
+TABLE, POLICE or SREAD, and its FLOCK comes before it, so every instruction of
+the section lets its context rejoin the ready mask from execute (Engine
+micro-architecture, Early ready). A ready context that holds a lock is picked
+ahead of every other ready context (Engine micro-architecture, The two timing
+loops), so each pass of a locked section takes exactly seven cycles unless
+another lock holder is ready in the same cycle or the SWRITE finds the
+operation queue full.
 
-One frame of a flow therefore holds the flow for three passes of eight cycles
-and a hand-off of two cycles, 26 engine cycles from its grant to the next
-grant of the flow when its locked section is three instructions long. At
-12.5 ns a cycle that is 325 ns.
+One frame of a flow therefore holds the flow for one cycle from its grant to
+its first pick, three passes of seven cycles and a hand-off of one cycle,
+23 engine cycles from its grant to the next grant of the flow when its locked
+section is three instructions long and ends with SWRITE. At 12.5 ns a cycle
+that is 287.5 ns. Ending with END it is 24 cycles (300 ns).
 
 .. list-table::
    :header-rows: 1
@@ -236,23 +254,21 @@ grant of the flow when its locked section is three instructions long. At
    * - First pick of the holder
      - 1
    * - Third pick, the SWRITE
-     - 17
+     - 15
    * - Write back of the SWRITE, taken by the table
-     - 24
-   * - Match
-     - 25
+     - 22
    * - Apply, grant of the next holder
-     - 26
+     - 23
 
 One flow in both directions of a link at line rate brings a frame every
-336 ns to one engine (Budgets), which leaves 11 ns. The budget does not cover
-operations of other frames that the table takes ahead of the SWRITE, such as
-the FLOCK of the next frame of the flow, each of which adds three cycles
-(37.5 ns), or four (50 ns) when it loads an SRAM request. These are absorbed because most frames hold the flow for two
-passes, 18 cycles or 225 ns, which leaves 111 ns. Over one frame of three
-passes and one of two, the flow is held for 44 of the 53.76 cycles (672 ns) in
-which the two frames arrive, which leaves room for three operations ahead, or
-two that load an SRAM request. In
+336 ns to one engine (Budgets), which leaves 48.5 ns. The budget does not
+cover operations of other frames that the table takes ahead of the SWRITE, such
+as the FLOCK of the next frame of the flow, each of which adds three cycles
+(37.5 ns), or four (50 ns) when it loads an SRAM request, and the same for an
+END, or two or three for an SREAD or SWRITE. Most frames hold the flow for two passes, 16 cycles or
+200 ns, which leaves 136 ns. Over one frame of three passes and one of two,
+the flow is held for 39 of the 53.76 cycles (672 ns) in which the two frames
+arrive, which leaves room for three FLOCKs ahead that load an SRAM request. In
 the classification program only three paths hold a flow for three passes, and
 each changes the TCP state of the flow: the answer to an opening SYN (table
 tcp_answer), a FIN or RST on an established flow (table tcp_finish) and an RST
@@ -261,10 +277,11 @@ UDP frame hold the lock for two passes.
 
 The take from write back, the ready bit set with the answer register and the
 pick of lock holders first came with the eight-cycle pass. Without them the
-hand-off takes 28 cycles (350 ns) for three passes, and with only one of the
-two cycle savings it takes 27 (337.5 ns), both above the 336 ns. The engine
-unit testbench checks the 26 cycles in the case lock_handoff, with eleven other
-contexts ready.
+hand-off took 28 cycles (350 ns) for three passes of eight cycles. The early
+ready bit and the take of an SWRITE without a match cycle then took it from
+26 cycles to 23. The engine unit testbench checks the 23 cycles in the
+case lock_handoff, with eleven other contexts ready, on a locked section whose
+second instruction is an END with endcond 1 that does not end.
 
 SRAM requests and their order
 -----------------------------
@@ -483,9 +500,12 @@ The models leave out the following:
   registered fill and answer merged into the cycle in which a result arrives,
   and the read capture registers merged into the data phase. The model takes
   an operation from the queue in the cycle after write back pushed it. The
-  RTL takes it from write back directly when the queue is empty and matches
-  it one cycle later, so the apply comes in the same cycle in both, and the
-  order of operations is the same. The model therefore needed no change.
+  RTL takes it from write back directly when the queue is empty. A FLOCK or
+  END is matched one cycle later, so its apply comes in the same cycle in
+  both. An SREAD or SWRITE is applied one cycle earlier in the RTL, which is
+  what the model does with that operation written back one cycle sooner. The model
+  issues operations in any cycle that the requester's state allows, so the
+  order of operations is the same and the model needed no change.
 * In the message model, request queues deeper than two. A request queue of
   three did not finish within five minutes.
 

@@ -119,6 +119,8 @@ module engine
   logic [15:0] waiting_lock;
   logic [15:0] l4_written;
   logic [1:0]  result_source [16];
+  logic        finished_valid;
+  logic [3:0]  finished_context;
 
   // hold wide state in distributed RAM, one writer each
   logic [9:0]  program_counters [16];
@@ -177,10 +179,21 @@ module engine
       $display("engine %0d: descriptor for busy slot %0d waits", ENGINE, desc_data[DESC_SLOT_LSB +: 4]);
 `endif
 
+  // Write the descriptor fields in the cycle after the install, to keep the
+  // load of the install flag small. The intake register still holds the
+  // descriptor then, and the first pick reads the bases a cycle later.
+  logic install_write;
+
+  always_ff @(posedge clk)
+    if (reset)
+      install_write <= 1'b0;
+    else
+      install_write <= install;
+
   // Store the bases apart from the other fields because they are read a
   // stage earlier.
   always_ff @(posedge clk)
-    if (install) begin
+    if (install_write) begin
       dispatch_bases[install_context] <= {incoming[DESC_L4_LSB +: 7], incoming[DESC_L3_LSB +: 7]};
       descriptors[install_context] <= {
         incoming[DESC_PAYLOAD_LSB +: 11],
@@ -246,6 +259,13 @@ module engine
 
   assign {address_l4_dispatch, address_l3} = dispatch_bases[address_context];
 
+  // Drop a pick made in the write back cycle of an END that did end the
+  // frame. The context rejoined the ready mask from execute, before the
+  // condition was known.
+  logic address_cancel;
+
+  assign address_cancel = finished_valid && finished_context == address_context;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_valid <= 1'b0;
@@ -256,13 +276,13 @@ module engine
       fetch_l4 <= '0;
       heartbeat <= 1'b0;
     end else begin
-      fetch_valid <= address_valid;
+      fetch_valid <= address_valid && !address_cancel;
       fetch_context <= address_context;
       fetch_pc <= cs_address;
       fetch_fresh <= address_fresh;
       fetch_l3 <= address_l3;
       fetch_l4 <= l4_written[address_context] ? l4_bases[address_context] : address_l4_dispatch;
-      if (address_valid)
+      if (address_valid && !address_cancel)
         heartbeat <= !heartbeat;
     end
   end
@@ -719,6 +739,21 @@ module engine
   logic [10:0]  execute_length;
   logic [31:0]  execute_stamp;
   logic         execute_lock_owned;
+  logic         execute_early;
+
+  // Let an instruction that waits for no answer and does not end the frame
+  // for certain rejoin the ready mask from execute. Only the decoded side,
+  // endcond and fault feed this flag, never the condition, so the pick loop
+  // stays one cycle.
+  logic [2:0] o_side;
+  logic [1:0] o_endcond;
+  logic       o_early;
+
+  assign o_side = operand_word[F_SIDE +: 3];
+  assign o_endcond = operand_word[F_ENDCOND +: 2];
+  assign o_early = !operand_fault
+                && (o_side == SIDE_NONE || o_side == SIDE_SWRITE
+                    || (o_side == SIDE_END && (o_endcond == 2'd1 || o_endcond == 2'd2)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -756,6 +791,7 @@ module engine
       execute_length <= '0;
       execute_stamp <= '0;
       execute_lock_owned <= 1'b0;
+      execute_early <= 1'b0;
     end else begin
       execute_valid <= operand_valid;
       execute_context <= operand_context;
@@ -791,6 +827,7 @@ module engine
       execute_length <= operand_length;
       execute_stamp <= operand_stamp;
       execute_lock_owned <= operand_lock_owned;
+      execute_early <= o_early;
     end
   end
 
@@ -902,6 +939,7 @@ module engine
   logic [5:0]   writeback_seq;
   logic [10:0]  writeback_length;
   logic [31:0]  writeback_stamp;
+  logic         writeback_early;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -943,6 +981,7 @@ module engine
       writeback_seq <= '0;
       writeback_length <= '0;
       writeback_stamp <= '0;
+      writeback_early <= 1'b0;
     end else begin
       writeback_valid <= execute_valid;
       writeback_context <= execute_context;
@@ -982,6 +1021,7 @@ module engine
       writeback_seq <= execute_seq;
       writeback_length <= execute_length;
       writeback_stamp <= execute_stamp;
+      writeback_early <= execute_early;
     end
   end
 
@@ -1085,6 +1125,16 @@ module engine
   assign counter_update_valid = verdict_valid && verdict_ready;
   assign counter_update_rule = verdict_data[VERDICT_RULE_LSB +: 12];
   assign counter_update_bytes = verdict_length;
+
+  // remember a frame end for the address stage
+  always_ff @(posedge clk)
+    if (reset) begin
+      finished_valid <= 1'b0;
+      finished_context <= '0;
+    end else begin
+      finished_valid <= w_finish && writeback_early;
+      finished_context <= writeback_context;
+    end
 
   always_ff @(posedge clk)
     if (reset)
@@ -1287,9 +1337,36 @@ module engine
   // ------------------------------------------------------------------
   // Context flags
 
+  // Collect the ready bit's sets and clears as masks. A context is never set
+  // and cleared in the same cycle, so the bit needs no priority between
+  // them, and the pick and the wake-up reach it through one OR. Write back
+  // sets no ready bit for an early instruction. An early SWRITE or END that
+  // is not committed leaves its state unchanged, so the new pick issues it
+  // again.
+  logic [15:0] ready_set, ready_clear;
+
+  always_comb
+    for (int c = 0; c < 16; c++) begin
+      ready_set[c] = install_slot[c]
+                  || (execute_valid && execute_early && execute_context == 4'(c))
+                  || (table_response_ok && table_response_context_q == 4'(c))
+                  || (wake_context && wake_requester[3:0] == 4'(c))
+                  || (writeback_valid && writeback_context == 4'(c) && !writeback_early
+                      && (!w_commit || (!w_finish && writeback_side != SIDE_TABLE
+                                        && writeback_side != SIDE_POLICE
+                                        && writeback_side != SIDE_SREAD
+                                        && writeback_side != SIDE_FLOCK)));
+      ready_clear[c] = pick_grant[c] || (writeback_valid && writeback_context == 4'(c) && w_finish);
+    end
+
+  always_ff @(posedge clk)
+    if (reset)
+      ready <= '0;
+    else
+      ready <= (ready & ~ready_clear) | ready_set;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      ready <= '0;
       busy <= '0;
       fresh <= '0;
       flag <= '0;
@@ -1302,12 +1379,9 @@ module engine
       for (int c = 0; c < 16; c++)
         result_source[c] <= RESULT_ZERO;
     end else begin
-      ready <= ready & ~pick_grant;
-
       for (int c = 0; c < 16; c++) begin
         if (install_slot[c]) begin
           busy[c] <= 1'b1;
-          ready[c] <= 1'b1;
           fresh[c] <= 1'b1;
           flag[c] <= 1'b0;
           result_source[c] <= RESULT_ZERO;
@@ -1319,10 +1393,15 @@ module engine
           l4_written[c] <= 1'b0;
         end
 
-        if (writeback_valid && writeback_context == 4'(c)) begin
-          if (!w_commit)
-            ready[c] <= 1'b1;
-          else if (w_finish) begin
+        // Rejoin from execute, so the context can be picked in its own write
+        // back cycle. Its state is written at the end of that cycle, before
+        // the address stage of the new pick reads it. Fresh is cleared here
+        // because the pick reads it in that same cycle.
+        if (execute_valid && execute_early && execute_context == 4'(c))
+          fresh[c] <= 1'b0;
+
+        if (writeback_valid && writeback_context == 4'(c) && w_commit) begin
+          if (w_finish) begin
             busy[c] <= 1'b0;
             lock_owned[c] <= 1'b0;
           end else begin
@@ -1338,11 +1417,8 @@ module engine
                 waiting_lock[c] <= 1'b1;
                 lock_owned[c] <= 1'b1;
               end
-              SIDE_SWRITE: begin
-                lock_owned[c] <= 1'b0;
-                ready[c] <= 1'b1;
-              end
-              default: ready[c] <= 1'b1;
+              SIDE_SWRITE: lock_owned[c] <= 1'b0;
+              default: ;
             endcase
           end
         end
@@ -1350,11 +1426,7 @@ module engine
         if (table_response_ok && table_response_context_q == 4'(c)) begin
           waiting_table[c] <= 1'b0;
           result_source[c] <= RESULT_TABLE;
-          ready[c] <= 1'b1;
         end
-
-        if (wake_context && wake_requester[3:0] == 4'(c))
-          ready[c] <= 1'b1;
 
         if (answer_context && answer_requester[3:0] == 4'(c)) begin
           waiting_lock[c] <= 1'b0;

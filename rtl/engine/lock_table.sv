@@ -76,8 +76,10 @@ module lock_table (
   logic [4:0]  host_entry;
   logic [4:0]  host_next;
 
-  // An operation takes three cycles: take, match and apply. Only one is in
-  // the table at a time, so a match never races an update of the table.
+  // A FLOCK or END takes three cycles: take, match and apply. SREAD and
+  // SWRITE need neither the key compare nor the state of the entry, so they
+  // are matched as they are taken and take two. Only one operation is in the
+  // table at a time, so a match never races an update of the table.
   logic        loaded;
   logic        matched;
   logic [1:0]  current_operation;
@@ -87,11 +89,17 @@ module lock_table (
   logic [4:0]  found_entry;
   logic [4:0]  free_entry;
   logic [4:0]  own_entry;
+  logic        own_state_valid;
   logic        own_holder;
   logic        next_exists;
   logic [4:0]  next_requester;
   logic        apply;
   logic        take;
+  logic        taking;
+  logic [1:0]  incoming_operation;
+  logic [4:0]  incoming_requester;
+  logic        incoming_short;
+  logic [4:0]  current_entry;
 
   // Take a new operation only once the last SRAM request has gone, so
   // requests leave in operation order. The host goes ahead of the queue.
@@ -99,6 +107,11 @@ module lock_table (
   assign host_ready = take;
   assign operation_ready = take && !host_valid;
   assign apply = matched && !fill_valid;
+  assign taking = take && (host_valid || operation_valid);
+  assign incoming_operation = host_valid ? host_operation : operation;
+  assign incoming_requester = host_valid ? HOST : {1'b0, operation_context};
+  assign incoming_short = incoming_operation == SREAD || incoming_operation == SWRITE;
+  assign current_entry = current_requester[4] ? host_entry : slot_entry[current_requester[3:0]];
 
   // At most one entry holds a key, so the match is one-hot and its number
   // is an OR of the matching entry numbers.
@@ -125,23 +138,30 @@ module lock_table (
       found_entry <= '0;
       free_entry <= '0;
       own_entry <= '0;
+      own_state_valid <= 1'b0;
       own_holder <= 1'b0;
       next_exists <= 1'b0;
       next_requester <= '0;
     end else begin
-      if (take && host_valid) begin
+      if (taking) begin
         loaded <= 1'b1;
-        current_operation <= host_operation;
-        current_requester <= HOST;
-        current_value <= host_value;
-      end else if (operation_valid && operation_ready) begin
-        loaded <= 1'b1;
-        current_operation <= operation;
-        current_requester <= {1'b0, operation_context};
-        current_value <= operation_value;
+        current_operation <= incoming_operation;
+        current_requester <= incoming_requester;
+        current_value <= host_valid ? host_value : operation_value;
       end
 
-      // match the key, find the lowest free entry, read own fields
+      // read own fields of an SREAD or SWRITE as it is taken
+      if (taking && incoming_short) begin
+        matched <= 1'b1;
+        own_entry <= incoming_requester[4] ? host_entry : slot_entry[incoming_requester[3:0]];
+        own_holder <= holder[incoming_requester];
+        next_exists <= next_valid[incoming_requester];
+        next_requester <= incoming_requester[4] ? host_next : next_waiter[incoming_requester[3:0]];
+      end
+
+      // Match the key, find the lowest free entry and read own fields. The
+      // state valid flag of the own entry cannot change before the apply,
+      // because a holder sends nothing while its locked read is outstanding.
       if (loaded && !matched) begin
         matched <= 1'b1;
         found <= entry_match != '0;
@@ -149,7 +169,8 @@ module lock_table (
         for (int e = REQUESTERS - 1; e >= 0; e--)
           if (!entry_valid[e])
             free_entry <= 5'(e);
-        own_entry <= current_requester[4] ? host_entry : slot_entry[current_requester[3:0]];
+        own_entry <= current_entry;
+        own_state_valid <= entry_state_valid[current_entry];
         own_holder <= holder[current_requester];
         next_exists <= next_valid[current_requester];
         next_requester <= current_requester[4] ? host_next : next_waiter[current_requester[3:0]];
@@ -255,7 +276,7 @@ module lock_table (
     else if (matched && own_holder && next_exists) begin
       wake_requester = next_requester;
       wake_valid = current_operation == SWRITE
-                || (current_operation == FRAME_END && entry_state_valid[own_entry]);
+                || (current_operation == FRAME_END && own_state_valid);
     end
   end
 
@@ -310,7 +331,7 @@ module lock_table (
               sram_index <= host_table_index;
             end
           default:
-            if (own_holder && next_exists && !entry_state_valid[own_entry]) begin
+            if (own_holder && next_exists && !own_state_valid) begin
               sram_valid <= 1'b1;
               sram_index <= own_index;
               sram_tag <= next_requester;

@@ -36,7 +36,7 @@ def make_frame(slot, seq, header, port=0, cls=0, vid=0, proto=0, payload=0,
 
 
 def write_case(name, program, frames, tables=None, sram=None, bad=(),
-               options=None, lock_key=None):
+               options=None, lock_key=None, passes=()):
     words = assemble(program)
     tables = tables or [dict() for _ in range(8)]
     initial = dict(sram or {})
@@ -75,6 +75,9 @@ def write_case(name, program, frames, tables=None, sram=None, bad=(),
             out.write(f"{key} {value}\n")
         if lock_key is not None:
             out.write(f"lock_key {lock_key}\nlock_base {initial[lock_key]}\n")
+    with open(os.path.join(directory, "passes.txt"), "w") as out:
+        for shortest, longest in passes:
+            out.write(f"{shortest} {longest}\n")
     faults = sum(1 for r in results if r["verdict"] == 2)
     print(f"{name}: {len(frames)} frames, {faults} faults expected")
 
@@ -516,8 +519,9 @@ def case_locks(name, classes, key, options, sram=None):
 
 
 # One flow handed on from holder to holder while eleven other frames keep
-# their contexts ready. A holder's locked section is three passes of eight
-# cycles, and the next holder is granted two cycles after the third pass.
+# their contexts ready. A holder is picked in the cycle after its grant, its
+# locked section is three passes of seven cycles, and the next holder is
+# granted one cycle after the third pass.
 
 def case_lock_handoff(key):
     program = [
@@ -537,8 +541,37 @@ def case_lock_handoff(key):
     frames = [make_frame(index, index, bytes(128), cls=cls) for index, cls in enumerate(classes)]
     write_case("lock_handoff", program, frames, sram={key: 0x100, key + 2: 0x200},
                options={"no_header": 1, "sram_minimum": 40, "sram_latency": 0,
-                        "request_stall": 0, "lock_reads": 1, "handoff_cycles": 3 * 8 + 2},
+                        "request_stall": 0, "lock_reads": 1, "handoff_cycles": 1 + 7 + 7 + 7 + 1},
                lock_key=key)
+
+
+# One frame alone, so every control store read is its own. A pass is seven
+# cycles after an instruction that waits for no answer, a conditional END
+# that does not end included. A TABLE answered in the cycle after its
+# request leaves takes eleven, and any other wait at least eight.
+
+def case_pass_length(key):
+    plain, lookup, waiting = (7, 7), (11, 11), (8, 10000)
+    program = [
+        op(aop="ADD", asel="ZERO", bsel=1, imm=5, rd=1),
+        op(cop="NE", csel="RA", ra=1, cmask=0xFFFF, cval=0, sop="BRT", target="taken"),
+        end(60),
+        op(label="taken", sop="CALL", target="routine"),
+        op(side="TABLE", table=1, keysel=2, rb=1),
+        op(side="FLOCK", aop="ADD", asel="ZERO", bsel=1, imm=key),
+        op(cop="EQ", csel="DCLASS", cmask=4, cval=4, sop="BRT", target="fault"),
+        op(cop="EQ", csel="DCLASS", cmask=1, cval=1, side="END", endcond=1, rulesel=1, keysel=3),
+        op(aop="ADD", asel="R", bsel=1, imm=1, side="SWRITE"),
+        op(side="END", rulesel=1, keysel=3),
+        op(label="fault", aop=14),
+        op(label="routine", aop="ADD", ra=1, bsel=1, imm=1, rd=2, sop="RET"),
+    ]
+    passes = [plain, plain, plain, plain, lookup, waiting, plain, plain, plain]
+    frames = [make_frame(3, 0, bytes(128))]
+    write_case("pass_length", program, frames, sram={key: 0x100, key + 2: 0x200},
+               options={"no_header": 1, "sram_minimum": 20, "sram_latency": 0,
+                        "table_latency": 0, "request_stall": 0, "lock_reads": 1},
+               lock_key=key, passes=passes)
 
 
 def main():
@@ -583,6 +616,7 @@ def main():
     case_locks("lock_release_then_flock", [1, 0, 1, 0, 1, 0], 0x010C,
                dict(slow, sram_minimum=1))
     case_lock_handoff(0x010D)
+    case_pass_length(0x010E)
 
 
 main()

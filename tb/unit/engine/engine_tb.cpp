@@ -52,6 +52,7 @@ struct Case {
   std::set<uint32_t> bad;
   std::map<uint32_t, uint32_t> final_sram;
   std::map<std::string, long> options;
+  std::vector<std::pair<long, long>> passes;
   long option(const std::string &key, long fallback) const {
     auto it = options.find(key);
     return it == options.end() ? fallback : it->second;
@@ -110,6 +111,9 @@ static bool load_case(const std::string &dir, Case &c) {
   std::string name;
   long value;
   while (options >> name >> std::dec >> value) c.options[name] = value;
+  std::ifstream passes(dir + "/passes.txt");
+  long shortest, longest;
+  while (passes >> std::dec >> shortest >> longest) c.passes.push_back({shortest, longest});
   return true;
 }
 
@@ -218,6 +222,7 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
   std::map<unsigned, int> identity_frame;
   std::vector<int> grant_order;
   std::vector<uint64_t> grant_cycles;
+  std::vector<uint64_t> address_cycles;
   std::vector<uint32_t> counters_expected, counters_seen;
   size_t next_frame = 0;
   int header_word = -1;
@@ -464,6 +469,7 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
         grant_order.push_back(it->second);
       }
     }
+    if (top->cs_enable) address_cycles.push_back(bench.engine_cycles);
     if (top->trace_end_valid) trace_ends++;
     if (top->counter_update_valid)
       counters_seen.push_back((uint32_t)top->counter_update_rule << 12 | top->counter_update_bytes);
@@ -616,6 +622,25 @@ static bool run_case(Bench &bench, Case &c, std::string &why) {
         char text[120];
         snprintf(text, sizeof text, "SRAM %05x holds %08x, expected %08x", entry.first, got, entry.second);
         why = text;
+        return false;
+      }
+    }
+  }
+
+  // With one frame in the engine every control store read is its own, so
+  // the spacing of the reads is the length of each pass.
+  if (!c.passes.empty()) {
+    if (c.frames.size() != 1 || address_cycles.size() != c.passes.size() + 1) {
+      why = std::to_string(address_cycles.size()) + " control store reads, expected " +
+            std::to_string(c.passes.size() + 1) + " from one frame";
+      return false;
+    }
+    for (size_t k = 0; k < c.passes.size(); k++) {
+      long length = (long)(address_cycles[k + 1] - address_cycles[k]);
+      printf("  pass %zu takes %ld cycles\n", k, length);
+      if (length < c.passes[k].first || length > c.passes[k].second) {
+        why = "pass " + std::to_string(k) + " takes " + std::to_string(length) + " cycles, expected " +
+              std::to_string(c.passes[k].first) + " to " + std::to_string(c.passes[k].second);
         return false;
       }
     }
