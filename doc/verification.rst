@@ -1114,7 +1114,7 @@ the top level that holds every unit.
        checks in all.
        ``header_late`` is now first caught by the slot reuse check at
        41.988 us and fails 900 checks.
-   * - ``make test-top TOP_TB_JOBS=5``, seed 1, working tree of e059459 with
+   * - ``make test-top TOP_TB_JOBS=5``, seed 1, commit 2dd26ad with
        the seven-cycle pass of the eight-stage pipeline (early ready bit,
        two-cycle SREAD and SWRITE in the lock table)
      - 24 of 24 scenarios pass, 59,978 checks. ``latency_pair`` (seed 24)

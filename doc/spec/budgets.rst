@@ -285,7 +285,7 @@ measure is printed as well.
      - -15 ns
      - 2.750 us
 
-The figures come from the RTL with the seven-cycle pass, on commit e059459,
+The figures come from the RTL with the seven-cycle pass, on commit 2dd26ad,
 with seed 1. The simulation does not depend on the speed grade. In the worst
 SYN the lock was granted 3.323 us after the last byte. The verdict followed
 0.275 us after the grant (22 cycles) and the transmit start 0.263 us after the

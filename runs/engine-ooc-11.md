@@ -8,8 +8,7 @@ that ends its frame is dropped in the address stage. The lock table reads the
 requester's own fields as it takes an SREAD or SWRITE and applies them in the
 next cycle. The latency pair needed both (runs/latency-pair-2.md).
 
-Every run is `make -f mk/engine.mk ooc-engine` on the working tree of commit
-e059459, two engines on one control store, `synth_ecp5 -nowidelut`,
+Every run is `make -f mk/engine.mk ooc-engine` on commit 2dd26ad, two engines on one control store, `synth_ecp5 -nowidelut`,
 `nextpnr-ecp5 --out-of-context --placer static --freq 107`. The grade-7 seeds
 ran with `ENGINE_SPEEDS=7` and grade 8 with `ENGINE_SPEEDS=8` in a build
 folder of its own, because each call clears the logs of the folder.

@@ -13,8 +13,8 @@ fields as it takes an SREAD or SWRITE, which need no match cycle, and applies
 them in the next cycle. That takes one cycle off every host entry read and
 every lock hand-off by an SWRITE.
 
-Each form was run alone with `tb/top/run_top.py` and one job on the working
-tree of commit e059459. The simulation does not depend on the speed grade.
+Each form was run alone with `tb/top/run_top.py` and one job on commit 2dd26ad
+(the early-ready change; e059459 for the eight-cycle pass). The simulation does not depend on the speed grade.
 
 ## Result
 
