@@ -328,3 +328,90 @@ specification only. The rows marked open stay in the known issues.
      - The clock-crossing check of make pnr, which lists every crossing of
        the synthesized image and fails on one that no kind of the clock
        crossing section matches.
+
+Review of the grade-7 changes
+-----------------------------
+
+The move to grade 7 changed the architecture: the engine registers the control
+store word and its pass grew to eight cycles, write back hands lock operations
+straight to the table, lock holders are picked first, the transmit gap rule
+changed and the header RAM order gained an assertion. These changes were
+reviewed in the same way, against the requirements, the plan and the changed
+specification only, and the interface budgets were recomputed for grade 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 26 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - The latency budget used 150 ns for an SRAM round trip against about
+       230 ns through the lock table, and left out the wait in dispatch and
+       the lock wait when both ports of a link end frames of one flow
+       together. A tagged IPv6 SYN on the 23-issue path behind a three-pass
+       RST of its own flow reached 4.213 us with the eight-cycle pass.
+     - A context whose instruction neither ends the frame nor waits rejoins
+       the ready mask one cycle early, so a plain pass is seven cycles, and
+       SREAD and SWRITE pass the lock table in two cycles. The budget is
+       derived again with every wait (3.963 us).
+     - The top-level scenario ``latency_pair``, which sweeps the phase between
+       the two ports and measures 3.861 to 3.893 us on seeds 1 to 6
+       (runs/latency-pair-2.md), and the engine case ``pass_length``.
+   * - U2
+     - high
+     - The eight-cycle pass made one flow's grant-to-grant time 28 cycles
+       (350 ns) for a three-pass locked section, against 336 ns between two
+       frames of one engine at line rate.
+     - Direct take from write back, an early ready bit on a grant, lock
+       holders picked first and the shorter table operations: 23 cycles
+       (287.5 ns), 24 when the section ends with END.
+     - The engine case ``lock_handoff`` and the top-level scenarios
+       ``one_flow`` and ``flow_states``.
+   * - U3
+     - medium
+     - The latency check left out the whole wait behind the previous frame,
+       even while that frame was itself waiting for its verdict, so a growing
+       backlog was hidden (2.648 us reported where frames waited 168 us).
+     - The check leaves out only the time in which the frame, once its
+       verdict is taken, waits while the port sends earlier frames and their
+       gaps.
+     - The planted fault ``lock_slow``, now caught by the latency check, and
+       every top-level scenario (runs/latency-rule-1.md).
+   * - U4
+     - medium
+     - Every clock of the top-level bench was rounded to the 1 ps step and
+       Verilator cast the time to whole nanoseconds, so offsets below about
+       250 ppm never took effect and the transmit gap rule was never
+       exercised by a clock offset.
+     - Each clock keeps exact edge times, each is measured against its
+       request, and the full-length mixes hold one port 200 ppm above its
+       egress for the whole segment.
+     - The clock check of every scenario, seen to fail on the old driver, and
+       the full-length runs of the release.
+   * - U5
+     - medium
+     - The transmitter shortened the gap whenever a second frame waited,
+       which at line rate was almost every gap.
+     - 12-byte gaps, and 8 bytes only while four or more forwarded frames
+       wait behind the frame being sent.
+     - The gap testbench of ``make test-port`` and the short-gap count of the
+       forwarded full-length run.
+   * - U6
+     - medium
+     - One SRAM data bus enable register drives all 36 data pins and reaches
+       the far byte lanes up to 6.8 ns after the edge on the whole image, so
+       the turnaround from a write to a read overlapped on both grades.
+     - See the SRAM budget of the interface timing section.
+     - ``make io-budget SPEED=7`` and ``SPEED=8`` on the routed seeds
+       (runs/io-timing-grade7.md).
+   * - U7
+     - low
+     - The header RAM order assertion failed an early read but not a write to
+       a slot whose context was still busy.
+     - The assertion also fails such a write.
+     - The planted design fault ``busy_late``.
