@@ -331,7 +331,10 @@ Checks
      - Every counter equals what the MAC stream and the transmit pins showed
        since the last core reset. A frame whose last byte leaves the pins
        while the core domain is in reset was finished before the reset and is
-       not counted.
+       not counted. rx_fifo_drops must not exceed the frames of a reset
+       window that never reached the MAC stream. Such a frame is counted once
+       a later frame of its port has reached the stream, or 2 us after its
+       last byte.
    * - Rule counters
      - All 4,096 counters in the counter memory, read by hierarchical name,
        have a zero syndrome and equal both the model and the sum of the
@@ -513,9 +516,12 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
        matches) against open flows. Each frame is sent after the verdict of
        the one before, and its verdict, the model's and the number of live
        flow entries of the link must equal the ones listed with it.
-   * - ``reset D T``
+   * - ``reset D T [waiting]``
      - Reset domain D through CONTROL for at least T, with reads of the domain
-       during and after the reset
+       during and after the reset. With ``waiting`` (engine only) the reset
+       is held until every link has a committed frame waiting for dispatch,
+       and a link still without one 400 us after T fails as a check that
+       cannot run.
    * - ``reset_forced D T``
      - Force the reset request at clock_reset, where no register reaches it
        (the oscillator domain)
@@ -749,7 +755,11 @@ port at that release, and frames in the gap between two frames miss it too.
 (``reset_across``) and releases it while a read of the core domain is on the
 port and every receive port is inside a frame. The engine and SRAM resets
 through CONTROL leave the rings and the request queues full at full load, and
-the engine domain leaves reset late enough for the next read.
+the engine domain leaves reset late enough for the next read. At light load
+a link can have no frame in its ring at the engine release, so
+``relay_context`` holds its engine reset with ``waiting``. Dispatch takes no
+frame while the engine is in reset, so a frame that waits when the hold ends
+still waits at the release.
 
 Forces on internal nets are used only where no pin or register causes the
 event, and each scenario file says why: the oscillator reset, the PLL lock

@@ -51,6 +51,14 @@ constexpr uint64_t stall_margin_ps = 300000 * ns;
 // Longest wait for a relay to fall, twice the longest stall detection at the slowest oscillator
 constexpr uint64_t relay_timeout_ps = 3000000 * ns;
 
+// Longest hold of an engine reset past its length while a link still lacks a
+// frame waiting for dispatch
+constexpr uint64_t backlog_limit_ps = 400000 * ns;
+
+// A frame that has not reached the MAC stream this long after its last byte
+// never will, which is twenty times the longest delay that the MAC section gives
+constexpr uint64_t mac_stream_delay_ps = 2000 * ns;
+
 // Verdicts between a frame's model call and its counter update, for reads that meet updates
 constexpr uint64_t meet_lag = 16;
 constexpr int forward = 0, drop = 1, fault = 2;
@@ -191,6 +199,7 @@ struct HostOperation {
     int index = 0;
     uint64_t until_ps = 0;
     uint64_t span_ps = 0;
+    bool hold_for_backlog = false;
 };
 
 struct PoliceOutcome {
@@ -228,6 +237,7 @@ struct Bench {
     uint64_t sent = 0, forwarded = 0, dropped = 0, refused = 0, faults = 0, risky = 0, not_compared = 0;
     uint64_t verdicts_taken = 0, verdicts_at_risk = 0, verdicts_lost = 0;
     bool dispatch_probe = true;
+    bool backlog[4] = {};
     bool reset_probe = true;
     bool across = false;
     uint64_t latency_max = 0, latency_raw_max = 0, latency_sum = 0, latency_count = 0, latency_reset_max = 0;
@@ -992,6 +1002,15 @@ void store(int port, Record &record, uint64_t now_ps)
         state.recovered++;
     if (window_open(engine) || window_open(sram_domain))
         record.fault_risk = true;
+}
+
+// A frame at risk of refusal that was received whole and has not reached the
+// MAC stream in time was dropped before the ring. A later frame passes over it
+// and counts it, but the last frame of a port has none.
+bool refused_unseen(const Port &state, const Record &record, uint64_t now_ps)
+{
+    return record.store_risk && !record.seen && !record.skipped && !record.cut && &record != state.rx_frame &&
+           now_ps >= record.end_ps + mac_stream_delay_ps;
 }
 
 void mac_end(int port, int status, int length, uint64_t now_ps)
@@ -2052,6 +2071,28 @@ void policer_written(uint32_t address, uint32_t data)
     kenema_model_set_policer(bench.model, index, fields[0], fields[1], fields[2], fields[3]);
 }
 
+// Keep an engine reset until every link has a committed frame waiting for
+// dispatch. Dispatch cannot take it before the release, so each descriptor
+// crossing is offered a transfer in the first cycle after it.
+bool hold_reset(const HostOperation &operation, uint64_t now_ps)
+{
+    if (!operation.hold_for_backlog)
+        return false;
+    int waiting = 0;
+    for (int link = 0; link < 4; link++)
+        waiting |= bench.backlog[link] << link;
+    if (waiting == 0xF && bench.windows[engine].in_reset) {
+        std::printf("top_tb: %.3f us: every link has a frame waiting for dispatch, releasing the engine reset\n",
+                    us(now_ps));
+        return false;
+    }
+    if (bench.dispatch_probe && now_ps < operation.until_ps + backlog_limit_ps)
+        return true;
+    report(now_ps, nullptr, "check cannot run: links %x have no frame waiting for dispatch %.0f us into the "
+           "engine reset", waiting ^ 0xF, us(now_ps - bench.windows[engine].entered_ps));
+    return false;
+}
+
 void host_done(int status, uint32_t value, int unknown, uint64_t now_ps)
 {
     HostOperation operation = bench.host_current;
@@ -2078,7 +2119,7 @@ void host_done(int status, uint32_t value, int unknown, uint64_t now_ps)
             check(!whole, now_ps, "host read of %04x accepted with status %d while the %s domain was in reset",
                   operation.address, status, domain_names[operation.domain]);
         }
-        if (operation.expect == Expect::poll && now_ps < operation.until_ps) {
+        if (operation.expect == Expect::poll && (now_ps < operation.until_ps || hold_reset(operation, now_ps))) {
             bench.host_queue.push_front(operation);
         }
         return;
@@ -2337,7 +2378,7 @@ uint32_t rule_word(int index)
 }
 
 // Reset a domain through CONTROL, with reads of the domain throughout
-void queue_reset(int domain, uint64_t duration)
+void queue_reset(int domain, uint64_t duration, bool hold_for_backlog)
 {
     constexpr uint32_t id = 0x4B41434Cu;
     if (domain == host) {
@@ -2369,6 +2410,7 @@ void queue_reset(int domain, uint64_t duration)
     host_queue_read(domain_register(domain), Expect::poll);
     bench.host_queue.back().domain = domain;
     bench.host_queue.back().span_ps = duration;
+    bench.host_queue.back().hold_for_backlog = hold_for_backlog;
     host_queue_mark(Step::mark_off, domain);
     host_queue_write(0x0002, bench.control);
     host_queue_read(domain_register(domain), Expect::poll);
@@ -2623,7 +2665,12 @@ int tb_command(int *argument, long long *duration_ps)
                 std::printf("top_tb: unknown domain %s\n", args[0].c_str());
                 std::exit(1);
             }
-            queue_reset(domain, parse_time(args[1]));
+            bool waiting = args.size() > 2 && args[2] == "waiting";
+            if (args.size() > 2 && (!waiting || domain != engine)) {
+                std::printf("top_tb: only the engine reset takes 'waiting'\n");
+                std::exit(1);
+            }
+            queue_reset(domain, parse_time(args[1]), waiting);
             return 5;
         } else if (word == "write") {
             need(2);
@@ -3165,6 +3212,12 @@ void tb_absent_reset_checks()
     std::printf("top_tb: no reset checks bound into the design, so the ports are not watched around resets\n");
 }
 
+void tb_dispatch_backlog(int link, int waiting, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    bench.backlog[link & 3] = waiting != 0;
+}
+
 void tb_absent_dispatch()
 {
     bench.dispatch_probe = false;
@@ -3290,10 +3343,12 @@ void tb_mac_counter(int port, int index, int value, long long now_ps)
     uint64_t got = static_cast<uint32_t>(value);
     uint64_t expected = state.counters[index] & 0xFFFFFFFFu;
     if (index == 7) {
-        check(got <= state.missing, static_cast<uint64_t>(now_ps),
+        uint64_t refused = state.missing;
+        for (const Record &record : state.records)
+            refused += refused_unseen(state, record, bench.now_ps);
+        check(got <= refused, static_cast<uint64_t>(now_ps),
               "port %d %s reads %llu, at most %llu frames were refused before the ring", port,
-              counter_names[index], static_cast<unsigned long long>(got),
-              static_cast<unsigned long long>(state.missing));
+              counter_names[index], static_cast<unsigned long long>(got), static_cast<unsigned long long>(refused));
         return;
     }
     check(got == expected, static_cast<uint64_t>(now_ps), "port %d %s reads %llu, expected %llu", port,
@@ -3316,7 +3371,7 @@ int tb_quiet(long long now_ps)
         for (const Record &record : state.records) {
             if (record.skipped || record.out || record.passed_over)
                 continue;
-            if (!record.seen)
+            if (!record.seen && !refused_unseen(state, record, bench.now_ps))
                 return 0;
             if (record.stored && !record.ended && !record.fault_risk && !record.loss_risk)
                 return 0;

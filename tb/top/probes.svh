@@ -71,6 +71,11 @@
 // Ports of link e, whose verdict input is that of dispatch. The stand-in has
 // no ring and no dispatch, so leaving out the ring leaves out this probe too.
 `define TB_DISPATCH(e) dut.link[e].ports
+
+// Dispatch of link e trails the commit pointer of a ring while a committed
+// frame waits for it
+`define TB_DISPATCH_POINTER(e) dut.link[e].ports.dispatch.dispatch_pointer
+`define TB_COMMIT_POINTER(e)   dut.link[e].ports.dispatch.commit_pointer
 `ifdef TB_ABSENT_RING
 `define TB_ABSENT_DISPATCH
 `endif

@@ -243,6 +243,7 @@ module top_tb;
   // Verdicts that dispatch takes from the verdict register
   import "DPI-C" function void tb_dispatch(input int engine, input int port, input int seq, input int code,
                                            input longint now_ps);
+  import "DPI-C" function void tb_dispatch_backlog(input int link, input int waiting, input longint now_ps);
   import "DPI-C" function void tb_absent_dispatch();
   import "DPI-C" function void tb_absent_reset_checks();
   import "DPI-C" function int tb_all_inside(input int bytes);
@@ -260,6 +261,17 @@ module top_tb;
         tb_dispatch(engine, {31'd0, verdict[kenema_pkg::VERDICT_PORT_BIT]},
                     {26'd0, verdict[kenema_pkg::VERDICT_SEQ_LSB +: 6]},
                     {30'd0, verdict[kenema_pkg::VERDICT_CODE_LSB +: 2]}, now_ps());
+
+    // Report each change of the dispatch backlog
+    logic backlog;
+    logic backlog_reported = 1'b0;
+
+    assign backlog = `TB_DISPATCH_POINTER(engine) != `TB_COMMIT_POINTER(engine);
+
+    always @(posedge `TB_CORE_CLK) begin
+      if (backlog != backlog_reported) tb_dispatch_backlog(engine, {31'd0, backlog}, now_ps());
+      backlog_reported <= backlog;
+    end
   end
 `endif
 
