@@ -85,7 +85,11 @@ fifo_drop once. The core side empties the FIFO four times faster than a port
 fills it, so drops happen only while core_clk is held in reset or just after,
 and while the FIFO reopens after either side's reset (at most 16 cycles of the
 slower clock). A frame that starts in that window, for example the first frame
-after power-up, is dropped whole and counted in rx_fifo_drops.
+after power-up, is dropped whole. It is counted in rx_fifo_drops only if its
+drop pulse reaches core_clk three or more cycles after the core reset ends,
+because the pulse synchronizer settles in those cycles and the counter is
+cleared by the reset. A frame that ends while the core is in reset, or just
+after, is dropped without a count.
 
 When the receive clock stops, rx_clock_present falls 2.0 to 2.1 us later. If
 the core side then has a frame open (data words out, no frame_end yet), it
