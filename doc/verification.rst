@@ -829,7 +829,7 @@ them differently.
      - ``dut.rule_memory.words``, ``dut.store[s].control.words``
      - Rule image and program
    * - SRAM drive
-     - ``dut.sram_dq_drive``
+     - ``dut.sram_data_pads.driving`` (the pad model, one bit per pad)
      - Contention and undriven writes
    * - MDIO drive and output
      - ``dut.mdio_drive``, ``dut.mdio_out``
@@ -1180,7 +1180,7 @@ The testbench waits for every domain reset to fall (core_reset, engine_reset,
 sram_reset, host_reset, osc_reset and the eight rx_reset bits) and allows
 200 us for this. It then checks every output on both edges of core_clk for
 5 us. An output fails on any edge where a bit is X or Z. sram_dq and phy_mdio
-are checked only while their drive enables (sram_dq_drive, mdio_enable) are 1,
+are checked only while their drive enables (sram_data_pads.driving, mdio_enable) are 1,
 and an unknown enable counts as a failure. Each domain reset also fails if it
 becomes unknown at any time after it was first known. This gives 32 checks:
 one for the release, 18 for the outputs and 13 for the resets. The first

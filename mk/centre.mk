@@ -9,7 +9,7 @@ CENTRE_CDC_RTL  := rtl/cdc/sync_bit.sv rtl/cdc/sync_session.sv rtl/cdc/async_fif
 RULE_TABLES_RTL := rtl/centre/rule_tables.sv rtl/centre/policers.sv
 SRAM_RTL        := $(CENTRE_CDC_RTL) rtl/centre/sram_requester.sv rtl/centre/sram_sequencer.sv \
                    rtl/centre/sram_controller.sv
-SRAM_TB         := sim/models/ddr_output.sv sim/models/sram_clock_out.sv \
+SRAM_TB         := sim/models/ddr_output.sv sim/models/sram_clock_out.sv sim/models/tristate_pad.sv \
                    tb/unit/centre/centre_sram_model.sv tb/unit/centre/tb_sram_controller.sv
 
 CENTRE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style
@@ -84,27 +84,28 @@ ooc-centre: $(CENTRE_BUILD)/ooc/rule_tables.json $(CENTRE_BUILD)/ooc/sram_contro
 # SRAM pin registers in the I/O cells, placed and routed with the project's
 # SRAM pin constraints and PLL
 
-CENTRE_HARNESS_RTL := rtl/ecp5/pll_core.sv rtl/ecp5/sram_clock_out.sv rtl/centre/sram_sequencer.sv \
-                      tb/unit/centre/sram_pin_harness.sv
+CENTRE_HARNESS_RTL := rtl/ecp5/pll_core.sv rtl/ecp5/sram_clock_out.sv rtl/ecp5/tristate_pad.sv \
+                      rtl/centre/sram_sequencer.sv tb/unit/centre/sram_pin_harness.sv
 CENTRE_IO_REGISTERS ?= 1
 CENTRE_SPEED ?= 8
+CENTRE_PINS  := $(CENTRE_BUILD)/pins-$(CENTRE_SPEED)
 
-$(CENTRE_BUILD)/pins/harness.lpf: constraints/kenema_acl.lpf
+$(CENTRE_PINS)/harness.lpf: constraints/kenema_acl.lpf
 	mkdir -p $(dir $@)
 	grep -E '"(sram_[a-z_]+(\[[0-9]+\])?|ref_clk)"' $< > $@
 	printf 'LOCATE COMP "fold" SITE "A25";\nIOBUF PORT "fold" IO_TYPE=LVCMOS33;\n' >> $@
 
-pins-centre: $(CENTRE_BUILD)/pins/harness.lpf $(CENTRE_HARNESS_RTL)
+pins-centre: $(CENTRE_PINS)/harness.lpf $(CENTRE_HARNESS_RTL) $(SYNTH_CELLS)
 	@echo "pins-centre: synthesis of the SRAM pin harness"
-	TMPDIR=/tmp yosys -q -l $(CENTRE_BUILD)/pins/synth.log \
-	  -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(CENTRE_HARNESS_RTL) \
+	TMPDIR=/tmp yosys -q -l $(CENTRE_PINS)/synth.log \
+	  -p "read_slang -v $(SYNTH_CELLS) -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(CENTRE_HARNESS_RTL) \
 	      -G IO_REGISTERS=$(CENTRE_IO_REGISTERS) --top sram_pin_harness; \
-	      synth_ecp5 -top sram_pin_harness -nowidelut -json $(CENTRE_BUILD)/pins/harness.json"
+	      synth_ecp5 -top sram_pin_harness -nowidelut -json $(CENTRE_PINS)/harness.json"
 	@echo "pins-centre: place and route, grade $(CENTRE_SPEED), seed $(CENTRE_PNR_SEED)"
 	nextpnr-ecp5 --quiet --85k --package CABGA554 --speed $(CENTRE_SPEED) --seed $(CENTRE_PNR_SEED) \
-	  --json $(CENTRE_BUILD)/pins/harness.json --lpf $(CENTRE_BUILD)/pins/harness.lpf \
-	  --write $(CENTRE_BUILD)/pins/routed.json -l $(CENTRE_BUILD)/pins/pnr.log \
-	  --post-route tb/unit/centre/enable_route.py > $(CENTRE_BUILD)/pins/pnr.out
-	grep "Max frequency" $(CENTRE_BUILD)/pins/pnr.log | tail -1
-	grep "route to the" $(CENTRE_BUILD)/pins/pnr.out
-	python3 tb/unit/centre/check_io_registers.py $(CENTRE_BUILD)/pins/routed.json
+	  --json $(CENTRE_PINS)/harness.json --lpf $(CENTRE_PINS)/harness.lpf \
+	  --write $(CENTRE_PINS)/routed.json -l $(CENTRE_PINS)/pnr.log \
+	  --post-route tb/unit/centre/enable_route.py > $(CENTRE_PINS)/pnr.out
+	grep "Max frequency" $(CENTRE_PINS)/pnr.log | tail -1
+	grep -E "route to the|pad enables" $(CENTRE_PINS)/pnr.out
+	python3 tb/unit/centre/check_io_registers.py $(CENTRE_PINS)/routed.json

@@ -22,10 +22,12 @@ MEM_DIR    ?= $(abspath $(BUILD)/mem)
 # Synthesis
 # Each stage drops its stamp before it runs, so an interrupted run is redone.
 # DP16KD is declared only in the yosys simulation library, which defines its
-# flip-flop cells twice, so slang keeps the first definition of each.
+# flip-flop cells twice, so slang keeps the first definition of each. The
+# project's own declarations of the Trellis cells come first for that reason.
 SYNTH_DIR    := $(BUILD)/synth
 SYNTH_JSON   := $(SYNTH_DIR)/kenema_acl.json
-SYNTH_INPUTS  = $(SYNTH_DIR)/sources.f $(FLOW)/synth.tcl $(SYNTH_SOURCES) $(wildcard $(MEM_DIR)/*.hex)
+SYNTH_CELLS  := rtl/ecp5/library/trellis_cells.v
+SYNTH_INPUTS  = $(SYNTH_DIR)/sources.f $(FLOW)/synth.tcl $(SYNTH_CELLS) $(SYNTH_SOURCES) $(wildcard $(MEM_DIR)/*.hex)
 SYNTH_KEY     = $(shell yosys -V) $(MEM_DIR)
 
 .PHONY: synth pack-check pnr bitstream test-clock-reset test-flow lint-platform
@@ -36,6 +38,7 @@ synth: mem
 	   echo "-D KENEMA_CONTROL_STORE_FILE='\"$(MEM_DIR)/control_store.hex\"'"; \
 	   echo "-D KENEMA_RULES_FILE='\"$(MEM_DIR)/rules.hex\"'"; \
 	   echo "--allow-lib-module-redef"; \
+	   echo "-v $(SYNTH_CELLS)"; \
 	   echo "-v $$(yosys-config --datdir)/ecp5/cells_bb.v"; \
 	   echo "-v $$(yosys-config --datdir)/ecp5/cells_sim.v"; \
 	   printf '%s\n' $(SYNTH_SOURCES); } > $(SYNTH_DIR)/sources.f.$$$$; \

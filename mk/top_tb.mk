@@ -96,6 +96,7 @@ $(TOP_TB_BUILD)/stand_in/Vtop_tb: $(TOP_TB_STAND_IN) $(TOP_TB_STAND_IN_CPP) $(TO
 	@mkdir -p $(TOP_TB_BUILD)
 	$(TOP_TB_VERILATOR) -Mdir $(TOP_TB_BUILD)/stand_in +define+TB_DUT=stand_in_top +define+TB_DUT_PARAMETERS= \
 	    +define+TB_ABSENT_RING +define+TB_ABSENT_HEADER_RAM +define+TB_ABSENT_MDIO_DRIVE +define+TB_POLICE_TRACE=dut.policer_trace \
+	    +define+TB_SRAM_DQ_DRIVE=dut.sram_dq_drive \
 	    $(wildcard sim/models/*.sv) rtl/cdc/sync_bit.sv $(filter-out rtl/top/kenema_acl_top.sv,$(wildcard rtl/top/*.sv)) $(TOP_TB_STAND_IN) $(TOP_TB_SOURCES) \
 	    $(addprefix $(CURDIR)/,$(TOP_TB_CPP) $(TOP_TB_STAND_IN_CPP)) > $(TOP_TB_BUILD)/stand_in.build.log 2>&1 || \
 	    { grep -E '%Error' $(TOP_TB_BUILD)/stand_in.build.log | head -20; echo "top_tb: build failed"; exit 1; }

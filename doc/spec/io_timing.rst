@@ -2,7 +2,7 @@ Interface timing
 ================
 
 Every register at an RGMII, SRAM, SPI or MDIO pin sits in the I/O cell of that
-pin, except the tristate enables of the SRAM data bus and of MDIO. The RGMII
+pin, except the tristate enable of MDIO. The RGMII
 receive pins are captured by IDDRX1F cells behind an input delay, the RGMII
 transmit pins and the SRAM clock leave from ODDRX1F cells, and the SRAM, SPI
 and MDIO pins use the single-edge input and output registers of the I/O logic.
@@ -193,12 +193,13 @@ The SRAM clock is the inverse of sram_clk, forwarded through an ODDRX1F, so
 address, control and write data leave the FPGA half a period before the SRAM
 edge that takes them. Read data leaves the SRAM after one of its edges and is
 captured in the I/O cell one full period later, at the falling edge of
-sram_clk. The address, CE_n, WE_n and write data registers and the read
-capture register are in the I/O cells, and pins-centre counts them (57
-output registers, 36 input registers and the clock ODDRX1F). The budget
-script checks that each of these pads has its I/O logic in the routed whole
-image as well. No I/O register was added, so the SRAM round trip is unchanged.
-The budget is for 100 MHz.
+sram_clk. The address, CE_n, WE_n and write data registers, the read
+capture register and the data bus enable are in the I/O cells, and pins-centre
+counts them (57 output registers, 36 input registers, 36 tristate registers
+and the clock ODDRX1F). The budget script checks that each of these pads has
+its I/O logic in the routed whole image as well, and that every data pad takes
+its enable from the tristate register of its own I/O cell. The budget is for
+100 MHz.
 
 The SRAM is a 512K x 36 pipelined, no-turnaround synchronous SRAM, and no part
 is chosen yet. Its figures below are assumed values typical of that class at
@@ -239,12 +240,11 @@ is chosen yet. Its figures below are assumed values typical of that class at
      - Assumed, a PLL output duty cycle of 45 to 55 %
 
 The FPGA figures are Trellis figures of the LVCMOS33 buffer and the I/O
-logic. The bus enable is a fabric register, because nextpnr puts an inverter
-between a tristate enable and the pad. Its figure is the clock-to-output of
-that register, the routes to the 36 inverters and on to the pads, and the
-inverter, all from the SDF of the whole image, plus the Trellis tristate
-buffer delay. It is taken over the release netlist routed on grade 8, seeds 1
-to 4, and on grade 7, seeds 1 to 4.
+logic. The bus enable leaves the tristate register (TSREG) of each data pad's
+I/O cell, so its figure is the Trellis clock-to-output of that register, the
+dedicated connection to the pad (0.05 ns in the SDF of the whole image) and the
+Trellis tristate buffer delay. No fabric route is involved, so the figure is
+the same for every pad and every placement.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +268,13 @@ to 4, and on grade 7, seeds 1 to 4.
    * - Tristate buffer, PADDT to pad
      - 2.11 to 2.54 ns
      - 2.16 to 2.78 ns
-   * - Clock edge to bus enable at the pad (fabric register, route,
-       inverter, route, tristate buffer), ten
-     - 3.41 to 10.50 ns
-     - 3.20 to 11.30 ns
+   * - Tristate register, clock to IOLTO
+     - 0.76 ns
+     - 0.90 ns
+   * - Clock edge to bus enable at the pad (tristate register, connection,
+       tristate buffer), ten
+     - 2.93 to 3.36 ns
+     - 3.11 to 3.73 ns
 
 With the period T = 10 ns and the mismatch and skew together 0.3 ns, the
 margins are:
@@ -299,88 +302,113 @@ margins are:
      - tck min + 2b + tOH + tin min - hold - 0.3
      - 5.42 ns
      - 5.63 ns
-   * - Bus enable on before write data (enable one cycle ahead)
-     - 3T/2 - d + tck min - ten max - tS - 0.3
-     - 4.75 ns
-     - 4.16 ns
-   * - Bus free, read then write after two idle cycles, at the FPGA pad
-     - T/2 - d + ten min - tck max - 2b - tCHZ
-     - 0.48 ns
-     - -0.10 ns, missed
+   * - Bus enable on before write data (enable in the data cycle)
+     - T/2 - d + tck min - ten max - tS - 0.3
+     - 1.90 ns
+     - 1.73 ns
+   * - Bus free, read then write after one idle cycle, at the FPGA pad
+     - 3T/2 - d + ten min - tck max - 2b - tCHZ
+     - 9.99 ns
+     - 9.81 ns
    * - Bus free, write then read, at the SRAM pad
      - T/2 - d + tck min + tCLZ - ten max
-     - -2.15 ns, missed
-     - -2.74 ns, missed
+     - 5.00 ns
+     - 4.83 ns
 
 The read data is launched and captured on falling edges, so d does not enter
-its checks. Every other check spans half a period and charges d.
+its checks. Every other check spans an odd number of half periods and charges
+d.
 
-The turnaround from a write to a read is missed on both grades, and the
-turnaround from a read to a write on grade 7. The enable register is placed
-near one end of the SRAM pins, and its routes to the inverters of the far byte
-lanes take up to 6.7 ns on grade 8 and 6.8 ns on grade 7, against at most 3.0
-and 3.4 ns in the pins-centre harness. The FPGA then still drives the bus when
-the SRAM starts to drive the read data. At the near pads the enable is early
-instead, and on grade 7, seed 2, it turns on 0.10 ns before the SRAM has let go
-of the bus. That miss is smaller than d, so it rests on the assumed duty cycle.
-The margins of each run are:
+The read then write check is taken for a write issued two cycles after the
+read. The sequencer waits one cycle longer, so the check holds with a further
+period in hand. One idle cycle would therefore be enough, but with none the
+check gives -0.06 ns on grade 8 and -0.24 ns on grade 7.
+
+Until the enable moved into the I/O cells it was a single fabric register, one
+cycle ahead of the write data, which nextpnr placed near one end of the 36 data
+pins because it times no path to a pad. Its routes to the far byte lanes took
+up to 6.7 ns on grade 8 and 6.8 ns on grade 7, and the write then read check
+failed on both grades. The margins of the routed images before and after the
+change are:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - ten
+     - Enable before data
      - Read then write
      - Write then read
-   * - Grade 8, seed 1
+   * - Grade 8, seed 1, fabric enable
      - 3.50 to 8.31 ns
+     - 6.94 ns
      - 0.56 ns
      - 0.04 ns
-   * - Grade 8, seed 2
+   * - Grade 8, seed 2, fabric enable
      - 3.47 to 8.30 ns
+     - 6.96 ns
      - 0.54 ns
      - 0.06 ns
-   * - Grade 8, seed 3
+   * - Grade 8, seed 3, fabric enable
      - 3.41 to 9.51 ns
+     - 5.75 ns
      - 0.48 ns
      - -1.15 ns
-   * - Grade 8, seed 4
+   * - Grade 8, seed 4, fabric enable
      - 3.68 to 10.50 ns
+     - 4.75 ns
      - 0.75 ns
      - -2.15 ns
-   * - Grade 7, seed 1
+   * - Grade 7, seed 1, fabric enable
      - 3.38 to 10.50 ns
+     - 4.96 ns
      - 0.08 ns
      - -1.94 ns
-   * - Grade 7, seed 2
+   * - Grade 7, seed 2, fabric enable
      - 3.20 to 10.42 ns
+     - 5.05 ns
      - -0.10 ns
      - -1.85 ns
-   * - Grade 7, seed 3
+   * - Grade 7, seed 3, fabric enable
      - 3.42 to 9.73 ns
+     - 5.73 ns
      - 0.12 ns
      - -1.17 ns
-   * - Grade 7, seed 4
+   * - Grade 7, seed 4, fabric enable
      - 3.61 to 11.30 ns
+     - 4.16 ns
      - 0.31 ns
      - -2.74 ns
+   * - Grade 8, seed 1, I/O cell enable
+     - 2.93 to 3.36 ns
+     - 1.90 ns
+     - 9.99 ns
+     - 5.00 ns
+   * - Grade 8, seed 3, I/O cell enable
+     - 2.93 to 3.36 ns
+     - 1.90 ns
+     - 9.99 ns
+     - 5.00 ns
+   * - Grade 7, seed 1, I/O cell enable
+     - 3.11 to 3.73 ns
+     - 1.73 ns
+     - 9.81 ns
+     - 4.83 ns
+   * - Grade 7, seed 3, I/O cell enable
+     - 3.11 to 3.73 ns
+     - 1.73 ns
+     - 9.81 ns
+     - 4.83 ns
 
-Each run is the release netlist routed on the grade and seed of its row. The
-grade-7 runs miss core_clk and engine_clk, so a grade-7 image that meets them
-will be placed differently and must be checked again with ``make io-budget
-SPEED=7``.
-
-Neither overlap reaches the capture of read data, so no read is corrupted. Both
-drivers are on the bus for the length of the miss, though, at every such
-turnaround, which stresses both output stages and the supply. Nothing in the
-constraint file can fix it, because nextpnr times no path to a pad. A copy of
-the enable register for each byte lane, which synthesis must not merge, would
-let the placer put each copy beside its own nine pads. The tristate register of
-the I/O cell, reached through the wrapper that the SRAM section describes,
-would remove the fabric route altogether. Neither has been tried. With one idle
-cycle the read data would still be on the bus when the early enable turns on,
-and an enable at the data cycle would miss the SRAM setup, so the enable cannot
-simply move by a cycle.
+The fabric enable rows are the release netlist routed on the grade and seed of
+the row. That enable turned on one cycle ahead of the data, so their first two
+checks use 3T/2 and T/2 in place of T/2 and 3T/2. The I/O cell rows are the
+image at this change routed on the grade and seed of the row. In each of them
+all 36 data pads take their enable from the tristate register of their own I/O
+cell, so ten is the same on every pad and every seed of a grade. The grade-7
+runs miss core_clk, and seed 1 also misses engine_clk and sram_clk. A grade-7
+image that meets them must be checked again with ``make io-budget SPEED=7``,
+although only the I/O cell checks can change.
 
 Note that the capture register in the I/O cell moves its word to a
 rising-edge register half a period later, and nextpnr times that path.

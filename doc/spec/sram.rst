@@ -107,37 +107,35 @@ forwarded inverted.
    * - k
      - Address, CE_n and WE_n registers loaded
      - Address and CE_n registers loaded
-   * - k + 1
-     - Data bus enable turned on
-     -
    * - k + 2
-     - Write data and its parity in the data registers
-     -
+     - Write data and its parity in the data registers, data bus enable on
+     - Read data captured at the falling edge after k + 2
    * - k + 3
      - Data bus enable off, unless another write follows
-     - Read data captured at the falling edge after k + 3
+     - Captured word moved into the rising-edge domain
    * - k + 4
      -
-     - Captured word moved into the rising-edge domain
+     - Parity checked in the response registers
    * - k + 5
      -
-     - Parity checked, response written into the response queue
+     - Response written into the response queue
 
 A lone read is answered 175 to 188 ns after its request was accepted, with the
 two clocks in any phase. Most of that time is spent in the two queue crossings.
 
-A write is not chosen until two cycles have passed without a read. The data bus
-enable is a fabric register, because nextpnr puts an inverter between a tristate
-enable and the pad, so it reaches the pads several nanoseconds after its clock
-edge, as the SRAM budget of the interface timing section shows. It is therefore
-turned on one cycle ahead of the write data, and the read data of the last read
-must be off the bus before that. The timing budget below shows that one idle
-cycle is not enough. Reads follow writes and reads with no gap, and writes
-follow writes with no gap. A read is chosen only while the engine's response
-queue has eight free entries, so a response never finds its queue full. At full
-load with 30 % writes, the unit test measures 0.76 operations per SRAM cycle.
-The worst mix of the classification program, two reads and one write per frame
-with every write behind a read, gives three operations in five cycles, 60
+The data bus enable is registered in the tristate register of each data pad's
+I/O cell, so it reaches every pad a fixed 3 to 4 ns after its clock edge, and
+it is on in exactly the cycle that carries the write data. A write is not chosen
+until two cycles have passed without a read, so a read issued at edge k is
+followed by a write at edge k + 3 at the earliest. By the SRAM budget of the
+interface timing section one idle cycle would be enough, but with none the
+enable would turn on 0.06 ns (grade 8) or 0.24 ns (grade 7) before the SRAM has
+released the read data. A read follows a write after one idle cycle, and reads
+follow reads and writes follow writes with no gap. A read is chosen only while
+the engine's response queue has eight free entries, so a response never finds
+its queue full. At full load with 30 % writes, the unit test measures 0.76
+operations per SRAM cycle. The worst mix of the classification program, two reads and one write per frame
+with every write behind a read, gives three operations in six cycles, 50
 million a second against the 35.7 million that the budgets section requires.
 
 Every write stores even byte parity in bits 35:32, bit 32 + i over data byte i.
@@ -204,16 +202,19 @@ configuration value.
      - out
      - 19, 4, 1, 1, 1, 1
      - SRAM pins
-   * - sram_dq_out, sram_dq_drive, sram_dq_in
+   * - sram_dq_out, sram_dq_drive_next, sram_dq_in
      - out, out, in
      - 36, 1, 36
-     - Data bus. The top level drives sram_dq with sram_dq_out while
-       sram_dq_drive is 1 and feeds sram_dq back to sram_dq_in.
+     - Data bus. sram_dq_drive_next is 1 in the cycle before the one in
+       which sram_dq must carry sram_dq_out. The top level connects all three
+       to tristate_pad, which registers the enable once per pad and returns
+       the pads on sram_dq_in.
 
 The parameter TAG_WIDTH is 4, as the unit interfaces section gives the tag. It
 becomes 5 when the host port is built, because the host is requester 16 of the
 lock table. The top level also instantiates sram_clock_out on sram_clk for the
-sram_clk pin.
+sram_clk pin and tristate_pad (WIDTH 36) on sram_clk and sram_reset for the
+sram_dq pins.
 
 Clear after power-up
 --------------------
@@ -242,15 +243,24 @@ so you set the parameter IO_REGISTERS to 0 for them.
 A pin register must not share its input with another flip-flop, because yosys
 merges the two and the merged flip-flop has other loads. This is why the address
 registers have an enable. Without it, address bits 18:17 would be the same flop
-as the engine number of pipeline stage 1. The data bus enable cannot use the
-I/O cell, as stated above. A wrapper in rtl/ecp5 with a BB buffer and one
-OFS1P3JX per bit would let it use the tristate register of the I/O cell and
-shorten the read to write gap to one cycle.
+as the engine number of pipeline stage 1.
+
+The data bus enable needs one register per pad, and inferred registers cannot
+give it. yosys merges the 36 identical flip-flops into one, and nextpnr puts an
+inverter LUT between an inferred tristate enable and its pad. tristate_pad in
+rtl/ecp5 therefore instantiates a TRELLIS_FF (REGSET SET, so it resets and
+powers up released) and a TRELLIS_IO for each pad, and nextpnr packs each
+TRELLIS_FF into the tristate register of its pad's I/O cell. slang cannot read
+these two cells from the yosys simulation library, so synthesis reads empty
+declarations of them from rtl/ecp5/library ahead of it. Simulation uses the
+model of tristate_pad in sim/models. Its driving signal, one bit per pad, is
+what the testbenches probe.
 
 The make target pins-centre places and routes a small harness with the
 project's SRAM pin constraints and PLL and counts the registers in the I/O cells.
 It finds 57 output registers (19 address, CE_n, WE_n and 36 data), 36 input
-registers and the ODDRX1F of the clock, and it fails when any count differs.
+registers, 36 tristate registers and the ODDRX1F of the clock, and it fails when
+any count differs. Set CENTRE_SPEED to 7 or 8 to choose the grade.
 
 Resets
 ------

@@ -32,7 +32,7 @@ module sram_controller #(
 
     output logic [18:0]               sram_addr,
     output logic [35:0]               sram_dq_out,
-    output logic                      sram_dq_drive,
+    output logic                      sram_dq_drive_next,
     input  logic [35:0]               sram_dq_in,
     output logic [3:0]                sram_bw_n,
     output logic                      sram_ce_n,
@@ -207,7 +207,7 @@ module sram_controller #(
       .response_error      (push_error),
       .sram_addr           (sram_addr),
       .sram_dq_out         (sram_dq_out),
-      .sram_dq_drive       (sram_dq_drive),
+      .sram_dq_drive_next  (sram_dq_drive_next),
       .sram_dq_in          (sram_dq_in),
       .sram_bw_n           (sram_bw_n),
       .sram_ce_n           (sram_ce_n),

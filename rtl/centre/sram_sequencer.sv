@@ -33,7 +33,7 @@ module sram_sequencer #(
 
     output logic [18:0]      sram_addr,
     output logic [35:0]      sram_dq_out,
-    output logic             sram_dq_drive,
+    output logic             sram_dq_drive_next,
     input  logic [35:0]      sram_dq_in,
     output logic [3:0]       sram_bw_n,
     output logic             sram_ce_n,
@@ -82,10 +82,9 @@ module sram_sequencer #(
   logic       write_allowed;
   logic       read_allowed;
 
-  // A write is chosen only after two cycles without a read. The forwarded
-  // clock is inverted, so write data leaves half a period before its SRAM
-  // edge, and the data bus enable is a fabric register one cycle ahead of the
-  // data. Both must find the bus free of the last read's data.
+  // A write is chosen only after two cycles without a read, so the bus enable,
+  // which turns on in the cycle of the write data, finds the bus free of the
+  // last read's data.
   assign write_allowed = !(next_valid && !next_write) && !(stage_valid[1] && !stage_write[1]);
 
   // A read waits one cycle after a write. The write data stays on the bus until
@@ -190,16 +189,15 @@ module sram_sequencer #(
   // cannot, so out-of-context runs set IO_REGISTERS to 0. The address keeps
   // its value between operations. Without that enable, address bits 18:17
   // would be the same flop as stage_engine[1], yosys would merge the two, and
-  // the merged flop could not go into the I/O cell. The bus enable stays in
-  // the fabric, because nextpnr puts an inverter between a tristate enable
-  // and the pad.
+  // the merged flop could not go into the I/O cell. The bus enable is
+  // registered in the tristate register of each pad's I/O cell, outside this
+  // module, so it leaves here one cycle ahead.
   (* syn_useioff = IO_REGISTERS *) logic [18:0] address_register;
   (* syn_useioff = IO_REGISTERS *) logic        ce_n_register;
   (* syn_useioff = IO_REGISTERS *) logic        we_n_register;
   (* syn_useioff = IO_REGISTERS *) logic [35:0] data_register;
   (* syn_useioff = IO_REGISTERS *) logic [35:0] capture_register;
   logic oe_n_register;
-  logic drive_register;
 
   function automatic logic [3:0] byte_parity(input logic [31:0] data);
     for (int lane = 0; lane < 4; lane++) byte_parity[lane] = ^data[8*lane +: 8];
@@ -212,14 +210,12 @@ module sram_sequencer #(
       we_n_register    <= 1'b1;
       oe_n_register    <= 1'b1;
       data_register    <= '0;
-      drive_register   <= 1'b0;
     end else begin
       if (issue) address_register <= issue_address;
       ce_n_register  <= !issue;
       we_n_register  <= !(issue && issue_write);
       oe_n_register  <= 1'b0;
       data_register  <= {byte_parity(stage_data[2]), stage_data[2]};
-      drive_register <= (stage_valid[1] && stage_write[1]) || (stage_valid[2] && stage_write[2]);
     end
   end
 
@@ -237,7 +233,7 @@ module sram_sequencer #(
   assign sram_we_n     = we_n_register;
   assign sram_oe_n     = oe_n_register;
   assign sram_dq_out   = data_register;
-  assign sram_dq_drive = drive_register;
+  assign sram_dq_drive_next = stage_valid[2] && stage_write[2];
   assign sram_bw_n     = 4'b0000;
   assign sram_adv_ld_n = 1'b0;
 

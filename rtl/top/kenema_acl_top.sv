@@ -79,8 +79,9 @@ module kenema_acl_top #(
   logic reset_request_sram;
   logic reset_request_host;
 
-  logic        sram_dq_drive;
+  logic        sram_dq_drive_next;
   logic [35:0] sram_dq_out;
+  logic [35:0] sram_dq_in;
   logic [ 1:0] mdio_drive;
   logic [ 1:0] mdio_out;
 
@@ -1008,8 +1009,8 @@ module kenema_acl_top #(
       .host_request_valid  (1'b0),
       .sram_addr           (sram_addr),
       .sram_dq_out         (sram_dq_out),
-      .sram_dq_drive       (sram_dq_drive),
-      .sram_dq_in          (sram_dq),
+      .sram_dq_drive_next  (sram_dq_drive_next),
+      .sram_dq_in          (sram_dq_in),
       .sram_bw_n           (sram_bw_n),
       .sram_ce_n           (sram_ce_n),
       .sram_we_n           (sram_we_n),
@@ -1017,7 +1018,16 @@ module kenema_acl_top #(
       .sram_oe_n           (sram_oe_n)
   );
 
-  assign sram_dq = sram_dq_drive ? sram_dq_out : 'z;
+  tristate_pad #(
+      .WIDTH(36)
+  ) sram_data_pads (
+      .clk       (sram_domain_clk),
+      .reset     (sram_reset),
+      .drive_next(sram_dq_drive_next),
+      .out       (sram_dq_out),
+      .in        (sram_dq_in),
+      .pad       (sram_dq)
+  );
 
   sram_clock_out sram_clock (
       .clk(sram_domain_clk),

@@ -91,7 +91,7 @@ module tb_four_state;
   // Bus pulls
   // The pulls are switched off while the design drives its bus, because a
   // pull that stayed on would turn a Z from the design into a valid level.
-  assign (weak0, weak1) sram_dq  = dut.sram_dq_drive === 1'b1 ? 'z : '0;
+  assign (weak0, weak1) sram_dq  = &dut.sram_data_pads.driving === 1'b1 ? 'z : '0;
   assign (weak0, weak1) phy_mdio[0] = dut.mdio_drive[0] === 1'b1 ? 1'bz : 1'b1;
   assign (weak0, weak1) phy_mdio[1] = dut.mdio_drive[1] === 1'b1 ? 1'bz : 1'b1;
 
@@ -125,7 +125,7 @@ module tb_four_state;
   assign output_value[17] = phy_mdio;
 
   // An unknown drive enable counts as an unknown bus
-  assign output_driven = {|dut.mdio_drive, dut.sram_dq_drive, 16'hffff};
+  assign output_driven = {|dut.mdio_drive, |dut.sram_data_pads.driving, 16'hffff};
 
   // Domain resets
   string reset_name[RESETS] = '{

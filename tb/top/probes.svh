@@ -104,7 +104,9 @@
 `define TB_MDIO_DRIVE dut.mdio_drive
 `define TB_MDIO_OUT   dut.mdio_out
 
-// High while the FPGA drives sram_dq
-`define TB_SRAM_DQ_DRIVE dut.sram_dq_drive
+// High while the FPGA drives sram_dq, one bit per pad in the pad model
+`ifndef TB_SRAM_DQ_DRIVE
+`define TB_SRAM_DQ_DRIVE dut.sram_data_pads.driving
+`endif
 
 `endif

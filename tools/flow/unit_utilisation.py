@@ -52,6 +52,7 @@ MODULE_UNITS = {
     "sram_requester": "tables",
     "sram_sequencer": "tables",
     "sram_clock_out": "tables",
+    "tristate_pad": "tables",
     "rule_counters": "counters",
     "policers": "counters",
     "egress": "egress",
@@ -88,7 +89,7 @@ PATH_UNITS = [
 
 # Cell types
 COUNTED = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
-IGNORED = {"$_TBUF_", "DCCA", "EHXPLLL", "OSCG", "IDDRX1F", "ODDRX1F", "DELAYG"}
+IGNORED = {"$_TBUF_", "TRELLIS_IO", "DCCA", "EHXPLLL", "OSCG", "IDDRX1F", "ODDRX1F", "DELAYG"}
 
 # A 16 x 4 distributed RAM takes four LUTs of slices A and B, and its write
 # port (TRELLIS_RAMW) blocks both LUTs of slice C. nextpnr counts all six as

@@ -52,6 +52,11 @@ READ_SAMPLE_AFTER = 360.0
 READ_SAMPLE_BEFORE = 40.0
 TURNAROUND_RELEASE = 200.0
 
+# SRAM data pads, instantiated with their own names, each with its bus enable
+# in the tristate register of its I/O cell
+SRAM_DATA_PAD = re.compile(r"^sram_data_pads\.lane\[(\d+)\]\.buffer$")
+SRAM_DATA_PADS = 36
+
 # Pads whose registers must be in their I/O cells
 IO_REGISTER_PADS = re.compile(r"^(sram_(dq|addr)\[\d+\]|sram_(clk|ce_n|we_n)|spi_(sck|cs_n|mosi|miso)"
                               r"|phy_(mdc|mdio)\[\d\]|rgmii_(rxd|txd|rx_ctl|tx_ctl|txc)\[\d+\])$")
@@ -113,6 +118,7 @@ def device_figures(cells):
         "tin": io_path(cells, pio33, "PAD", "PADDI"),
         "input register": setup_hold(cells, "IOLOGIC:MODE=IREG", "DI"),
         "tristate 3.3 V": io_path(cells, pio33, "PADDT", "PAD"),
+        "tristate register": io_path(cells, "IOLOGIC:MODE=TSREG", "CLK", "IOLTO"),
         "tin 2.5 V": io_path(cells, pio25, "PAD", "PADDI"),
         "tristate 2.5 V": io_path(cells, pio25, "PADDT", "PAD"),
         "DDR input register": setup_hold(cells, "IOLOGIC:MODE=IDDRX1F", "DI"),
@@ -124,8 +130,18 @@ def device_figures(cells):
 
 # Routed enable paths from the SDF of a routed design
 
+def pad_name(instance):
+    """The port of a pad instance, or None."""
+    match = SRAM_DATA_PAD.match(instance)
+    if match:
+        return f"sram_dq[{match.group(1)}]"
+    if instance.endswith("$tr_io"):
+        return instance[:-len("$tr_io")]
+    return None
+
+
 def read_sdf(path):
-    """Return the interconnects around the enable inverters, the fabric cell delays and every instance."""
+    """Return the interconnects into the pads' tristate inputs, the fabric cell delays and every instance."""
     routes = {}
     cell_paths = {}
     instances = {}
@@ -144,7 +160,7 @@ def read_sdf(path):
                     instances[instance] = celltype
                     continue
                 if "INTERCONNECT" in line:
-                    if "invert_T" not in line:
+                    if "invert_T" not in line and "/IOLTO " not in line:
                         continue
                     match = INTERCONNECT_LINE.match(line)
                     if not match:
@@ -188,6 +204,25 @@ def enable_paths(sdf, prefix, tristate):
     return shortest, longest, count
 
 
+def register_enable_paths(sdf, figures):
+    """Clock to pad of the SRAM bus enable, from the tristate register of every data pad's I/O cell."""
+    shortest, longest, count = None, None, 0
+    for instance, kind in sdf["instances"].items():
+        if kind != "TRELLIS_IO" or not SRAM_DATA_PAD.match(instance):
+            continue
+        route = sdf["routes"].get(instance + "/IOLTO")
+        if route is None or route[0] != instance + "$IOL/IOLTO":
+            raise BudgetError(f"{pad_name(instance)}: bus enable not from the tristate register of its I/O cell")
+        low = figures["tristate register"][0] + route[1] + figures["tristate 3.3 V"][0]
+        high = figures["tristate register"][1] + route[2] + figures["tristate 3.3 V"][1]
+        shortest = low if shortest is None else min(shortest, low)
+        longest = high if longest is None else max(longest, high)
+        count += 1
+    if count != SRAM_DATA_PADS:
+        raise BudgetError(f"{count} SRAM data pads found, {SRAM_DATA_PADS} expected")
+    return shortest, longest, count
+
+
 def check_grade(sdf, figures, grade):
     """The LUT and flip-flop delays of the SDF must be those of the grade asked for."""
     for (instance, source, sink), delay in sdf["cells"].items():
@@ -205,12 +240,11 @@ def check_grade(sdf, figures, grade):
 
 def missing_io_registers(sdf):
     instances = sdf["instances"]
-    pads = [name[:-len("$tr_io")] for name, kind in instances.items()
-            if kind == "TRELLIS_IO" and name.endswith("$tr_io")]
-    register_pads = [pad for pad in pads if IO_REGISTER_PADS.match(pad)]
+    pads = {pad_name(name): name for name, kind in instances.items() if kind == "TRELLIS_IO"}
+    register_pads = [pad for pad in pads if pad is not None and IO_REGISTER_PADS.match(pad)]
     if not register_pads:
         raise BudgetError("no interface pad found in the SDF")
-    return sorted(pad for pad in register_pads if f"{pad}$tr_io$IOL" not in instances), len(register_pads)
+    return sorted(pad for pad in register_pads if f"{pads[pad]}$IOL" not in instances), len(register_pads)
 
 
 # Budgets
@@ -254,9 +288,9 @@ def budgets(figures, reference, sram_enable, mdio_enable):
         ("SRAM", "read data hold at the FPGA",
          tck[0] + 2 * FLIGHT + SRAM_DATA_HOLD + tin[0] - hold - MISMATCH_AND_SKEW),
         ("SRAM", "bus enable before write data",
-         PERIOD + half + tck[0] - sram_enable[1] - SRAM_SETUP - MISMATCH_AND_SKEW),
+         half + tck[0] - sram_enable[1] - SRAM_SETUP - MISMATCH_AND_SKEW),
         ("SRAM", "bus free, read then write, at the FPGA",
-         half + sram_enable[0] - tck[1] - 2 * FLIGHT - SRAM_DRIVE_OFF),
+         PERIOD + half + sram_enable[0] - tck[1] - 2 * FLIGHT - SRAM_DRIVE_OFF),
         ("SRAM", "bus free, write then read, at the SRAM",
          half + tck[0] + SRAM_DRIVE_ON - sram_enable[1]),
         ("SPI", "spi_mosi setup at the input register",
@@ -297,7 +331,7 @@ def main():
         figures = device_figures(cells)
         reference = device_figures(load_cells(arguments.database, "8")[0])
         print(f"io_budget: grade {arguments.speed}, cell delays from {path}")
-        for name in ("tck", "tq", "tin", "tristate 3.3 V", "tin 2.5 V", "tristate 2.5 V",
+        for name in ("tck", "tq", "tin", "tristate register", "tristate 3.3 V", "tin 2.5 V", "tristate 2.5 V",
                      "DDR output 2.5 V", "LUT", "flip-flop"):
             print(f"  {name:<20} {show_range(figures[name])}")
         for name in ("input register", "DDR input register"):
@@ -313,7 +347,7 @@ def main():
             missing, pads = missing_io_registers(sdf)
             for pad in missing:
                 failures.append(f"{sdf_path}: {pad} has no I/O logic")
-            sram = enable_paths(sdf, "sram_dq[", figures["tristate 3.3 V"])
+            sram = register_enable_paths(sdf, figures)
             mdio = enable_paths(sdf, "phy_mdio[", figures["tristate 2.5 V"])
             print(f"  {pads - len(missing)} of {pads} interface pads with I/O logic")
             print(f"  SRAM bus enable, {sram[2]} pads: {show_range(sram)}")

@@ -14,10 +14,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # Figures of the Trellis timing data, typed in from speed_7 and speed_8 (ns)
 GRADE_FIGURES = {
     "7": {"tck": (2.764, 3.298), "tq": (3.012, 3.542), "tin": (0.956, 1.055),
-          "input register": (0.378, 0.285), "tristate 3.3 V": (2.158, 2.783),
+          "input register": (0.378, 0.285), "tristate 3.3 V": (2.158, 2.783), "tristate register": (0.898, 0.898),
           "tin 2.5 V": (0.857, 0.940), "LUT": (0.176, 0.208), "flip-flop": (0.379, 0.460)},
     "8": {"tck": (2.558, 2.936), "tq": (2.837, 3.211), "tin": (0.921, 0.970),
-          "input register": (0.317, 0.258), "tristate 3.3 V": (2.113, 2.542),
+          "input register": (0.317, 0.258), "tristate 3.3 V": (2.113, 2.542), "tristate register": (0.763, 0.763),
           "tin 2.5 V": (0.826, 0.876), "LUT": (0.153, 0.180), "flip-flop": (0.329, 0.395)},
 }
 
@@ -33,21 +33,32 @@ def picoseconds(pair):
     return f"({low}:{(low + high) // 2}:{high})"
 
 
-def make_sdf(grade, register_routes, pads=None, drop_io_logic=None):
-    """A routed design in nextpnr's SDF form with one SRAM enable register and one MDIO enable register."""
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]").replace("$", "\\$")
+
+
+def data_pad(index):
+    return f"sram_data_pads.lane[{index}].buffer"
+
+
+def make_sdf(grade, mdio_route, data_pads=36, pad_route=(0.05, 0.05), fabric_enable=None, drop_io_logic=None):
+    """A routed design in nextpnr's SDF form: SRAM data pads with their enables in the I/O cells, one SRAM
+    address pad, and one MDIO pad with a fabric enable register."""
     figures = GRADE_FIGURES[grade]
-    pads = pads or ["sram_dq[0]", "sram_dq[1]", "sram_addr[0]", "phy_mdio[0]"]
     lines = ['(DELAYFILE', '  (SDFVERSION "3.0")', '  (CELL', '    (CELLTYPE "top")', '    (INSTANCE )',
              '    (DELAY', '      (ABSOLUTE']
-    enabled = [pad for pad in pads if pad.startswith(("sram_dq", "phy_mdio"))]
-    for pad, route in zip(enabled, register_routes):
-        escaped = pad.replace("[", "\\[").replace("]", "\\]")
-        register = ("flow_memory.sequencer.drive_register_TRELLIS_FF_Q" if pad.startswith("sram")
-                    else "host.management\\[0\\].master.mdio_drive_TRELLIS_FF_Q")
-        lines.append(f"        (INTERCONNECT {register}/Q {escaped}\\$tr_io\\$invert_T/A "
-                     f"{picoseconds(route)} {picoseconds(route)})")
-        lines.append(f"        (INTERCONNECT {escaped}\\$tr_io\\$invert_T/F {escaped}\\$tr_io/T "
+    register = "host.management\\[0\\].master.mdio_drive_TRELLIS_FF_Q"
+    fabric = ["phy_mdio[0]$tr_io"] + ([data_pad(fabric_enable)] if fabric_enable is not None else [])
+    for pad in fabric:
+        lines.append(f"        (INTERCONNECT {register}/Q {escape(pad)}\\$invert_T/A "
+                     f"{picoseconds(mdio_route)} {picoseconds(mdio_route)})")
+        lines.append(f"        (INTERCONNECT {escape(pad)}\\$invert_T/F {escape(pad)}/T "
                      f"{picoseconds((0.5, 0.7))} {picoseconds((0.5, 0.7))})")
+    for index in range(data_pads):
+        if index != fabric_enable:
+            pad = escape(data_pad(index))
+            lines.append(f"        (INTERCONNECT {pad}\\$IOL/IOLTO {pad}/IOLTO "
+                         f"{picoseconds(pad_route)} {picoseconds(pad_route)})")
     lines += ['      )', '    )', '  )']
 
     def cell(kind, instance, paths=()):
@@ -59,16 +70,14 @@ def make_sdf(grade, register_routes, pads=None, drop_io_logic=None):
             lines.extend(['      )', '    )'])
         lines.append('    )')
 
-    cell("TRELLIS_FF", "flow_memory.sequencer.drive_register_TRELLIS_FF_Q", [("CLK", "Q", figures["flip-flop"])])
-    cell("TRELLIS_FF", "host.management\\[0\\].master.mdio_drive_TRELLIS_FF_Q",
-         [("CLK", "Q", figures["flip-flop"])])
+    cell("TRELLIS_FF", register, [("CLK", "Q", figures["flip-flop"])])
+    pads = [data_pad(index) for index in range(data_pads)] + ["sram_addr[0]$tr_io", "phy_mdio[0]$tr_io"]
     for pad in pads:
-        escaped = pad.replace("[", "\\[").replace("]", "\\]")
-        cell("TRELLIS_IO", f"{escaped}\\$tr_io")
+        cell("TRELLIS_IO", escape(pad))
         if pad != drop_io_logic:
-            cell("SIOLOGIC", f"{escaped}\\$tr_io\\$IOL", [("CLK", "INFF", (0.5, 0.5))])
-        if pad in enabled:
-            cell("TRELLIS_COMB", f"{escaped}\\$tr_io\\$invert_T", [("A", "F", figures["LUT"])])
+            cell("SIOLOGIC", escape(pad) + "\\$IOL", [("CLK", "INFF", (0.5, 0.5))])
+        if pad in fabric:
+            cell("TRELLIS_COMB", escape(pad) + "\\$invert_T", [("A", "F", figures["LUT"])])
     lines.append(')')
     return "\n".join(lines) + "\n"
 
@@ -125,15 +134,27 @@ def main():
         print("test_io_budget: enable paths and grade check on small SDFs")
         good_path = os.path.join(scratch, "good_7.sdf")
         with open(good_path, "w") as handle:
-            handle.write(make_sdf("7", [(0.3, 0.4), (1.0, 1.5), (0.6, 0.8)]))
+            handle.write(make_sdf("7", (0.6, 0.8)))
         sdf = budget.read_sdf(good_path)
         grade_7 = budget.device_figures(budget.load_cells(budget.DEFAULT_DATABASE, "7")[0])
-        shortest, longest, count = budget.enable_paths(sdf, "sram_dq[", grade_7["tristate 3.3 V"])
-        expected_low = 0.379 + 0.3 + 0.176 + 0.5 + 2.158
-        expected_high = 0.460 + 1.5 + 0.208 + 0.7 + 2.783
-        expect("SRAM enable over both pads",
-               count == 2 and abs(shortest - expected_low) < 0.002 and abs(longest - expected_high) < 0.002,
+        shortest, longest, count = budget.register_enable_paths(sdf, grade_7)
+        expected_low = 0.898 + 0.05 + 2.158
+        expected_high = 0.898 + 0.05 + 2.783
+        expect("SRAM enable over every data pad",
+               count == 36 and abs(shortest - expected_low) < 0.002 and abs(longest - expected_high) < 0.002,
                f"{count} pads, {shortest:.3f} to {longest:.3f} ns")
+        shortest, longest, count = budget.enable_paths(sdf, "phy_mdio[", grade_7["tristate 2.5 V"])
+        expect("MDIO enable through its inverter", count == 1, f"{count} pads")
+        for name, arguments, message in (
+                ("data pad with a fabric enable refused", {"fabric_enable": 7}, "sram_dq[7]: bus enable not from"),
+                ("missing data pads refused", {"data_pads": 35}, "35 SRAM data pads found")):
+            with open(os.path.join(scratch, "bad.sdf"), "w") as handle:
+                handle.write(make_sdf("7", (0.6, 0.8), **arguments))
+            try:
+                budget.register_enable_paths(budget.read_sdf(os.path.join(scratch, "bad.sdf")), grade_7)
+                expect(name, False, "accepted")
+            except budget.BudgetError as error:
+                expect(name, message in str(error), str(error))
         try:
             budget.check_grade(sdf, grade_7, "7")
             expect("grade-7 SDF accepted for grade 7", True)
@@ -148,9 +169,9 @@ def main():
         expect("every I/O register pad has I/O logic", budget.missing_io_registers(sdf)[0] == [])
         bare_path = os.path.join(scratch, "bare.sdf")
         with open(bare_path, "w") as handle:
-            handle.write(make_sdf("7", [(0.3, 0.4), (1.0, 1.5), (0.6, 0.8)], drop_io_logic="sram_addr[0]"))
+            handle.write(make_sdf("7", (0.6, 0.8), drop_io_logic=data_pad(5)))
         expect("pad without I/O logic reported",
-               budget.missing_io_registers(budget.read_sdf(bare_path))[0] == ["sram_addr[0]"])
+               budget.missing_io_registers(budget.read_sdf(bare_path))[0] == ["sram_dq[5]"])
 
         # Run the script end to end
         print("test_io_budget: the script on a good and a late enable")
@@ -160,7 +181,7 @@ def main():
         expect("good design passes", run.returncode == 0 and "0 failed" in run.stdout, run.stdout[-400:])
         late_path = os.path.join(scratch, "late_7.sdf")
         with open(late_path, "w") as handle:
-            handle.write(make_sdf("7", [(0.3, 0.4), (5.0, 6.5), (0.6, 0.8)]))
+            handle.write(make_sdf("7", (0.6, 0.8), pad_route=(5.0, 6.5)))
         run = subprocess.run([sys.executable, script, "--speed", "7", "--sdf", late_path],
                              capture_output=True, text=True)
         expect("late bus enable fails the write-then-read turnaround",

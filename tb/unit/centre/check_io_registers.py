@@ -6,8 +6,9 @@ import json
 import sys
 
 # 19 address bits, CE_n, WE_n and 36 data bits leave from output registers,
-# 36 data bits arrive in input registers, and the clock leaves from an ODDRX1F.
-EXPECTED = {"output": 57, "input": 36, "oddr": 1}
+# 36 data bits arrive in input registers, the 36 data pads take their enables
+# from tristate registers, and the clock leaves from an ODDRX1F.
+EXPECTED = {"output": 57, "input": 36, "tristate": 36, "oddr": 1}
 
 
 def count_io_registers(path):
@@ -52,7 +53,6 @@ def main():
         else:
             failed += 1
             print(f"FAIL: {kind} registers in I/O cells: {found}, expected {expected}")
-    print(f"tristate registers in I/O cells: {counts['tristate']}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

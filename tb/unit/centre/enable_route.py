@@ -1,22 +1,24 @@
 # Bus enable route delays
 
-# Run by nextpnr --post-route. The data bus enable is a fabric register, and
-# nextpnr inserts one inverter LUT per pad in front of the PIO's T input.
+# Run by nextpnr --post-route. The data bus enable is registered in the
+# tristate register of each data pad's I/O cell, so its one fabric route is
+# the route into those registers.
 enable_delays = []
-inverter_delays = []
+pads_from_register = 0
+pads_from_fabric = 0
 
 for name, net in ctx.nets:
-    driver = net.driver.cell
-    if driver is None:
-        continue
-    if "drive_register" in driver.name and net.driver.port == "Q":
-        for user in net.users:
+    for user in net.users:
+        if user.port == "TSDATA0":
             enable_delays.append(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)))
-    if "sram_dq" in driver.name and "invert_T" in driver.name:
-        for user in net.users:
-            inverter_delays.append(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)))
+        if str(user.cell.type) == "TRELLIS_IO" and str(user.port) == "IOLTO":
+            pads_from_register += 1
+        if str(user.cell.type) == "TRELLIS_IO" and str(user.port) == "T":
+            pads_from_fabric += 1
 
-print("enable route to the inverters: %d sinks, %.2f to %.2f ns"
-      % (len(enable_delays), min(enable_delays), max(enable_delays)))
-print("inverter route to the pads: %d sinks, %.2f to %.2f ns"
-      % (len(inverter_delays), min(inverter_delays), max(inverter_delays)))
+if enable_delays:
+    print("enable route to the tristate registers: %d sinks, %.2f to %.2f ns"
+          % (len(enable_delays), min(enable_delays), max(enable_delays)))
+else:
+    print("enable route to the tristate registers: no sink found")
+print("pad enables from the I/O cell: %d, from the fabric: %d" % (pads_from_register, pads_from_fabric))

@@ -76,7 +76,8 @@ module sram_pin_harness #(
   logic [31:0] response_data;
   logic        response_error;
   logic [35:0] dq_out;
-  logic        dq_drive;
+  logic [35:0] dq_in;
+  logic        dq_drive_next;
   logic        drain_done;
   logic        clear_busy;
   logic        engine_drain_done;
@@ -107,8 +108,8 @@ module sram_pin_harness #(
       .response_error      (response_error),
       .sram_addr           (sram_addr),
       .sram_dq_out         (dq_out),
-      .sram_dq_drive       (dq_drive),
-      .sram_dq_in          (sram_dq),
+      .sram_dq_drive_next  (dq_drive_next),
+      .sram_dq_in          (dq_in),
       .sram_bw_n           (sram_bw_n),
       .sram_ce_n           (sram_ce_n),
       .sram_we_n           (sram_we_n),
@@ -116,7 +117,16 @@ module sram_pin_harness #(
       .sram_oe_n           (sram_oe_n)
   );
 
-  assign sram_dq = dq_drive ? dq_out : 'z;
+  tristate_pad #(
+      .WIDTH(36)
+  ) data_pads (
+      .clk       (sram_domain_clk),
+      .reset     (sram_reset),
+      .drive_next(dq_drive_next),
+      .out       (dq_out),
+      .in        (dq_in),
+      .pad       (sram_dq)
+  );
 
   // Fold the responses into one pin so nothing is trimmed
   always_ff @(posedge sram_domain_clk) begin

@@ -44,7 +44,8 @@ module tb_sram_controller;
 
   logic [18:0] sram_addr;
   logic [35:0] sram_dq_out;
-  logic        sram_dq_drive;
+  logic [35:0] sram_dq_in;
+  logic        sram_dq_drive_next;
   logic [3:0]  sram_bw_n;
   logic        sram_ce_n;
   logic        sram_we_n;
@@ -79,8 +80,8 @@ module tb_sram_controller;
       .host_request_valid  (1'b0),
       .sram_addr           (sram_addr),
       .sram_dq_out         (sram_dq_out),
-      .sram_dq_drive       (sram_dq_drive),
-      .sram_dq_in          (sram_dq),
+      .sram_dq_drive_next  (sram_dq_drive_next),
+      .sram_dq_in          (sram_dq_in),
       .sram_bw_n           (sram_bw_n),
       .sram_ce_n           (sram_ce_n),
       .sram_we_n           (sram_we_n),
@@ -89,7 +90,16 @@ module tb_sram_controller;
   );
 
   // SRAM at the pins
-  assign sram_dq = sram_dq_drive ? sram_dq_out : 'z;
+  tristate_pad #(
+      .WIDTH(36)
+  ) data_pads (
+      .clk       (sram_clk),
+      .reset     (sram_reset),
+      .drive_next(sram_dq_drive_next),
+      .out       (sram_dq_out),
+      .in        (sram_dq_in),
+      .pad       (sram_dq)
+  );
 
   sram_clock_out clock_out (
       .clk(sram_clk),
@@ -105,7 +115,7 @@ module tb_sram_controller;
       .we_n      (sram_we_n),
       .adv_ld_n  (sram_adv_ld_n),
       .oe_n      (sram_oe_n),
-      .fpga_drive(sram_dq_drive),
+      .fpga_drive(|data_pads.driving),
       .checking  (!sram_reset)
   );
 
