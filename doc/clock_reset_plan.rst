@@ -324,6 +324,10 @@ three cycles. This takes well under 16 cycles, so a timeout of 64 cycles
 stuck. A drain once started always ends in a reset, even if the request falls
 meanwhile. The SRAM domain skips the drain only at power-up, before it has run.
 
+The controller takes sram_reset through a registered copy beside it, so it
+enters and leaves reset one sram_clk cycle after sram_reset. The drain has
+ended by then, and the power-up clear is latched against the same copy.
+
 Lock loss and board reset
 -------------------------
 

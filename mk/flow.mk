@@ -109,6 +109,8 @@ pnr: synth
 	        --sdf $(PNR_DIR)/kenema_acl.sdf -l $(PNR_DIR)/nextpnr.log && \
 	    python3 $(FLOW)/stamp.py write $(PNR_DIR)/pnr.stamp --key "$(PNR_KEY)" $(SYNTH_JSON) $(LPF) $(if $(PNR_REGIONS),$(FLOW)/regions.py); \
 	fi
+	python3 $(FLOW)/path_report.py $(SYNTH_JSON) $(PNR_DIR)/kenema_acl.sdf $(PNR_DIR)/nextpnr.log \
+	    $(PNR_DIR)/report.json --top 50 --output $(PNR_DIR)/paths.txt
 	python3 $(FLOW)/timing_summary.py $(PNR_DIR)/report.json $(PNR_DIR)/nextpnr.log
 	python3 $(FLOW)/hold_check.py $(PNR_DIR)/nextpnr.log
 	python3 $(FLOW)/cdc_check.py $(SYNTH_JSON) --sdf $(PNR_DIR)/kenema_acl.sdf --log $(PNR_DIR)/nextpnr.log \

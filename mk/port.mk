@@ -23,9 +23,12 @@ test-port: $(PORT_BUILD)/port_tb/Vport_tb
 
 # Out of context: one link's two buffers, dispatch and two egress units
 # The target is a third above core_clk, three seeds side by side.
+# PORT_OOC_SPEED=7 places the same netlist on grade 7, into its own folder.
 PORT_OOC_FREQUENCY ?= 167
 PORT_OOC_SEEDS     ?= 1 2 3
+PORT_OOC_SPEED     ?= 8
 PORT_OOC           := $(PORT_BUILD)/ooc
+PORT_OOC_RUN       := $(PORT_OOC)$(if $(filter 8,$(PORT_OOC_SPEED)),,/grade$(PORT_OOC_SPEED))
 
 $(PORT_OOC)/port_pair.json: $(PORT_RTL)
 	@mkdir -p $(PORT_OOC)
@@ -39,11 +42,12 @@ $(PORT_OOC)/port_pair.json: $(PORT_RTL)
 	python3 tools/flow/check_latches.py $(PORT_OOC)/yosys.log
 
 ooc-port: $(PORT_OOC)/port_pair.json
-	@rm -f $(PORT_OOC)/nextpnr-*.log
+	@mkdir -p $(PORT_OOC_RUN)
+	@rm -f $(PORT_OOC_RUN)/nextpnr-*.log
 	@for seed in $(PORT_OOC_SEEDS); do \
-	  echo "ooc-port: nextpnr grade 8 seed $$seed at $(PORT_OOC_FREQUENCY) MHz"; \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq $(PORT_OOC_FREQUENCY) \
-	    --seed $$seed --json $< -l $(PORT_OOC)/nextpnr-$$seed.log \
-	    --report $(PORT_OOC)/report-$$seed.json > /dev/null 2>&1 & \
+	  echo "ooc-port: nextpnr grade $(PORT_OOC_SPEED) seed $$seed at $(PORT_OOC_FREQUENCY) MHz"; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed $(PORT_OOC_SPEED) --out-of-context --freq $(PORT_OOC_FREQUENCY) \
+	    --seed $$seed --json $< -l $(PORT_OOC_RUN)/nextpnr-$$seed.log \
+	    --report $(PORT_OOC_RUN)/report-$$seed.json > /dev/null 2>&1 & \
 	done; wait
-	python3 tools/flow/ooc_summary.py $(PORT_OOC) $(PORT_OOC_FREQUENCY) $(PORT_OOC_SEEDS)
+	python3 tools/flow/ooc_summary.py $(PORT_OOC_RUN) $(PORT_OOC_FREQUENCY) $(PORT_OOC_SEEDS)

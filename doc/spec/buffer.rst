@@ -24,7 +24,10 @@ from the release pointer of egress. Once a word does not fit, the rest of the
 frame is discarded. A good frame that lost a word is counted in
 ``overflow_drops``, and frames with any other status are discarded without a
 count because the MAC counts them. A good frame whose word count disagrees
-with its length is also discarded, which the MAC never causes.
+with its length is also discarded, which the MAC never causes. The MAC makes
+that test itself and reports it with frame_end (frame_length_agrees), so the
+ring's write enable follows registers only. The simulation model of the ring
+checks the MAC's result against its own word count on every frame.
 
 A frame of L bytes takes 1 + ceil(L / 4) words, so the ring holds 240 frames
 of 64 bytes or 10 frames of 1,526 bytes.
@@ -97,6 +100,21 @@ a frame waits for at most one frame of the other port. Its descriptor is
 therefore sent within 2 + 42 + 42 = 86 cycles (0.69 µs) of frame_end. Note
 that this is more than the 0.30 µs of the latency budget for the header copy
 step, which a single frame of 64 bytes meets with 25 cycles (0.20 µs).
+
+Three parts of dispatch are registered for grade 7, and none of them adds a
+cycle to a frame, so the figures above and the latency budget stand:
+
+* The choice of the next frame is made in the settling cycle that dispatch
+  spends in IDLE after each frame. The port tests and the round-robin pick are
+  registered there, and the start cycle only applies the engine gate, so a
+  frame starts in the same cycle as before.
+* Each IPv4 header word is added into the header sum a cycle after its slot
+  word. A header that fits its frame is followed by at least the four FCS
+  bytes, so its last word comes at least one slot word before the frame's last
+  and the sum is complete when the descriptor is formed. The simulation model
+  of dispatch checks this on every descriptor.
+* Fault verdicts, sweeps and stale verdicts reach their counters one cycle
+  after the check.
 
 Bypass
 ~~~~~~
@@ -210,9 +228,10 @@ indexed by the ingress port, transmit signals by the port that sends, so
      - in
      - 1
      - No engine context is busy, synchronized to core_clk
-   * - frame_word_valid, frame_word, frame_end, frame_status, frame_length
+   * - frame_word_valid, frame_word, frame_end, frame_status, frame_length,
+       frame_length_agrees
      - in
-     - 2 x (1, 32, 1, 3, 11)
+     - 2 x (1, 32, 1, 3, 11, 1)
      - Stream from mac_receive
    * - header_write, header_address, header_data
      - out

@@ -14,9 +14,10 @@ Every synchronizer stage is named ``stage1``, ``stage2``, ``up_stages``,
 ``ack_stages`` or ``*_gray_stages`` and carries the attributes ``async_reg``
 and ``keep``. yosys keeps them on the packed stages but drops them from the
 unpacked ``*_gray_stages`` arrays, and ``keep`` does not stop it from merging
-two synchronizers of the same signal. The four ``engine_state`` chains of
-``engine_reset`` are one chain in the netlist, which is harmless because every
-link then sees the same value. Neither tool treats the stages specially otherwise, so
+two synchronizers of the same signal. Each ``engine_state`` chain therefore
+takes its link's own reset copy (``reset_copy[n].engine_running``), because
+chains of ``engine_reset`` itself became one chain whose output crossed the die
+to every dispatch. Neither tool treats the stages specially otherwise, so
 the flow must bound every path that ends at a first stage. The bound used in this section is that such a path is shorter
 than one period of the receiving clock, and that bits launched at one edge
 arrive within one period of each other.
@@ -522,16 +523,9 @@ doc/spec/cdc.rst``.
      - Reset handshake
      - direct
    * - ``link[n].engine_state.stage1``
-     - ``link[n].engine_idle_source``
+     - ``link[n].engine_idle_source, reset_copy[n].engine_running``
      - engine_clk to core_clk
-     - 3
-     - 1
-     - Two-flop synchronizer
-     - direct
-   * - ``link[n].engine_state.stage1``
-     - ``clocks.engine_domain.running, link[n].engine_idle_source``
-     - engine_clk to core_clk
-     - 1
+     - 4
      - 2
      - Two-flop synchronizer
      - one-input LUT
@@ -836,6 +830,13 @@ doc/spec/cdc.rst``.
      - 1
      - Two-flop synchronizer
      - direct
+   * - ``power_up_sync.stage1``
+     - ``clocks.first_start``
+     - osc_clk to sram_clk
+     - 1
+     - 1
+     - Two-flop synchronizer
+     - direct
    * - ``clocks.reference_monitor.toggle_sync``
      - ``clocks.reference_monitor.toggle``
      - ref_clk to osc_clk
@@ -948,6 +949,13 @@ doc/spec/cdc.rst``.
      - 3
      - Two-flop synchronizer
      - one-input LUT
+   * - ``host_status.stage1``
+     - ``flow_memory.sequencer.clearing``
+     - sram_clk to host_clk
+     - 1
+     - 1
+     - Two-flop synchronizer
+     - direct
 
 .. End of the generated crossing table
 

@@ -186,7 +186,11 @@ reset clears the queues, the pipeline, ecc_double_index, ecc_single_count and
 update_overflow. Updates in the queues or the pipeline are lost, and a write
 in its last cycle is not made. The counters keep their values, because the
 unit is not reset by a core or engine reset (design review row T8). While
-reset is 1, host_ready is 0 and nothing is done. An update or host operation
+reset is 1, host_ready is 0 and nothing is done. reset gates host_ready alone
+and not the round-robin choice, because its copy sits far from the unit and
+through the choice it reached the issue register and every queue count. A
+choice made while reset is 1 is discarded, since every register that takes it
+is reset in that cycle. An update or host operation
 in the first cycle after reset is taken.
 
 Policers
@@ -265,17 +269,19 @@ responses to one engine stay in request order and never collide.
    * - 0
      - Request accepted, its fields registered
    * - 1
-     - shift, burst and stamp read, interval formed, stamp written. credit
-       read, or taken from the slot ahead when that slot writes the same
-       policer.
+     - shift, burst and stamp read, interval formed. stamp and credit read, or
+       taken from the slot ahead when that slot writes the same policer.
    * - 2
-     - Refill, outcome and credit formed, credit written
+     - Refill, outcome and credit formed, stamp and credit written
    * - 3
      - table_response_valid of the engine, and the trace of the update
 
-Because stamp is written in cycle 1 and credit is passed on from cycle 2 to
-the slot behind, a request to the same policer in the next cycle sees the
-previous update.
+Because stamp and credit are both passed on from cycle 2 to the slot behind,
+a request to the same policer in the next cycle sees the previous update.
+The stamp is written in cycle 2, from registers, because in cycle 1 the
+subtraction that decides the write drove the write enables of the stamp RAM
+and of sixteen written flags across the centre, which was among the longest
+engine_clk paths. The response still comes three cycles after acceptance.
 
 A host access to the policers (policer_host_valid) takes the lookup stage for
 one cycle like a table host access, so no engine is granted in that cycle. It
@@ -283,7 +289,7 @@ reads or writes the field at policer_host_address, where bits 5:2 are the
 policer and bits 1:0 the field (0 shift, 1 burst, 2 credit, 3 stamp).
 policer_host_done pulses three cycles later, with the field on
 policer_host_read_data for a read and zero for a write. A host write of shift,
-burst or stamp is applied in cycle 1 and a write of credit in cycle 2, so
+burst is applied in cycle 1 and a write of stamp or credit in cycle 2, so
 every access is applied in acceptance order. You must not drive
 policer_host_valid in the same cycle as host_write or host_read.
 

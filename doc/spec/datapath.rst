@@ -12,8 +12,9 @@ MAC to packet buffer
 
 One stream per port in core_clk, with no ready. mac_receive presents
 frame_word_valid with a 32-bit big-endian data word, then one frame_end pulse
-with frame_status (3 bits) and frame_length (11 bits). Status 0 is good. The
-packet buffer stores only good frames. A frame that does not fit in the ring
+with frame_status (3 bits), frame_length (11 bits) and frame_length_agrees,
+which is 1 when the length matches the data words. Status 0 is good. The
+packet buffer stores only good frames whose length agrees. A frame that does not fit in the ring
 is discarded and counted as a buffer overflow drop. Frames that are discarded
 here never reach dispatch.
 

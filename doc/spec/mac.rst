@@ -77,6 +77,14 @@ the stream below, so it never holds the FIFO back. A frame's words come out
 at most one per cycle, then frame_end. From the last FCS byte at the pins to
 frame_end the testbench measures at most 100 ns with both clocks at 125 MHz.
 
+With frame_end the core side also gives frame_length_agrees, the packet
+buffer's test that the length matches the data words passed on. A frame of W
+data words agrees when ceil(L / 4) = W, with W counted modulo 512. The core
+side makes the test on the status word, a cycle before frame_end, so it costs
+no cycle of latency. The buffer used to make it in the frame_end cycle, where
+the length register, two equality tests and the ring write enable were the
+longest core_clk path. An aborted frame never agrees.
+
 Frames are dropped whole at the write side. At the first byte of a frame the
 framer checks that the FIFO has room for the largest stored frame and its
 status word (383 words), and a frame that meets a full or closed FIFO at any
@@ -139,6 +147,11 @@ open is simply lost, as the resets section states.
      - 3, 11
      - core_clk
      - Valid with frame_end
+   * - frame_length_agrees
+     - out
+     - 1
+     - core_clk
+     - Valid with frame_end, 1 when frame_length matches the data words
    * - fifo_drop
      - out
      - 1

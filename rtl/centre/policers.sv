@@ -75,10 +75,30 @@ module policers (
   assign field = host_address[1:0];
   assign host_store = host_valid && host_write && !reset;
 
+  // Stamp writes wait a stage
+  // A stamp is stored in stage 2, from registers, because the subtraction that
+  // decides it fed the write enables of the RAM and of sixteen written flags
+  // across the centre. A policer read in the cycle that stage 2 writes it
+  // takes the stamp from stage 2.
+  logic        update;
+  logic        stamp_write;
+  logic        stamp_flag_write;
+  logic        stamp_from_request;
+  logic        stamp_from_host;
+  logic [31:0] stamp_value;
+  logic        stamp_forward;
+  logic [3:0]  update_index;
+  logic [31:0] update_stamp;
+  logic [31:0] held_data;
+
+  assign stamp_write   = stamp_from_request || stamp_from_host;
+  assign stamp_value   = stamp_from_request ? update_stamp : held_data;
+  assign stamp_forward = stamp_write && update_index == index;
+
   assign shift = shift_memory[index];
   assign burst = burst_memory[index];
-  assign stored_stamp = stamp_memory[index];
-  assign stamp_known = stamp_written[index];
+  assign stored_stamp = stamp_forward ? stamp_value : stamp_memory[index];
+  assign stamp_known = (stamp_flag_write && update_index == index) || stamp_written[index];
 
   // Apply the written flag after the subtraction, where its multiplexer is
   // off the critical path.
@@ -87,19 +107,16 @@ module policers (
   assign older = interval[31];
 
   always_ff @(posedge clk) begin
-    if (request_valid && !older && !reset) stamp_memory[index] <= request_stamp;
-    else if (host_store && field == STAMP) stamp_memory[index] <= host_write_data;
+    if (stamp_write) stamp_memory[update_index] <= stamp_value;
     if (host_store && field == SHIFT) shift_memory[index] <= host_write_data[4:0];
     if (host_store && field == BURST) burst_memory[index] <= host_write_data;
   end
 
   // Read the credit here and take it from the slot ahead when that slot
   // writes the same policer, so stage 2 starts from a register.
-  logic        update;
   logic        host_access;
   logic        host_read;
   logic        host_credit_field;
-  logic [3:0]  update_index;
   logic        credit_store;
   logic [31:0] stored_credit;
   logic [31:0] next_credit;
@@ -117,8 +134,6 @@ module policers (
   logic        burst_enough;
   logic [31:0] burst_left;
   logic [31:0] held_value;
-  logic [31:0] held_data;
-  logic [31:0] update_stamp;
   logic [10:0] update_length;
   logic [1:0]  update_engine;
   logic        update_port;
@@ -127,6 +142,9 @@ module policers (
   always_ff @(posedge clk) begin
     if (reset) begin
       update            <= 1'b0;
+      stamp_from_request <= 1'b0;
+      stamp_from_host   <= 1'b0;
+      stamp_flag_write  <= 1'b0;
       host_access       <= 1'b0;
       host_read         <= 1'b0;
       host_credit_field <= 1'b0;
@@ -148,6 +166,9 @@ module policers (
       update_seq        <= '0;
     end else begin
       update            <= request_valid;
+      stamp_from_request <= request_valid && !older;
+      stamp_from_host   <= host_store && field == STAMP;
+      stamp_flag_write  <= !stamp_reset && ((request_valid && !older) || (host_store && field == STAMP));
       host_access       <= host_valid;
       host_read         <= host_valid && !host_write;
       host_credit_field <= host_valid && field == CREDIT;
@@ -223,9 +244,9 @@ module policers (
     if (stamp_reset) begin
       stamp_written  <= '0;
       credit_written <= '0;
-    end else if (!reset) begin
-      if ((request_valid && !older) || (host_store && field == STAMP)) stamp_written[index] <= 1'b1;
-      if (credit_store) credit_written[update_index] <= 1'b1;
+    end else begin
+      if (stamp_flag_write) stamp_written[update_index] <= 1'b1;
+      if (credit_store && !reset) credit_written[update_index] <= 1'b1;
     end
   end
 

@@ -177,29 +177,37 @@ module rule_counters (
   logic [4:0] request;
   logic [4:0] grant;
   logic [2:0] chosen;
-  logic [2:0] last_chosen;
   logic       chosen_any;
+  logic [4:0] after_last;
+  logic [4:0] ahead;
+  logic [4:0] candidates;
 
-  assign request = {host_valid && !reset, queue_waiting};
+  // Keep the reset out of the choice and gate only the host handshake with
+  // it. The reset crosses the die from its copy, and through the choice it
+  // reached the issue register and every queue count. Whatever is chosen in a
+  // reset cycle is discarded, because every register that takes the choice is
+  // reset in that cycle too.
+  assign request = {host_valid, queue_waiting};
+
+  // Take the lowest requester above the one served last, else the lowest of
+  // all. after_last holds the requesters numbered above the last one served,
+  // so the rotation needs no modulo-5 arithmetic in the cycle.
+  assign ahead      = request & after_last;
+  assign candidates = ahead != '0 ? ahead : request;
+  assign chosen_any = request != '0;
+
+  always_comb
+    for (int requester = 0; requester < 5; requester++)
+      grant[requester] = candidates[requester] && (candidates & ((5'b1 << requester) - 5'b1)) == '0;
 
   always_comb begin
-    logic [3:0] candidate;
-    grant = '0;
     chosen = '0;
-    chosen_any = 1'b0;
-    for (int step = 1; step <= 5; step++) begin
-      candidate = {1'b0, last_chosen} + 4'(step);
-      if (candidate >= 4'd5) candidate = candidate - 4'd5;
-      if (!chosen_any && request[3'(candidate)]) begin
-        chosen = 3'(candidate);
-        chosen_any = 1'b1;
-      end
-    end
-    if (chosen_any) grant[chosen] = 1'b1;
+    for (int requester = 0; requester < 5; requester++)
+      if (grant[requester]) chosen = 3'(requester);
   end
 
   assign queue_pop  = grant[3:0];
-  assign host_ready = grant[4];
+  assign host_ready = grant[4] && !reset;
 
   // Issue the chosen operation
   operation_t issue;
@@ -210,14 +218,17 @@ module rule_counters (
   operation_t write_stage;
   logic [21:0] chosen_head;
 
-  assign chosen_head = queue_head[chosen[1:0]];
+  // Select the head from the one-hot grant. Queue 0 stands for no queue, as
+  // chosen does.
+  assign chosen_head = ({22{grant[3:1] == '0}} & queue_head[0]) | ({22{grant[1]}} & queue_head[1]) |
+                       ({22{grant[2]}} & queue_head[2]) | ({22{grant[3]}} & queue_head[3]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_chosen <= '0;
+      after_last  <= 5'b11110;
       issue       <= '0;
     end else begin
-      if (chosen_any) last_chosen <= chosen;
+      if (chosen_any) after_last <= 5'b11110 << chosen;
       issue.valid <= chosen_any;
       issue.host  <= grant[4];
       if (grant[4]) begin

@@ -15,6 +15,7 @@ module mac_receive
     output logic        frame_end,
     output logic [ 2:0] frame_status,
     output logic [10:0] frame_length,
+    output logic        frame_length_agrees,
     output logic        fifo_drop
 );
 
@@ -113,18 +114,32 @@ module mac_receive
 
   stream_state_t stream_state;
   logic [10:0]   stream_bytes;
+  logic [8:0]    stream_words;
+  logic [8:0]    stream_words_before;
   logic          present_before;
+  logic          length_agrees;
+
+  // Test the length against the words sent, a cycle ahead of frame_end
+  // A frame of W words is complete when its length lies in 4W-3 to 4W. The
+  // packet buffer used to make this test on frame_end itself, which put the
+  // length register, two equality tests and the ring write enable in one
+  // core_clk cycle. The counts wrap at 512 as the buffer's did.
+  assign length_agrees = word[1:0] != 2'b00 ? word[10:2] == stream_words_before :
+                                              word[10:2] == stream_words;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       stream_state     <= STREAM_IDLE;
       stream_bytes     <= '0;
+      stream_words     <= '0;
+      stream_words_before <= '0;
       present_before   <= 1'b0;
       frame_word_valid <= 1'b0;
       frame_word       <= '0;
       frame_end        <= 1'b0;
       frame_status     <= '0;
       frame_length     <= '0;
+      frame_length_agrees <= 1'b0;
     end else begin
       present_before   <= rx_clock_present;
       frame_word_valid <= 1'b0;
@@ -132,17 +147,21 @@ module mac_receive
 
       case (stream_state)
         STREAM_IDLE: begin
-          stream_bytes <= '0;
+          stream_bytes        <= '0;
+          stream_words        <= '0;
+          stream_words_before <= '0;
           if (word_valid && !rx_clock_present) begin
             if (!word[35]) stream_state <= STREAM_DISCARD;
           end else if (word_valid && word[35]) begin
-            frame_end    <= 1'b1;
-            frame_status <= word[34:32];
-            frame_length <= word[10:0];
+            frame_end           <= 1'b1;
+            frame_status        <= word[34:32];
+            frame_length        <= word[10:0];
+            frame_length_agrees <= length_agrees;
           end else if (word_valid) begin
             frame_word_valid <= 1'b1;
             frame_word       <= word[31:0];
             stream_bytes     <= 11'd4;
+            stream_words     <= 9'd1;
             stream_state     <= STREAM_FRAME;
           end
         end
@@ -150,19 +169,23 @@ module mac_receive
         // End an open frame as aborted when its receive clock is lost
         STREAM_FRAME: begin
           if (!rx_clock_present) begin
-            frame_end    <= 1'b1;
-            frame_status <= STATUS_ABORTED;
-            frame_length <= stream_bytes;
+            frame_end           <= 1'b1;
+            frame_status        <= STATUS_ABORTED;
+            frame_length        <= stream_bytes;
+            frame_length_agrees <= 1'b0;
             if (word_valid && word[35]) stream_state <= STREAM_IDLE;
             else stream_state <= STREAM_DISCARD;
           end else if (word_valid && word[35]) begin
-            frame_end    <= 1'b1;
-            frame_status <= word[34:32];
-            frame_length <= word[10:0];
-            stream_state <= STREAM_IDLE;
+            frame_end           <= 1'b1;
+            frame_status        <= word[34:32];
+            frame_length        <= word[10:0];
+            frame_length_agrees <= length_agrees;
+            stream_state        <= STREAM_IDLE;
           end else if (word_valid) begin
-            frame_word_valid <= 1'b1;
-            frame_word       <= word[31:0];
+            frame_word_valid    <= 1'b1;
+            frame_word          <= word[31:0];
+            stream_words        <= stream_words + 1'b1;
+            stream_words_before <= stream_words;
             if (stream_bytes < 11'd1528) stream_bytes <= stream_bytes + 11'd4;
           end
         end

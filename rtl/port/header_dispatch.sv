@@ -52,6 +52,11 @@ module header_dispatch
     return ether_type == 16'h8100 || ether_type == 16'h88A8;
   endfunction
 
+  // Tag, ARP, IPv4 and IPv6 tests of a type field
+  function automatic logic [3:0] word_type(input logic [15:0] ether_type);
+    return {is_tag(ether_type), ether_type == TYPE_ARP, ether_type == TYPE_IPV4, ether_type == TYPE_IPV6};
+  endfunction
+
   logic [1:0]  state;
   logic        port;
   logic        last_port;
@@ -60,8 +65,9 @@ module header_dispatch
 
   logic [1:0][12:0] dispatch_pointer;
   logic [1:0][5:0]  next_seq;
-  logic [1:0]       port_ready;
-  logic             pick_port;
+  logic             start_ready;
+  logic             start_port;
+  logic             start;
   logic             engine_open;
   logic [3:0]       idle_count;
   logic [31:0]      cycle_count;
@@ -73,7 +79,6 @@ module header_dispatch
   logic [3:0]  lowest_free;
   logic        slot_available;
   logic [1:0]  frame_waiting;
-  logic        idle_settled;
   logic        bypass_selected;
   logic [3:0]  lowest_outstanding;
   logic [3:0]  sweep_slot;
@@ -82,15 +87,17 @@ module header_dispatch
 
   logic [12:0] read_pointer;
   logic [5:0]  reads_issued;
+  logic [5:0]  reads_after;
   logic [5:0]  read_limit;
   logic [5:0]  limit_next;
   logic        more_if_read;
   logic        more_if_idle;
-  logic        more_reads;
   logic        ring_valid;
   logic [1:0]  read_issued;
   logic [1:0]  read_returning;
   logic [1:0][35:0] port_word;
+  logic [1:0][3:0]  port_type;
+  logic [3:0]  ring_type;
   logic [35:0] ring_word;
   logic [5:0]  return_count;
   logic        ring_first;
@@ -107,6 +114,7 @@ module header_dispatch
   logic [21:0] stamp_low;
   logic [8:0]  frame_words;
   logic [5:0]  ring_words;
+  logic [5:0]  ring_limit;
   logic [10:0] descriptor_length;
   logic [8:0]  descriptor_words;
   logic [5:0]  descriptor_ring_words;
@@ -140,6 +148,8 @@ module header_dispatch
   logic [7:0]  ip_proto;
   logic        fragment;
   logic [20:0] checksum;
+  logic        checksum_add;
+  logic [31:0] checksum_word;
 
   logic        checksum_ok;
   logic [6:0]  l3_offset;
@@ -186,11 +196,18 @@ module header_dispatch
   logic [31:0] stale_verdicts;
 
   // Free running stamp clock
+  // cycle_ahead runs one count ahead of cycle_count, so the stamp can be
+  // extended a cycle early against the count of the cycle that uses it.
+  logic [31:0] cycle_ahead;
+
   always_ff @(posedge core_clk)
-    if (core_reset)
+    if (core_reset) begin
       cycle_count <= '0;
-    else
+      cycle_ahead <= 32'd1;
+    end else begin
       cycle_count <= cycle_count + 1'b1;
+      cycle_ahead <= cycle_ahead + 1'b1;
+    end
 
   assign stamp_count = cycle_count[21:0];
 
@@ -207,27 +224,22 @@ module header_dispatch
   end
 
   // Ports with a frame to take
-  // These are registered, and dispatch waits a cycle in IDLE after each frame
-  // so that they have seen its pointer, sequence number and slot. Every other
-  // change only makes a port more ready.
+  // Dispatch waits a cycle in IDLE after each frame, so that a port's test
+  // sees that frame's pointer, sequence number and slot. Every other change
+  // only makes a port more ready.
   always_ff @(posedge core_clk)
     if (core_reset) begin
       free_slot      <= '0;
       slot_available <= 1'b0;
-      frame_waiting  <= '0;
     end else begin
       free_slot      <= lowest_free;
       slot_available <= !(&outstanding);
-      for (int d = 0; d < 2; d++)
-        frame_waiting[d] <= dispatch_pointer[d] != commit_pointer[d] &&
-                            6'(next_seq[d] - head_seq[d]) < 6'd32;
     end
 
-  always_ff @(posedge core_clk)
-    if (core_reset)
-      idle_settled <= 1'b0;
-    else
-      idle_settled <= state == IDLE;
+  for (genvar d = 0; d < 2; d++) begin : waiting
+    assign frame_waiting[d] = dispatch_pointer[d] != commit_pointer[d] &&
+                              6'(next_seq[d] - head_seq[d]) < 6'd32;
+  end
 
   // Register link_bypass beside dispatch
   // The synchronized bit is shared by every link and was placed far from
@@ -239,9 +251,23 @@ module header_dispatch
     else
       bypass_selected <= link_bypass;
 
-  assign port_ready = idle_settled ? frame_waiting & {2{bypass_selected || (engine_open && slot_available)}} :
-                                     2'b00;
-  assign pick_port  = port_ready[!last_port] ? !last_port : last_port;
+  // Choose the next frame a cycle ahead
+  // start_ready is set when dispatch stays in IDLE and a port has a frame,
+  // which is the test the start cycle used to make itself after its settling
+  // cycle, and start_port is the round-robin pick among those ports. Only the
+  // engine gate is left to the start cycle. The start enable feeds about a
+  // hundred registers, and with the pointer tests in front of it it was among
+  // the longest core_clk paths.
+  always_ff @(posedge core_clk)
+    if (core_reset) begin
+      start_ready <= 1'b0;
+      start_port  <= 1'b0;
+    end else begin
+      start_ready <= state == IDLE && !start && frame_waiting != 2'b00;
+      start_port  <= frame_waiting[!last_port] ? !last_port : last_port;
+    end
+
+  assign start = start_ready && (bypass_selected || (engine_open && slot_available));
 
   // Engine gate
   // After any reset the engine must report idle for 16 cycles, with every
@@ -264,15 +290,18 @@ module header_dispatch
   assign abort = state != IDLE && !bypass_frame && (engine_in_reset || !engine_open);
 
   // Frame sizes in words, from the registered length
+  // The limits test the length itself rather than the word count, so no
+  // compare waits on an adder. A stored frame has at most 1,526 bytes, so
+  // the sums never wrap.
   assign descriptor_length     = ring_word[10:0];
   assign descriptor_words      = 9'((frame_length + 11'd3) >> 2);
-  assign descriptor_ring_words = descriptor_words > 9'd32 ? 6'd32 : 6'(descriptor_words);
+  assign descriptor_ring_words = frame_length > 11'd128 ? 6'd32 : 6'(descriptor_words);
   assign descriptor_slot_words = frame_length > 11'd125 ? 6'd32 : 6'((frame_length + 11'd5) >> 2);
 
   // Ring reads
   // Every stored frame has at least 16 data words, so 16 are read before the
   // descriptor has come back.
-  assign limit_next = desc_sized && !bypass_frame ? ring_words + 6'd1 : read_limit;
+  assign limit_next = desc_sized && !bypass_frame ? ring_limit : read_limit;
 
   assign dispatch_address = read_pointer[11:0];
 
@@ -284,6 +313,7 @@ module header_dispatch
     if (core_reset) begin
       {read_returning, read_issued} <= '0;
       port_word     <= '0;
+      port_type     <= '0;
       ring_valid    <= 1'b0;
       ring_first    <= 1'b0;
       ring_in_frame <= 1'b0;
@@ -291,6 +321,7 @@ module header_dispatch
     end else begin
       {read_returning, read_issued} <= {read_issued, dispatch_grant};
       port_word     <= read_data;
+      port_type     <= {word_type(read_data[1][31:16]), word_type(read_data[0][31:16])};
       ring_valid    <= state == READ && read_returning[port];
       ring_first    <= return_count == 6'd0;
       ring_in_frame <= return_count != 6'd0 && (return_count <= 6'd16 || return_count <= ring_words);
@@ -304,6 +335,7 @@ module header_dispatch
       return_count <= return_count + 1'b1;
 
   assign ring_word = port_word[port];
+  assign ring_type = port_type[port];
 
   // Slot word stream
   // Slot word k carries frame bytes 4k-2 to 4k+1. A frame whose length is 0
@@ -349,13 +381,14 @@ module header_dispatch
       ip_length  <= '0;
       ip_proto   <= '0;
       fragment   <= 1'b0;
-      checksum   <= '0;
     end else if (slot_event) begin
+      // Take the type tests made on the ring word as it came in. A padding
+      // slot word has zero there, which matches no type.
       if (slot_count == 6'd3 || consume_tag) begin
-        type_tag  <= is_tag(slot_word[15:0]);
-        type_arp  <= slot_word[15:0] == TYPE_ARP;
-        type_ipv4 <= slot_word[15:0] == TYPE_IPV4;
-        type_ipv6 <= slot_word[15:0] == TYPE_IPV6;
+        type_tag  <= word_event && ring_type[3];
+        type_arp  <= word_event && ring_type[2];
+        type_ipv4 <= word_event && ring_type[1];
+        type_ipv6 <= word_event && ring_type[0];
       end
 
       if (consume_tag) begin
@@ -381,8 +414,6 @@ module header_dispatch
             fragment <= slot_word[13:0] != '0;
           if (l3_word == 5'd2)
             ip_proto <= slot_word[23:16];
-          if (l3_word < {1'b0, ihl_now})
-            checksum <= checksum + 21'(slot_word[31:16]) + 21'(slot_word[15:0]);
         end
 
         if (type_ipv6 && l3_word == 5'd1) begin
@@ -390,6 +421,23 @@ module header_dispatch
           ip_proto  <= slot_word[15:8];
         end
       end
+    end
+
+  // Add each IPv4 header word a cycle after its slot word
+  // The sum used to wait on the slot word's enable, the IHL test and the parse
+  // state in the same cycle. A header that fits its frame ends at least one
+  // slot word before the last, because the FCS follows it, so the sum is
+  // complete by the cycle ipv4_header_ok is sampled for the descriptor.
+  always_ff @(posedge core_clk)
+    if (core_reset || state == IDLE) begin
+      checksum_add  <= 1'b0;
+      checksum_word <= '0;
+      checksum      <= '0;
+    end else begin
+      checksum_add  <= slot_event && in_l3 && type_ipv4 && l3_word < {1'b0, ihl_now};
+      checksum_word <= slot_word;
+      if (checksum_add)
+        checksum <= checksum + 21'(checksum_word[31:16]) + 21'(checksum_word[15:0]);
     end
 
   // Summarize the parse
@@ -474,10 +522,16 @@ module header_dispatch
 
   // Extend the stamp
   // A frame is dispatched well within 2^21 cycles of its arrival, so a low
-  // part above the clock's own low part belongs to the previous period.
-  assign stamp = stamp_low <= cycle_count[21:0] ?
-                 {cycle_count[31:22], stamp_low} :
-                 {cycle_count[31:22] - 1'b1, stamp_low};
+  // part above the clock's own low part belongs to the previous period. The
+  // stamp is registered from cycle_ahead, which equals cycle_count in the
+  // next cycle. stamp_low is set at the descriptor word and commit comes
+  // later, so the stamp taken at commit is the one extended in that cycle.
+  always_ff @(posedge core_clk)
+    if (core_reset)
+      stamp <= '0;
+    else
+      stamp <= stamp_low <= cycle_ahead[21:0] ? {cycle_ahead[31:22], stamp_low} :
+                                                {cycle_ahead[31:22] - 1'b1, stamp_low};
 
   // Verdict intake
   // A verdict counts only if its slot is outstanding for the same port and
@@ -614,7 +668,8 @@ module header_dispatch
       next_seq         <= '0;
       read_pointer     <= '0;
       reads_issued     <= '0;
-      more_reads       <= 1'b0;
+      reads_after      <= 6'd1;
+      dispatch_read    <= '0;
       desc_known       <= 1'b0;
       desc_sized       <= 1'b0;
       words_done       <= 1'b0;
@@ -623,44 +678,48 @@ module header_dispatch
       frame_length     <= '0;
       frame_words      <= '0;
       ring_words       <= '0;
+      ring_limit       <= 6'd1;
       read_limit       <= '0;
       stamp_low        <= '0;
       slot_count       <= '0;
       previous_half    <= '0;
       desc_data        <= '0;
+    end else if (state == IDLE) begin
+      // Start before the abort test, which never holds in IDLE, so the
+      // engine's reset state stays out of the start enables
+      if (start) begin
+        port          <= start_port;
+        last_port     <= start_port;
+        bypass_frame  <= bypass_selected;
+        read_limit    <= bypass_selected ? 6'd1 : 6'd17;
+        slot          <= free_slot;
+        slot_mask     <= 16'b1 << free_slot;
+        read_pointer  <= dispatch_pointer[start_port];
+        reads_issued  <= '0;
+        reads_after   <= 6'd1;
+        dispatch_read <= 2'b01 << start_port;
+        desc_known    <= 1'b0;
+        desc_sized    <= 1'b0;
+        words_done    <= 1'b0;
+        padded        <= 1'b0;
+        slot_count    <= '0;
+        previous_half <= '0;
+        state         <= READ;
+      end
     end else if (abort) begin
       state      <= IDLE;
-      more_reads <= 1'b0;
+      dispatch_read <= '0;
     end else begin
       case (state)
-        IDLE:
-          if (port_ready != 2'b00) begin
-            port          <= pick_port;
-            last_port     <= pick_port;
-            bypass_frame  <= bypass_selected;
-            read_limit    <= bypass_selected ? 6'd1 : 6'd17;
-            slot          <= free_slot;
-            slot_mask     <= 16'b1 << free_slot;
-            read_pointer  <= dispatch_pointer[pick_port];
-            reads_issued  <= '0;
-            more_reads    <= 1'b1;
-            desc_known    <= 1'b0;
-            desc_sized    <= 1'b0;
-            words_done    <= 1'b0;
-            padded        <= 1'b0;
-            slot_count    <= '0;
-            previous_half <= '0;
-            state         <= READ;
-          end
-
         READ: begin
           if (dispatch_grant[port]) begin
             read_pointer <= read_pointer + 1'b1;
             reads_issued <= reads_issued + 1'b1;
+            reads_after  <= reads_after + 1'b1;
           end
 
           read_limit <= limit_next;
-          more_reads <= dispatch_grant[port] ? more_if_read : more_if_idle;
+          dispatch_read[port] <= dispatch_grant[port] ? more_if_read : more_if_idle;
 
           if (descriptor_event) begin
             frame_length <= descriptor_length;
@@ -675,6 +734,7 @@ module header_dispatch
           if (desc_known) begin
             frame_words <= descriptor_words;
             ring_words  <= descriptor_ring_words;
+            ring_limit  <= frame_length > 11'd128 ? 6'd33 : 6'((frame_length + 11'd7) >> 2);
             needs_pad   <= descriptor_slot_words != descriptor_ring_words;
             desc_sized  <= 1'b1;
           end
@@ -718,28 +778,36 @@ module header_dispatch
     end
 
   // Read requests
-  // more_reads is cleared whenever dispatch leaves READ, which keeps the
-  // state decode out of the read port arbitration.
-  always_comb begin
-    dispatch_read       = '0;
-    dispatch_read[port] = more_reads;
-  end
-
-  assign more_if_read = reads_issued + 6'd1 < limit_next;
+  // The request of each port is its own register, which keeps the port
+  // select out of the ring's read port arbitration. It is cleared whenever
+  // dispatch leaves READ, which keeps the state decode out of it too.
+  // Compare registers only: reads_after is reads_issued + 1, and ring_limit
+  // is ring_words + 1, both kept beside them so no adder sits in front of
+  // the compare.
+  assign more_if_read = reads_after < limit_next;
   assign more_if_idle = reads_issued < limit_next;
 
   // Counters
+  // Faults and stale verdicts are counted a cycle after the check, so the
+  // verdict match does not also drive the enables of two 32-bit counters.
+  logic fault_seen;
+  logic stale_seen;
+
   always_ff @(posedge core_clk)
     if (core_reset) begin
+      fault_seen      <= 1'b0;
+      stale_seen      <= 1'b0;
       bypassed_frames <= '0;
       faulted_frames  <= '0;
       stale_verdicts  <= '0;
     end else begin
+      fault_seen <= (verdict_match && check_code == VERDICT_FAULT) || sweep;
+      stale_seen <= check_valid && !verdict_match;
       if (bypass_resolve)
         bypassed_frames <= bypassed_frames + 1'b1;
-      if ((verdict_match && check_code == VERDICT_FAULT) || sweep)
+      if (fault_seen)
         faulted_frames <= faulted_frames + 1'b1;
-      if (check_valid && !verdict_match)
+      if (stale_seen)
         stale_verdicts <= stale_verdicts + 1'b1;
     end
 
@@ -750,5 +818,24 @@ module header_dispatch
       2'd2:    stat_value = bypassed_frames;
       default: stat_value = '0;
     endcase
+
+`ifndef SYNTHESIS
+  // Check the header sum and the stamp that the descriptor takes
+  bit reset_seen;
+  bit checksum_recent;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_reset) reset_seen <= 1'b1;
+    checksum_recent <= checksum_add;
+    if (reset_seen && !core_reset && commit && type_ipv4 && ipv4_fits && (checksum_add || checksum_recent))
+      $error("header_dispatch: descriptor of slot %0d took the header sum before its last word", slot);
+    if (reset_seen && !core_reset && commit &&
+        stamp != (stamp_low <= cycle_count[21:0] ? {cycle_count[31:22], stamp_low} :
+                                                   {cycle_count[31:22] - 1'b1, stamp_low}))
+      $error("header_dispatch: stamp %0h of slot %0d is not extended from this cycle", stamp, slot);
+  end
+`endif
 
 endmodule

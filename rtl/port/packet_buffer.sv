@@ -11,6 +11,7 @@ module packet_buffer
   input  logic        frame_end,
   input  logic [2:0]  frame_status,
   input  logic [10:0] frame_length,
+  input  logic        frame_length_agrees,
 
   input  logic [21:0] stamp_count,
 
@@ -40,7 +41,6 @@ module packet_buffer
   logic [12:0] used_after_write;
   logic        word_fits;
   logic [8:0]  words_written;
-  logic [8:0]  words_before;
   logic [8:0]  words_expected;
   logic        frame_complete;
   logic        ring_write;
@@ -59,16 +59,13 @@ module packet_buffer
   assign used_after_write = write_pointer - release_pointer;
   assign word_fits        = ~used_after_write[12];
 
-  // Test the word count against the length without an adder
-  // A frame of W words is complete when its length lies in 4W-3 to 4W, which
-  // is its upper bits equal to W-1 with nonzero low bits, or equal to W with
-  // zero low bits. Two equality tests replace the two magnitude compares,
-  // whose carry chains behind the MAC's length limited core_clk.
+  // Take the length test from the MAC
+  // The MAC compares the length with its own count of the frame's words a
+  // cycle before frame_end, so the ring write enable waits on registers only.
+  // Its count equals words_written whenever the frame has not overflowed.
   assign words_expected = 9'((frame_length + 11'd3) >> 2);
-  assign frame_complete = frame_open && !frame_overflow &&
-                          frame_status == STATUS_GOOD &&
-                          (frame_length[1:0] != 2'b00 ? frame_length[10:2] == words_before :
-                                                        frame_length[10:2] == words_written);
+  assign frame_complete = frame_open && !frame_overflow && frame_status == STATUS_GOOD &&
+                          frame_length_agrees;
 
   // Write side
   // The write pointer runs one word ahead of the frame start, so the
@@ -81,7 +78,6 @@ module packet_buffer
       frame_open     <= 1'b0;
       frame_overflow <= 1'b0;
       words_written  <= '0;
-      words_before   <= '0;
       overflow_drops <= '0;
     end else if (frame_end) begin
       if (frame_complete) begin
@@ -97,14 +93,12 @@ module packet_buffer
       frame_open     <= 1'b0;
       frame_overflow <= 1'b0;
       words_written  <= '0;
-      words_before   <= '0;
     end else if (frame_word_valid) begin
       frame_open <= 1'b1;
 
       if (word_fits && !frame_overflow) begin
         write_pointer <= write_pointer + 1'b1;
         words_written <= words_written + 1'b1;
-        words_before  <= words_written;
       end else begin
         frame_overflow <= 1'b1;
       end
@@ -284,6 +278,10 @@ module packet_buffer
           frame_status == STATUS_GOOD && words_written != words_expected)
         $error("packet_buffer: good frame of %0d bytes came with %0d words",
                frame_length, words_written);
+      if (frame_end && frame_open && !frame_overflow && frame_status == STATUS_GOOD &&
+          frame_length_agrees != (words_written == words_expected))
+        $error("packet_buffer: length test of %0d bytes and %0d words is %0d from the MAC",
+               frame_length, words_written, frame_length_agrees);
     end
 `endif
 

@@ -16,6 +16,7 @@ module port_pair
   input  logic [1:0]               frame_end,
   input  logic [1:0][2:0]          frame_status,
   input  logic [1:0][10:0]         frame_length,
+  input  logic [1:0]               frame_length_agrees,
 
   output logic                     header_write,
   output logic [8:0]               header_address,
@@ -73,6 +74,7 @@ module port_pair
       .frame_end           (frame_end[d]),
       .frame_status        (frame_status[d]),
       .frame_length        (frame_length[d]),
+      .frame_length_agrees (frame_length_agrees[d]),
       .stamp_count         (stamp_count),
       .commit_pointer      (commit_pointer[d]),
       .release_pointer     (release_pointer[d]),

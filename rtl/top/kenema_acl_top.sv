@@ -396,6 +396,7 @@ module kenema_acl_top #(
   logic [7:0]       frame_end;
   logic [7:0][2:0]  frame_status;
   logic [7:0][10:0] frame_length;
+  logic [7:0]       frame_length_agrees;
 
   logic [7:0]       push_valid;
   logic [7:0][31:0] push_word;
@@ -529,6 +530,7 @@ module kenema_acl_top #(
         .frame_end       (frame_end[k]),
         .frame_status    (frame_status[k]),
         .frame_length    (frame_length[k]),
+        .frame_length_agrees(frame_length_agrees[k]),
         .fifo_drop       (fifo_drop)
     );
 
@@ -613,9 +615,12 @@ module kenema_acl_top #(
     always_ff @(posedge engine_clk) engine_idle_source <= ~|context_busy[e];
 
     // Bring the engine state into core_clk
+    // The reset is taken from the link's own copy, which the engine runs on.
+    // Taken from engine_reset itself, the four synchronizers were merged
+    // into one, whose output crossed the die to every dispatch.
     sync_bit #(.WIDTH(2)) engine_state (
         .clk  (core_clk),
-        .d    ({engine_reset, engine_idle_source}),
+        .d    ({engine_reset_link[e], engine_idle_source}),
         .q    ({engine_in_reset, engine_idle})
     );
 
@@ -631,6 +636,7 @@ module kenema_acl_top #(
         .frame_end       (frame_end[2*e+1:2*e]),
         .frame_status    (frame_status[2*e+1:2*e]),
         .frame_length    (frame_length[2*e+1:2*e]),
+        .frame_length_agrees(frame_length_agrees[2*e+1:2*e]),
         .header_write    (header_write),
         .header_address  (header_address),
         .header_data     (header_data),
@@ -966,6 +972,20 @@ module kenema_acl_top #(
   logic sram_power_up;
   logic sram_power_up_latched;
   logic sram_clear_request;
+  logic sram_running;
+  logic sram_reset_controller;
+
+  // Copy the SRAM-domain reset beside the controller
+  // The reset comes from the clock logic across the die, and its route into
+  // the request FIFOs' read side was the longest sram_clk path on grade 7.
+  // The copy holds the running state like the other copies, so the
+  // controller enters and leaves reset one sram_clk cycle after sram_reset,
+  // drain and power-up clear included.
+  initial sram_running = 1'b0;
+
+  (* keep *) always_ff @(posedge sram_domain_clk) sram_running <= !sram_reset;
+
+  assign sram_reset_controller = !sram_running;
 
   // Clear the SRAM once, as the SRAM domain leaves its power-up reset
   // The power-up mark is latched while the domain is held, because it falls
@@ -978,7 +998,7 @@ module kenema_acl_top #(
   );
 
   always_ff @(posedge sram_domain_clk) begin
-    if (!sram_reset) sram_power_up_latched <= 1'b0;
+    if (!sram_reset_controller) sram_power_up_latched <= 1'b0;
     else if (sram_power_up) sram_power_up_latched <= 1'b1;
   end
 
@@ -988,7 +1008,7 @@ module kenema_acl_top #(
       .engine_clk          (engine_clk),
       .engine_reset        (engine_reset_sram),
       .sram_clk            (sram_domain_clk),
-      .sram_reset          (sram_reset),
+      .sram_reset          (sram_reset_controller),
       .sram_request_valid  (sram_request_valid),
       .sram_request_ready  (sram_request_ready),
       .sram_request_write  (sram_request_write),

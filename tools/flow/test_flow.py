@@ -17,6 +17,7 @@ STAMP = os.path.join(HERE, "stamp.py")
 HOLD = os.path.join(HERE, "hold_check.py")
 HOLD_CASE = os.path.join(HERE, "..", "..", "tests", "cases", "flow", "hold_skew.sv")
 CDC = os.path.join(HERE, "cdc_check.py")
+PATHS = os.path.join(HERE, "path_report.py")
 FLOORPLAN = os.path.join(HERE, "floorplan.py")
 IODB = os.path.join(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"),
                     "ECP5", "LFE5U-85F", "iodb.json")
@@ -425,6 +426,108 @@ class CdcCheck(unittest.TestCase):
         code, output = run([CDC, json_path, "--update-doc", document])
         self.assertEqual(code, 1, output)
         self.assertIn("markers", output)
+
+
+class PathReport(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        """Route the clean FIFO case once for every test of the class."""
+        cls.routed = tempfile.mkdtemp(prefix="paths_routed_")
+        cls.json = os.path.join(cls.routed, "design.json")
+        sources = " ".join(os.path.abspath(f) for f in CDC_LIBRARY + [CDC_CASE])
+        env = dict(os.environ, TMPDIR="/tmp")
+        print("path report: synthesizing and routing the FIFO case", flush=True)
+        subprocess.run(["yosys", "-q", "-p", f"read_slang {sources} --top cdc_cases; "
+                        f"synth_ecp5 -nowidelut -top cdc_cases -json {cls.json}"],
+                       cwd=cls.routed, capture_output=True, env=env)
+        subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
+                        "--lpf", os.path.abspath(CDC_LPF), "--lpf-allow-unconstrained", "--json", cls.json,
+                        "--sdf", os.path.join(cls.routed, "design.sdf"),
+                        "--report", os.path.join(cls.routed, "report.json"),
+                        "-l", os.path.join(cls.routed, "design.log")],
+                       cwd=cls.routed, capture_output=True)
+
+    @classmethod
+    def tearDownClass(cls):
+        shutil.rmtree(cls.routed, ignore_errors=True)
+
+    def setUp(self):
+        self.folder = tempfile.mkdtemp(prefix="paths_")
+        for name in ("design.sdf", "report.json", "design.log"):
+            shutil.copy(os.path.join(self.routed, name), self.folder)
+        self.sdf = os.path.join(self.folder, "design.sdf")
+        self.report = os.path.join(self.folder, "report.json")
+        self.log = os.path.join(self.folder, "design.log")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder, ignore_errors=True)
+
+    def paths(self, *options):
+        return run([PATHS, self.json, self.sdf, self.log, self.report] + list(options))
+
+    def test_routed_design_agrees(self):
+        code, output = self.paths("--top", "5")
+        self.assertEqual(code, 0, output)
+        self.assertIn("agrees with", output)
+        self.assertRegex(output, r"write_clk\s+8\.000")
+        self.assertRegex(output, r"read_clk\s+12\.500")
+
+    def test_worst_paths_are_listed_by_unit(self):
+        listing = os.path.join(self.folder, "paths.txt")
+        code, output = self.paths("--top", "5", "--margin", "5000", "--output", listing)
+        self.assertEqual(code, 0, output)
+        with open(listing) as handle:
+            text = handle.read()
+        self.assertIn("unit (worst copy)", text)
+        self.assertIn("fifo", text)
+        self.assertIn("Path into", text)
+
+    def test_report_that_disagrees_fails(self):
+        with open(self.report) as handle:
+            report = json.load(handle)
+        within = [p for p in report["critical_paths"] if p["from"] == p["to"] and p["path"]]
+        self.assertTrue(within)
+        within[0]["path"][-1]["delay"] += 0.2
+        with open(self.report, "w") as handle:
+            json.dump(report, handle)
+        code, output = self.paths()
+        self.assertEqual(code, 1, output)
+        self.assertIn("worst path", output)
+
+    def test_report_without_path_of_a_clock_fails(self):
+        with open(self.report) as handle:
+            report = json.load(handle)
+        report["critical_paths"] = [p for p in report["critical_paths"]
+                                    if not (p["from"] == p["to"] and "read_clk" in p["from"])]
+        with open(self.report, "w") as handle:
+            json.dump(report, handle)
+        code, output = self.paths()
+        self.assertEqual(code, 1, output)
+        self.assertIn("no path in", output)
+
+    def test_unparsed_sdf_line_fails(self):
+        with open(self.sdf) as handle:
+            text = handle.read()
+        with open(self.sdf, "w") as handle:
+            handle.write(text.replace("(IOPATH ", "(IOPATH (posedge CLK) ", 1))
+        code, output = self.paths()
+        self.assertEqual(code, 1, output)
+        self.assertIn("unparsed line", output)
+
+    def test_missing_period_fails(self):
+        with open(self.log) as handle:
+            text = handle.read()
+        with open(self.log, "w") as handle:
+            handle.write(text.replace("constraining clock net 'read_clk'", "constraining net 'read_clk'"))
+        code, output = self.paths()
+        self.assertEqual(code, 1, output)
+        self.assertIn("no period for clock read_clk", output)
+
+    def test_missing_sdf_fails(self):
+        os.remove(self.sdf)
+        code, output = self.paths()
+        self.assertEqual(code, 1, output)
+        self.assertIn("cannot run", output)
 
 
 class Floorplan(unittest.TestCase):

@@ -629,6 +629,26 @@ module tb_policers;
     @(negedge engine_clk);
     request_valid = '0;
     settle();
+
+    // Two requests on one policer in consecutive cycles while its stamp is
+    // still unwritten, the second older than the first
+    @(negedge engine_clk);
+    for (int engine = 1; engine < 4; engine += 2) begin
+      request_valid[engine] = 1'b1;
+      request_police[engine] = 1'b1;
+      request_key[engine] = 16'd6;
+      request_stamp[engine] = engine == 3 ? 32'd5000 : 32'd4000;
+      request_length[engine] = 11'd64;
+      request_seq[engine] = 6'(engine);
+    end
+    while (request_valid != '0) begin
+      logic [3:0] granted;
+      @(posedge engine_clk);
+      granted = request_ready;
+      @(negedge engine_clk);
+      request_valid = request_valid & ~granted;
+    end
+    settle();
     for (int index = 0; index < 16; index++) read_fields(index);
     settle();
   endtask

@@ -14,6 +14,7 @@ module mac_ooc (
     output logic        frame_end,
     output logic [ 2:0] frame_status,
     output logic [10:0] frame_length,
+    output logic        frame_length_agrees,
     input  logic        push_valid,
     input  logic [31:0] push_word,
     input  logic        push_last,
@@ -45,6 +46,7 @@ module mac_ooc (
       .frame_end       (frame_end),
       .frame_status    (frame_status),
       .frame_length    (frame_length),
+      .frame_length_agrees(frame_length_agrees),
       .fifo_drop       (fifo_drop)
   );
 

@@ -50,6 +50,7 @@ module mac_tb;
   logic        frame_end;
   logic [ 2:0] frame_status;
   logic [10:0] frame_length;
+  logic        frame_length_agrees;
   logic        fifo_drop;
 
   mac_receive receive (
@@ -65,6 +66,7 @@ module mac_tb;
       .frame_end       (frame_end),
       .frame_status    (frame_status),
       .frame_length    (frame_length),
+      .frame_length_agrees(frame_length_agrees),
       .fifo_drop       (fifo_drop)
   );
 
@@ -227,6 +229,15 @@ module mac_tb;
     repeat (40) @(posedge core_clk);
   endtask
 
+  // Length test as the packet buffer made it, on 9-bit word counts
+  function automatic bit length_agrees(input logic [10:0] length, input int words);
+    logic [8:0] written;
+    logic [8:0] earlier;
+    written = 9'(words);
+    earlier = words == 0 ? 9'd0 : 9'(words - 1);
+    return length[1:0] != 2'b00 ? length[10:2] == earlier : length[10:2] == written;
+  endfunction
+
   // Core-side checker
   logic [31:0] got_words[$];
   int          frames_checked = 0;
@@ -245,6 +256,8 @@ module mac_tb;
         if (expected.size() != 0 && expected[0].may_vanish) void'(expected.pop_front());
       end else begin
         bit matched;
+        check(frame_length_agrees == length_agrees(frame_length, got_words.size()),
+              $sformatf("length test of %0d bytes in %0d words", frame_length, got_words.size()));
         matched = 1'b0;
         while (!matched && expected.size() != 0) begin
           expected_t entry;

@@ -20,6 +20,7 @@ module port_tb;
   logic [1:0]       frame_end        = '0;
   logic [1:0][2:0]  frame_status     = '0;
   logic [1:0][10:0] frame_length     = '0;
+  logic [1:0]       frame_length_agrees = '0;
 
   logic [1:0][12:0] release_pointer;
 
@@ -60,6 +61,7 @@ module port_tb;
     .frame_end        (frame_end),
     .frame_status     (frame_status),
     .frame_length     (frame_length),
+    .frame_length_agrees(frame_length_agrees),
     .header_write     (header_write),
     .header_address   (header_address),
     .header_data      (header_data),
@@ -225,7 +227,7 @@ module port_tb;
   endfunction
 
   // Directed frames with hand-derived descriptor fields
-  localparam int CASES = 45;
+  localparam int CASES = 46;
 
   function automatic int make_case(input int port, input int kind);
     int id;
@@ -292,6 +294,8 @@ module port_tb;
       41: begin id = new_frame(port, 125); put16(id, 12, 16'h88B8); expect_parse(id, 0, 0, 0, 0, 16, 16); end
       42: begin id = new_frame(port, 126); put16(id, 12, 16'h88B8); expect_parse(id, 0, 0, 0, 0, 16, 16); end
       43: begin id = new_frame(port, 127); put16(id, 12, 16'h88B8); expect_parse(id, 0, 0, 0, 0, 16, 16); end
+      // Longest IPv4 header with nothing between it and the FCS
+      44: begin id = new_frame(port, 78); put16(id, 12, 16'h0800); ipv4(id, 14, 60, 60, 17, 0, 1);     expect_parse(id, 12, 0, 17, 0, 16, 76); end
       default: begin id = new_frame(port, 64); put16(id, 12, 16'h0806); expect_parse(id, 1, 0, 0, 0, 16, 16); end
     endcase
     return id;
@@ -327,6 +331,15 @@ module port_tb;
   endfunction
 
   // MAC stream sources
+  // Length test as the MAC makes it, on 9-bit word counts
+  function automatic bit length_agrees(input logic [10:0] length, input int words);
+    logic [8:0] written;
+    logic [8:0] earlier;
+    written = 9'(words);
+    earlier = words == 0 ? 9'd0 : 9'(words - 1);
+    return length[1:0] != 2'b00 ? length[10:2] == earlier : length[10:2] == written;
+  endfunction
+
   // Mode 0 sends a word every cycle, mode 1 paces frames as the wire does
   // (a word every 4 cycles and L + 20 cycles a frame), mode 2 is random.
   int  source_mode = 0;
@@ -392,6 +405,8 @@ module port_tb;
                frame_end[d]    <= 1'b1;
                frame_status[d] <= 3'(mac_status[id]);
                frame_length[d] <= 11'(frame_len[id] > 2047 ? 2047 : frame_len[id]);
+               frame_length_agrees[d] <= length_agrees(11'(frame_len[id] > 2047 ? 2047 : frame_len[id]),
+                                                       frame_words_sent[id]);
                end_id[d]       <= id;
                source_busy[d]   = 1'b0;
                sent_frames++;

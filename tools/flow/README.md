@@ -8,11 +8,11 @@ redone when an input changes and skipped otherwise, whatever the file dates.
 |---|---|---|
 | `make synth` | yosys (read_slang, `synth_ecp5 -nowidelut`), then the latch check | `build/synth/kenema_acl.json`, `yosys.log`, `utilisation.txt` |
 | `make pack-check` | nextpnr-ecp5 `--pack-only` on the netlist with the constraint file, and a count of global clocks | `build/flow/pack/pack.log` |
-| `make pnr SEED=n SPEED=8` | full place and route (`--placer heap --router router1`), then the timing summary, the hold check, the clock-crossing check and the floorplan summary | `build/pnr/<speed>-<seed>-<placer>-<router>/kenema_acl.config`, `report.json`, `nextpnr.log`, `kenema_acl.sdf`, `cdc.txt`, `routed.json`, `floorplan.rst`, `floorplan.png` |
+| `make pnr SEED=n SPEED=8` | full place and route (`--placer heap --router router1`), then the path report, the timing summary, the hold check, the clock-crossing check and the floorplan summary | `build/pnr/<speed>-<seed>-<placer>-<router>/kenema_acl.config`, `report.json`, `nextpnr.log`, `kenema_acl.sdf`, `paths.txt`, `cdc.txt`, `routed.json`, `floorplan.rst`, `floorplan.png` |
 | `make bitstream SEED=n SPEED=8` | ecppack of the routed configuration | `build/pnr/<speed>-<seed>/kenema_acl.bit` |
 | `make test-clock-reset` | clock and reset unit testbench in Icarus and Verilator | `build/flow/clock_reset/` |
-| `make ooc-port` | packet buffer and dispatch of one link out of context at 167 MHz, three seeds side by side | `build/port/ooc/nextpnr-<seed>.log`, `report-<seed>.json` |
-| `make test-flow` | tests of the latch check, timing summary, hold check, clock-crossing check and stamps | |
+| `make ooc-port` | packet buffer and dispatch of one link out of context at 167 MHz, three seeds side by side; `PORT_OOC_SPEED=7` places it on grade 7 | `build/port/ooc/nextpnr-<seed>.log`, `report-<seed>.json`, on grade 7 under `build/port/ooc/grade7/` |
+| `make test-flow` | tests of the latch check, timing summary, hold check, clock-crossing check, path report and stamps | |
 
 SEED defaults to 3 and SPEED to 8. The device is the LFE5U-85F in CABGA554.
 
@@ -73,6 +73,23 @@ missing netlist, SDF or clock period. It writes the full list into `cdc.txt`
 in the run folder, and `--update-doc doc/spec/cdc.rst` rewrites the generated
 table of the specification. `runs/cdc-1.md` records its first run on the
 image.
+
+`path_report.py` lists the register-to-register paths of every clock of a
+routed design, because the nextpnr report gives one path per clock. It takes
+the netlist of `make synth`, the SDF, the log and the JSON report of `make
+pnr`, and reuses the netlist and SDF readers of `cdc_check.py`. For each clock
+it prints the endpoints longer than the period with the units they belong to,
+then the worst endpoints (`--top`, 50 in `make pnr`), each with its slack, its
+launch register, its logic levels (carry steps not counted), its share of
+routing and its unit, and the worst path step by step. `--margin 3` counts an
+endpoint as failing unless the clock keeps 3 % of its frequency in hand, and
+`--trace REGEX` prints the path into every endpoint whose name matches. The
+worst path of each clock must agree with the nextpnr report within 0.05 ns.
+It fails on a disagreement, a clock that one side has and the other lacks, a
+clock without a period, an SDF line it does not parse, or a missing input,
+but not on a missed target, which the timing summary reports. `make pnr`
+writes its output into `paths.txt` in the run folder, before the timing
+summary so that a failing run keeps it.
 
 `ooc_summary.py` prints each out-of-context seed's Fmax, cells and worst path,
 runs the hold check on its log, and fails when a seed misses the target or a
