@@ -1038,11 +1038,14 @@ module kenema_acl_top #(
       .sram_oe_n           (sram_oe_n)
   );
 
+  // Reset the pads with the controller's copy
+  // A pad's output and tristate registers sit in one IOLOGIC, which has a
+  // single set and reset input.
   tristate_pad #(
       .WIDTH(36)
   ) sram_data_pads (
       .clk       (sram_domain_clk),
-      .reset     (sram_reset),
+      .reset     (sram_reset_controller),
       .drive_next(sram_dq_drive_next),
       .out       (sram_dq_out),
       .in        (sram_dq_in),
