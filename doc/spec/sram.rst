@@ -88,6 +88,11 @@ are async_fifo instances in distributed RAM, with four entries for requests
 a round-robin choice among the four queue outputs picks the operation of the
 next cycle, and at most one operation starts per cycle. The choice is
 registered, so an engine can start an operation at most every other cycle. The
+registered slot holds the chosen engine as one-hot flags, with one flag for a
+read and one for a write, and the choice is formed as a one-hot grant. The
+eligibility of an engine, the turnaround rules and the pop of the chosen queue
+then need no decode of an engine number, and the write flag of the next slot is
+an OR of four terms. The
 SRAM address is the engine number in bits 18:17 and the 17-bit request address
 below it, so every engine stays in its own link region.
 
@@ -334,7 +339,9 @@ The figures below are from `make ooc-centre` (yosys synth_ecp5 -nowidelut and
 nextpnr out of context, grade 8), with engine_clk constrained at 106.7 MHz and
 sram_clk at 133.3 MHz, a third above their targets. LUTs are the LUT4 sites
 that nextpnr reports (TRELLIS_COMB), which include carry and distributed RAM.
-The Fmax range covers seeds 1 to 4.
+The Fmax range covers seeds 1 to 4. The sram_controller row was measured on
+commit 301c5c1 with the one-hot choice of the sequencer applied, and the
+rule_tables row is from an earlier run that was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -350,19 +357,27 @@ The Fmax range covers seeds 1 to 4.
      - 16
      - engine_clk 120 to 128 MHz
    * - sram_controller
-     - 1,624
-     - 1,357
+     - 1,689
+     - 1,406
      - 0
-     - sram_clk 135 to 141 MHz, engine_clk 145 to 154 MHz
+     - sram_clk 181 to 187 MHz, engine_clk 169 to 179 MHz
    * - Total, against the budget
-     - 1,773 of 2,500
+     - 1,838 of 2,500
      -
      - 16 of 16
      -
 
-The critical sram_clk path is the free count of the response queue inside
-async_fifo. The crossing paths between engine_clk and sram_clk end in
-synchronizer stages, and nextpnr reports them at about 1.1 ns.
+The same netlist placed and routed for grade 7 (nextpnr --speed 7) reaches
+sram_clk 157 to 168 MHz over seeds 1 to 4, which keeps the third in hand. Before
+the one-hot choice it reached 127 to 132 MHz on seeds 1 to 3, limited by paths
+from a request queue's valid flag or the registered slot through the
+eligibility of each engine and the choice, eight LUTs deep.
+
+The critical sram_clk path is now six or seven LUTs deep. On grade 7 it is the
+response queue's write pointer into its free count or full flag on seeds 1
+and 2, and the choice on seeds 3 and 4. On grade 8 it is the choice into
+last_engine or next_write. The crossing paths between engine_clk and sram_clk
+end in synchronizer stages, and nextpnr reports them at about 1.1 ns.
 
 Checking the units
 ------------------

@@ -71,40 +71,48 @@ module sram_sequencer #(
   // each cycle only multiplexes the chosen queue output into the pins. The
   // engine chosen for this cycle cannot be chosen again until its queue has
   // moved on, which limits one engine to every other cycle.
+  // Keep the slot as one-hot engine flags with its own read and write flags,
+  // and form the choice as a one-hot grant. Decoding next_engine and
+  // multiplexing by an encoded choice made this the longest sram_clk path.
   logic       next_valid;
   logic       next_write;
+  logic       next_read;
   logic       next_clear;
+  logic [3:0] next_slot;
   logic [1:0] next_engine;
   logic [1:0] last_engine;
   logic [3:0] eligible;
-  logic [1:0] chosen;
-  logic       chosen_any;
+  logic [3:0] grant;
   logic       write_allowed;
   logic       read_allowed;
 
   // A write is chosen only after two cycles without a read, so the bus enable,
   // which turns on in the cycle of the write data, finds the bus free of the
   // last read's data.
-  assign write_allowed = !(next_valid && !next_write) && !(stage_valid[1] && !stage_write[1]);
+  assign write_allowed = !next_read && !(stage_valid[1] && !stage_write[1]);
 
   // A read waits one cycle after a write. The write data stays on the bus until
   // the rising edge after the SRAM has taken it, and the SRAM drives a read's
   // data from the SRAM edge before that.
-  assign read_allowed = !(next_valid && next_write);
+  assign read_allowed = !next_write;
 
+  // Leave clearing out, because the clear branch below ignores the grant
   always_comb begin
     for (int engine = 0; engine < 4; engine++)
-      eligible[engine] = request_valid[engine] && !clearing
-                         && !(next_valid && !next_clear && next_engine == 2'(engine))
+      eligible[engine] = request_valid[engine] && !next_slot[engine]
                          && (request_write[engine] ? write_allowed
                                                    : read_credit[engine] && read_allowed);
-    chosen = '0;
-    chosen_any = 1'b0;
-    for (int step = 1; step <= 4; step++) begin
-      if (!chosen_any && eligible[2'(last_engine + 2'(step))]) begin
-        chosen = 2'(last_engine + 2'(step));
-        chosen_any = 1'b1;
-      end
+  end
+
+  // Grant the first eligible engine after the last one served
+  logic [3:0][1:0] rank;
+
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) rank[engine] = 2'(engine) - last_engine - 2'd1;
+    for (int engine = 0; engine < 4; engine++) begin
+      grant[engine] = eligible[engine];
+      for (int other = 0; other < 4; other++)
+        if (rank[other] < rank[engine]) grant[engine] = grant[engine] && !eligible[other];
     end
   end
 
@@ -112,19 +120,25 @@ module sram_sequencer #(
     if (sram_reset) begin
       next_valid  <= 1'b0;
       next_write  <= 1'b0;
+      next_read   <= 1'b0;
       next_clear  <= 1'b0;
+      next_slot   <= '0;
       next_engine <= '0;
       last_engine <= '0;
     end else if (clearing) begin
       next_valid <= !draining && write_allowed && !last_clear;
-      next_write <= 1'b1;
+      next_write <= !draining && write_allowed && !last_clear;
+      next_read  <= 1'b0;
       next_clear <= 1'b1;
+      next_slot  <= '0;
     end else begin
-      next_valid  <= chosen_any;
-      next_write  <= request_write[chosen];
+      next_valid  <= grant != '0;
+      next_write  <= (grant & request_write) != '0;
+      next_read   <= (grant & ~request_write) != '0;
       next_clear  <= 1'b0;
-      next_engine <= chosen;
-      if (chosen_any) last_engine <= chosen;
+      next_slot   <= grant;
+      next_engine <= {grant[3] || grant[2], grant[3] || grant[1]};
+      if (grant != '0) last_engine <= {grant[3] || grant[2], grant[3] || grant[1]};
     end
   end
 
@@ -136,15 +150,13 @@ module sram_sequencer #(
   logic [18:0] issue_address;
   logic [31:0] issue_data;
 
-  assign issue = next_valid && (next_clear || request_valid[next_engine]);
+  // Pop from the one-hot slot, because the pop reaches the queue's read
+  // pointer and output register in the same cycle.
+  assign request_pop = next_slot & request_valid;
+  assign issue = (next_valid && next_clear) || request_pop != '0;
   assign issue_write = next_clear || request_write[next_engine];
   assign issue_address = next_clear ? clear_address : {next_engine, request_address[next_engine]};
   assign issue_data = next_clear ? 32'd0 : request_data[next_engine];
-
-  always_comb begin
-    request_pop = '0;
-    if (issue && !next_clear) request_pop[next_engine] = 1'b1;
-  end
 
   assign last_clear = issue && next_clear && clear_address == '1;
 
