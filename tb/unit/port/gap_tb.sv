@@ -78,6 +78,8 @@ module gap_tb;
     .frame_end        (frame_end),
     .frame_status     (frame_status),
     .frame_length     (frame_length),
+    // the source sends exactly the words its length needs
+    .frame_length_agrees(2'b11),
     .header_write     (header_write),
     .header_address   (header_address),
     .header_data      (header_data),

@@ -8,9 +8,11 @@ hardware-threaded microcode engines, sixteen contexts each, run the
 classification program and decide whether each frame is forwarded to the
 partner port or dropped.
 
-Release 1.0.0 is the grade-8 image at commit 5dbe388. Its release notes are in
-`doc/release_notes.rst`, and the status below gives every figure of the
-release with the commit that made it. Grade 7 is not supported yet.
+Release 2.0.0 is the image of commit @@REL@@, built from one RTL for both speed
+grades; release 1.0.0 was the grade-8 image at commit 5dbe388. The release
+notes are in `doc/release_notes.rst`, and the status below gives every figure
+with the commit that made it. Grade 7 does not meet every clock yet (known
+issues).
 
 ## Documents
 
@@ -50,29 +52,31 @@ it needs and then runs the test command:
     make ci
 
 It checks the documents, lints the RTL with Verilator and Icarus, runs the unit
-tests of every unit (MACs, clock crossings, ports, engine, centre, rule
-counters and policers, host port and register blocks, PHY management and
-watchdog), the assembler, the rule compiler, the reference model, the
-forged-flow tests of the model, the flow, coverage and utilisation scripts,
-compares the program with the model on 10,000 frames, runs the engine with the
-real program against the model, runs the twenty-one short top-level scenarios
-and the planted faults of the testbench and of the design, runs the four-state
-check, synthesizes the whole image, checks that no latch is inferred, packs it
-for the device, checks the pins against the device database and the I/O cells
-of a placed pin harness, and runs the planted-fault table. Synthesis runs
-beside the tests. Each stage's log is in `build/ci/`, and the run ends with a
-count of passed and failed stages. A failing test that is listed in
+tests of every unit (MACs, clock crossings, ports with the transmit gap
+testbench, engine, centre, rule counters and policers, host port and register
+blocks, PHY management and watchdog), the assembler, the rule compiler, the
+reference model, the forged-flow tests of the model, the flow, coverage,
+utilisation and interface budget scripts, compares the program with the model
+on 10,000 frames, runs the engine with the real program against the model,
+runs the twenty-four short top-level scenarios and the planted faults of the
+testbench and of the design, runs the four-state check, synthesizes the whole
+image, checks that no latch is inferred, packs it for the device, checks the
+pins against the device database and the I/O cells of a placed pin harness on
+both grades, and runs the planted-fault table. Synthesis runs beside the
+tests. Each stage's log is in `build/ci/`, and the run ends with a count of
+passed and failed stages. A failing test that is listed in
 `tests/known_misses.txt` is run and reported as a known miss.
 
 To build the bitstream with the program in it, run `make image SEED=3
-SPEED=8` (`doc/build_guide.rst`). Full-size runs are separate targets and are
-not part of CI. `make release` runs all of those that a release needs, one
-after the other, in about four hours on 15 cores.
+SPEED=8` or `SPEED=7` (`doc/build_guide.rst`). Full-size runs are separate
+targets and are not part of CI. `make release` runs all of those that a
+release needs, one after the other.
 
 | Target | Run |
 |---|---|
-| make image SEED=n SPEED=8 | Place and route, timing, hold, crossing and floorplan checks, bitstream with the program swapped in |
-| make release-pnr | Place and route of seeds 1 to 4 side by side |
+| make image SEED=n SPEED=8 | Place and route, timing, hold, crossing, path and floorplan checks, bitstream with the program swapped in; SPEED=7 for grade 7 |
+| make release-pnr | Place and route of seeds 1 to 4 on both grades side by side |
+| make io-budget SPEED=g | Interface timing budgets from the routed seeds of grade g |
 | make pnr SEED=n SPEED=8 PNR_REGIONS=1 | Place and route with the two link halves in regions |
 | make test-top-full | One second of minimum-size frames on all eight ports in 20 segments, the mixed traffic |
 | make test-top-full MIX=forward | The same with every frame on an established flow, every egress at line rate |
@@ -80,8 +84,8 @@ after the other, in about four hours on 15 cores.
 | make test-gate | The synthesized netlist in Verilator with mixed traffic and host accesses |
 | make test-gate-four-state | The synthesized netlist in Icarus after reset, no unknown output |
 | make utilisation | Synthesis with the hierarchy kept, utilisation per unit against its share |
-| make ooc-engine | Out-of-context engine timing, grades 8 and 7, three seeds |
-| make ooc-port | Out-of-context packet buffer and dispatch timing, grade 8, three seeds |
+| make ooc-engine | Out-of-context timing of two engines on one control store, grades 8 and 7, three seeds |
+| make ooc-port | Out-of-context packet buffer and dispatch timing, three seeds (PORT_OOC_SPEED=7 for grade 7) |
 | make model | Murphi models of the flow locks (rumur) |
 | make model-cdc | Murphi model of the FIFO reset handshake |
 | make test-engine-program-long | The engine testbench on all four engine numbers |
