@@ -109,8 +109,12 @@ and says so where that test does not exist yet.
        two-cycle path that nextpnr cannot constrain, and the condition path
        was unchanged.
      - Real register stages: registered arbiter choice, registered condition
-       with precomputed candidates, alternating dispatch.
-     - Out-of-context engine timing on grade 7, recorded in runs/.
+       with precomputed candidates, and the control store word registered in
+       each engine before it forms any address (rows U1 and U2 give the
+       pass and the lock hand-off that follow).
+     - Out-of-context timing of two engines on one control store on three
+       seeds of both grades (runs/engine-ooc-10.md, runs/engine-ooc-11.md)
+       and the whole image on four seeds of each grade (runs/pnr-13.md).
    * - R9
      - medium
      - SRAM clock hold. Forwarded in phase, the clock reached the pin up to
@@ -406,9 +410,11 @@ specification only, and the interface budgets were recomputed for grade 7.
      - One SRAM data bus enable register drives all 36 data pins and reaches
        the far byte lanes up to 6.8 ns after the edge on the whole image, so
        the turnaround from a write to a read overlapped on both grades.
-     - See the SRAM budget of the interface timing section.
-     - ``make io-budget SPEED=7`` and ``SPEED=8`` on the routed seeds
-       (runs/io-timing-grade7.md).
+     - Each data pad takes its enable from the tristate register of its own
+       I/O cell, 2.93 to 3.73 ns to the pad on either grade.
+     - ``make io-budget SPEED=7`` and ``SPEED=8`` on the routed seeds, which
+       fail a data pad whose enable does not come from its own I/O cell
+       (runs/io-timing-grade7.md, runs/sram-bus-enable.md).
    * - U7
      - low
      - The header RAM order assertion failed an early read but not a write to
