@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 2.0.0
+-------------
+
+Release 2.0.0 is the image of kenema-acl for the LFE5U-85F in CABGA554 on both
+speed grades, at commit @@REL@@, built from one RTL. Build it with ``make image
+SEED=3 SPEED=8`` for a grade-8 part and ``make image SEED=3 SPEED=7`` for a
+grade-7 part, as the build guide describes. The README gives every figure of
+the release with the commit and run that made it, and its known issues list
+what is not met.
+
+Changes since 1.0.0
+~~~~~~~~~~~~~~~~~~~
+
+* Each engine registers the control store word before it forms any address,
+  so the store's output no longer limits the engine. An instruction that
+  neither ends its frame nor waits for an answer takes a seven-cycle pass and
+  a lookup an eight-cycle pass. Write back hands a lock operation straight to
+  an idle lock table, SREAD and SWRITE pass the table in two cycles, and
+  contexts that hold a flow lock are picked first, so one flow's lock passes
+  from frame to frame in 23 cycles (287.5 ns) against the 336 ns between two
+  frames of one engine.
+* The latency budget is derived again for the worst case that the design
+  allows, a tagged IPv6 SYN behind a three-pass lock holder of its own flow
+  with both ports ending together: 3.963 us on both grades.
+* The transmitter sends 12-byte gaps and shortens one to 8 bytes only while
+  four or more forwarded frames wait behind the frame being sent.
+* Each SRAM data pad takes its bus enable from its own I/O cell, so the bus no
+  longer overlaps at a turnaround from a write to a read.
+* The frame-end test, dispatch's choices, the policer stamp write, the SRAM
+  sequencer's engine choice and several reset copies were moved off the
+  longest core_clk, engine_clk and sram_clk paths, without a cycle more in
+  the latency budget.
+* ``make pnr`` lists every failing path of a routed run per clock and unit,
+  ``make io-budget`` computes the interface budgets of either grade from the
+  routed seeds, and the I/O cells of the pin harness are checked on both
+  grades in CI.
+
+The register map, the pinout, the I/O standards and the clocks are those of
+release 1.0.0. The constraint file is unchanged.
+
+What a board team does differently on grade 7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Load the grade-7 bitstream. Both bitstreams target the same device and
+  pinout, but only the grade-7 one was placed and routed against grade-7
+  delays.
+* The grade-7 image does not meet core_clk, so it must not be taken as
+  timing closed. The README gives the figures of every seed and what limits
+  them.
+* The interface budgets have less in hand on grade 7, the SRAM read setup
+  most of all (0.47 ns against 0.98 ns on grade 8). The SRAM part, the board
+  traces and the RGMII device figures that the interface timing section
+  marks as assumed must be checked against the chosen parts.
+
+Figures of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+@@FIGURES@@
+
 Release 1.0.0
 -------------
 

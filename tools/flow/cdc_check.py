@@ -27,6 +27,8 @@ COMBINATIONAL = {
 CLOCK_SOURCES = {"EHXPLLL": {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3"}, "OSCG": {"OSC"}}
 SEQUENTIAL = {"TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "IDDRX1F", "ODDRX1F"}
 IGNORED = {"EHXPLLL", "OSCG", "$scopeinfo"}
+# A pad cell is a pin: what it reads leaves the design and what it drives comes in
+PADS = {"TRELLIS_IO"}
 
 SETUP_PINS = {"DI", "M", "CE", "LSR"}
 
@@ -102,9 +104,22 @@ class Netlist:
                     self.output_bits.add(bit)
         for cell_name, cell in self.cells.items():
             kind = cell["type"]
-            if kind not in COMBINATIONAL and kind not in SEQUENTIAL and kind not in IGNORED:
+            if kind not in COMBINATIONAL and kind not in SEQUENTIAL and kind not in IGNORED and kind not in PADS:
                 raise NetlistError(f"cell {cell_name} has type {kind}, which the check does not know")
             directions = cell.get("port_directions", {})
+            if kind in PADS:
+                for pin, bits in cell["connections"].items():
+                    direction = directions.get(pin)
+                    if direction is None:
+                        raise NetlistError(f"cell {cell_name} ({kind}) has no direction for pin {pin}")
+                    for bit in bits:
+                        if isinstance(bit, str) or direction == "inout":
+                            continue
+                        if direction == "output":
+                            self.driver[bit] = ("port", f"{cell_name}.{pin}", 0)
+                        else:
+                            self.output_bits.add(bit)
+                continue
             for pin, bits in cell["connections"].items():
                 direction = directions.get(pin)
                 if direction is None:

@@ -288,6 +288,22 @@ class HoldCheck(unittest.TestCase):
         self.assertEqual(code, 0, output)
 
 
+PAD_CELLS = os.path.join(HERE, "..", "..", "rtl", "ecp5", "library", "trellis_cells.v")
+PAD_CASE = """
+module pad_case (
+  input  logic clk,
+  inout  wire  pad,
+  output logic q
+);
+  logic from_pad;
+
+  TRELLIS_IO #(.DIR("BIDIR")) buffer (.B(pad), .I(q), .T(1'b1), .O(from_pad));
+
+  always_ff @(posedge clk) q <= from_pad;
+endmodule
+"""
+
+
 class CdcCheck(unittest.TestCase):
     def setUp(self):
         self.folder = tempfile.mkdtemp(prefix="cdc_")
@@ -413,6 +429,12 @@ class CdcCheck(unittest.TestCase):
         code, output = run([CDC, json_path])
         self.assertEqual(code, 1, output)
         self.assertIn("MULT18X18D", output)
+
+    def test_pad_cell_is_a_pin(self):
+        json_path = self.netlist(PAD_CASE, "pad_case", files=[PAD_CELLS])
+        code, output = run([CDC, json_path])
+        self.assertEqual(code, 0, output)
+        self.assertNotIn("does not know", output)
 
     def test_missing_netlist_fails(self):
         code, output = run([CDC, os.path.join(self.folder, "none.json")])
