@@ -1,6 +1,7 @@
 # Bitstream with the classification program swapped in
 
-IMAGE_DIR := $(BUILD)/image
+# each grade and seed keeps its own image
+IMAGE_DIR := $(BUILD)/image/$(SPEED)-$(SEED)
 
 .PHONY: image
 
