@@ -76,9 +76,9 @@ and route runs on one core and takes most of an hour. The files are:
      - Every clock crossing with its kind and routed delay
    * - ``build/pnr/8-3-heap-router1/floorplan.rst`` and ``floorplan.png``
      - Where each unit is placed
-   * - ``build/image/kenema_acl.config``
+   * - ``build/image/8-3/kenema_acl.config``
      - Routed configuration with the classification program
-   * - ``build/image/kenema_acl.bit``
+   * - ``build/image/8-3/kenema_acl.bit``
      - Bitstream with the classification program, for the board
 
 The folder name under ``build/pnr`` is the grade, the seed, the placer and the
@@ -95,7 +95,7 @@ seed:
 
 .. code-block:: text
 
-   image: build/image/kenema_acl.bit, speed 8, seed 3
+   image: build/image/8-3/kenema_acl.bit, speed 8, seed 3
 
 You can run the stages alone with ``make synth``, ``make pnr`` and ``make
 bitstream``, which take the same ``SEED`` and ``SPEED``.
@@ -110,9 +110,9 @@ constraints:
 
    make image SEED=3 SPEED=7
 
-Its run folder is ``build/pnr/7-3-heap-router1``. Both grades write their
-image to ``build/image/kenema_acl.bit``, so copy the grade-8 image away before
-you build the grade-7 one, and check the grade on the last line of the build.
+Its run folder is ``build/pnr/7-3-heap-router1`` and its image is
+``build/image/7-3/kenema_acl.bit``. Each grade and seed keeps its image in a
+folder of its own, and the last line of the build names the grade.
 
 Grade 7 is not yet met on every seed, as the known issues of the README say.
 When a clock misses its constraint, nextpnr ends with an error for that
@@ -145,14 +145,14 @@ timed for it.
 Loading the device
 ------------------
 
-``build/image/kenema_acl.bit`` is an ECP5 bitstream for the LFE5U-85F in
+``build/image/8-3/kenema_acl.bit`` is an ECP5 bitstream for the LFE5U-85F in
 CABGA554. Load it over JTAG or write it to the configuration flash with the
 programmer of your board. If your programmer plays SVF files, write one from
 the configuration with the program in it:
 
 .. code-block:: sh
 
-   ecppack --svf build/image/kenema_acl.svf build/image/kenema_acl.config
+   ecppack --svf build/image/8-3/kenema_acl.svf build/image/8-3/kenema_acl.config
 
 After configuration every link is in bypass until the host has run the
 start-up sequence of the host port section of the specification. Each link's
@@ -182,7 +182,7 @@ placeholder word is left. It prints:
 .. code-block:: text
 
    bramcheck: placeholder found in 16 block RAMs of build/pnr/8-3-heap-router1/kenema_acl.config
-   bramcheck: 16 block RAMs of 2 stores hold the program in build/image/kenema_acl.unpacked.config (576 bit slices)
+   bramcheck: 16 block RAMs of 2 stores hold the program in build/image/8-3/kenema_acl.unpacked.config (576 bit slices)
 
 Place and route must be run again only if the RTL, the constraints, the
 default rule table (``tests/cases/default.rules``) or the yosys or nextpnr
@@ -221,6 +221,4 @@ Checks before you use a build
 
 ``make release`` stops at the first step that fails. A grade-7 seed that
 misses timing therefore ends it after ``release-pnr``, before any image is
-built. ``make release RELEASE_SPEEDS=8`` runs it for grade 8 alone. When both
-grades pass, the grade-7 image is built first and the grade-8 image then
-replaces it in ``build/image``.
+built. ``make release RELEASE_SPEEDS=8`` runs it for grade 8 alone.
