@@ -45,7 +45,7 @@ frames: $(KASM_PROGRAM) $(KASM_BUILD)/rules/default/rules.hex
 	    --dump-policers $(KASM_MIXED).policers > $(KASM_MIXED).isasim
 
 # The image is placed and routed with this pattern in both control stores.
-# The synthesis flow reads it through CONTROL_STORE_INIT.
+# The synthesis flow reads it through KENEMA_CONTROL_STORE_FILE.
 KASM_PLACEHOLDER      := $(KASM_BUILD)/placeholder.hex
 KASM_PLACEHOLDER_SEED := 144
 
@@ -56,11 +56,12 @@ $(KASM_PLACEHOLDER):
 	ecpbram -g $@ -w 144 -d 1024 -s $(KASM_PLACEHOLDER_SEED)
 
 # swap the assembled program into a routed configuration and prove it
-KASM_ROUTED  ?= build/pnr/8-1/kenema_acl.config
+KASM_ROUTED  ?= $(BUILD)/pnr/8-3-heap-router1/kenema_acl.config
 KASM_SWAPPED := $(KASM_BUILD)/swapped
 
 program-swap: $(KASM_PROGRAM) $(KASM_PLACEHOLDER)
 	@test -f $(KASM_ROUTED) || { echo "program-swap: no routed configuration $(KASM_ROUTED)"; exit 1; }
+	@mkdir -p $(dir $(KASM_SWAPPED))
 	ecpbram -i $(KASM_ROUTED) -o $(KASM_SWAPPED).config -f $(KASM_PLACEHOLDER) -t $(KASM_PROGRAM)
 	ecppack $(KASM_SWAPPED).config $(KASM_SWAPPED).bit
 	ecpunpack $(KASM_SWAPPED).bit $(KASM_SWAPPED).unpacked.config

@@ -312,7 +312,7 @@ Program swap
 The image is placed and routed with the same random pattern in both control
 stores, made by ``ecpbram -g build/kasm/placeholder.hex -w 144 -d 1024 -s 144``
 (target ``placeholder``). The synthesis flow reads that file through the
-``CONTROL_STORE_INIT`` define, which the top level passes to the
+``KENEMA_CONTROL_STORE_FILE`` define, which the top level passes to the
 ``INIT_FILE`` parameter of each ``control_store``. To load a new program
 without a new place and route, run
 
