@@ -56,7 +56,7 @@ $(KASM_PLACEHOLDER):
 	ecpbram -g $@ -w 144 -d 1024 -s $(KASM_PLACEHOLDER_SEED)
 
 # swap the assembled program into a routed configuration and prove it
-KASM_ROUTED  ?= $(BUILD)/pnr/8-3-heap-router1/kenema_acl.config
+KASM_ROUTED  ?= $(or $(BUILD),build)/pnr/8-3-heap-router1/kenema_acl.config
 KASM_SWAPPED := $(KASM_BUILD)/swapped
 
 program-swap: $(KASM_PROGRAM) $(KASM_PLACEHOLDER)
