@@ -1512,6 +1512,9 @@ writes the netlist as ``build/gate/kenema_acl_gate.v``
    * - DELAYG
      - ``tb/gate/ecp5_cells.sv``, a pass-through without the delay, as in the
        RTL model of the receive cells
+   * - TRELLIS_IO
+     - ``tb/gate/ecp5_cells.sv``, bidirectional only, because Verilator
+       cannot build the Yosys model, which tests T against z
 
 The DP16KD model holds 1,024 words of 18 bits. A port of width 1, 2, 4 or 9
 reaches a 9-bit byte through address bits 3 and below, and the ninth bit of a
@@ -1520,6 +1523,18 @@ contents. It covers the widths 1 to 18 on both ports and the 36-bit pair,
 NORMAL, WRITETHROUGH and READBEFOREWRITE, NOREG and OUTREG, and synchronous
 and asynchronous output reset. The netlist step fails if any DP16KD sets a pin
 multiplexer other than its clocks.
+
+The 36 SRAM data pads are TRELLIS_IO cells with their enables in TRELLIS_FF
+cells, as instantiated in the RTL. The pad drives B from I while T is low, and
+O always reads B. Neither simulator accepts a second definition of a module,
+so the step that writes ``build/gate/yosys_cells.v`` leaves TRELLIS_IO out of
+its copy of ``ecp5/common_sim.vh`` and fails unless it finds the module
+exactly once. ``make test-gate-pad`` runs ``rtl/ecp5/tristate_pad.sv`` on
+these cells and ``sim/models/tristate_pad.sv`` with the same 4,000 random
+cycles of reset, enable, data and a second driver on the bus, in Icarus and
+in Verilator. It fails unless each pair of traces of pad and input agrees
+after both clock edges. ``GATE_PAD_CELLS`` names another cell file, which is
+how a fault is planted. The check takes under a minute and needs no netlist.
 
 Testbench
 ~~~~~~~~~
@@ -1565,9 +1580,9 @@ unknown in the window to show that the check fails. It holds
 board_reset_n low for 1 us, runs every receive clock with idle data, waits
 45 us, reads ID and STATUS through the host port, and then checks the 18
 output groups on both edges of a 125 MHz sampling clock of its own for 5 us.
-The netlist keeps no drive enable, so sram_dq and phy_mdio have weak pulls,
-and a bus the design drives with unknown data or an unknown enable reads as x
-through the I/O cell model.
+Both buses have weak pulls (sram_dq low, phy_mdio high), so a released bus
+reads as its pull, and a bus the design drives with unknown data or an unknown
+enable reads as x through the pad model.
 
 .. list-table::
    :header-rows: 1
@@ -1588,22 +1603,28 @@ through the I/O cell model.
      - 14400
      - Seconds after which a run is stopped and fails
 
-These runs used the netlist of the image with the power-on fix of gate-level
-run 1 (runs/gate-1.md).
+These runs used the synthesized netlist of commit 340e003, whose SRAM data
+pads are TRELLIS_IO cells, with seed 1 (gate-level run 3, runs/gate-3.md).
+The Verilator and Icarus builds took the netlist as it was and were kept for
+the runs. The netlist is not placed, so it has no speed grade.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - ``make test-gate GATE_JOBS=3``
-     - 1,835 passed, 0 failed. SRAM clear of 524,288 words done at 5.3 ms,
-       653 frames, 288 forwarded, 80 rule counters (70 nonzero) and 80 MAC
-       counters equal, latency at most 2.952 us. Build 773 s, run 1,115 s.
+   * - ``make test-gate``
+     - 1,726 passed, 0 failed. SRAM clear of 524,288 words done at 5.318 ms,
+       631 frames, 247 forwarded, 59 SRAM writes and 358 reads after the
+       clear, every SRAM word equal, 80 rule counters (68 nonzero) and 80 MAC
+       counters equal, latency at most 3.272 us. Build 897 s with 3 compiler
+       jobs, run 1,673 s, on a loaded machine.
    * - ``make test-gate-four-state``
-     - 20 passed, 0 failed, 1,250 edges checked. Build 1,247 s, run 861 s.
+     - 20 passed, 0 failed, 1,250 edges checked. Build 1,335 s, run 986 s.
    * - ``make test-gate-four-state GATE_FOUR_STATE_PLUSARGS=+inject_unknown``
      - 19 passed, 1 failed, fault_n unknown on 1,250 of 1,250 edges
+   * - ``make test-gate-pad``
+     - 2 passed, 0 failed, 8,010 trace lines in Icarus and 8,009 in Verilator
 
 Neither run fits in CI.
 

@@ -20,21 +20,65 @@ $(GATE_NETLIST): $(SYNTH_JSON) $(KASM_PROGRAM) $(KASM_PLACEHOLDER) tb/gate/swap_
 	    -p "write_verilog -noattr $@"
 	@echo "gate: $$(grep -cE '^ +[A-Z_0-9]+ ' $@) cells in $@"
 
-.PHONY: gate-netlist test-gate test-gate-four-state
+.PHONY: gate-netlist test-gate test-gate-four-state test-gate-pad
 
 gate-netlist: $(GATE_NETLIST)
 
 # Cells of the netlist
-# Yosys models the logic, carry, distributed RAM and tristate cells. Its DP16KD,
+# Yosys models the logic, carry, flip-flop and distributed RAM cells. Its DP16KD,
 # IDDRX1F, ODDRX1F, EHXPLLL, OSCG and DCCA are black boxes, so tb/gate gives
 # them models, the last five on the project's own models in sim/models.
 GATE_CELLS := $(GATE_DIR)/yosys_cells.v tb/gate/ecp5_cells.sv sim/models/ddr_input.sv sim/models/ddr_output.sv \
               sim/models/global_buffer.sv sim/models/oscillator.sv sim/models/pll_core.sv sim/models/pll_engine.sv
 
+# Drop TRELLIS_IO from the yosys library
+# Verilator stops on its model of the pad, and neither simulator takes a second
+# definition, so tb/gate/ecp5_cells.sv models the pad in its place.
 $(GATE_DIR)/yosys_cells.v: mk/gate.mk
 	@mkdir -p $(GATE_DIR)
-	printf '`include "%s"\n' $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh \
+	awk '/^module TRELLIS_IO[ (]/ { skip = 1; dropped++ } !skip { print } skip && /^endmodule/ { skip = 0 } \
+	     END { exit dropped != 1 }' $(YOSYS_SHARE)/ecp5/common_sim.vh > $(GATE_DIR)/yosys_common_sim.v || \
+	    { echo "gate: TRELLIS_IO not found exactly once in $(YOSYS_SHARE)/ecp5/common_sim.vh"; exit 1; }
+	printf '`include "%s"\n' $(abspath $(GATE_DIR))/yosys_common_sim.v $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh \
 	    $(YOSYS_SHARE)/simcells.v > $@
+
+# Pad cells against the pad model
+# The RTL pad on yosys's TRELLIS_FF and the project's TRELLIS_IO runs the same
+# stimulus as sim/models/tristate_pad.sv in both simulators, and each pair of
+# traces must agree. GATE_PAD_CELLS can name a scratch copy of the cell models.
+GATE_PAD_CELLS ?= tb/gate/ecp5_cells.sv
+GATE_PAD_DIR   := $(GATE_DIR)/pad
+GATE_PAD_RTL   := tb/gate/pad_bench.sv rtl/ecp5/tristate_pad.sv $(GATE_DIR)/yosys_cells.v $(GATE_PAD_CELLS)
+GATE_PAD_MODEL := tb/gate/pad_bench.sv sim/models/tristate_pad.sv
+GATE_PAD_VERILATOR = verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -I$(YOSYS_SHARE)/ecp5 \
+                     --top-module pad_bench -o Vpad_bench
+
+test-gate-pad: $(GATE_PAD_RTL) $(GATE_PAD_MODEL)
+	@rm -rf $(GATE_PAD_DIR)
+	@mkdir -p $(GATE_PAD_DIR)
+	@echo "gate-pad: rtl/ecp5/tristate_pad.sv on $(GATE_PAD_CELLS) against sim/models/tristate_pad.sv"
+	iverilog -g2012 -I$(YOSYS_SHARE)/ecp5 -s pad_bench -o $(GATE_PAD_DIR)/icarus_cells.vvp $(GATE_PAD_RTL)
+	iverilog -g2012 -s pad_bench -o $(GATE_PAD_DIR)/icarus_model.vvp $(GATE_PAD_MODEL)
+	$(GATE_PAD_VERILATOR) -Mdir $(GATE_PAD_DIR)/verilator_cells $(GATE_PAD_RTL) > $(GATE_PAD_DIR)/build.log 2>&1
+	$(GATE_PAD_VERILATOR) -Mdir $(GATE_PAD_DIR)/verilator_model $(GATE_PAD_MODEL) >> $(GATE_PAD_DIR)/build.log 2>&1
+	@vvp -n $(GATE_PAD_DIR)/icarus_cells.vvp > $(GATE_PAD_DIR)/icarus_cells.trace; \
+	 vvp -n $(GATE_PAD_DIR)/icarus_model.vvp > $(GATE_PAD_DIR)/icarus_model.trace; \
+	 $(GATE_PAD_DIR)/verilator_cells/Vpad_bench | grep -v '^- ' > $(GATE_PAD_DIR)/verilator_cells.trace; \
+	 $(GATE_PAD_DIR)/verilator_model/Vpad_bench | grep -v '^- ' > $(GATE_PAD_DIR)/verilator_model.trace; \
+	 passed=0; failed=0; \
+	 for simulator in icarus verilator; do \
+	     cells=$(GATE_PAD_DIR)/$${simulator}_cells.trace; model=$(GATE_PAD_DIR)/$${simulator}_model.trace; \
+	     if ! grep -q '^pad bench: done$$' $$cells || ! grep -q '^pad bench: done$$' $$model; then \
+	         echo "gate-pad: $$simulator run did not finish"; failed=$$((failed + 1)); \
+	     elif diff $$model $$cells > $(GATE_PAD_DIR)/$$simulator.diff; then \
+	         echo "gate-pad: $$simulator, $$(wc -l < $$cells) trace lines agree"; passed=$$((passed + 1)); \
+	     else \
+	         head -6 $(GATE_PAD_DIR)/$$simulator.diff; \
+	         echo "gate-pad: $$simulator traces differ, see $(GATE_PAD_DIR)/$$simulator.diff"; failed=$$((failed + 1)); \
+	     fi; \
+	 done; \
+	 echo "$$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
 
 # Verilator, two-state, pins and host port only
 # The generated C++ is about 170 MB, so every file is compiled on its own, the

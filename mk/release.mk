@@ -27,6 +27,7 @@ release:
 	$(foreach speed,$(RELEASE_SPEEDS),$(MAKE) --no-print-directory image SEED=$(RELEASE_SEED_$(speed)) SPEED=$(speed) &&) true
 	$(MAKE) --no-print-directory utilisation
 	$(MAKE) --no-print-directory coverage
+	$(MAKE) --no-print-directory test-gate-pad
 	$(MAKE) --no-print-directory test-gate
 	$(MAKE) --no-print-directory test-gate-four-state
 	$(MAKE) --no-print-directory test-top-full

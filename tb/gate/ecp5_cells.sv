@@ -1,4 +1,4 @@
-// Block RAM, DDR, PLL, oscillator and clock buffer cells for the netlist
+// Block RAM, DDR, pad, PLL, oscillator and clock buffer cells for the netlist
 
 `timescale 1ns / 1ps
 
@@ -556,5 +556,24 @@ module ODDRX1F #(
       .d_fall(D1),
       .pad   (Q)
   );
+
+endmodule
+
+// Bidirectional pad
+// Yosys's model tests T against z, which Verilator cannot take on a port, so
+// this one is used in its place. T high releases the pad.
+module TRELLIS_IO #(
+    parameter DIR = "INPUT"
+) (
+    inout  B,
+    input  I,
+    input  T,
+    output O
+);
+
+  initial if (DIR != "BIDIR") $fatal(1, "TRELLIS_IO: the netlist uses only bidirectional pads, not %s", DIR);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
 
 endmodule

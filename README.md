@@ -81,6 +81,7 @@ release needs, one after the other.
 | make test-top-full | One second of minimum-size frames on all eight ports in 20 segments, the mixed traffic |
 | make test-top-full MIX=forward | The same with every frame on an established flow, every egress at line rate |
 | make coverage | Line coverage per unit over the unit tests and the short scenarios |
+| make test-gate-pad | The SRAM data pad on its gate-level cells against the pad model, in Icarus and Verilator |
 | make test-gate | The synthesized netlist in Verilator with mixed traffic and host accesses |
 | make test-gate-four-state | The synthesized netlist in Icarus after reset, no unknown output |
 | make utilisation | Synthesis with the hierarchy kept, utilisation per unit against its share |
@@ -110,7 +111,7 @@ netlist of 9b63819 is the netlist of the release. CI figures are from a run of
 | Hold analysis | nextpnr-ecp5 0.11.1 analyses hold after routing and prints a violation count only when there are violations; the flow's hold check fails on such a line, on a missing timing section or on a clock derived through logic, and was seen to fail on a planted design (runs/hold-check.md) | 56dd858 |
 | Interface timing | every budget of the interface timing section closes: RGMII receive 0.38 ns and transmit 0.30 ns on assumed device figures, SRAM read setup 0.98 ns (grade 8), SPI and MDIO tens of ns; every RGMII receive pin has its input delay cell, and every SPI pin and every SRAM and MDIO data, address, clock and control pin sits in an I/O register, with the SRAM and MDIO drive enables in the fabric (runs/io-cells-1.md) | 1a9e6df |
 | Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.8 %; 43 uncovered lines, each with its reason; every register written and read at the top level (runs/coverage-2.md) | 43e835a |
-| Gate-level run | the synthesized netlist with the program: SRAM clear of all 524,288 words, 653 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-2.md) | 23ecbf4 |
+| Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-3.md) | 340e003 |
 | Floorplan | each unit placed against its pins and block RAM columns on seed 3 (doc/floorplan.rst); two-half regions tightened the placement but gained on no clock on all four seeds and missed engine_clk on seed 4, so they are not used | 9b63819 |
 | Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.6 and 2,903.9 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 931ee3a |
 | Forged flow matches | both constructions that matched an open flow whatever the key now fail, in the model under three keys and at the top level; random forged frames against full tables match within the 99.9 % bound of c f 2^-16 (417 to 476 matches in 14 x 2^20 frames) | 931ee3a |
