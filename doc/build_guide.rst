@@ -82,7 +82,9 @@ and route runs on one core and takes most of an hour. The files are:
      - Bitstream with the classification program, for the board
 
 The folder name under ``build/pnr`` is the grade, the seed, the placer and the
-router. Seed 3 is the committed seed of both grades. The run fails, and no
+router. Seed 3 is the committed seed of grade 8 and seed 1 that of grade 7,
+the seed with the most in hand on each grade in place and route 13. The run
+fails, and no
 bitstream is written, if any clock misses its constraint, nextpnr reports a
 hold violation, or a clock crossing matches no kind of the clock-crossing
 section or exceeds its bound in the routed delays. No option that lets a
@@ -108,13 +110,14 @@ constraints:
 
 .. code-block:: sh
 
-   make image SEED=3 SPEED=7
+   make image SEED=1 SPEED=7
 
-Its run folder is ``build/pnr/7-3-heap-router1`` and its image is
-``build/image/7-3/kenema_acl.bit``. Each grade and seed keeps its image in a
+Its run folder is ``build/pnr/7-1-heap-router1`` and its image is
+``build/image/7-1/kenema_acl.bit``. Each grade and seed keeps its image in a
 folder of its own, and the last line of the build names the grade.
 
-Grade 7 is not yet met on every seed, as the known issues of the README say.
+Release 2.0.0 does not meet core_clk on grade 7 on any of seeds 1 to 4, as
+the known issues of the README say, so this command ends without a bitstream.
 When a clock misses its constraint, nextpnr ends with an error for that
 clock, make stops, and no bitstream is written. You see:
 
@@ -130,13 +133,23 @@ fails, add ``PNR_RECORD_FAILING=1``:
 
 .. code-block:: sh
 
-   make pnr SEED=3 SPEED=7 PNR_RECORD_FAILING=1
+   make pnr SEED=1 SPEED=7 PNR_RECORD_FAILING=1
 
 nextpnr then only warns, ``paths.txt`` lists every failing endpoint, and the
 timing summary marks the clock ``FAIL`` and ends with ``13 of 14 clocks meet
 their target`` or fewer. The run still fails at that point, before the hold,
 crossing and floorplan checks, and no bitstream is written. Such a run is a
 record, never a sign-off.
+
+The program swap can still be tried on the routed configuration of such a
+run:
+
+.. code-block:: sh
+
+   make -f mk/kasm.mk program-swap KASM_ROUTED=build/pnr/7-1-heap-router1/kenema_acl.config
+
+It writes ``build/kasm/swapped.bit`` and checks it by unpacking, as below.
+That bitstream is not timing closed and is not for a board.
 
 Both grades have the same device ID, so the device accepts either bitstream.
 A grade-8 image loads on a grade-7 part without complaint, but it is not

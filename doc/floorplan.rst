@@ -23,45 +23,49 @@ host SPI port in bank 1 on the top edge, and the relay drives in bank 4 on the
 bottom edge. Link e carries ports 2e and 2e + 1, so links 0 and 1 have their
 pins on the left and links 2 and 3 on the right.
 
-Placement of the committed seed
--------------------------------
+Placement of the committed grade-7 seed
+---------------------------------------
 
-The table comes from seed 3 of place and route 10 on grade 8, commit 9b63819
-(runs/pnr-10-grade8.md). ``make pnr`` writes it from the routed netlist
-(``floorplan.rst`` in the run folder, by ``tools/flow/floorplan.py``). A
-unit's extent is the middle 90 % of its logic cells in each direction, so a
-few far cells do not stretch it, and its centre is the mean of its logic
-cells. The block RAM columns are those of its DP16KD cells. "Cells added by
-nextpnr" are the feed-through and constant cells that the packer inserts.
+The table comes from seed 1 of place and route 13 on grade 7, the RTL of
+commit 340e003 (runs/pnr-13.md), the committed grade-7 seed of release
+2.0.0. ``make pnr`` writes it from the routed netlist (``floorplan.rst`` in
+the run folder, by ``tools/flow/floorplan.py``); for this seed, which misses
+core_clk, the script was run by hand on the kept run. A unit's extent is the
+middle 90 % of its logic cells in each direction, so a few far cells do not
+stretch it, and its centre is the mean of its logic cells. The block RAM
+columns are those of its DP16KD cells. "Cells added by nextpnr" are the
+feed-through and constant cells that the packer inserts.
 
 .. include:: floorplan_units.rst
 
-.. figure:: ../runs/pictures/floorplan-seed3.png
+.. figure:: ../runs/pictures/pnr-13-grade7-seed1.png
 
-   Units of seed 3, one colour per kind of unit: MACs magenta, buffers and
-   dispatch red, engines purple, control stores blue, rule tables and SRAM
-   controller olive, rule counters brown, host port cyan, egress orange,
-   clocks and resets green. Block RAMs are drawn in a darker shade of their
-   unit's colour and pins in black. The white rows are the block RAM rows.
+   Units of grade-7 seed 1, one colour per kind of unit: MACs magenta,
+   buffers and dispatch red, engines purple, control stores blue, rule tables
+   and SRAM controller olive, rule counters brown, host port cyan, egress and
+   monitors orange, clocks and resets green. Block RAMs are drawn in a darker
+   shade of their unit's colour and pins in black. The white rows are the
+   block RAM rows.
 
 Each MAC lies against its own pins, and each link's packet buffers and
-dispatch lie next to its two MACs on the same side, in the block RAM rows
-closest to them: links 0 and 2 level with the upper RGMII banks, links 1 and
-3 level with the lower ones. The four engines take the upper half of the
-device, engines 0 and 1 on the left and 2 and 3 on the right, between their
-links' buffers and the centre units on the top edge. The rule tables and the
-SRAM controller lie along the top edge under the SRAM banks, and the rule
-counters with the policers at the top right. The host port, the register bus
-and the reset logic are spread over the middle, because they touch every
-link.
+dispatch lie next to its two MACs on the same side: links 0 and 2 level with
+the upper RGMII banks, links 1 and 3 level with the lower ones. The engines
+take the upper half of the device between their links' buffers and the rule
+tables, which lie along the top edge under the SRAM banks; the rule counters
+with the policers sit at the top right. The control stores use block RAM
+columns 40 to 58 (store 0) and 64 to 89 (store 1) of one row, each near the
+middle of the two engines that read it. The host port, the register bus and
+the reset logic are spread over the middle, because they touch every link.
 
-The placement is loose in two places. The engines reach far across the
-device (engine 2 from column 24 to 118), and the sixteen block RAMs of the
-two control stores are spread over columns 8 to 87 of their row, so a control
-store word travels up to half the device to the engine that reads it. On this
-seed neither limits a clock: core_clk is limited by the ring's frame-end test
-inside one packet buffer and engine_clk by a reset copy that crosses from the
-clock logic to the counter requests.
+The placement is loose in the engines: engine 2 reaches from column 13 to
+118 and engine 3 from 25 to 103, across the middle of the device. On this
+seed engine_clk still has 5 % in hand, limited by the SRAM drain request
+into the engine register bus. core_clk misses by one endpoint, 84 ps, on
+the path from a transmitter's held-word count through its egress queue pop to
+the egress state, with 79 % of the delay in routing.
+
+The committed grade-8 seed is seed 3 of the same run; its picture and table
+are written by ``make image SEED=3 SPEED=8`` into its run folder.
 
 Region constraints
 ------------------
@@ -74,7 +78,7 @@ centre units are left free. Carry chains are left free, because the
 packer renames cells of a chain and a chain partly inside a region cannot be
 legalized.
 
-On the release commit the regions confined each engine to its half and drew
+On the RTL of release 1.0.0, on grade 8, the regions confined each engine to its half and drew
 each control store's block RAMs together (columns 19 to 44 for store 0 on
 seed 3), but no clock gained on all four seeds: core_clk went from 136.11,
 140.51, 132.22 and 131.56 MHz to 125.74, 136.52, 135.67 and 133.74 MHz, and

@@ -405,9 +405,11 @@ the row. That enable turned on one cycle ahead of the data, so their first two
 checks use 3T/2 and T/2 in place of T/2 and 3T/2. The I/O cell rows are the
 image at this change routed on the grade and seed of the row. In each of them
 all 36 data pads take their enable from the tristate register of their own I/O
-cell, so ten is the same on every pad and every seed of a grade. The grade-7
-runs miss core_clk, and seed 1 also misses engine_clk and sram_clk. A grade-7
-image that meets them must be checked again with ``make io-budget SPEED=7``,
+cell, so ten is the same on every pad and every seed of a grade. On the RTL
+of release 2.0.0, routed on seeds 1 to 4 of both grades, ``make io-budget``
+gives the same figures (enable 3.11 to 3.73 ns on grade 7 and 2.93 to 3.36 ns
+on grade 8). Those grade-7 runs miss core_clk on every seed, so a grade-7
+image that meets it must be checked again with ``make io-budget SPEED=7``,
 although only the I/O cell checks can change.
 
 Note that the capture register in the I/O cell moves its word to a
