@@ -249,10 +249,14 @@ specification only. The rows marked open stay in the known issues.
      - A TABLE or SREAD inside the locked section held the lock for about
        412 ns, longer than the 336 ns between two frames of one flow. On
        grade 7 the grant-to-grant time has less than two cycles in hand.
-     - The assembler rejects any wait inside a locked section. The grade-7
-       margin is open until the grade-7 engine is built.
-     - Assembler test test_wait_inside_locked_section_is_rejected. Grade-7
-       margin listed in the known issues.
+     - The assembler rejects any wait inside a locked section. The
+       reorganized engine passes one flow's lock from frame to frame in 23
+       engine cycles, 24 when the section ends with END, against 26.88
+       cycles between two frames of one engine at line rate (row U2); the
+       same cycle counts hold on both grades.
+     - Assembler test test_wait_inside_locked_section_is_rejected, the
+       engine case ``lock_handoff`` and the top-level scenario ``one_flow``.
+       The thin margin is listed in the known issues.
    * - T6
      - medium
      - A posted flow write still in the request FIFO was lost by an SRAM or

@@ -4,10 +4,11 @@ Release notes
 Release 2.0.0
 -------------
 
-Release 2.0.0 is the image of kenema-acl for the LFE5U-85F in CABGA554 on both
-speed grades, at commit @@REL@@, built from one RTL. Build it with ``make image
-SEED=3 SPEED=8`` for a grade-8 part and ``make image SEED=3 SPEED=7`` for a
-grade-7 part, as the build guide describes. The README gives every figure of
+Release 2.0.0 is the release of kenema-acl for the LFE5U-85F in CABGA554 on
+both speed grades, one RTL for both, that of commit 340e003. Build it with ``make image
+SEED=3 SPEED=8`` for a grade-8 part and ``make image SEED=1 SPEED=7`` for a
+grade-7 part, as the build guide describes; the grade-7 command ends without
+a bitstream while grade 7 misses core_clk. The README gives every figure of
 the release with the commit and run that made it, and its known issues list
 what is not met.
 
@@ -44,12 +45,13 @@ release 1.0.0. The constraint file is unchanged.
 What a board team does differently on grade 7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Load the grade-7 bitstream. Both bitstreams target the same device and
-  pinout, but only the grade-7 one was placed and routed against grade-7
-  delays.
-* The grade-7 image does not meet core_clk, so it must not be taken as
-  timing closed. The README gives the figures of every seed and what limits
-  them.
+* A grade-7 part needs a bitstream placed and routed against grade-7
+  delays, built with ``make image SEED=1 SPEED=7``. This release has none:
+  core_clk misses 125 MHz on grade 7 on all four seeds, by 1.0 to 5.5 %, and
+  the flow writes no bitstream for a run that misses a clock. The grade-8
+  bitstream loads on a grade-7 part, since both grades have the same device
+  ID, but it is not timed for it. The README gives the figures of every
+  seed and what limits them.
 * The interface budgets have less in hand on grade 7, the SRAM read setup
   most of all (0.47 ns against 0.98 ns on grade 8). The SRAM part, the board
   traces and the RGMII device figures that the interface timing section
@@ -58,7 +60,47 @@ What a board team does differently on grade 7
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~
 
-@@FIGURES@@
+The README gives each figure with its run and commit. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Place and route, grade 8
+     - Every clock met on four of four seeds, no hold violation, every
+       crossing matched and within its bound; core_clk 137.38 MHz and
+       engine_clk 93.96 MHz on the committed seed 3
+   * - Place and route, grade 7
+     - core_clk missed on all four seeds, 118.11 to 123.70 MHz against
+       125 MHz; every other clock met, no hold violation, every crossing
+       matched and within its bound
+   * - Full-length runs
+     - One second of minimum-size frames on all eight ports with the mixed
+       traffic and with forwarded flows at line rate, every verdict equal to
+       the model, no drop other than by verdict, worst latency 2.740 us, short
+       transmit gaps on 0.174 % of the forwarded frames
+   * - Short top-level scenarios
+     - 24 of 24 pass, with every planted testbench and design fault caught
+   * - Coverage
+     - Every unit at 90 % of its lines or more, the lowest 92.9 %
+   * - Gate-level run
+     - Every verdict, counter and SRAM word of the synthesized netlist equal
+       to the model, no unknown output after reset
+   * - Utilisation
+     - Every unit within its grade-7 limit of release 1.0.0 plus one tenth
+   * - Interface timing
+     - Every budget closes on both grades, some on assumed device and board
+       figures
+
+What is not met
+~~~~~~~~~~~~~~~
+
+core_clk on grade 7, so there is no grade-7 bitstream of this release; the
+packet buffer with dispatch out of context on grade 7; four units over their
+LUT share; and the interface budgets rest on assumed device figures for DDR
+inputs and outputs. The known issues of the README list these and every
+other open item with its cause.
 
 Release 1.0.0
 -------------

@@ -8,11 +8,14 @@ hardware-threaded microcode engines, sixteen contexts each, run the
 classification program and decide whether each frame is forwarded to the
 partner port or dropped.
 
-Release 2.0.0 is the image of commit @@REL@@, built from one RTL for both speed
-grades; release 1.0.0 was the grade-8 image at commit 5dbe388. The release
-notes are in `doc/release_notes.rst`, and the status below gives every figure
-with the commit that made it. Grade 7 does not meet every clock yet (known
-issues).
+Release 2.0.0 is the RTL of commit 340e003, one RTL for both speed grades,
+with the flow, tests and documents of the commit that adds this paragraph;
+release 1.0.0
+was the grade-8 image at commit 5dbe388. The release notes are in
+`doc/release_notes.rst`, and the status below gives every figure with the
+commit that made it. The grade-8 image meets every clock on four of four
+seeds. Grade 7 misses core_clk on every seed, so the release has no grade-7
+bitstream (known issues).
 
 ## Documents
 
@@ -93,121 +96,153 @@ release needs, one after the other.
 
 ## Status
 
-Release 1.0.0 is commit 5dbe388. Figures come from the commit named in each
-row. Commits after 9b63819 change no synthesized logic: they remove a module
-that nothing instantiated and change scripts, tests and documents, so the
-netlist of 9b63819 is the netlist of the release. CI figures are from a run of
+Release 2.0.0 is the RTL of commit 340e003. The commits after it change
+scripts, testbenches, tests and documents only, among them the fixes that let
+the routed checks and the gate-level run take the SRAM data pads' I/O cells. Each figure
+names the commit it comes from. Place and route, coverage, the full-length
+run, the gate-level run and the utilisation come from a clean clone of the
+release RTL, run side by side on 15 cores. CI figures are from a run of
 `.ci/run` on a fresh clone on this machine.
 
 | Item | Result | Commit |
 |---|---|---|
-| CI | all 28 stages pass in 16 min 35 s on 15 cores (the planted-fault table takes 7.9 min and synthesis 7.4 min, beside the tests) | 931ee3a |
-| Top-level testbench, short | 21 of 21 scenarios pass with 27,092 checks; 27 of 27 planted testbench faults and 13 of 13 planted design faults caught | 931ee3a |
-| Latency in the short scenarios | at most 3.348 us against 4 us (rxc_stop); after the 30.65 us engine reset of reset_engine at line rate, 273 frames after the stated point (99.08 us after the release) at most 2.588 us, and 466 frames in the drain up to 6.104 us | 931ee3a |
-| Full-length run, mixed traffic | 20 segments of 50 ms, 11,904,800 minimum-size frames on eight ports, 5,165,356 forwarded and 6,739,284 dropped by verdict, every verdict equal to the model, no drop other than by verdict, worst latency 2.742 us (a TCP SYN leaving port 6); every port's ring peaked at 68 words in every segment, the same in the first and last fifth (runs/full-run-2.md) | 9b63819 |
-| Full-length run, forwarded flows | 20 segments of 50 ms, 11,904,800 minimum-size frames, 99.9987 % forwarded and every egress at 99.999 % of line rate, every verdict equal to the model, no drop by verdict or by a MAC, worst latency 1.240 us (a TCP SYN leaving port 5 while the flows open); 9,703,699 of 11,904,480 transmit gaps below 12 bytes, the shortest 8 bytes; every port's ring peaked at 68 words in every segment, the same in the first and last fifth (runs/full-run-2.md) | 9b63819 |
-| Place and route, grade 8, four seeds | every clock met on seeds 1 to 4 with no allow-fail option: core_clk 136.11, 140.51, 132.22 and 131.56 MHz, engine_clk 84.39, 83.19, 90.41 and 94.14 MHz; on the committed seed 3 core_clk has 5.8 % and engine_clk 13 % in hand; no hold violation on any seed (runs/pnr-10-grade8.md) | 9b63819 |
-| Clock crossings | 247 crossings (1,513 bits) and 12 dual-clock block RAMs of the synthesized image, each matched to a kind of the clock-crossing section; on every seed each multibit crossing is within its bound in the routed delays, on seed 3 the closest a gray pointer at 1.73 ns against 8 ns; the check fails on a planted unsynchronized bus | 9b63819 |
-| Hold analysis | nextpnr-ecp5 0.11.1 analyses hold after routing and prints a violation count only when there are violations; the flow's hold check fails on such a line, on a missing timing section or on a clock derived through logic, and was seen to fail on a planted design (runs/hold-check.md) | 56dd858 |
-| Interface timing | every budget of the interface timing section closes: RGMII receive 0.38 ns and transmit 0.30 ns on assumed device figures, SRAM read setup 0.98 ns (grade 8), SPI and MDIO tens of ns; every RGMII receive pin has its input delay cell, and every SPI pin and every SRAM and MDIO data, address, clock and control pin sits in an I/O register, with the SRAM and MDIO drive enables in the fabric (runs/io-cells-1.md) | 1a9e6df |
-| Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.8 %; 43 uncovered lines, each with its reason; every register written and read at the top level (runs/coverage-2.md) | 43e835a |
+| CI | 28 of 29 stages pass in 52 min 31 s on a machine loaded by the release runs; the planted-fault table failed because the counter arbiter rewrite had removed the line of fault M5. M5 is retired as line-gone and M9 drawn from the same group, and test-counters catches M9 with 313 failed checks; the pad model check was added to CI afterwards | 0ee2b96 |
+| Top-level testbench, short | 24 of 24 scenarios pass with 60,345 checks, every clock within 0.01 ppm of its request; 27 of 27 planted testbench faults and 17 of 17 planted design faults caught | 0ee2b96 |
+| Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 0ee2b96 |
+| Latency budget, worst case | 3.963 us on both grades for a tagged IPv6 SYN behind a three-pass lock holder of its own flow with both ports ending together; latency_pair measures 3.861 to 3.893 us on seeds 1 to 6 (runs/latency-pair-2.md) | 2dd26ad |
+| Flow-lock hand-off | 23 engine cycles (287.5 ns), 24 when the section ends with END, against 336 ns between two frames of one engine; engine case lock_handoff, top-level one_flow and flow_states | 2dd26ad |
+| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,762 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks 68 to 85 words in the first fifth of a segment and 85 in the last (runs/full-run-3.md) | a33dd8f (RTL of 340e003) |
+| Full-length run, mixed traffic | 20 of 20 segments, 11,904,880 frames, 5,160,760 forwarded and 6,743,960 dropped by verdict, none refused, every verdict equal to the model; worst latency 2.740 us; no short transmit gap; every ring peak 68 words, the same in the first and last fifth (runs/full-run-4.md) | d65f0cd (RTL of 340e003) |
+| Place and route, grade 8 | every clock met on seeds 1 to 4, no hold violation, all 247 crossings matched and within their bounds; core_clk 146.65, 132.22, 137.38 and 140.85 MHz, engine_clk 92.32, 101.68, 93.96 and 96.91 MHz; on the committed seed 3, 9.9 % in hand on core_clk and 17.4 % on engine_clk (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
+| Place and route, grade 7 | core_clk missed on every seed: 123.70, 119.75, 118.11 and 123.49 MHz against 125 MHz, with 1, 17, 42 and 2 endpoints over; every other clock met, engine_clk 84.15, 80.48, 84.94 and 84.50 MHz; no hold violation, all crossings matched and within their bounds; seed 1, 84 ps short on one endpoint, is the committed grade-7 seed (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
+| Hold analysis | nextpnr-ecp5 0.11.1 analyses hold after routing and prints a violation count only when there are violations; the flow's hold check fails on such a line, on a missing timing section or on a clock derived through logic (runs/hold-check.md) | 56dd858 |
+| Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 20 of 20 each (`make io-budget`); least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.469 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.977 ns); the DDR cell, SRAM part and board figures are assumed (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
+| Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 % with its word stage, early ready and two-cycle lock operations covered; 43 uncovered lines, each with its reason; every register written and read at the top level (runs/coverage-3.md) | 340e003 |
 | Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-3.md) | 340e003 |
-| Floorplan | each unit placed against its pins and block RAM columns on seed 3 (doc/floorplan.rst); two-half regions tightened the placement but gained on no clock on all four seeds and missed engine_clk on seed 4, so they are not used | 9b63819 |
-| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.6 and 2,903.9 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 931ee3a |
-| Forged flow matches | both constructions that matched an open flow whatever the key now fail, in the model under three keys and at the top level; random forged frames against full tables match within the 99.9 % bound of c f 2^-16 (417 to 476 matches in 14 x 2^20 frames) | 931ee3a |
-| Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 15 or 16 for an established IPv6 flow, 19 or 20 for IPv6 flow creation, 23 at most for tagged IPv6, 3 or 4 for ARP with policing | 931ee3a |
-| Four-state Icarus run | no unknown top-level output after reset (32 checks) | 931ee3a |
-| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | 931ee3a |
-| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | 931ee3a |
-| Synthesis | 34,323 LUT4, 4,235 CCU2C, 1,286 TRELLIS_DPR16X4, 31,086 flip-flops, 132 DP16KD, 40 DELAYG, no multiplier, no latch | 931ee3a |
-| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 | 931ee3a |
-| Planted faults | 8 rows, 7 planted and caught, one of them in the constraint file; M6 is planted on its realigned line; M7 is listed as equivalent and not run | 931ee3a |
-| Engine out of context, grade 8 | 126.6, 133.3, 132.2 MHz on three seeds against 107 MHz (runs/engine-ooc-9.md) | 3595ee1 |
-| Engine out of context, grade 7 | 108.4, 112.8, 114.8 MHz against 107 MHz | 3595ee1 |
-| Packet buffer and dispatch out of context, grade 8 | 162.42, 162.84, 172.09 MHz against 167 MHz, missed on two of three seeds (runs/port-ooc-2.md) | 9b63819 |
-| Rule counters and policers out of context, grade 8 | counters 108.9, 110.7, 107.3 MHz, rule tables with policers 114.0, 114.0, 109.6 MHz against 107 MHz | 0bcb731 |
-| Flow-lock Murphi models | both pass in under 40 s, 14 seeded faults caught | 27c8964 |
-| FIFO reset handshake Murphi model | passes, two seeded variants fail as expected | 3ab13d5 |
-| Utilisation per unit | see the table below | 39bc28c |
-| Image and program swap | `make image SEED=3 SPEED=8` packs the routed seed 3 and swaps the program into all 16 control store block RAMs, checked by unpacking the bitstream (doc/build_guide.rst) | 712ddfe |
+| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 0ee2b96 |
+| Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 0ee2b96 |
+| Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 0ee2b96 |
+| Four-state Icarus run | no unknown top-level output after reset (32 checks) | 0ee2b96 |
+| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | 0ee2b96 |
+| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | 0ee2b96 |
+| Synthesis | 35,361 LUT4, 4,339 CCU2C, 1,294 TRELLIS_DPR16X4, 32,409 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | 340e003 |
+| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | 0ee2b96 |
+| Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 117.45, 112.49, 115.86 MHz and grade 8 129.40, 126.39, 134.61 MHz on seeds 1 to 3 against 107 MHz; limited by the pick (runs/engine-ooc-11.md) | 2dd26ad |
+| Packet buffer and dispatch out of context | grade 8 179.15, 173.97, 172.89 MHz against 167 MHz; grade 7 140.83, 145.01, 154.77 MHz (runs/pnr-12-grade7.md) | c415e99 |
+| SRAM controller out of context | sram_clk 156.81 to 167.56 MHz on grade 7 and 180.67 to 186.85 MHz on grade 8, seeds 1 to 4, run by hand with the yosys line of ooc-centre (doc/spec/sram.rst) | d2b6467 |
+| Flow-lock Murphi models | both pass with the state counts of before (2,735,737 and 5,346,580), 14 seeded faults caught | 2dd26ad |
+| Utilisation per unit | see the table below | 340e003 |
+| Images and the program swap | `make image SEED=3 SPEED=8` placed and routed without an allow-fail option (core_clk 137.38 MHz, engine_clk 93.96 MHz, the figures of the release run), checked hold and crossings, packed the bitstream and swapped the program into all 16 control store block RAMs, checked by unpacking it; there is no grade-7 image, because every grade-7 seed misses core_clk, and the swap was checked on the routed grade-7 configuration of seed 1 in the same way (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
 
-Utilisation per unit from `make utilisation` on commit 39bc28c, whose netlist
-is that of 9b63819 (runs/utilisation-2.md; LUTs count a CCU2C as two and a
-distributed RAM as six LUT sites). It is the baseline for grade 7, where no
-unit may grow by more than a tenth:
+Utilisation per unit from `make utilisation` on the release RTL (340e003),
+against the grade-7 limit of each unit, release 1.0 plus one tenth (LUTs
+count a CCU2C as two and a distributed RAM as six LUT sites). Every unit is
+within its limit:
 
-| Unit | LUTs | Share | DP16KD | Grade-7 limit |
-|---|---|---|---|---|
-| RGMII MAC with FIFOs and counters (8) | 11,384 | 16,000 | 8 | 12,522 |
-| Packet buffer and header dispatch (8) | 7,210 | 4,800 | 64 | 7,931 |
-| Microcode engine (4), with the link FIFOs | 22,532 | 18,000 | 12 | 24,785 |
-| Control store (2) | 22 | 800 | 16 | 24 |
-| Rule tables, lookup, SRAM controller | 2,171 | 2,500 | 16 | 2,388 |
-| Rule counters and policers | 3,110 | 3,000 | 16 | 3,421 |
-| Verdict, bypass, egress (4) | 3,144 | 3,200 | 0 | 3,458 |
-| Host register bus and loader | 1,842 | 1,500 | 0 | 2,026 |
-| Clocks, resets and watchdog | 1,088 | | 0 | 1,196 |
+| Unit | LUTs | Share | Grade-7 LUT limit | DP16KD | Grade-7 DP16KD limit |
+|---|---|---|---|---|---|
+| RGMII MAC with FIFOs and counters (8) | 11,784 | 16,000 | 12,522 | 8 | 8 |
+| Packet buffer and header dispatch (8) | 7,212 | 4,800 | 7,931 | 64 | 70 |
+| Microcode engine (4), with the link FIFOs | 23,479 | 18,000 | 24,785 | 12 | 13 |
+| Control store (2) | 22 | 800 | 24 | 16 | 17 |
+| Rule tables, lookup, SRAM controller | 2,184 | 2,500 | 2,388 | 16 | 17 |
+| Rule counters and policers | 3,096 | 3,000 | 3,421 | 16 | 17 |
+| Verdict, bypass, egress (4) | 3,112 | 3,200 | 3,458 | 0 | 0 |
+| Host register bus and loader | 1,853 | 1,500 | 2,026 | 0 | 0 |
+| Clocks, resets and watchdog | 1,089 | | 1,196 | 0 | 0 |
 
 ## Known issues
 
 Each item says what is missing or wrong and why.
 
-- Grade 7 is not met. The grade-8 image of dec4774 routed on grade 7 missed
-  core_clk on every seed (105.9 to 112.1 MHz) and engine_clk on two of four
-  (78.8 and 79.4 MHz), with no hold violation (runs/pnr-8-grade7.md). The
-  release commit has not been routed on grade 7, and the engine has not been
-  reorganized for it. The grade-7 grant-to-grant time of one flow has less
-  than two cycles in hand against the 336 ns between frames.
-- The packet buffer with dispatch out of context misses its 167 MHz bar on
-  two of three seeds: 162.42, 162.84 and 172.09 MHz on the release RTL
-  (runs/port-ooc-2.md). Three attempts were made: the verdict register
-  before dispatch (154.0, 168.0, 171.6 MHz), the two-cycle slot check
-  (171.5, 177.5, 177.1 MHz) and the release RTL with the equality frame-end
-  test and the registered bypass select. The limit is the ring's frame-end
-  test, from the MAC's frame length through eight LUTs to the ring write
-  enable. In the whole image every seed meets core_clk with 5 to 12 % in
-  hand (runs/pnr-10-grade8.md).
+- Grade 7 does not meet core_clk on any of seeds 1 to 4 (123.70, 119.75,
+  118.11 and 123.49 MHz against 125 MHz, runs/pnr-13.md), so no grade-7
+  bitstream is built and the 3 % margin bar on the committed grade-7 seed is
+  not met; grade 8 meets every clock on all four seeds. Every grade-7 miss is
+  the path from a transmitter's held-word count through the egress queue pop
+  to the egress state and result registers, six or seven levels with about
+  80 % of the delay in routing, and on seeds 2 and 3 also dispatch's read
+  pointer enable from egress. Four attempts have been routed on grade 7: two
+  rounds of register changes from the full list of failing endpoints
+  (runs/pnr-12-grade7.md; core_clk from 109.15 to 116.99 MHz to 119.53 to
+  123.02 MHz), the static placer (worse, runs/pnr-12-grade7.md), and a change
+  that decided egress's frame end and the transmitter's ready from
+  flip-flops, which moved the misses into dispatch and engine_clk and was not
+  merged (runs/pnr-13.md).
+- On grade 7 the packet buffer with dispatch misses its 167 MHz
+  out-of-context bar on all three seeds (140.83, 145.01 and 154.77 MHz, run
+  12, commit c415e99); on grade 8 it meets it on all three (179.15, 173.97
+  and 172.89 MHz). The whole image needs 128.75 MHz of it on grade 7.
+- The latency budget of the longest path (a tagged IPv6 SYN on the 23-issue
+  path behind a three-pass lock holder of its own flow, both ports ending
+  together) is 3.963 us, 37 ns under the 4 us bound, which is less than the
+  run-to-run spread of the measured worst case; latency_pair measures 3.861 to
+  3.893 us on seeds 1 to 6 (runs/latency-pair-2.md). The budget counts passes
+  of seven and eight cycles; more than seven ready contexts in one engine
+  lengthen a pass, and egress reading the same ring during the dispatch copy
+  can add up to 0.35 us, which the scenario meets but does not force.
+- One flow's lock passes from frame to frame in 23 cycles (24 when the
+  section ends with END) against the 26.88 cycles between two frames of one
+  engine at line rate. Operations of other frames that the lock table takes
+  first add three or four cycles each and are absorbed only because most
+  frames hold the lock for two passes, a property of the program that a
+  replaced program need not keep.
 - Resources over their share (table above): the packet buffers with dispatch
-  by 50 %, the engines by 25 % (the keyed hash tables alone take about 490
-  LUT sites per engine), the host bus by 23 % and the counters with policers
-  by 4 %. The routed image takes 53,033 LUTs against the 49,800 of the
-  resource table, and all 132 block RAMs of its share.
-- The interface timing budgets close, but the device figures for DDR inputs
-  and outputs could not be read from the data sheet and are marked assumed
-  (receive setup and hold 0.52 ns, transmit skew 0.30 ns), as are the SRAM
-  part, board and pad figures. nextpnr models the global clock networks
-  with zero delay and does not time paths to pads, so the receive clock
-  insertion delay and the skew between core_clk and tx_shift_clk at the
-  transmit cells are not from a routed run. The RGMII margins are 0.38 ns
-  on receive and 0.30 ns on transmit.
+  by 50 %, the engines by 30 %, the host bus by 24 % and the counters with
+  policers by 3 %. Every unit is within its grade-7 limit of release 1.0 plus
+  one tenth.
+- The interface budgets close on both grades, but the device figures for
+  DDR inputs and outputs could not be read from the data sheet and are marked
+  assumed, as are the SRAM part, board and pad figures; the grade-7 RGMII
+  figures are the grade-8 ones raised by the change in the Trellis cell
+  delays. nextpnr models the global clock networks with zero delay, gives
+  every pad the same fixed delay on both grades and does not time paths to
+  pads, so the receive clock insertion delay and the skew at the transmit
+  cells are not from a routed run.
 - The hold check sees only what nextpnr reports: no skew on global clocks,
   no fast corner or minimum routing delays, no crossings between unrelated
   clocks and no I/O timing (runs/hold-check.md). The clock-crossing check
   takes its delays from the same model and leaves out the write-to-output
   time of distributed RAM, block RAM crossings (no routed path) and paths
-  from pins and PLL lock outputs. It accepts the engine header RAM, written
-  in core_clk and read in engine_clk, by instance path, on the argument that
-  dispatch writes the last word before the descriptor enters its FIFO; the
-  check does not prove that order. It does not check that the bits of a
-  multibit two-flop synchronizer are independent.
-- The gate-level run does not fit in CI (about 30 minutes for the Verilator
-  run and as long for the Icarus run). The routed netlist was not
-  simulated, because Yosys has no models of TRELLIS_RAMW, IOLOGIC and
-  SIOLOGIC. The DP16KD model of the gate-level run is the project's own and
-  is checked only through these runs. The gate-level testbench calls the
-  model in arrival order, sets policer 0 so that every ARP frame passes, and
-  exercises no reset, bypass or program load.
-- Coverage: 9 uncovered lines have no test: the lock table's entry 16, which
-  is claimed only when the other sixteen entries hold flows, a host-table read
-  answered with an error, a frame start read from a receive FIFO while its
-  clock is marked lost, and the engine's message for a descriptor that names
-  a busy slot (runs/coverage-2.md). Toggle coverage is not measured, and
-  branch arms are reported but not held to a bar.
+  from pins and PLL lock outputs. The header RAM, written in core_clk and
+  read in engine_clk, is accepted by instance path; its order is asserted in
+  every top-level scenario against the four engine_clk edges that the
+  descriptor FIFO guarantees, while every run shows at least eight, so a slot
+  handed over up to about four edges early would still pass. The check does
+  not prove that the bits of a multibit two-flop synchronizer are
+  independent.
+- The path report reads only the synthesized netlist, not an out-of-context
+  one, and like nextpnr's SDF treats every edge as rising.
+- The gate-level run of the release (runs/gate-3.md) used the netlist of the
+  release synthesis with Verilator and Icarus builds made by the commands of
+  the gate-level make rules and kept, not a plain `make test-gate`, which
+  would have synthesized again. It has no delays. Through the netlist the
+  SRAM clear writes zero words, which a pad that never drives would also
+  give, so only the flow writes after the clear and the final comparison of
+  every SRAM word show that the pads drive. Its frame counts differ from
+  gate-level run 2 on the same seed, and the cause was not examined.
+- Nine lines have no test (runs/coverage-3.md): entry 16 of the lock table,
+  claimed only when entries 0 to 15 all hold flows (five lines); a host-table
+  read answered with an error, which needs an SRAM reset during the read; a
+  frame start leaving a receive FIFO while the core side still marks the
+  clock lost (two lines), which rxc_stop and reset_rx do not produce; and the
+  simulation message for a descriptor naming a busy slot. Branch arms are
+  reported but not held to the bar; the MAC's are at 89.4 %.
 - After an engine reset of length t, frames that arrive before 3.2 t + 1 us
   after the release are not held to the latency bound. In reset_engine a
-  30.7 us reset at line rate gave up to 6.2 us on its CI seed and 8.7 us on
-  other seeds for frames in the drain, and at most 2.66 us after the stated
-  point.
+  30.7 us reset at line rate gave up to 12.3 us for frames in the drain on
+  its CI seed, by the latency rule of this release, and at most 2.59 us after
+  the stated point.
+- The top-level runs before this release did not apply their clock offsets:
+  every delay was rounded to 1 ps and Verilator cast the simulation time to
+  whole nanoseconds inside an expression, so the full-length runs of release
+  1.0 ran every clock at nominal and never built a backlog from a clock
+  offset. They also measured latency from the end of the previous frame on
+  the port.
+- A frame dropped by a receive FIFO while the core domain is in reset, or
+  within three cycles after it, is not counted in rx_fifo_drops (MAC
+  section), and the testbench checks that counter only against an upper
+  limit.
 - A frame whose verdict the engine traced but dispatch had not yet taken when
   an engine or core reset began may be faulted and dropped. The testbench
   allows it. The testbench counts a verdict as taken at dispatch's handshake
@@ -218,11 +253,10 @@ Each item says what is missing or wrong and why.
   write after a core reset, SRAM request after an engine reset), and after a
   core reset through CONTROL the offers are only reported, because a host
   read cannot be held at the port across that release; the forced core reset
-  of reset_core offers one at every port.
-- The control store's block RAM output still feeds the header RAM address
-  without a register. A register there would add a cycle to every pass,
-  which the grade-7 locked-section margin of less than two cycles cannot
-  take.
+  of reset_core offers one at every port. The descriptor check counts a
+  transfer as offered whenever a ring holds a frame not yet sent, which is
+  looser than a committed frame waiting for dispatch; relay_context holds its
+  reset until such a frame waits.
 - The flow hash is keyed, but the default key is public until the host
   writes its own, and tabulation hashing is not a pseudorandom function, so
   a sender that sees which of its frames pass can learn relations between
@@ -245,13 +279,19 @@ Each item says what is missing or wrong and why.
   two orders are the same. Planted fault M7 (the reset value of the stall
   monitor's previous toggle) is equivalent, because the primed flag masks it.
 - Verilator 5.046 computes a wide indexed part-select before a non-inlined
-  function in its start index has run. The rule counter bench avoids the
-  pattern, and no other bench or RTL file uses it.
+  function in its start index has run, and casts $realtime to an integer
+  inside an expression. The rule counter bench avoids the first pattern and
+  the top-level bench copies the time into a variable before scaling it.
+- The utilisation counts the 36 SRAM enable flip-flops, which sit in the I/O
+  cells, as fabric flip-flops, and the interface budget script finds the data
+  pads by their instance name.
 - The coverage and gate-level make rules rebuild by file date, not by
   content, unlike the synthesis and place-and-route stages.
 - The Murphi models leave out cycle counts, other engines, host-table writes
   and drain timeouts, as the flow lock section states.
 - The gate-level testbench repeats about twenty lines of the top-level
   testbench's transmit decoding and its clock and pin set-up instead of
-  sharing them, and the forged-flow frames are built twice, once for the
-  model test and once for the top-level scenario.
+  sharing them, the forged-flow frames are built twice, once for the model
+  test and once for the top-level scenario, and the transmit gap testbench
+  declares the packet buffer's signals again instead of sharing them with
+  the port testbench.
