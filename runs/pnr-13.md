@@ -168,6 +168,16 @@ bramcheck: 16 block RAMs of 2 stores hold the program in build/swapcheck/7-1/ken
 
 That bitstream is not timing closed and is not for a board.
 
+`make image SEED=1 SPEED=7`, run in the same clone as the build guide tells
+a new user, placed and routed seed 1 again without the option and stopped as
+the guide says, with the figure of the release run and no bitstream:
+
+```
+ERROR: Max frequency for clock                   '$glbnet$core_clk': 123.70 MHz (FAIL at 125.00 MHz)
+0 warnings, 1 error
+make: *** [mk/flow.mk:99: pnr] Error 1
+```
+
 ## Placement
 
 ![Grade 7, seed 1](pictures/pnr-13-grade7-seed1.png)
