@@ -106,12 +106,12 @@ release RTL, run side by side on 15 cores. CI figures are from a run of
 
 | Item | Result | Commit |
 |---|---|---|
-| CI | 28 of 29 stages pass in 52 min 31 s on a machine loaded by the release runs; the planted-fault table failed because the counter arbiter rewrite had removed the line of fault M5. M5 is retired as line-gone and M9 drawn from the same group, and test-counters catches M9 with 313 failed checks; the pad model check was added to CI afterwards | 0ee2b96 |
-| Top-level testbench, short | 24 of 24 scenarios pass with 60,345 checks, every clock within 0.01 ppm of its request; 27 of 27 planted testbench faults and 17 of 17 planted design faults caught | 0ee2b96 |
-| Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 0ee2b96 |
+| CI | 30 of 30 stages pass in 20 min 22 s (`.ci/run` on a clean clone, empty HOME), with a full-length run of seven chains sharing the machine | 53ef765 |
+| Top-level testbench, short | 24 of 24 scenarios pass with 60,345 checks, every clock within 0.01 ppm of its request; 27 of 27 planted testbench faults and 17 of 17 planted design faults caught | 53ef765 |
+| Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 53ef765 |
 | Latency budget, worst case | 3.963 us on both grades for a tagged IPv6 SYN behind a three-pass lock holder of its own flow with both ports ending together; latency_pair measures 3.861 to 3.893 us on seeds 1 to 6 (runs/latency-pair-2.md) | 2dd26ad |
 | Flow-lock hand-off | 23 engine cycles (287.5 ns), 24 when the section ends with END, against 336 ns between two frames of one engine; engine case lock_handoff, top-level one_flow and flow_states | 2dd26ad |
-| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,762 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks 68 to 85 words in the first fifth of a segment and 85 in the last (runs/full-run-3.md) | a33dd8f (RTL of 340e003) |
+| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,766 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks at most 85 words, the backlog of four frames that the gap rule allows, in the first and last fifth of every segment (runs/full-run-3.md) | d65f0cd (RTL of 340e003) |
 | Full-length run, mixed traffic | 20 of 20 segments, 11,904,880 frames, 5,160,760 forwarded and 6,743,960 dropped by verdict, none refused, every verdict equal to the model; worst latency 2.740 us; no short transmit gap; every ring peak 68 words, the same in the first and last fifth (runs/full-run-4.md) | d65f0cd (RTL of 340e003) |
 | Place and route, grade 8 | every clock met on seeds 1 to 4, no hold violation, all 247 crossings matched and within their bounds; core_clk 146.65, 132.22, 137.38 and 140.85 MHz, engine_clk 92.32, 101.68, 93.96 and 96.91 MHz; on the committed seed 3, 9.9 % in hand on core_clk and 17.4 % on engine_clk (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
 | Place and route, grade 7 | core_clk missed on every seed: 123.70, 119.75, 118.11 and 123.49 MHz against 125 MHz, with 1, 17, 42 and 2 endpoints over; every other clock met, engine_clk 84.15, 80.48, 84.94 and 84.50 MHz; no hold violation, all crossings matched and within their bounds; seed 1, 84 ps short on one endpoint, is the committed grade-7 seed (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
@@ -119,14 +119,14 @@ release RTL, run side by side on 15 cores. CI figures are from a run of
 | Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 20 of 20 each (`make io-budget`); least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.469 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.977 ns); the DDR cell, SRAM part and board figures are assumed (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
 | Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 % with its word stage, early ready and two-cycle lock operations covered; 43 uncovered lines, each with its reason; every register written and read at the top level (runs/coverage-3.md) | 340e003 |
 | Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-3.md) | 340e003 |
-| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 0ee2b96 |
-| Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 0ee2b96 |
-| Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 0ee2b96 |
-| Four-state Icarus run | no unknown top-level output after reset (32 checks) | 0ee2b96 |
-| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | 0ee2b96 |
-| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | 0ee2b96 |
+| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 53ef765 |
+| Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 53ef765 |
+| Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 53ef765 |
+| Four-state Icarus run | no unknown top-level output after reset (32 checks) | 53ef765 |
+| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | 53ef765 |
+| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | 53ef765 |
 | Synthesis | 35,361 LUT4, 4,339 CCU2C, 1,294 TRELLIS_DPR16X4, 32,409 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | 340e003 |
-| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | 0ee2b96 |
+| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | 53ef765 |
 | Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 117.45, 112.49, 115.86 MHz and grade 8 129.40, 126.39, 134.61 MHz on seeds 1 to 3 against 107 MHz; limited by the pick (runs/engine-ooc-11.md) | 2dd26ad |
 | Packet buffer and dispatch out of context | grade 8 179.15, 173.97, 172.89 MHz against 167 MHz; grade 7 140.83, 145.01, 154.77 MHz (runs/pnr-12-grade7.md) | c415e99 |
 | SRAM controller out of context | sram_clk 156.81 to 167.56 MHz on grade 7 and 180.67 to 186.85 MHz on grade 8, seeds 1 to 4, run by hand with the yosys line of ooc-centre (doc/spec/sram.rst) | d2b6467 |
