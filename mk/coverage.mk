@@ -13,19 +13,36 @@ COVERAGE_BINARY   = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -
 # The source lists come from the unit makefiles, which are read after this one.
 .SECONDEXPANSION:
 
-# Bind the hook into the bench top, which is the file name without its V
-define coverage_bind
+# Each bench is built again when the content of its inputs changes, whatever
+# their dates: every build target also depends on FORCE, runs its stamp check
+# and keeps the bench when the check passes. The stamp covers the bench's
+# inputs, the makefiles that give its command line and the Verilator version,
+# and is dropped before a build so an interrupted build is redone.
+COVERAGE_STAMP_KEY    = $(shell verilator --version)
+COVERAGE_STAMP_INPUTS = $(filter-out FORCE,$^) $(wildcard mk/*.mk)
+
+# $(1) is the build command; it writes the bench and its log into $(@D).
+define coverage_stamped
 	@mkdir -p $(@D)
-	@echo "coverage: building $(@F:V%=%) in $(@D)"
-	@echo "bind $(@F:V%=%) coverage_hook coverage_hook_instance();" > $(@D)/bind.sv
+	@if python3 $(FLOW)/stamp.py check $(@D)/build.stamp --key "$(COVERAGE_STAMP_KEY)" --output $@ \
+	        $(COVERAGE_STAMP_INPUTS); then \
+	    echo "coverage: inputs unchanged, keeping $(@D)"; \
+	else \
+	    rm -f $(@D)/build.stamp; \
+	    echo "coverage: building $(@F:V%=%) in $(@D)"; \
+	    echo "bind $(@F:V%=%) coverage_hook coverage_hook_instance();" > $(@D)/bind.sv; \
+	    $(1) > $(@D)/build.log 2>&1 || \
+	        { grep -E '%Error' $(@D)/build.log | head -20; echo "coverage: build failed, see $(@D)/build.log"; exit 1; }; \
+	    python3 $(FLOW)/stamp.py write $(@D)/build.stamp --key "$(COVERAGE_STAMP_KEY)" $(COVERAGE_STAMP_INPUTS); \
+	fi
 endef
 
 define coverage_build
-	$(coverage_bind)
-	@$(COVERAGE_BINARY) $(COVERAGE_OPTIONS) --top-module $(@F:V%=%) -Mdir $(@D) -o $(@F) \
-	    $(COVERAGE_CONFIG) $(filter %.sv,$^) $(@D)/bind.sv $(abspath $(filter %.cpp,$^)) > $(@D)/build.log 2>&1 || \
-	    { grep -E '%Error' $(@D)/build.log | head -20; echo "coverage: build failed, see $(@D)/build.log"; exit 1; }
+$(call coverage_stamped,$(COVERAGE_BINARY) $(COVERAGE_OPTIONS) --top-module $(@F:V%=%) -Mdir $(@D) -o $(@F) \
+    $(COVERAGE_CONFIG) $(filter %.sv,$^) $(@D)/bind.sv $(abspath $(filter %.cpp,$^)))
 endef
+
+FORCE:
 
 # Unit benches
 COVERAGE_UNIT_BENCHES  = cdc/Vcdc_tb mac/Vmac_tb port/Vport_tb rule_tables/Vtb_rule_tables \
@@ -33,69 +50,62 @@ COVERAGE_UNIT_BENCHES  = cdc/Vcdc_tb mac/Vmac_tb port/Vport_tb rule_tables/Vtb_r
                          policers/Vtb_policers $(foreach bench,$(COVERAGE_HOST_BENCHES),host/$(bench)/V$(bench)) \
                          watchdog/Vtb_watchdog clock_reset/Vtb_clock_reset
 
-$(COVERAGE_DIR)/cdc/Vcdc_tb: $$(CDC_RTL) tb/unit/cdc/cdc_tb.sv $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/cdc/Vcdc_tb: $$(CDC_RTL) tb/unit/cdc/cdc_tb.sv $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
-$(COVERAGE_DIR)/mac/Vmac_tb: $$(MAC_MODELS) $$(MAC_RTL) tb/unit/mac/mac_tb.sv $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/mac/Vmac_tb: $$(MAC_MODELS) $$(MAC_RTL) tb/unit/mac/mac_tb.sv $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
-$(COVERAGE_DIR)/port/Vport_tb: $$(PORT_RTL) $$(PORT_TB) $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/port/Vport_tb: $$(PORT_RTL) $$(PORT_TB) $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
 $(COVERAGE_DIR)/rule_tables/Vtb_rule_tables: COVERAGE_OPTIONS = -DRULES_FILE='"$(abspath $(CENTRE_RULES))"'
-$(COVERAGE_DIR)/rule_tables/Vtb_rule_tables: $$(RULE_TABLES_RTL) tb/unit/centre/tb_rule_tables.sv $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/rule_tables/Vtb_rule_tables: $$(RULE_TABLES_RTL) tb/unit/centre/tb_rule_tables.sv $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
-$(COVERAGE_DIR)/sram_controller/Vtb_sram_controller: $$(SRAM_RTL) $$(SRAM_TB) $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/sram_controller/Vtb_sram_controller: $$(SRAM_RTL) $$(SRAM_TB) $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
 $(COVERAGE_DIR)/rule_counters/Vtb_rule_counters: $$(RULE_COUNTERS_RTL) tb/unit/centre/tb_rule_counters.sv \
-                                                  $(COVERAGE_HOOK)
+                                                  $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
-$(COVERAGE_DIR)/policers/Vtb_policers: $$(POLICERS_RTL) tb/unit/centre/tb_policers.sv $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/policers/Vtb_policers: $$(POLICERS_RTL) tb/unit/centre/tb_policers.sv $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
 # Each host bench in a folder of its own, its sources named after it in host.mk
 COVERAGE_HOST_BENCHES := tb_host_port tb_engine_registers tb_core_registers tb_mdio_master
 
 $(foreach bench,$(COVERAGE_HOST_BENCHES),$(COVERAGE_DIR)/host/$(bench)/V$(bench)): \
-$(COVERAGE_DIR)/host/%: $$($$(*D)_SOURCES) $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/host/%: $$($$(*D)_SOURCES) $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
-$(COVERAGE_DIR)/watchdog/Vtb_watchdog: $$(WATCHDOG_RTL) $$(WATCHDOG_TB) $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/watchdog/Vtb_watchdog: $$(WATCHDOG_RTL) $$(WATCHDOG_TB) $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
-$(COVERAGE_DIR)/clock_reset/Vtb_clock_reset: $$(CLOCK_RESET_SOURCES) $(COVERAGE_HOOK)
+$(COVERAGE_DIR)/clock_reset/Vtb_clock_reset: $$(CLOCK_RESET_SOURCES) $(COVERAGE_HOOK) FORCE
 	$(coverage_build)
 
 # Engine unit bench, with its own main
 $(COVERAGE_DIR)/engine/Vengine_unit_top: $$(ENGINE_RTL) tb/unit/engine/engine_unit_top.sv \
-                                         tb/unit/engine/engine_tb.cpp $(COVERAGE_HOOK)
-	$(coverage_bind)
-	@verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style --coverage-line -j 1 \
+                                         tb/unit/engine/engine_tb.cpp $(COVERAGE_HOOK) FORCE
+	$(call coverage_stamped,verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style --coverage-line -j 1 \
 	    --top-module engine_unit_top -Mdir $(@D) -o $(@F) $(COVERAGE_CONFIG) $(filter %.sv,$^) $(@D)/bind.sv \
-	    $(abspath $(filter %.cpp,$^)) -CFLAGS -O2 > $(@D)/build.log 2>&1 || \
-	    { grep -E '%Error' $(@D)/build.log | head -20; echo "coverage: build failed, see $(@D)/build.log"; exit 1; }
+	    $(abspath $(filter %.cpp,$^)) -CFLAGS -O2)
 
 # Engine with the real program, engines 0 and 3 as in the unit test
 $(COVERAGE_DIR)/engine_cosim/e%/Vengine_cosim_top: $$(COSIM_RTL) tb/engine_cosim/engine_cosim.cpp $$(COSIM_PROGRAM) \
-                                                   $$(COSIM_MODEL) $(COVERAGE_HOOK)
-	$(coverage_bind)
-	@verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style --coverage-line -j 1 \
+                                                   $$(COSIM_MODEL) $(COVERAGE_HOOK) FORCE
+	$(call coverage_stamped,verilator --cc --exe --build -O2 -Wno-fatal -Wno-lint -Wno-style --coverage-line -j 1 \
 	    --top-module engine_cosim_top -Mdir $(@D) -o $(@F) \
 	    -GENGINE=$* -GINIT_FILE='"$(abspath $(COSIM_PROGRAM))"' $(COVERAGE_CONFIG) $(filter %.sv,$^) $(@D)/bind.sv \
-	    $(abspath $(filter %.cpp,$^)) -CFLAGS "-O2 -I$(abspath model/include)" -LDFLAGS "$(COSIM_MODEL)" \
-	    > $(@D)/build.log 2>&1 || \
-	    { grep -E '%Error' $(@D)/build.log | head -20; echo "coverage: build failed, see $(@D)/build.log"; exit 1; }
+	    $(abspath $(filter %.cpp,$^)) -CFLAGS "-O2 -I$(abspath model/include)" -LDFLAGS "$(COSIM_MODEL)")
 
 # Top-level testbench, with the build options and checkers of the CI bench
 $(COVERAGE_DIR)/top_tb/Vtop_tb: $$(TOP_TB_RTL) $$(TOP_TB_SOURCES) $$(TOP_TB_CHECKS) $$(TOP_TB_HEADERS) $$(TOP_TB_CPP) \
-                                $$(TOP_TB_MODEL) $(COVERAGE_HOOK)
-	$(coverage_bind)
-	@$(TOP_TB_VERILATOR) --coverage-line -j 1 -Mdir $(@D) \
-	    $(COVERAGE_CONFIG) $(filter %.sv,$^) $(@D)/bind.sv $(abspath $(filter %.cpp,$^)) > $(@D)/build.log 2>&1 || \
-	    { grep -E '%Error' $(@D)/build.log | head -20; echo "coverage: build failed, see $(@D)/build.log"; exit 1; }
+                                $$(TOP_TB_MODEL) $(COVERAGE_HOOK) FORCE
+	$(call coverage_stamped,$(TOP_TB_VERILATOR) --coverage-line -j 1 -Mdir $(@D) \
+	    $(COVERAGE_CONFIG) $(filter %.sv,$^) $(@D)/bind.sv $(abspath $(filter %.cpp,$^)))
 
 COVERAGE_BENCHES = $(addprefix $(COVERAGE_DIR)/,$(COVERAGE_UNIT_BENCHES) engine/Vengine_unit_top \
                    engine_cosim/e0/Vengine_cosim_top engine_cosim/e3/Vengine_cosim_top top_tb/Vtop_tb)

@@ -12,17 +12,28 @@ YOSYS_SHARE    = $(shell yosys-config --datdir)
 # netlist's block RAM contents as it is into a routed configuration.
 GATE_NETLIST := $(GATE_DIR)/kenema_acl_gate.v
 
-$(GATE_NETLIST): $(SYNTH_JSON) $(KASM_PROGRAM) $(KASM_PLACEHOLDER) tb/gate/swap_program.py
+# Each build below is redone when the content of its inputs changes, whatever
+# their dates, and drops its stamp before it runs, so an interrupted build is
+# redone.
+GATE_NETLIST_INPUTS = $(SYNTH_JSON) $(KASM_PROGRAM) $(KASM_PLACEHOLDER) tb/gate/swap_program.py
+GATE_NETLIST_KEY    = $(shell yosys -V)
+
+gate-netlist: synth $(KASM_PROGRAM) $(KASM_PLACEHOLDER)
 	@mkdir -p $(GATE_DIR)
-	python3 tb/gate/swap_program.py $(SYNTH_JSON) --placeholder $(KASM_PLACEHOLDER) --program $(KASM_PROGRAM) \
-	    -o $(GATE_DIR)/kenema_acl_program.json
-	yosys -q -l $(GATE_DIR)/write_verilog.log -p "read_json $(GATE_DIR)/kenema_acl_program.json" \
-	    -p "write_verilog -noattr $@"
-	@echo "gate: $$(grep -cE '^ +[A-Z_0-9]+ ' $@) cells in $@"
+	@if python3 $(FLOW)/stamp.py check $(GATE_DIR)/netlist.stamp --key "$(GATE_NETLIST_KEY)" \
+	        --output $(GATE_NETLIST) $(GATE_NETLIST_INPUTS); then \
+	    echo "gate: inputs unchanged, keeping $(GATE_NETLIST)"; \
+	else \
+	    rm -f $(GATE_DIR)/netlist.stamp; \
+	    python3 tb/gate/swap_program.py $(SYNTH_JSON) --placeholder $(KASM_PLACEHOLDER) --program $(KASM_PROGRAM) \
+	        -o $(GATE_DIR)/kenema_acl_program.json && \
+	    yosys -q -l $(GATE_DIR)/write_verilog.log -p "read_json $(GATE_DIR)/kenema_acl_program.json" \
+	        -p "write_verilog -noattr $(GATE_NETLIST)" && \
+	    python3 $(FLOW)/stamp.py write $(GATE_DIR)/netlist.stamp --key "$(GATE_NETLIST_KEY)" $(GATE_NETLIST_INPUTS); \
+	fi
+	@echo "gate: $$(grep -cE '^ +[A-Z_0-9]+ ' $(GATE_NETLIST)) cells in $(GATE_NETLIST)"
 
-.PHONY: gate-netlist test-gate test-gate-four-state test-gate-pad
-
-gate-netlist: $(GATE_NETLIST)
+.PHONY: gate-netlist gate-verilator gate-icarus test-gate test-gate-four-state test-gate-pad
 
 # Cells of the netlist
 # Yosys models the logic, carry, flip-flop and distributed RAM cells. Its DP16KD,
@@ -87,20 +98,35 @@ GATE_TB_SOURCES := tb/top/top_tb_pkg.sv tb/models/sram_model.sv tb/top/rgmii_sou
                    tb/gate/gate_tb.sv
 GATE_TB_CPP     := tb/gate/gate_bench.cpp tb/top/frames.cpp
 
-$(GATE_DIR)/verilator/Vgate_tb: $(GATE_NETLIST) $(GATE_CELLS) $(GATE_TB_SOURCES) $(GATE_TB_CPP) tb/top/frames.hpp \
-                                $(model_library)
-	@echo "gate: verilator on the netlist, log in $(GATE_DIR)/verilator.log"
-	@start=$$(date +%s); \
-	 verilator --binary --timing --timescale 1ns/1ps -j $(GATE_JOBS) --output-groups 0 -Wno-fatal -Wno-lint \
-	    -Wno-style -I$(YOSYS_SHARE)/ecp5 --top-module gate_tb -o Vgate_tb -Mdir $(GATE_DIR)/verilator \
-	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
-	    -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top" -LDFLAGS "$(abspath $(model_library))" \
-	    $(GATE_CELLS) $(GATE_NETLIST) $(GATE_TB_SOURCES) $(addprefix $(CURDIR)/,$(GATE_TB_CPP)) \
-	    > $(GATE_DIR)/verilator.log 2>&1 || \
-	    { grep -E '%Error' $(GATE_DIR)/verilator.log | head -20; echo "gate: build failed"; exit 1; }; \
-	 echo "gate: built in $$(( $$(date +%s) - start )) s"
+# This file is read before mk/model_cpp.mk, so the model library is named here
+# as that file names it.
+gate_model_library := $(abspath $(or $(BUILD),build))/model_cpp/libkenema_model.a
 
-test-gate: $(GATE_DIR)/verilator/Vgate_tb top-tb-images
+GATE_VERILATOR_INPUTS = $(GATE_NETLIST) $(GATE_CELLS) $(GATE_TB_SOURCES) $(GATE_TB_CPP) tb/top/frames.hpp \
+                        $(gate_model_library) mk/gate.mk
+GATE_VERILATOR_KEY    = $(shell verilator --version) $(YOSYS_SHARE)
+
+gate-verilator: gate-netlist $(GATE_DIR)/yosys_cells.v $(gate_model_library)
+	@if python3 $(FLOW)/stamp.py check $(GATE_DIR)/verilator.stamp --key "$(GATE_VERILATOR_KEY)" \
+	        --output $(GATE_DIR)/verilator/Vgate_tb $(GATE_VERILATOR_INPUTS); then \
+	    echo "gate: inputs unchanged, keeping $(GATE_DIR)/verilator/Vgate_tb"; \
+	else \
+	    rm -f $(GATE_DIR)/verilator.stamp; \
+	    echo "gate: verilator on the netlist, log in $(GATE_DIR)/verilator.log"; \
+	    start=$$(date +%s); \
+	    verilator --binary --timing --timescale 1ns/1ps -j $(GATE_JOBS) --output-groups 0 -Wno-fatal -Wno-lint \
+	        -Wno-style -I$(YOSYS_SHARE)/ecp5 --top-module gate_tb -o Vgate_tb -Mdir $(GATE_DIR)/verilator \
+	        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+	        -CFLAGS "-std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top" -LDFLAGS "$(gate_model_library)" \
+	        $(GATE_CELLS) $(GATE_NETLIST) $(GATE_TB_SOURCES) $(addprefix $(CURDIR)/,$(GATE_TB_CPP)) \
+	        > $(GATE_DIR)/verilator.log 2>&1 || \
+	        { grep -E '%Error' $(GATE_DIR)/verilator.log | head -20; echo "gate: build failed"; exit 1; }; \
+	    echo "gate: built in $$(( $$(date +%s) - start )) s"; \
+	    python3 $(FLOW)/stamp.py write $(GATE_DIR)/verilator.stamp --key "$(GATE_VERILATOR_KEY)" \
+	        $(GATE_VERILATOR_INPUTS); \
+	fi
+
+test-gate: gate-verilator top-tb-images
 	@echo "gate: $(GATE_TRAFFIC) us of mixed traffic on the netlist, log in $(GATE_DIR)/run.log"
 	@start=$$(date +%s); \
 	 timeout $(GATE_TIMEOUT) $(GATE_DIR)/verilator/Vgate_tb +rules=$(TOP_TB_RULES) +sram=$(TOP_TB_SRAM) \
@@ -117,19 +143,29 @@ GATE_FOUR_STATE_PLUSARGS ?=
 
 GATE_FOUR_STATE_LOG := $(GATE_DIR)/four_state$(if $(GATE_FOUR_STATE_PLUSARGS),_injected).log
 
-$(GATE_DIR)/gate_four_state.vvp: $(GATE_NETLIST) $(GATE_CELLS) tb/gate/gate_four_state.sv
-	@echo "gate-four-state: icarus on the netlist, log in $(GATE_DIR)/four_state.build.log"
-	@start=$$(date +%s); \
-	 iverilog -g2012 -I$(YOSYS_SHARE)/ecp5 -s gate_four_state -o $@ \
-	    tb/gate/gate_four_state.sv $(GATE_CELLS) $(GATE_NETLIST) > $(GATE_DIR)/four_state.build.log 2>&1 || \
-	    { grep -iE 'error' $(GATE_DIR)/four_state.build.log | head -20; echo "gate-four-state: build failed"; \
-	      rm -f $@; echo "0 passed, 1 failed"; exit 1; }; \
-	 echo "gate-four-state: built in $$(( $$(date +%s) - start )) s"
+GATE_ICARUS_INPUTS = $(GATE_NETLIST) $(GATE_CELLS) tb/gate/gate_four_state.sv
+GATE_ICARUS_KEY    = $(shell iverilog -V 2>&1 | head -1) $(YOSYS_SHARE)
 
-test-gate-four-state: $(GATE_DIR)/gate_four_state.vvp
+gate-icarus: gate-netlist $(GATE_DIR)/yosys_cells.v
+	@if python3 $(FLOW)/stamp.py check $(GATE_DIR)/icarus.stamp --key "$(GATE_ICARUS_KEY)" \
+	        --output $(GATE_DIR)/gate_four_state.vvp $(GATE_ICARUS_INPUTS); then \
+	    echo "gate-four-state: inputs unchanged, keeping $(GATE_DIR)/gate_four_state.vvp"; \
+	else \
+	    rm -f $(GATE_DIR)/icarus.stamp; \
+	    echo "gate-four-state: icarus on the netlist, log in $(GATE_DIR)/four_state.build.log"; \
+	    start=$$(date +%s); \
+	    iverilog -g2012 -I$(YOSYS_SHARE)/ecp5 -s gate_four_state -o $(GATE_DIR)/gate_four_state.vvp \
+	        tb/gate/gate_four_state.sv $(GATE_CELLS) $(GATE_NETLIST) > $(GATE_DIR)/four_state.build.log 2>&1 || \
+	        { grep -iE 'error' $(GATE_DIR)/four_state.build.log | head -20; echo "gate-four-state: build failed"; \
+	          rm -f $(GATE_DIR)/gate_four_state.vvp; echo "0 passed, 1 failed"; exit 1; }; \
+	    echo "gate-four-state: built in $$(( $$(date +%s) - start )) s"; \
+	    python3 $(FLOW)/stamp.py write $(GATE_DIR)/icarus.stamp --key "$(GATE_ICARUS_KEY)" $(GATE_ICARUS_INPUTS); \
+	fi
+
+test-gate-four-state: gate-icarus
 	@echo "gate-four-state: vvp $(GATE_FOUR_STATE_PLUSARGS), log in $(GATE_FOUR_STATE_LOG)"
 	@start=$$(date +%s); \
-	 timeout $(GATE_TIMEOUT) vvp -n $< $(GATE_FOUR_STATE_PLUSARGS) | tee $(GATE_FOUR_STATE_LOG); \
+	 timeout $(GATE_TIMEOUT) vvp -n $(GATE_DIR)/gate_four_state.vvp $(GATE_FOUR_STATE_PLUSARGS) | tee $(GATE_FOUR_STATE_LOG); \
 	 status=$${PIPESTATUS[0]}; \
 	 echo "gate-four-state: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	 test $$status -eq 0 && grep -qE '^[0-9]+ passed, 0 failed$$' $(GATE_FOUR_STATE_LOG)
