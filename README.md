@@ -118,7 +118,7 @@ release RTL, run side by side on 15 cores. CI figures are from a run of
 | Hold analysis | nextpnr-ecp5 0.11.1 analyses hold after routing and prints a violation count only when there are violations; the flow's hold check fails on such a line, on a missing timing section or on a clock derived through logic (runs/hold-check.md) | 56dd858 |
 | Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 20 of 20 each (`make io-budget`); least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.469 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.977 ns); the DDR cell, SRAM part and board figures are assumed (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
 | Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 % with its word stage, early ready and two-cycle lock operations covered; 43 uncovered lines, each with its reason; every register written and read at the top level (runs/coverage-3.md) | 340e003 |
-| Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-3.md) | 340e003 |
+| Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model, 1,726 checks; in Icarus no unknown output on 1,250 sample edges after reset; run by hand on 340e003 (runs/gate-3.md) and again as plain make targets with the same figures (runs/gate-4.md) | 162790d (RTL of 340e003) |
 | Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 53ef765 |
 | Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 53ef765 |
 | Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 53ef765 |
@@ -213,13 +213,10 @@ Each item says what is missing or wrong and why.
   independent.
 - The path report reads only the synthesized netlist, not an out-of-context
   one, and like nextpnr's SDF treats every edge as rising.
-- The gate-level run of the release (runs/gate-3.md) used the netlist of the
-  release synthesis with Verilator and Icarus builds made by the commands of
-  the gate-level make rules and kept, not a plain `make test-gate`, which
-  would have synthesized again. It has no delays. Through the netlist the
-  SRAM clear writes zero words, which a pad that never drives would also
-  give, so only the flow writes after the clear and the final comparison of
-  every SRAM word show that the pads drive. Its frame counts differ from
+- The gate-level run has no delays. Through the netlist the SRAM clear
+  writes zero words, which a pad that never drives would also give, so only
+  the flow writes after the clear and the final comparison of every SRAM
+  word show that the pads drive. Its frame counts differ from
   gate-level run 2 on the same seed, and the cause was not examined.
 - Nine lines have no test (runs/coverage-3.md): entry 16 of the lock table,
   claimed only when entries 0 to 15 all hold flows (five lines); a host-table
@@ -285,8 +282,10 @@ Each item says what is missing or wrong and why.
 - The utilisation counts the 36 SRAM enable flip-flops, which sit in the I/O
   cells, as fabric flip-flops, and the interface budget script finds the data
   pads by their instance name.
-- The coverage and gate-level make rules rebuild by file date, not by
-  content, unlike the synthesis and place-and-route stages.
+- The unit and top-level testbench builds still follow file dates, so a
+  checkout laid anew builds them again, which takes a few minutes; the
+  synthesis, place-and-route, gate-level and coverage builds follow the
+  content of their inputs.
 - The Murphi models leave out cycle counts, other engines, host-table writes
   and drain timeouts, as the flow lock section states.
 - The gate-level testbench repeats about twenty lines of the top-level

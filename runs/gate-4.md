@@ -9,8 +9,8 @@ rule had named the library before `mk/model_cpp.mk` defined it, so the name
 was empty and the build relied on another target having built the library.
 
 Both were run as plain make targets on a clean clone of commit d65f0cd (the
-RTL of 340e003, the release 2.0 RTL) with this change, on a machine with little
-else running.
+RTL of 340e003, the release 2.0 RTL) with the makefiles of commit 162790d,
+which brings this change, on a machine with little else running.
 
 ## Gate level
 
