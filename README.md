@@ -106,7 +106,7 @@ release RTL, run side by side on 15 cores. CI figures are from a run of
 
 | Item | Result | Commit |
 |---|---|---|
-| CI | 30 of 30 stages pass in 20 min 22 s (`.ci/run` on a clean clone, empty HOME), with a full-length run of seven chains sharing the machine | 53ef765 |
+| CI | 30 of 30 stages pass in 19 min 30 s (`.ci/run` on a clean clone, empty HOME, nothing else running); on 53ef765, with a full-length run of seven chains sharing the machine, 30 of 30 in 20 min 22 s | 5ae0cef |
 | Top-level testbench, short | 24 of 24 scenarios pass with 60,345 checks, every clock within 0.01 ppm of its request; 27 of 27 planted testbench faults and 17 of 17 planted design faults caught | 53ef765 |
 | Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 53ef765 |
 | Latency budget, worst case | 3.963 us on both grades for a tagged IPv6 SYN behind a three-pass lock holder of its own flow with both ports ending together; latency_pair measures 3.861 to 3.893 us on seeds 1 to 6 (runs/latency-pair-2.md) | 2dd26ad |
