@@ -17,12 +17,13 @@ package kenema_pkg;
   localparam int DESC_L4_LSB       = 97;
 
   // verdict, engine to core
-  localparam int VERDICT_WIDTH     = 25;
+  localparam int VERDICT_WIDTH     = 36;
   localparam int VERDICT_SLOT_LSB  = 0;
   localparam int VERDICT_PORT_BIT  = 4;
   localparam int VERDICT_SEQ_LSB   = 5;
   localparam int VERDICT_CODE_LSB  = 11;
   localparam int VERDICT_RULE_LSB  = 13;
+  localparam int VERDICT_LENGTH_LSB = 25;
 
   localparam logic [1:0] VERDICT_FORWARD = 2'd0;
   localparam logic [1:0] VERDICT_DROP    = 2'd1;

@@ -22,7 +22,7 @@ module engine
 
   output logic         verdict_valid,
   input  logic         verdict_ready,
-  output logic [24:0]  verdict_data,
+  output logic [35:0]  verdict_data,
 
   // control store
   output logic [9:0]   cs_address,
@@ -70,11 +70,6 @@ module engine
   output logic         host_lock_answer_error,
   output logic [31:0]  host_lock_answer_data,
   output logic         host_lock_write_done,
-
-  // rule counters
-  output logic         counter_update_valid,
-  output logic [11:0]  counter_update_rule,
-  output logic [10:0]  counter_update_bytes,
 
   // status
   output logic [15:0]  context_busy,
@@ -1079,9 +1074,9 @@ module engine
       stack[{writeback_context, writeback_depth}] <= writeback_pc_next;
   end
 
-  // Queue the verdicts with the frame length. Every slot has at most one
-  // verdict between here and dispatch, so the sixteen entries never fill.
-  logic [10:0] verdict_length;
+  // Queue the verdicts with the frame length, which dispatch counts against
+  // the rule. Every slot has at most one verdict between here and dispatch,
+  // so the sixteen entries never fill.
   logic        verdict_queued;
 
   // offer nothing while in reset
@@ -1095,7 +1090,7 @@ module engine
     .full(),
     .level(),
     .out_valid(verdict_queued),
-    .out_data({verdict_length, verdict_data}),
+    .out_data(verdict_data),
     .out_ready(verdict_ready)
   );
 
@@ -1119,12 +1114,6 @@ module engine
                table_request_key, table_request_table, table_request_port, table_request_context}),
     .out_ready(table_request_ready)
   );
-
-  // Count a verdict in the cycle it is handed over, so that a verdict lost
-  // in an engine reset is not counted and no count is lost to one.
-  assign counter_update_valid = verdict_valid && verdict_ready;
-  assign counter_update_rule = verdict_data[VERDICT_RULE_LSB +: 12];
-  assign counter_update_bytes = verdict_length;
 
   // remember a frame end for the address stage
   always_ff @(posedge clk)

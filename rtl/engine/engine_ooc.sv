@@ -14,7 +14,7 @@ module engine_ooc (
   input  logic [1:0][103:0] desc_data,
   output logic [1:0]        verdict_valid,
   input  logic [1:0]        verdict_ready,
-  output logic [1:0][24:0]  verdict_data,
+  output logic [1:0][35:0]  verdict_data,
 
   input  logic              host_write,
   input  logic [9:0]        host_address,
@@ -57,10 +57,6 @@ module engine_ooc (
   output logic [1:0]        host_lock_answer_error,
   output logic [1:0][31:0]  host_lock_answer_data,
   output logic [1:0]        host_lock_write_done,
-
-  output logic [1:0]        counter_update_valid,
-  output logic [1:0][11:0]  counter_update_rule,
-  output logic [1:0][10:0]  counter_update_bytes,
 
   output logic [1:0][15:0]  context_busy,
   output logic [1:0][15:0]  context_start,
@@ -137,9 +133,6 @@ module engine_ooc (
       .host_lock_answer_error(host_lock_answer_error[e]),
       .host_lock_answer_data(host_lock_answer_data[e]),
       .host_lock_write_done(host_lock_write_done[e]),
-      .counter_update_valid(counter_update_valid[e]),
-      .counter_update_rule(counter_update_rule[e]),
-      .counter_update_bytes(counter_update_bytes[e]),
       .context_busy(context_busy[e]),
       .context_start(context_start[e]),
       .fault_count(fault_count[e]),

@@ -152,8 +152,9 @@ module host_registers (
   assign reset_request_host   = control[15];
   assign fault_forward        = fault_action;
 
+  // Hold the PHYs in reset with the host domain's power-level reset
   always_ff @(posedge clk) begin
-    if (power_reset) phy_reset_n <= '1;
+    if (power_reset) phy_reset_n <= '0;
     else phy_reset_n <= ~control[17:16];
   end
 

@@ -45,20 +45,31 @@ module mdio_master #(
   (* async_reg = "true" *) logic mdio_second;
 
   // Divide host_clk by 20
-  assign mdc_rise = phase == 5'(MDC_CYCLES - 1);
-  assign mdc_fall = phase == 5'(MDC_CYCLES / 2 - 1);
+  // Phases 0 to 9 are high and 10 to 19 low.
+  logic high_phase;
 
+  assign high_phase = phase < 5'(MDC_CYCLES / 2);
+  assign mdc_rise   = phase == 5'(MDC_CYCLES - 1);
+  assign mdc_fall   = phase == 5'(MDC_CYCLES / 2 - 1);
+
+  // Finish a high phase that a reset lands in, then rest low until the
+  // release, because clause 22 sets a minimum high time but no maximum low
+  // time. The phase counter tells the level, since the MDC register in its
+  // I/O cell cannot feed the fabric.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      phase        <= '0;
-      mdc_register <= 1'b0;
-      step         <= 1'b0;
-    end else begin
+    if (!reset || high_phase) begin
       phase <= mdc_rise ? 5'd0 : phase + 5'd1;
       if (mdc_rise) mdc_register <= 1'b1;
       else if (mdc_fall) mdc_register <= 1'b0;
-      step <= mdc_fall;
+    end else begin
+      phase        <= 5'(MDC_CYCLES / 2);
+      mdc_register <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) step <= mdc_fall;
+    else step <= 1'b0;
   end
 
   assign mdc = mdc_register;

@@ -34,6 +34,11 @@ module header_dispatch
   output logic             verdict_ready,
   input  logic [VERDICT_WIDTH-1:0] verdict_data,
 
+  output logic             count_valid,
+  output logic [11:0]      count_rule,
+  output logic [10:0]      count_bytes,
+  input  logic [4:0]       count_free,
+
   output logic [21:0]      stamp_count,
 
   input  logic [1:0]       stat_select,
@@ -186,7 +191,10 @@ module header_dispatch
   logic        check_port;
   logic [5:0]  check_seq;
   logic [1:0]  check_code;
+  logic [11:0] check_rule;
+  logic [10:0] check_length;
   logic        check_outstanding;
+  logic        count_room;
   logic        table_port;
   logic [5:0]  table_seq;
   logic        sweep;
@@ -545,8 +553,18 @@ module header_dispatch
   // dispatch without a register between them. No verdict is taken in a bypass
   // CLASSIFY cycle, so the check stage is empty by the next cycle and the
   // bypass resolve waits at most one.
-  assign verdict_ready  = !core_reset && !engine_in_reset && !(state == CLASSIFY && bypass_frame);
+  assign verdict_ready  = !core_reset && !engine_in_reset && count_room &&
+                          !(state == CLASSIFY && bypass_frame);
   assign verdict_accept = verdict_valid && verdict_ready;
+
+  // Take a verdict only while its count has room
+  // The free count is registered here and can read low but never high. Two
+  // counts at most can be written after the sample, one from the verdict in
+  // the check stage and one from the verdict taken now, so four free entries
+  // leave room for both.
+  always_ff @(posedge core_clk)
+    if (core_reset) count_room <= 1'b0;
+    else count_room <= count_free >= 5'd4;
 
   // Check the verdict over two cycles
   // The slot tables are read in the cycle the verdict is taken and compared in
@@ -560,6 +578,8 @@ module header_dispatch
       check_port        <= 1'b0;
       check_seq         <= '0;
       check_code        <= '0;
+      check_rule        <= '0;
+      check_length      <= '0;
       check_outstanding <= 1'b0;
       table_port        <= 1'b0;
       table_seq         <= '0;
@@ -570,6 +590,8 @@ module header_dispatch
       check_port        <= verdict_port;
       check_seq         <= verdict_seq;
       check_code        <= verdict_code;
+      check_rule        <= verdict_data[VERDICT_RULE_LSB +: 12];
+      check_length      <= verdict_data[VERDICT_LENGTH_LSB +: 11];
       check_outstanding <= outstanding[verdict_slot];
       table_port        <= slot_port[verdict_slot];
       table_seq         <= slot_seq[verdict_slot];
@@ -578,6 +600,13 @@ module header_dispatch
   assign verdict_match = check_valid && engine_open && check_outstanding &&
                          (outstanding & check_mask) != '0 &&
                          table_port == check_port && table_seq == check_seq;
+
+  // Count the verdict as it is applied
+  // The count leaves at the edge that passes the result to egress, so a core
+  // reset either takes both or neither.
+  assign count_valid = verdict_match && !core_reset;
+  assign count_rule  = check_rule;
+  assign count_bytes = check_length;
 
   // Fault the frames of an engine in reset, one slot per cycle
   // The slot to sweep is looked up a cycle ahead, so a slot just swept is

@@ -30,6 +30,11 @@ module port_pair
   output logic                     verdict_ready,
   input  logic [VERDICT_WIDTH-1:0] verdict_data,
 
+  output logic                     count_valid,
+  output logic [11:0]              count_rule,
+  output logic [10:0]              count_bytes,
+  input  logic [4:0]               count_free,
+
   output logic [1:0]               push_valid,
   output logic [1:0][31:0]         push_word,
   output logic [1:0]               push_last,
@@ -147,6 +152,10 @@ module port_pair
     .verdict_valid       (verdict_valid),
     .verdict_ready       (verdict_ready),
     .verdict_data        (verdict_data),
+    .count_valid         (count_valid),
+    .count_rule          (count_rule),
+    .count_bytes         (count_bytes),
+    .count_free          (count_free),
     .stamp_count         (stamp_count),
     .stat_select         (stat_select),
     .stat_value          (dispatch_stat)

@@ -31,6 +31,7 @@ module clock_reset #(
     output logic       engine_reset,
     output logic       sram_reset,
     output logic       host_reset,
+    output logic       core_power_reset,
     output logic       engine_power_reset,
     output logic       host_power_reset,
     output logic [7:0] rx_reset,
@@ -184,9 +185,18 @@ module clock_reset #(
   );
 
   // Resets of state kept across host requests
-  // The rule counters and the host configuration registers restart only from
-  // power-up, board reset or a PLL lock loss, never from a domain reset that
-  // the host asks for.
+  // The rule counters with their count FIFOs and the host configuration
+  // registers restart only from power-up, board reset or a PLL lock loss,
+  // never from a domain reset that the host asks for.
+  domain_reset #(
+      .HOLD_CYCLES(HOLD_CYCLES)
+  ) core_power_domain (
+      .clk    (core_clk),
+      .enable (pll_domains_up),
+      .request(1'b0),
+      .reset  (core_power_reset)
+  );
+
   domain_reset #(
       .HOLD_CYCLES(HOLD_CYCLES)
   ) engine_power_domain (

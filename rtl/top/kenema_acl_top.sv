@@ -55,6 +55,7 @@ module kenema_acl_top #(
   logic       engine_reset;
   logic       sram_reset;
   logic       host_reset;
+  logic       core_power_reset;
   logic       engine_power_reset;
   logic       counter_reset;
   logic       event_reset;
@@ -132,6 +133,7 @@ module kenema_acl_top #(
       .engine_reset         (engine_reset),
       .sram_reset           (sram_reset),
       .host_reset           (host_reset),
+      .core_power_reset     (core_power_reset),
       .engine_power_reset   (engine_power_reset),
       .host_power_reset     (host_power_reset),
       .rx_reset             (rx_reset),
@@ -587,6 +589,10 @@ module kenema_acl_top #(
     logic                     core_verdict_valid;
     logic                     core_verdict_ready;
     logic [VERDICT_WIDTH-1:0] core_verdict_data;
+    logic                     count_valid;
+    logic [11:0]              count_rule;
+    logic [10:0]              count_bytes;
+    logic [4:0]               count_free;
     logic                     engine_in_reset;
     logic                     engine_idle;
     logic [1:0]               frame_waiting;
@@ -647,6 +653,10 @@ module kenema_acl_top #(
         .verdict_valid   (core_verdict_valid),
         .verdict_ready   (core_verdict_ready),
         .verdict_data    (core_verdict_data),
+        .count_valid     (count_valid),
+        .count_rule      (count_rule),
+        .count_bytes     (count_bytes),
+        .count_free      (count_free),
         .push_valid      (push_valid[2*e+1:2*e]),
         .push_word       (push_word[2*e+1:2*e]),
         .push_last       (push_last[2*e+1:2*e]),
@@ -706,6 +716,29 @@ module kenema_acl_top #(
         .read_enable (core_verdict_valid && core_verdict_ready)
     );
 
+    // Counts of applied verdicts into engine_clk
+    // The FIFO is reset only with the rule counters and at the matching core
+    // power-level reset, so the count of a verdict applied just before a core
+    // or engine reset still reaches its rule. Dispatch writes only while the
+    // free count shows room, so a count is never refused.
+    async_fifo #(
+        .WIDTH     (23),
+        .ADDR_WIDTH(4),
+        .BLOCK_RAM (1'b0)
+    ) count_fifo (
+        .write_clk   (core_clk),
+        .write_reset (core_power_reset),
+        .write_enable(count_valid),
+        .write_data  ({count_bytes, count_rule}),
+        .write_full  (),
+        .write_free  (count_free),
+        .read_clk    (engine_clk),
+        .read_reset  (counter_reset),
+        .read_valid  (counter_update_valid[e]),
+        .read_data   ({counter_update_bytes[e], counter_update_rule[e]}),
+        .read_enable (counter_update_valid[e])
+    );
+
     engine #(.ENGINE(e)) engine (
         .clk                   (engine_clk),
         .reset                 (engine_reset_link[e]),
@@ -756,9 +789,6 @@ module kenema_acl_top #(
         .hash_key_write        (hash_key_write),
         .hash_key_address      (hash_key_address),
         .hash_key_data         (hash_key_data),
-        .counter_update_valid  (counter_update_valid[e]),
-        .counter_update_rule   (counter_update_rule[e]),
-        .counter_update_bytes  (counter_update_bytes[e]),
         .context_busy          (context_busy[e]),
         .context_start         (context_start),
         .fault_count           (fault_count[e]),
@@ -971,7 +1001,7 @@ module kenema_acl_top #(
   // The data bus is written as a conditional because yosys-slang reads a plain
   // 'z as undefined but keeps a tristate buffer that is turned off.
   logic sram_power_up;
-  logic sram_power_up_latched;
+  logic sram_clear_pending;
   logic sram_clear_request;
   logic sram_running;
   logic sram_reset_controller;
@@ -988,10 +1018,14 @@ module kenema_acl_top #(
 
   assign sram_reset_controller = !sram_running;
 
-  // Clear the SRAM once, as the SRAM domain leaves its power-up reset
-  // The power-up mark is latched while the domain is held, because it falls
-  // in the oscillator domain before the SRAM reset is released. The controller
-  // takes the request in the last cycle of its reset.
+  // Clear the SRAM until one clear has written every word
+  // Configuration marks the clear as pending, and only a clear that reaches
+  // its last word takes the mark away. Every SRAM reset that ends while the
+  // mark is set, from a board reset, a lock loss or the host, starts the clear
+  // again from word 0. clear_busy can only fall at the last word while the
+  // mark is set, because the controller reloads it from the request in reset.
+  logic sram_clear_busy_previous;
+
   sync_bit power_up_sync (
       .clk(sram_domain_clk),
       .d  (power_up_osc),
@@ -999,11 +1033,12 @@ module kenema_acl_top #(
   );
 
   always_ff @(posedge sram_domain_clk) begin
-    if (!sram_reset_controller) sram_power_up_latched <= 1'b0;
-    else if (sram_power_up) sram_power_up_latched <= 1'b1;
+    sram_clear_busy_previous <= sram_clear_busy;
+    if (sram_power_up) sram_clear_pending <= 1'b1;
+    else if (sram_clear_busy_previous && !sram_clear_busy) sram_clear_pending <= 1'b0;
   end
 
-  assign sram_clear_request = SRAM_CLEAR && sram_power_up_latched;
+  assign sram_clear_request = SRAM_CLEAR && sram_clear_pending;
 
   sram_controller #(.TAG_WIDTH(5)) flow_memory (
       .engine_clk          (engine_clk),

@@ -76,6 +76,8 @@ module engine_cosim_top #(
 
   assign engine_number = 2'(ENGINE);
 
+  logic [35:0] verdict_full;
+
   engine #(.ENGINE(ENGINE)) engine_under_test (
     .clk(engine_clk),
     .reset(engine_reset),
@@ -88,7 +90,7 @@ module engine_cosim_top #(
     .desc_data(desc_data),
     .verdict_valid(verdict_valid),
     .verdict_ready(verdict_ready),
-    .verdict_data(verdict_data),
+    .verdict_data(verdict_full),
     .cs_address(cs_address),
     .cs_enable(cs_enable),
     .cs_data(cs_data),
@@ -123,9 +125,6 @@ module engine_cosim_top #(
     .host_lock_answer_error(),
     .host_lock_answer_data(),
     .host_lock_write_done(),
-    .counter_update_valid(counter_update_valid),
-    .counter_update_rule(counter_update_rule),
-    .counter_update_bytes(counter_update_bytes),
     .hash_key_write(hash_key_write),
     .hash_key_address(hash_key_address),
     .hash_key_data(hash_key_data),
@@ -157,5 +156,11 @@ module engine_cosim_top #(
     .b_address(10'd0),
     .b_data(unused_port_data)
   );
+
+  // Count each verdict as dispatch would when it applies it
+  assign verdict_data         = verdict_full[24:0];
+  assign counter_update_valid = verdict_valid && verdict_ready;
+  assign counter_update_rule  = verdict_full[24:13];
+  assign counter_update_bytes = verdict_full[35:25];
 
 endmodule

@@ -20,7 +20,7 @@ SITE = re.compile(r'^LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([A-Z]+\d+)"\s*;')
 GROUPS = [
     (r"^port\[(\d)\]\.", "MAC {0}"),
     (r"^link\[(\d)\]\.ports\.", "Buffers and dispatch, link {0}"),
-    (r"^link\[(\d)\]\.(engine|descriptor_fifo|verdict_fifo|engine_state)", "Engine {0}"),
+    (r"^link\[(\d)\]\.(engine|descriptor_fifo|verdict_fifo|count_fifo|engine_state)", "Engine {0}"),
     (r"^link\[(\d)\]\.", "Egress and monitors, link {0}"),
     (r"^store\[(\d)\]\.", "Control store {0}"),
     (r"^(rule_memory|flow_memory)", "Rule tables and SRAM controller"),

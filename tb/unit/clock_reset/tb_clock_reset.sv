@@ -110,6 +110,7 @@ module tb_clock_reset;
   logic       engine_reset;
   logic       sram_reset;
   logic       host_reset;
+  logic       core_power_reset;
   logic       engine_power_reset;
   logic       host_power_reset;
   logic [7:0] rx_reset;
@@ -142,6 +143,7 @@ module tb_clock_reset;
       .engine_reset         (engine_reset),
       .sram_reset           (sram_reset),
       .host_reset           (host_reset),
+      .core_power_reset     (core_power_reset),
       .engine_power_reset   (engine_power_reset),
       .host_power_reset     (host_power_reset),
       .rx_reset             (rx_reset),
@@ -327,7 +329,7 @@ module tb_clock_reset;
   // Resets of the state kept across host requests
   int changes_power = 0;
 
-  always @(engine_power_reset or host_power_reset) changes_power++;
+  always @(core_power_reset or engine_power_reset or host_power_reset) changes_power++;
   always @(engine_reset) changes_engine++;
   always @(sram_reset) changes_sram++;
   always @(host_reset) changes_host++;
@@ -538,8 +540,9 @@ module tb_clock_reset;
           (domain == 2) == (changes_host != host_before) && changes_sram == sram_before &&
           changes_rx == rx_before && changes_osc == osc_before, {"only the ", name,
                                                                  " reset moved, with the engine domain after a core reset"});
-    check(changes_power == power_before && engine_power_reset === 1'b0 && host_power_reset === 1'b0,
-          {"engine_power_reset and host_power_reset stay low through the ", name, " reset"});
+    check(changes_power == power_before && core_power_reset === 1'b0 && engine_power_reset === 1'b0 &&
+          host_power_reset === 1'b0,
+          {"core_power_reset, engine_power_reset and host_power_reset stay low through the ", name, " reset"});
   endtask
 
   // Host reset of the SRAM domain, drained or timed out

@@ -94,6 +94,8 @@ module engine_unit_top (
     .b_data(neighbour_data)
   );
 
+  logic [35:0] verdict_full;
+
   engine #(.ENGINE(1)) unit (
     .clk(clk),
     .reset(reset),
@@ -106,7 +108,7 @@ module engine_unit_top (
     .desc_data(desc_data),
     .verdict_valid(verdict_valid),
     .verdict_ready(verdict_ready),
-    .verdict_data(verdict_data),
+    .verdict_data(verdict_full),
     .cs_address(cs_address),
     .cs_enable(cs_enable),
     .cs_data(cs_data),
@@ -144,9 +146,6 @@ module engine_unit_top (
     .host_lock_answer_error(host_lock_answer_error),
     .host_lock_answer_data(host_lock_answer_data),
     .host_lock_write_done(host_lock_write_done),
-    .counter_update_valid(counter_update_valid),
-    .counter_update_rule(counter_update_rule),
-    .counter_update_bytes(counter_update_bytes),
     .context_busy(context_busy),
     .context_start(context_start),
     .fault_count(fault_count),
@@ -161,5 +160,11 @@ module engine_unit_top (
     .trace_end_verdict(trace_end_verdict),
     .trace_end_rule(trace_end_rule)
   );
+
+  // Count each verdict as dispatch would when it applies it
+  assign verdict_data         = verdict_full[24:0];
+  assign counter_update_valid = verdict_valid && verdict_ready;
+  assign counter_update_rule  = verdict_full[24:13];
+  assign counter_update_bytes = verdict_full[35:25];
 
 endmodule

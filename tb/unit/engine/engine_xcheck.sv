@@ -15,7 +15,7 @@ module engine_xcheck;
   logic [103:0] desc_data = '0;
   logic         verdict_valid;
   logic         verdict_ready = 1;
-  logic [24:0]  verdict_data;
+  logic [35:0]  verdict_data;
   logic         host_write = 0;
   logic [9:0]   host_address = '0;
   logic [143:0] host_data = '0;
@@ -34,9 +34,6 @@ module engine_xcheck;
   logic         host_lock_ready, host_lock_answer_valid, host_lock_answer_error, host_lock_write_done;
   logic [31:0]  host_lock_answer_data;
   logic         trace_grant_host;
-  logic         counter_update_valid;
-  logic [11:0]  counter_update_rule;
-  logic [10:0]  counter_update_bytes;
   logic [15:0]  context_busy, context_start, fault_count;
   logic         heartbeat;
   logic         trace_grant_valid, trace_grant_port, trace_end_valid, trace_end_port;
@@ -73,8 +70,6 @@ module engine_xcheck;
     .host_lock_value(32'd0), .host_lock_answer_valid(host_lock_answer_valid),
     .host_lock_answer_error(host_lock_answer_error), .host_lock_answer_data(host_lock_answer_data),
     .host_lock_write_done(host_lock_write_done),
-    .counter_update_valid(counter_update_valid), .counter_update_rule(counter_update_rule),
-    .counter_update_bytes(counter_update_bytes),
     .context_busy(context_busy), .context_start(context_start), .fault_count(fault_count),
     .heartbeat(heartbeat),
     .trace_grant_valid(trace_grant_valid), .trace_grant_host(trace_grant_host),
@@ -94,7 +89,7 @@ module engine_xcheck;
       checks++;
       // Icarus gets $isunknown of a concatenation wrong, so test the parity.
       if ((^{desc_ready, verdict_valid, cs_enable, table_request_valid,
-             sram_request_valid, counter_update_valid, trace_grant_valid,
+             sram_request_valid, trace_grant_valid,
              trace_end_valid, heartbeat, context_busy, context_start, fault_count, host_lock_ready,
              host_lock_answer_valid, host_lock_write_done}) === 1'bx) begin
         failures++;
@@ -140,7 +135,7 @@ module engine_xcheck;
       begin
         @(posedge clk);
         while (!verdict_valid) @(posedge clk);
-        if (verdict_data !== {12'd77, 2'd1, 6'd9, 1'b1, 4'd3}) begin
+        if (verdict_data[24:0] !== {12'd77, 2'd1, 6'd9, 1'b1, 4'd3}) begin
           failures++;
           $display("verdict %h is wrong", verdict_data);
         end else
