@@ -170,12 +170,14 @@ Ports of clock_reset
      - out
      - own clock
      - Domain resets, high active
-   * - engine_power_reset, host_power_reset
+   * - core_power_reset, engine_power_reset, host_power_reset
      - out
-     - engine_clk, host_clk
-     - Resets of the rule counters and of the host configuration registers,
-       asserted from power-up, board reset and PLL lock loss only, never by a
-       host request
+     - core_clk, engine_clk, host_clk
+     - Power-level resets, asserted from power-up, board reset and PLL lock
+       loss only, never by a host request. core_power_reset resets the write
+       side of the count FIFOs, engine_power_reset the rule counters and the
+       read side of the count FIFOs, and host_power_reset the host
+       configuration registers and the phy_reset_n registers.
    * - rx_reset[7:0]
      - out
      - rx_clk[k]
@@ -227,7 +229,8 @@ flag, so this state holds every domain in reset. The sequence is then:
      - osc_clk, from that point
      - 67
      - 27.7 us
-   * - core_reset, engine_reset, sram_reset and host_reset fall
+   * - core_reset, engine_reset, sram_reset, host_reset and the power-level
+       resets fall
      - own clock, from the enable
      - 19
      - 0.15 to 0.38 us
@@ -326,7 +329,11 @@ meanwhile. The SRAM domain skips the drain only at power-up, before it has run.
 
 The controller takes sram_reset through a registered copy beside it, so it
 enters and leaves reset one sram_clk cycle after sram_reset. The drain has
-ended by then, and the power-up clear is latched against the same copy.
+ended by then. power_up_osc (first_start) crosses into sram_clk through a
+sync_bit and sets the clear-pending mark that the specification describes
+(Rule tables and SRAM controller, SRAM clear). No reset clears the mark, so
+every SRAM reset that ends before the clear has written every word starts the
+clear again.
 
 Lock loss and board reset
 -------------------------
@@ -344,6 +351,11 @@ A low board_reset_n disables the PLL domains at the third osc_clk edge and
 restarts the PLL and receive domains as at power-up, with the SRAM drain. The
 osc_clk domain is reset only at power-up, so the watchdog keeps running through
 a board reset.
+
+The power-level resets core_power_reset, engine_power_reset and
+host_power_reset have no request input and follow the PLL domain enable alone.
+They rise with the other PLL domain resets at a lock loss or a board reset and
+fall with them, and no host request moves them.
 
 Watchdog status
 ---------------

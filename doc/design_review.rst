@@ -241,8 +241,9 @@ specification only. The rows marked open stay in the known issues.
      - medium
      - The SRAM powers up with random contents, so 15 of 16 first reads failed
        their parity check and faulted good frames.
-     - The controller clears the SRAM at power-up before the links leave
-       bypass.
+     - The controller clears the SRAM after power-up before the links leave
+       bypass, and an SRAM reset that ends before the clear has written every
+       word starts it again from word 0.
      - SRAM controller unit test (exactly 524,288 clearing writes).
    * - T5
      - medium
@@ -273,8 +274,10 @@ specification only. The rows marked open stay in the known issues.
      - medium
      - An engine reset lost rule counter increments and had no unit to count
        the faulted frames.
-     - The counter unit resets only at power-up and on PLL B lock loss, and
-       dispatch counts the frames that a reset faulted.
+     - The counter unit resets only at power-up, board reset and PLL lock
+       loss. A rule counts a frame when dispatch applies its verdict, through
+       a count FIFO with the same resets, and dispatch counts the frames that
+       a reset faulted.
      - Counter unit test of the reset rule, and the top-level reset_engine
        scenario, after which every counter still matches the model.
    * - T9
@@ -293,8 +296,8 @@ specification only. The rows marked open stay in the known issues.
    * - T11
      - medium
      - A host reset cleared CONTROL and put every link into bypass.
-     - CONTROL, FAULT_ACTION and the interrupt enables reset only at power-up
-       and on PLL A lock loss.
+     - CONTROL, FAULT_ACTION and the interrupt enables reset only at
+       configuration, a board reset and a PLL lock loss.
      - Host port unit test, and the top-level reset_host scenario with a
        transfer in progress.
    * - T12

@@ -283,7 +283,7 @@ the next rising edge, where the host samples it.
      - Register address, high byte first
    * - 3
      - Data bits 31:24
-     - Turnaround byte, spi_miso undefined
+     - Turnaround byte, spi_miso 0
    * - 4 to 6
      - Data bits 23:0
      - Status byte on spi_miso, then data bits 31:16
@@ -318,8 +318,9 @@ INTERRUPT_STATUS is set and enabled.
 Register map
 ------------
 
-Addresses are 16-bit word addresses of 32-bit registers. Registers not listed
-read as zero and ignore writes.
+Addresses are 16-bit word addresses of 32-bit registers. Registers not listed,
+and the bits that a listed register does not define (CONTROL 31:18, for
+example), read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -337,8 +338,10 @@ read as zero and ignore writes.
      - read
      - Bit 0 an access failed since STATUS was last read (cleared by the
        read), bits 2:1 PLL A and PLL B locked, bit 3 ref_clk present, bit 4
-       SRAM clear after power-up running, bits 15:8 receive clock present per
-       port, bits 19:16 relay energized per link
+       SRAM clear not finished (1 from configuration until a clear has
+       written every word, always 0 in an image built with SRAM_CLEAR = 0),
+       bits 15:8 receive clock present per port, bits 19:16 relay energized
+       per link
    * - 0x0002
      - CONTROL
      - read, write
@@ -464,11 +467,19 @@ follows.
      - Requests
      - Outcome
    * - Rule counter
-     - An engine update and a host read of the same counter in the same
+     - A counter update and a host read of the same counter in the same
        cycle
      - The counter unit orders them. The read returns the value before or
        after the update, never a mix, and the high word read next belongs to
        the same value. The order between them is free.
+   * - Rule counter
+     - A core or engine reset through CONTROL and a frame whose verdict is on
+       its way to dispatch
+     - The frame is counted by its rule if dispatch applies its verdict
+       before the reset. Otherwise an engine reset faults it, and it is
+       counted in the link's faulted frames (0x0300 + 16 x engine + 3), and a
+       core reset loses it uncounted. A frame is never counted twice, and
+       which of the two outcomes it gets is free.
    * - Rule counter
      - Two updates to one counter within the pipeline depth
      - Both are applied, because every operation takes the newest value in
@@ -512,7 +523,7 @@ follows.
      - The host write takes the table for one cycle. A lookup sees the old or
        the new word, never a mix, and the order between them is free.
    * - Rule counter
-     - A host clear and an engine update of the same counter
+     - A host clear and a counter update of the same counter
      - The clear is one operation on the 64-bit word, so no carry can fall
        between its halves. An update ordered after the clear counts from zero,
        and one ordered before it is lost with it. The order is free.

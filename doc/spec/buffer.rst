@@ -131,9 +131,11 @@ Verdicts
 
 Verdicts enter through dispatch. A verdict is applied only if the engine gate
 is open and its slot is outstanding with the same port and sequence number.
-Applying it frees the slot and passes the code to the egress of the port. Any
-other verdict is discarded and counted in ``stale_verdicts``. Code 3 is
-treated as drop.
+Applying it frees the slot and passes the code to the egress of the port. In
+the same cycle dispatch writes the verdict's rule and length into the link's
+count FIFO (``count_valid``), so a core reset takes both or neither (Rule
+counters and policers, Counting). Any other verdict is discarded and counted
+in ``stale_verdicts``. Code 3 is treated as drop.
 
 The check takes two cycles. In the cycle a verdict is taken, the port and
 sequence number of its slot are read from the slot tables in distributed RAM
@@ -142,6 +144,9 @@ compares them and applies the verdict if the slot is still outstanding. A slot
 is written only while it is free, so a slot that is outstanding in both cycles
 still holds the entry that was read. A second verdict for the same slot in the
 next cycle finds it freed and is stale. You can send a verdict in every cycle.
+``verdict_ready`` is also 0 while ``count_free``, registered in dispatch, is
+below 4. The registered value can read low but never high, so the counts of
+the verdict in the check and of the verdict being taken always find room.
 
 The resolve to egress is shared by verdicts and bypassed frames. No verdict is
 taken while a bypassed frame waits to be resolved, and the bypassed frame waits
@@ -244,8 +249,16 @@ indexed by the ingress port, transmit signals by the port that sends, so
      - Descriptor stream towards the descriptor FIFO
    * - verdict_valid, verdict_ready, verdict_data
      - in, out, in
-     - 1, 1, 25
+     - 1, 1, 36
      - Verdict stream from the verdict FIFO
+   * - count_valid, count_rule, count_bytes
+     - out
+     - 1, 12, 11
+     - Count of an applied verdict, into the count FIFO, with no ready
+   * - count_free
+     - in
+     - 5
+     - Free entries of the count FIFO (write_free)
    * - push_valid, push_word, push_last, push_bytes, push_ready
      - out, out, out, out, in
      - 2 x (1, 32, 1, 2, 1)

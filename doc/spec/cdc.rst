@@ -345,6 +345,15 @@ disagreement with the nextpnr report. It writes the full list, with the
 figures of every bit of a multibit crossing, into ``cdc.txt`` in the run
 folder.
 
+The count FIFO of each link (``link[n].count_fifo``) carries the counts of
+applied verdicts from core_clk to engine_clk. It is an async_fifo in
+distributed RAM, so its crossings are of three kinds: Gray pointer for both
+pointers, Reset handshake for both sessions and FIFO distributed RAM for the
+count word. Unlike the descriptor and verdict FIFOs, it is reset only by
+core_power_reset on its write side and by the counter unit's reset on its read
+side, so its session stays open through every core or engine reset that the
+host requests (Rule counters and policers, Counting).
+
 The crossings of the image follow. A name with ``[n]`` stands for the copies
 in each link or port. The table is generated from the netlist of ``make
 synth``, and when the netlist changes you regenerate it with
@@ -370,6 +379,34 @@ doc/spec/cdc.rst``.
      - 1
      - Two-flop synchronizer
      - one-input LUT
+   * - ``link[n].count_fifo.read_data``
+     - ``link[n].count_fifo.distributed.words.0.0 and others``
+     - core_clk to engine_clk
+     - 4
+     - 22
+     - FIFO distributed RAM
+     - RAM output
+   * - ``link[n].count_fifo.read_session.ack_stages``
+     - ``link[n].count_fifo.write_session.local_ack``
+     - core_clk to engine_clk
+     - 4
+     - 1
+     - Reset handshake
+     - direct
+   * - ``link[n].count_fifo.read_session.up_stages``
+     - ``link[n].count_fifo.write_session.local_up``
+     - core_clk to engine_clk
+     - 4
+     - 1
+     - Reset handshake
+     - direct
+   * - ``link[n].count_fifo.write_gray_stages[0]``
+     - ``link[n].count_fifo.write_pointer_gray``
+     - core_clk to engine_clk
+     - 4
+     - 5
+     - Gray pointer
+     - direct
    * - ``link[n].descriptor_fifo.read_data``
      - ``link[n].descriptor_fifo.distributed.words.0.0 and others``
      - core_clk to engine_clk
@@ -503,6 +540,27 @@ doc/spec/cdc.rst``.
      - 1
      - Reset handshake
      - direct
+   * - ``link[n].count_fifo.read_gray_stages[0]``
+     - ``link[n].count_fifo.read_pointer_gray``
+     - engine_clk to core_clk
+     - 4
+     - 5
+     - Gray pointer
+     - direct
+   * - ``link[n].count_fifo.write_session.ack_stages``
+     - ``link[n].count_fifo.read_session.local_ack``
+     - engine_clk to core_clk
+     - 4
+     - 1
+     - Reset handshake
+     - direct
+   * - ``link[n].count_fifo.write_session.up_stages``
+     - ``link[n].count_fifo.read_session.local_up``
+     - engine_clk to core_clk
+     - 4
+     - 1
+     - Reset handshake
+     - direct
    * - ``link[n].descriptor_fifo.read_gray_stages[0]``
      - ``link[n].descriptor_fifo.read_pointer_gray``
      - engine_clk to core_clk
@@ -535,7 +593,7 @@ doc/spec/cdc.rst``.
      - ``link[n].verdict_fifo.distributed.words.0.0 and others``
      - engine_clk to core_clk
      - 4
-     - 13
+     - 36
      - FIFO distributed RAM
      - RAM output
    * - ``link[n].verdict_fifo.read_session.ack_stages``
@@ -769,7 +827,7 @@ doc/spec/cdc.rst``.
      - 1
      - Two-flop synchronizer
      - direct
-   * - ``clocks.core_domain.enable_sync``
+   * - ``clocks.core_power_domain.enable_sync``
      - ``clocks.pll_domains_up``
      - osc_clk to core_clk
      - 1

@@ -30,6 +30,28 @@ weight 5. Check bit j is the XOR of the data bits whose column has bit j set,
 so the all-zero word is a codeword. The memory is not cleared by reset. It
 holds zero from configuration.
 
+Counting
+--------
+
+A rule counts a frame when dispatch applies the frame's verdict, which is when
+it passes the verdict to egress (Packet buffer, dispatch and egress,
+Verdicts). The verdict carries the frame length beside the rule, and in that
+cycle dispatch writes the count (rule and bytes) into the count FIFO of its
+link, an async_fifo from core_clk to engine_clk whose read side feeds the
+link's update port. Dispatch takes no verdict while the count FIFO cannot take
+its count, so no count is refused. A verdict that dispatch discards as stale
+is not counted.
+
+The count FIFO is reset only by the power-level resets of its two domains,
+core_power_reset on the write side and the counter unit's reset on the read
+side. Both come from configuration, a board reset and a PLL lock loss, after
+which the rule counters restart at zero. A core or engine reset that the host
+requests therefore never loses the count of a verdict that dispatch has
+applied, and never counts a frame that the reset faults or loses. A verdict
+still in the verdict FIFO at an engine reset is discarded uncounted, and the
+sweep faults its frame, which dispatch counts with the faulted frames of the
+link (register 0x0300 + 16 x engine + 3).
+
 Ports
 -----
 
@@ -47,13 +69,14 @@ Ports
    * - reset
      - in
      - 1
-     - Synchronous reset, asserted at power-up and on PLL B lock loss only
+     - Synchronous reset, asserted by configuration, a board reset and a PLL
+       lock loss only
    * - update_valid, update_rule, update_bytes
      - in
      - 4 x (1, 12, 11)
-     - One update per engine and cycle, with no ready. It adds 1 to counter
-       2r and update_bytes to counter 2r + 1, where r is update_rule bits
-       10:0.
+     - One update per link and cycle from the link's count FIFO, with no
+       ready. It adds 1 to counter 2r and update_bytes to counter 2r + 1,
+       where r is update_rule bits 10:0.
    * - host_valid, host_ready
      - in, out
      - 1, 1
@@ -92,13 +115,14 @@ operation per cycle from the four queues and the host, starting after the
 requester served last, so a requester that waits is served at least once in
 every five cycles.
 
-At line rate an engine hands over a verdict every 336 ns, one update in 26.9
-cycles, and the four engines together use 15 % of the 80 million operations a
-second. The queues are sized for bursts. An engine holds at most 16 frames
-between dispatch and verdict, one per context, so at most 16 updates can
-arrive from it in consecutive cycles. Every further update needs a newly
-dispatched frame, and a link dispatches a 64-byte frame at most once in 24
-core_clk cycles, which is 15.4 engine_clk cycles. In any n cycles a queue
+At line rate a link applies a verdict every 336 ns, one update in 26.9
+cycles, and the four links together use 15 % of the 80 million operations a
+second. The queues are sized for bursts. A link holds at most 16 frames
+between dispatch and verdict, one per slot, and its count FIFO gives at most
+one update a cycle, so at most 16 updates can arrive from it in consecutive
+cycles. The count FIFO delays counts but adds none. Every further update needs
+a newly dispatched frame, and a link dispatches a 64-byte frame at most once in
+24 core_clk cycles, which is 15.4 engine_clk cycles. In any n cycles a queue
 therefore takes at most min(n, 16 + ceil(n / 15.4)) updates and gives up at
 least floor(n / 5) while it is not empty. The difference is largest at n = 16
 to 25 and never exceeds 15 entries, so a queue of 32 entries holds more than
@@ -245,12 +269,9 @@ values are shift 10 and burst 1,024 for policer 0, so that ARP is limited
 without host set-up, and 0 for the others. Policer 0 with burst 0 would drop
 every policed frame.
 
-stamp and credit read as zero after every engine reset, and every core reset
-includes an engine reset. A core reset restarts the stamp counter, so the
-first frame after it refills from stamp 0. After an engine reset alone the
-stamp counter keeps running. If it is then above 2^31, every frame counts as
-older until the counter wraps, and the policer holds no credit for up to
-17.2 s. You can avoid this by writing stamp after an engine reset.
+stamp and credit read as zero after every core reset, and an engine reset
+alone keeps them. A core reset restarts the stamp counter, so the first frame
+after it refills from stamp 0.
 
 Path through the rule tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,7 +371,7 @@ Requests that meet
      - Requests
      - Outcome
    * - Rule counter
-     - Updates of one rule from several engines, at any distance
+     - Updates of one rule from several links, at any distance
      - Every update is applied, in the order the arbiter chooses them
    * - Rule counter
      - A host read and updates of the same counter

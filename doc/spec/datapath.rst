@@ -91,7 +91,7 @@ Dispatch extends the 22-bit stamp from the ring to 32 bits with its own
 cycle counter, because every frame is dispatched within 2^21 cycles (16.7 ms)
 of its arrival.
 
-Verdict, 25 bits, through an asynchronous FIFO from engine_clk to core_clk:
+Verdict, 36 bits, through an asynchronous FIFO from engine_clk to core_clk:
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,8 @@ Verdict, 25 bits, through an asynchronous FIFO from engine_clk to core_clk:
      - verdict: 0 forward, 1 drop, 2 fault
    * - 24:13
      - rule number
+   * - 35:25
+     - frame length L, for the rule counters
 
 The slot is free again when its verdict reaches dispatch. Egress releases the
 frames of each port in sequence order, so a verdict that arrives early waits.
@@ -206,7 +208,10 @@ order. The controller writes byte parity into bits 35:32 of each SRAM word
 Rule counters
 -------------
 
-Each engine reports every verdict to the counter unit as counter_update_valid,
-counter_update_rule (12 bits) and counter_update_bytes (11 bits), in
-engine_clk, with no ready. The counter unit accepts one update per cycle from
-each engine.
+Dispatch reports every verdict that it applies as count_valid, count_rule
+(12 bits) and count_bytes (11 bits) in core_clk, with no ready, into the
+link's count FIFO, an asynchronous FIFO from core_clk to engine_clk. It takes
+no verdict while the FIFO's free count (count_free, 5 bits) shows too little
+room. The read side of the FIFO passes one count per cycle to the link's
+update port of the counter unit (update_valid, update_rule, update_bytes),
+which has no ready.

@@ -303,13 +303,13 @@ returns on the table response port like a table lookup, and R receives bit 0
 of the word (1 conform, 0 exceed). The queue is 74 bits wide, and the policer
 fields take 13 of its 19 distributed RAMs.
 
-An END or a fault pushes the verdict, with the frame length, into a
-sixteen-entry queue and the context is free at once. The counter update for a
-verdict is sent in the cycle the verdict is handed over, so a verdict lost in
-an engine reset is not counted and a count is never lost to one. A slot gets a
-new frame only after its verdict has reached dispatch, so each slot has at most
-one verdict in the queue and it never fills. When the verdict stream backs up, the verdicts wait in the queue
-and every context goes on running.
+An END or a fault pushes the verdict, with the frame length in bits 35:25,
+into a sixteen-entry queue and the context is free at once. The engine sends
+no counter update, because dispatch counts the rule and length when it
+applies the verdict (Rule counters and policers, Counting). A slot gets a new
+frame only after its verdict has reached dispatch, so each slot has at most one
+verdict in the queue and it never fills. When the verdict stream backs up, the
+verdicts wait in the queue and every context goes on running.
 
 FLOCK, SREAD, SWRITE, and the end of a frame whose context holds a lock, send
 an operation to the lock table. Write back hands it to the table directly when
@@ -427,7 +427,7 @@ The signals, widths and encodings are those of the unit interfaces section.
      - desc_valid, desc_ready, desc_data[103:0]
      - clk
    * - Verdicts
-     - verdict_valid, verdict_ready, verdict_data[24:0]
+     - verdict_valid, verdict_ready, verdict_data[35:0]
      - clk
    * - Control store
      - cs_address[9:0], cs_enable, cs_data[143:0]
@@ -450,10 +450,6 @@ The signals, widths and encodings are those of the unit interfaces section.
        3 END), _value[31:0] (key in bits 15:0, or the SWRITE data);
        host_lock_answer_valid, _error, _data[31:0]; host_lock_write_done, in
        the cycle the host's SWRITE request is taken
-     - clk
-   * - Rule counters
-     - counter_update_valid, _rule[11:0], _bytes[10:0], in the cycle the
-       verdict is handed over
      - clk
    * - Status
      - context_busy[15:0], context_start[15:0] (pulse per installed frame),
@@ -597,8 +593,8 @@ after a random latency, with random ready on both request streams and on the
 verdict stream. Every policer request is answered with a pass. The hash key
 write port is tied off, so HASH is checked against the default key only. It
 compares, for every frame, the verdict, rule and the sequence of table keys,
-policer requests and SRAM reads, every counter update against the verdicts
-handed over, and at the end the SRAM contents, the number of frame ends, the
+policer requests and SRAM reads, the rule and length that every verdict
+carries, and at the end the SRAM contents, the number of frame ends, the
 fault count and that the engine is idle.
 
 .. list-table::

@@ -220,7 +220,8 @@ the top level.
      - CONTROL bits 12 to 15
      - clock_reset, which synchronizes them itself
    * - phy_reset_n[1:0]
-     - Inverse of CONTROL bits 17:16, registered
+     - Inverse of CONTROL bits 17:16, registered, 0 while host_power_reset is
+       high
      - Pins, left and right
    * - fault_forward[3:0]
      - FAULT_ACTION bits 3:0
@@ -439,8 +440,8 @@ not 2. To write a word, write SRAM_ADDRESS, read SRAM_DATA until the status is
 not 2, write SRAM_DATA, and read SRAM_DATA until the status is not 2 to learn
 that the write is queued. An access normally completes in less than 1 us,
 which is shorter than one SPI transfer at the highest SCK rate, so each wait is
-usually one read. While the SRAM clear after power-up runs (STATUS bit 4), an
-access waits for the clear, which takes 5.24 ms.
+usually one read. While the SRAM clear runs (STATUS bit 4), an access waits
+for the clear, which takes 5.24 ms.
 
 Start-up
 --------
@@ -466,7 +467,7 @@ meet). They follow from these rules of the design:
   instead of a lookup, so a lookup sees the whole word before or after a host
   write.
 * A host read or clear of a rule counter is one operation of the counter
-  pipeline, arbitrated with the engines' updates, and it takes the newest value
+  pipeline, arbitrated with the links' updates, and it takes the newest value
   in flight like an update does. The high word is latched from the same value
   as the low word.
 * A host access to a flow entry is a FLOCK and waits for the lock like a

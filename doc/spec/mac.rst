@@ -60,8 +60,9 @@ word, followed by one status word.
      - Length above 1526
    * - 4
      - PHY_ERROR
-     - RX_ER while RX_DV, a byte other than 0x55 before the SFD, or RX_DV
-       falling before the SFD
+     - RX_ER while RX_DV, RX_DV rising on a byte other than 0x55 (the SFD
+       included), a byte other than 0x55 before the SFD, or RX_DV falling
+       before the SFD
    * - 5
      - ABORTED
      - Receive clock lost while the frame was open at the core side
@@ -99,14 +100,16 @@ because the pulse synchronizer settles in those cycles and the counter is
 cleared by the reset. A frame that ends while the core is in reset, or just
 after, is dropped without a count.
 
-When the receive clock stops, rx_clock_present falls 2.0 to 2.1 us later. If
-the core side then has a frame open (data words out, no frame_end yet), it
-ends that frame at once with frame_end, status ABORTED and the length of the
-words it has passed on. It discards every word that arrives after that until
-it sees a status word or rx_clock_present rises again. The receive domain's
-reset then closes the FIFO, and the next frame after the clock returns is
-received normally. A core reset clears the core side, and the frame that was
-open is simply lost, as the resets section states.
+A frame is received when rx_clk runs for at least eight cycles after RX_DV
+falls, and it may be ended as ABORTED when the clock stops sooner. When the
+receive clock stops, rx_clock_present falls 2.0 to 2.1 us later. If the core
+side then has a frame open (data words out, no frame_end yet), it ends that
+frame at once with frame_end, status ABORTED and the length of the words it
+has passed on. It discards every word that arrives after that until it sees a
+status word or rx_clock_present rises again. The receive domain's reset then
+closes the FIFO, and the next frame after the clock returns is received
+normally. A core reset clears the core side, and the frame that was open is
+simply lost, as the resets section states.
 
 .. list-table::
    :header-rows: 1

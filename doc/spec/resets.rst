@@ -43,34 +43,40 @@ Reset of one domain alone
        with all the outcomes of an engine reset, and no verdict for a lost
        frame can reach a new frame.
      - MAC, buffer and egress counters restart at zero. Descriptor and verdict
-       FIFOs are reset as units. Policer stamps are cleared.
+       FIFOs are reset as units. Policer stamps are cleared. Rule counters and
+       the count FIFOs are kept, as in an engine reset.
    * - engine_clk
      - Host register, PLL lock loss
-     - Frames held by the engine get the link's fault verdict and are
-       dropped. Frames still in the rings are dispatched again after the
-       reset.
+     - Frames held by the engine when the reset begins get the link's fault
+       verdict and are dropped. Frames still in the rings are dispatched again
+       after the reset.
      - Lock tables are cleared. Every request already in an engine's SRAM
        request FIFO is still performed, so posted flow writes are never lost,
        and the responses to the old contexts' reads are discarded. Rule
-       counters are kept, because the counter unit is reset only at power-up
-       and on PLL B lock loss. Frames faulted by the reset are counted by
-       dispatch, not by the rule counters.
+       counters are kept, because the counter unit and the count FIFOs are
+       reset only by configuration, a board reset and a PLL lock loss. A
+       verdict still in the verdict FIFO is discarded uncounted. Frames
+       faulted by the reset are counted by dispatch, not by the rule counters
+       (Rule counters and policers, Counting).
    * - sram_clk
      - Host register, PLL lock loss
      - The controller drains first: it stops accepting new requests, performs
        every request already in its request FIFOs, holds CE_n deselected for
-       three cycles with the clock running, then resets its queues. Reads
-       issued while the domain is in reset are completed by their engines
-       with an error outcome, so their frames get the fault verdict.
-     - Flow and host table contents are kept. Only the power-up reset clears
-       the SRAM, which the controller does itself (524,288 words in 5.2 ms)
-       before the links leave bypass.
+       three cycles with the clock running, then resets its queues. Requests
+       issued while the domain is in reset wait and are performed after it.
+       Only a read whose result is still in a response queue at the reset
+       ends with the error outcome, so that its frame gets the fault verdict.
+     - Once the SRAM clear has written every word, flow and host table
+       contents are kept. A reset that ends before then starts the clear
+       again from word 0 (Rule tables and SRAM controller, SRAM clear).
    * - host_clk
-     - Host register, PLL A lock loss
+     - Host register, PLL lock loss
      - None. Traffic continues with the configuration it has.
-     - A host transfer in progress is abandoned. CONTROL, FAULT_ACTION and the
-       interrupt enables keep their values, because they are reset only at
-       power-up and on PLL A lock loss.
+     - A host transfer in progress is abandoned, and so is a management
+       frame. MDC completes a high phase and then rests low (Watchdog and
+       relays, PHY management). After a host register reset, CONTROL, FAULT_ACTION
+       and the interrupt enables keep their values, because they are reset
+       only by configuration, a board reset and a PLL lock loss.
    * - osc_clk
      - Power-up only
      - The relays drop to bypass.
@@ -78,6 +84,9 @@ Reset of one domain alone
 
 A board reset (board_reset_n low) is handled like power-up for the PLL and
 receive domains, with the SRAM drain, but the oscillator domain keeps running.
+Like a PLL lock loss, it raises the power-level resets of the core, engine and
+host domains, so the rule counters restart at zero, CONTROL returns to 0 and
+both phy_reset_n pins are low until the host domain leaves reset.
 
 A requester whose responder goes into reset completes its outstanding requests
 itself with an error outcome, so no context or frame waits forever. The flow
@@ -86,16 +95,16 @@ lock section gives the cycle detail for the engine and SRAM resets.
 Latency around a reset
 ----------------------
 
-The latency bound does not cover a frame that a reset may lose or fault, which
-is a frame whose last byte arrives while a core, engine or SRAM reset is
-requested or held, or within 2 us after the domain leaves reset. After an
-engine reset alone, the frames that arrived during it wait in the rings, and
-dispatch works through them faster than new frames arrive. If engine_reset
-was high for t, the bound holds again for every frame whose last byte arrives
-more than 3.2 t + 1 us after engine_reset falls. A frame that arrives earlier
-may exceed the bound, and it is still classified and sent in arrival order.
-The budgets section derives this point from the drain rate (Budgets,
-Latency).
+The latency bound does not cover a frame whose last byte arrives while a
+core, engine or SRAM reset is requested or held, or within 2 us after the
+domain leaves reset. The table above gives the frames that each reset loses
+or faults. After an engine reset alone, the frames that arrived during it
+wait in the rings, and dispatch works through them faster than new frames
+arrive. If engine_reset was high for t, the bound holds again for every frame
+whose last byte arrives more than 3.2 t + 1 us after engine_reset falls. A
+frame that arrives earlier may exceed the bound, and it is still classified
+and sent in arrival order. The budgets section derives this point from the
+drain rate (Budgets, Latency).
 
 First cycle after a reset
 -------------------------

@@ -221,19 +221,26 @@ lock table. The top level also instantiates sram_clock_out on sram_clk for the
 sram_clk pin and tristate_pad (WIDTH 36) on sram_clk and sram_reset for the
 sram_dq pins.
 
-Clear after power-up
---------------------
+SRAM clear
+----------
 
 The SRAM powers up with random contents, so its parity is wrong in most words.
 When sram_clear_request is 1 in the last cycle of the SRAM reset, the controller
-writes zero with good parity to all 524,288 words, one per cycle, which takes
-5.24 ms. Engine requests wait in their queues meanwhile and are served after
-the clear. sram_clear_busy is 1 until the last word is written, and you must
-keep the links in bypass until it falls. A drain request of either kind pauses
-the clear. After an SRAM reset it starts again only if sram_clear_request asks
-for it.
-clock_reset must set sram_clear_request after power-up only, so that an SRAM
-reset at any other time keeps the flow and host tables.
+writes zero with good parity to all 524,288 words from word 0, one per cycle,
+which takes 5.24 ms. Engine requests wait in their queues meanwhile and are
+served after the clear. sram_clear_busy is 1 until the last word is written,
+and you must keep the links in bypass until it falls. A drain request of either
+kind pauses the clear, so an engine reset delays it and the clear then goes on
+from where it stopped.
+
+The top level keeps a clear-pending mark in sram_clk (sram_clear_pending) and
+drives sram_clear_request with SRAM_CLEAR and the mark. Configuration sets the
+mark, through power_up_osc of clock_reset, and only a clear that has written
+the last word removes it. Every SRAM reset that ends while the mark is set
+(after a board reset, a PLL lock loss or CONTROL bit 14) therefore starts the
+clear again from word 0, and STATUS bit 4 stays 1 until every word has been
+written. An SRAM reset after the clear has finished keeps the flow and host
+tables. With SRAM_CLEAR = 0 the SRAM is never cleared.
 
 Pin registers in the I/O cells
 ------------------------------

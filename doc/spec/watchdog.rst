@@ -263,9 +263,12 @@ phy_reset_n[0] resets the left PHYs (ports 0 to 3) and phy_reset_n[1] the
 right PHYs (ports 4 to 7). Each is low while host_power_reset is high and
 while CONTROL bit 16 (left) or 17 (right) is set. host_power_reset is the host
 domain reset that clock_reset raises from configuration until the PLL domains
-run, and again after a board reset or a PLL lock loss. Drive each pin from a
-host_clk register that host_power_reset clears, so the pin cannot glitch. You
-can hold a side's PHYs in reset for as long as they need by setting its CONTROL
+run, and again for a board reset or a PLL lock loss. Both PHYs are therefore
+held in reset from configuration and through every board reset and lock loss,
+and they leave it when the host domain does, because CONTROL then reads 0. Each
+pin is driven from a host_clk register that is 0 from configuration and is
+loaded with 0 while host_power_reset is high, so the pin cannot glitch. You can
+hold a side's PHYs in reset for as long as they need by setting its CONTROL
 bit and clearing it later.
 
 A reset of the host domain alone (CONTROL bit 15) does not pull phy_reset_n
@@ -278,10 +281,19 @@ PHY management
 
 One mdio_master per side sends IEEE 802.3 clause 22 management frames on
 phy_mdc and phy_mdio. MDC is host_clk divided by 20, 2.5 MHz, high for 10
-cycles and low for 10, and it runs all the time, also between frames. The
-divider's phase enables are outputs of the unit. mdc_rise is high for the one
-host_clk cycle before the edge at which mdc rises, and mdc_fall for the one
-before the edge at which it falls.
+cycles and low for 10, and it runs all the time outside a host domain reset,
+also between frames. The divider's phase enables are outputs of the unit.
+mdc_rise is high for the one host_clk cycle before the edge at which mdc rises,
+and mdc_fall for the one before the edge at which it falls.
+
+A host domain reset from any cause (CONTROL bit 15, a board reset or a PLL lock
+loss) never shortens an MDC phase. If the reset lands in a high phase, that
+phase runs its full 10 cycles, and MDC then rests low for as long as the reset
+lasts. After the release MDC stays low for 10 more cycles before its first rise.
+Every high phase therefore lasts 10 cycles and every low phase at least 10,
+which clause 22 allows, because it sets no maximum for either. The reset
+releases MDIO at once and abandons the management frame in progress, and busy,
+read_data and turnaround_error read 0 after it.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +438,7 @@ Limits
   CONTROL, so it drops the relays without a trip.
 * An engine halted by CONTROL bits 11:8 while its link is inline and not in
   logical bypass leaves frames waiting, and its link trips after 2 to 3 ticks.
-* A context that waits on the SRAM during its power-up clear ages like any
+* A context that waits on the SRAM during the SRAM clear ages like any
   other. Enable the links only after the clear.
 * A stall flag that lasts less than one osc_clk period, from a hold of just
   over two tick periods, may or may not trip.

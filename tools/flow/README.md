@@ -50,8 +50,9 @@ a clock misses its target, when a clock has no constraint from the constraint
 file and none derived by nextpnr (nextpnr then times it at 12 MHz without a
 word), or when the report or the constraint step of the log is missing.
 nextpnr derives the PLL output and OSCG constraints itself from the FREQUENCY
-of ref_clk. The flow never passes `--timing-allow-fail` or
-`--lpf-allow-unconstrained`.
+of ref_clk. The flow passes `--timing-allow-fail` only under
+`PNR_RECORD_FAILING=1`, to record a run that misses a clock, whose timing
+summary still fails. It never passes `--lpf-allow-unconstrained`.
 
 `hold_check.py` reads a nextpnr log and fails when nextpnr reports a hold
 violation, when the log has no timing report after routing, or when a path
