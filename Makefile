@@ -18,7 +18,7 @@ help:
 # Synthesis and the stages that need its netlist run beside the tests.
 CI_TESTS := docs-check lint test-pins test-flow test-kasm test-model test-program-model \
             test-mac test-cdc test-port test-engine test-centre test-clock-reset \
-            test-counters test-host test-watchdog test-utilisation test-coverage-tools test-forged test-engine-program test-top test-top-faults test-four-state test-gate-pad
+            test-counters test-host test-watchdog test-utilisation test-coverage-tools test-forged test-engine-program test-top test-top-clear test-top-faults test-four-state test-gate-pad
 CI_NETLIST := synth pack-check pin-check pins-io pins-io-7 mutation-check
 
 ci:

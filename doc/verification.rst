@@ -28,6 +28,13 @@ You start everything from the top of the checkout. The simulator is built in
    * - ``make test-top``
      - The short scenarios below against the design, eight at a time
      - CI
+   * - ``make test-top-clear``
+     - ``clear_control`` on the image as delivered, with the power-up SRAM
+       clear
+     - CI
+   * - ``make test-top-clear-all``
+     - The three scenarios of the power-up SRAM clear on the same build
+     - outside CI
    * - ``make test-top-full``
      - One second of minimum-size frames on all eight ports, 11.9 million
        frames, in 20 segments, with ``MIX=forward`` nearly all forwarded
@@ -229,6 +236,26 @@ other read. The register map does not define that bit yet, and it reads 0, so
 the scenario that leaves the turnaround undriven fails until the master
 reports it.
 
+Two further checks run on both sides in every scenario, from time zero,
+whatever the frames. Every MDC high and low phase must last at least 160 ns
+and every period from rise to rise at least 400 ns (IEEE 802.3 clause
+22.2.2.11). Clause 22 sets no maximum, so MDC may rest low in a reset. Each
+length is scaled to the nominal reference before it is compared, because
+host_clk / 20 sits exactly on the 400 ns period and a fast reference shortens
+it by its offset, and 2 ps are allowed for the rounding of the edges to the
+time step. The second check requires both phy_reset_n pins to be low from the
+fourth host_clk edge of host_power_reset until it falls, which covers
+configuration, every board reset and every PLL lock loss. A run that sees no
+MDC period on a side, or no host power reset, fails that check as one that
+cannot run. The summary gives the shortest phase and period per side and the
+host_clk cycles checked in power reset.
+
+A host domain reset abandons the management frame on the line and releases
+MDIO. The PHY model then drops the frame at the rise of host_reset, together
+with any bit it was about to drive, and waits for a new preamble. A real PHY
+would take the rest of the frame from the pull-up, which clause 22 leaves
+undefined.
+
 Traffic
 ~~~~~~~
 
@@ -340,6 +367,9 @@ Checks
        have a zero syndrome and equal both the model and the sum of the
        updates seen at the counter unit. Every counter the model holds as
        nonzero reads the same through the host port, low word first.
+   * - Rule counts at the end
+     - In every run, each counter in the counter memory equals the counts of
+       the verdicts that dispatch applied, as described below.
    * - Policers
      - Every traced policer update gives the outcome of the model's policer
        when applied in trace order, the model takes each outcome once for its
@@ -364,8 +394,9 @@ Checks
        what it is offered, and a port whose sender is outside the reset has a
        transfer offered.
    * - PHY management
-     - The frame, timing and turnaround checks above, and phy_reset_n as
-       CONTROL bits 17:16 set it.
+     - The frame, timing and turnaround checks above, phy_reset_n as
+       CONTROL bits 17:16 set it, every MDC phase against clause 22, and both
+       phy_reset_n pins low through every host power reset.
    * - Header RAM order
      - Every read of a header RAM slot whose context holds a frame comes at
        the fourth engine_clk edge after the slot's last write or later. A slot
@@ -445,6 +476,34 @@ The counter unit is probed at its update inputs. Two updates of one rule in
 different engine_clk cycles count at their distance, and ``distances`` fails
 unless every distance from 1 to 8 cycles occurred.
 
+The updates only show what the design counted, so at the end of every run the
+counter memory is also held to the fates of the frames. A rule counts a frame
+when dispatch applies the frame's verdict, which is when dispatch passes the
+frame's result to egress. The testbench probes that result at the port pair of
+each link and gives every traced verdict one of three fates. It is applied
+when dispatch took the verdict and the result carries the verdict's code. It
+is faulted when the result is the fault of the sweep that follows an engine
+reset. It is lost when a core reset ends it first. Only an applied verdict
+counts, with the frame's length in bytes. Some counts are left open, and the
+counter may then hold the value with or without them:
+
+* a fault verdict that dispatch applies,
+* a verdict applied while a core or engine reset window is open, whose result
+  the sweep could also have given,
+* a verdict that dispatch took but whose result never appeared, because a core
+  reset cut it or a force held it back from egress,
+* a count applied less than 2 us before a power-level reset of the counter
+  unit or before the memory is read.
+
+A take or result within 100 ns of the rise of core_reset still belongs to the
+frames from before it, because each link takes the reset through a register of
+its own. Counters whose word has a nonzero syndrome and counters that the host
+cleared are left out, and the summary line gives how many. A frame that the
+sweep faults before its verdict is traced is retired at its result, so that a
+later frame with the same sequence number cannot take its place. Without the
+dispatch probe (the stand-in) every traced verdict other than a fault counts
+at once.
+
 Undefined values do not exist in Verilator. Every run therefore starts each
 register of the design from a random value drawn from the seed, and the SRAM
 model checks the byte parity of every write. A write of a register that reset
@@ -483,6 +542,37 @@ window the model drives random data, so a capture at the wrong edge shows as a
 parity error. Bus contention is found through a probe of the design's data
 output enable, because Verilator cannot tell from the pins whether the design
 drives them.
+
+Power-up SRAM clear
+~~~~~~~~~~~~~~~~~~~
+
+Every other build sets SRAM_CLEAR to 0, because the clear takes 5.24 ms of
+simulated time. ``make top-tb-clear`` builds the same testbench with
+``TB_SRAM_CLEAR`` defined, which keeps the image as delivered, in
+``build/top_tb/clear/``. At time zero the SRAM model is filled with random
+words drawn from the seed, so that about 15 words in 16 have bad parity, as a
+real part powers up. The clear leaves every word zero, so the targets give the
+model an empty SRAM image (``+sram=/dev/null``). A run whose image holds any
+word fails as a check that cannot run.
+
+The testbench keeps a map of the words written since the SRAM domain last left
+reset. A reset that begins before every word has been written empties the map,
+and the clear has finished once the map is full. The checks are these:
+
+* Until the clear has finished, SRAM writes are not held to the flow state
+  check.
+* When the last word is written, every word must hold zero with good parity.
+* A STATUS read with bit 4 at 0 fails while the clear has not finished.
+* A STATUS read with bit 4 at 1 fails if it started more than 1 us after the
+  last word, which leaves time for the synchronizer into host_clk.
+* After the clear has finished, 16 zero writes in a row from word 0 up are a
+  second clear and fail.
+* At the end the clear must have finished, an SRAM domain reset must have
+  begun during it, and STATUS bit 4 must have been read both at 1 and at 0.
+  A run with an SRAM domain reset after the clear must also have held a
+  table word at that reset. Otherwise the run fails.
+
+The progress lines give the number of words written since the last reset.
 
 Scenarios
 ---------
@@ -542,8 +632,26 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
        the PHY and with V
    * - ``phy_reset_pins V``
      - Check phy_reset_n
+   * - ``board_reset T``, ``ref_stop T``
+     - Hold board_reset_n low, or stop ref_clk so that both PLLs lose lock,
+       for T, then wait up to 400 us for every domain to leave reset. A run
+       in which the event raises no host power reset fails as a check that
+       cannot run. The bench takes CONTROL as 0 afterwards.
+   * - ``host_resets N T1 T2``
+     - Reset the host domain N times through CONTROL bit 15, with the spacing
+       stepped evenly from T1 to T2. The bit is set in the register itself,
+       because a write through the host port takes 9 us. The MDC phase that
+       each reset meets is printed, and a series that meets no high phase
+       fails as a check that cannot run.
    * - ``stop_rxc P T``
      - Stop the receive clock of port P inside a frame for T
+   * - ``idle T [from_start]``
+     - Wait T with no traffic, or with ``from_start`` until T after the SRAM
+       domain first left reset, which is when the PLL domains start
+   * - ``board_reset T``, ``ref_stop T``
+     - Hold board_reset_n low, or stop ref_clk so that both PLLs lose lock,
+       for T, then wait until every domain has left reset. CONTROL reads 0
+       after either.
    * - ``counters``, ``counter_read N``, ``policers``
      - Compare the counter memory and the nonzero counters, one counter, or
        every policer register with the model
@@ -564,6 +672,13 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
      - Report the frames of link L's connection by port and kind, hold them
        to the bound with the wait included, and with ``forwarded`` require
        every one to be forwarded
+   * - ``verdict_sweep D N P F L``
+     - Open a Modbus/TCP connection on link 0 through the rules, then send N
+       single ACKs on port 0, P apart, and after each one set and clear the
+       CONTROL bit of domain D (``engine`` or ``core``) so that the reset
+       rises from F to L of the moment that the ACK's verdict leaves the
+       engine, in even steps. Link 0 carries nothing else in the whole run,
+       and the command must follow a ``run``.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +800,52 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
      - A read on each side from a PHY that leaves the turnaround undriven,
        then one from a PHY that drives it
      - Bit 30 of MDIO is 1 after the first two reads and 0 after the third
+   * - ``clear_control``
+     - Clear build. CONTROL bit 14 set and cleared 0.8 ms after the PLL
+       domains start, STATUS read until bit 4 is 0, then mixed traffic at
+       80 % load with an SRAM reset through CONTROL after 30 us
+     - The clear starts again from word 0, and STATUS bit 4 stays 1 until
+       every word has been written. The later SRAM reset keeps the flow
+       entries that the traffic opened, and no second clear runs.
+   * - ``clear_board``, ``clear_pll``
+     - Clear build. board_reset_n held low for 10 us, or ref_clk stopped for
+       30 us, at the same point, then mixed traffic
+     - As for ``clear_control`` up to the traffic
+   * - ``mdio_resets``
+     - A read frame on the left and a write frame on the right started, then
+       ``host_resets 24 1.0us 1.4us``, then a read on each side
+     - No MDC phase or period below its limit, both frames abandoned (the
+       right register keeps its default), every one of the 20 MDC phases met,
+       and both masters work afterwards
+   * - ``reset_power``
+     - CONTROL = 0x5 and a register written on each side, then
+       ``board_reset 20us`` 15 us into a left read frame, then CONTROL = 0x5
+       again, a left write and ``ref_stop 30us``
+     - Both phy_reset_n pins low through the three host power resets, CONTROL
+       0 after each event, and every register written before an event back
+       at its default after it
+   * - ``verdict_sweep_engine``
+     - ``verdict_sweep engine 91 20us -1.6us 0.2us``, ARP at 5 % load on the
+       other links
+     - Each ACK is counted once, so rule 30's packet counter and engine 0's
+       faulted frames (0x0303) together grow by 91, and rule 30 grows by the
+       number of ACKs sent on port 1
+   * - ``verdict_sweep_core``
+     - The same sweep with core resets
+     - Rule 30 grows by exactly the number of ACKs whose verdict dispatch
+       applied, and no more ACKs are sent on port 1 than rule 30 counts
+
+The verdict sweep first sends the connection's SYN, SYN and ACK, and ACK,
+each after the verdict of the one before, and one more ACK on which it
+measures the time from the last byte to the verdict leaving the engine. One
+reset through CONTROL then gives the time from the start of the write to the
+rise of the domain's reset. From these two figures it starts the write of
+each ACK's reset. The host port carries a CONTROL write in 9.3 us, so the two
+writes of one reset need 18.6 us and the ACKs are sent 20 us apart. The sweep
+prints each ACK's reset offset and what became of its verdict. It fails as a
+check that cannot run when the resets miss either end of the range by more
+than 60 ns, or when no verdict was handed over by the engine and then
+discarded at a reset, which is the case that it exists to produce.
 
 A reset opens a window from the request, or from the stop of a clock, until
 2 us after the domain leaves reset. Within it the testbench accepts, for the
@@ -901,6 +1062,12 @@ them differently.
    * - MDIO drive and output
      - ``dut.mdio_drive``, ``dut.mdio_out``
      - MDIO contention, and the planted MDIO fault
+   * - Host power reset
+     - ``dut.host_power_reset``
+     - phy_reset_n in power reset
+   * - CONTROL register
+     - ``dut.host.control``
+     - Host resets through CONTROL bit 15
    * - Header RAM and lock table
      - ``dut.link[e].engine.headers`` and ``dut.link[e].engine.locks``, at
        their ports only
@@ -929,7 +1096,9 @@ policer outcomes, writes and reads flow entries on the SRAM pins, emits the
 engine and policer traces, keeps its rule counters in a memory with the
 design's check bits, answers the host port and sends the forwarded frames. It
 follows the reset rules of the specification and the bypass bits of CONTROL,
-and a replaced program drops every frame with rule 15. It has no ring, no
+and a replaced program drops every frame with rule 15. Its phy_reset_n pins
+are always low and its MDC never moves, so the bench prints that the MDC
+phases are not timed. It has no ring, no
 error correction, no host path to the SRAM and not the design's path into its
 watchdog, so ``make test-top-stand-in`` runs the ten scenarios that need none
 of them, and all must pass. ``make test-top-faults`` plants one fault at a time
@@ -1004,7 +1173,7 @@ the link below the rate of one flow at line rate.
      - Ports around resets
    * - MDC pulled low for 50 ns in a high phase
      - ``mdio``
-     - MDC period and high time
+     - MDC phases against clause 22, then MDC period and high time
    * - MDIO flipped 60 ns after an MDC rise
      - ``mdio``
      - MDIO setup and hold
@@ -1250,8 +1419,6 @@ Limits
   30 us, at full load.
 * The model has no call that writes an SRAM word, so the host write under a
   lock in ``meets`` cannot be checked and fails as a check that cannot run.
-* The policers clear stamp and credit on an engine reset alone, and the
-  testbench, which follows the interface, reports it in ``relay_context``.
 * The stand-in's watchdog path is one oscillator period shorter than the
   design's and its trip causes read as zero after a lock loss, so the relay
   cases run against the design only.
@@ -1279,6 +1446,9 @@ Limits
 * The PHY model sees the management pins without pad or board delays, so
   setup and hold are checked against the master's own 9 and 11 host_clk
   cycles, not against the 10 ns of clause 22 less the board.
+* Each scenario of the clear build simulates about 6.2 ms, which takes about
+  75 s, so CI runs ``clear_control`` alone and ``make test-top-clear-all``
+  runs all three.
 
 Four-state run
 --------------

@@ -12,7 +12,8 @@ TOP_TB_ABSENT   ?=
 
 TOP_TB_SCENARIOS := mixed flow rxc_stop reset_rx reset_core reset_engine reset_sram reset_host reset_osc \
                     counters program_swap meets rx_offset relay_ref relay_pll relay_context relay_direction \
-                    mdio mdio_turnaround registers forged_flows one_flow flow_states latency_pair
+                    mdio mdio_turnaround registers forged_flows one_flow flow_states latency_pair \
+                    verdict_sweep_engine verdict_sweep_core mdio_resets reset_power
 
 TOP_TB_SOURCES := tb/top/top_tb_pkg.sv tb/models/sram_model.sv tb/top/rgmii_source.sv tb/top/rgmii_sink.sv \
                   tb/top/mdio_phy.sv tb/top/clock_meter.sv tb/top/top_tb.sv
@@ -43,7 +44,8 @@ TOP_TB_PLUSARGS = --plusarg +rules=$(TOP_TB_RULES) --plusarg +sram=$(TOP_TB_SRAM
 	--plusarg +program=$(TOP_TB_PROGRAM) --plusarg +swap_program=$(TOP_TB_SWAP) --plusarg +verilator+rand+reset+2 \
 	--plusarg +verilator+seed+$(TOP_TB_SEED)
 
-.PHONY: top-tb test-top test-top-full test-top-stand-in test-top-faults top-tb-images
+.PHONY: top-tb test-top test-top-full test-top-stand-in test-top-faults top-tb-images top-tb-clear test-top-clear \
+        test-top-clear-all
 
 top-tb-images: $(TOP_TB_RULES) $(TOP_TB_PROGRAM) $(TOP_TB_SWAP)
 
@@ -64,6 +66,36 @@ test-top: $(TOP_TB_BUILD)/design/Vtop_tb top-tb-images
 	python3 tb/top/run_top.py --binary $(TOP_TB_BUILD)/design/Vtop_tb --logs $(TOP_TB_BUILD)/logs \
 	    --jobs $(TOP_TB_JOBS) --seed $(TOP_TB_SEED) --timeout $(TOP_TB_TIMEOUT) --known-misses $(TOP_TB_PLUSARGS) \
 	    $(foreach scenario,$(TOP_TB_SCENARIOS),$(TOP_TB_CASES)/$(scenario).scn)
+
+# Image as delivered, with the power-up SRAM clear. The SRAM model starts
+# random and the clear empties both tables, so the reference model is given
+# an empty SRAM image.
+TOP_TB_CLEAR_SCENARIOS := clear_control
+TOP_TB_CLEAR_OTHERS    := clear_board clear_pll
+TOP_TB_CLEAR_PLUSARGS   = $(subst +sram=$(TOP_TB_SRAM),+sram=/dev/null,$(TOP_TB_PLUSARGS)) --plusarg +progress_us=500
+
+$(TOP_TB_BUILD)/clear/Vtop_tb: $(TOP_TB_RTL) $(TOP_TB_SOURCES) $(TOP_TB_CHECKS) $(TOP_TB_HEADERS) $(TOP_TB_CPP) \
+                               $(TOP_TB_MODEL)
+	@mkdir -p $(TOP_TB_BUILD)
+	$(TOP_TB_VERILATOR) -Mdir $(TOP_TB_BUILD)/clear +define+TB_SRAM_CLEAR \
+	    $(TOP_TB_RTL) $(TOP_TB_SOURCES) $(TOP_TB_CHECKS) $(addprefix $(CURDIR)/,$(TOP_TB_CPP)) \
+	    > $(TOP_TB_BUILD)/clear.build.log 2>&1 || \
+	    { grep -E '%Error' $(TOP_TB_BUILD)/clear.build.log | head -20; \
+	      echo "top_tb: build failed, see $(TOP_TB_BUILD)/clear.build.log"; exit 1; }
+
+top-tb-clear: $(TOP_TB_BUILD)/clear/Vtop_tb
+
+test-top-clear: $(TOP_TB_BUILD)/clear/Vtop_tb top-tb-images
+	@echo "test-top-clear: $(TOP_TB_CLEAR_SCENARIOS) with the power-up SRAM clear"
+	python3 tb/top/run_top.py --binary $(TOP_TB_BUILD)/clear/Vtop_tb --logs $(TOP_TB_BUILD)/clear_logs \
+	    --jobs $(TOP_TB_JOBS) --seed $(TOP_TB_SEED) --timeout $(TOP_TB_TIMEOUT) --known-misses $(TOP_TB_CLEAR_PLUSARGS) \
+	    $(foreach scenario,$(TOP_TB_CLEAR_SCENARIOS),$(TOP_TB_CASES)/$(scenario).scn)
+
+test-top-clear-all: $(TOP_TB_BUILD)/clear/Vtop_tb top-tb-images
+	@echo "test-top-clear-all: $(TOP_TB_CLEAR_SCENARIOS) $(TOP_TB_CLEAR_OTHERS) with the power-up SRAM clear"
+	python3 tb/top/run_top.py --binary $(TOP_TB_BUILD)/clear/Vtop_tb --logs $(TOP_TB_BUILD)/clear_logs \
+	    --jobs $(TOP_TB_JOBS) --seed $(TOP_TB_SEED) --timeout $(TOP_TB_TIMEOUT) --known-misses $(TOP_TB_CLEAR_PLUSARGS) \
+	    $(foreach scenario,$(TOP_TB_CLEAR_SCENARIOS) $(TOP_TB_CLEAR_OTHERS),$(TOP_TB_CASES)/$(scenario).scn)
 
 # One second of minimum-size frames in 20 segments of 50 ms; a second call
 # resumes after the last segment that passed.
@@ -96,6 +128,7 @@ $(TOP_TB_BUILD)/stand_in/Vtop_tb: $(TOP_TB_STAND_IN) $(TOP_TB_STAND_IN_CPP) $(TO
 	@mkdir -p $(TOP_TB_BUILD)
 	$(TOP_TB_VERILATOR) -Mdir $(TOP_TB_BUILD)/stand_in +define+TB_DUT=stand_in_top +define+TB_DUT_PARAMETERS= \
 	    +define+TB_ABSENT_RING +define+TB_ABSENT_HEADER_RAM +define+TB_ABSENT_MDIO_DRIVE +define+TB_POLICE_TRACE=dut.policer_trace \
+	    +define+TB_ABSENT_MDC +define+TB_CONTROL_REGISTER=dut.control \
 	    +define+TB_SRAM_DQ_DRIVE=dut.sram_dq_drive \
 	    $(wildcard sim/models/*.sv) rtl/cdc/sync_bit.sv $(filter-out rtl/top/kenema_acl_top.sv,$(wildcard rtl/top/*.sv)) $(TOP_TB_STAND_IN) $(TOP_TB_SOURCES) \
 	    $(addprefix $(CURDIR)/,$(TOP_TB_CPP) $(TOP_TB_STAND_IN_CPP)) > $(TOP_TB_BUILD)/stand_in.build.log 2>&1 || \

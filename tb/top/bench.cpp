@@ -878,6 +878,14 @@ void report_pair(uint64_t now_ps)
         bench.passed++;
 }
 
+// Rule counts and the verdict sweep, kept with the counter checks below
+bool sweep_holds(int port, uint64_t now_ps);
+void sweep_take(int port, Frame &frame);
+void sweep_reset_rise(int domain, uint64_t now_ps);
+void count_traced(const Record &record, int port, int seq, int code, int rule);
+void count_taken(int port, int seq);
+void count_written(uint32_t address, uint32_t data);
+
 void start_frame(int port, uint64_t now_ps)
 {
     Port &state = bench.ports[port];
@@ -885,6 +893,7 @@ void start_frame(int port, uint64_t now_ps)
     record.frame = bench.generator->next(port, us(now_ps));
     if (directed.ports[port])
         take_directed(record.frame);
+    sweep_take(port, record.frame);
     record.frame.has_flow = flow_entry(record.frame.bytes, port, record.frame.flow_address);
     record.start_ps = now_ps;
     if (window_open(core) || (state.window && (state.stopped || now_ps < state.window_end_ps)))
@@ -913,6 +922,8 @@ int next_rx_byte(int port, uint64_t now_ps)
         if (directed.ports[port] && !directed_ready(port, now_ps))
             return 0;
         if (pair.link == port / 2 && !pair_due(port, now_ps))
+            return 0;
+        if (sweep_holds(port, now_ps))
             return 0;
         start_frame(port, now_ps);
     }
@@ -1241,6 +1252,7 @@ void end_frame(int engine_number, int port_in_link, int seq, int verdict, int ru
     record->rtl_code = verdict;
     record->rtl_rule = rule;
     directed_verdict(*record, now_ps);
+    count_traced(*record, port, seq, verdict, rule);
 
     if (verdict == fault) {
         bench.faults++;
@@ -1283,6 +1295,7 @@ void take_verdict(int engine_number, int port_in_link, int seq, int code, uint64
 {
     int port = 2 * engine_number + port_in_link;
     bench.verdicts_taken++;
+    count_taken(port, seq);
 
     // Drop verdicts may already be retired, so only a match is checked
     Record *record = nullptr;
@@ -1540,6 +1553,8 @@ void reset_request(int domain, int level, uint64_t now_ps)
 
 void reset_edge(int domain, int level, uint64_t now_ps)
 {
+    if (level)
+        sweep_reset_rise(domain, now_ps);
     if (domain == oscillator) {
         bench.osc_in_reset = level != 0;
         if (bench.started)
@@ -1849,6 +1864,752 @@ void counter_memory_done(int depth, int width, uint64_t now_ps)
     std::printf("top_tb: %.3f us: 4096 rule counters read from the memory, %d nonzero\n", us(now_ps), nonzero);
 }
 
+// Rule counts against the fates of the frames
+// A rule counts a frame when dispatch applies the frame's verdict, in the
+// cycle it passes the frame to egress. A frame that a reset faults is counted
+// only as faulted, and a frame that a core reset loses is not counted at all.
+// Each traced verdict waits here for its frame's result at dispatch.
+struct TracedVerdict {
+    int seq = 0;
+    int code = 0;
+    int rule = 0;
+    int bytes = 0;
+    int epoch = 0;
+    bool taken = false;
+};
+
+struct AppliedCount {
+    uint64_t at_ps = 0;
+    int rule = 0;
+    int bytes = 0;
+};
+
+struct RuleCounts {
+    bool results_seen = false;
+    std::deque<TracedVerdict> traced[8];
+    std::vector<uint64_t> certain = std::vector<uint64_t>(4096, 0);
+    std::vector<uint64_t> possible = std::vector<uint64_t>(4096, 0);
+    std::deque<AppliedCount> recent;
+    std::vector<bool> cleared = std::vector<bool>(4096, false);
+    uint32_t fault_action = 0;
+    bool power_reset = false;
+    uint64_t traced_total = 0, applied = 0, faulted = 0, lost = 0, uncertain = 0;
+};
+
+RuleCounts rule_counts;
+
+// A count applied this close before a power-level reset or the final read of
+// the memory may still be on its way to the counter memory
+constexpr uint64_t count_flight_ps = 2000 * ns;
+
+// Each link takes core_reset through a register of its own, so dispatch runs
+// for a cycle after the edge that starts the next epoch. A take or result this
+// soon after that edge still belongs to the epoch before.
+constexpr uint64_t count_epoch_lag_ps = 100 * ns;
+
+int dispatch_epoch(uint64_t now_ps)
+{
+    bool lagging = bench.epoch > 0 && now_ps < bench.windows[core].entered_ps + count_epoch_lag_ps;
+    return lagging ? bench.epoch - 1 : bench.epoch;
+}
+
+void add_count(int rule, int bytes, bool certain, uint64_t now_ps)
+{
+    int index = 2 * (rule & 2047);
+    certain = certain && !rule_counts.power_reset;
+    std::vector<uint64_t> &counts = certain ? rule_counts.certain : rule_counts.possible;
+    counts[index]++;
+    counts[index + 1] += static_cast<uint64_t>(bytes);
+    if (!certain) {
+        rule_counts.uncertain++;
+        return;
+    }
+    rule_counts.recent.push_back({now_ps, rule & 2047, bytes});
+    while (rule_counts.recent.front().at_ps + count_flight_ps < now_ps)
+        rule_counts.recent.pop_front();
+}
+
+// Move the counts applied since a time from the certain to the possible ones
+void doubt_counts_since(uint64_t since_ps)
+{
+    for (const AppliedCount &count : rule_counts.recent) {
+        if (count.at_ps < since_ps)
+            continue;
+        int index = 2 * count.rule;
+        rule_counts.certain[index]--;
+        rule_counts.certain[index + 1] -= static_cast<uint64_t>(count.bytes);
+        rule_counts.possible[index]++;
+        rule_counts.possible[index + 1] += static_cast<uint64_t>(count.bytes);
+        rule_counts.uncertain++;
+    }
+    rule_counts.recent.clear();
+}
+
+// A verdict whose frame got no result: a core reset cut it, or a force held
+// its result back from egress. One that dispatch took may have been counted.
+void settle_verdict(const TracedVerdict &verdict, uint64_t now_ps)
+{
+    if (verdict.taken)
+        add_count(verdict.rule, verdict.bytes, false, now_ps);
+    else
+        rule_counts.lost++;
+}
+
+void sweep_traced(const Record &record, int port, int seq);
+void sweep_taken(int port, int seq, int epoch);
+void sweep_result(int port, int seq, int epoch, bool applied);
+
+void count_traced(const Record &record, int port, int seq, int code, int rule)
+{
+    rule_counts.traced_total++;
+    int bytes = static_cast<int>(record.frame.bytes.size());
+
+    // Without dispatch (the stand-in) every traced verdict is applied at once
+    if (!bench.dispatch_probe) {
+        add_count(rule, bytes, code != fault, bench.now_ps);
+        return;
+    }
+    TracedVerdict verdict;
+    verdict.seq = seq & 63;
+    verdict.code = code;
+    verdict.rule = rule;
+    verdict.bytes = bytes;
+    verdict.epoch = record.epoch;
+    rule_counts.traced[port].push_back(verdict);
+    sweep_traced(record, port, seq);
+}
+
+void count_taken(int port, int seq)
+{
+    int epoch = dispatch_epoch(bench.now_ps);
+    for (TracedVerdict &verdict : rule_counts.traced[port])
+        if (!verdict.taken && verdict.seq == (seq & 63) && verdict.epoch == epoch) {
+            verdict.taken = true;
+            break;
+        }
+    sweep_taken(port, seq, epoch);
+}
+
+// Fates at the result of dispatch
+constexpr int fate_none = 0, fate_applied = 1, fate_faulted = 2;
+
+// A frame that dispatch faults before its verdict is traced is never sent.
+// It is retired at once, so that a verdict traced 64 sequence numbers later is
+// not taken for it when no later frame of the port is sent to pass it over.
+void retire_swept(int port, int seq, int epoch)
+{
+    for (Record &record : bench.ports[port].records)
+        if (record.stored && !record.ended && record.seq == (seq & 63) && record.epoch == epoch) {
+            if (record.fault_risk || record.loss_risk)
+                record.passed_over = true;
+            break;
+        }
+    retire(port);
+}
+
+void count_result(int engine_number, int side, int seq, int code, uint64_t now_ps)
+{
+    rule_counts.results_seen = true;
+    int port = 2 * engine_number + side;
+    std::deque<TracedVerdict> &queue = rule_counts.traced[port];
+    int epoch = dispatch_epoch(now_ps);
+    if (epoch == bench.epoch)
+        queue.erase(std::remove_if(queue.begin(), queue.end(), [&](const TracedVerdict &verdict) {
+                        if (verdict.epoch < epoch)
+                            settle_verdict(verdict, now_ps);
+                        return verdict.epoch < epoch;
+                    }), queue.end());
+
+    // A fault is passed on as a forward where FAULT_ACTION says so
+    int sweep_code = (rule_counts.fault_action >> engine_number) & 1 ? forward : fault;
+    auto waiting = [&](bool taken) {
+        return std::find_if(queue.begin(), queue.end(), [&](const TracedVerdict &verdict) {
+            return verdict.taken == taken && verdict.seq == (seq & 63) && verdict.epoch == epoch;
+        });
+    };
+
+    // A verdict that dispatch took is applied if the code fits, and swept if not
+    int fate = fate_none;
+    auto verdict = waiting(true);
+    if (verdict != queue.end()) {
+        int expected = verdict->code == forward ? forward : verdict->code == fault ? sweep_code : drop;
+        if (code == expected) {
+            bool sweep_alike = code == sweep_code && (window_open(core) || window_open(engine));
+            add_count(verdict->rule, verdict->bytes, verdict->code != fault && !sweep_alike, now_ps);
+            rule_counts.applied++;
+            fate = fate_applied;
+        } else {
+            rule_counts.faulted++;
+            fate = fate_faulted;
+        }
+        queue.erase(verdict);
+    } else if ((verdict = waiting(false)) != queue.end()) {
+        rule_counts.faulted++;
+        fate = fate_faulted;
+        queue.erase(verdict);
+    }
+    sweep_result(port, seq, epoch, fate == fate_applied);
+    if (fate == fate_none && code == fault)
+        retire_swept(port, seq, epoch);
+}
+
+// The counter unit in its power-level reset
+void count_power_reset(int level, uint64_t now_ps)
+{
+    if (level && bench.started && !rule_counts.power_reset) {
+        std::printf("top_tb: %.3f us: rule counter unit enters its power-level reset, the counts of the last %.0f us "
+                    "may be lost\n", us(now_ps), us(count_flight_ps));
+        doubt_counts_since(now_ps > count_flight_ps ? now_ps - count_flight_ps : 0);
+    }
+    rule_counts.power_reset = level != 0;
+}
+
+void count_written(uint32_t address, uint32_t data)
+{
+    if (address == 0x0007)
+        rule_counts.fault_action = data;
+    if (address >= 0x4000 && address < 0x6000)
+        rule_counts.cleared[(address - 0x4000) / 2] = true;
+}
+
+// Every rule counter in the memory against the verdicts that dispatch applied
+void rule_counts_done(int depth, uint64_t now_ps)
+{
+    if (depth != 2048 || bench.memory_width != 144 || bench.memory_words.size() != 2048) {
+        report(now_ps, nullptr, "check cannot run: the counter memory is %d words of %d bits, the testbench reads "
+                                "2048 of 144", depth, bench.memory_width);
+        return;
+    }
+    if (bench.dispatch_probe && rule_counts.traced_total && !rule_counts.results_seen) {
+        report(now_ps, nullptr, "check cannot run: %llu verdicts were traced but no result of dispatch was seen",
+               static_cast<unsigned long long>(rule_counts.traced_total));
+        return;
+    }
+    for (std::deque<TracedVerdict> &queue : rule_counts.traced) {
+        for (const TracedVerdict &verdict : queue)
+            settle_verdict(verdict, now_ps);
+        queue.clear();
+    }
+    doubt_counts_since(now_ps > count_flight_ps ? now_ps - count_flight_ps : 0);
+
+    int compared = 0, differ = 0, skipped = 0;
+    for (int index = 0; index < 4096; index++) {
+        int word = index / 2, half = index % 2;
+        if (bench.poisoned[word] || bench.memory_syndromes[word][half] || rule_counts.cleared[index]) {
+            skipped++;
+            continue;
+        }
+        compared++;
+        uint64_t value = bench.memory_words[word][half];
+        uint64_t low = rule_counts.certain[index];
+        uint64_t high = low + rule_counts.possible[index];
+        if (value >= low && value <= high)
+            continue;
+        if (differ++ >= 5)
+            continue;
+        if (low == high)
+            report(now_ps, nullptr, "counter %d (rule %d %s) holds %llu, the verdicts that dispatch applied give %llu",
+                   index, word, half ? "bytes" : "packets", static_cast<unsigned long long>(value),
+                   static_cast<unsigned long long>(low));
+        else
+            report(now_ps, nullptr, "counter %d (rule %d %s) holds %llu, the verdicts that dispatch applied give %llu "
+                                    "to %llu", index, word, half ? "bytes" : "packets",
+                   static_cast<unsigned long long>(value), static_cast<unsigned long long>(low),
+                   static_cast<unsigned long long>(high));
+    }
+    if (!bench.dispatch_probe)
+        std::printf("top_tb: no dispatch probe, so the rule counters are compared with the traced verdicts\n");
+    std::printf("top_tb: rule counters against the frames: %llu verdicts traced, %llu applied by dispatch, %llu "
+                "frames faulted by dispatch, %llu lost in a core reset, %llu counts that a reset leaves open, %d "
+                "counters compared, %d left out (damaged or cleared by the host)\n",
+                static_cast<unsigned long long>(rule_counts.traced_total),
+                static_cast<unsigned long long>(rule_counts.applied),
+                static_cast<unsigned long long>(rule_counts.faulted), static_cast<unsigned long long>(rule_counts.lost),
+                static_cast<unsigned long long>(rule_counts.uncertain), compared, skipped);
+    check(differ == 0, now_ps, "%d of %d rule counters differ from the verdicts that dispatch applied", differ,
+          compared);
+}
+
+// Reset sweep across the verdicts of single ACKs on link 0
+// The connection is opened through the rules, then ACK k ends at start + k x
+// period on port 0, and the link carries nothing else. After each ACK the
+// host sets and clears the domain's CONTROL bit, timed so that the reset rises
+// at first + k x step from the moment that the ACK's verdict leaves the engine.
+// That moment and the delay from the start of a CONTROL write to the reset
+// are measured first, on an ACK and a reset of their own.
+constexpr int sweep_link = 0;
+constexpr int sweep_rule = 30;
+constexpr uint64_t sweep_open_limit_ps = 300000 * ns;
+
+// A CONTROL write reaches the reset through two clock crossings, so a reset
+// can rise a few cycles off its planned offset
+constexpr int64_t sweep_reach_ps = 60 * ns;
+
+enum class SweepPhase { idle, open, calibrate, before, frames, after, done };
+const char *sweep_phase_names[] = {"idle", "open", "calibrate", "before", "frames", "after", "done"};
+
+struct SweepFrame {
+    uint64_t identity = 0;
+    uint64_t end_ps = 0;
+    int64_t offset_ps = 0;
+    int seq = -1;
+    int epoch = 0;
+    uint64_t reset_ps = 0;
+    uint64_t handed_ps = 0;
+    bool taken = false;
+    int fate = fate_none;
+};
+
+struct Sweep {
+    bool held = false;
+    int domain = -1;
+    SweepPhase phase = SweepPhase::idle;
+    uint64_t period_ps = 0;
+    int64_t first_ps = 0, step_ps = 0;
+    uint64_t frame_ps = 0;
+
+    // Opening frames, the last one timing the verdict
+    std::vector<DirectedFrame> opening;
+    size_t opened = 0;
+    bool waiting = false;
+    uint64_t waiting_identity = 0;
+    uint64_t released_ps = 0, open_limit_ps = 0;
+    int timing_seq = -1;
+    uint64_t timing_end_ps = 0, timing_handed_ps = 0;
+
+    // Delays measured before the sweep
+    uint64_t verdict_delay_ps = 0, write_delay_ps = 0;
+    uint64_t write_ps = 0, reset_ps = 0;
+    int access = 0;
+
+    std::vector<SweepFrame> frames;
+    std::map<uint64_t, size_t> by_identity;
+    size_t started = 0, written = 0;
+    int late = 0;
+    uint32_t reads[2][3] = {};
+    uint64_t carried = 0;
+};
+
+Sweep sweep;
+
+int sweep_control_bit()
+{
+    return 12 + sweep.domain;
+}
+
+// The link's ports stay quiet outside the frames that the sweep sends
+bool sweep_holds(int port, uint64_t now_ps)
+{
+    if (!sweep.held || port / 2 != sweep_link)
+        return false;
+    if (sweep.phase == SweepPhase::open)
+        return sweep.opened >= sweep.opening.size() || sweep.waiting ||
+               sweep.opening[sweep.opened].port != port || now_ps < sweep.released_ps;
+    if (sweep.phase == SweepPhase::frames && port == 2 * sweep_link && sweep.started < sweep.frames.size())
+        return now_ps + sweep.frame_ps < sweep.frames[sweep.started].end_ps;
+    return true;
+}
+
+// Keep the generator's identity and send the sweep's frame
+void sweep_take(int port, Frame &frame)
+{
+    if (!sweep.held || port / 2 != sweep_link)
+        return;
+    if (sweep.phase == SweepPhase::open) {
+        const DirectedFrame &next = sweep.opening[sweep.opened++];
+        frame.bytes = next.bytes;
+        frame.label = next.label;
+        sweep.waiting = true;
+        sweep.waiting_identity = frame.identity;
+    } else {
+        frame.bytes = sweep.opening.back().bytes;
+        frame.label = "modbus ack of the sweep";
+        sweep.by_identity[frame.identity] = sweep.started;
+        sweep.frames[sweep.started++].identity = frame.identity;
+    }
+    stamp_directed(frame.bytes, frame.port, static_cast<uint32_t>(frame.identity));
+    frame.kind = Kind::good;
+    frame.error_byte = -1;
+}
+
+SweepFrame *sweep_frame(uint64_t identity)
+{
+    auto found = sweep.by_identity.find(identity);
+    return found == sweep.by_identity.end() ? nullptr : &sweep.frames[found->second];
+}
+
+void sweep_traced(const Record &record, int port, int seq)
+{
+    if (!sweep.held || port / 2 != sweep_link)
+        return;
+
+    // Each opening frame must be forwarded by the Modbus rule
+    if (sweep.waiting && record.frame.identity == sweep.waiting_identity) {
+        sweep.waiting = false;
+        sweep.released_ps = bench.now_ps + 2000 * ns;
+        check(record.rtl_code == forward && record.rtl_rule == sweep_rule, bench.now_ps,
+              "%s on port %d: verdict %d rule %d, the connection must open with a forward by rule %d",
+              record.frame.label, port, record.rtl_code, record.rtl_rule, sweep_rule);
+        if (sweep.opened == sweep.opening.size()) {
+            sweep.timing_seq = seq & 63;
+            sweep.timing_end_ps = record.end_ps;
+        }
+        return;
+    }
+    if (SweepFrame *frame = sweep_frame(record.frame.identity)) {
+        frame->seq = seq & 63;
+        frame->epoch = record.epoch;
+    }
+}
+
+// Verdicts that engine 0 hands to its verdict FIFO
+void sweep_handed(int engine_number, int port_in_link, int seq, uint64_t now_ps)
+{
+    if (!sweep.held || engine_number != sweep_link || port_in_link != 0)
+        return;
+    if (sweep.phase == SweepPhase::open && (seq & 63) == sweep.timing_seq && !sweep.timing_handed_ps) {
+        sweep.timing_handed_ps = now_ps;
+        return;
+    }
+    // The engine leaves the core reset later than dispatch, so a frame of the
+    // epoch before can still be handed over
+    for (int epoch : {bench.epoch, bench.epoch - 1})
+        for (SweepFrame &frame : sweep.frames)
+            if (frame.seq == (seq & 63) && frame.epoch == epoch && !frame.handed_ps && frame.fate == fate_none) {
+                frame.handed_ps = now_ps;
+                return;
+            }
+}
+
+void sweep_taken(int port, int seq, int epoch)
+{
+    if (!sweep.held || port != 2 * sweep_link)
+        return;
+    for (SweepFrame &frame : sweep.frames)
+        if (frame.seq == (seq & 63) && frame.epoch == epoch && !frame.taken && frame.fate == fate_none) {
+            frame.taken = true;
+            return;
+        }
+}
+
+// Every result of a sweep frame that does not apply its verdict faults it. A
+// frame faulted before its verdict was traced has no sequence number here
+// yet, so its record is looked up.
+void sweep_result(int port, int seq, int epoch, bool applied)
+{
+    if (!sweep.held || port != 2 * sweep_link)
+        return;
+    for (Record &record : bench.ports[port].records) {
+        SweepFrame *frame = sweep_frame(record.frame.identity);
+        if (!frame || !record.stored || record.seq != (seq & 63) || record.epoch != epoch ||
+            frame->fate != fate_none)
+            continue;
+        frame->fate = applied ? fate_applied : fate_faulted;
+        frame->end_ps = record.end_ps;
+        return;
+    }
+}
+
+void sweep_reset_rise(int domain, uint64_t now_ps)
+{
+    if (domain != sweep.domain)
+        return;
+    if (sweep.phase == SweepPhase::calibrate && !sweep.reset_ps)
+        sweep.reset_ps = now_ps;
+    if (sweep.phase == SweepPhase::frames && sweep.written < sweep.frames.size() &&
+        !sweep.frames[sweep.written].reset_ps)
+        sweep.frames[sweep.written].reset_ps = now_ps;
+}
+
+// Reset offset from the moment the frame's verdict left the engine, or would
+// have left it had the reset not come first
+int64_t sweep_offset(const SweepFrame &frame)
+{
+    bool handed = frame.handed_ps && frame.handed_ps < frame.reset_ps + 1000 * ns;
+    uint64_t moment = handed ? frame.handed_ps : frame.end_ps + sweep.verdict_delay_ps;
+    return static_cast<int64_t>(frame.reset_ps) - static_cast<int64_t>(moment);
+}
+
+// A frame still in the ring after an engine reset is dispatched again later
+const char *sweep_fate(const SweepFrame &frame)
+{
+    if (frame.fate == fate_applied)
+        return "applied";
+    if (frame.handed_ps && !frame.taken)
+        return frame.fate == fate_faulted ? "handed over, discarded at the reset and faulted by dispatch"
+                                          : "handed over, discarded at the reset and lost";
+    if (frame.fate == fate_faulted)
+        return "faulted by dispatch";
+    return sweep.domain == engine ? "not given yet, the ACK waits in the ring" : "lost in the reset";
+}
+
+uint64_t parse_time(const std::string &text);
+int domain_code(const std::string &name);
+
+bool sweep_configure(const std::vector<std::string> &args)
+{
+    auto signed_time = [](const std::string &text) {
+        return text[0] == '-' ? -static_cast<int64_t>(parse_time(text.substr(1)))
+                              : static_cast<int64_t>(parse_time(text));
+    };
+    sweep.domain = domain_code(args[0]);
+    int count = std::atoi(args[1].c_str());
+    sweep.period_ps = parse_time(args[2]);
+    sweep.first_ps = signed_time(args[3]);
+    int64_t last_ps = signed_time(args[4]);
+    if ((sweep.domain != core && sweep.domain != engine) || count < 2 || last_ps <= sweep.first_ps ||
+        !bench.started || !bench.dispatch_probe) {
+        std::printf("top_tb: verdict_sweep needs the core or engine domain, two frames or more, last > first, "
+                    "a run before it and the dispatch probe\n");
+        return false;
+    }
+    sweep.step_ps = (last_ps - sweep.first_ps) / (count - 1);
+
+    // Give the link's ports the 12-byte gap of full load, because a gap drawn
+    // for a light load can hold back the start of the next ACK
+    Mix full;
+    full.name = "arp";
+    full.arp_flood = full.minimum_only = true;
+    full.load = 100;
+    bench.generator->set_mix(2 * sweep_link, full);
+    bench.generator->set_mix(2 * sweep_link + 1, full);
+    sweep.frames.assign(static_cast<size_t>(count), SweepFrame());
+    sweep.opening = modbus_frames(sweep_link);
+    sweep.opening.push_back(sweep.opening.back());
+    sweep.opening.back().label = "modbus ack that times the verdict";
+    sweep.frame_ps = (8 + 64) * 8 * ns;
+    sweep.released_ps = std::max(bench.now_ps, bench.run_start_ps + reopen_margin_ps + 1000 * ns);
+    sweep.open_limit_ps = bench.now_ps + sweep_open_limit_ps;
+    sweep.phase = SweepPhase::open;
+    std::printf("top_tb: verdict sweep on link %d: %d ACKs %.3f us apart, %s reset from %+.3f to %+.3f us of each "
+                "verdict in steps of %.0f ns\n", sweep_link, count, us(sweep.period_ps), domain_names[sweep.domain],
+                sweep.first_ps / 1e6, last_ps / 1e6, static_cast<double>(sweep.step_ps) / ns);
+    return true;
+}
+
+// Next host step of the sweep: 0 at the end, 1 for an access after the delay,
+// 2 for a wait alone
+struct SweepAccess {
+    bool write = false;
+    uint32_t address = 0;
+    uint32_t data = 0;
+    uint64_t delay_ps = 0;
+};
+
+void sweep_plan(uint64_t now_ps)
+{
+    // Leave room for the first reset's write before its frame ends
+    uint64_t first_end_ps = now_ps + sweep.write_delay_ps + 4000 * ns;
+    for (size_t index = 0; index < sweep.frames.size(); index++) {
+        SweepFrame &frame = sweep.frames[index];
+        frame.end_ps = first_end_ps + index * sweep.period_ps;
+        frame.offset_ps = sweep.first_ps + static_cast<int64_t>(index) * sweep.step_ps;
+    }
+    sweep.carried = bench.carried[2 * sweep_link + 1];
+    std::printf("top_tb: %.3f us: verdict sweep starts, the verdict leaves the engine %.3f us after the last "
+                "byte and the reset rises %.3f us after the CONTROL write starts\n", us(now_ps),
+                us(sweep.verdict_delay_ps), us(sweep.write_delay_ps));
+}
+
+void sweep_report_frame(size_t index, uint64_t now_ps)
+{
+    const SweepFrame &frame = sweep.frames[index];
+    if (!frame.reset_ps) {
+        report(now_ps, nullptr, "ACK %zu of the verdict sweep saw no %s reset", index + 1, domain_names[sweep.domain]);
+        return;
+    }
+    std::printf("top_tb: %.3f us: ACK %zu of %zu: %s reset %+.0f ns from its verdict (%+.0f ns planned), verdict %s\n",
+                us(now_ps), index + 1, sweep.frames.size(), domain_names[sweep.domain],
+                static_cast<double>(sweep_offset(frame)) / ns, static_cast<double>(frame.offset_ps) / ns,
+                sweep_fate(frame));
+}
+
+int sweep_next(uint64_t now_ps, SweepAccess &access)
+{
+    const uint32_t control_set = bench.control | (1u << sweep_control_bit());
+    const uint32_t faulted_register = 0x0300 + 16 * sweep_link + 3;
+    const uint32_t counter_register = 0x4000 + 4 * sweep_rule;
+    const uint32_t reads[3] = {counter_register, counter_register + 1, faulted_register};
+
+    switch (sweep.phase) {
+    case SweepPhase::open:
+        if (sweep.opened < sweep.opening.size() || sweep.waiting || !sweep.timing_handed_ps) {
+            if (now_ps < sweep.open_limit_ps) {
+                access.delay_ps = 1000 * ns;
+                return 2;
+            }
+            report(now_ps, nullptr, "check cannot run: the connection of the verdict sweep did not open within %.0f us",
+                   us(sweep_open_limit_ps));
+            sweep.phase = SweepPhase::done;
+            return 0;
+        }
+        sweep.verdict_delay_ps = sweep.timing_handed_ps - sweep.timing_end_ps;
+        sweep.phase = SweepPhase::calibrate;
+        sweep.access = 0;
+        access.delay_ps = 2000 * ns;
+        return 2;
+
+    case SweepPhase::calibrate:
+        if (sweep.access == 0) {
+            sweep.write_ps = now_ps;
+            access.write = true;
+            access.address = 0x0002;
+            access.data = control_set;
+            return 1;
+        }
+        if (sweep.access == 1) {
+            reset_request(sweep.domain, 0, now_ps);
+            access.write = true;
+            access.address = 0x0002;
+            access.data = bench.control;
+            return 1;
+        }
+        if (!sweep.reset_ps) {
+            report(now_ps, nullptr, "check cannot run: CONTROL bit %d raised no %s reset", sweep_control_bit(),
+                   domain_names[sweep.domain]);
+            sweep.phase = SweepPhase::done;
+            return 0;
+        }
+        sweep.write_delay_ps = sweep.reset_ps - sweep.write_ps;
+        sweep.phase = SweepPhase::before;
+        sweep.access = 0;
+        access.delay_ps = 5000 * ns;
+        return 2;
+
+    case SweepPhase::before:
+    case SweepPhase::after:
+        if (sweep.access < 3) {
+            access.address = reads[sweep.access];
+            return 1;
+        }
+        if (sweep.phase == SweepPhase::after) {
+            sweep.phase = SweepPhase::done;
+            return 0;
+        }
+        sweep_plan(now_ps);
+        sweep.phase = SweepPhase::frames;
+        sweep.access = 0;
+        [[fallthrough]];
+
+    case SweepPhase::frames: {
+        if (sweep.written == sweep.frames.size()) {
+            sweep.phase = SweepPhase::after;
+            sweep.access = 0;
+            access.delay_ps = 20000 * ns;
+            return 2;
+        }
+        const SweepFrame &frame = sweep.frames[sweep.written];
+        access.write = true;
+        access.address = 0x0002;
+        if (sweep.access == 1) {
+            reset_request(sweep.domain, 0, now_ps);
+            access.data = bench.control;
+            return 1;
+        }
+        int64_t start = static_cast<int64_t>(frame.end_ps + sweep.verdict_delay_ps) + frame.offset_ps -
+                        static_cast<int64_t>(sweep.write_delay_ps);
+        if (start < static_cast<int64_t>(now_ps))
+            sweep.late++;
+        else
+            access.delay_ps = static_cast<uint64_t>(start) - now_ps;
+        access.data = control_set;
+        return 1;
+    }
+
+    default:
+        return 0;
+    }
+}
+
+void sweep_done(int status, uint32_t value, int unknown, uint64_t now_ps)
+{
+    if (unknown)
+        report(now_ps, nullptr, "host access of the verdict sweep: spi_miso undefined");
+    switch (sweep.phase) {
+    case SweepPhase::calibrate:
+    case SweepPhase::frames:
+        // Mark the request once the set has gone out, as a reset through CONTROL does
+        if (sweep.access == 0) {
+            reset_request(sweep.domain, 1, now_ps);
+            bench.windows[sweep.domain].arranged = false;
+            sweep.access = 1;
+            return;
+        }
+        sweep.access = 0;
+        if (sweep.phase == SweepPhase::frames)
+            sweep_report_frame(sweep.written++, now_ps);
+        else
+            sweep.access = 2;
+        return;
+    case SweepPhase::before:
+    case SweepPhase::after:
+        check(status == 0, now_ps, "host read of the verdict sweep returns status %02x", status);
+        sweep.reads[sweep.phase == SweepPhase::after][sweep.access++] = value;
+        return;
+    default:
+        return;
+    }
+}
+
+// Every ACK counted once, by its rule or as faulted
+void report_sweep(uint64_t now_ps)
+{
+    if (sweep.domain < 0)
+        return;
+    if (sweep.phase != SweepPhase::done || sweep.written != sweep.frames.size()) {
+        report(now_ps, nullptr, "check cannot run: the verdict sweep stopped in its %s phase after %zu of %zu ACKs",
+               sweep_phase_names[static_cast<int>(sweep.phase)], sweep.written, sweep.frames.size());
+        return;
+    }
+    auto counter = [](const uint32_t *words) { return static_cast<uint64_t>(words[1]) << 32 | words[0]; };
+    uint64_t counted = counter(sweep.reads[1]) - counter(sweep.reads[0]);
+    uint64_t faulted = static_cast<uint32_t>(sweep.reads[1][2] - sweep.reads[0][2]);
+    uint64_t sent = bench.carried[2 * sweep_link + 1] - sweep.carried;
+    uint64_t fates[3] = {0, 0, 0}, discarded = 0;
+    int64_t lowest = INT64_MAX, highest = INT64_MIN;
+    for (const SweepFrame &frame : sweep.frames) {
+        fates[frame.fate]++;
+        discarded += frame.handed_ps && !frame.taken;
+        if (frame.reset_ps) {
+            lowest = std::min(lowest, sweep_offset(frame));
+            highest = std::max(highest, sweep_offset(frame));
+        }
+    }
+    const int64_t last = sweep.first_ps + static_cast<int64_t>(sweep.frames.size() - 1) * sweep.step_ps;
+    std::printf("top_tb: verdict sweep: %zu ACKs, %s resets from %+.3f to %+.3f us of the verdict, %llu verdicts "
+                "applied, %llu frames faulted by dispatch, %llu lost, %llu verdicts discarded after the engine "
+                "handed them over\n", sweep.frames.size(), domain_names[sweep.domain], lowest / 1e6, highest / 1e6,
+                static_cast<unsigned long long>(fates[fate_applied]),
+                static_cast<unsigned long long>(fates[fate_faulted]), static_cast<unsigned long long>(fates[fate_none]),
+                static_cast<unsigned long long>(discarded));
+    std::printf("top_tb: verdict sweep: rule %d counts %llu packets, engine %d faulted frames %u to %u, %llu ACKs "
+                "sent on port %d\n", sweep_rule, static_cast<unsigned long long>(counted), sweep_link,
+                sweep.reads[0][2], sweep.reads[1][2], static_cast<unsigned long long>(sent), 2 * sweep_link + 1);
+
+    check(sweep.late == 0, now_ps, "the writes of %d ACKs started late, %.3f us is too short for two CONTROL writes",
+          sweep.late, us(sweep.period_ps));
+    check(lowest <= sweep.first_ps + sweep_reach_ps && highest >= last - sweep_reach_ps, now_ps,
+          "check cannot run: the resets rose from %+.3f to %+.3f us of the verdicts, the sweep asks for %+.3f to "
+          "%+.3f us", lowest / 1e6, highest / 1e6, sweep.first_ps / 1e6, last / 1e6);
+    check(discarded > 0, now_ps, "check cannot run: no verdict of the sweep was still in the verdict FIFO at a reset");
+    if (sweep.domain == engine) {
+        check(counted + faulted == sweep.frames.size(), now_ps,
+              "rule %d counts %llu ACKs and engine %d faults %llu, %llu counts for %zu ACKs", sweep_rule,
+              static_cast<unsigned long long>(counted), sweep_link, static_cast<unsigned long long>(faulted),
+              static_cast<unsigned long long>(counted + faulted), sweep.frames.size());
+        check(sent == counted, now_ps, "%llu ACKs sent on port %d, rule %d counts %llu", static_cast<unsigned long long>(sent),
+              2 * sweep_link + 1, sweep_rule, static_cast<unsigned long long>(counted));
+    } else {
+        // A core reset clears the faulted frames, and can lose a frame after its verdict was applied
+        check(counted == fates[fate_applied], now_ps, "rule %d counts %llu ACKs, dispatch applied %llu verdicts",
+              sweep_rule, static_cast<unsigned long long>(counted),
+              static_cast<unsigned long long>(fates[fate_applied]));
+        check(sent <= counted, now_ps, "%llu ACKs sent on port %d, rule %d counts only %llu",
+              static_cast<unsigned long long>(sent), 2 * sweep_link + 1, sweep_rule,
+              static_cast<unsigned long long>(counted));
+    }
+}
+
 // Ring occupancy
 
 void ring_level(int port, uint32_t used, uint64_t now_ps)
@@ -1907,6 +2668,211 @@ void relay_measured(int drive, uint64_t elapsed_ps, uint64_t age_ps, uint64_t no
               periods, window.above_periods, window.within_periods);
     check((drive & ~bench.relay_links & 15) == (0xF & ~bench.relay_links), now_ps,
           "%s: relay_drive %x, links outside %x must stay inline", name, drive, bench.relay_links);
+}
+
+// Power-up SRAM clear
+// The clear build starts the SRAM model with random contents. Every word must
+// be written after the last SRAM domain reset that came before the clear had
+// finished, and STATUS bit 4 must read 1 until then.
+constexpr uint32_t sram_words = 1u << 19;
+
+// STATUS bit 4 reaches host_clk through a synchronizer after the clear ends,
+// so a read that starts this soon after the last word may still show it
+constexpr uint64_t clear_status_margin_ps = 1000 * ns;
+
+// A run of this many zero writes from word 0 up after the clear is a second clear
+constexpr uint32_t second_clear_words = 16;
+
+struct SramClear {
+    bool armed = false;
+    std::vector<uint64_t> power_up;
+    std::vector<bool> written;
+    uint32_t count = 0;
+    uint64_t start_ps = 0;
+    uint64_t release_ps = 0;
+    bool done = false;
+    uint64_t done_ps = 0;
+    int interrupted = 0;
+    int kept = 0;
+    uint32_t kept_words = 0;
+    uint64_t busy_reads = 0, idle_reads = 0;
+    bool early_reported = false, late_reported = false, idle_seen = false;
+    uint32_t restart_run = 0;
+    bool restart_reported = false;
+};
+
+SramClear sram_clear;
+
+uint32_t power_up_words()
+{
+    uint32_t words = 0;
+    for (uint32_t address = 0; address < sram_words; address++)
+        words += bench.sram[address] == sram_clear.power_up[address];
+    return words;
+}
+
+// Fill the SRAM model as a real part powers up
+// The clear leaves every word zero, so the model must start from an empty
+// image for the tables to agree after it.
+void sram_power_up(uint32_t seed)
+{
+    uint32_t loaded = 0;
+    for (uint32_t address = 0; address < sram_words; address++)
+        loaded += kenema_model_sram_word(bench.model, address) != 0;
+    check(loaded == 0, 0, "check cannot run: the SRAM image holds %u words, and the clear build needs an empty one",
+          loaded);
+
+    std::mt19937_64 random(seed * 104729ull + 3);
+    uint32_t bad = 0;
+    for (uint32_t address = 0; address < sram_words; address++) {
+        uint64_t word = random() & 0xFFFFFFFFFull;
+        bad += (word >> 32) != (parity_of(static_cast<uint32_t>(word)) >> 32);
+        bench.sram[address] = word;
+    }
+    sram_clear.power_up = bench.sram;
+    sram_clear.written.assign(sram_words, false);
+    sram_clear.armed = true;
+    std::printf("top_tb: SRAM model powers up with random contents, %u of %u words with bad parity\n", bad,
+                sram_words);
+}
+
+bool sram_clear_pending()
+{
+    return sram_clear.armed && !sram_clear.done;
+}
+
+void sram_clear_edge(int level, uint64_t now_ps)
+{
+    SramClear &clear = sram_clear;
+
+    // Note the start of the PLL domains and each later release
+    if (!level) {
+        bool first = clear.start_ps == 0;
+        if (first)
+            clear.start_ps = now_ps;
+        clear.release_ps = now_ps;
+        clear.restart_run = 0;
+        if (clear.armed)
+            std::printf("top_tb: %.3f us: SRAM domain leaves reset, %s\n", us(now_ps),
+                        first ? "the clear must write every word"
+                        : clear.done ? "after the clear, which must not run again"
+                                     : "before the clear has finished, so every word must be written again");
+        return;
+    }
+    if (!clear.armed || !clear.start_ps)
+        return;
+
+    if (clear.done) {
+        uint32_t words = 0;
+        for (uint32_t address = 0; address < sram_words; address++)
+            words += bench.sram[address] != 0;
+        clear.kept++;
+        clear.kept_words = std::max(clear.kept_words, words);
+        std::printf("top_tb: %.3f us: SRAM domain enters reset after the clear, with %u table words to keep\n",
+                    us(now_ps), words);
+        return;
+    }
+
+    // Forget the words of a clear that the reset ends
+    clear.interrupted++;
+    std::printf("top_tb: %.3f us: SRAM domain enters reset with %u of %u words written since %.3f us\n", us(now_ps),
+                clear.count, sram_words, us(clear.release_ps));
+    std::fill(clear.written.begin(), clear.written.end(), false);
+    clear.count = 0;
+}
+
+// Take one SRAM write after it has been stored
+void sram_clear_write(uint32_t address, uint64_t word, int lanes, uint64_t now_ps)
+{
+    SramClear &clear = sram_clear;
+    if (!clear.armed)
+        return;
+
+    // Watch for a second clear
+    if (clear.done) {
+        bool zero = word == 0 && lanes == 0xF;
+        if (zero && address == clear.restart_run)
+            clear.restart_run++;
+        else
+            clear.restart_run = zero && address == 0 ? 1 : 0;
+        if (clear.restart_run == second_clear_words && !clear.restart_reported) {
+            clear.restart_reported = true;
+            report(now_ps, nullptr, "the SRAM clear runs again after the SRAM domain left reset at %.3f us, though "
+                   "it had finished at %.3f us", us(clear.release_ps), us(clear.done_ps));
+        }
+        return;
+    }
+
+    if (!clear.written[address]) {
+        clear.written[address] = true;
+        clear.count++;
+    }
+    if (clear.count < sram_words)
+        return;
+
+    // Check every word once the last one is written
+    clear.done = true;
+    clear.done_ps = now_ps;
+    std::printf("top_tb: %.3f us: every SRAM word written since the SRAM domain left reset at %.3f us\n",
+                us(now_ps), us(clear.release_ps));
+    uint32_t wrong = 0;
+    for (uint32_t index = 0; index < sram_words; index++)
+        if (bench.sram[index] != 0 && wrong++ < 5)
+            report(now_ps, nullptr, "SRAM word %05x holds %09llx after the clear", index,
+                   static_cast<unsigned long long>(bench.sram[index]));
+    check(wrong == 0, now_ps, "%u SRAM words hold something other than zero with good parity after the clear",
+          wrong);
+}
+
+// Hold STATUS bit 4 to the words written since the last reset
+void sram_clear_status(uint32_t value, uint64_t started_ps, uint64_t now_ps)
+{
+    SramClear &clear = sram_clear;
+    if (!clear.armed)
+        return;
+    if ((value >> 4) & 1) {
+        clear.busy_reads++;
+        if (clear.done && started_ps > clear.done_ps + clear_status_margin_ps && !clear.late_reported) {
+            clear.late_reported = true;
+            report(now_ps, nullptr, "STATUS bit 4 reads 1, but the clear had written every word at %.3f us",
+                   us(clear.done_ps));
+        }
+        return;
+    }
+
+    clear.idle_reads++;
+    if (clear.done) {
+        if (!clear.idle_seen)
+            std::printf("top_tb: %.3f us: STATUS bit 4 reads 0, %.3f us after the last word of the clear\n",
+                        us(now_ps), us(now_ps - clear.done_ps));
+        clear.idle_seen = true;
+        bench.passed++;
+        return;
+    }
+    if (!clear.early_reported)
+        report(now_ps, nullptr, "STATUS bit 4 reads 0 with %u of %u SRAM words written since the SRAM domain left "
+               "reset at %.3f us, and %u words still hold their power-up contents", clear.count, sram_words,
+               us(clear.release_ps), power_up_words());
+    clear.early_reported = true;
+}
+
+void sram_clear_finish(uint64_t now_ps)
+{
+    SramClear &clear = sram_clear;
+    if (!clear.armed)
+        return;
+    std::printf("top_tb: SRAM clear: %llu STATUS reads with bit 4 set and %llu with it clear, %d SRAM resets during "
+                "the clear and %d after it\n", static_cast<unsigned long long>(clear.busy_reads),
+                static_cast<unsigned long long>(clear.idle_reads), clear.interrupted, clear.kept);
+    check(clear.done, now_ps, "the SRAM clear never wrote every word, %u of %u written since the SRAM domain left "
+          "reset at %.3f us, %u still hold their power-up contents", clear.count, sram_words, us(clear.release_ps),
+          power_up_words());
+    check(clear.interrupted > 0, now_ps, "check cannot run: no SRAM domain reset came during the clear");
+    check(clear.busy_reads > 0 && clear.idle_reads > 0, now_ps,
+          "check cannot run: STATUS bit 4 was not read both set and clear");
+    if (clear.kept)
+        check(clear.kept_words > 0, now_ps, "check cannot run: the SRAM held no table word at the reset after the "
+              "clear");
 }
 
 // Host port
@@ -2029,6 +2995,180 @@ void mdio_timing(int side, uint64_t period_error_ps, uint64_t high_error_ps, uin
           contention);
 }
 
+// MDC phases and phy_reset_n through resets
+// IEEE 802.3 clause 22.2.2.11 gives MDC at least 160 ns high and low and a
+// period of at least 400 ns. It sets no maximum, so MDC may rest low in reset.
+// Lengths are scaled to the nominal reference, because host_clk / 20 sits
+// exactly on the 400 ns period and a fast reference shortens it by its offset.
+// Each edge is rounded to the 1 ps time step, so 2 ps are allowed.
+constexpr uint64_t mdc_phase_min_ps = 160 * ns;
+constexpr uint64_t mdc_period_min_ps = 400 * ns;
+constexpr uint64_t mdc_rounding_ps = 2;
+
+struct MdcTiming {
+    int level = -1;
+    bool risen = false, fallen = false;
+    uint64_t rise_ps = 0, fall_ps = 0;
+    uint64_t highs = 0, lows = 0, periods = 0, short_phases = 0;
+    uint64_t shortest_high_ps = ~uint64_t(0), shortest_low_ps = ~uint64_t(0), shortest_period_ps = ~uint64_t(0);
+};
+
+MdcTiming mdc_timing[2];
+bool mdc_probe = true;
+
+void mdc_edge(int side, int level, uint64_t now_ps)
+{
+    MdcTiming &timing = mdc_timing[side];
+    if (level == timing.level)
+        return;
+
+    // The level at time zero is not an edge
+    bool first = timing.level < 0;
+    timing.level = level;
+    if (first)
+        return;
+
+    auto measure = [&](const char *what, uint64_t measured_ps, uint64_t limit_ps, uint64_t &count,
+                       uint64_t &shortest_ps) {
+        double pll_ppm = static_cast<double>(std::lround(bench.ref_ppm));
+        uint64_t length_ps = static_cast<uint64_t>(std::llround(static_cast<double>(measured_ps) *
+                                                                (1.0 + pll_ppm * 1e-6)));
+        count++;
+        shortest_ps = std::min(shortest_ps, length_ps);
+        if (length_ps + mdc_rounding_ps >= limit_ps)
+            return;
+        timing.short_phases++;
+        report(now_ps, nullptr, "%s MDC %s %.3f ns at the nominal reference, under the %.0f ns of clause 22%s",
+               side_names[side], what, length_ps / 1000.0, limit_ps / 1000.0,
+               bench.windows[host].in_reset ? ", host domain in reset" : "");
+    };
+    if (level) {
+        if (timing.fallen)
+            measure("low for", now_ps - timing.fall_ps, mdc_phase_min_ps, timing.lows, timing.shortest_low_ps);
+        if (timing.risen)
+            measure("period", now_ps - timing.rise_ps, mdc_period_min_ps, timing.periods,
+                    timing.shortest_period_ps);
+        timing.risen = true;
+        timing.rise_ps = now_ps;
+    } else {
+        if (timing.risen)
+            measure("high for", now_ps - timing.rise_ps, mdc_phase_min_ps, timing.highs, timing.shortest_high_ps);
+        timing.fallen = true;
+        timing.fall_ps = now_ps;
+    }
+}
+
+// Host power resets seen through the pins, each reported once if a pin is high
+struct PowerResetPins {
+    uint64_t resets = 0, cycles = 0, high_cycles = 0, resets_at_event = 0;
+    int last_edges = 0;
+    bool reported = false;
+};
+
+PowerResetPins power_pins;
+
+void phy_power_reset(int edges, int pins, uint64_t now_ps)
+{
+    if (edges != power_pins.last_edges + 1) {
+        power_pins.resets++;
+        power_pins.reported = false;
+        std::printf("top_tb: %.3f us: host power reset %llu, phy_reset_n %x after %d host_clk cycles\n", us(now_ps),
+                    static_cast<unsigned long long>(power_pins.resets), pins, edges);
+    }
+    power_pins.last_edges = edges;
+    power_pins.cycles++;
+    if (pins == 0)
+        return;
+    power_pins.high_cycles++;
+    if (!power_pins.reported)
+        report(now_ps, nullptr, "phy_reset_n %x after %d host_clk cycles of host_power_reset, both must be low",
+               pins, edges);
+    power_pins.reported = true;
+}
+
+// Board reset and reference stop
+const char *power_event_names[] = {"board reset", "reference stop"};
+
+void control_written(uint32_t data, uint64_t now_ps);
+
+void power_event(int event_code, int level, uint64_t now_ps)
+{
+    const char *name = power_event_names[event_code & 1];
+    std::printf("top_tb: %.3f us: %s %s, phy_reset_n %x\n", us(now_ps), name, level ? "starts" : "ends",
+                phy_reset_pins);
+    if (level) {
+        power_pins.resets_at_event = power_pins.resets;
+        return;
+    }
+    if (power_pins.resets == power_pins.resets_at_event)
+        report(now_ps, nullptr, "check cannot run: the %s raised no host power reset", name);
+
+    // The power reset has cleared CONTROL
+    bench.control = 0;
+    control_written(0, now_ps);
+}
+
+// Host resets through CONTROL bit 15, with the phase of the left MDC that each meets
+struct HostResetSeries {
+    int planned = 0, done = 0, high = 0;
+    uint32_t phases = 0;
+};
+
+HostResetSeries host_series;
+
+void control_host_reset(uint64_t now_ps)
+{
+    const MdcTiming &timing = mdc_timing[0];
+    double host_ps = 20000.0 / (1.0 + bench.ref_ppm * 1e-6);
+    bool high = timing.level == 1;
+    uint64_t since_ps = now_ps - (high ? timing.rise_ps : timing.fall_ps);
+    int phase = std::min(19, (high ? 0 : 10) + static_cast<int>(static_cast<double>(since_ps) / host_ps));
+    host_series.done++;
+    host_series.high += high;
+    host_series.phases |= 1u << phase;
+    std::printf("top_tb: %.3f us: host reset %d of %d through CONTROL bit 15, left MDC %s for %.0f ns\n",
+                us(now_ps), host_series.done, host_series.planned, high ? "high" : "low", since_ps / 1000.0);
+}
+
+void report_phy_resets(uint64_t now_ps)
+{
+    std::printf("top_tb: phy_reset_n: %llu host power resets, %llu host_clk cycles checked, %llu with a pin high\n",
+                static_cast<unsigned long long>(power_pins.resets), static_cast<unsigned long long>(power_pins.cycles),
+                static_cast<unsigned long long>(power_pins.high_cycles));
+    if (!power_pins.resets)
+        report(now_ps, nullptr, "check cannot run: no host power reset was seen");
+    else if (!power_pins.high_cycles)
+        bench.passed++;
+
+    if (!mdc_probe)
+        return;
+    for (int side = 0; side < 2; side++) {
+        const MdcTiming &timing = mdc_timing[side];
+        std::printf("top_tb: %s MDC: %llu high phases, shortest %.3f ns, %llu low phases, shortest %.3f ns, %llu "
+                    "periods, shortest %.3f ns\n", side_names[side], static_cast<unsigned long long>(timing.highs),
+                    timing.highs ? timing.shortest_high_ps / 1000.0 : 0.0, static_cast<unsigned long long>(timing.lows),
+                    timing.lows ? timing.shortest_low_ps / 1000.0 : 0.0,
+                    static_cast<unsigned long long>(timing.periods),
+                    timing.periods ? timing.shortest_period_ps / 1000.0 : 0.0);
+        if (!timing.periods)
+            report(now_ps, nullptr, "check cannot run: no MDC period was seen on the %s side", side_names[side]);
+        else if (!timing.short_phases)
+            bench.passed++;
+    }
+
+    if (!host_series.planned)
+        return;
+    int phases = 0;
+    for (int phase = 0; phase < 20; phase++)
+        phases += (host_series.phases >> phase) & 1;
+    std::printf("top_tb: %d of %d host resets through CONTROL bit 15 done, %d in a left MDC high phase, %d of 20 "
+                "phases met\n", host_series.done, host_series.planned, host_series.high, phases);
+    check(host_series.done == host_series.planned, now_ps, "%d of %d host resets through CONTROL bit 15 done",
+          host_series.done, host_series.planned);
+    if (!host_series.high)
+        report(now_ps, nullptr, "check cannot run: no host reset through CONTROL bit 15 met an MDC high phase");
+}
+
 // A register that each domain answers, for the accesses around its reset
 uint32_t domain_register(int domain)
 {
@@ -2128,6 +3268,7 @@ void host_done(int status, uint32_t value, int unknown, uint64_t now_ps)
     if (operation.write) {
         if (operation.address == 0x0002)
             control_written(operation.data, now_ps);
+        count_written(operation.address, operation.data);
         if (operation.address >= 0x6000 && operation.address < 0x6040)
             policer_written(operation.address, operation.data);
         bench.passed++;
@@ -2136,6 +3277,8 @@ void host_done(int status, uint32_t value, int unknown, uint64_t now_ps)
     bool status_ok = status == 0 || (status == 2 && operation.expect == Expect::wait);
     if (operation.expect != Expect::in_progress && operation.expect != Expect::discarded)
         check(status_ok, now_ps, "host read of %04x returns status %02x", operation.address, status);
+    if (operation.address == 0x0001 && status == 0)
+        sram_clear_status(value, bench.host_started_ps, now_ps);
 
     switch (operation.expect) {
     case Expect::none:
@@ -2527,6 +3670,8 @@ int tb_open(const char *scenario, const char *rules, const char *sram_image, con
             bench.ref_ppm = std::atof(value.c_str());
         else if (word == "osc_percent")
             bench.osc_percent = std::atoi(value.c_str());
+        else if (word == "verdict_sweep")
+            sweep.held = true;
     }
     bench.rules_path = rules;
     bench.main_program = program_image;
@@ -2856,6 +4001,11 @@ int tb_command(int *argument, long long *duration_ps)
                         "%05x = %08x\n", link, us(pair.period_ps), pair.first_ps / 1e6,
                         (pair.first_ps + (pair.steps - 1) * pair.step_ps) / 1e6, pair.steps, entry.address,
                         entry.word);
+        } else if (word == "verdict_sweep") {
+            need(5);
+            if (!sweep_configure(args))
+                std::exit(1);
+            return 12;
         } else if (word == "flow_frames") {
             need(1);
             int link = std::atoi(args[0].c_str());
@@ -2889,6 +4039,41 @@ int tb_command(int *argument, long long *duration_ps)
             check(phy_reset_pins == static_cast<int>(number(args[0])), bench.now_ps, "phy_reset_n is %x, expected %s",
                   phy_reset_pins, args[0].c_str());
             std::printf("top_tb: %.3f us: phy_reset_n %x\n", us(bench.now_ps), phy_reset_pins);
+        } else if (word == "board_reset" || word == "ref_stop") {
+            need(1);
+            std::printf("top_tb: %.3f us: %s for %s\n", us(bench.now_ps),
+                        word == "board_reset" ? "board_reset_n held low" : "ref_clk stopped", args[0].c_str());
+
+            // Both end in a host power reset, which clears CONTROL
+            bench.control = 0;
+            *argument = word == "ref_stop";
+            *duration_ps = static_cast<long long>(parse_time(args[0]));
+            return 21;
+        } else if (word == "host_resets") {
+            need(3);
+            int count = std::atoi(args[0].c_str());
+            uint64_t first_ps = parse_time(args[1]), last_ps = parse_time(args[2]);
+            if (count < 2 || last_ps < first_ps) {
+                std::printf("top_tb: host_resets needs at least two resets and a last spacing no shorter than the "
+                            "first\n");
+                std::exit(1);
+            }
+            // Step the spacing evenly, so the resets walk through the MDC phases
+            std::vector<std::string> pulses;
+            for (int index = 0; index < count; index++) {
+                double spacing_ps = static_cast<double>(first_ps) +
+                                    static_cast<double>(last_ps - first_ps) * index / (count - 1);
+                pulses.push_back("host_reset_pulse " + std::to_string(spacing_ps / 1000.0) + "ns");
+            }
+            bench.commands.insert(bench.commands.begin() + static_cast<long>(bench.command_index), pulses.begin(),
+                                  pulses.end());
+            host_series.planned += count;
+            std::printf("top_tb: %d host resets through CONTROL bit 15, %.3f to %.3f us apart\n", count,
+                        us(first_ps), us(last_ps));
+        } else if (word == "host_reset_pulse") {
+            need(1);
+            *duration_ps = static_cast<long long>(parse_time(args[0]));
+            return 22;
         } else if (word == "reset_across") {
             need(2);
             *argument = domain_code(args[0]);
@@ -2908,6 +4093,20 @@ int tb_command(int *argument, long long *duration_ps)
             }
             *duration_ps = static_cast<long long>(parse_time(args[1]));
             return 2;
+        } else if (word == "idle") {
+            need(1);
+            uint64_t span = parse_time(args[0]);
+            if (args.size() > 1 && args[1] == "from_start") {
+                if (!sram_clear.start_ps || sram_clear.start_ps + span < bench.now_ps) {
+                    report(bench.now_ps, nullptr, "check cannot run: %s after the PLL domains started has passed",
+                           args[0].c_str());
+                    continue;
+                }
+                span = sram_clear.start_ps + span - bench.now_ps;
+            }
+            std::printf("top_tb: %.3f us: idle for %.3f us\n", us(bench.now_ps), us(span));
+            *duration_ps = static_cast<long long>(span);
+            return 1;
         } else if (word == "stop_rxc") {
             need(2);
             *argument = std::atoi(args[0].c_str());
@@ -2924,6 +4123,11 @@ int tb_command(int *argument, long long *duration_ps)
         }
     }
     return 0;
+}
+
+void tb_sram_power_up(int seed)
+{
+    sram_power_up(static_cast<uint32_t>(seed));
 }
 
 void tb_swap_program(const char *path)
@@ -3206,6 +4410,52 @@ void tb_dispatch(int engine_number, int port_in_link, int seq, int code, long lo
     take_verdict(engine_number, port_in_link, seq, code, bench.now_ps);
 }
 
+void tb_result(int engine_number, int side, int seq, int code, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (!bench.started)
+        return;
+    count_result(engine_number, side, seq, code, bench.now_ps);
+}
+
+void tb_handover(int engine_number, int port_in_link, int seq, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (!bench.started)
+        return;
+    sweep_handed(engine_number, port_in_link, seq, bench.now_ps);
+}
+
+void tb_counter_power_reset(int level, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    count_power_reset(level, bench.now_ps);
+}
+
+void tb_rule_counts_done(int depth, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    rule_counts_done(depth, bench.now_ps);
+}
+
+int tb_sweep_next(long long now_ps, int *write, int *address, int *data, long long *delay_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    SweepAccess access;
+    int step = sweep_next(bench.now_ps, access);
+    *write = access.write;
+    *address = static_cast<int>(access.address);
+    *data = static_cast<int>(access.data);
+    *delay_ps = static_cast<long long>(access.delay_ps);
+    return step;
+}
+
+void tb_sweep_done(int status, int value, int unknown, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    sweep_done(status, static_cast<uint32_t>(value), unknown, bench.now_ps);
+}
+
 void tb_absent_reset_checks()
 {
     bench.reset_probe = false;
@@ -3234,6 +4484,8 @@ void tb_reset_request(int domain, int level, long long now_ps)
 void tb_reset_edge(int domain, int level, long long now_ps)
 {
     bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (domain == sram_domain)
+        sram_clear_edge(level, bench.now_ps);
     reset_edge(domain, level, static_cast<uint64_t>(now_ps));
 }
 
@@ -3251,7 +4503,8 @@ void tb_sram_write(int address, long long data, int lanes, long long now_ps)
 {
     bench.now_ps = static_cast<uint64_t>(now_ps);
     bench.sram_writes++;
-    check_flow_write(static_cast<uint32_t>(address) & 0x7FFFF, static_cast<uint32_t>(data), lanes);
+    if (!sram_clear_pending())
+        check_flow_write(static_cast<uint32_t>(address) & 0x7FFFF, static_cast<uint32_t>(data), lanes);
     for (Window &window : bench.windows)
         if (window.report_pending && !window.first_sram_ps)
             window.first_sram_ps = static_cast<uint64_t>(now_ps);
@@ -3262,6 +4515,7 @@ void tb_sram_write(int address, long long data, int lanes, long long now_ps)
         uint64_t mask = (0xFFull << (8 * lane)) | (1ull << (32 + lane));
         word = (word & ~mask) | (static_cast<uint64_t>(data) & mask);
     }
+    sram_clear_write(static_cast<uint32_t>(address) & 0x7FFFF, static_cast<uint64_t>(data), lanes, bench.now_ps);
 }
 
 int tb_phy_setting(int side, int item)
@@ -3292,6 +4546,37 @@ void tb_phy_reset_pins(int value, long long now_ps)
     if (bench.started && value != phy_reset_pins)
         std::printf("top_tb: %.3f us: phy_reset_n changes to %x\n", us(bench.now_ps), value);
     phy_reset_pins = value;
+}
+
+void tb_mdc_edge(int side, int level, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    if (mdc_probe)
+        mdc_edge(side & 1, level != 0, bench.now_ps);
+}
+
+void tb_absent_mdc()
+{
+    mdc_probe = false;
+    std::printf("top_tb: no management master in the design under test, so the MDC phases are not timed\n");
+}
+
+void tb_phy_power_reset(int edges, int pins, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    phy_power_reset(edges, pins, bench.now_ps);
+}
+
+void tb_power_event(int event_code, int level, long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    power_event(event_code, level, bench.now_ps);
+}
+
+void tb_control_host_reset(long long now_ps)
+{
+    bench.now_ps = static_cast<uint64_t>(now_ps);
+    control_host_reset(bench.now_ps);
 }
 
 // Every port is inside a frame with at least this many bytes still to come
@@ -3400,6 +4685,9 @@ void tb_progress(long long now_ps)
                 static_cast<unsigned long long>(bench.forwarded), static_cast<unsigned long long>(bench.dropped),
                 static_cast<unsigned long long>(bench.refused), static_cast<unsigned long long>(bench.failed), rate,
                 wall);
+    if (sram_clear_pending() && !bench.windows[sram_domain].in_reset)
+        std::printf("top_tb: %.1f us, %u of %u SRAM words cleared\n", us(static_cast<uint64_t>(now_ps)),
+                    sram_clear.count, sram_words);
 }
 
 void tb_finish(long long now_ps)
@@ -3493,6 +4781,8 @@ void finish_checks(uint64_t now_ps)
             check(bench.ports[port].recovered > 0, now_ps, "port %d carries no frame after its clock came back",
                   port);
 
+    sram_clear_finish(now_ps);
+
     // Flow and host tables against the model
     for (int link = 0; link < 4; link++) {
         int mismatches = 0;
@@ -3552,6 +4842,9 @@ void finish_checks(uint64_t now_ps)
                     model.high_error_ps / 1000.0, model.setup_ps / 1000.0, model.hold_ps / 1000.0);
     }
 
+    // MDC phases and phy_reset_n through every reset
+    report_phy_resets(now_ps);
+
     // Every lock the host asked for must have been granted
     for (int link = 0; link < 4; link++)
         for (const Bench::HostLock &lock : bench.host_locks[link])
@@ -3580,6 +4873,7 @@ void finish_checks(uint64_t now_ps)
                   bench.ring_half[port][0], bench.ring_half[port][1]);
 
     report_pair(now_ps);
+    report_sweep(now_ps);
 
     // Frames of the watched flows, every one forwarded where the scenario says so
     for (int link = 0; link < 4; link++) {

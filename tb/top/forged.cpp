@@ -163,4 +163,30 @@ std::vector<DirectedFrame> forged_flow_frames(int link)
     return frames;
 }
 
+// One Modbus/TCP connection opened from the low port of a link to the high
+// port, then an ACK from the low port that the open entry forwards
+std::vector<DirectedFrame> modbus_frames(int link)
+{
+    const int inside = 2 * link, outside = 2 * link + 1;
+    const uint32_t subnet = static_cast<uint32_t>(link) << 16;
+    const Endpoint client = {false, {0x0A000010u | subnet, 0, 0, 0}, 42000};
+    const Endpoint server = {false, {0x0A0000C8u | subnet, 0, 0, 0}, modbus};
+
+    std::vector<DirectedFrame> frames;
+    auto add = [&](int port, const char *label, const Endpoint &source, const Endpoint &destination, int flags) {
+        DirectedFrame frame;
+        frame.port = port;
+        frame.label = label;
+        frame.bytes = build(port, tcp, source, destination, flags);
+        frame.code = forward;
+        frame.rule = rule_modbus;
+        frame.live = 1;
+        frames.push_back(frame);
+    };
+    add(inside, "modbus syn", client, server, syn);
+    add(outside, "modbus syn ack", server, client, syn | ack);
+    add(inside, "modbus ack", client, server, ack);
+    return frames;
+}
+
 }

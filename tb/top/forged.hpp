@@ -17,6 +17,7 @@ struct DirectedFrame {
 };
 
 std::vector<DirectedFrame> forged_flow_frames(int link);
+std::vector<DirectedFrame> modbus_frames(int link);
 void stamp_directed(std::vector<uint8_t> &bytes, int port, uint32_t serial);
 
 }

@@ -8,7 +8,8 @@ module mdio_phy #(
     input logic mdc,
     inout wire  mdio,
     input logic reset_n,
-    input logic master_drives
+    input logic master_drives,
+    input logic master_reset
 );
 
   import top_tb_pkg::*;
@@ -19,6 +20,7 @@ module mdio_phy #(
   import "DPI-C" function void tb_mdio_timing(input int side, input longint period_error_ps,
                                               input longint high_error_ps, input longint setup_ps,
                                               input longint hold_ps, input int contention, input longint now_ps);
+  import "DPI-C" function void tb_mdc_edge(input int side, input int level, input longint now_ps);
 
   logic drive = 1'b0;
   logic value = 1'b1;
@@ -38,18 +40,27 @@ module mdio_phy #(
   initial for (int index = 0; index < 32; index++) registers[index] = default_value(index);
 
   // Drive a bit after the output delay that the scenario sets
+  // A bit launched before the master's reset is never driven.
   longint own_change_ps = -1;
+  int     launch_epoch = 0;
 
   task automatic launch(input logic enable, input logic bit_value, input int delay_ns);
+    int epoch;
+    epoch = launch_epoch;
     fork
       begin
         #(delay_ns);
-        value = bit_value;
-        drive = enable;
-        own_change_ps = now_ps();
+        if (epoch == launch_epoch) begin
+          value = bit_value;
+          drive = enable;
+          own_change_ps = now_ps();
+        end
       end
     join_none
   endtask
+
+  // Time every MDC phase in the bench
+  always @(mdc) tb_mdc_edge(SIDE, int'(mdc), now_ps());
 
   // MDC and MDIO timing, against host_clk / 20
   longint last_rise_ps = -1;
@@ -102,6 +113,20 @@ module mdio_phy #(
   logic        ours;
   int          delay_ns;
   logic        drive_turnaround;
+
+  // Drop the frame that a host domain reset cuts
+  // The master abandons it and releases MDIO. A real PHY would take the rest
+  // of the frame from the pull-up, which clause 22 leaves undefined, so the
+  // model waits for a new preamble instead.
+  always @(posedge master_reset) begin
+    state = IDLE;
+    ones  = 0;
+    launch_epoch++;
+    if (drive) begin
+      drive = 1'b0;
+      own_change_ps = now_ps();
+    end
+  end
 
   always @(posedge mdc) begin
     logic sampled;

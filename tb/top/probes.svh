@@ -8,9 +8,14 @@
 `endif
 
 // Skip the power-up SRAM clear, which takes 5.2 ms of simulated time, because
-// the testbench loads its SRAM model with valid parity itself
+// the testbench loads its SRAM model with valid parity itself. The clear build
+// (TB_SRAM_CLEAR) keeps the image as delivered.
 `ifndef TB_DUT_PARAMETERS
+`ifdef TB_SRAM_CLEAR
+`define TB_DUT_PARAMETERS
+`else
 `define TB_DUT_PARAMETERS #(.SRAM_CLEAR(1'b0))
+`endif
 `endif
 
 // Clocks and domain resets
@@ -80,6 +85,11 @@
 `define TB_ABSENT_DISPATCH
 `endif
 
+// Result that dispatch of link e passes to egress, valid per side with the
+// sequence number and code that both sides share. A rule counts its frame here.
+`define TB_RESOLVE_SEQ(e)  dut.link[e].ports.resolve_seq
+`define TB_RESOLVE_CODE(e) dut.link[e].ports.resolve_code
+
 // Rule counter unit and its memory, and the policer trace
 `define TB_RULE_COUNTERS  dut.counters
 `define TB_COUNTER_MEMORY dut.counters.memory
@@ -112,6 +122,15 @@
 // High while the FPGA drives phy_mdio, per side
 `define TB_MDIO_DRIVE dut.mdio_drive
 `define TB_MDIO_OUT   dut.mdio_out
+
+// Host power reset, which must hold both phy_reset_n pins low
+`define TB_HOST_POWER_RESET dut.host_power_reset
+
+// CONTROL register of the host block, whose bit 15 a scenario sets in place to
+// reset the host domain sooner than the host port can write it
+`ifndef TB_CONTROL_REGISTER
+`define TB_CONTROL_REGISTER dut.host.control
+`endif
 
 // High while the FPGA drives sram_dq, one bit per pad in the pad model
 `ifndef TB_SRAM_DQ_DRIVE

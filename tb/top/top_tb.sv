@@ -170,11 +170,25 @@ module top_tb;
         .mdc          (phy_mdc[side]),
         .mdio         (phy_mdio[side]),
         .reset_n      (phy_reset_n[side]),
-        .master_drives(mdio_master_drives[side])
+        .master_drives(mdio_master_drives[side]),
+        .master_reset (`TB_HOST_RESET)
     );
   end
 
   always @(phy_reset_n) tb_phy_reset_pins({30'd0, phy_reset_n}, now_ps());
+
+  // PHY reset pins in every host power reset
+  // From the fourth host_clk edge of host_power_reset on, both pins must be low
+  // until it falls. The pin register needs one of those edges.
+  localparam int PHY_RESET_EDGES = 3;
+
+  int power_reset_edges = 0;
+
+  always @(posedge `TB_HOST_CLK) power_reset_edges <= `TB_HOST_POWER_RESET ? power_reset_edges + 1 : 0;
+
+  always @(negedge `TB_HOST_CLK)
+    if (`TB_HOST_POWER_RESET && power_reset_edges > PHY_RESET_EDGES)
+      tb_phy_power_reset(power_reset_edges, {30'd0, phy_reset_n}, now_ps());
 
   // SRAM
   logic sram_armed = 1'b0;
@@ -249,6 +263,11 @@ module top_tb;
   import "DPI-C" function int tb_all_inside(input int bytes);
   import "DPI-C" function void tb_queue_poll(input int domain);
   import "DPI-C" function void tb_phy_reset_pins(input int value, input longint now_ps);
+  import "DPI-C" function void tb_sram_power_up(input int seed);
+  import "DPI-C" function void tb_phy_power_reset(input int edges, input int pins, input longint now_ps);
+  import "DPI-C" function void tb_absent_mdc();
+  import "DPI-C" function void tb_power_event(input int event_code, input int level, input longint now_ps);
+  import "DPI-C" function void tb_control_host_reset(input longint now_ps);
 
 `ifndef TB_ABSENT_DISPATCH
   for (genvar engine = 0; engine < 4; engine++) begin : dispatch_probe
@@ -275,6 +294,36 @@ module top_tb;
   end
 `endif
 
+  // Verdicts that each engine hands over, and the result that dispatch passes
+  // to egress for each frame
+  import "DPI-C" function void tb_handover(input int engine, input int port, input int seq, input longint now_ps);
+  import "DPI-C" function void tb_result(input int engine, input int side, input int seq, input int code,
+                                         input longint now_ps);
+  import "DPI-C" function void tb_counter_power_reset(input int level, input longint now_ps);
+  import "DPI-C" function void tb_rule_counts_done(input int depth, input longint now_ps);
+  import "DPI-C" function int tb_sweep_next(input longint now_ps, output int write, output int address,
+                                            output int data, output longint delay_ps);
+  import "DPI-C" function void tb_sweep_done(input int status, input int value, input int unknown,
+                                             input longint now_ps);
+
+`ifndef TB_ABSENT_DISPATCH
+  for (genvar engine = 0; engine < 4; engine++) begin : result_probe
+    logic [kenema_pkg::VERDICT_WIDTH-1:0] handed;
+
+    assign handed = `TB_ENGINE(engine).verdict_data;
+
+    always @(posedge `TB_ENGINE_CLK)
+      if (`TB_ENGINE(engine).verdict_valid && `TB_ENGINE(engine).verdict_ready)
+        tb_handover(engine, {31'd0, handed[kenema_pkg::VERDICT_PORT_BIT]},
+                    {26'd0, handed[kenema_pkg::VERDICT_SEQ_LSB +: 6]}, now_ps());
+
+    always @(posedge `TB_CORE_CLK)
+      for (int side = 0; side < 2; side++)
+        if (`TB_RESOLVE_VALID(engine)[side])
+          tb_result(engine, side, {26'd0, `TB_RESOLVE_SEQ(engine)}, {30'd0, `TB_RESOLVE_CODE(engine)}, now_ps());
+  end
+`endif
+
   // Rule counter updates, with the engine_clk cycle for the distance check
   longint engine_cycle = 0;
 
@@ -287,6 +336,9 @@ module top_tb;
         if (`TB_RULE_COUNTERS.update_valid[engine])
           tb_counter_update(engine, {20'd0, `TB_RULE_COUNTERS.update_rule[engine]},
                             {21'd0, `TB_RULE_COUNTERS.update_bytes[engine]}, engine_cycle, now_ps());
+
+  // Power-level reset of the counter unit, which can lose the counts in flight
+  always @(`TB_RULE_COUNTERS.reset) tb_counter_power_reset({31'd0, `TB_RULE_COUNTERS.reset}, now_ps());
 `endif
 
   // Header RAM read order and slot reuse
@@ -743,6 +795,21 @@ module top_tb;
 `endif
   endtask
 
+  // Rule counters at the end of the run, against the verdicts that dispatch applied
+  task automatic check_rule_counts();
+`ifdef TB_ABSENT_RULE_COUNTERS
+    absent("the rule counter memory");
+`else
+    logic [COUNTER_WORDS-1:0] word;
+    for (int index = 0; index < $size(`TB_COUNTER_MEMORY); index++) begin
+      word = COUNTER_WORDS'(`TB_COUNTER_MEMORY[index]);
+      tb_counter_word(index, $bits(`TB_COUNTER_MEMORY[0]), word[31:0], word[63:32], word[95:64], word[127:96],
+                      word[159:128]);
+    end
+    tb_rule_counts_done($size(`TB_COUNTER_MEMORY), now_ps());
+`endif
+  endtask
+
   task automatic flip_counter_bits(input int index, input int first, input int second);
 `ifdef TB_ABSENT_RULE_COUNTERS
     absent("the rule counter memory");
@@ -857,6 +924,7 @@ module top_tb;
   int     first_cycle;
   longint started_ps;
   bit     released;
+  int     sweep_step;
 
   task automatic absent(input string what);
     tb_fail({"check cannot run, missing from the design under test: ", what}, now_ps());
@@ -910,6 +978,9 @@ module top_tb;
       tb_fail("the testbench could not start", now_ps());
       tb_finish(now_ps());
     end
+`ifdef TB_SRAM_CLEAR
+    tb_sram_power_up(seed);
+`endif
 
     // Offset the reference and the PLL models with it, and run SCK at host_clk / 8
     ppm = tb_ref_ppm();
@@ -954,6 +1025,9 @@ module top_tb;
 `endif
 `ifdef TB_ABSENT_RING
     tb_absent_reset_checks();
+`endif
+`ifdef TB_ABSENT_MDC
+    tb_absent_mdc();
 `endif
 
     // Power up
@@ -1063,7 +1137,44 @@ module top_tb;
           join
         end
 
+        // Board reset or reference stop, then the restart of every domain
+        21: begin
+          tb_power_event(argument, 1, now_ps());
+          if (argument == 0) board_reset_n = 1'b0;
+          else ref_running = 1'b0;
+          #(duration_ps / 1000.0);
+          if (argument == 0) board_reset_n = 1'b1;
+          else ref_running = 1'b1;
+          tb_power_event(argument, 0, now_ps());
+          await_resets(400000.0);
+          if (waited_ns >= 400000.0) tb_fail("the design did not leave reset within 400 us", now_ps());
+          $display("top_tb: %0.3f us: every domain is out of reset", $realtime / 1000.0);
+        end
+
+        // Host domain reset through CONTROL bit 15
+        // Set the bit in the register itself, because a write through the host
+        // port takes 9 us. The block clears it with the reset, as after a write.
+        22: begin
+          #(duration_ps / 1000.0);
+          @(negedge `TB_HOST_CLK);
+          `TB_CONTROL_REGISTER[15] = 1'b1;
+          tb_control_host_reset(now_ps());
+        end
+
         6: dump_counter_memory();
+
+        // Verdict sweep, each host access at the time the bench gives
+        12: begin
+          sweep_step = tb_sweep_next(now_ps(), write, address, data, duration_ps);
+          while (sweep_step != 0) begin
+            if (duration_ps > 0) #(duration_ps / 1000.0);
+            if (sweep_step == 1) begin
+              spi_access(write, address, data, status, value, unknown);
+              tb_sweep_done(status, value, unknown, now_ps());
+            end
+            sweep_step = tb_sweep_next(now_ps(), write, address, data, duration_ps);
+          end
+        end
 
         10: dump_hash_keys();
 
@@ -1092,6 +1203,7 @@ module top_tb;
           ->read_counters;
           #100;
           report_engines();
+          check_rule_counts();
           tb_finish(now_ps());
         end
       endcase

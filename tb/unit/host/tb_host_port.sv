@@ -167,10 +167,29 @@ module tb_host_port;
   task automatic finish_test();
     $display("host port: %0d transfers, %0d core and %0d engine accesses", transfers,
              core_accesses.size(), engine_accesses.size());
+    $display("host port: phy_reset_n checked in %0d cycles of power_reset", power_reset_cycles);
+    check(power_reset_cycles > 0, "check cannot run: power_reset was never high for two cycles");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host port: failed");
     $finish;
   endtask
+
+  // PHY reset pins in power reset
+  // Both pins must be low from the second host_clk edge of power_reset on,
+  // whatever CONTROL holds, so configuration and every later power reset
+  // hold the PHYs in reset.
+  int power_reset_edges = 0;
+  int power_reset_cycles = 0;
+
+  always @(posedge host_clk) power_reset_edges <= power_reset ? power_reset_edges + 1 : 0;
+
+  always @(negedge host_clk)
+    if (power_reset && power_reset_edges >= 2) begin
+      power_reset_cycles++;
+      check(phy_reset_n === 2'b00,
+            $sformatf("phy_reset_n %b after %0d host_clk cycles of power_reset", phy_reset_n,
+                      power_reset_edges));
+    end
 
   // Domain responders. Read data is made from the address so that a value
   // from the wrong access shows, and a delay can hold the answer back.
@@ -853,14 +872,32 @@ module tb_host_port;
     spi_write(FAULT_ACTION, 32'h3);
     expect_read(FAULT_ACTION, 8'h00, 32'h3, "write starting in the first cycle after a host reset");
 
-    // Power reset clears the configuration
+    // Power reset clears the configuration and holds both PHYs in reset
+    // The first reset comes with both PHYs released by CONTROL, the second
+    // with the right one held.
     $display("host port: power reset");
-    @(negedge host_clk);
-    power_reset = 1'b1;
-    host_reset = 1'b1;
-    repeat (20) @(negedge host_clk);
-    power_reset = 1'b0;
-    host_reset = 1'b0;
+    for (int trial = 0; trial < 2; trial++) begin
+      int checked;
+      logic [1:0] pins_before;
+
+      spi_write(CONTROL, trial == 0 ? 32'h0 : 32'h0002_0000);
+      repeat (3) @(negedge host_clk);
+      pins_before = trial == 0 ? 2'b11 : 2'b01;
+      check(phy_reset_n === pins_before, $sformatf("phy_reset_n %b before power reset, expected %b",
+                                              phy_reset_n, pins_before));
+      checked = power_reset_cycles;
+      @(negedge host_clk);
+      power_reset = 1'b1;
+      host_reset = 1'b1;
+      repeat (20) @(negedge host_clk);
+      power_reset = 1'b0;
+      host_reset = 1'b0;
+      check(power_reset_cycles - checked >= 18,
+            $sformatf("check cannot run: phy_reset_n checked in %0d cycles of a 20-cycle power reset",
+                      power_reset_cycles - checked));
+      repeat (2) @(negedge host_clk);
+      check(phy_reset_n === 2'b11, $sformatf("phy_reset_n %b after power reset cleared CONTROL", phy_reset_n));
+    end
     expect_read(CONTROL, 8'h00, 32'h0, "CONTROL after power reset");
     expect_read(FAULT_ACTION, 8'h00, 32'h0, "FAULT_ACTION after power reset");
     expect_read(INTERRUPT_ENABLE, 8'h00, 32'h0, "INTERRUPT_ENABLE after power reset");

@@ -61,6 +61,9 @@ module tb_mdio_master;
 
   task automatic finish_test();
     $display("mdio master: %0d frames seen by the PHY model", frames_seen);
+    $display("mdio master: %0d MDC phases timed, shortest high %0.1f ns, low %0.1f ns, period %0.1f ns",
+             phases_timed, shortest_high, shortest_low, shortest_period);
+    check(phases_timed > 0, "check cannot run: no MDC phase was timed");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "mdio master: failed");
     $finish;
@@ -164,6 +167,48 @@ module tb_mdio_master;
   end
 
   always @(negedge mdc) last_fall_time = $realtime;
+
+  // Clause 22 limits on every MDC phase
+  // IEEE 802.3 clause 22.2.2.11 gives MDC at least 160 ns high and low and a
+  // period of at least 400 ns, with no maximum, so MDC may rest low in reset.
+  localparam realtime MDC_PHASE_MIN = 160.0;
+  localparam realtime MDC_PERIOD_MIN = 400.0;
+
+  realtime phase_rise = -1.0;
+  realtime phase_fall = -1.0;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+  realtime shortest_period = 1.0e9;
+  int      phases_timed = 0;
+
+  always @(posedge mdc) begin
+    check(!reset, "MDC rose in reset");
+    if (phase_fall >= 0.0) begin
+      phases_timed++;
+      if ($realtime - phase_fall < shortest_low) shortest_low = $realtime - phase_fall;
+      check($realtime - phase_fall >= MDC_PHASE_MIN,
+            $sformatf("MDC low for %0.1f ns, clause 22 asks for %0.0f ns", $realtime - phase_fall,
+                      MDC_PHASE_MIN));
+    end
+    if (phase_rise >= 0.0) begin
+      if ($realtime - phase_rise < shortest_period) shortest_period = $realtime - phase_rise;
+      check($realtime - phase_rise >= MDC_PERIOD_MIN,
+            $sformatf("MDC period %0.1f ns, clause 22 asks for %0.0f ns", $realtime - phase_rise,
+                      MDC_PERIOD_MIN));
+    end
+    phase_rise = $realtime;
+  end
+
+  always @(negedge mdc) begin
+    if (phase_rise >= 0.0) begin
+      phases_timed++;
+      if ($realtime - phase_rise < shortest_high) shortest_high = $realtime - phase_rise;
+      check($realtime - phase_rise >= MDC_PHASE_MIN,
+            $sformatf("MDC high for %0.1f ns, clause 22 asks for %0.0f ns", $realtime - phase_rise,
+                      MDC_PHASE_MIN));
+    end
+    phase_fall = $realtime;
+  end
 
   // PHY model, clause 22
   logic [15:0] registers[32][32];
@@ -296,6 +341,10 @@ module tb_mdio_master;
       @(negedge reset);
     end
   end
+
+  // Reset lengths of the phase sweep, in host_clk cycles
+  int reset_lengths[] = '{1, 2, 5, 10, 11, 20, 33};
+  int resets_swept = 0;
 
   // Requests
   task automatic request(input bit is_read, input int phy_address, input int register_address,
@@ -451,6 +500,38 @@ module tb_mdio_master;
     $display("mdio master: back-to-back requests");
     transaction(1'b0, 3, 30, 16'hc3c3);
     transaction(1'b1, 3, 30, 'x);
+
+    // Reset at every MDC phase
+    // Each reset cuts a frame after 1 to 60 of its bits. It is raised phase
+    // and a half host_clk cycles after MDC rose, so the master first sees it
+    // phase + 1 cycles after the rise, and phases 0 to 9 land in the high half.
+    $display("mdio master: reset at each of the 20 MDC phases, %0d lengths from %0d to %0d cycles",
+             $size(reset_lengths), reset_lengths[0], reset_lengths[$size(reset_lengths) - 1]);
+    in_reset_window = 1'b1;
+    foreach (reset_lengths[index]) begin
+      for (int phase_index = 0; phase_index < 20; phase_index++) begin
+        request(phase_index % 2 == 1, 1, phase_index, 16'($urandom));
+        repeat ($urandom_range(1, 60)) @(posedge mdc);
+        @(negedge clk);
+        repeat (phase_index) @(negedge clk);
+        reset = 1'b1;
+        @(negedge clk);
+        check(!mdio_drive, $sformatf("MDIO driven one cycle into a reset at phase %0d", phase_index));
+        repeat (reset_lengths[index] - 1) @(negedge clk);
+        reset = 1'b0;
+        resets_swept++;
+        repeat (60) @(negedge clk);
+      end
+      $display("mdio master: %0d resets so far, the last 20 of %0d cycles, shortest MDC high %0.1f ns, low %0.1f ns, period %0.1f ns",
+               resets_swept, reset_lengths[index], shortest_high, shortest_low, shortest_period);
+    end
+    repeat (100) @(negedge clk);
+    frames.delete();
+    in_reset_window = 1'b0;
+
+    // The master works again after the sweep
+    transaction(1'b0, 2, 20, 16'h6b6b);
+    transaction(1'b1, 2, 20, 'x);
 
     // Reset in mid-frame, then a request in the first cycle after it
     $display("mdio master: reset in mid-frame");

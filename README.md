@@ -61,9 +61,10 @@ blocks, PHY management and watchdog), the assembler, the rule compiler, the
 reference model, the forged-flow tests of the model, the flow, coverage,
 utilisation and interface budget scripts, compares the program with the model
 on 10,000 frames, runs the engine with the real program against the model,
-runs the twenty-four short top-level scenarios and the planted faults of the
-testbench and of the design, runs the four-state check, synthesizes the whole
-image, checks that no latch is inferred, packs it for the device, checks the
+runs the twenty-four short top-level scenarios, one scenario on the image
+with the power-up SRAM clear, and the planted faults of the testbench and of
+the design, runs the four-state check, synthesizes the whole image, checks
+that no latch is inferred, packs it for the device, checks the
 pins against the device database and the I/O cells of a placed pin harness on
 both grades, and runs the planted-fault table. Synthesis runs beside the
 tests. Each stage's log is in `build/ci/`, and the run ends with a count of
@@ -83,6 +84,7 @@ release needs, one after the other.
 | make pnr SEED=n SPEED=8 PNR_REGIONS=1 | Place and route with the two link halves in regions |
 | make test-top-full | One second of minimum-size frames on all eight ports in 20 segments, the mixed traffic |
 | make test-top-full MIX=forward | The same with every frame on an established flow, every egress at line rate |
+| make test-top-clear-all | The three resets during the power-up SRAM clear, on the image as delivered |
 | make coverage | Line coverage per unit over the unit tests and the short scenarios |
 | make test-gate-pad | The SRAM data pad on its gate-level cells against the pad model, in Icarus and Verilator |
 | make test-gate | The synthesized netlist in Verilator with mixed traffic and host accesses |
