@@ -374,9 +374,10 @@ module top_tb;
 
     // Restart the count of a slot at each write
     // A read at the same instant as the write is a distance of zero, whichever
-    // of the two blocks runs first.
+    // of the two blocks runs first. Writes in core reset are skipped, because
+    // before the first edge the strobe holds a random start value.
     always @(posedge `TB_HEADER_RAM(engine).core_clk)
-      if (`TB_HEADER_RAM(engine).write) begin
+      if (`TB_HEADER_RAM(engine).write && `TB_CORE_RESET === 1'b0) begin
         write_slot = `TB_HEADER_RAM(engine).write_address[8:5];
 
         // Fail a write into the slot of a context that still runs its frame
