@@ -782,16 +782,23 @@ module top_tb;
   // Counter memory, read and written by hierarchical name
   localparam int COUNTER_WORDS = 160;
 
-  task automatic dump_counter_memory();
-`ifdef TB_ABSENT_RULE_COUNTERS
-    absent("the rule counter memory");
-`else
+`ifndef TB_ABSENT_RULE_COUNTERS
+  // Pass every counter memory word to the bench
+  task automatic send_counter_words();
     logic [COUNTER_WORDS-1:0] word;
     for (int index = 0; index < $size(`TB_COUNTER_MEMORY); index++) begin
       word = COUNTER_WORDS'(`TB_COUNTER_MEMORY[index]);
       tb_counter_word(index, $bits(`TB_COUNTER_MEMORY[0]), word[31:0], word[63:32], word[95:64], word[127:96],
                       word[159:128]);
     end
+  endtask
+`endif
+
+  task automatic dump_counter_memory();
+`ifdef TB_ABSENT_RULE_COUNTERS
+    absent("the rule counter memory");
+`else
+    send_counter_words();
     tb_counter_memory_done($size(`TB_COUNTER_MEMORY), now_ps());
 `endif
   endtask
@@ -801,12 +808,7 @@ module top_tb;
 `ifdef TB_ABSENT_RULE_COUNTERS
     absent("the rule counter memory");
 `else
-    logic [COUNTER_WORDS-1:0] word;
-    for (int index = 0; index < $size(`TB_COUNTER_MEMORY); index++) begin
-      word = COUNTER_WORDS'(`TB_COUNTER_MEMORY[index]);
-      tb_counter_word(index, $bits(`TB_COUNTER_MEMORY[0]), word[31:0], word[63:32], word[95:64], word[127:96],
-                      word[159:128]);
-    end
+    send_counter_words();
     tb_rule_counts_done($size(`TB_COUNTER_MEMORY), now_ps());
 `endif
   endtask
