@@ -80,10 +80,11 @@ MODULE_UNITS = {
 SHARED_MODULES = {"async_fifo", "sync_bit", "sync_pulse", "sync_session", "sync_handshake"}
 
 # Instances placed by path ahead of the rules above
-# The descriptor and verdict FIFOs of a link sit in the top level but are
-# counted with the engine they feed.
+# The descriptor, verdict and count FIFOs of a link sit in the top level but
+# are counted with the link's engine, like the other crossings between core_clk
+# and engine_clk.
 PATH_UNITS = [
-    (re.compile(r"^kenema_acl_top\.link\[\d+\]\.(descriptor|verdict)_fifo$"), "engine"),
+    (re.compile(r"^kenema_acl_top\.link\[\d+\]\.(descriptor|verdict|count)_fifo$"), "engine"),
     (re.compile(r"^kenema_acl_top\.link\[\d+\]\.verdict_register$"), "egress"),
 ]
 
