@@ -370,6 +370,9 @@ Checks
    * - Rule counts at the end
      - In every run, each counter in the counter memory equals the counts of
        the verdicts that dispatch applied, as described below.
+   * - Count FIFO room
+     - No link writes a count into its count FIFO while the FIFO shows no
+       free entry, so no count of an applied verdict is refused.
    * - Policers
      - Every traced policer update gives the outcome of the model's policer
        when applied in trace order, the model takes each outcome once for its
@@ -1078,7 +1081,8 @@ them differently.
        ``_ready``, the request queue of ``dut.flow_memory``, the two bus
        starts and the push handshake, header_write, header_address and
        header_data of ``dut.link[0]`` with the write port of its header RAM,
-       and operation_ready of link 0's lock table
+       operation_ready of link 0's lock table, and the read enable of link
+       0's count FIFO with dispatch's count_room
      - Design faults
 
 The MAC counters are read in the order rx_good_frames, rx_good_bytes,
@@ -1152,7 +1156,10 @@ delays the clear as a slow verdict path would. Dispatch refills the slot in
 that time, so the slot reuse check sees it first.
 ``lock_slow`` and ``lock_states`` hold operation_ready of link 0's lock table
 low in 15 of every 16 engine_clk cycles, which slows every lock hand-off of
-the link below the rate of one flow at line rate.
+the link below the rate of one flow at line rate. ``count_full`` holds the
+read enable of link 0's count FIFO low and forces dispatch's room flag high,
+so the FIFO fills and the check that every count finds a free entry sees the
+next one.
 
 .. list-table::
    :header-rows: 1

@@ -127,7 +127,7 @@ $(TOP_TB_BUILD)/stand_in/Vtop_tb: $(TOP_TB_STAND_IN) $(TOP_TB_STAND_IN_CPP) $(TO
                                   $(TOP_TB_CPP) $(TOP_TB_MODEL) $(wildcard rtl/top/*.sv) rtl/cdc/sync_bit.sv
 	@mkdir -p $(TOP_TB_BUILD)
 	$(TOP_TB_VERILATOR) -Mdir $(TOP_TB_BUILD)/stand_in +define+TB_DUT=stand_in_top +define+TB_DUT_PARAMETERS= \
-	    +define+TB_ABSENT_RING +define+TB_ABSENT_HEADER_RAM +define+TB_ABSENT_MDIO_DRIVE +define+TB_POLICE_TRACE=dut.policer_trace \
+	    +define+TB_ABSENT_RING +define+TB_ABSENT_HEADER_RAM +define+TB_ABSENT_COUNT_FIFO +define+TB_ABSENT_MDIO_DRIVE +define+TB_POLICE_TRACE=dut.policer_trace \
 	    +define+TB_ABSENT_MDC +define+TB_CONTROL_REGISTER=dut.control \
 	    +define+TB_SRAM_DQ_DRIVE=dut.sram_dq_drive \
 	    $(wildcard sim/models/*.sv) rtl/cdc/sync_bit.sv $(filter-out rtl/top/kenema_acl_top.sv,$(wildcard rtl/top/*.sv)) $(TOP_TB_STAND_IN) $(TOP_TB_SOURCES) \

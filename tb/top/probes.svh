@@ -88,6 +88,12 @@
 // Result that dispatch of link e passes to egress, valid per side with the
 // sequence number and code that both sides share. A rule counts its frame here.
 `define TB_RESOLVE_SEQ(e)  dut.link[e].ports.resolve_seq
+
+// Count FIFO of each link, and the two signals that the count_full fault forces
+`define TB_COUNT_VALID(e)      dut.link[e].count_valid
+`define TB_COUNT_FREE(e)       dut.link[e].count_free
+`define TB_FAULT_COUNT_READ(e) dut.link[e].count_fifo.read_enable
+`define TB_FAULT_COUNT_ROOM(e) dut.link[e].ports.dispatch.count_room
 `define TB_RESOLVE_CODE(e) dut.link[e].ports.resolve_code
 
 // Rule counter unit and its memory, and the policer trace

@@ -446,8 +446,30 @@ module top_tb;
   end
 `endif
 
+  // Fail a count written while the count FIFO shows no free entry
+  // Dispatch takes a verdict only with four entries free, so the FIFO must
+  // never refuse a count.
+  int count_writes = 0;
+
+`ifndef TB_ABSENT_COUNT_FIFO
+  for (genvar link = 0; link < 4; link++) begin : count_room_check
+    always @(posedge `TB_CORE_CLK)
+      if (`TB_COUNT_VALID(link) === 1'b1) begin
+        count_writes++;
+        if (`TB_COUNT_FREE(link) == '0)
+          tb_fail($sformatf("link %0d writes a count into its count FIFO while it shows no free entry", link),
+                  now_ps());
+      end
+  end
+`endif
+
   // Report the read order and the pressure on each engine
   task automatic report_engines();
+`ifdef TB_ABSENT_COUNT_FIFO
+    $display("top_tb: no count FIFO probe, so the room for counts is not checked");
+`else
+    $display("top_tb: %0d counts written into the count FIFOs, each with a free entry", count_writes);
+`endif
 `ifdef TB_ABSENT_HEADER_RAM
     $display("top_tb: no header RAM probe, so the read order of the header RAM is not checked");
 `else
@@ -715,6 +737,13 @@ module top_tb;
         // Engine 0's lock table takes an operation in one engine_clk cycle of
         // 16 only, which slows every lock hand-off of link 0
         "lock_slow", "lock_states": lock_throttled = 1'b1;
+
+        // Link 0's counter side stops taking counts and dispatch ignores the
+        // free count, so its count FIFO fills and then refuses counts
+        "count_full": begin
+          force `TB_FAULT_COUNT_READ(0) = 1'b0;
+          force `TB_FAULT_COUNT_ROOM(0) = 1'b1;
+        end
         default: tb_fail({"unknown planted port fault ", port_fault}, now_ps());
       endcase
     end
