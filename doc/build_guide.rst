@@ -116,7 +116,7 @@ Its run folder is ``build/pnr/7-1-heap-router1`` and its image is
 ``build/image/7-1/kenema_acl.bit``. Each grade and seed keeps its image in a
 folder of its own, and the last line of the build names the grade.
 
-Release 2.0.0 does not meet core_clk on grade 7 on any of seeds 1 to 4, as
+Release 2.0.1 does not meet core_clk on grade 7 on any of seeds 1 to 4, as
 the known issues of the README say, so this command ends without a bitstream.
 When a clock misses its constraint, nextpnr ends with an error for that
 clock, make stops, and no bitstream is written. You see:

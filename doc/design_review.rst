@@ -114,7 +114,8 @@ and says so where that test does not exist yet.
        pass and the lock hand-off that follow).
      - Out-of-context timing of two engines on one control store on three
        seeds of both grades (runs/engine-ooc-10.md, runs/engine-ooc-11.md)
-       and the whole image on four seeds of each grade (runs/pnr-13.md).
+       and the whole image on four seeds of each grade (runs/pnr-13.md,
+       runs/pnr-14.md).
    * - R9
      - medium
      - SRAM clock hold. Forwarded in phase, the clock reached the pin up to

@@ -26,9 +26,9 @@ pins on the left and links 2 and 3 on the right.
 Placement of the committed grade-7 seed
 ---------------------------------------
 
-The table comes from seed 1 of place and route 13 on grade 7, the RTL of
-commit 340e003 (runs/pnr-13.md), the committed grade-7 seed of release
-2.0.0. ``make pnr`` writes it from the routed netlist (``floorplan.rst`` in
+The table comes from seed 1 of place and route 14 on grade 7, the RTL of
+commit d4d6307 (runs/pnr-14.md), the committed grade-7 seed of release
+2.0.1. ``make pnr`` writes it from the routed netlist (``floorplan.rst`` in
 the run folder, by ``tools/flow/floorplan.py``); for this seed, which misses
 core_clk, the script was run by hand on the kept run. A unit's extent is the
 middle 90 % of its logic cells in each direction, so a few far cells do not
@@ -38,7 +38,7 @@ feed-through and constant cells that the packer inserts.
 
 .. include:: floorplan_units.rst
 
-.. figure:: ../runs/pictures/pnr-13-grade7-seed1.png
+.. figure:: ../runs/pictures/pnr-14-grade7-seed1.png
 
    Units of grade-7 seed 1, one colour per kind of unit: MACs magenta,
    buffers and dispatch red, engines purple, control stores blue, rule tables
@@ -52,17 +52,18 @@ dispatch lie next to its two MACs on the same side: links 0 and 2 level with
 the upper RGMII banks, links 1 and 3 level with the lower ones. The engines
 take the upper half of the device between their links' buffers and the rule
 tables, which lie along the top edge under the SRAM banks; the rule counters
-with the policers sit at the top right. The control stores use block RAM
-columns 40 to 58 (store 0) and 64 to 89 (store 1) of one row, each near the
-middle of the two engines that read it. The host port, the register bus and
-the reset logic are spread over the middle, because they touch every link.
+with the policers sit at the top right. The control stores use block RAMs
+of one row, store 0 in columns 33 to 60 and store 1 in columns 49 to 87,
+each with its logic near the middle of the two engines that read it. The host
+port, the register bus and the reset logic are spread over the middle,
+because they touch every link.
 
-The placement is loose in the engines: engine 2 reaches from column 13 to
-118 and engine 3 from 25 to 103, across the middle of the device. On this
-seed engine_clk still has 5 % in hand, limited by the SRAM drain request
-into the engine register bus. core_clk misses by one endpoint, 84 ps, on
+The placement is loose in the engines: engine 2 reaches from column 29 to
+121 and engine 3 from 24 to 109, across the middle of the device. On this
+seed engine_clk has 3.5 % in hand, limited by the SRAM drain request into
+the engine register bus. core_clk misses on 40 endpoints, by up to 585 ps, on
 the path from a transmitter's held-word count through its egress queue pop to
-the egress state, with 79 % of the delay in routing.
+the egress verdict and state registers, with 78 % of the delay in routing.
 
 The committed grade-8 seed is seed 3 of the same run; its picture and table
 are written by ``make image SEED=3 SPEED=8`` into its run folder.
