@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 mends four faults of release 2.0.0 at the top level, in the RTL
+of commit d4d6307, one RTL for both speed grades. Build it with ``make image
+SEED=3 SPEED=8`` for a grade-8 part, as the build guide describes; ``make
+image SEED=1 SPEED=7`` still ends without a bitstream while grade 7 misses
+core_clk. The README gives every figure of the release with the commit and
+run that made it, and its known issues list what is not met.
+
+Changes since 2.0.0
+~~~~~~~~~~~~~~~~~~~
+
+* Both phy_reset_n pins are low whenever host_power_reset is high, so the
+  PHYs are held in reset through a board reset and a PLL lock loss as well as
+  after configuration.
+* A host domain reset from any cause no longer cuts an MDC high phase short.
+  A high phase that the reset lands in runs its 10 host_clk cycles, and MDC
+  then rests low until the release and for at least 10 cycles after it.
+* The power-up SRAM clear is pending from configuration until a clear has
+  written all 524,288 words. An SRAM reset that ends before then, from a
+  board reset, a PLL lock loss or CONTROL bit 14, starts the clear again from
+  word 0, and STATUS bit 4 stays 1 until every word is written. An SRAM reset
+  after the clear keeps the flow and host tables, as before.
+* A rule counts a frame when dispatch applies the frame's verdict, not when
+  the engine hands the verdict over. The verdict carries the frame length,
+  and each link has a count FIFO from core_clk to engine_clk that only the
+  power-level resets clear, so an engine or core reset that the host asks for
+  neither loses the count of an applied verdict nor counts a frame that the
+  reset faults or loses. The verdict FIFOs are 36 bits wide, and the image
+  lists 275 clock crossings.
+* The top-level testbench checks the PHY reset pins and every MDC phase in
+  every scenario, compares every rule counter with the verdicts that dispatch
+  applied, and has a second build with the SRAM clear for the resets during
+  the clear.
+
+The register map, the pinout, the I/O standards and the clocks are those of
+release 2.0.0. The constraint file is unchanged. A host that follows the
+start-up sequence of the host section needs no change; it may see STATUS
+bit 4 stay 1 for another 5.2 ms after a reset during the clear.
+
+Figures of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+The README gives each figure with its run and commit. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Place and route, grade 8
+     - Every clock met on four of four seeds, no hold violation, every
+       crossing matched and within its bound; core_clk 142.59 MHz and
+       engine_clk 91.27 MHz on the committed seed 3
+   * - Place and route, grade 7
+     - core_clk missed on all four seeds, 116.10 to 122.71 MHz against
+       125 MHz, and engine_clk on two of them; no hold violation, every
+       crossing matched and within its bound
+   * - Full-length runs
+     - One second of minimum-size frames on all eight ports with the mixed
+       traffic and with forwarded flows at line rate, every verdict equal to
+       the model, every rule counter equal to the applied verdicts in the
+       mixed run, no drop other than by verdict, worst latency 2.746 us,
+       short transmit gaps on 0.174 % of the forwarded frames
+   * - Short top-level scenarios
+     - 28 of 28 pass, and the three scenarios with the SRAM clear, with every
+       planted testbench and design fault caught
+   * - Coverage
+     - Every unit at 90 % of its lines or more, the lowest 92.9 %
+   * - Gate-level run
+     - Every verdict, counter and SRAM word of the synthesized netlist equal
+       to the model, no unknown output after reset
+   * - Utilisation
+     - Every unit within its grade-7 limit of release 1.0.0 plus one tenth
+   * - Interface timing
+     - Every budget closes on both grades, some on assumed device and board
+       figures
+
+What is not met
+~~~~~~~~~~~~~~~
+
+core_clk on grade 7, and engine_clk on two grade-7 seeds, so there is no
+grade-7 bitstream of this release; the packet buffer with dispatch out of
+context on grade 7; four units over their LUT share; and the interface
+budgets rest on assumed device figures for DDR inputs and outputs. The known
+issues of the README list these and every other open item with its cause.
+
 Release 2.0.0
 -------------
 

@@ -1780,10 +1780,10 @@ enable reads as x through the pad model.
      - 14400
      - Seconds after which a run is stopped and fails
 
-These runs used the synthesized netlist of commit 340e003, whose SRAM data
-pads are TRELLIS_IO cells, with seed 1 (gate-level run 3, runs/gate-3.md).
-The Verilator and Icarus builds took the netlist as it was and were kept for
-the runs. The netlist is not placed, so it has no speed grade.
+These runs used the synthesized netlist of the RTL of commit d4d6307, whose
+SRAM data pads are TRELLIS_IO cells, with seed 1 (gate-level run 5,
+runs/gate-5.md); the injected-unknown row is from gate-level run 3 on the
+RTL of 340e003. The netlist is not placed, so it has no speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -1794,10 +1794,10 @@ the runs. The netlist is not placed, so it has no speed grade.
      - 1,726 passed, 0 failed. SRAM clear of 524,288 words done at 5.318 ms,
        631 frames, 247 forwarded, 59 SRAM writes and 358 reads after the
        clear, every SRAM word equal, 80 rule counters (68 nonzero) and 80 MAC
-       counters equal, latency at most 3.272 us. Build 897 s with 3 compiler
-       jobs, run 1,673 s, on a loaded machine.
+       counters equal, latency at most 3.272 us. Build 482 s, run 852 s, on
+       a shared machine.
    * - ``make test-gate-four-state``
-     - 20 passed, 0 failed, 1,250 edges checked. Build 1,335 s, run 986 s.
+     - 20 passed, 0 failed, 1,250 edges checked. Build 1,553 s, run 530 s.
    * - ``make test-gate-four-state GATE_FOUR_STATE_PLUSARGS=+inject_unknown``
      - 19 passed, 1 failed, fault_n unknown on 1,250 of 1,250 edges
    * - ``make test-gate-pad``

@@ -8,10 +8,13 @@ hardware-threaded microcode engines, sixteen contexts each, run the
 classification program and decide whether each frame is forwarded to the
 partner port or dropped.
 
-Release 2.0.0 is the RTL of commit 340e003, one RTL for both speed grades,
-with the flow, tests and documents of the commit that adds this paragraph;
-release 1.0.0
-was the grade-8 image at commit 5dbe388. The release notes are in
+Release 2.0.1 is the RTL of commit d4d6307, one RTL for both speed grades,
+with the flow, tests and documents of the commit that adds this paragraph. It
+mends four faults of release 2.0.0 (340e003) at the top level: the PHY reset
+pins released through a board reset, MDC high phases cut short by a host
+reset, the power-up SRAM clear ended by a reset, and a frame counted both by
+its rule and as faulted around an engine or core reset. Release 1.0.0 was the
+grade-8 image at commit 5dbe388. The release notes are in
 `doc/release_notes.rst`, and the status below gives every figure with the
 commit that made it. The grade-8 image meets every clock on four of four
 seeds. Grade 7 misses core_clk on every seed, so the release has no grade-7
@@ -61,7 +64,7 @@ blocks, PHY management and watchdog), the assembler, the rule compiler, the
 reference model, the forged-flow tests of the model, the flow, coverage,
 utilisation and interface budget scripts, compares the program with the model
 on 10,000 frames, runs the engine with the real program against the model,
-runs the twenty-four short top-level scenarios, one scenario on the image
+runs the twenty-eight short top-level scenarios, one scenario on the image
 with the power-up SRAM clear, and the planted faults of the testbench and of
 the design, runs the four-state check, synthesizes the whole image, checks
 that no latch is inferred, packs it for the device, checks the
@@ -98,45 +101,46 @@ release needs, one after the other.
 
 ## Status
 
-Release 2.0.0 is the RTL of commit 340e003. The commits after it change
-scripts, testbenches, tests and documents only, among them the fixes that let
-the routed checks and the gate-level run take the SRAM data pads' I/O cells. Each figure
-names the commit it comes from. Place and route, coverage, the full-length
-run, the gate-level run and the utilisation come from a clean clone of the
-release RTL, run side by side on 15 cores. CI figures are from a run of
-`.ci/run` on a fresh clone on this machine.
+Release 2.0.1 is the RTL of commit d4d6307. The commits after it add the
+tests of its four mends and change scripts, testbenches and documents only.
+Each figure names the commit it comes from; a figure of an earlier commit is
+kept where the mends do not touch what it measures. Place and route, the
+full-length runs, coverage, the gate-level run and the utilisation ran in
+checkouts of the commits named, side by side on 15 cores. CI figures are
+from a run of `.ci/run` on a fresh clone on this machine.
 
 | Item | Result | Commit |
 |---|---|---|
 | CI | 30 of 30 stages pass in 19 min 30 s (`.ci/run` on a clean clone, empty HOME, nothing else running); on 53ef765, with a full-length run of seven chains sharing the machine, 30 of 30 in 20 min 22 s | 5ae0cef |
-| Top-level testbench, short | 24 of 24 scenarios pass with 60,345 checks, every clock within 0.01 ppm of its request; 27 of 27 planted testbench faults and 17 of 17 planted design faults caught | 53ef765 |
-| Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 53ef765 |
+| Top-level testbench, short | 28 of 28 scenarios pass with 69,664 checks, every clock within 0.01 ppm of its request; the four scenarios of the mends (reset_power, mdio_resets, verdict_sweep_engine, verdict_sweep_core) and reset_core fail on the RTL of e8def28 (runs/reset-faults-1.md); 27 of 27 planted testbench faults and 17 of 17 planted design faults caught | cc4f7ef (RTL of d4d6307) |
+| Top-level testbench with the SRAM clear | the image as delivered (SRAM_CLEAR = 1) with the SRAM model random: an SRAM reset through CONTROL, a board reset and a ref_clk stop 0.8 ms into the clear each start it again, STATUS bit 4 stays 1 until every one of the 524,288 words is zero with good parity, and an SRAM reset after the clear keeps the tables; 3 of 3 with 2,578 checks (`make test-top-clear-all`), clear_control in CI; on e8def28 each fails with about 443,000 words never written (runs/reset-faults-1.md) | c45e314 (RTL of d4d6307) |
+| Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | cc4f7ef (RTL of d4d6307) |
 | Latency budget, worst case | 3.963 us on both grades for a tagged IPv6 SYN behind a three-pass lock holder of its own flow with both ports ending together; latency_pair measures 3.861 to 3.893 us on seeds 1 to 6 (runs/latency-pair-2.md) | 2dd26ad |
 | Flow-lock hand-off | 23 engine cycles (287.5 ns), 24 when the section ends with END, against 336 ns between two frames of one engine; engine case lock_handoff, top-level one_flow and flow_states | 2dd26ad |
-| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,766 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks at most 85 words, the backlog of four frames that the gap rule allows, in the first and last fifth of every segment (runs/full-run-3.md) | d65f0cd (RTL of 340e003) |
-| Full-length run, mixed traffic | 20 of 20 segments, 11,904,880 frames, 5,160,760 forwarded and 6,743,960 dropped by verdict, none refused, every verdict equal to the model; worst latency 2.740 us; no short transmit gap; every ring peak 68 words, the same in the first and last fifth (runs/full-run-4.md) | d65f0cd (RTL of 340e003) |
-| Place and route, grade 8 | every clock met on seeds 1 to 4, no hold violation, all 247 crossings matched and within their bounds; core_clk 146.65, 132.22, 137.38 and 140.85 MHz, engine_clk 92.32, 101.68, 93.96 and 96.91 MHz; on the committed seed 3, 9.9 % in hand on core_clk and 17.4 % on engine_clk (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
-| Place and route, grade 7 | core_clk missed on every seed: 123.70, 119.75, 118.11 and 123.49 MHz against 125 MHz, with 1, 17, 42 and 2 endpoints over; every other clock met, engine_clk 84.15, 80.48, 84.94 and 84.50 MHz; no hold violation, all crossings matched and within their bounds; seed 1, 84 ps short on one endpoint, is the committed grade-7 seed (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
+| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,766 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks at most 85 words, the backlog of four frames that the gap rule allows, in the first and last fifth of every segment; every figure equal to release 2.0.0's run 3 (runs/full-run-5.md) | d4d6307 |
+| Full-length run, mixed traffic | 20 of 20 segments, 11,904,880 frames, 5,190,216 forwarded and 6,714,504 dropped by verdict, none refused, every verdict equal to the model and all 4,096 rule counters equal to the applied verdicts at the end of every segment; worst latency 2.746 us; no short transmit gap; every ring peak 68 words, the same in the first and last fifth; the segments that start from the same SRAM as in release 2.0.0's run 4 give its figures (runs/full-run-6.md) | cc4f7ef (RTL of d4d6307) |
+| Place and route, grade 8 | every clock met on seeds 1 to 4, no hold violation, all 275 crossings matched and within their bounds; core_clk 146.01, 137.51, 142.59 and 131.56 MHz, engine_clk 93.27, 96.22, 91.27 and 91.88 MHz; on the committed seed 3, 14.1 % in hand on core_clk and on engine_clk (runs/pnr-14.md) | d4d6307 |
+| Place and route, grade 7 | core_clk missed on every seed: 116.48, 122.71, 116.10 and 122.25 MHz against 125 MHz, with 40, 2, 26 and 4 endpoints over; engine_clk missed on seeds 2 and 4 (78.70 and 78.90 MHz, one endpoint each) and met on seeds 1 and 3 (82.77 and 88.29 MHz); every other clock met; no hold violation, all crossings matched and within their bounds; seed 1, which meets every clock but core_clk, stays the committed grade-7 seed (runs/pnr-14.md) | d4d6307 |
 | Hold analysis | nextpnr-ecp5 0.11.1 analyses hold after routing and prints a violation count only when there are violations; the flow's hold check fails on such a line, on a missing timing section or on a clock derived through logic (runs/hold-check.md) | 56dd858 |
-| Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 20 of 20 each (`make io-budget`); least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.469 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.977 ns); the DDR cell, SRAM part and board figures are assumed (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
-| Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 % with its word stage, early ready and two-cycle lock operations covered; 43 uncovered lines, each with its reason; every register written and read at the top level (runs/coverage-3.md) | 340e003 |
-| Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model, 1,726 checks; in Icarus no unknown output on 1,250 sample edges after reset; run by hand on 340e003 (runs/gate-3.md) and again as plain make targets with the same figures (runs/gate-4.md) | 162790d (RTL of 340e003) |
-| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 53ef765 |
+| Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 20 of 20 each (`make io-budget`); least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.469 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.977 ns); the DDR cell, SRAM part and board figures are assumed (runs/pnr-14.md) | d4d6307 |
+| Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 %; 43 uncovered lines, each with its reason; every register written and read at the top level; the build with the SRAM clear is not instrumented (runs/coverage-5.md) | b3f91bb (RTL of d4d6307) |
+| Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model, 1,726 checks, the figures of release 2.0.0; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-5.md) | b3f91bb (RTL of d4d6307) |
+| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | cc4f7ef (RTL of d4d6307) |
 | Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 53ef765 |
 | Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 53ef765 |
-| Four-state Icarus run | no unknown top-level output after reset (32 checks) | 53ef765 |
+| Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-5.md) | 53ef765 (netlist: b3f91bb, RTL of d4d6307) |
 | Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | 53ef765 |
 | Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | 53ef765 |
-| Synthesis | 35,361 LUT4, 4,339 CCU2C, 1,294 TRELLIS_DPR16X4, 32,409 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | 340e003 |
+| Synthesis | 35,665 LUT4, 4,390 CCU2C, 1,358 TRELLIS_DPR16X4, 32,992 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | d4d6307 |
 | Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | 53ef765 |
-| Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 117.45, 112.49, 115.86 MHz and grade 8 129.40, 126.39, 134.61 MHz on seeds 1 to 3 against 107 MHz; limited by the pick (runs/engine-ooc-11.md) | 2dd26ad |
-| Packet buffer and dispatch out of context | grade 8 179.15, 173.97, 172.89 MHz against 167 MHz; grade 7 140.83, 145.01, 154.77 MHz (runs/pnr-12-grade7.md) | c415e99 |
+| Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 109.02, 107.72, 112.75 MHz and grade 8 129.12, 130.34, 128.02 MHz on seeds 1 to 3 against 107 MHz; limited by the write-back condition into the table queue and the lock table (runs/pnr-14.md) | d4d6307 |
+| Packet buffer and dispatch out of context | grade 8 174.28, 174.64, 174.70 MHz against 167 MHz; grade 7 150.13, 152.37, 155.76 MHz (runs/pnr-14.md) | d4d6307 |
 | SRAM controller out of context | sram_clk 156.81 to 167.56 MHz on grade 7 and 180.67 to 186.85 MHz on grade 8, seeds 1 to 4, run by hand with the yosys line of ooc-centre (doc/spec/sram.rst) | d2b6467 |
 | Flow-lock Murphi models | both pass with the state counts of before (2,735,737 and 5,346,580), 14 seeded faults caught | 2dd26ad |
-| Utilisation per unit | see the table below | 340e003 |
-| Images and the program swap | `make image SEED=3 SPEED=8` placed and routed without an allow-fail option (core_clk 137.38 MHz, engine_clk 93.96 MHz, the figures of the release run), checked hold and crossings, packed the bitstream and swapped the program into all 16 control store block RAMs, checked by unpacking it; there is no grade-7 image, because every grade-7 seed misses core_clk, and the swap was checked on the routed grade-7 configuration of seed 1 in the same way (runs/pnr-13.md) | d65f0cd (RTL of 340e003) |
+| Utilisation per unit | see the table below | 18f0cee (RTL of d4d6307) |
+| Images and the program swap | `make image SEED=3 SPEED=8` placed and routed without an allow-fail option (core_clk 142.59 MHz, engine_clk 91.27 MHz, the figures of the release run), checked hold and crossings, packed the bitstream and swapped the program into all 16 control store block RAMs, checked by unpacking it; `make image SEED=1 SPEED=7` stops at core_clk (116.48 MHz) with no bitstream, and the swap was checked on the routed grade-7 configuration of seed 1 in the same way (runs/pnr-14.md) | d4d6307 |
 
-Utilisation per unit from `make utilisation` on the release RTL (340e003),
+Utilisation per unit from `make utilisation` on the release RTL (d4d6307),
 against the grade-7 limit of each unit, release 1.0 plus one tenth (LUTs
 count a CCU2C as two and a distributed RAM as six LUT sites). Every unit is
 within its limit:
@@ -144,27 +148,32 @@ within its limit:
 | Unit | LUTs | Share | Grade-7 LUT limit | DP16KD | Grade-7 DP16KD limit |
 |---|---|---|---|---|---|
 | RGMII MAC with FIFOs and counters (8) | 11,784 | 16,000 | 12,522 | 8 | 8 |
-| Packet buffer and header dispatch (8) | 7,212 | 4,800 | 7,931 | 64 | 70 |
-| Microcode engine (4), with the link FIFOs | 23,479 | 18,000 | 24,785 | 12 | 13 |
+| Packet buffer and header dispatch (8) | 7,241 | 4,800 | 7,931 | 64 | 70 |
+| Microcode engine (4), with the link FIFOs | 24,202 | 18,000 | 24,785 | 12 | 13 |
 | Control store (2) | 22 | 800 | 24 | 16 | 17 |
 | Rule tables, lookup, SRAM controller | 2,184 | 2,500 | 2,388 | 16 | 17 |
-| Rule counters and policers | 3,096 | 3,000 | 3,421 | 16 | 17 |
+| Rule counters and policers | 3,125 | 3,000 | 3,421 | 16 | 17 |
 | Verdict, bypass, egress (4) | 3,112 | 3,200 | 3,458 | 0 | 0 |
-| Host register bus and loader | 1,853 | 1,500 | 2,026 | 0 | 0 |
-| Clocks, resets and watchdog | 1,089 | | 1,196 | 0 | 0 |
+| Host register bus and loader | 1,857 | 1,500 | 2,026 | 0 | 0 |
+| Clocks, resets and watchdog | 1,101 | | 1,196 | 0 | 0 |
 
 ## Known issues
 
 Each item says what is missing or wrong and why.
 
-- Grade 7 does not meet core_clk on any of seeds 1 to 4 (123.70, 119.75,
-  118.11 and 123.49 MHz against 125 MHz, runs/pnr-13.md), so no grade-7
-  bitstream is built and the 3 % margin bar on the committed grade-7 seed is
-  not met; grade 8 meets every clock on all four seeds. Every grade-7 miss is
-  the path from a transmitter's held-word count through the egress queue pop
-  to the egress state and result registers, six or seven levels with about
-  80 % of the delay in routing, and on seeds 2 and 3 also dispatch's read
-  pointer enable from egress. Four attempts have been routed on grade 7: two
+- Grade 7 does not meet core_clk on any of seeds 1 to 4 (116.48, 122.71,
+  116.10 and 122.25 MHz against 125 MHz on the RTL of d4d6307,
+  runs/pnr-14.md; 123.70, 119.75, 118.11 and 123.49 MHz on release 2.0.0,
+  runs/pnr-13.md), so no grade-7 bitstream is built and the 3 % margin bar on
+  the committed grade-7 seed is not met; grade 8 meets every clock on all four
+  seeds. engine_clk also misses on grade-7 seeds 2 and 4 of run 14 (78.70 and
+  78.90 MHz, one endpoint each, through the rule tables' grant to a table
+  queue count), where release 2.0.0 met it on all four. Every grade-7
+  core_clk miss is the path from a transmitter's held-word count through the
+  egress queue pop to the egress state, verdict and result registers, six or
+  seven levels with about 80 % of the delay in routing, and on some seeds
+  also a dispatch path from the ring or from egress. Four attempts have been
+  routed on grade 7: two
   rounds of register changes from the full list of failing endpoints
   (runs/pnr-12-grade7.md; core_clk from 109.15 to 116.99 MHz to 119.53 to
   123.02 MHz), the static placer (worse, runs/pnr-12-grade7.md), and a change
@@ -172,9 +181,11 @@ Each item says what is missing or wrong and why.
   flip-flops, which moved the misses into dispatch and engine_clk and was not
   merged (runs/pnr-13.md).
 - On grade 7 the packet buffer with dispatch misses its 167 MHz
-  out-of-context bar on all three seeds (140.83, 145.01 and 154.77 MHz, run
-  12, commit c415e99); on grade 8 it meets it on all three (179.15, 173.97
-  and 172.89 MHz). The whole image needs 128.75 MHz of it on grade 7.
+  out-of-context bar on all three seeds (150.13, 152.37 and 155.76 MHz, run
+  14, commit d4d6307); on grade 8 it meets it on all three (174.28, 174.64
+  and 174.70 MHz). The whole image needs 128.75 MHz of it on grade 7. The two
+  engines out of context meet 107 MHz on grade 7 with 0.7 % in hand on seed 2
+  (107.72 MHz).
 - The latency budget of the longest path (a tagged IPv6 SYN on the 23-issue
   path behind a three-pass lock holder of its own flow, both ports ending
   together) is 3.963 us, 37 ns under the 4 us bound, which is less than the
@@ -190,9 +201,10 @@ Each item says what is missing or wrong and why.
   frames hold the lock for two passes, a property of the program that a
   replaced program need not keep.
 - Resources over their share (table above): the packet buffers with dispatch
-  by 50 %, the engines by 30 %, the host bus by 24 % and the counters with
-  policers by 3 %. Every unit is within its grade-7 limit of release 1.0 plus
-  one tenth.
+  by 51 %, the engines with the link FIFOs by 34 %, the host bus by 24 % and
+  the counters with policers by 4 %. Every unit is within its grade-7 limit
+  of release 1.0 plus one tenth, the engines by 583 LUTs (2.4 %) since each
+  link's count FIFO is counted with them.
 - The interface budgets close on both grades, but the device figures for
   DDR inputs and outputs could not be read from the data sheet and are marked
   assumed, as are the SRAM part, board and pad figures; the grade-7 RGMII
@@ -247,6 +259,30 @@ Each item says what is missing or wrong and why.
   allows it. The testbench counts a verdict as taken at dispatch's handshake
   even if dispatch then discards it as stale, and it excuses a policer update
   of a frame ended by a reset by port and sequence number, not by the frame.
+  At the end of a run each rule counter is compared with the verdicts that
+  dispatch passed to egress, but a counter may hold either value for an
+  applied fault verdict, for a result inside a reset window that the sweep
+  could also have given, for a verdict taken whose result never appeared,
+  and for a count less than 2 us before a power-level reset or the final
+  read.
+- At seeds other than the CI seed some short scenarios fail on the release
+  2.0.0 RTL and on d4d6307 alike, the scenario and seed varying with the RTL
+  and the bench: reset_core at seeds 3 and 7 ("core_clk register bridge 0:
+  no transfer was offered in the first cycle after the core reset"), not
+  examined, and relay_direction at seeds 3 and 7 ("engine 0 gives no verdict
+  after the core reset"). relay_direction runs mixed traffic at 10 % load, so
+  a link may classify no frame between the end of the reset window and the
+  end of the run; that is read from the logs, not shown
+  (runs/reset-faults-1.md).
+- MDC is host_clk / 20, exactly the 400 ns minimum period of IEEE 802.3
+  clause 22, so a reference above nominal makes each period shorter, by
+  40 ps at +100 ppm. The testbench scales every MDC time to the nominal
+  reference before it compares it with clause 22.
+- The host resets of mdio_resets set CONTROL bit 15 in the register itself,
+  because a write through the SPI port takes 9.3 us and cannot come 1.0 us
+  after the last; the engine and core resets of the verdict sweeps are
+  written through the port, so their ACKs are 20 us apart. The stand-in has
+  no PHY management or count FIFO and reports those checks as not run.
 - The first-cycle checks after a reset cannot offer a transfer to a port
   whose sender is reset with it (verdict into dispatch, egress, descriptor
   write after a core reset, SRAM request after an engine reset), and after a
