@@ -1312,6 +1312,13 @@ the top level that holds every unit.
      - 27 of 27 stand-in faults and 17 of 17 design faults caught.
        ``header_late`` fails 918 checks and ``busy_late`` 34, both first
        caught by the slot reuse check.
+   * - ``.ci/run`` on a clean clone of commit d431b9d, whose RTL is that of
+       d4d6307 with the four mends of runs/reset-faults-1.md
+     - 28 of 28 scenarios pass, 69,664 checks, with reset_power,
+       mdio_resets, verdict_sweep_engine and verdict_sweep_core; clear_control
+       on the build with the SRAM clear passes 1,178 checks; 27 of 27
+       stand-in faults and 18 of 18 design faults caught, ``count_full``
+       first at the count FIFO room check.
 
 The two one-flow scenarios of the run on 5dbe388 gave these figures for the
 connection on link 0, and the run on 468394a gave the same. Latency is given

@@ -111,8 +111,8 @@ from a run of `.ci/run` on a fresh clone on this machine.
 
 | Item | Result | Commit |
 |---|---|---|
-| CI | 30 of 30 stages pass in 19 min 30 s (`.ci/run` on a clean clone, empty HOME, nothing else running); on 53ef765, with a full-length run of seven chains sharing the machine, 30 of 30 in 20 min 22 s | 5ae0cef |
-| Top-level testbench, short | 28 of 28 scenarios pass with 69,664 checks, every clock within 0.01 ppm of its request; the four scenarios of the mends (reset_power, mdio_resets, verdict_sweep_engine, verdict_sweep_core) and reset_core fail on the RTL of e8def28 (runs/reset-faults-1.md); 27 of 27 planted testbench faults and 17 of 17 planted design faults caught | cc4f7ef (RTL of d4d6307) |
+| CI | 31 of 31 stages pass in 11 min 22 s (`.ci/run` on a clean clone, empty HOME, nothing else running), the new test-top-clear stage taking 101 s beside synthesis | d431b9d |
+| Top-level testbench, short | 28 of 28 scenarios pass with 69,664 checks, every clock within 0.01 ppm of its request; the four scenarios of the mends (reset_power, mdio_resets, verdict_sweep_engine, verdict_sweep_core) and reset_core fail on the RTL of e8def28 (runs/reset-faults-1.md); 27 of 27 planted testbench faults and 18 of 18 planted design faults caught, count_full among them | d431b9d (RTL of d4d6307) |
 | Top-level testbench with the SRAM clear | the image as delivered (SRAM_CLEAR = 1) with the SRAM model random: an SRAM reset through CONTROL, a board reset and a ref_clk stop 0.8 ms into the clear each start it again, STATUS bit 4 stays 1 until every one of the 524,288 words is zero with good parity, and an SRAM reset after the clear keeps the tables; 3 of 3 with 2,578 checks (`make test-top-clear-all`), clear_control in CI; on e8def28 each fails with about 443,000 words never written (runs/reset-faults-1.md) | c45e314 (RTL of d4d6307) |
 | Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | cc4f7ef (RTL of d4d6307) |
 | Latency budget, worst case | 3.963 us on both grades for a tagged IPv6 SYN behind a three-pass lock holder of its own flow with both ports ending together; latency_pair measures 3.861 to 3.893 us on seeds 1 to 6 (runs/latency-pair-2.md) | 2dd26ad |
@@ -128,11 +128,11 @@ from a run of `.ci/run` on a fresh clone on this machine.
 | Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | cc4f7ef (RTL of d4d6307) |
 | Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 53ef765 |
 | Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 53ef765 |
-| Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-5.md) | 53ef765 (netlist: b3f91bb, RTL of d4d6307) |
-| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | 53ef765 |
-| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | 53ef765 |
+| Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-5.md) | d431b9d (netlist: b3f91bb, RTL of d4d6307) |
+| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | d431b9d |
+| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | d431b9d |
 | Synthesis | 35,665 LUT4, 4,390 CCU2C, 1,358 TRELLIS_DPR16X4, 32,992 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | d4d6307 |
-| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | 53ef765 |
+| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | d431b9d |
 | Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 109.02, 107.72, 112.75 MHz and grade 8 129.12, 130.34, 128.02 MHz on seeds 1 to 3 against 107 MHz; limited by the write-back condition into the table queue and the lock table (runs/pnr-14.md) | d4d6307 |
 | Packet buffer and dispatch out of context | grade 8 174.28, 174.64, 174.70 MHz against 167 MHz; grade 7 150.13, 152.37, 155.76 MHz (runs/pnr-14.md) | d4d6307 |
 | SRAM controller out of context | sram_clk 156.81 to 167.56 MHz on grade 7 and 180.67 to 186.85 MHz on grade 8, seeds 1 to 4, run by hand with the yosys line of ooc-centre (doc/spec/sram.rst) | d2b6467 |
