@@ -173,8 +173,8 @@ Each item says what is missing or wrong and why.
   egress queue pop to the egress state, verdict and result registers, six or
   seven levels with about 80 % of the delay in routing, and on some seeds
   also a dispatch path from the ring or from egress. Four attempts have been
-  routed on grade 7: two
-  rounds of register changes from the full list of failing endpoints
+  routed on grade 7: two rounds of register changes from the full list of
+  failing endpoints
   (runs/pnr-12-grade7.md; core_clk from 109.15 to 116.99 MHz to 119.53 to
   123.02 MHz), the static placer (worse, runs/pnr-12-grade7.md), and a change
   that decided egress's frame end and the transmitter's ready from
