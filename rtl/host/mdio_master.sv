@@ -21,7 +21,7 @@ module mdio_master #(
     input  logic        mdio_in
 );
 
-  localparam int MDC_CYCLES  = 20;
+  localparam int MDC_CYCLES  = 22;
   localparam int FRAME_BITS  = 64;
   localparam int READ_DRIVEN = 46;
   localparam int TURNAROUND  = 47;
@@ -44,8 +44,10 @@ module mdio_master #(
   (* syn_useioff = IO_REGISTERS, async_reg = "true" *) logic mdio_pin;
   (* async_reg = "true" *) logic mdio_second;
 
-  // Divide host_clk by 20
-  // Phases 0 to 9 are high and 10 to 19 low.
+  // Divide host_clk by 22
+  // Phases 0 to 10 are high and 11 to 21 low. The 440 ns period keeps every
+  // phase above the clause 22 minimums with the reference 100 ppm fast and
+  // the PLL's jitter on top, which a period of exactly 400 ns would not.
   logic high_phase;
 
   assign high_phase = phase < 5'(MDC_CYCLES / 2);
