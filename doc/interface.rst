@@ -263,8 +263,8 @@ oversampled in host_clk, which sets the timing below.
      -
    * - spi_miso change after a rising edge of spi_sck, before the output
        delay
-     - 40 ns
-     - 60 ns
+     - 39.99 ns
+     - 60.01 ns
 
 spi_miso changes while spi_sck is still high and holds each bit until after
 the next rising edge, where the host samples it.

@@ -42,10 +42,12 @@ Any other command is ignored until spi_cs_n rises. Edges after the last data
 bit are ignored, and spi_miso is 0 outside the status and data bits of a read.
 
 spi_miso is a register that is loaded in the cycle after each detected rising
-edge with the bit for the next edge. It changes 40 to 60 ns after the rising
-edge at the pin, plus the output delay, so the host sees each bit for a whole
-SCK period less that delay. At 6.25 MHz this leaves the host 100 ns of setup
-and 40 ns of hold before output delays. The slave thus moves spi_miso while
+edge with the bit for the next edge. It changes two to three host_clk cycles
+after the rising edge at the pin, plus the output delay, so the host sees each
+bit for a whole SCK period less that delay. Over the reference tolerance of
+100 ppm the change comes 39.99 to 60.01 ns after the edge. At 6.25 MHz this
+leaves the host about 100 ns of setup and 39.99 ns of hold before output
+delays. The slave thus moves spi_miso while
 spi_sck is still high, half a period before the usual mode-0 change, which a
 mode-0 host that samples on the rising edge accepts.
 

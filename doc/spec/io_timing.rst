@@ -19,7 +19,10 @@ are the same on both grades, so only the device and routed figures change.
 
 Each figure below is marked with its source. A data sheet or standard figure
 names its document and table, and a routed figure names its run. Design
-figures follow from the RTL or the PLL settings. Trellis figures are the cell
+figures follow from the RTL or the PLL settings. A design figure that is a
+number of clock periods is taken with the reference 100 ppm fast where a
+shorter period reduces the margin, and 100 ppm slow where a longer one does,
+because the budgets section allows the reference that error. Trellis figures are the cell
 delays of the Trellis database timing data for the grade (folders speed_8 and
 speed_7 under ECP5/timing), minimum to maximum, as ``tools/pins/io_budget.py``
 reads them. Every other figure is assumed and must be replaced with the part,
@@ -202,8 +205,9 @@ its enable from the tristate register of its own I/O cell. The budget is for
 100 MHz.
 
 The SRAM is a 512K x 36 pipelined, no-turnaround synchronous SRAM, and no part
-is chosen yet. Its figures below are assumed values typical of that class at
-100 MHz.
+is chosen yet. Its figures below are assumed values typical of a part of that
+class rated for 166 MHz. The part must be rated for more than 100 MHz, because
+sram_clk runs at 100.01 MHz with the reference 100 ppm fast.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +215,9 @@ is chosen yet. Its figures below are assumed values typical of that class at
    * - Figure
      - Value
      - Source
+   * - SRAM clock cycle time (tKHKH), minimum
+     - 6.0 ns
+     - Assumed, SRAM part
    * - SRAM setup of address, control and data (tS)
      - 1.5 ns
      - Assumed, SRAM part
@@ -459,8 +466,8 @@ against the sampling.
 
 spi_mosi is taken from the same host_clk edge that first sees spi_sck high,
 which comes 0 to 20 ns after the rising edge. spi_miso changes two cycles
-after that edge, 40 to 60 ns after the rising edge, and must be valid at the
-next rising edge.
+after that edge, 39.99 to 60.01 ns after the rising edge, and must be valid at
+the next rising edge.
 
 .. list-table::
    :header-rows: 1

@@ -280,17 +280,20 @@ PHY management
 --------------
 
 One mdio_master per side sends IEEE 802.3 clause 22 management frames on
-phy_mdc and phy_mdio. MDC is host_clk divided by 20, 2.5 MHz, high for 10
-cycles and low for 10, and it runs all the time outside a host domain reset,
-also between frames. The divider's phase enables are outputs of the unit.
+phy_mdc and phy_mdio. MDC is host_clk divided by 22, about 2.27 MHz. It is high
+for 11 cycles (220 ns) and low for 11 (220 ns), and it runs all the time outside
+a host domain reset, also between frames. With the reference 100 ppm fast a
+phase lasts 219.98 ns and a period 439.96 ns, which leaves the PLL's jitter
+about 40 ns against the 400 ns period and 60 ns against the 160 ns phases of
+clause 22. The divider's phase enables are outputs of the unit.
 mdc_rise is high for the one host_clk cycle before the edge at which mdc rises,
 and mdc_fall for the one before the edge at which it falls.
 
 A host domain reset from any cause (CONTROL bit 15, a board reset or a PLL lock
 loss) never shortens an MDC phase. If the reset lands in a high phase, that
-phase runs its full 10 cycles, and MDC then rests low for as long as the reset
-lasts. After the release MDC stays low for 10 more cycles before its first rise.
-Every high phase therefore lasts 10 cycles and every low phase at least 10,
+phase runs its full 11 cycles, and MDC then rests low for as long as the reset
+lasts. After the release MDC stays low for 11 more cycles before its first rise.
+Every high phase therefore lasts 11 cycles and every low phase at least 11,
 which clause 22 allows, because it sets no maximum for either. The reset
 releases MDIO at once and abandons the management frame in progress, and busy,
 read_data and turnaround_error read 0 after it.
@@ -332,9 +335,9 @@ read_data and turnaround_error read 0 after it.
      - From the PHY, bit 15 first
 
 A start pulse while busy is low takes the fields and raises busy at the next
-edge. A start while busy is high is ignored. The first bit goes out 1 to 20
+edge. A start while busy is high is ignored. The first bit goes out 1 to 22
 cycles after the edge that takes start, at the first data step of the
-divider, and the 64 bits take 1,280 cycles. busy falls 1,281 to 1,300 cycles
+divider, and the 64 bits take 1,408 cycles. busy falls 1,409 to 1,430 cycles
 after that edge, one MDC period after the last bit began, and a write releases
 MDIO at the same edge. After a read, read_data takes the 16 data bits at that same edge and keeps them until
 the next read ends. turnaround_error is updated at the same edge. It is 1 when
@@ -356,20 +359,20 @@ pad delays of mdc and mdio move it by a few nanoseconds.
      - Cycles
      - Time
    * - MDIO setup before MDC rises
-     - 9
-     - 180 ns
+     - 10
+     - 200 ns
    * - MDIO hold after MDC rises
-     - 11
-     - 220 ns
+     - 12
+     - 240 ns
    * - Read, pin sampled before MDC rises
      - 2
      - 40 ns
    * - Read, pin sampled after the MDC rise that launched the bit
-     - 18
-     - 360 ns
+     - 20
+     - 400 ns
 
 Clause 22 asks for 10 ns of setup and hold, and lets the PHY drive a read bit
-up to 300 ns after MDC rises, which leaves 60 ns for the pads and the board.
+up to 300 ns after MDC rises, which leaves 100 ns for the pads and the board.
 
 .. list-table::
    :header-rows: 1

@@ -10,8 +10,23 @@ import sys
 DEFAULT_DATABASE = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
 GRADES = ("6", "7", "8")
 
+# Clock periods with the reference 100 ppm fast or slow (ns)
+# A margin that a shorter period reduces takes the fast period, and one that
+# a longer period reduces takes the slow one.
+REFERENCE_TOLERANCE = 100e-6
+
+
+def fast(period):
+    return period / (1 + REFERENCE_TOLERANCE)
+
+
+def slow(period):
+    return period / (1 - REFERENCE_TOLERANCE)
+
+
 # SRAM part and board, assumed (ns)
 PERIOD = 10.0
+SRAM_CYCLE = 6.0
 SRAM_SETUP = 1.5
 SRAM_HOLD = 0.5
 SRAM_CLOCK_TO_DATA = 3.5
@@ -44,13 +59,15 @@ HOST_FLIGHT = 1.0
 MDIO_TO_PAD_MIN = 2.0
 MDIO_TO_PAD_MAX = 5.0
 MDIO_FLIGHT = 1.0
-MDIO_SETUP_AT_PORT = 180.0
-MDIO_HOLD_AT_PORT = 220.0
 PHY_SETUP = 10.0
 PHY_READ_VALID = 300.0
-READ_SAMPLE_AFTER = 360.0
-READ_SAMPLE_BEFORE = 40.0
-TURNAROUND_RELEASE = 200.0
+
+# MDC and MDIO in host_clk cycles at the ports of mdio_master
+MDC_LOW_CYCLES = 11
+MDIO_SETUP_CYCLES = 10
+MDIO_HOLD_CYCLES = 12
+READ_SAMPLE_AFTER_CYCLES = 20
+READ_SAMPLE_BEFORE_CYCLES = 2
 
 # SRAM data pads, instantiated with their own names, each with its bus enable
 # in the tristate register of its I/O cell
@@ -267,7 +284,9 @@ def budgets(figures, reference, sram_enable, mdio_enable):
     """Each check as (interface, check, margin in ns)."""
     tck, tq, tin = figures["tck"], figures["tq"], figures["tin"]
     setup, hold = figures["input register"]
-    half = PERIOD / 2 - HALF_PERIOD_ERROR
+    period = fast(PERIOD)
+    half = period / 2 - HALF_PERIOD_ERROR
+    host_fast, host_slow = fast(HOST_PERIOD), slow(HOST_PERIOD)
     centred_setup, centred_hold = centred_figures(figures, reference)
     mdio_in = figures["tin 2.5 V"]
     rows = [
@@ -276,40 +295,42 @@ def budgets(figures, reference, sram_enable, mdio_enable):
         ("RGMII receive", "hold at the IDDRX1F",
          RGMII_RECEIVE_WINDOW - centred_hold - RECEIVE_MISMATCH),
         ("RGMII transmit", "setup at the FPGA pins",
-         TXC_DELAY - DDR_OUTPUT_SPREAD - PHASE_ERROR - NETWORK_SKEW - RGMII_TRANSMIT_WINDOW),
+         fast(TXC_DELAY) - DDR_OUTPUT_SPREAD - PHASE_ERROR - NETWORK_SKEW - RGMII_TRANSMIT_WINDOW),
         ("RGMII transmit", "hold at the FPGA pins",
-         TXC_DELAY - DDR_OUTPUT_SPREAD - PHASE_ERROR - NETWORK_SKEW - RGMII_TRANSMIT_WINDOW),
+         fast(TXC_DELAY) - DDR_OUTPUT_SPREAD - PHASE_ERROR - NETWORK_SKEW - RGMII_TRANSMIT_WINDOW),
+        ("SRAM", "clock period over the cycle time", period - SRAM_CYCLE),
         ("SRAM", "setup at the SRAM",
          half + tck[0] - tq[1] - SRAM_SETUP - MISMATCH_AND_SKEW),
         ("SRAM", "hold at the SRAM",
          half + tq[0] - tck[1] - SRAM_HOLD - MISMATCH_AND_SKEW),
         ("SRAM", "read data setup at the FPGA",
-         PERIOD - tck[1] - 2 * FLIGHT - SRAM_CLOCK_TO_DATA - tin[1] - setup - MISMATCH_AND_SKEW),
+         period - tck[1] - 2 * FLIGHT - SRAM_CLOCK_TO_DATA - tin[1] - setup - MISMATCH_AND_SKEW),
         ("SRAM", "read data hold at the FPGA",
          tck[0] + 2 * FLIGHT + SRAM_DATA_HOLD + tin[0] - hold - MISMATCH_AND_SKEW),
         ("SRAM", "bus enable before write data",
          half + tck[0] - sram_enable[1] - SRAM_SETUP - MISMATCH_AND_SKEW),
         ("SRAM", "bus free, read then write, at the FPGA",
-         PERIOD + half + sram_enable[0] - tck[1] - 2 * FLIGHT - SRAM_DRIVE_OFF),
+         period + half + sram_enable[0] - tck[1] - 2 * FLIGHT - SRAM_DRIVE_OFF),
         ("SRAM", "bus free, write then read, at the SRAM",
          half + tck[0] + SRAM_DRIVE_ON - sram_enable[1]),
         ("SPI", "spi_mosi setup at the input register",
          MOSI_WINDOW - (tin[1] - tin[0]) - setup),
         ("SPI", "spi_mosi hold at the input register",
-         MOSI_WINDOW - HOST_PERIOD - (tin[1] - tin[0]) - hold - setup),
+         MOSI_WINDOW - host_slow - (tin[1] - tin[0]) - hold - setup),
         ("SPI", "spi_miso setup at the host",
-         SCK_PERIOD - 3 * HOST_PERIOD - MISO_TO_PAD - 2 * HOST_FLIGHT - HOST_SETUP),
-        ("SPI", "spi_miso hold at the host", 2 * HOST_PERIOD - HOST_HOLD),
+         SCK_PERIOD - 3 * host_slow - MISO_TO_PAD - 2 * HOST_FLIGHT - HOST_SETUP),
+        ("SPI", "spi_miso hold at the host", 2 * host_fast - HOST_HOLD),
         ("MDIO", "MDIO setup at the PHY",
-         MDIO_SETUP_AT_PORT - (MDIO_TO_PAD_MAX - MDIO_TO_PAD_MIN) - MDIO_FLIGHT - PHY_SETUP),
+         MDIO_SETUP_CYCLES * host_fast - (MDIO_TO_PAD_MAX - MDIO_TO_PAD_MIN) - MDIO_FLIGHT - PHY_SETUP),
         ("MDIO", "MDIO hold at the PHY",
-         MDIO_HOLD_AT_PORT - (MDIO_TO_PAD_MAX - MDIO_TO_PAD_MIN) - MDIO_FLIGHT - PHY_SETUP),
+         MDIO_HOLD_CYCLES * host_fast - (MDIO_TO_PAD_MAX - MDIO_TO_PAD_MIN) - MDIO_FLIGHT - PHY_SETUP),
         ("MDIO", "read data setup at the input register",
-         READ_SAMPLE_AFTER - MDIO_TO_PAD_MAX - 2 * MDIO_FLIGHT - PHY_READ_VALID - mdio_in[1] - setup),
+         READ_SAMPLE_AFTER_CYCLES * host_fast - MDIO_TO_PAD_MAX - 2 * MDIO_FLIGHT - PHY_READ_VALID
+         - mdio_in[1] - setup),
         ("MDIO", "read data hold at the input register",
-         READ_SAMPLE_BEFORE + MDIO_TO_PAD_MIN - hold),
+         READ_SAMPLE_BEFORE_CYCLES * host_fast + MDIO_TO_PAD_MIN - hold),
         ("MDIO", "master released before the PHY drives",
-         TURNAROUND_RELEASE - HOST_PERIOD - mdio_enable[1]),
+         (MDC_LOW_CYCLES - 1) * host_fast - mdio_enable[1]),
     ]
     return rows
 

@@ -173,6 +173,26 @@ def main():
         expect("pad without I/O logic reported",
                budget.missing_io_registers(budget.read_sdf(bare_path))[0] == ["sram_dq[5]"])
 
+        # Leave a period exactly at its minimum
+        print("test_io_budget: periods taken with the reference 100 ppm fast")
+        enables = ((3.0, 3.4), (3.2, 4.7))
+
+        def margin(check):
+            rows = budget.budgets(grade_7, grade_8, *enables)
+            return next(row[2] for row in rows if row[1] == check)
+
+        expect("SRAM budget passes with a 6 ns part", margin("clock period over the cycle time") > 0)
+        saved = budget.SRAM_CYCLE
+        budget.SRAM_CYCLE = budget.PERIOD
+        expect("SRAM part rated for exactly 100 MHz fails", margin("clock period over the cycle time") < 0,
+               f"{margin('clock period over the cycle time'):.4f} ns")
+        budget.SRAM_CYCLE = saved
+        saved = budget.HOST_HOLD
+        budget.HOST_HOLD = 2 * budget.HOST_PERIOD
+        expect("host hold of exactly two host_clk periods fails", margin("spi_miso hold at the host") < 0,
+               f"{margin('spi_miso hold at the host'):.4f} ns")
+        budget.HOST_HOLD = saved
+
         # Run the script end to end
         print("test_io_budget: the script on a good and a late enable")
         script = os.path.join(HERE, "io_budget.py")
