@@ -85,7 +85,15 @@ SPEED   ?= 8
 PLACER  ?= heap
 ROUTER  ?= router1
 PNR_DIR := $(BUILD)/pnr/$(SPEED)-$(SEED)-$(PLACER)-$(ROUTER)$(if $(PNR_REGIONS),-regions)
-PNR_KEY  = $(shell nextpnr-ecp5 --version 2>&1) 85k CABGA554 $(SPEED) $(SEED) $(PLACER) $(ROUTER) $(PNR_RECORD_FAILING) $(PNR_REGIONS)
+PNR_KEY  = $(shell nextpnr-ecp5 --version 2>&1) 85k CABGA554 $(SPEED) $(SEED) $(PLACER) $(ROUTER) $(PNR_RECORD_FAILING) $(PNR_REGIONS) \
+           $(PNR_PLACEMENT_LIMIT)
+
+# Lift the heap placer's limit on attempts per cell
+# nextpnr 0.11.1 computes the limit, max(10000, cells^2 / 8), in a 32-bit int,
+# which overflows above 46,340 cells and leaves 10,000 attempts. The limit only
+# ends a run and never steers the search, so lifting it changes no placement
+# that finishes under it.
+PNR_PLACEMENT_LIMIT := --placer-heap-cell-placement-timeout 0
 
 # PNR_REGIONS=1 keeps each side's links in their half of the device
 # (tools/flow/regions.py), for comparison with the unconstrained placement.
@@ -105,7 +113,7 @@ pnr: synth
 	    echo "pnr: nextpnr-ecp5 speed $(SPEED) seed $(SEED), log in $(PNR_DIR)/nextpnr.log"; \
 	    rm -f $(PNR_DIR)/pnr.stamp; \
 	    nextpnr-ecp5 -q --85k --package CABGA554 --speed $(SPEED) --seed $(SEED) --placer $(PLACER) --router $(ROUTER) \
-	        $(if $(PNR_RECORD_FAILING),--timing-allow-fail) \
+	        $(if $(filter heap,$(PLACER)),$(PNR_PLACEMENT_LIMIT)) $(if $(PNR_RECORD_FAILING),--timing-allow-fail) \
 	        $(if $(PNR_REGIONS),--pre-place $(FLOW)/regions.py) \
 	        --json $(SYNTH_JSON) --lpf $(LPF) --textcfg $(PNR_DIR)/kenema_acl.config \
 	        --report $(PNR_DIR)/report.json --write $(PNR_DIR)/routed.json \
