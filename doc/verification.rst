@@ -219,11 +219,11 @@ offset:
    * - Quantity
      - Passes when
    * - MDC period and high time
-     - Within 0.1 ns of 20 T and 10 T
+     - Within 0.1 ns of 22 T and 11 T
    * - MDIO change by the master after the last MDC rise (hold)
-     - At least 11 T less 0.1 ns
+     - At least 12 T less 0.1 ns
    * - MDIO change by the master before the next MDC rise (setup)
-     - At least 9 T less 0.1 ns
+     - At least 10 T less 0.1 ns
    * - MDIO driven by the master while the PHY drives it
      - Never, at any MDC rise, through a probe of the design's MDIO enable
 
@@ -240,21 +240,32 @@ Two further checks run on both sides in every scenario, from time zero,
 whatever the frames. Every MDC high and low phase must last at least 160 ns
 and every period from rise to rise at least 400 ns (IEEE 802.3 clause
 22.2.2.11). Clause 22 sets no maximum, so MDC may rest low in a reset. Each
-length is scaled to the nominal reference before it is compared, because
-host_clk / 20 sits exactly on the 400 ns period and a fast reference shortens
-it by its offset, and 2 ps are allowed for the rounding of the edges to the
-time step. The second check requires both phy_reset_n pins to be low from the
-fourth host_clk edge of host_power_reset until it falls, which covers
-configuration, every board reset and every PLL lock loss. A run that sees no
-MDC period on a side, or no host power reset, fails that check as one that
-cannot run. The summary gives the shortest phase and period per side and the
-host_clk cycles checked in power reset.
+length is taken between the edges at the pins, with the reference offset in
+it, and only 2 ps are allowed for the rounding of the edges to the time step.
+A fast reference therefore shortens every phase that the check sees, and
+``mdio_fast_reference`` runs at the 100 ppm limit of the budgets. The second
+check requires both phy_reset_n pins to be low from the fourth host_clk edge
+of host_power_reset until it falls, which covers configuration, every board
+reset and every PLL lock loss. A run that sees no MDC period on a side, or no
+host power reset, fails that check as one that cannot run. The summary gives
+the shortest phase and period per side and the host_clk cycles checked in
+power reset.
 
 A host domain reset abandons the management frame on the line and releases
 MDIO. The PHY model then drops the frame at the rise of host_reset, together
 with any bit it was about to drive, and waits for a new preamble. A real PHY
 would take the rest of the frame from the pull-up, which clause 22 leaves
 undefined.
+
+The unit testbench of mdio_master (``make test-host``) runs host_clk at
+19.998 ns, 100 ppm fast, and holds every MDC phase to the same clause 22
+limits in nanoseconds. In host_clk cycles it requires a period of 22, every
+high phase of 11 (also one that a reset lands in), every low phase of 11, and
+the first rise 11 cycles after the last edge of a reset that meets a low
+phase. MDIO must change at least 12 cycles after a rise and 10 cycles before
+the next, and busy must fall 1,409 to 1,430 cycles after start is taken. The
+reset sweep lands a reset at each of the 22 phases with lengths of 1, 2, 5,
+11, 12, 22 and 33 cycles.
 
 Traffic
 ~~~~~~~
@@ -644,8 +655,9 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
      - Reset the host domain N times through CONTROL bit 15, with the spacing
        stepped evenly from T1 to T2. The bit is set in the register itself,
        because a write through the host port takes 9 us. The MDC phase that
-       each reset meets is printed, and a series that meets no high phase
-       fails as a check that cannot run.
+       each reset meets is printed. A series that meets no high phase fails
+       as a check that cannot run, and one that misses any of the 22 phases
+       fails.
    * - ``stop_rxc P T``
      - Stop the receive clock of port P inside a frame for T
    * - ``idle T [from_start]``
@@ -803,6 +815,12 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
      - A read on each side from a PHY that leaves the turnaround undriven,
        then one from a PHY that drives it
      - Bit 30 of MDIO is 1 after the first two reads and 0 after the third
+   * - ``mdio_fast_reference``
+     - The reference 100 ppm fast, then writes and reads on each side through
+       MDIO, the left PHY at a 300 ns output delay and the right at 20 ns
+     - host_clk measures 100 ppm fast, every MDC phase and period at the pins
+       meets clause 22 (the shortest period is 22 host_clk cycles,
+       439.956 ns), and every frame, timing and turnaround check passes
    * - ``clear_control``
      - Clear build. CONTROL bit 14 set and cleared 0.8 ms after the PLL
        domains start, STATUS read until bit 4 is 0, then mixed traffic at
@@ -816,9 +834,9 @@ Each scenario is a file in ``tests/cases/top/`` with one command a line.
      - As for ``clear_control`` up to the traffic
    * - ``mdio_resets``
      - A read frame on the left and a write frame on the right started, then
-       ``host_resets 24 1.0us 1.4us``, then a read on each side
+       ``host_resets 28 1.0us 1.5us``, then a read on each side
      - No MDC phase or period below its limit, both frames abandoned (the
-       right register keeps its default), every one of the 20 MDC phases met,
+       right register keeps its default), every one of the 22 MDC phases met,
        and both masters work afterwards
    * - ``reset_power``
      - CONTROL = 0x5 and a register written on each side, then
@@ -1319,6 +1337,17 @@ the top level that holds every unit.
        on the build with the SRAM clear passes 1,178 checks; 27 of 27
        stand-in faults and 18 of 18 design faults caught, ``count_full``
        first at the count FIFO room check.
+   * - ``make test-top TOP_TB_JOBS=6``, seed 1, RTL of 28703b4 (MDC at
+       host_clk / 22), with ``mdio_fast_reference``
+     - 29 of 29 scenarios pass, 71,467 checks, 61 s on six cores. In
+       ``mdio_fast_reference`` host_clk measures +99.999 ppm, and the
+       shortest MDC period is 439.956 ns and the shortest phase 219.978 ns on
+       both sides. The 28 host resets of ``mdio_resets`` meet all 22 MDC
+       phases.
+   * - ``make test-top-faults TOP_TB_JOBS=6``, seed 1, the same tree
+     - 27 of 27 stand-in faults and 18 of 18 design faults caught,
+       ``mdc_period`` first by the clause 22 check (a left MDC high phase of
+       50 ns)
 
 The two one-flow scenarios of the run on 5dbe388 gave these figures for the
 connection on link 0, and the run on 468394a gave the same. Latency is given
@@ -1458,7 +1487,7 @@ Limits
   except SYN was both forwarded and dropped on each port, and a SYN was always
   forwarded on port 0 and always dropped on port 1.
 * The PHY model sees the management pins without pad or board delays, so
-  setup and hold are checked against the master's own 9 and 11 host_clk
+  setup and hold are checked against the master's own 10 and 12 host_clk
   cycles, not against the 10 ns of clause 22 less the board.
 * Each scenario of the clear build simulates about 6.2 ms, which takes about
   75 s, so CI runs ``clear_control`` alone and ``make test-top-clear-all``

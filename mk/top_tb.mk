@@ -13,7 +13,7 @@ TOP_TB_ABSENT   ?=
 TOP_TB_SCENARIOS := mixed flow rxc_stop reset_rx reset_core reset_engine reset_sram reset_host reset_osc \
                     counters program_swap meets rx_offset relay_ref relay_pll relay_context relay_direction \
                     mdio mdio_turnaround registers forged_flows one_flow flow_states latency_pair \
-                    verdict_sweep_engine verdict_sweep_core mdio_resets reset_power
+                    verdict_sweep_engine verdict_sweep_core mdio_resets reset_power mdio_fast_reference
 
 TOP_TB_SOURCES := tb/top/top_tb_pkg.sv tb/models/sram_model.sv tb/top/rgmii_source.sv tb/top/rgmii_sink.sv \
                   tb/top/mdio_phy.sv tb/top/clock_meter.sv tb/top/top_tb.sv

@@ -2973,8 +2973,13 @@ void phy_frame(int side, int read, int phy, int register_number, int data, int t
     }
 }
 
-// Setup and hold of the master's MDIO changes and the MDC period, against
-// host_clk / 20 (Watchdog, PHY management)
+// MDC is host_clk / 22, and MDIO changes one host_clk cycle after MDC falls
+// (Watchdog, PHY management)
+constexpr int mdc_cycles = 22;
+constexpr int mdio_setup_cycles = mdc_cycles / 2 - 1;
+constexpr int mdio_hold_cycles = mdc_cycles / 2 + 1;
+
+// Setup and hold of the master's MDIO changes and the MDC period
 void mdio_timing(int side, uint64_t period_error_ps, uint64_t high_error_ps, uint64_t setup_ps, uint64_t hold_ps,
                  int contention, uint64_t now_ps)
 {
@@ -2986,11 +2991,12 @@ void mdio_timing(int side, uint64_t period_error_ps, uint64_t high_error_ps, uin
     model.setup_ps = std::min(model.setup_ps, setup_ps);
     model.hold_ps = std::min(model.hold_ps, hold_ps);
     check(period_error_ps <= 100 && high_error_ps <= 100, now_ps,
-          "%s MDC period off by %.3f ns and high time by %.3f ns against host_clk / 20", side_names[side],
-          period_error_ps / 1000.0, high_error_ps / 1000.0);
-    check(static_cast<double>(setup_ps) >= 9 * host_ps - 100 && static_cast<double>(hold_ps) >= 11 * host_ps - 100,
-          now_ps, "%s MDIO setup %.3f ns and hold %.3f ns, the master gives 9 and 11 host_clk cycles",
-          side_names[side], setup_ps / 1000.0, hold_ps / 1000.0);
+          "%s MDC period off by %.3f ns and high time by %.3f ns against host_clk / %d", side_names[side],
+          period_error_ps / 1000.0, high_error_ps / 1000.0, mdc_cycles);
+    check(static_cast<double>(setup_ps) >= mdio_setup_cycles * host_ps - 100 &&
+              static_cast<double>(hold_ps) >= mdio_hold_cycles * host_ps - 100,
+          now_ps, "%s MDIO setup %.3f ns and hold %.3f ns, the master gives %d and %d host_clk cycles",
+          side_names[side], setup_ps / 1000.0, hold_ps / 1000.0, mdio_setup_cycles, mdio_hold_cycles);
     check(contention == 0, now_ps, "%s MDIO driven by the master and the PHY at %d MDC edges", side_names[side],
           contention);
 }
@@ -2998,9 +3004,8 @@ void mdio_timing(int side, uint64_t period_error_ps, uint64_t high_error_ps, uin
 // MDC phases and phy_reset_n through resets
 // IEEE 802.3 clause 22.2.2.11 gives MDC at least 160 ns high and low and a
 // period of at least 400 ns. It sets no maximum, so MDC may rest low in reset.
-// Lengths are scaled to the nominal reference, because host_clk / 20 sits
-// exactly on the 400 ns period and a fast reference shortens it by its offset.
-// Each edge is rounded to the 1 ps time step, so 2 ps are allowed.
+// Lengths are taken at the pins with the reference offset in them. Each edge
+// is rounded to the 1 ps time step, so 2 ps are allowed.
 constexpr uint64_t mdc_phase_min_ps = 160 * ns;
 constexpr uint64_t mdc_period_min_ps = 400 * ns;
 constexpr uint64_t mdc_rounding_ps = 2;
@@ -3028,17 +3033,14 @@ void mdc_edge(int side, int level, uint64_t now_ps)
     if (first)
         return;
 
-    auto measure = [&](const char *what, uint64_t measured_ps, uint64_t limit_ps, uint64_t &count,
+    auto measure = [&](const char *what, uint64_t length_ps, uint64_t limit_ps, uint64_t &count,
                        uint64_t &shortest_ps) {
-        double pll_ppm = static_cast<double>(std::lround(bench.ref_ppm));
-        uint64_t length_ps = static_cast<uint64_t>(std::llround(static_cast<double>(measured_ps) *
-                                                                (1.0 + pll_ppm * 1e-6)));
         count++;
         shortest_ps = std::min(shortest_ps, length_ps);
         if (length_ps + mdc_rounding_ps >= limit_ps)
             return;
         timing.short_phases++;
-        report(now_ps, nullptr, "%s MDC %s %.3f ns at the nominal reference, under the %.0f ns of clause 22%s",
+        report(now_ps, nullptr, "%s MDC %s %.3f ns, under the %.0f ns of clause 22%s",
                side_names[side], what, length_ps / 1000.0, limit_ps / 1000.0,
                bench.windows[host].in_reset ? ", host domain in reset" : "");
     };
@@ -3122,7 +3124,8 @@ void control_host_reset(uint64_t now_ps)
     double host_ps = 20000.0 / (1.0 + bench.ref_ppm * 1e-6);
     bool high = timing.level == 1;
     uint64_t since_ps = now_ps - (high ? timing.rise_ps : timing.fall_ps);
-    int phase = std::min(19, (high ? 0 : 10) + static_cast<int>(static_cast<double>(since_ps) / host_ps));
+    int phase = std::min(mdc_cycles - 1,
+                         (high ? 0 : mdc_cycles / 2) + static_cast<int>(static_cast<double>(since_ps) / host_ps));
     host_series.done++;
     host_series.high += high;
     host_series.phases |= 1u << phase;
@@ -3159,14 +3162,16 @@ void report_phy_resets(uint64_t now_ps)
     if (!host_series.planned)
         return;
     int phases = 0;
-    for (int phase = 0; phase < 20; phase++)
+    for (int phase = 0; phase < mdc_cycles; phase++)
         phases += (host_series.phases >> phase) & 1;
-    std::printf("top_tb: %d of %d host resets through CONTROL bit 15 done, %d in a left MDC high phase, %d of 20 "
-                "phases met\n", host_series.done, host_series.planned, host_series.high, phases);
+    std::printf("top_tb: %d of %d host resets through CONTROL bit 15 done, %d in a left MDC high phase, %d of %d "
+                "phases met\n", host_series.done, host_series.planned, host_series.high, phases, mdc_cycles);
     check(host_series.done == host_series.planned, now_ps, "%d of %d host resets through CONTROL bit 15 done",
           host_series.done, host_series.planned);
     if (!host_series.high)
         report(now_ps, nullptr, "check cannot run: no host reset through CONTROL bit 15 met an MDC high phase");
+    check(phases == mdc_cycles, now_ps, "the host resets through CONTROL bit 15 met %d of the %d MDC phases",
+          phases, mdc_cycles);
 }
 
 // A register that each domain answers, for the accesses around its reset
@@ -4837,9 +4842,9 @@ void finish_checks(uint64_t now_ps)
         check(model.expected.empty(), now_ps, "%zu management frames never reached the %s PHY",
               model.expected.size(), side_names[side]);
         std::printf("top_tb: %s PHY: %llu frames, MDC period within %.3f ns and high time within %.3f ns of "
-                    "host_clk / 20, MDIO setup %.3f ns and hold %.3f ns at least\n", side_names[side],
+                    "host_clk / %d, MDIO setup %.3f ns and hold %.3f ns at least\n", side_names[side],
                     static_cast<unsigned long long>(model.frames), model.period_error_ps / 1000.0,
-                    model.high_error_ps / 1000.0, model.setup_ps / 1000.0, model.hold_ps / 1000.0);
+                    model.high_error_ps / 1000.0, mdc_cycles, model.setup_ps / 1000.0, model.hold_ps / 1000.0);
     }
 
     // MDC phases and phy_reset_n through every reset

@@ -62,7 +62,9 @@ module mdio_phy #(
   // Time every MDC phase in the bench
   always @(mdc) tb_mdc_edge(SIDE, int'(mdc), now_ps());
 
-  // MDC and MDIO timing, against host_clk / 20
+  // MDC and MDIO timing, against host_clk / 22
+  localparam int MDC_CYCLES = 22;
+
   longint last_rise_ps = -1;
   longint last_change_ps = -1;
   longint period_error_ps = 0;
@@ -82,8 +84,8 @@ module mdio_phy #(
   endfunction
 
   always @(negedge mdc)
-    if (last_rise_ps >= 0 && distance(now_ps() - last_rise_ps, 10.0 * host_ns()) > high_error_ps)
-      high_error_ps = distance(now_ps() - last_rise_ps, 10.0 * host_ns());
+    if (last_rise_ps >= 0 && distance(now_ps() - last_rise_ps, MDC_CYCLES / 2 * host_ns()) > high_error_ps)
+      high_error_ps = distance(now_ps() - last_rise_ps, MDC_CYCLES / 2 * host_ns());
 
   // A change that the PHY did not make is the master's
   always @(mdio) begin
@@ -133,8 +135,8 @@ module mdio_phy #(
 
     sampled = mdio;
     if (last_rise_ps >= 0) begin
-      if (distance(now_ps() - last_rise_ps, 20.0 * host_ns()) > period_error_ps)
-        period_error_ps = distance(now_ps() - last_rise_ps, 20.0 * host_ns());
+      if (distance(now_ps() - last_rise_ps, MDC_CYCLES * host_ns()) > period_error_ps)
+        period_error_ps = distance(now_ps() - last_rise_ps, MDC_CYCLES * host_ns());
       if (last_change_ps > last_rise_ps && now_ps() - last_change_ps < setup_ps)
         setup_ps = now_ps() - last_change_ps;
     end

@@ -12,7 +12,12 @@ module tb_mdio_master;
   logic   reset = 1'b1;
   longint cycle = 0;
 
-  always #10 clk = ~clk;
+  // Run host_clk 100 ppm fast, the reference's limit, so that the clause 22
+  // checks in ns see the shortest MDC phases that the board can give
+  localparam realtime HOST_PERIOD = 19.998;
+  localparam int      MDC_CYCLES = 22;
+
+  always #(HOST_PERIOD / 2.0) clk = ~clk;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -55,13 +60,13 @@ module tb_mdio_master;
     if (condition) passed++;
     else begin
       failed++;
-      if (failed <= 40) $display("FAIL at %0t ns: %s", $realtime, message);
+      if (failed <= 40) $display("FAIL at %0.3f ns: %s", $realtime, message);
     end
   endtask
 
   task automatic finish_test();
     $display("mdio master: %0d frames seen by the PHY model", frames_seen);
-    $display("mdio master: %0d MDC phases timed, shortest high %0.1f ns, low %0.1f ns, period %0.1f ns",
+    $display("mdio master: %0d MDC phases timed, shortest high %0.3f ns, low %0.3f ns, period %0.3f ns",
              phases_timed, shortest_high, shortest_low, shortest_period);
     check(phases_timed > 0, "check cannot run: no MDC phase was timed");
     $display("%0d passed, %0d failed", passed, failed);
@@ -93,17 +98,18 @@ module tb_mdio_master;
   int periods_checked = 0;
   logic mdc_previous = 1'b0;
   bit   in_reset_window = 1'b1;
+  longint last_reset_cycle = -1;
 
   always @(posedge clk) begin
     if (mdc_rise) begin
       if (last_rise_enable >= 0 && !in_reset_window)
-        check(cycle - last_rise_enable == 20,
+        check(cycle - last_rise_enable == MDC_CYCLES,
               $sformatf("mdc_rise %0d cycles after the last one", cycle - last_rise_enable));
       last_rise_enable = cycle;
     end
     if (mdc_fall) begin
       if (last_fall_enable >= 0 && !in_reset_window)
-        check(cycle - last_fall_enable == 20,
+        check(cycle - last_fall_enable == MDC_CYCLES,
               $sformatf("mdc_fall %0d cycles after the last one", cycle - last_fall_enable));
       last_fall_enable = cycle;
     end
@@ -111,17 +117,23 @@ module tb_mdio_master;
   end
 
   // Each MDC edge keeps one fixed offset from its phase enable
+  // Every high phase lasts half a period, also when a reset lands in it. A low
+  // phase that a reset meets ends half a period after the last edge in reset.
   always @(posedge clk) begin
     #1;
-    if (!reset && mdc !== mdc_previous) begin
+    if (reset) last_reset_cycle = cycle;
+    if (mdc !== mdc_previous) begin
       if (mdc) begin
-        if (last_rise_cycle >= 0 && !in_reset_window && cycle - last_rise_cycle <= 40) begin
-          check(cycle - last_rise_cycle == 20,
+        if (last_rise_cycle >= 0 && last_reset_cycle < last_rise_cycle) begin
+          check(cycle - last_rise_cycle == MDC_CYCLES,
                 $sformatf("MDC period %0d host_clk cycles", cycle - last_rise_cycle));
           periods_checked++;
         end
-        if (last_fall_cycle >= 0 && !in_reset_window)
-          check(cycle - last_fall_cycle >= 8,
+        if (last_fall_cycle >= 0 && last_reset_cycle >= last_fall_cycle)
+          check(cycle - last_reset_cycle == MDC_CYCLES / 2,
+                $sformatf("MDC rose %0d cycles after the last edge in reset", cycle - last_reset_cycle));
+        else if (last_fall_cycle >= 0)
+          check(cycle - last_fall_cycle == MDC_CYCLES / 2,
                 $sformatf("MDC low for %0d cycles", cycle - last_fall_cycle));
         if (rise_offset < 0) rise_offset = int'(cycle - last_rise_enable);
         else check(cycle - last_rise_enable == rise_offset && rise_offset <= 1,
@@ -129,8 +141,8 @@ module tb_mdio_master;
                              rise_offset));
         last_rise_cycle = cycle;
       end else begin
-        if (last_rise_cycle >= 0 && !in_reset_window)
-          check(cycle - last_rise_cycle >= 8,
+        if (last_rise_cycle >= 0)
+          check(cycle - last_rise_cycle == MDC_CYCLES / 2,
                 $sformatf("MDC high for %0d cycles", cycle - last_rise_cycle));
         if (fall_offset < 0) fall_offset = int'(cycle - last_fall_enable);
         else check(cycle - last_fall_enable == fall_offset && fall_offset <= 1,
@@ -142,7 +154,11 @@ module tb_mdio_master;
     mdc_previous = mdc;
   end
 
-  // Master's MDIO changes only while MDC is low, away from the rising edges
+  // Master's MDIO changes only while MDC is low, one cycle after it falls
+  // The 1 ps allows for the rounding of each clock edge to the time step.
+  localparam realtime MDIO_HOLD = (MDC_CYCLES / 2 + 1) * HOST_PERIOD - 0.001;
+  localparam realtime MDIO_SETUP = (MDC_CYCLES / 2 - 1) * HOST_PERIOD - 0.001;
+
   logic    master_level;
   realtime master_changed = -1.0;
 
@@ -153,16 +169,18 @@ module tb_mdio_master;
       check(mdc === 1'b0 && last_fall_time >= last_rise_time,
             $sformatf("master MDIO changed to %b while MDC is %b", master_level, mdc));
       if (last_rise_time >= 0.0)
-        check($realtime - last_rise_time >= 10.0,
-              $sformatf("master MDIO changed %0.1f ns after MDC rose", $realtime - last_rise_time));
+        check($realtime - last_rise_time >= MDIO_HOLD,
+              $sformatf("master MDIO changed %0.3f ns after MDC rose, %0d host_clk cycles are due",
+                        $realtime - last_rise_time, MDC_CYCLES / 2 + 1));
       master_changed = $realtime;
     end
   end
 
   always @(posedge mdc) begin
     if (!reset && master_changed >= 0.0)
-      check($realtime - master_changed >= 10.0,
-            $sformatf("MDIO setup %0.1f ns before MDC rose", $realtime - master_changed));
+      check($realtime - master_changed >= MDIO_SETUP,
+            $sformatf("MDIO setup %0.3f ns before MDC rose, %0d host_clk cycles are due",
+                      $realtime - master_changed, MDC_CYCLES / 2 - 1));
     last_rise_time = $realtime;
   end
 
@@ -187,13 +205,13 @@ module tb_mdio_master;
       phases_timed++;
       if ($realtime - phase_fall < shortest_low) shortest_low = $realtime - phase_fall;
       check($realtime - phase_fall >= MDC_PHASE_MIN,
-            $sformatf("MDC low for %0.1f ns, clause 22 asks for %0.0f ns", $realtime - phase_fall,
+            $sformatf("MDC low for %0.3f ns, clause 22 asks for %0.0f ns", $realtime - phase_fall,
                       MDC_PHASE_MIN));
     end
     if (phase_rise >= 0.0) begin
       if ($realtime - phase_rise < shortest_period) shortest_period = $realtime - phase_rise;
       check($realtime - phase_rise >= MDC_PERIOD_MIN,
-            $sformatf("MDC period %0.1f ns, clause 22 asks for %0.0f ns", $realtime - phase_rise,
+            $sformatf("MDC period %0.3f ns, clause 22 asks for %0.0f ns", $realtime - phase_rise,
                       MDC_PERIOD_MIN));
     end
     phase_rise = $realtime;
@@ -204,7 +222,7 @@ module tb_mdio_master;
       phases_timed++;
       if ($realtime - phase_rise < shortest_high) shortest_high = $realtime - phase_rise;
       check($realtime - phase_rise >= MDC_PHASE_MIN,
-            $sformatf("MDC high for %0.1f ns, clause 22 asks for %0.0f ns", $realtime - phase_rise,
+            $sformatf("MDC high for %0.3f ns, clause 22 asks for %0.0f ns", $realtime - phase_rise,
                       MDC_PHASE_MIN));
     end
     phase_fall = $realtime;
@@ -343,7 +361,7 @@ module tb_mdio_master;
   end
 
   // Reset lengths of the phase sweep, in host_clk cycles
-  int reset_lengths[] = '{1, 2, 5, 10, 11, 20, 33};
+  int reset_lengths[] = '{1, 2, 5, 11, 12, 22, 33};
   int resets_swept = 0;
 
   // Requests
@@ -386,9 +404,10 @@ module tb_mdio_master;
     wait_idle(cycles);
     repeat (40) @(negedge clk);
 
-    // A frame is 64 bits of 20 cycles, so busy lasts at least 1,280 cycles
-    check(cycles >= 64 * 20 - 40 && cycles <= 64 * 20 + 200,
-          $sformatf("busy for %0d cycles", cycles + 1));
+    // The first bit leaves at the next data step, 1 to MDC_CYCLES cycles after
+    // start, and busy falls one period after the last bit began
+    check(cycles > 64 * MDC_CYCLES && cycles <= 65 * MDC_CYCLES,
+          $sformatf("busy fell %0d cycles after start was taken", cycles));
     if (frames.size() != 1) begin
       check(1'b0, $sformatf("%0d frames seen for one request", frames.size()));
       frames.delete();
@@ -504,12 +523,12 @@ module tb_mdio_master;
     // Reset at every MDC phase
     // Each reset cuts a frame after 1 to 60 of its bits. It is raised phase
     // and a half host_clk cycles after MDC rose, so the master first sees it
-    // phase + 1 cycles after the rise, and phases 0 to 9 land in the high half.
-    $display("mdio master: reset at each of the 20 MDC phases, %0d lengths from %0d to %0d cycles",
-             $size(reset_lengths), reset_lengths[0], reset_lengths[$size(reset_lengths) - 1]);
+    // phase + 1 cycles after the rise, and phases 0 to 10 land in the high half.
+    $display("mdio master: reset at each of the %0d MDC phases, %0d lengths from %0d to %0d cycles",
+             MDC_CYCLES, $size(reset_lengths), reset_lengths[0], reset_lengths[$size(reset_lengths) - 1]);
     in_reset_window = 1'b1;
     foreach (reset_lengths[index]) begin
-      for (int phase_index = 0; phase_index < 20; phase_index++) begin
+      for (int phase_index = 0; phase_index < MDC_CYCLES; phase_index++) begin
         request(phase_index % 2 == 1, 1, phase_index, 16'($urandom));
         repeat ($urandom_range(1, 60)) @(posedge mdc);
         @(negedge clk);
@@ -522,8 +541,8 @@ module tb_mdio_master;
         resets_swept++;
         repeat (60) @(negedge clk);
       end
-      $display("mdio master: %0d resets so far, the last 20 of %0d cycles, shortest MDC high %0.1f ns, low %0.1f ns, period %0.1f ns",
-               resets_swept, reset_lengths[index], shortest_high, shortest_low, shortest_period);
+      $display("mdio master: %0d resets so far, the last %0d of %0d cycles, shortest MDC high %0.3f ns, low %0.3f ns, period %0.3f ns",
+               resets_swept, MDC_CYCLES, reset_lengths[index], shortest_high, shortest_low, shortest_period);
     end
     repeat (100) @(negedge clk);
     frames.delete();

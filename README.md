@@ -64,7 +64,7 @@ blocks, PHY management and watchdog), the assembler, the rule compiler, the
 reference model, the forged-flow tests of the model, the flow, coverage,
 utilisation and interface budget scripts, compares the program with the model
 on 10,000 frames, runs the engine with the real program against the model,
-runs the twenty-eight short top-level scenarios, one scenario on the image
+runs the twenty-nine short top-level scenarios, one scenario on the image
 with the power-up SRAM clear, and the planted faults of the testbench and of
 the design, runs the four-state check, synthesizes the whole image, checks
 that no latch is inferred, packs it for the device, checks the
