@@ -4,7 +4,9 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 BUILD ?= build
 
-include $(wildcard mk/*.mk)
+# Read the program's names first, because later rules name its files as
+# prerequisites
+include mk/kasm.mk $(filter-out mk/kasm.mk,$(wildcard mk/*.mk))
 
 .PHONY: help ci test lint docs-check
 
