@@ -82,9 +82,10 @@ and route runs on one core and takes most of an hour. The files are:
      - Bitstream with the classification program, for the board
 
 The folder name under ``build/pnr`` is the grade, the seed, the placer and the
-router. Seed 3 is the committed seed of grade 8 and seed 1 that of grade 7,
-the seed with the most in hand on each grade in place and route 13. The run
-fails, and no
+router. Seed 3 is the committed seed of grade 8 and seed 4 that of grade 7.
+Seed 4 is the only grade-7 seed of place and route 15 that meets every clock,
+and seed 3 meets every clock on grade 8 with 10.8 % in hand on core_clk. The
+run fails, and no
 bitstream is written, if any clock misses its constraint, nextpnr reports a
 hold violation, or a clock crossing matches no kind of the clock-crossing
 section or exceeds its bound in the routed delays. No option that lets a
@@ -110,16 +111,22 @@ constraints:
 
 .. code-block:: sh
 
-   make image SEED=1 SPEED=7
+   make image SEED=4 SPEED=7
 
-Its run folder is ``build/pnr/7-1-heap-router1`` and its image is
-``build/image/7-1/kenema_acl.bit``. Each grade and seed keeps its image in a
-folder of its own, and the last line of the build names the grade.
+Its run folder is ``build/pnr/7-4-heap-router1`` and its image is
+``build/image/7-4/kenema_acl.bit``. Each grade and seed keeps its image in a
+folder of its own, and the last line of the build names the grade:
 
-Release 2.0.1 does not meet core_clk on grade 7 on any of seeds 1 to 4, as
-the known issues of the README say, so this command ends without a bitstream.
-When a clock misses its constraint, nextpnr ends with an error for that
-clock, make stops, and no bitstream is written. You see:
+.. code-block:: text
+
+   image: build/image/7-4/kenema_acl.bit, speed 7, seed 4
+
+Grade 7 has little in hand. On seed 4 core_clk reaches 126.50 MHz against
+125 MHz, and seeds 1 to 3 miss core_clk, engine_clk or both, as the known
+issues of the README say. A change to the RTL or the constraints can
+therefore make seed 4 miss as well. When a clock misses its constraint,
+nextpnr ends with an error for that clock, make stops, and no bitstream is
+written. You see:
 
 .. code-block:: text
 
@@ -139,17 +146,8 @@ nextpnr then only warns, ``paths.txt`` lists every failing endpoint, and the
 timing summary marks the clock ``FAIL`` and ends with ``13 of 14 clocks meet
 their target`` or fewer. The run still fails at that point, before the hold,
 crossing and floorplan checks, and no bitstream is written. Such a run is a
-record, never a sign-off.
-
-The program swap can still be tried on the routed configuration of such a
-run:
-
-.. code-block:: sh
-
-   make -f mk/kasm.mk program-swap KASM_ROUTED=build/pnr/7-1-heap-router1/kenema_acl.config
-
-It writes ``build/kasm/swapped.bit`` and checks it by unpacking, as below.
-That bitstream is not timing closed and is not for a board.
+record, never a sign-off. Try the other seeds with ``make release-pnr`` and
+take one that meets every clock.
 
 Both grades have the same device ID, so the device accepts either bitstream.
 A grade-8 image loads on a grade-7 part without complaint, but it is not

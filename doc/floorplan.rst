@@ -26,11 +26,10 @@ pins on the left and links 2 and 3 on the right.
 Placement of the committed grade-7 seed
 ---------------------------------------
 
-The table comes from seed 1 of place and route 14 on grade 7, the RTL of
-commit d4d6307 (runs/pnr-14.md), the committed grade-7 seed of release
-2.0.1. ``make pnr`` writes it from the routed netlist (``floorplan.rst`` in
-the run folder, by ``tools/flow/floorplan.py``); for this seed, which misses
-core_clk, the script was run by hand on the kept run. A unit's extent is the
+The table comes from seed 4 of place and route 15 on grade 7, the RTL of
+commit 28703b4 (runs/pnr-15.md), the committed grade-7 seed. ``make pnr``
+writes it from the routed netlist (``floorplan.rst`` in the run folder, by
+``tools/flow/floorplan.py``). A unit's extent is the
 middle 90 % of its logic cells in each direction, so a few far cells do not
 stretch it, and its centre is the mean of its logic cells. The block RAM
 columns are those of its DP16KD cells. "Cells added by nextpnr" are the
@@ -38,9 +37,9 @@ feed-through and constant cells that the packer inserts.
 
 .. include:: floorplan_units.rst
 
-.. figure:: ../runs/pictures/pnr-14-grade7-seed1.png
+.. figure:: ../runs/pictures/pnr-15-grade7-seed4.png
 
-   Units of grade-7 seed 1, one colour per kind of unit: MACs magenta,
+   Units of grade-7 seed 4, one colour per kind of unit: MACs magenta,
    buffers and dispatch red, engines purple, control stores blue, rule tables
    and SRAM controller olive, rule counters brown, host port cyan, egress and
    monitors orange, clocks and resets green. Block RAMs are drawn in a darker
@@ -53,17 +52,18 @@ the upper RGMII banks, links 1 and 3 level with the lower ones. The engines
 take the upper half of the device between their links' buffers and the rule
 tables, which lie along the top edge under the SRAM banks; the rule counters
 with the policers sit at the top right. The control stores use block RAMs
-of one row, store 0 in columns 33 to 60 and store 1 in columns 49 to 87,
+of one row, store 0 in columns 15 to 58 and store 1 in columns 62 to 89,
 each with its logic near the middle of the two engines that read it. The host
 port, the register bus and the reset logic are spread over the middle,
 because they touch every link.
 
-The placement is loose in the engines: engine 2 reaches from column 29 to
-121 and engine 3 from 24 to 109, across the middle of the device. On this
-seed engine_clk has 3.5 % in hand, limited by the SRAM drain request into
-the engine register bus. core_clk misses on 40 endpoints, by up to 585 ps, on
-the path from a transmitter's held-word count through its egress queue pop to
-the egress verdict and state registers, with 78 % of the delay in routing.
+The placement is loose in the engines: engine 2 reaches from column 22 to
+119 and engine 3 from 34 to 96, across the middle of the device. On this
+seed every clock meets its target. core_clk has 1.2 % in hand, limited by a
+transmitter's frame count from its last-word flag and by the path from a
+transmitter's held-word count through the egress queue pop to the egress
+state, with 67 to 78 % of the delay in routing. engine_clk has 6.5 % in
+hand, limited by an engine reset copy into its table queue count.
 
 The committed grade-8 seed is seed 3 of the same run; its picture and table
 are written by ``make image SEED=3 SPEED=8`` into its run folder.

@@ -1,6 +1,87 @@
 Release notes
 =============
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 mends the MDC timing of release 2.0.1, in the RTL of commit
+28703b4, one RTL for both speed grades. Build it with ``make image SEED=3
+SPEED=8`` for a grade-8 part and ``make image SEED=4 SPEED=7`` for a grade-7
+part, as the build guide describes. This is the first release with a grade-7
+bitstream that meets every clock, on one seed of four and with little in
+hand. The README gives every figure of the release with the commit and run
+that made it, and its known issues list what is not met.
+
+Changes since 2.0.1
+~~~~~~~~~~~~~~~~~~~
+
+* MDC is host_clk divided by 22, high for 11 cycles and low for 11 (440 ns
+  a period). Release 2.0.1 divided by 20, exactly the 400 ns minimum period
+  of IEEE 802.3 clause 22, so a reference that was fast but within its
+  100 ppm tolerance made every MDC period short (399.96 ns at +100 ppm).
+  MDIO now has 10 host_clk cycles of setup and 12 of hold at the master, a
+  read bit is sampled 20 cycles after the MDC rise that launched it, and a
+  management frame takes 1,408 cycles.
+* The top-level testbench compares every MDC phase at the pins with clause 22
+  without scaling it to the nominal reference, and the new scenario
+  ``mdio_fast_reference`` runs the reference 100 ppm fast. The unit
+  testbench of mdio_master runs host_clk 100 ppm fast.
+* The interface budgets take every clock period with the reference 100 ppm
+  off in the direction that reduces the margin. The interface document gives
+  the spi_miso change as 39.99 to 60.01 ns after a rising edge of spi_sck,
+  over that tolerance, where it gave 40 to 60 ns. The SRAM part must be rated
+  for more than 100 MHz, and the budget assumes one rated for 166 MHz.
+* The flow lifts nextpnr's limit on placement attempts per cell, which
+  nextpnr 0.11.1 computes wrongly for a design of this size, and the
+  committed grade-7 seed is seed 4.
+
+The register map, the pinout, the I/O standards, the clocks and the
+constraint file are those of release 2.0.1. A host that polls MDIO busy needs
+no change. A management frame takes 28.2 us where it took 25.6 us.
+
+Figures of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+The README gives each figure with its run and commit. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Place and route, grade 8
+     - Every clock met on four of four seeds, no hold violation, every
+       crossing matched and within its bound; core_clk 138.45 MHz and
+       engine_clk 92.50 MHz on the committed seed 3
+   * - Place and route, grade 7
+     - Every clock met on seed 4 (core_clk 126.50 MHz, engine_clk
+       85.19 MHz), core_clk or engine_clk missed on seeds 1 to 3; no hold
+       violation, every crossing matched and within its bound
+   * - Short top-level scenarios
+     - 29 of 29 pass, and the three scenarios with the SRAM clear, with every
+       planted testbench and design fault caught
+   * - Coverage
+     - Every unit at 90 % of its lines or more, the lowest 92.9 %
+   * - Gate-level run
+     - GATE
+   * - Utilisation
+     - Every unit within its grade-7 limit of release 1.0.0 plus one tenth
+   * - Interface timing
+     - Every budget closes on both grades with the reference 100 ppm off,
+       some on assumed device and board figures
+
+The full-length runs were not repeated for this release, because the change
+is in the PHY management alone. Those of release 2.0.1 stand.
+
+What is not met
+~~~~~~~~~~~~~~~
+
+Grade 7 meets every clock on one seed of four, with 1.2 % in hand on
+core_clk; the packet buffer with dispatch out of context on grade 7; four
+units over their LUT share; and the interface budgets rest on assumed device
+figures for DDR inputs and outputs. The known issues of the README list these
+and every other open item with its cause.
+
 Release 2.0.1
 -------------
 

@@ -5,7 +5,7 @@ RELEASE_SPEEDS ?= 7 8
 RELEASE_RUNS   := $(foreach speed,$(RELEASE_SPEEDS),$(foreach seed,$(RELEASE_SEEDS),$(speed)-$(seed)))
 
 # committed seed of each grade
-RELEASE_SEED_7 ?= 1
+RELEASE_SEED_7 ?= 4
 RELEASE_SEED_8 ?= 3
 
 .PHONY: release release-pnr $(addprefix release-pnr-,$(RELEASE_RUNS))

@@ -283,8 +283,8 @@ the same for every pad and every placement.
      - 2.93 to 3.36 ns
      - 3.11 to 3.73 ns
 
-With the period T = 10 ns and the mismatch and skew together 0.3 ns, the
-margins are:
+With the period T = 9.999 ns, 100 MHz with the reference 100 ppm fast, and
+the mismatch and skew together 0.3 ns, the margins are:
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,10 @@ margins are:
      - Margin
      - Grade 8
      - Grade 7
+   * - Clock period over the SRAM cycle time
+     - T - tKHKH
+     - 4.00 ns
+     - 4.00 ns
    * - Setup at the SRAM (address, control, write data)
      - T/2 - d + tck min - tq max - tS - 0.3
      - 2.05 ns
@@ -478,20 +482,20 @@ the next rising edge.
      - Grade 7
    * - spi_mosi setup at the input register
      - 25 - skew - setup
-     - 24.6 ns
-     - 24.5 ns
+     - 24.63 ns
+     - 24.52 ns
    * - spi_mosi hold at the input register
-     - 25 - 20 - skew - hold - setup
-     - 4.3 ns
-     - 4.2 ns
+     - 25 - 20.002 - skew - hold - setup
+     - 4.37 ns
+     - 4.24 ns
    * - spi_miso setup at the host
-     - 160 - 60 - 5 - 2 x 1 - 10
-     - 83 ns
-     - 83 ns
+     - 160 - 60.01 - 5 - 2 x 1 - 10
+     - 82.99 ns
+     - 82.99 ns
    * - spi_miso hold at the host
-     - 40 - 10
-     - 30 ns
-     - 30 ns
+     - 39.99 - 10
+     - 29.99 ns
+     - 29.99 ns
 
 The spi_mosi hold budget charges the register's setup window as well as its
 hold, because an spi_sck sample that goes metastable and resolves low moves
@@ -513,7 +517,7 @@ the PHY management section.
      - Value
      - Source
    * - MDIO setup before MDC rises, and hold after it, at the unit's ports
-     - 180 ns and 220 ns
+     - 10 and 12 host_clk cycles, 199.98 ns and 239.98 ns
      - Design, PHY management section
    * - PHY read data valid after MDC rises at the PHY
      - 0 to 300 ns
@@ -523,7 +527,11 @@ the PHY management section.
      - IEEE 802.3, clause 22, management interface timing
    * - Read bit sampled after the MDC rise that launched it, and before the
        next MDC rise, at the unit's ports
-     - 360 ns and 40 ns
+     - 20 and 2 host_clk cycles, 399.96 ns and 39.99 ns
+     - Design, PHY management section
+   * - MDIO released by the master before the MDC rise after which the PHY
+       drives the second turnaround bit
+     - 10 host_clk cycles, 199.98 ns
      - Design, PHY management section
    * - Clock edge to pad for phy_mdc and MDIO, LVCMOS25, SLEWRATE=SLOW
      - 2 to 5 ns
@@ -531,8 +539,8 @@ the PHY management section.
        rate, are 2.8 ns (grade 8) and 3.0 ns (grade 7).
    * - Clock edge to MDIO enable at the pad (fabric register, route,
        inverter, route, LVCMOS25 tristate buffer)
-     - 3.21 to 4.69 ns (grade 8), 3.30 to 5.45 ns (grade 7)
-     - Routed, the release netlist on each grade, seeds 1 to 4, with the
+     - 2.96 to 4.34 ns (grade 8), 3.58 to 5.77 ns (grade 7)
+     - Routed, place and route 15 on each grade, seeds 1 to 4, with the
        Trellis buffer delay
    * - Pad to input register (LVCMOS25), maximum, and register setup and hold
      - 0.88 ns, 0.32 and 0.26 ns (grade 8), 0.94 ns, 0.38 and 0.29 ns
@@ -550,25 +558,25 @@ the PHY management section.
      - Grade 8
      - Grade 7
    * - MDIO setup at the PHY
-     - 180 - (5 - 2) - 1 - 10
-     - 166 ns
-     - 166 ns
+     - 199.98 - (5 - 2) - 1 - 10
+     - 185.98 ns
+     - 185.98 ns
    * - MDIO hold at the PHY
-     - 220 - (5 - 2) - 1 - 10
-     - 206 ns
-     - 206 ns
+     - 239.98 - (5 - 2) - 1 - 10
+     - 225.98 ns
+     - 225.98 ns
    * - Read data setup at the input register
-     - 360 - 5 - 2 x 1 - 300 - tin - setup
-     - 51.8 ns
-     - 51.7 ns
+     - 399.96 - 5 - 2 x 1 - 300 - tin - setup
+     - 91.77 ns
+     - 91.64 ns
    * - Read data hold at the input register
-     - 40 + 2 + 0 - hold
-     - 41.7 ns
-     - 41.7 ns
+     - 39.99 + 2 + 0 - hold
+     - 41.74 ns
+     - 41.71 ns
    * - Master released before the PHY drives the second turnaround bit
-     - 200 - 20 - enable
-     - 175.3 ns
-     - 174.5 ns
+     - 199.98 - enable
+     - 195.64 ns
+     - 194.21 ns
 
 The setup and hold at the PHY charge the full spread of the two output delays
 as skew between phy_mdc and MDIO.

@@ -8,17 +8,14 @@ hardware-threaded microcode engines, sixteen contexts each, run the
 classification program and decide whether each frame is forwarded to the
 partner port or dropped.
 
-Release 2.0.1 is the RTL of commit d4d6307, one RTL for both speed grades,
-with the flow, tests and documents of the commit that adds this paragraph. It
-mends four faults of release 2.0.0 (340e003) at the top level: the PHY reset
-pins released through a board reset, MDC high phases cut short by a host
-reset, the power-up SRAM clear ended by a reset, and a frame counted both by
-its rule and as faulted around an engine or core reset. Release 1.0.0 was the
-grade-8 image at commit 5dbe388. The release notes are in
-`doc/release_notes.rst`, and the status below gives every figure with the
-commit that made it. The grade-8 image meets every clock on four of four
-seeds. Grade 7 misses core_clk on every seed, so the release has no grade-7
-bitstream (known issues).
+Release 2.0.2 is the RTL of commit 28703b4, one RTL for both speed grades,
+with the flow, tests and documents of the commit that adds this paragraph.
+The release notes in `doc/release_notes.rst` say what each release changed,
+and the records in `runs/` how each change was found and checked. The status
+below gives every figure with the commit that made it. Grade 8 meets every
+clock on four of four seeds. Grade 7 meets every clock on one seed of four,
+with 1.2 % in hand on core_clk, and that seed gives the grade-7 bitstream
+(known issues).
 
 ## Documents
 
@@ -75,7 +72,7 @@ passed and failed stages. A failing test that is listed in
 `tests/known_misses.txt` is run and reported as a known miss.
 
 To build the bitstream with the program in it, run `make image SEED=3
-SPEED=8` or `SPEED=7` (`doc/build_guide.rst`). Full-size runs are separate
+SPEED=8`, or `make image SEED=4 SPEED=7` for grade 7 (`doc/build_guide.rst`). Full-size runs are separate
 targets and are not part of CI. `make release` runs all of those that a
 release needs, one after the other.
 
@@ -101,46 +98,46 @@ release needs, one after the other.
 
 ## Status
 
-Release 2.0.1 is the RTL of commit d4d6307. The commits after it add the
-tests of its four mends and change scripts, testbenches and documents only.
-Each figure names the commit it comes from; a figure of an earlier commit is
-kept where the mends do not touch what it measures. Place and route, the
-full-length runs, coverage, the gate-level run and the utilisation ran in
-checkouts of the commits named, side by side on 15 cores. CI figures are
-from a run of `.ci/run` on a fresh clone on this machine.
+Release 2.0.2 is the RTL of commit 28703b4. The commits after it change
+the flow, scripts, testbenches and documents only. Each figure names the
+commit it comes from; a figure of an earlier commit is kept where the RTL
+change, the MDC divider of the PHY management, does not touch what it
+measures. Place and route, coverage, the gate-level run and the utilisation
+ran in checkouts of the commits named, side by side on 15 cores. CI figures
+are from a run of `.ci/run` on a fresh clone on this machine.
 
 | Item | Result | Commit |
 |---|---|---|
 | CI | 31 of 31 stages pass in 11 min 22 s (`.ci/run` on a clean clone, empty HOME, nothing else running), the new test-top-clear stage taking 101 s beside synthesis | d431b9d |
-| Top-level testbench, short | 28 of 28 scenarios pass with 69,664 checks, every clock within 0.01 ppm of its request; the four scenarios of the mends (reset_power, mdio_resets, verdict_sweep_engine, verdict_sweep_core) and reset_core fail on the RTL of e8def28 (runs/reset-faults-1.md); 27 of 27 planted testbench faults and 18 of 18 planted design faults caught, count_full among them | d431b9d (RTL of d4d6307) |
-| Top-level testbench with the SRAM clear | the image as delivered (SRAM_CLEAR = 1) with the SRAM model random: an SRAM reset through CONTROL, a board reset and a ref_clk stop 0.8 ms into the clear each start it again, STATUS bit 4 stays 1 until every one of the 524,288 words is zero with good parity, and an SRAM reset after the clear keeps the tables; 3 of 3 with 2,578 checks (`make test-top-clear-all`), clear_control in CI; on e8def28 each fails with about 443,000 words never written (runs/reset-faults-1.md) | c45e314 (RTL of d4d6307) |
-| Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | cc4f7ef (RTL of d4d6307) |
+| Top-level testbench, short | 29 of 29 scenarios pass with 71,467 checks, every clock within 0.01 ppm of its request; with the reference 100 ppm fast (mdio_fast_reference) the shortest MDC period at the pins is 439.956 ns and the shortest phase 219.978 ns against the 400 and 160 ns of clause 22 (runs/mdc-period-1.md); 27 of 27 planted testbench faults and 18 of 18 planted design faults caught | 138263f (RTL of 28703b4) |
+| Top-level testbench with the SRAM clear | the image as delivered (SRAM_CLEAR = 1) with the SRAM model random: an SRAM reset through CONTROL, a board reset and a ref_clk stop 0.8 ms into the clear each start it again, STATUS bit 4 stays 1 until every one of the 524,288 words is zero with good parity, and an SRAM reset after the clear keeps the tables; 3 of 3 with 2,578 checks (`make test-top-clear-all`), clear_control in CI | 138263f (RTL of 28703b4) |
+| Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 138263f (RTL of 28703b4) |
 | Latency budget, worst case | 3.963 us on both grades for a tagged IPv6 SYN behind a three-pass lock holder of its own flow with both ports ending together; latency_pair measures 3.861 to 3.893 us on seeds 1 to 6 (runs/latency-pair-2.md) | 2dd26ad |
 | Flow-lock hand-off | 23 engine cycles (287.5 ns), 24 when the section ends with END, against 336 ns between two frames of one engine; engine case lock_handoff, top-level one_flow and flow_states | 2dd26ad |
-| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,766 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks at most 85 words, the backlog of four frames that the gap rule allows, in the first and last fifth of every segment; every figure equal to release 2.0.0's run 3 (runs/full-run-5.md) | d4d6307 |
-| Full-length run, mixed traffic | 20 of 20 segments, 11,904,880 frames, 5,190,216 forwarded and 6,714,504 dropped by verdict, none refused, every verdict equal to the model and all 4,096 rule counters equal to the applied verdicts at the end of every segment; worst latency 2.746 us; no short transmit gap; every ring peak 68 words, the same in the first and last fifth; the segments that start from the same SRAM as in release 2.0.0's run 4 give its figures (runs/full-run-6.md) | cc4f7ef (RTL of d4d6307) |
-| Place and route, grade 8 | every clock met on seeds 1 to 4, no hold violation, all 275 crossings matched and within their bounds; core_clk 146.01, 137.51, 142.59 and 131.56 MHz, engine_clk 93.27, 96.22, 91.27 and 91.88 MHz; on the committed seed 3, 14.1 % in hand on core_clk and on engine_clk (runs/pnr-14.md) | d4d6307 |
-| Place and route, grade 7 | core_clk missed on every seed: 116.48, 122.71, 116.10 and 122.25 MHz against 125 MHz, with 40, 2, 26 and 4 endpoints over; engine_clk missed on seeds 2 and 4 (78.70 and 78.90 MHz, one endpoint each) and met on seeds 1 and 3 (82.77 and 88.29 MHz); every other clock met; no hold violation, all crossings matched and within their bounds; seed 1, which meets every clock but core_clk, stays the committed grade-7 seed (runs/pnr-14.md) | d4d6307 |
+| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,766 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks at most 85 words, the backlog of four frames that the gap rule allows, in the first and last fifth of every segment (runs/full-run-5.md); not run again on 28703b4, whose change is in the PHY management alone | d4d6307 |
+| Full-length run, mixed traffic | 20 of 20 segments, 11,904,880 frames, 5,190,216 forwarded and 6,714,504 dropped by verdict, none refused, every verdict equal to the model and all 4,096 rule counters equal to the applied verdicts at the end of every segment; worst latency 2.746 us; no short transmit gap; every ring peak 68 words, the same in the first and last fifth (runs/full-run-6.md); not run again on 28703b4 | cc4f7ef (RTL of d4d6307) |
+| Place and route, grade 8 | every clock met on seeds 1 to 4, no hold violation, all 275 crossings matched and within their bounds; core_clk 138.62, 143.88, 138.45 and 139.10 MHz, engine_clk 97.40, 92.76, 92.50 and 94.92 MHz; on the committed seed 3, 10.8 % in hand on core_clk and 15.6 % on engine_clk (runs/pnr-15.md) | 28703b4 |
+| Place and route, grade 7 | every clock met on seed 4 (core_clk 126.50 MHz, 1.2 % in hand; engine_clk 85.19 MHz, 6.5 %), the committed grade-7 seed; core_clk missed on seeds 1 and 2 (121.62 and 119.46 MHz, 9 and 10 endpoints) and met on seed 3 (128.60 MHz); engine_clk missed on seeds 1 to 3 (77.92, 79.97 and 78.05 MHz; 39, 1 and 21 endpoints); every other clock met; no hold violation, all crossings matched and within their bounds on every seed (runs/pnr-15.md) | 28703b4 |
 | Hold analysis | nextpnr-ecp5 0.11.1 analyses hold after routing and prints a violation count only when there are violations; the flow's hold check fails on such a line, on a missing timing section or on a clock derived through logic (runs/hold-check.md) | 56dd858 |
-| Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 20 of 20 each (`make io-budget`); least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.469 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.977 ns); the DDR cell, SRAM part and board figures are assumed (runs/pnr-14.md) | d4d6307 |
-| Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 %; 43 uncovered lines, each with its reason; every register written and read at the top level; the build with the SRAM clear is not instrumented (runs/coverage-5.md) | b3f91bb (RTL of d4d6307) |
+| Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 21 of 21 each (`make io-budget`), every period taken with the reference 100 ppm off in the worse direction; least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.468 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.976 ns); MDIO setup and hold at the PHY 185.98 and 225.98 ns; the DDR cell, SRAM part and board figures are assumed (runs/pnr-15.md) | 28703b4 (script of 8158d9c) |
+| Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 %; 43 uncovered lines, each with its reason; every register written and read at the top level; the build with the SRAM clear is not instrumented (runs/coverage-6.md) | 138263f (RTL of 28703b4) |
 | Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model, 1,726 checks, the figures of release 2.0.0; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-5.md) | b3f91bb (RTL of d4d6307) |
-| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | cc4f7ef (RTL of d4d6307) |
+| Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 138263f (RTL of 28703b4) |
 | Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 53ef765 |
 | Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 53ef765 |
 | Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-5.md) | d431b9d (netlist: b3f91bb, RTL of d4d6307) |
 | Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | d431b9d |
 | Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | d431b9d |
-| Synthesis | 35,665 LUT4, 4,390 CCU2C, 1,358 TRELLIS_DPR16X4, 32,992 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | d4d6307 |
+| Synthesis | 35,768 LUT4, 4,394 CCU2C, 1,358 TRELLIS_DPR16X4, 32,992 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | 28703b4 |
 | Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | d431b9d |
-| Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 109.02, 107.72, 112.75 MHz and grade 8 129.12, 130.34, 128.02 MHz on seeds 1 to 3 against 107 MHz; limited by the write-back condition into the table queue and the lock table (runs/pnr-14.md) | d4d6307 |
-| Packet buffer and dispatch out of context | grade 8 174.28, 174.64, 174.70 MHz against 167 MHz; grade 7 150.13, 152.37, 155.76 MHz (runs/pnr-14.md) | d4d6307 |
+| Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 109.02, 107.72, 112.75 MHz and grade 8 129.12, 130.34, 128.02 MHz on seeds 1 to 3 against 107 MHz; limited by the write-back condition into the table queue and the lock table (runs/pnr-14.md); the engine is unchanged in 28703b4 | d4d6307 |
+| Packet buffer and dispatch out of context | grade 8 174.28, 174.64, 174.70 MHz against 167 MHz; grade 7 150.13, 152.37, 155.76 MHz (runs/pnr-14.md); unchanged in 28703b4 | d4d6307 |
 | SRAM controller out of context | sram_clk 156.81 to 167.56 MHz on grade 7 and 180.67 to 186.85 MHz on grade 8, seeds 1 to 4, run by hand with the yosys line of ooc-centre (doc/spec/sram.rst) | d2b6467 |
 | Flow-lock Murphi models | both pass with the state counts of before (2,735,737 and 5,346,580), 14 seeded faults caught | 2dd26ad |
-| Utilisation per unit | see the table below | 18f0cee (RTL of d4d6307) |
-| Images and the program swap | `make image SEED=3 SPEED=8` placed and routed without an allow-fail option (core_clk 142.59 MHz, engine_clk 91.27 MHz, the figures of the release run), checked hold and crossings, packed the bitstream and swapped the program into all 16 control store block RAMs, checked by unpacking it; `make image SEED=1 SPEED=7` stops at core_clk (116.48 MHz) with no bitstream, and the swap was checked on the routed grade-7 configuration of seed 1 in the same way (runs/pnr-14.md) | d4d6307 |
+| Utilisation per unit | see the table below | b7856a7 (RTL of 28703b4) |
+| Images and the program swap | `make image SEED=3 SPEED=8` and `make image SEED=4 SPEED=7` placed and routed without an allow-fail option, each with the SDF of its release run byte for byte, met every clock, checked hold and crossings, packed the bitstream and swapped the program into all 16 control store block RAMs, checked by unpacking it (runs/pnr-15.md) | b7856a7 (RTL of 28703b4) |
 
-Utilisation per unit from `make utilisation` on the release RTL (d4d6307),
+Utilisation per unit from `make utilisation` on the release RTL (28703b4),
 against the grade-7 limit of each unit, release 1.0 plus one tenth (LUTs
 count a CCU2C as two and a distributed RAM as six LUT sites). Every unit is
 within its limit:
@@ -154,27 +151,28 @@ within its limit:
 | Rule tables, lookup, SRAM controller | 2,184 | 2,500 | 2,388 | 16 | 17 |
 | Rule counters and policers | 3,125 | 3,000 | 3,421 | 16 | 17 |
 | Verdict, bypass, egress (4) | 3,112 | 3,200 | 3,458 | 0 | 0 |
-| Host register bus and loader | 1,857 | 1,500 | 2,026 | 0 | 0 |
+| Host register bus and loader | 1,867 | 1,500 | 2,026 | 0 | 0 |
 | Clocks, resets and watchdog | 1,101 | | 1,196 | 0 | 0 |
 
 ## Known issues
 
 Each item says what is missing or wrong and why.
 
-- Grade 7 does not meet core_clk on any of seeds 1 to 4 (116.48, 122.71,
-  116.10 and 122.25 MHz against 125 MHz on the RTL of d4d6307,
-  runs/pnr-14.md; 123.70, 119.75, 118.11 and 123.49 MHz on release 2.0.0,
-  runs/pnr-13.md), so no grade-7 bitstream is built and the 3 % margin bar on
-  the committed grade-7 seed is not met; grade 8 meets every clock on all four
-  seeds. engine_clk also misses on grade-7 seeds 2 and 4 of run 14 (78.70 and
-  78.90 MHz, one endpoint each, through the rule tables' grant to a table
-  queue count), where release 2.0.0 met it on all four. Every grade-7
-  core_clk miss is the path from a transmitter's held-word count through the
-  egress queue pop to the egress state, verdict and result registers, six or
-  seven levels with about 80 % of the delay in routing, and on some seeds
-  also a dispatch path from the ring or from egress. Four attempts have been
-  routed on grade 7: two rounds of register changes from the full list of
-  failing endpoints
+- Grade 7 meets every clock on one seed of four (seed 4 of run 15, core_clk
+  126.50 MHz, engine_clk 85.19 MHz, runs/pnr-15.md), which is the committed
+  grade-7 seed and gives the grade-7 bitstream. Its 1.2 % on core_clk misses
+  the 3 % margin bar on the committed grade-7 seed, and a change that needs a
+  new place and route may lose it. Seeds 1 to 3 miss core_clk (121.62 and
+  119.46 MHz on seeds 1 and 2), engine_clk (77.92, 79.97 and 78.05 MHz) or
+  both; run 14 on d4d6307 met core_clk on no seed (116.10 to 122.71 MHz).
+  The core_clk misses are the path from a transmitter's held-word count or
+  the egress queue through the queue pop to the egress verdict and result
+  registers, and a transmitter's frame count from its last-word flag, six to
+  eight levels with 69 to 79 % of the delay in routing. The engine_clk misses
+  run from an engine reset copy into the table queue count and the engine
+  register bus, 83 to 87 % routing. Grade 8 meets every clock on all four
+  seeds. Four attempts at the core_clk path have been routed on grade 7: two
+  rounds of register changes from the full list of failing endpoints
   (runs/pnr-12-grade7.md; core_clk from 109.15 to 116.99 MHz to 119.53 to
   123.02 MHz), the static placer (worse, runs/pnr-12-grade7.md), and a change
   that decided egress's frame end and the transmitter's ready from
@@ -274,10 +272,6 @@ Each item says what is missing or wrong and why.
   a link may classify no frame between the end of the reset window and the
   end of the run; that is read from the logs, not shown
   (runs/reset-faults-1.md).
-- MDC is host_clk / 20, exactly the 400 ns minimum period of IEEE 802.3
-  clause 22, so a reference above nominal makes each period shorter, by
-  40 ps at +100 ppm. The testbench scales every MDC time to the nominal
-  reference before it compares it with clause 22.
 - The host resets of mdio_resets set CONTROL bit 15 in the register itself,
   because a write through the SPI port takes 9.3 us and cannot come 1.0 us
   after the last; the engine and core resets of the verdict sweeps are
@@ -320,6 +314,13 @@ Each item says what is missing or wrong and why.
 - The utilisation counts the 36 SRAM enable flip-flops, which sit in the I/O
   cells, as fabric flip-flops, and the interface budget script finds the data
   pads by their instance name.
+- nextpnr 0.11.1 computes the heap placer's limit of attempts per cell in a
+  32-bit int, which overflows for this design and left 10,000 attempts, too
+  few for grade-7 seed 2 of place and route 15. The flow lifts the limit for
+  the whole image, so a placement that can never be made legal would run on
+  instead of stopping with an error.
+- The PLL's period jitter is in no testbench. With the reference 100 ppm
+  fast MDC keeps about 40 ns above the 400 ns period of clause 22 for it.
 - The unit and top-level testbench builds still follow file dates, so a
   checkout laid anew builds them again, which takes a few minutes; the
   synthesis, place-and-route, gate-level and coverage builds follow the
