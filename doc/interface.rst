@@ -217,8 +217,8 @@ the middle of the transmit data eye. The sram_clk pin carries the SRAM domain
 clock, forwarded inverted through an ODDRX1F.
 
 Every register at an RGMII, SRAM, SPI or MDIO pin is in the I/O cell of the
-pin, except the tristate enables of sram_dq and phy_mdio. The receive data and control pins
-pass through an input delay (DELAYG, SCLK_CENTERED) before their IDDRX1F. The
+pin, except the tristate enable of phy_mdio. The receive data and control
+pins pass through an input delay (DELAYG, SCLK_CENTERED) before their IDDRX1F. The
 setup and hold at each pin and their margins are in the interface timing
 section of the specification.
 
