@@ -63,7 +63,8 @@ The README gives each figure with its run and commit. In short:
    * - Coverage
      - Every unit at 90 % of its lines or more, the lowest 92.9 %
    * - Gate-level run
-     - GATE
+     - Every verdict, counter and SRAM word of the synthesized netlist equal
+       to the model, no unknown output after reset
    * - Utilisation
      - Every unit within its grade-7 limit of release 1.0.0 plus one tenth
    * - Interface timing

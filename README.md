@@ -121,11 +121,11 @@ are from a run of `.ci/run` on a fresh clone on this machine.
 | Hold analysis | nextpnr-ecp5 0.11.1 analyses hold after routing and prints a violation count only when there are violations; the flow's hold check fails on such a line, on a missing timing section or on a clock derived through logic (runs/hold-check.md) | 56dd858 |
 | Interface timing budgets | close on both grades over the SDF of routed seeds 1 to 4, 21 of 21 each (`make io-budget`), every period taken with the reference 100 ppm off in the worse direction; least in hand on grade 7 the RGMII receive setup at the IDDRX1F (0.299 ns), the RGMII transmit setup and hold (0.300 ns) and the SRAM read data setup (0.468 ns), on grade 8 the RGMII transmit (0.300 ns), the RGMII receive (0.380 ns) and the SRAM read data setup (0.976 ns); MDIO setup and hold at the PHY 185.98 and 225.98 ns; the DDR cell, SRAM part and board figures are assumed (runs/pnr-15.md) | 28703b4 (script of 8158d9c) |
 | Line coverage | every unit at 90 % or more, the lowest the rule counters with policers at 92.9 %, the engine at 98.2 %; 43 uncovered lines, each with its reason; every register written and read at the top level; the build with the SRAM clear is not instrumented (runs/coverage-6.md) | 138263f (RTL of 28703b4) |
-| Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model, 1,726 checks, the figures of release 2.0.0; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-5.md) | b3f91bb (RTL of d4d6307) |
+| Gate-level run | the synthesized netlist with the program and the SRAM data pads in their I/O cells: SRAM clear of all 524,288 words, 631 mixed frames on eight ports, every verdict, 80 rule counters, the MAC counters and every SRAM word equal to the model, 1,726 checks, the figures of release 2.0.1; in Icarus no unknown output on 1,250 sample edges after reset (runs/gate-6.md) | b7856a7 (RTL of 28703b4) |
 | Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 138263f (RTL of 28703b4) |
 | Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 53ef765 |
 | Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 53ef765 |
-| Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-5.md) | d431b9d (netlist: b3f91bb, RTL of d4d6307) |
+| Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-6.md) | CIREF (netlist: b7856a7, RTL of 28703b4) |
 | Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | d431b9d |
 | Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | d431b9d |
 | Synthesis | 35,768 LUT4, 4,394 CCU2C, 1,358 TRELLIS_DPR16X4, 32,992 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | 28703b4 |
