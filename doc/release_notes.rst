@@ -57,6 +57,10 @@ The README gives each figure with its run and commit. In short:
      - Every clock met on seed 4 (core_clk 126.50 MHz, engine_clk
        85.19 MHz), core_clk or engine_clk missed on seeds 1 to 3; no hold
        violation, every crossing matched and within its bound
+   * - Full-length run, mixed traffic
+     - One second of minimum-size frames on all eight ports, every verdict
+       equal to the model, every rule counter equal to the applied verdicts,
+       no drop other than by verdict, worst latency 2.746 us
    * - Short top-level scenarios
      - 29 of 29 pass, and the three scenarios with the SRAM clear, with every
        planted testbench and design fault caught
@@ -71,8 +75,9 @@ The README gives each figure with its run and commit. In short:
      - Every budget closes on both grades with the reference 100 ppm off,
        some on assumed device and board figures
 
-The full-length runs were not repeated for this release, because the change
-is in the PHY management alone. Those of release 2.0.1 stand.
+The full-length run with mixed traffic was repeated on this RTL and gave the
+figures of release 2.0.1 segment by segment. The run with forwarded flows was
+not repeated, because the change is in the PHY management alone.
 
 What is not met
 ~~~~~~~~~~~~~~~
