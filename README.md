@@ -108,7 +108,7 @@ are from a run of `.ci/run` on a fresh clone on this machine.
 
 | Item | Result | Commit |
 |---|---|---|
-| CI | 31 of 31 stages pass in 11 min 22 s (`.ci/run` on a clean clone, empty HOME, nothing else running), the new test-top-clear stage taking 101 s beside synthesis | d431b9d |
+| CI | 31 of 31 stages pass in 10 min 17 s (`.ci/run` on a clean clone, empty HOME, nothing else running), with the 29 short scenarios in 75 s and test-top-clear in 91 s beside synthesis | 83a9d95 |
 | Top-level testbench, short | 29 of 29 scenarios pass with 71,467 checks, every clock within 0.01 ppm of its request; with the reference 100 ppm fast (mdio_fast_reference) the shortest MDC period at the pins is 439.956 ns and the shortest phase 219.978 ns against the 400 and 160 ns of clause 22 (runs/mdc-period-1.md); 27 of 27 planted testbench faults and 18 of 18 planted design faults caught | 138263f (RTL of 28703b4) |
 | Top-level testbench with the SRAM clear | the image as delivered (SRAM_CLEAR = 1) with the SRAM model random: an SRAM reset through CONTROL, a board reset and a ref_clk stop 0.8 ms into the clear each start it again, STATUS bit 4 stays 1 until every one of the 524,288 words is zero with good parity, and an SRAM reset after the clear keeps the tables; 3 of 3 with 2,578 checks (`make test-top-clear-all`), clear_control in CI | 138263f (RTL of 28703b4) |
 | Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 138263f (RTL of 28703b4) |
@@ -125,11 +125,11 @@ are from a run of `.ci/run` on a fresh clone on this machine.
 | Relay times at the top level, oscillator 15 % slow | core PLL lock loss and stopped ref_clk 3.5 oscillator periods (2 us) to the relay drive; stalled context and stalled direction 1.416 ms (2,909.3 and 2,904.0 periods, window 2,048 to 3,076); the assumed 5 ms relay release comes on top | 138263f (RTL of 28703b4) |
 | Forged flow matches | both constructions that matched an open flow whatever the key fail, in the model under three keys and at the top level; random forged frames within the 99.9 % bound of c f 2^-16 | 53ef765 |
 | Issued instructions per frame | 8 for an established IPv4 flow, 12 for an opening SYN, 23 at most for tagged IPv6, from the assembler's path analysis (473 words, 61,053 paths, locked sections at most 3 issues) | 53ef765 |
-| Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-6.md) | CIREF (netlist: b7856a7, RTL of 28703b4) |
-| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | d431b9d |
-| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | d431b9d |
+| Four-state Icarus run | no unknown top-level output after reset (32 checks in CI); on the synthesized netlist 20 checks over 1,250 sample edges (runs/gate-6.md) | 83a9d95 (netlist: b7856a7, RTL of 28703b4) |
+| Program against reference model | 10,000 mixed frames with ARP floods, the final SRAM and the policers agree | 83a9d95 |
+| Engine with the real program | 10 cases with the key written through its port and POLICE answered from the model, every frame matches | 83a9d95 |
 | Synthesis | 35,768 LUT4, 4,394 CCU2C, 1,358 TRELLIS_DPR16X4, 32,992 flip-flops, 132 DP16KD, 40 DELAYG, 36 TRELLIS_IO, no multiplier, no latch | 28703b4 |
-| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | d431b9d |
+| Pins and packing | every pin passes the pin check; 15 global clocks, no packing warning; the I/O cells of a placed pin harness checked on grades 8 and 7 (55 checks each); the constraint file is that of release 1.0 | 83a9d95 |
 | Engine out of context | two engines on one control store, `make ooc-engine`: grade 7 109.02, 107.72, 112.75 MHz and grade 8 129.12, 130.34, 128.02 MHz on seeds 1 to 3 against 107 MHz; limited by the write-back condition into the table queue and the lock table (runs/pnr-14.md); the engine is unchanged in 28703b4 | d4d6307 |
 | Packet buffer and dispatch out of context | grade 8 174.28, 174.64, 174.70 MHz against 167 MHz; grade 7 150.13, 152.37, 155.76 MHz (runs/pnr-14.md); unchanged in 28703b4 | d4d6307 |
 | SRAM controller out of context | sram_clk 156.81 to 167.56 MHz on grade 7 and 180.67 to 186.85 MHz on grade 8, seeds 1 to 4, run by hand with the yosys line of ooc-centre (doc/spec/sram.rst) | d2b6467 |
