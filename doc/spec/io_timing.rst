@@ -22,10 +22,10 @@ names its document and table, and a routed figure names its run. Design
 figures follow from the RTL or the PLL settings. A design figure that is a
 number of clock periods is taken with the reference 100 ppm fast where a
 shorter period reduces the margin, and 100 ppm slow where a longer one does,
-because the budgets section allows the reference that error. Trellis figures are the cell
-delays of the Trellis database timing data for the grade (folders speed_8 and
-speed_7 under ECP5/timing), minimum to maximum, as ``tools/pins/io_budget.py``
-reads them. Every other figure is assumed and must be replaced with the part,
+because the budgets section allows the reference that error. Trellis figures
+are the cell delays of the Trellis database timing data for the grade
+(folders speed_8 and speed_7 under ECP5/timing), minimum to maximum, as
+``tools/pins/io_budget.py`` reads them. Every other figure is assumed and must be replaced with the part,
 board or data sheet figure before the board is released. nextpnr-ecp5 uses the
 Trellis data for the fabric, but it gives the I/O logic fixed delays, models
 the primary clock networks with zero delay and skew, and times no path to a
