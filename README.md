@@ -263,15 +263,16 @@ Each item says what is missing or wrong and why.
   could also have given, for a verdict taken whose result never appeared,
   and for a count less than 2 us before a power-level reset or the final
   read.
-- At seeds other than the CI seed some short scenarios fail on the release
-  2.0.0 RTL and on d4d6307 alike, the scenario and seed varying with the RTL
-  and the bench: reset_core at seeds 3 and 7 ("core_clk register bridge 0:
-  no transfer was offered in the first cycle after the core reset"), not
-  examined, and relay_direction at seeds 3 and 7 ("engine 0 gives no verdict
-  after the core reset"). relay_direction runs mixed traffic at 10 % load, so
-  a link may classify no frame between the end of the reset window and the
-  end of the run; that is read from the logs, not shown
-  (runs/reset-faults-1.md).
+- At seeds other than the CI seed some short scenarios fail, the scenario and
+  seed varying with the RTL and the bench. On 28703b4 with the bench of
+  83a9d95, `make test-top` at seed 3 fails reset_core ("core_clk register
+  bridge 0: no transfer was offered in the first cycle after the core
+  reset"), not examined, and at seed 7 relay_direction ("engine 3 gives no
+  verdict after the core reset"); the other 28 scenarios pass at both seeds.
+  On d4d6307 and on release 2.0.0 both scenarios failed at seeds 3 and 7
+  (runs/reset-faults-1.md). relay_direction runs mixed traffic at 10 % load,
+  so a link may classify no frame between the end of the reset window and the
+  end of the run; that is read from the logs, not shown.
 - The host resets of mdio_resets set CONTROL bit 15 in the register itself,
   because a write through the SPI port takes 9.3 us and cannot come 1.0 us
   after the last; the engine and core resets of the verdict sweeps are
