@@ -57,10 +57,12 @@ The README gives each figure with its run and commit. In short:
      - Every clock met on seed 4 (core_clk 126.50 MHz, engine_clk
        85.19 MHz), core_clk or engine_clk missed on seeds 1 to 3; no hold
        violation, every crossing matched and within its bound
-   * - Full-length run, mixed traffic
-     - One second of minimum-size frames on all eight ports, every verdict
-       equal to the model, every rule counter equal to the applied verdicts,
-       no drop other than by verdict, worst latency 2.746 us
+   * - Full-length runs
+     - One second of minimum-size frames on all eight ports with the mixed
+       traffic and with forwarded flows at line rate, every verdict equal to
+       the model, every rule counter equal to the applied verdicts, no drop
+       other than by verdict, worst latency 2.746 us, short transmit gaps on
+       0.174 % of the forwarded frames
    * - Short top-level scenarios
      - 29 of 29 pass, and the three scenarios with the SRAM clear, with every
        planted testbench and design fault caught
@@ -75,9 +77,8 @@ The README gives each figure with its run and commit. In short:
      - Every budget closes on both grades with the reference 100 ppm off,
        some on assumed device and board figures
 
-The full-length run with mixed traffic was repeated on this RTL and gave the
-figures of release 2.0.1 segment by segment. The run with forwarded flows was
-not repeated, because the change is in the PHY management alone.
+Both full-length runs were repeated on this RTL and gave the figures of
+release 2.0.1 segment by segment.
 
 What is not met
 ~~~~~~~~~~~~~~~

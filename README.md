@@ -114,7 +114,7 @@ are from a run of `.ci/run` on a fresh clone on this machine.
 | Latency in the short scenarios | at most 3.904 us against 4 us (latency_pair, the worst case of the budget); the others at most 3.459 us (registers); after the 30.65 us engine reset of reset_engine at line rate every frame after the stated point at most 2.704 us, and 495 frames in the drain up to 21.5 us | 138263f (RTL of 28703b4) |
 | Latency budget, worst case | 3.963 us on both grades for a tagged IPv6 SYN behind a three-pass lock holder of its own flow with both ports ending together; latency_pair measures 3.861 to 3.893 us on seeds 1 to 6 (runs/latency-pair-2.md) | 2dd26ad |
 | Flow-lock hand-off | 23 engine cycles (287.5 ns), 24 when the section ends with END, against 336 ns between two frames of one engine; engine case lock_handoff, top-level one_flow and flow_states | 2dd26ad |
-| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model; worst latency 2.664 us; 20,766 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); ring peaks at most 85 words, the backlog of four frames that the gap rule allows, in the first and last fifth of every segment (runs/full-run-5.md); not run again on 28703b4, whose change is in the PHY management alone | d4d6307 |
+| Full-length run, forwarded flows | 20 of 20 segments, 11,904,880 frames, 11,904,720 forwarded, none dropped by verdict or refused, every verdict equal to the model and all 4,096 rule counters equal to the applied verdicts at the end of every segment; worst latency 2.664 us; 20,766 of 11,904,560 transmit gaps short (0.174 %, bar 1 %); every port and every segment's worst latency equal to run 5 on d4d6307 (runs/full-run-8.md) | 020b77d (RTL of 28703b4) |
 | Full-length run, mixed traffic | 20 of 20 segments, 11,904,880 frames, 5,190,216 forwarded and 6,714,504 dropped by verdict, none refused, every verdict equal to the model and all 4,096 rule counters equal to the applied verdicts at the end of every segment; worst latency 2.746 us; no short transmit gap; every ring peak 68 words, the same in the first and last fifth; every segment equal to run 6 on d4d6307 (runs/full-run-7.md) | bb68b80 (RTL of 28703b4) |
 | Place and route, grade 8 | every clock met on seeds 1 to 4, no hold violation, all 275 crossings matched and within their bounds; core_clk 138.62, 143.88, 138.45 and 139.10 MHz, engine_clk 97.40, 92.76, 92.50 and 94.92 MHz; on the committed seed 3, 10.8 % in hand on core_clk and 15.6 % on engine_clk (runs/pnr-15.md) | 28703b4 |
 | Place and route, grade 7 | every clock met on seed 4 (core_clk 126.50 MHz, 1.2 % in hand; engine_clk 85.19 MHz, 6.5 %), the committed grade-7 seed; core_clk missed on seeds 1 and 2 (121.62 and 119.46 MHz, 9 and 10 endpoints) and met on seed 3 (128.60 MHz); engine_clk missed on seeds 1 to 3 (77.92, 79.97 and 78.05 MHz; 39, 1 and 21 endpoints); every other clock met; no hold violation, all crossings matched and within their bounds on every seed (runs/pnr-15.md) | 28703b4 |

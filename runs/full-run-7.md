@@ -25,6 +25,6 @@ does not reach the datapath, and the run repeats run 6 exactly.
 
 ## Not checked
 
-The forwarded-flow run (runs/full-run-5.md) was not repeated on 28703b4. Each
+The forwarded-flow run on 28703b4 is runs/full-run-8.md. Each
 segment starts from power-up, so the run is one second of traffic but not one
 unbroken second.
